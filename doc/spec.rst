@@ -1,0 +1,362 @@
+Rockfish-PCE design specification
+=================================
+
+Rockfish-PCE is the preemption context checkpoint engine of one GPU compute unit. When a safety-critical frame preempts the compute unit, the engine streams the registers, scratchpad range, wave state and barrier state of each selected wave to memory over AXI4. It skips unallocated granules and frees each granule once its writes are acknowledged, so that the high-priority waves can start there. On resume it reads a saved context back and writes each granule to the place that its relocation entry names.
+
+The block is one flat level in ASAP7 at 1.067 GHz (937 ps), with 22 SRAM macros. What is seen at its ports and registers is in the interface note, which this specification does not repeat. Figures that rest on the SRAM macros' typical-only timing views are estimates.
+
+Storage model
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - size
+     - line
+     - granule
+     - banks
+   * - register file
+     - 128 KB, 1024 lines
+     - 1024 bits, 16 words
+     - 16 lines, 2 KB, 64 granules
+     - bank ``k`` holds words ``k`` and ``k+8``
+   * - scratchpad
+     - 64 KB, 1024 lines
+     - 512 bits, 8 words
+     - 16 lines, 1 KB, 64 granules
+     - bank ``k`` holds word ``k``
+
+Banks 0 to 7 run west to east. A full compute unit is 16 waves, each with 8 KB of registers (4 granules) and 4 KB of scratchpad (4 granules), 192 KB in all. There are 32 wave slots and 32 barriers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - module
+     - place
+     - function
+   * - ``pce_axi_manager``
+     - west
+     - AW, W, B, AR and R port registers, AW and W-length queues, the W skid FIFO, ``axi_wstrb`` and ``axi_wlast``, the read tag queue
+   * - ``pce_lane`` (x8)
+     - lane ``k``
+     - rf and sp port registers of word lane ``k``, save and restore staging macros, SEC-DED encode and decode, the restore crossing station
+   * - ``pce_check_lane``
+     - lane C
+     - the two check macros, which hold the eight check bytes of each staged line
+   * - ``pce_staging_ctrl``
+     - over lane C
+     - line pointers, reservations and release of both staging buffers, rf and sp request and control port registers, the restore stall, error injection, broadcast to the lanes
+   * - ``pce_sequencer``
+     - east
+     - command execution, wave assignment to WCEs, burst arbitration, table access, events, the drain
+   * - ``pce_wce`` (x ``NUM_WCE``)
+     - east
+     - one wave at a time: header, save addresses, burst cutting, relocation, free accounting
+   * - ``pce_scanner``
+     - east
+     - the owner masks of a wave in both granule maps
+   * - ``pce_cmd_port``, ``pce_reg_port``
+     - east
+     - command and event queues; register port, register map, granule maps and the four small macros with their codecs
+   * - ``pce_reset_ctrl``
+     - east
+     - the two reset sampling registers
+   * - ``pce_secded_enc``, ``pce_secded_dec``
+     - all
+     - Hsiao SEC-DED for (72,64), (28,22) and (46,39)
+   * - ``pce_rf2p_128x64``, ``pce_ram_64x28``, ``pce_ram_32x46``, ``pce_clock_gate``
+     - all
+     - wrappers of the macros and of the ICG cell
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - word
+     - code
+   * - save staging
+     - fakeregfile_128x64
+     - 9
+     - lane ``k``: data word ``k`` of the line; lane C: byte ``k`` is the check byte of word ``k``
+     - Hsiao (72,64)
+   * - restore staging
+     - fakeregfile_128x64
+     - 9
+     - as save staging
+     - (72,64)
+   * - relocation
+     - fakeram7_64x28
+     - 2
+     - bits 21:0 data (21 valid, 5:0 new granule), 27:22 check
+     - (28,22)
+   * - wave and barrier state
+     - fakeram_32x46
+     - 2
+     - bits 38:0 data, 45:39 check
+     - (46,39)
+
+Each staging buffer holds 128 lines of 64 bytes, one AXI beat per line. The two-port staging macro writes on ``wclk`` with ``wen_in`` and a full ``wmask_in`` and reads on ``rclk`` with ``ren_in``; both clocks are ``clk``. Read data is valid 218 ps after the edge (240 ps derated) and changes only at the next read. Without a read the output is undefined, so a stalled stage reads its line again. A line is never read at the edge that writes it. The small macros are single-port, with the read data of the addressed entry valid after the edge that has ``ce_in`` high and ``we_in`` low.
+
+The Hsiao code of each width is built by a constant function in ``pce_secded_enc`` from odd-weight columns, with the weight-1 columns for the check bits. The decoder gives the corrected data, a single-error flag and a double-error flag. An all-zero word with all-zero check bits is a valid codeword.
+
+Save path
+---------
+
+1. The sequencer grants one burst at a time to ``pce_staging_ctrl``, with its source (header, rf or sp), its first beat and its length. The staging control reserves the burst's lines, in grant order, and the sequencer hands the AW to the AXI manager in the same order. W data therefore leaves the save buffer in AW order.
+2. The staging control issues the rf or sp reads of the burst, one rf line every two cycles or one sp line every cycle, and queues the staging line of each read. An rf line fills two staging lines (words 0 to 7, then 8 to 15). An rf burst that ends on the first half of a line reserves one line more, which the same WCE's next burst uses (see Arbitration).
+3. Read data is captured by the lanes' port registers. The staging control owns the save macros' single write port and gives each cycle to one source: the first half of an rf line in the cycle after its capture, the second half in the cycle after that, an sp line in the cycle after its capture, or the header. It raises ``rf_rdata_ready`` and ``sp_rdata_ready`` only for cycles whose write slot is free, so nothing waits in the lanes.
+4. Each lane encodes its word and writes it, and sends its check byte to lane C, which writes the check word of the line at the same edge.
+5. The staging control reads the oldest written line when the W FIFO has a credit (S0). Each lane registers the data and syndrome (S1) and then the corrected word and the error flags (S2). The AXI manager's FIFO takes the beat at S3. The FIFO holds 8 beats, and a credit returns when a beat leaves it, which covers the loop from a low ``axi_wready`` to the last read already issued.
+
+The header is written into lanes 4 to 7 (words 4 to 7) from the sequencer, and lanes 0 to 3 write zero. A beat with an uncorrectable word is sent with zero strobes and raises cause 5.
+
+Restore path
+------------
+
+The restore path is counted from the edge E0 that accepts the last R beat of a register-file line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - E0
+     - R beat in the AXI read port register
+     - west block
+   * - E1
+     - crossing station in each lane
+     - south band over lane ``k``
+   * - E2
+     - SEC-DED encode and restore macro write
+     - lane channel
+   * - E3
+     - restore macro read
+     - lane channel
+   * - E4
+     - data and syndrome registered
+     - lane channel
+   * - E5
+     - corrected word registered, first half moved to the half register
+     - north and south bands
+   * - E6
+     - rf or sp write port register loaded, data launched
+     - north or south band
+
+This gives 6 cycles against the limit of 8, leaving two for stations that placement may call for. The staging control reads a line at the edge after its write, when no older line waits. A register-file line is joined at E6 from the half register (word ``k``) and the second half's corrected word (word ``k+8``).
+
+Stages E3 to E6 and the restore read address move together. They hold when the rf write port register holds a line that ``rf_wreq_ready`` does not take, or the sp one does likewise. The raw ready drives only the clock gate enables of these stages in every lane and the read pointer. While they hold, the macro reads the same line again, so its output is kept. A restore line is released when its data is captured at E4, so a new read burst can never overwrite a line that a stalled stage still needs.
+
+Header beats of a restore are not staged. The AXI manager marks them from its read tag queue. Lanes 4 to 7 hold them in their stations at E1 and the sequencer copies words 4 to 7 at E2.
+
+Every restore read is reserved before its AR is issued: the burst's lines and a descriptor that gives the destination space and first destination beat (rf line times two plus half, or sp line). The staging control walks the descriptors to give each line read its destination.
+
+Save addresses and bursts
+-------------------------
+
+The record of wave slot ``y`` starts at ``BASE + (y x PITCH) << 6``. As in "An Efficient 2-dimensional Addressing Mode for Image Processor", Section III.2, a pitch that is a multiple of a power of two turns the multiply into a narrow product and a shift: PITCH holds pitch/64 in 12 bits, so the product is 5 x 12 bits, shifted by 6. A record can reach 262,080 bytes, above the 196,672 of a wave that owns the whole compute unit.
+
+A WCE cuts each granule's data into bursts at every 4 KB boundary and at the granule's end, and read bursts also at 16 beats. A write burst therefore has at most 32 beats, and each read burst needs one relocation entry. A register-file granule is 1 or 2 write bursts and 2 or 3 read bursts, a scratchpad granule 1 or 2 of either. The header is a burst of one beat.
+
+When a WCE starts a granule on save, it pushes an entry with the granule's burst count into its free queue. Each OKAY write response of its ID decrements the oldest entry (responses of one ID arrive in order), and an entry that reaches zero and is not the header's is freed: the map entry is cleared and a FREE event is sent. Because the count is loaded before the first burst, a stalled read port cannot bring it to zero early.
+
+Arbitration
+-----------
+
+The sequencer grants bursts one at a time, round robin over the WCEs that have one ready, in save and restore alike. A burst that ends on the first half of a register-file line is followed by the same WCE's next burst, because its second half is already in flight (save) or must follow it into the half register (restore). Table accesses (maps, relocation, state) go through one port of ``pce_reg_port`` and are granted to one WCE at a time, ahead of the register port.
+
+Commands, waves and the drain
+-----------------------------
+
+The sequencer takes a command from the queue, gives the selected wave slots to free WCEs in ascending order, and sends DONE when every WCE is idle and nothing is outstanding on any port. On save a WCE reads the wave state entry and, when it is valid, the barrier entry, gets the owner masks from the scanner, sends the header burst, and then walks the masks with a find-first. On resume it reads the header, writes the state entries, and then walks the header's masks, reading the relocation entry of each granule before its first burst.
+
+At the first error the sequencer stops granting and stops freeing. Bursts already granted complete, their reads included. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
+
+Unit interfaces
+---------------
+
+All signals are synchronous to ``clk``, and every unit has one register stage of its own on the internal reset ``rst`` (active high). A valid/ready pair follows the rule of the interface note. Pulses last one cycle.
+
+Sequencer to staging control:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``sv_valid``, ``sv_ready``
+     - save burst grant, taken when both are high
+   * - ``sv_src[1:0]``
+     - 0 header, 1 rf, 2 sp
+   * - ``sv_beat[10:0]``
+     - first source beat: rf line x 2 + half, or sp line
+   * - ``sv_beats[5:0]``
+     - 1 to 32
+   * - ``hdr_wdata[255:0]``
+     - header words 4 to 7, held from the grant until ``sv_hdr_taken``
+   * - ``sv_hdr_taken``
+     - pulse from the staging control when the header line is written
+   * - ``rs_valid``, ``rs_ready``
+     - restore burst reservation
+   * - ``rs_space``
+     - 0 rf, 1 sp
+   * - ``rs_beat[10:0]``
+     - first destination beat: rf line x 2 + half, or sp line
+   * - ``rs_beats[4:0]``
+     - 1 to 16
+   * - ``stg_save_idle``, ``stg_restore_idle``
+     - no line reserved or held, no read outstanding, no port register holding data
+   * - ``sv_ecc_fatal``, ``rs_ecc_fatal``
+     - pulse on a staging read with an uncorrectable word
+
+Staging control and lanes to the AXI manager:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``w_beat_valid``, ``w_beat_bad``
+     - from the staging control at S2
+   * - ``w_beat_data[511:0]``
+     - word ``k`` from lane ``k``'s S2 register
+   * - ``w_credit``
+     - pulse from the AXI manager when a beat leaves the W FIFO
+
+AXI manager to the lanes, staging control and sequencer (all from the R port register, E0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``rd_beat_valid``, ``rd_beat_last``, ``rd_beat_header``
+     - an R beat was taken; last of its burst; it is a header beat
+   * - ``rd_beat_wce[2:0]``, ``rd_beat_resp[1:0]``
+     - the WCE of a header beat, and the beat's response
+   * - ``rd_beat_data[511:0]``
+     - word ``k`` to lane ``k``
+   * - ``hdr_rdata[255:0]``
+     - lanes 4 to 7's station registers, to the sequencer
+
+Sequencer and AXI manager:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``aw_valid``, ``aw_ready``, ``aw_addr[47:0]``, ``aw_len[7:0]``, ``aw_id[3:0]``
+     - a write burst, in grant order; the AXI manager queues AW and the burst length for W
+   * - ``ar_valid``, ``ar_ready``, ``ar_addr[47:0]``, ``ar_len[7:0]``, ``ar_header``, ``ar_wce[2:0]``
+     - a read burst; header and WCE go into the read tag queue
+   * - ``b_valid``, ``b_id[3:0]``, ``b_resp[1:0]``
+     - a write response was taken
+
+Staging control and lanes (broadcast; ``k`` is the lane index):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``sv_wen``, ``sv_waddr[6:0]``, ``sv_wsel[1:0]``
+     - save write: 0 rf first half (word ``k`` of the rf port register), 1 rf second half (word ``k+8``, held), 2 sp port register, 3 header
+   * - ``sv_ren``, ``sv_raddr[6:0]``
+     - save read (S0)
+   * - ``rf_rdata_take``, ``sp_rdata_take``
+     - enable of the lanes' rf and sp read data port registers (the registered ready)
+   * - ``rs_wen``, ``rs_waddr[6:0]``
+     - restore write from the station (E2)
+   * - ``rs_ren``, ``rs_raddr[6:0]``
+     - restore read (E3)
+   * - ``rs_advance``
+     - stages E3 to E6 move
+   * - ``rs_e5_kind[1:0]``, ``rs_e6_kind[1:0]``
+     - 0 none, 1 rf first half, 2 rf second half, 3 sp
+   * - ``flip_lane[2:0]``, ``flip_mask[63:0]``, ``sv_flip``, ``rs_flip``
+     - error injection for the next write of each buffer
+   * - ``chk_wr_sv[7:0]``, ``chk_wr_rs[7:0]``
+     - lane to lane C: the check byte being written
+   * - ``chk_rd_sv[63:0]``, ``chk_rd_rs[63:0]``
+     - lane C to the lanes: the check word read; lane ``k`` takes byte ``k``
+   * - ``sv_single``, ``sv_double``, ``rs_single``, ``rs_double``
+     - lane flags at S2 and E5, collected by the staging control
+
+Sequencer and register port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``cfg_base[47:6]``, ``cfg_pitch[11:0]``
+     - record base and pitch
+   * - ``busy``
+     - a command runs; table and configuration writes from the register port are ignored
+   * - ``tbl_req``, ``tbl_we``, ``tbl_sel[2:0]``, ``tbl_index[5:0]``, ``tbl_wdata[38:0]``
+     - engine access: 0 rf map, 1 sp map, 2 relocation rf, 3 relocation sp, 4 wave state, 5 barrier
+   * - ``tbl_ack``, ``tbl_rdata[38:0]``, ``tbl_err``
+     - two cycles after ``tbl_req``, always, with corrected data and the uncorrectable flag
+   * - ``rf_map_alloc[63:0]``, ``rf_map_owner[319:0]``, ``sp_map_alloc[63:0]``, ``sp_map_owner[319:0]``
+     - the maps, to the scanner
+   * - ``ecc_corr_inc[1:0]``, ``ecc_uncorr_inc[1:0]``
+     - from the staging control, one bit for each buffer
+   * - ``inj_*``
+     - the ERR_INJECT fields to the staging control, and ``inj_taken`` back
+
+Sequencer and command port: ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]`` from the command queue, and ``evt_valid``, ``evt_ready``, ``evt_data[63:0]`` into the event queue (4 entries).
+
+Reset
+-----
+
+``pce_reset_ctrl`` samples ``rst_n`` in two registers at the east end, and every unit, each lane included, registers the result once more as its own ``rst``. The block therefore enters reset three edges after ``rst_n`` is first seen low. The minimum assertion of four cycles gives every register at least one cycle of ``rst``. All control registers reset synchronously. Data registers, the staging macros and the small macros do not, because every use of them is qualified by a valid bit that does reset. Clock gates of reset registers are enabled while ``rst`` is high. Ready and valid outputs are reset low and rise in the cycle after ``rst`` ends.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, in 16 chains stitched by location, and ``scan_en`` is buffered as a tree. Wide registers are held by ``pce_clock_gate``, an ICG cell whose SE pin is tied to ``scan_en``. In each lane one gate holds each of the rf read port register, the sp read port register, the rf second-half register, the restore station, and the restore stages E4 to E6. Synthesis may gate other enabled registers.
+
+Testbench partners
+------------------
+
+The figures of the workload run are taken with these partner models: rf and sp read data two cycles after the request transfer, every ready high, AW and AR taken in the cycle they are offered, the first R beat 16 cycles after its AR and the rest every cycle, and each B response 8 cycles after its burst's last W beat.
+
+Cell estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - 8 lanes and the check lane
+     - 26,000
+   * - AXI manager with port registers and an 8 x 513-bit W FIFO
+     - 8,000
+   * - 4 WCEs
+     - 6,000
+   * - sequencer, scanner, staging control
+     - 4,000
+   * - register and command ports, granule maps, small-macro codecs
+     - 4,000
+   * - total
+     - about 48,000
+
+Each WCE is about 1,500 cells. ``NUM_WCE`` is set after the first synthesis, within 2 to 6, to come nearest 48,000. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
