@@ -1,0 +1,58 @@
+# CLOCK
+create_clock -name clk -period 937 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+
+# MODE
+# Functional mode holds scan_en low. The flow sets SCAN_EN_FREE to leave it free, so that repair also sees the shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # scan_en is held low in functional operation, which turns every scan flop and clock gate into its capture form
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The staging, relocation and state macros ship a typical view only, so they get 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
+
+# DRIVERS AND LOADS
+set rf_sp_inputs [get_ports {rf_* sp_*} -filter "direction == input"]
+set rf_sp_outputs [get_ports {rf_* sp_*} -filter "direction == output"]
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set east_inputs [get_ports {cmd_* reg_* scan_* rst_n} -filter "direction == input"]
+set east_outputs [get_ports {cmd_* reg_* scan_*} -filter "direction == output"]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $rf_sp_inputs
+set_load 4 $rf_sp_outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $axi_inputs
+set_load 8 $axi_outputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $east_inputs
+set_load 4 $east_outputs
+
+# PORT DELAYS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# register file and scratchpad, abutting on the north and south edges
+set_input_delay {*}$outside -max 375 $rf_sp_inputs
+set_input_delay {*}$outside -min 0 $rf_sp_inputs
+set_output_delay {*}$outside -max 375 $rf_sp_outputs
+set_output_delay {*}$outside -min 0 $rf_sp_outputs
+
+# AXI4 manager on the west edge
+set_input_delay {*}$outside -max 515 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 515 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs
+
+# commands, register port, reset and scan on the east edge
+set_input_delay {*}$outside -max 470 $east_inputs
+set_input_delay {*}$outside -min 0 $east_inputs
+set_output_delay {*}$outside -max 470 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
