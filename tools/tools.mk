@@ -1,0 +1,48 @@
+# TOOLS
+SYNTHESIS_TOOL = gatesyn
+PNR_TOOL = laypnr
+SIMULATOR = poppy
+EQUIVALENCE_TOOL = eqcheck
+
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x28.lib $(LIB_DIR)/fakeram_32x46.lib
+
+# An SDC that names nothing only warns in the router, so its log is searched for those warnings.
+UNMATCHED_CONSTRAINT = ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
+
+# SYNTHESIS
+# $(1): file that lists the RTL, $(2): output folder
+define run_synthesis
+	mkdir -p $(2)
+	TOP=$(DESIGN) SYNTH_DIR=$(2) RTL_LIST=$(1) SDC=$(FUNC_SDC) THREADS=$(THREADS) NUM_WCE=$(NUM_WCE) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(2)/results.txt
+endef
+
+# PLACE AND ROUTE
+# $(1): stage script, $(2): log. The stage reads its inputs from the environment.
+define run_pnr
+	$(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	if grep -E '$(UNMATCHED_CONSTRAINT)' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
+endef
+
+# PICTURE
+# The router draws none, so OpenROAD renders the DEF. $(1): DEF, $(2): PNG
+define run_image
+	IN_DEF=$(1) IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(2).log 2>&1 \
+		|| { tail -20 $(2).log; exit 1; }
+	test -s $(2)
+endef
+
+# EQUIVALENCE
+# $(1): netlist, $(2): file that lists the RTL, $(3): stages of synthesis, $(4): work folder
+define run_equivalence
+	python3 tools/equiv.py --top $(DESIGN) --netlist $(1) --rtl $(2) --stages $(3) --work $(4) \
+		--threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+	tail -1 $(4).log
+endef
