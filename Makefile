@@ -1,0 +1,87 @@
+include flow/config.mk
+include tools/tools.mk
+
+BUILD ?= build/flow
+RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+export FLOW_DIR = flow
+export THREADS DIE_WIDTH DIE_HEIGHT
+
+.PHONY: synth floorplan place image equiv early check signoff-rtl ci clean FORCE
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+image: runs/$(DESIGN)_place.png
+equiv: $(BUILD)/equiv.pass
+
+# STAMPS
+# A stage runs again when the content of its inputs changes, not their dates. Its stamp holds their
+# hashes and the settings, and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+TCL_COMMON = flow/platform.tcl flow/settings.tcl flow/checks.tcl
+
+# SYNTHESIS
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,NUM_WCE=$(NUM_WCE))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL"; exit 1; }
+	mkdir -p $(BUILD)/synth
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
+	$(call run_synthesis,$(BUILD)/rtl.f,$(BUILD)/synth)
+
+# FLOORPLAN
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< $(FUNC_SDC) $(TCL_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
+	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+
+# PLACEMENT
+$(BUILD)/place.stamp: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(TCL_COMMON) flow/place.tcl flow/scan_stitch.tcl,)
+
+$(BUILD)/2_place.odb: $(BUILD)/place.stamp
+	IN_DB=$(BUILD)/1_floorplan.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/place.tcl,$(BUILD)/2_place.log)
+	cat $(BUILD)/2_place.slack.txt
+
+runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
+	mkdir -p runs
+	$(call run_image,$(BUILD)/2_place.def,$@)
+
+# EQUIVALENCE
+# The placed netlist, with scan and repair, against the RTL in functional mode.
+$(BUILD)/equiv.stamp: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$(BUILD)/2_place.v $(RTL_FILES) tools/equiv.py,)
+
+$(BUILD)/equiv.pass: $(BUILD)/equiv.stamp
+	rm -f $@
+	$(call run_equivalence,$(BUILD)/2_place.v,$(BUILD)/rtl.f,$(BUILD)/synth/stages,$(BUILD)/equiv)
+	touch $@
+
+# CHECKS
+early: $(BUILD)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
+
+check: $(BUILD)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/settings.tcl --config flow/config.mk
+	python3 scripts/check_vt_mix.py --def $(BUILD)/2_place.def
+
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: signoff-rtl place equiv early check
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set out $::env(OUT_DIR)
+
+# DESIGN
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+
+# FIRST PLACEMENT
+# A placement by wire length alone, only to give the scan flops their places for stitching.
+global_placement -density $placement_density
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+check_constraints
+
+# PORT BUFFERS AND SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, so a fan-out limit has repair build it into a tree.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+set_max_fanout $scan_max_fanout [current_design]
+repair_design
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $placement_density -skip_initial_place
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out/2_place.slack.txt
+report_tns -digits 1 >> $out/2_place.slack.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $out/2_place.paths.txt
+report_design_area >> $out/2_place.slack.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+write_db $out/2_place.odb
+write_def $out/2_place.def
+write_verilog $out/2_place.v

@@ -1,0 +1,27 @@
+# OUTLINE
+# The die comes from the make variables, and the core is the whole sites and rows inside its margin.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set core_sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
+set core_rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
+
+# MACRO BAND
+set west_block 40.0        ;# AXI manager and its pins
+set lane_pitch 27.0        ;# two 8.36 um macros and a 10.28 um channel, lanes abutting
+set lane_order {0 1 2 3 C 4 5 6 7}
+set macro_halo 1.0         ;# no cells this close to a macro edge
+set small_macro_gap 3.0    ;# between the stacked macros of the east block
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+
+# SCAN
+set scan_chains 16
+set scan_max_fanout 24
+
+# PLACEMENT
+set placement_density 0.62
