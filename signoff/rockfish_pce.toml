@@ -1,0 +1,39 @@
+include = "signoff/rockfish_pce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/rockfish_pce.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rockfish_pce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rockfish_pce_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot",
+         "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot"]
+reason = "the AXI manager issues only INCR bursts of 64-byte beats with fixed lock, cache and protection attributes, as the interface note states"
