@@ -1,0 +1,474 @@
+// AXI4 manager port with its write and read queues and the W skid FIFO.
+module pce_axi_manager (
+  input  logic         clk,
+  input  logic         rst_in,
+  input  logic         scan_en,
+
+  // WRITE BURSTS FROM THE SEQUENCER
+  input  logic         aw_valid,
+  output logic         aw_ready,
+  input  logic [47:0]  aw_addr,
+  input  logic [7:0]   aw_len,
+  input  logic [3:0]   aw_id,
+
+  // READ BURSTS FROM THE SEQUENCER
+  input  logic         ar_valid,
+  output logic         ar_ready,
+  input  logic [47:0]  ar_addr,
+  input  logic [7:0]   ar_len,
+  input  logic         ar_header,
+  input  logic [2:0]   ar_wce,
+
+  // WRITE RESPONSES TO THE SEQUENCER
+  output logic         b_valid,
+  output logic [3:0]   b_id,
+  output logic [1:0]   b_resp,
+
+  // SAVE BEATS FROM THE STAGING CONTROL AND LANES
+  input  logic         w_beat_valid,
+  input  logic         w_beat_bad,
+  input  logic [511:0] w_beat_data,
+  output logic         w_credit,
+
+  // RESTORE BEATS TO THE LANES, STAGING CONTROL AND SEQUENCER
+  output logic         rd_beat_valid,
+  output logic         rd_beat_last,
+  output logic         rd_beat_header,
+  output logic [2:0]   rd_beat_wce,
+  output logic [1:0]   rd_beat_resp,
+  output logic [511:0] rd_beat_data,
+
+  // AXI4 WRITE ADDRESS
+  output logic [3:0]   axi_awid,
+  output logic [47:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_awlock,
+  output logic [3:0]   axi_awcache,
+  output logic [2:0]   axi_awprot,
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+
+  // AXI4 WRITE DATA
+  output logic [511:0] axi_wdata,
+  output logic [63:0]  axi_wstrb,
+  output logic         axi_wlast,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+
+  // AXI4 WRITE RESPONSE
+  input  logic [3:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+
+  // AXI4 READ ADDRESS
+  output logic [3:0]   axi_arid,
+  output logic [47:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [2:0]   axi_arsize,
+  output logic [1:0]   axi_arburst,
+  output logic         axi_arlock,
+  output logic [3:0]   axi_arcache,
+  output logic [2:0]   axi_arprot,
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+
+  // AXI4 READ DATA
+  input  logic [3:0]   axi_rid,
+  input  logic [511:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast,
+  input  logic         axi_rvalid,
+  output logic         axi_rready
+);
+
+  localparam int AW_DEPTH = 2;
+  localparam int AR_DEPTH = 2;
+  localparam int LENGTH_DEPTH = 8;
+  localparam int WFIFO_DEPTH = 8;
+  localparam int TAG_DEPTH = 16;
+
+  localparam int AW_PTR_BITS = $clog2(AW_DEPTH);
+  localparam int AR_PTR_BITS = $clog2(AR_DEPTH);
+  localparam int LENGTH_PTR_BITS = $clog2(LENGTH_DEPTH);
+  localparam int WFIFO_PTR_BITS = $clog2(WFIFO_DEPTH);
+  localparam int TAG_PTR_BITS = $clog2(TAG_DEPTH);
+
+  localparam logic [AW_PTR_BITS:0]     AW_FULL = (AW_PTR_BITS+1)'(AW_DEPTH);
+  localparam logic [AR_PTR_BITS:0]     AR_FULL = (AR_PTR_BITS+1)'(AR_DEPTH);
+  localparam logic [LENGTH_PTR_BITS:0] LENGTH_FULL = (LENGTH_PTR_BITS+1)'(LENGTH_DEPTH);
+  localparam logic [WFIFO_PTR_BITS:0]  WFIFO_FULL = (WFIFO_PTR_BITS+1)'(WFIFO_DEPTH);
+  localparam logic [TAG_PTR_BITS:0]    TAG_FULL = (TAG_PTR_BITS+1)'(TAG_DEPTH);
+
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
+
+  // CONSTANT FIELDS
+  assign axi_awsize = 3'b110;
+  assign axi_awburst = 2'b01;
+  assign axi_awlock = 1'b0;
+  assign axi_awcache = 4'b0011;
+  assign axi_awprot = 3'b000;
+
+  assign axi_arid = 4'd0;
+  assign axi_arsize = 3'b110;
+  assign axi_arburst = 2'b01;
+  assign axi_arlock = 1'b0;
+  assign axi_arcache = 4'b0011;
+  assign axi_arprot = 3'b000;
+
+  // AW QUEUE
+  // aw_ready is a register because the sequencer sits at the far end of the strip.
+  // It is computed from the next fill level, so a full queue that empties in the same cycle still accepts.
+  logic [59:0]                 aw_entry [AW_DEPTH];  // id, len, addr
+  logic [AW_PTR_BITS-1:0] aw_write_ptr;
+  logic [AW_PTR_BITS-1:0] aw_read_ptr;
+  logic [AW_PTR_BITS:0]   aw_count;
+  logic [AW_PTR_BITS:0]   aw_count_next;
+  logic                        aw_push;
+  logic                        aw_pop;
+
+  logic [LENGTH_PTR_BITS:0] length_count;
+  logic [LENGTH_PTR_BITS:0] length_count_next;
+
+  assign aw_push = aw_valid && aw_ready;
+  assign aw_pop = (aw_count != 0) && (!axi_awvalid || axi_awready);
+  assign aw_count_next = aw_count + {{AW_PTR_BITS{1'b0}}, aw_push} - {{AW_PTR_BITS{1'b0}}, aw_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_write_ptr <= '0;
+      aw_read_ptr <= '0;
+      aw_count <= '0;
+      aw_ready <= 1'b0;
+    end else begin
+      if (aw_push) begin
+        aw_write_ptr <= aw_write_ptr + 1'b1;
+      end
+      if (aw_pop) begin
+        aw_read_ptr <= aw_read_ptr + 1'b1;
+      end
+      aw_count <= aw_count_next;
+      aw_ready <= (aw_count_next != AW_FULL) && (length_count_next != LENGTH_FULL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_push) begin
+      aw_entry[aw_write_ptr] <= {aw_id, aw_len, aw_addr};
+    end
+  end
+
+  // AW PORT REGISTER
+  logic aw_port_clk;
+
+  pce_clock_gate u_gate_aw (
+    .clk     (clk),
+    .enable  (aw_pop),
+    .scan_en (scan_en),
+    .gclk    (aw_port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_awvalid <= 1'b0;
+    end else if (!axi_awvalid || axi_awready) begin
+      axi_awvalid <= (aw_count != 0);
+    end
+  end
+
+  always_ff @(posedge aw_port_clk) begin
+    {axi_awid, axi_awlen, axi_awaddr} <= aw_entry[aw_read_ptr];
+  end
+
+  // W LENGTH QUEUE
+  // Burst lengths in AW order, pushed when the sequencer hands over the AW, so W never waits for the fabric's AW handshake.
+  logic [7:0]                      length_entry [LENGTH_DEPTH];
+  logic [LENGTH_PTR_BITS-1:0] length_write_ptr;
+  logic [LENGTH_PTR_BITS-1:0] length_read_ptr;
+  logic                            length_pop;
+
+  assign length_count_next = length_count + {{LENGTH_PTR_BITS{1'b0}}, aw_push} - {{LENGTH_PTR_BITS{1'b0}}, length_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      length_write_ptr <= '0;
+      length_read_ptr <= '0;
+      length_count <= '0;
+    end else begin
+      if (aw_push) begin
+        length_write_ptr <= length_write_ptr + 1'b1;
+      end
+      if (length_pop) begin
+        length_read_ptr <= length_read_ptr + 1'b1;
+      end
+      length_count <= length_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_push) begin
+      length_entry[length_write_ptr] <= aw_len;
+    end
+  end
+
+  // W INPUT REGISTER (S3)
+  logic         w_in_valid;
+  logic         w_in_bad;
+  logic [511:0] w_in_data;
+  logic         w_in_clk;
+
+  pce_clock_gate u_gate_w_in (
+    .clk     (clk),
+    .enable  (w_beat_valid),
+    .scan_en (scan_en),
+    .gclk    (w_in_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_in_valid <= 1'b0;
+    end else begin
+      w_in_valid <= w_beat_valid;
+    end
+  end
+
+  always_ff @(posedge w_in_clk) begin
+    w_in_bad <= w_beat_bad;
+    w_in_data <= w_beat_data;
+  end
+
+  // W SKID FIFO
+  // The staging control holds one credit per entry, so a beat at S3 always finds a free entry.
+  logic [512:0]                   wfifo_entry [WFIFO_DEPTH];  // bad, data
+  logic [WFIFO_PTR_BITS-1:0] wfifo_write_ptr;
+  logic [WFIFO_PTR_BITS:0]   wfifo_count;
+  logic                           wfifo_pop;
+
+  for (genvar i = 0; i < WFIFO_DEPTH; i++) begin : g_wfifo
+    logic         entry_clk;
+    logic [512:0] entry;
+
+    pce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (w_in_valid && (wfifo_write_ptr == i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {w_in_bad, w_in_data};
+    end
+
+    assign wfifo_entry[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wfifo_write_ptr <= '0;
+      wfifo_count <= '0;
+    end else begin
+      if (w_in_valid) begin
+        wfifo_write_ptr <= wfifo_write_ptr + 1'b1;
+      end
+      wfifo_count <= wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, w_in_valid} - {{WFIFO_PTR_BITS{1'b0}}, wfifo_pop};
+    end
+  end
+
+  // W PORT REGISTER
+  // The read pointer has one copy per 64-bit word, so no copy drives more than one word of the 8:1 mux.
+  // A beat waits in the FIFO until its burst length is known, which gives axi_wlast.
+  logic [WFIFO_PTR_BITS-1:0] wfifo_read_ptr [8];
+  logic [7:0]                     w_beat_count;
+  logic                           w_beat_last;
+  logic [7:0]                     w_strobe_word;
+  logic                           w_port_clk;
+
+  assign wfifo_pop = (wfifo_count != 0) && (length_count != 0) && (!axi_wvalid || axi_wready);
+  assign w_beat_last = (w_beat_count == length_entry[length_read_ptr]);
+  assign length_pop = wfifo_pop && w_beat_last;
+
+  pce_clock_gate u_gate_w_port (
+    .clk     (clk),
+    .enable  (wfifo_pop),
+    .scan_en (scan_en),
+    .gclk    (w_port_clk)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : g_w_word
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wfifo_read_ptr[k] <= '0;
+      end else if (wfifo_pop) begin
+        wfifo_read_ptr[k] <= wfifo_read_ptr[k] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge w_port_clk) begin
+      axi_wdata[64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
+      w_strobe_word[k] <= !wfifo_entry[wfifo_read_ptr[k]][512];
+    end
+
+    assign axi_wstrb[8*k +: 8] = {8{w_strobe_word[k]}};
+  end
+
+  always_ff @(posedge w_port_clk) begin
+    axi_wlast <= w_beat_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_wvalid <= 1'b0;
+      w_beat_count <= '0;
+      w_credit <= 1'b0;
+    end else begin
+      if (!axi_wvalid || axi_wready) begin
+        axi_wvalid <= wfifo_pop;
+      end
+      if (wfifo_pop) begin
+        w_beat_count <= w_beat_last ? 8'd0 : w_beat_count + 8'd1;
+      end
+      w_credit <= wfifo_pop;
+    end
+  end
+
+  // B PORT REGISTER AND STATION
+  // The responses cross the strip to the sequencer, so they pass one more register after the port.
+  logic       b_port_valid;
+  logic [3:0] b_port_id;
+  logic [1:0] b_port_resp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_bready <= 1'b0;
+      b_port_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      b_port_valid <= axi_bvalid && axi_bready;
+      b_valid <= b_port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_port_id <= axi_bid;
+    b_port_resp <= axi_bresp;
+    b_id <= b_port_id;
+    b_resp <= b_port_resp;
+  end
+
+  // AR QUEUE AND READ TAGS
+  logic [55:0]                 ar_entry [AR_DEPTH];  // len, addr
+  logic [AR_PTR_BITS-1:0] ar_write_ptr;
+  logic [AR_PTR_BITS-1:0] ar_read_ptr;
+  logic [AR_PTR_BITS:0]   ar_count;
+  logic [AR_PTR_BITS:0]   ar_count_next;
+  logic                        ar_push;
+  logic                        ar_pop;
+
+  logic [3:0]                   tag_entry [TAG_DEPTH];  // header, wce
+  logic [TAG_PTR_BITS-1:0] tag_write_ptr;
+  logic [TAG_PTR_BITS-1:0] tag_read_ptr;
+  logic [TAG_PTR_BITS:0]   tag_count;
+  logic [TAG_PTR_BITS:0]   tag_count_next;
+  logic                         tag_pop;
+
+  assign ar_push = ar_valid && ar_ready;
+  assign ar_pop = (ar_count != 0) && (!axi_arvalid || axi_arready);
+  assign ar_count_next = ar_count + {{AR_PTR_BITS{1'b0}}, ar_push} - {{AR_PTR_BITS{1'b0}}, ar_pop};
+  assign tag_pop = axi_rvalid && axi_rready && axi_rlast;
+  assign tag_count_next = tag_count + {{TAG_PTR_BITS{1'b0}}, ar_push} - {{TAG_PTR_BITS{1'b0}}, tag_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_write_ptr <= '0;
+      ar_read_ptr <= '0;
+      ar_count <= '0;
+      tag_write_ptr <= '0;
+      tag_read_ptr <= '0;
+      tag_count <= '0;
+      ar_ready <= 1'b0;
+    end else begin
+      if (ar_push) begin
+        ar_write_ptr <= ar_write_ptr + 1'b1;
+        tag_write_ptr <= tag_write_ptr + 1'b1;
+      end
+      if (ar_pop) begin
+        ar_read_ptr <= ar_read_ptr + 1'b1;
+      end
+      if (tag_pop) begin
+        tag_read_ptr <= tag_read_ptr + 1'b1;
+      end
+      ar_count <= ar_count_next;
+      tag_count <= tag_count_next;
+      ar_ready <= (ar_count_next != AR_FULL) && (tag_count_next != TAG_FULL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_push) begin
+      ar_entry[ar_write_ptr] <= {ar_len, ar_addr};
+      tag_entry[tag_write_ptr] <= {ar_header, ar_wce};
+    end
+  end
+
+  // AR PORT REGISTER
+  logic ar_port_clk;
+
+  pce_clock_gate u_gate_ar (
+    .clk     (clk),
+    .enable  (ar_pop),
+    .scan_en (scan_en),
+    .gclk    (ar_port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_arvalid <= 1'b0;
+    end else if (!axi_arvalid || axi_arready) begin
+      axi_arvalid <= (ar_count != 0);
+    end
+  end
+
+  always_ff @(posedge ar_port_clk) begin
+    {axi_arlen, axi_araddr} <= ar_entry[ar_read_ptr];
+  end
+
+  // R PORT REGISTER (E0)
+  logic r_port_clk;
+
+  pce_clock_gate u_gate_r (
+    .clk     (clk),
+    .enable  (axi_rvalid),
+    .scan_en (scan_en),
+    .gclk    (r_port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_rready <= 1'b0;
+      rd_beat_valid <= 1'b0;
+    end else begin
+      axi_rready <= 1'b1;
+      rd_beat_valid <= axi_rvalid && axi_rready;
+    end
+  end
+
+  always_ff @(posedge r_port_clk) begin
+    rd_beat_data <= axi_rdata;
+    rd_beat_last <= axi_rlast;
+    rd_beat_resp <= axi_rresp;
+    {rd_beat_header, rd_beat_wce} <= tag_entry[tag_read_ptr];
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !(w_in_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
+  assert property (@(posedge clk) disable iff (rst) !(axi_rvalid && axi_rready && tag_count == 0));
+  assert property (@(posedge clk) disable iff (rst) !(axi_rvalid && axi_rready && axi_rid != 4'd0));
+
+endmodule
