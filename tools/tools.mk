@@ -32,10 +32,10 @@ define run_pnr
 endef
 
 # PICTURE
-# The router draws none, so OpenROAD renders the DEF. $(1): DEF, $(2): PNG
+# The router draws none, so OpenROAD renders the DEF. $(1): DEF, $(2): PNG, $(3): log
 define run_image
-	IN_DEF=$(1) IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(2).log 2>&1 \
-		|| { tail -20 $(2).log; exit 1; }
+	IN_DEF=$(1) IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(3) 2>&1 \
+		|| { tail -20 $(3); exit 1; }
 	test -s $(2)
 endef
 
