@@ -56,7 +56,7 @@ $(BUILD)/2_place.odb: $(BUILD)/place.stamp
 
 runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
 	mkdir -p runs
-	$(call run_image,$(BUILD)/2_place.def,$@)
+	$(call run_image,$(BUILD)/2_place.def,$@,$(BUILD)/image.log)
 
 # EQUIVALENCE
 # The placed netlist, with scan and repair, against the RTL in functional mode.
