@@ -37,9 +37,9 @@ module pce_reg_port (
   output logic         inj_armed,
   output logic         inj_buffer,
   output logic [2:0]   inj_lane,
-  output logic         inj_second_en,
-  output logic [5:0]   inj_second,
-  output logic [5:0]   inj_first,
+  output logic         inj_second_enable,
+  output logic [5:0]   inj_second_bit,
+  output logic [5:0]   inj_first_bit,
   input  logic         inj_taken
 );
 
@@ -144,16 +144,16 @@ module pce_reg_port (
       inj_armed <= 1'b0;
       inj_buffer <= 1'b0;
       inj_lane <= '0;
-      inj_second_en <= 1'b0;
-      inj_second <= '0;
-      inj_first <= '0;
+      inj_second_enable <= 1'b0;
+      inj_second_bit <= '0;
+      inj_first_bit <= '0;
     end else if (direct_write && (direct_index == REG_ERR_INJECT)) begin
       inj_armed <= wdata_in[31];
       inj_buffer <= wdata_in[30];
       inj_lane <= wdata_in[26:24];
-      inj_second_en <= wdata_in[22];
-      inj_second <= wdata_in[21:16];
-      inj_first <= wdata_in[5:0];
+      inj_second_enable <= wdata_in[22];
+      inj_second_bit <= wdata_in[21:16];
+      inj_first_bit <= wdata_in[5:0];
     end else if (inj_taken) begin
       inj_armed <= 1'b0;
     end
@@ -466,7 +466,7 @@ module pce_reg_port (
         REG_PITCH:           direct_rdata = {20'd0, cfg_pitch};
         REG_ECC_CORRECTED:   direct_rdata = {16'd0, ecc_corrected};
         REG_ECC_UNCORRECTED: direct_rdata = {16'd0, ecc_uncorrected};
-        REG_ERR_INJECT:      direct_rdata = {inj_armed, inj_buffer, 3'd0, inj_lane, 1'd0, inj_second_en, inj_second, 10'd0, inj_first};
+        REG_ERR_INJECT:      direct_rdata = {inj_armed, inj_buffer, 3'd0, inj_lane, 1'd0, inj_second_enable, inj_second_bit, 10'd0, inj_first_bit};
         default:             ;
       endcase
     end
