@@ -333,6 +333,54 @@ Scan and clock gating
 
 Every flop is a scan flop, in 16 chains stitched by location, and ``scan_en`` is buffered as a tree. Wide registers are held by ``pce_clock_gate``, an ICG cell whose SE pin is tied to ``scan_en``. In each lane one gate holds each of the rf read port register, the sp read port register, the rf second-half register, the restore station, and the restore stages E4 to E6. Synthesis may gate other enabled registers.
 
+Floorplan
+---------
+
+The block fills a strip between the register file on the north edge and the scratchpad on the south edge. Data flows north-south through the lanes and east-west along the bands, so the floorplan follows the lanes.
+
+- The 18 staging macros stand in a band across the middle of the strip, two per lane. In a lane the restore macro is mirrored (MY) on the west and the save macro stays R0 on the east, so both pin edges face a channel of about 10 um between them. The lane pitch is 2 x 8.36 + 10, about 27 um, because the back-to-back macro edges have no pins.
+- Lane order from west to east is 0, 1, 2, 3, C, 4, 5, 6, 7. Each lane sits between its register-file bank and its scratchpad bank, and lane C is in the middle because every lane exchanges check bytes with it.
+- A north band of about 22 um holds the rf port registers of each lane and carries the save data west to the W FIFO. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
+- The west block, about 40 um wide, holds the AXI manager and its 1,257 pins on M4 and M6. The east block, about 50 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
+- Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C. Commands, the register port, scan and ``rst_n`` are on the east edge, and ``clk`` at the centre of the south edge.
+
+The first outline is 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. It is fixed at RTL freeze so that the scan-inserted netlist fills 46% of the core (cells and macros), and it never grows after that.
+
+Clock tree
+----------
+
+The root is the ``clk`` pin at the centre of the south edge. It drives a trunk in each band with a tap for each lane. Port registers lie along all four edges, and every port-register group sits at the same depth below its tap, gated or not, so that all stay within 47 ps (5% of the period) of the mean arrival. The macros' clock pins are clocked about 40 ps ahead of the registers around them as a planned offset, because their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold. The HB delay cells are allowed for hold repair.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. Straps on M5 and M6 also join the macros' M4 supply pins, and straps on M8 and M9 are the block's supply pins. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views).
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget (ps)
+   * - period less setup uncertainty
+     - 937 - 28 = 909
+   * - rf or sp input to its port register
+     - 909 - 375 = 534
+   * - AXI input to its port register
+     - 909 - 515 = 394
+   * - command, register port and reset inputs
+     - 909 - 470 = 439
+   * - staging macro read to the E4 or S1 register
+     - 240 derated access, about 600 left for the check word and syndrome
+   * - lane to lane C and back
+     - up to 110 um, inside one cycle
+   * - west block to lane 7 (R data, W data)
+     - about 280 um, one station
+
+In scan shift the clock is 10 ns and every port has 2 ns outside, so shift paths are bound by hold alone.
+
 Testbench partners
 ------------------
 

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it. A run named here that does not exist yet is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-cycle drop of a write-port ready during a full-rate restore loses a line, because a registered credit sees it a cycle late and the next macro read replaces the held data.
+     - high
+     - The raw ready drives the clock gates of restore stages E3 to E6 and the read pointer in every lane, so a stalled macro reads its line again. No skid buffer on the write ports.
+     - bench run ``test=backpressure``
+   * - R2
+     - Bursts cross 4 KB boundaries: a 12,352-byte pitch puts about 45 crossing bursts in each full-CU save.
+     - high
+     - Each WCE cuts bursts at every 4 KB boundary and at each granule's end.
+     - bench AXI model asserts every burst; ``test=workload`` uses the 12,352-byte pitch
+   * - R3
+     - Restore data of different IDs returns out of order or interleaved, so lines land under the wrong destination.
+     - high
+     - Every read carries ARID 0, so data returns in request order.
+     - bench AXI model reorders across IDs; ``test=workload``, ``test=partial``
+   * - R4
+     - A reset or an error in mid-traffic leaves AXI transactions open, with W beats owed and responses landing later.
+     - high
+     - ``rst_n`` also resets the interface partners. An error stops new grants, finishes every granted burst and takes every response before the ERROR event.
+     - ``test=reset``, ``test=axi_error``
+   * - R5
+     - A range's outstanding-write count reaches zero while a read port stalls in mid-range, so the range is freed early.
+     - medium
+     - The free queue entry is loaded with the granule's burst count before its first burst.
+     - ``test=stall_read`` (300 cycles of ``sp_rreq_ready`` low)
+   * - R6
+     - A pitch register in units of 16 bytes cannot describe a record over 65,520 bytes.
+     - medium
+     - PITCH holds pitch/64 in 12 bits, a 5 x 12 product shifted by 6, up to 262,080 bytes.
+     - ``test=big_record``
+   * - R7
+     - An east block of 30 um cannot hold the control logic and four macros below 93% density.
+     - high
+     - Lanes at about 27 um pitch, east block about 50 um, staging control over lane C.
+     - floorplan check, density by region at global placement (planned)
+   * - R8
+     - Hold at FF into the macros and on shift paths needs thousands of buffers that the estimate lacked.
+     - medium
+     - Macros clocked about 40 ps ahead of their flops, HB delay cells allowed, hold buffers reported apart.
+     - hold repair count after the clock tree (planned)
+   * - R9
+     - Port registers behind clock gates arrive 35 to 80 ps later than ungated ones, outside the 47 ps window.
+     - medium
+     - Every port-register group at the same depth below its lane tap, checked at SS and FF after the tree.
+     - port skew script after the clock tree (planned), sign-off ``clocks``
+   * - R10
+     - The west cut carries about 1,220 wires, 83% of the bands' capacity.
+     - medium
+     - Through parts of R and W also on M6 over the macro band, ``axi_wstrb`` and ``axi_wlast`` made in the west block.
+     - global-route congestion at the west cut (planned)
+   * - R11
+     - With 32-beat read bursts the restore buffer sustains full rate only to about 90 cycles of fabric latency.
+     - low
+     - Read bursts of at most 16 beats.
+     - ``test=latency`` (100-cycle read latency)
+   * - S1
+     - A restore line released at its first macro read can be overwritten by a new burst while a long write-port stall keeps it unread at E4.
+     - high
+     - A restore line is released only when E4 captures it.
+     - ``test=backpressure`` (full buffer, stall longer than the read latency)
+   * - S2
+     - A read burst that spans two granules gets one relocation, so its tail lands in the wrong granule.
+     - high
+     - Read bursts are also cut at every granule end, so each has one relocation entry.
+     - ``test=partial`` (scattered relocation, records off 4 KB boundaries)
+   * - S3
+     - Another WCE's burst between the two halves of a register-file line split at 4 KB puts W beats in the wrong records and joins the wrong halves on restore.
+     - high
+     - A burst ending on the first half of a line is followed by the same WCE's next burst, on save and on restore.
+     - ``test=split_line``
+   * - S4
+     - The drain can owe W beats whose register-file reads were never issued, so it never ends.
+     - medium
+     - A burst is granted whole: the drain finishes its reads as well as its W beats. No filler beats are needed.
+     - ``test=axi_error`` (error while another WCE's burst is only partly read)
