@@ -1,6 +1,22 @@
 {
   "top": "rockfish_pce",
-  "files": [],
+  "files": ["rtl/pce_secded_enc.sv",
+            "rtl/pce_secded_dec.sv",
+            "rtl/pce_clock_gate.sv",
+            "rtl/pce_rf2p_128x64.sv",
+            "rtl/pce_ram_64x28.sv",
+            "rtl/pce_ram_32x46.sv",
+            "rtl/pce_reset_ctrl.sv",
+            "rtl/pce_axi_manager.sv",
+            "rtl/pce_lane.sv",
+            "rtl/pce_check_lane.sv",
+            "rtl/pce_staging_ctrl.sv",
+            "rtl/pce_wce.sv",
+            "rtl/pce_scanner.sv",
+            "rtl/pce_sequencer.sv",
+            "rtl/pce_cmd_port.sv",
+            "rtl/pce_reg_port.sv",
+            "rtl/rockfish_pce.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.937, "target_ns": 0.937}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
