@@ -42,6 +42,20 @@ report_worst_slack -max -digits 1 > $out/2_place.slack.txt
 report_tns -digits 1 >> $out/2_place.slack.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $out/2_place.paths.txt
 report_design_area >> $out/2_place.slack.txt
+
+# Worst endpoints with their start points and the number of cells on the path.
+set worst [open $out/2_place.worst.txt w]
+puts $worst "slack_ps cells startpoint endpoint"
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+    set cells 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} { incr cells }
+    }
+    puts $worst [format "%.1f %d %s %s" [get_property $path slack] $cells \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $worst
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
