@@ -25,7 +25,9 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
 # SLVT costs leakage, so it counts as 30% larger than its LVT twin and is taken only on late paths.
-set_layout_estimate -figures {leak_price 0.3}
+# The port budgets count from the mean clock arrival at the registers, not from the clock pin, so inputs gain
+# nothing from the depth of the tree: the estimate gets a tree of no latency, and the uncertainty stands for skew.
+set_layout_estimate -figures {leak_price 0.3 latency 0 latency_growth 0}
 set_thread_count $::env(THREADS)
 
 # REGISTERS
