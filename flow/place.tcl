@@ -28,6 +28,13 @@ repair_design
 global_placement -timing_driven -density $placement_density -skip_initial_place
 estimate_parasitics -placement
 repair_design
+
+detailed_placement
+
+# SETUP REPAIR
+# Setup is repaired against ideal clocks so that the tree starts from a netlist near the period. It runs on the
+# legal placement, because a repair on the global placement came back to the timing from before it once legalized.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
