@@ -8,8 +8,9 @@ import sys
 
 LANE_ORDER = ["0", "1", "2", "3", "C", "4", "5", "6", "7"]
 SCAN_CHAINS = 16
-UTILIZATION_CEILING = 56.0   # 46% of scan netlist and macros at freeze, plus up to 10 points of taps and repair
-REGION_DENSITY_CEILING = 70.0
+FROZEN_UTILIZATION = 46.0    # scan netlist and macros over the core, once the outline is frozen
+FROZEN_TOLERANCE = 1.0
+REGION_DENSITY_CEILING = 70.0   # cells over the free area of a region at placement
 CLOCK_PIN_WINDOW = 10.0      # um either side of the south edge's centre
 
 
@@ -83,7 +84,7 @@ def parse_section(design, section, body):
                 "x": int(placement.group(2)) if placement else None,
                 "y": int(placement.group(3)) if placement else None,
                 "orient": placement.group(4) if placement else None,
-                "source": "DIST" if "+ SOURCE DIST" in statement else "",
+                "source": (re.search(r"\+ SOURCE (\w+)", statement) or [None, ""])[1],
             }
         elif section == "PINS":
             name = words[1]
@@ -213,18 +214,31 @@ def main():
         faults.append(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
 
     # UTILIZATION
-    core_area = (die[2] - die[0] - 2 * float(settings["core_margin"])) * (die[3] - die[1] - 2 * float(settings["core_margin"]))
-    cell_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components.values())
-    utilization = 100 * cell_area / core_area
-    print(f"utilization: {utilization:.1f}% of {core_area:.0f} um2 (cells, taps and macros)")
-    if utilization > UTILIZATION_CEILING:
-        faults.append(f"utilization {utilization:.1f}% is over {UTILIZATION_CEILING}%")
-    west_edge = die[0] + float(settings["core_margin"])
+    # The scan netlist is what synthesis and the scan swap made: no taps (SOURCE DIST) and no cells of repair
+    # and port buffering (SOURCE TIMING).
+    margin = float(settings["core_margin"])
+    core_width = int((die[2] - die[0] - 2 * margin) / float(settings["site_width"])) * float(settings["site_width"])
+    core_height = int((die[3] - die[1] - 2 * margin) / float(settings["row_height"])) * float(settings["row_height"])
+    core_area = core_width * core_height
+
+    def area(item):
+        return sizes[item["master"]][0] * sizes[item["master"]][1]
+
+    placed_area = sum(area(item) for item in components.values())
+    scan_area = sum(area(item) for item in components.values() if item["source"] not in ("DIST", "TIMING"))
+    scan_utilization = 100 * scan_area / core_area
+    frozen_width = scan_area / (FROZEN_UTILIZATION / 100) / core_height + 2 * margin
+    print(f"utilization: scan netlist and macros {scan_utilization:.1f}%, placed with taps and repair "
+          f"{100 * placed_area / core_area:.1f}%, of a {core_width:.2f} x {core_height:.2f} um core")
+    print(f"utilization: {FROZEN_UTILIZATION:.0f}% at this height needs a die {frozen_width:.1f} um wide")
+    if config.get("OUTLINE_FROZEN") == "yes" and abs(scan_utilization - FROZEN_UTILIZATION) > FROZEN_TOLERANCE:
+        faults.append(f"frozen outline holds the scan netlist at {scan_utilization:.1f}%, not {FROZEN_UTILIZATION:.0f}%")
+    west_edge = die[0] + margin
     regions = [("west block", west_edge, lane_span["0"][0])]
     regions += [(f"lane {lane}", lane_span[lane][0], lane_span[lane][1]) for lane in LANE_ORDER]
-    regions += [("east block", lanes_east, die[2] - float(settings["core_margin"]))]
+    regions += [("east block", lanes_east, west_edge + core_width)]
     for label, west, east in regions:
-        area = (east - west) * (die[3] - die[1] - 2 * float(settings["core_margin"]))
+        free = (east - west) * core_height
         used = 0.0
         for item in components.values():
             if item["x"] is None:
@@ -232,10 +246,10 @@ def main():
             width, height = sizes[item["master"]]
             overlap = max(0.0, min(east, item["x"] / dbu + width) - max(west, item["x"] / dbu))
             if item["master"].startswith("fake"):
-                area -= overlap * height
+                free -= overlap * height
             else:
                 used += overlap * height
-        density = 100 * used / area
+        density = 100 * used / free
         print(f"density: {label} {density:.1f}%")
         if density > REGION_DENSITY_CEILING:
             faults.append(f"{label} is {density:.1f}% full, over {REGION_DENSITY_CEILING}%")
