@@ -1,0 +1,518 @@
+import copy
+import dataclasses
+
+MASK64 = (1 << 64) - 1
+MASK48 = (1 << 48) - 1
+
+# STORAGE
+RF, SP = 0, 1
+LINES = 1024
+GRANULES = 64
+GRANULE_LINES = 16
+WAVE_SLOTS = 32
+BARRIERS = 32
+LINE_WORDS = (16, 8)
+GRANULE_BEATS = (32, 16)
+BEAT_BYTES = 64
+
+# COMMANDS AND EVENTS
+OP_PREEMPT = 1
+OP_RESUME = 2
+EVENT_FREE = 1
+EVENT_DONE = 2
+EVENT_ERROR = 3
+
+CAUSE_WRITE_SLVERR = 1
+CAUSE_WRITE_DECERR = 2
+CAUSE_READ_SLVERR = 3
+CAUSE_READ_DECERR = 4
+CAUSE_SAVE_ECC = 5
+CAUSE_RESTORE_ECC = 6
+CAUSE_RELOCATION = 7
+CAUSE_OPCODE = 8
+CAUSE_TABLE_ECC = 9
+
+RESP_OKAY = 0
+RESP_EXOKAY = 1
+RESP_SLVERR = 2
+RESP_DECERR = 3
+
+# REGISTER MAP
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_BASE_LO = 0x008
+REG_BASE_HI = 0x00C
+REG_PITCH = 0x010
+REG_ECC_CORRECTED = 0x014
+REG_ECC_UNCORRECTED = 0x018
+REG_ERR_INJECT = 0x01C
+REG_RF_MAP = 0x100
+REG_SP_MAP = 0x200
+REG_RELOC_RF = 0x300
+REG_RELOC_SP = 0x400
+REG_WAVE = 0x500
+REG_BARRIER = 0x600
+
+ID_VALUE = 0x50434501
+MAP_ALLOCATED = 1 << 5
+RELOC_VALID = 1 << 21
+STATE_BARRIER_VALID = 1 << 5
+STATE_MASK = (1 << 39) - 1
+ERR_INJECT_MASK = 0xC77F003F
+INJECT_ARMED = 1 << 31
+INJECT_RESTORE = 1 << 30
+INJECT_SECOND = 1 << 22
+
+
+def mix64(value):
+    z = (value + 0x9E3779B97F4A7C15) & MASK64
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+    return z ^ (z >> 31)
+
+
+def make_tag(epoch, space, line):
+    return ((epoch & 0xFF) << 12) | (space << 11) | (line & 0x3FF)
+
+
+def tag_line(tag):
+    return tag & 0x3FF
+
+
+def content_word(tag, word):
+    return mix64((tag << 4) | word)
+
+
+def line_words(tag, space):
+    return [content_word(tag, word) for word in range(LINE_WORDS[space])]
+
+
+def free_event(space, granule, wave):
+    return (EVENT_FREE << 60) | (space << 56) | (granule << 48) | (wave << 40)
+
+
+def done_event(opcode, mask):
+    return (EVENT_DONE << 60) | (opcode << 56) | mask
+
+
+def error_event(opcode, cause, wave, mask):
+    return (EVENT_ERROR << 60) | (opcode << 56) | (cause << 52) | (wave << 40) | mask
+
+
+def mask_bits(mask, width=64):
+    return [bit for bit in range(width) if (mask >> bit) & 1]
+
+
+def command_word(opcode, mask):
+    return (opcode << 60) | (mask & 0xFFFFFFFF)
+
+
+@dataclasses.dataclass(frozen=True)
+class Beat:
+    kind: str                  # header, rf or sp
+    wave: int
+    space: int = RF
+    granule: int = 0
+    tag: int = 0
+    half: int = 0
+    header: tuple = ()         # words 4 to 7
+
+    def words(self):
+        if self.kind == "header":
+            return [0, 0, 0, 0] + list(self.header)
+        if self.kind == "rf":
+            full = line_words(self.tag, RF)
+            return full[8 * self.half:8 * self.half + 8]
+        return line_words(self.tag, SP)
+
+
+@dataclasses.dataclass
+class LineWrite:
+    space: int
+    line: int
+    tag: int
+    wave: int
+    sequence: int
+    last_beat: int
+
+
+@dataclasses.dataclass
+class CommandResult:
+    command: int
+    opcode: int
+    mask: int
+    end_event: int
+    error: bool = False
+    cause: int = 0
+    writes: dict = dataclasses.field(default_factory=dict)
+    bad_beats: set = dataclasses.field(default_factory=set)
+    reads: dict = dataclasses.field(default_factory=dict)
+    forbidden_reads: set = dataclasses.field(default_factory=set)
+    frees: list = dataclasses.field(default_factory=list)
+    free_candidates: set = dataclasses.field(default_factory=set)
+    lines: list = dataclasses.field(default_factory=list)
+    maps_before: tuple = ()
+
+
+class ModelError(Exception):
+    pass
+
+
+class RockfishPce:
+    def __init__(self):
+        self.base = 0
+        self.pitch = 0
+        self.ecc_corrected = 0
+        self.ecc_uncorrected = 0
+        self.err_inject = 0
+        self.maps = [[0] * GRANULES, [0] * GRANULES]
+        # reset does not clear the tables, so they are unknown until software writes them
+        self.reloc = [[None] * GRANULES, [None] * GRANULES]
+        self.wave_state = [[None, None] for _ in range(WAVE_SLOTS)]
+        self.barrier_state = [[None, None] for _ in range(BARRIERS)]
+        self.lines = [[make_tag(0, space, line) for line in range(LINES)] for space in (RF, SP)]
+        self.memory = {}
+        self.busy = False
+        self.commands = 0
+
+    # RESET
+
+    def reset(self):
+        self.base = 0
+        self.pitch = 0
+        self.ecc_corrected = 0
+        self.ecc_uncorrected = 0
+        self.err_inject = 0
+        self.maps = [[0] * GRANULES, [0] * GRANULES]
+        self.busy = False
+
+    # REGISTER PORT
+
+    def reg_write(self, address, data):
+        address &= 0xFFC
+        data &= 0xFFFFFFFF
+        if address == REG_ECC_CORRECTED:
+            self.ecc_corrected = 0
+            return
+        if address == REG_ECC_UNCORRECTED:
+            self.ecc_uncorrected = 0
+            return
+        if address == REG_ERR_INJECT:
+            self.err_inject = data & ERR_INJECT_MASK
+            return
+        if self.busy:
+            return
+        if address == REG_BASE_LO:
+            self.base = (self.base & ~0xFFFFFFFF & MASK48) | (data & 0xFFFFFFC0)
+        elif address == REG_BASE_HI:
+            self.base = (self.base & 0xFFFFFFFF) | ((data & 0xFFFF) << 32)
+        elif address == REG_PITCH:
+            self.pitch = data & 0xFFF
+        elif REG_RF_MAP <= address < REG_RF_MAP + 0x100:
+            self.maps[RF][(address - REG_RF_MAP) >> 2] = data & 0x3F
+        elif REG_SP_MAP <= address < REG_SP_MAP + 0x100:
+            self.maps[SP][(address - REG_SP_MAP) >> 2] = data & 0x3F
+        elif REG_RELOC_RF <= address < REG_RELOC_RF + 0x100:
+            self.reloc[RF][(address - REG_RELOC_RF) >> 2] = data & 0x3FFFFF
+        elif REG_RELOC_SP <= address < REG_RELOC_SP + 0x100:
+            self.reloc[SP][(address - REG_RELOC_SP) >> 2] = data & 0x3FFFFF
+        elif REG_WAVE <= address < REG_WAVE + 0x100:
+            self._write_state(self.wave_state, (address - REG_WAVE) >> 3, address & 4, data)
+        elif REG_BARRIER <= address < REG_BARRIER + 0x100:
+            self._write_state(self.barrier_state, (address - REG_BARRIER) >> 3, address & 4, data)
+
+    @staticmethod
+    def _write_state(table, index, high, data):
+        if high:
+            table[index][1] = data & 0x7F
+        else:
+            table[index][0] = data
+
+    def reg_read(self, address):
+        address &= 0xFFC
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_STATUS:
+            return 1 if self.busy else 0
+        if address == REG_BASE_LO:
+            return self.base & 0xFFFFFFC0
+        if address == REG_BASE_HI:
+            return (self.base >> 32) & 0xFFFF
+        if address == REG_PITCH:
+            return self.pitch
+        if address == REG_ECC_CORRECTED:
+            return self.ecc_corrected
+        if address == REG_ECC_UNCORRECTED:
+            return self.ecc_uncorrected
+        if address == REG_ERR_INJECT:
+            return self.err_inject
+        if REG_RF_MAP <= address < REG_RF_MAP + 0x100:
+            return self.maps[RF][(address - REG_RF_MAP) >> 2]
+        if REG_SP_MAP <= address < REG_SP_MAP + 0x100:
+            return self.maps[SP][(address - REG_SP_MAP) >> 2]
+        if REG_RELOC_RF <= address < REG_RELOC_RF + 0x100:
+            return self.reloc[RF][(address - REG_RELOC_RF) >> 2]
+        if REG_RELOC_SP <= address < REG_RELOC_SP + 0x100:
+            return self.reloc[SP][(address - REG_RELOC_SP) >> 2]
+        if REG_WAVE <= address < REG_WAVE + 0x100:
+            return self._read_state(self.wave_state, (address - REG_WAVE) >> 3, address & 4)
+        if REG_BARRIER <= address < REG_BARRIER + 0x100:
+            return self._read_state(self.barrier_state, (address - REG_BARRIER) >> 3, address & 4)
+        return 0
+
+    @staticmethod
+    def _read_state(table, index, high):
+        return table[index][1 if high else 0]
+
+    @staticmethod
+    def state_known(table, index):
+        return None not in table[index]
+
+    @staticmethod
+    def set_state(table, index, value):
+        table[index] = [None, None] if value is None else [value & 0xFFFFFFFF, value >> 32]
+
+    # SPACE CONTENTS
+
+    def fill(self, space, epoch):
+        self.lines[space] = [make_tag(epoch, space, line) for line in range(LINES)]
+
+    # RECORD LAYOUT
+
+    def record_beat(self, wave):
+        return ((self.base + ((wave * self.pitch) << 6)) & MASK48) >> 6
+
+    def owned_mask(self, space, wave):
+        mask = 0
+        for granule, entry in enumerate(self.maps[space]):
+            if entry is None:
+                raise ModelError(f"map {space} granule {granule} is unknown after an error")
+            if entry & MAP_ALLOCATED and (entry & 0x1F) == wave:
+                mask |= 1 << granule
+        return mask
+
+    def state_entry(self, table, index):
+        if not self.state_known(table, index):
+            raise ModelError(f"state entry {index} is unknown")
+        low, high = table[index]
+        return (high << 32) | low
+
+    # COMMANDS
+
+    def command(self, word, axi_errors=()):
+        self.commands += 1
+        opcode = (word >> 60) & 0xF
+        mask = word & 0xFFFFFFFF
+        if opcode == OP_PREEMPT:
+            return self.preempt(mask, axi_errors)
+        if opcode == OP_RESUME:
+            return self.resume(mask, axi_errors)
+        return CommandResult(self.commands, opcode, mask, error_event(opcode, CAUSE_OPCODE, 0, mask),
+                             error=True, cause=CAUSE_OPCODE)
+
+    def _take_injection(self, restore):
+        inject = self.err_inject
+        if not inject & INJECT_ARMED or bool(inject & INJECT_RESTORE) != restore:
+            return None
+        self.err_inject &= ~INJECT_ARMED
+        first = inject & 0x3F
+        second = (inject >> 16) & 0x3F
+        flips = 1 << first
+        if inject & INJECT_SECOND:
+            flips ^= 1 << second
+        return bin(flips).count("1")
+
+    def preempt(self, mask, axi_errors=()):
+        result = CommandResult(self.commands, OP_PREEMPT, mask, done_event(OP_PREEMPT, mask))
+        result.maps_before = (list(self.maps[RF]), list(self.maps[SP]))
+        waves = mask_bits(mask, WAVE_SLOTS)
+        order = {}
+        for wave in waves:
+            masks = (self.owned_mask(RF, wave), self.owned_mask(SP, wave))
+            state = self.state_entry(self.wave_state, wave)
+            barrier = 0
+            if state & STATE_BARRIER_VALID:
+                barrier = self.state_entry(self.barrier_state, state & 0x1F)
+            start = self.record_beat(wave)
+            header = Beat("header", wave, header=(masks[RF], masks[SP], state, barrier))
+            result.writes[start] = header
+            offset = 1
+            order[wave] = []
+            for space in (RF, SP):
+                for granule in mask_bits(masks[space]):
+                    first = start + offset
+                    beats = GRANULE_BEATS[space]
+                    for index in range(beats):
+                        if space == RF:
+                            line = GRANULE_LINES * granule + index // 2
+                            beat = Beat("rf", wave, RF, granule, self.lines[RF][line], index % 2)
+                        else:
+                            line = GRANULE_LINES * granule + index
+                            beat = Beat("sp", wave, SP, granule, self.lines[SP][line])
+                        if beat.tag is None:
+                            raise ModelError(f"space {space} line {line} is unknown")
+                        result.writes[first + index] = beat
+                    order[wave].append((space, granule))
+                    offset += beats
+            for space, granule in order[wave]:
+                result.frees.append(free_event(space, granule, wave))
+
+        # injected staging error on the first line written, the header of the lowest wave
+        flips = self._take_injection(restore=False) if waves else None
+        error = None
+        if flips is not None:
+            if len(waves) != 1:
+                raise ModelError("save injection needs exactly one wave to name the line")
+            if flips == 1:
+                self.ecc_corrected = min(self.ecc_corrected + 1, 0xFFFF)
+            elif flips == 2:
+                self.ecc_uncorrected = min(self.ecc_uncorrected + 1, 0xFFFF)
+                start = self.record_beat(waves[0])
+                result.bad_beats.add(start)
+                error = (CAUSE_SAVE_ECC, waves[0], None)
+
+        for channel, beat_address, response in axi_errors:
+            if channel != "b":
+                raise ModelError("a preempt reads nothing, so only B errors apply")
+            if beat_address not in result.writes:
+                raise ModelError(f"B error at beat {beat_address:#x} is outside every record")
+            if error is not None:
+                raise ModelError("one error per command")
+            beat = result.writes[beat_address]
+            cause = CAUSE_WRITE_SLVERR if response == RESP_SLVERR else CAUSE_WRITE_DECERR
+            error = (cause, beat.wave, beat)
+
+        if error is None:
+            for wave in waves:
+                for space, granule in order[wave]:
+                    self.maps[space][granule] &= ~MAP_ALLOCATED
+            for address, beat in result.writes.items():
+                self.memory[address] = beat
+            return result
+
+        cause, error_wave, error_beat = error
+        result.error = True
+        result.cause = cause
+        result.end_event = error_event(OP_PREEMPT, cause, error_wave, mask)
+
+        # responses of one ID arrive in order, so nothing of the failing wave after the error is freed
+        for wave in waves:
+            for space, granule in order[wave]:
+                if wave == error_wave:
+                    if error_beat is None or error_beat.kind == "header":
+                        break
+                    if (space, granule) == (error_beat.space, error_beat.granule):
+                        break
+                result.free_candidates.add((space, granule))
+        for wave in waves:
+            for space, granule in order[wave]:
+                if (space, granule) in result.free_candidates:
+                    self.maps[space][granule] = None
+        for address in result.writes:
+            self.memory[address] = None
+        return result
+
+    def resume(self, mask, axi_errors=()):
+        result = CommandResult(self.commands, OP_RESUME, mask, done_event(OP_RESUME, mask))
+        result.maps_before = (list(self.maps[RF]), list(self.maps[SP]))
+        waves = mask_bits(mask, WAVE_SLOTS)
+        error = None
+        new_lines = []
+        new_states = []
+        for wave in waves:
+            start = self.record_beat(wave)
+            header = self.memory.get(start)
+            if header is None or header.kind != "header":
+                raise ModelError(f"no saved header at beat {start:#x} for wave {wave}")
+            result.reads[start] = header
+            rf_mask, sp_mask, state, barrier = header.header
+            new_states.append((wave, state, barrier))
+            offset = 1
+            sequence = [0, 0]
+            stopped = False
+            for space, space_mask in ((RF, rf_mask), (SP, sp_mask)):
+                for granule in mask_bits(space_mask):
+                    beats = GRANULE_BEATS[space]
+                    first = start + offset
+                    offset += beats
+                    entry = self.reloc[space][granule]
+                    if entry is None:
+                        raise ModelError(f"relocation entry {granule} of space {space} is unknown")
+                    if stopped or not entry & RELOC_VALID:
+                        if not stopped and error is None:
+                            error = (CAUSE_RELOCATION, wave)
+                        stopped = True
+                        result.forbidden_reads.update(range(first, first + beats))
+                        continue
+                    target = entry & 0x3F
+                    for index in range(beats):
+                        beat = self.memory.get(first + index)
+                        if beat is None or beat.kind not in ("rf", "sp") or beat.space != space:
+                            raise ModelError(f"no saved data at beat {first + index:#x}")
+                        result.reads[first + index] = beat
+                    for line in range(GRANULE_LINES):
+                        if space == RF:
+                            halves = (self.memory[first + 2 * line], self.memory[first + 2 * line + 1])
+                            if halves[0].tag != halves[1].tag or halves[0].half != 0 or halves[1].half != 1:
+                                raise ModelError(f"halves of record line at {first + 2 * line:#x} disagree")
+                            tag = halves[0].tag
+                            last = first + 2 * line + 1
+                        else:
+                            tag = self.memory[first + line].tag
+                            last = first + line
+                        destination = GRANULE_LINES * target + line
+                        result.lines.append(LineWrite(space, destination, tag, wave, sequence[space], last))
+                        sequence[space] += 1
+                        new_lines.append((space, destination, tag))
+
+        flips = self._take_injection(restore=True) if result.lines else None
+        if flips is not None:
+            if len(waves) != 1:
+                raise ModelError("restore injection needs exactly one wave with data to name the line")
+            if flips == 1:
+                self.ecc_corrected = min(self.ecc_corrected + 1, 0xFFFF)
+            elif flips == 2:
+                self.ecc_uncorrected = min(self.ecc_uncorrected + 1, 0xFFFF)
+                if error is None:
+                    error = (CAUSE_RESTORE_ECC, waves[0])
+
+        for channel, beat_address, response in axi_errors:
+            if channel != "r":
+                raise ModelError("a resume writes nothing, so only R errors apply")
+            beat = result.reads.get(beat_address)
+            if beat is None or beat.kind == "header":
+                raise ModelError(f"R error at beat {beat_address:#x} must fall on record data")
+            if error is not None:
+                raise ModelError("one error per command")
+            cause = CAUSE_READ_SLVERR if response == RESP_SLVERR else CAUSE_READ_DECERR
+            error = (cause, beat.wave)
+
+        if error is None:
+            for wave, state, barrier in new_states:
+                self.set_state(self.wave_state, wave, state)
+                if state & STATE_BARRIER_VALID:
+                    self.set_state(self.barrier_state, state & 0x1F, barrier)
+            for space, destination, tag in new_lines:
+                self.lines[space][destination] = tag
+            return result
+
+        # the failing wave's header was read and its state written before any of its data
+        cause, error_wave = error
+        result.error = True
+        result.cause = cause
+        result.end_event = error_event(OP_RESUME, cause, error_wave, mask)
+        for wave, state, barrier in new_states:
+            known = wave == error_wave
+            self.set_state(self.wave_state, wave, state if known else None)
+            if state & STATE_BARRIER_VALID:
+                self.set_state(self.barrier_state, state & 0x1F, barrier if known else None)
+        for line in result.lines:
+            self.lines[line.space][line.line] = None
+        return result
+
+    def snapshot(self):
+        return copy.deepcopy(self)
+
+
+def record_bytes(rf_granules, sp_granules):
+    return BEAT_BYTES * (1 + GRANULE_BEATS[RF] * rf_granules + GRANULE_BEATS[SP] * sp_granules)

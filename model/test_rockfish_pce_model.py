@@ -1,0 +1,131 @@
+import unittest
+
+from rockfish_pce_model import (
+    CAUSE_OPCODE, CAUSE_RELOCATION, CAUSE_WRITE_SLVERR, MAP_ALLOCATED, OP_PREEMPT, OP_RESUME,
+    REG_BARRIER, REG_BASE_HI, REG_BASE_LO, REG_ERR_INJECT, REG_PITCH, REG_RELOC_RF, REG_RELOC_SP,
+    REG_RF_MAP, REG_SP_MAP, REG_WAVE, RELOC_VALID, RESP_SLVERR, RF, SP, RockfishPce, command_word,
+    content_word, done_event, error_event, free_event, make_tag, mix64, record_bytes,
+)
+
+
+def small_model(base=0x1000, pitch=193):
+    model = RockfishPce()
+    model.reg_write(REG_BASE_LO, base & 0xFFFFFFFF)
+    model.reg_write(REG_BASE_HI, base >> 32)
+    model.reg_write(REG_PITCH, pitch)
+    for granule in range(64):
+        model.reg_write(REG_RELOC_RF + 4 * granule, RELOC_VALID | (63 - granule))
+        model.reg_write(REG_RELOC_SP + 4 * granule, RELOC_VALID | granule)
+    for index in range(32):
+        for table in (REG_WAVE, REG_BARRIER):
+            model.reg_write(table + 8 * index, 0x1000 + index)
+            model.reg_write(table + 8 * index + 4, index)
+    return model
+
+
+class ContentTest(unittest.TestCase):
+    def test_hash_is_splitmix64(self):
+        self.assertEqual(mix64(0), 0xE220A8397B1DCDAF)
+
+    def test_words_differ_by_space_epoch_and_word(self):
+        words = {content_word(make_tag(epoch, space, 5), word)
+                 for epoch in (0, 1) for space in (RF, SP) for word in range(16)}
+        self.assertEqual(len(words), 64)
+
+
+class RecordTest(unittest.TestCase):
+    def test_record_sizes(self):
+        self.assertEqual(record_bytes(4, 4), 12352)
+        self.assertEqual(record_bytes(64, 64), 196672)
+        self.assertGreater(record_bytes(32, 32), 65536)
+
+    def test_header_and_layout(self):
+        model = small_model()
+        model.reg_write(REG_RF_MAP + 4 * 9, MAP_ALLOCATED | 3)
+        model.reg_write(REG_RF_MAP + 4 * 2, MAP_ALLOCATED | 3)
+        model.reg_write(REG_SP_MAP + 4 * 7, MAP_ALLOCATED | 3)
+        model.reg_write(REG_SP_MAP + 4 * 8, 3)
+        result = model.command(command_word(OP_PREEMPT, 1 << 3))
+        start = (0x1000 >> 6) + 3 * 193
+        header = result.writes[start]
+        self.assertEqual(header.header[0], (1 << 2) | (1 << 9))
+        self.assertEqual(header.header[1], 1 << 7)
+        self.assertEqual(header.words()[:4], [0, 0, 0, 0])
+        self.assertEqual(len(result.writes), 1 + 32 * 2 + 16)
+        self.assertEqual(result.writes[start + 1].tag, make_tag(0, RF, 32))
+        self.assertEqual(result.writes[start + 2].half, 1)
+        self.assertEqual(result.writes[start + 33].tag, make_tag(0, RF, 144))
+        self.assertEqual(result.writes[start + 65].tag, make_tag(0, SP, 112))
+        self.assertEqual(result.frees, [free_event(RF, 2, 3), free_event(RF, 9, 3), free_event(SP, 7, 3)])
+        self.assertEqual(result.end_event, done_event(OP_PREEMPT, 1 << 3))
+        self.assertEqual(model.maps[RF][2], 3)
+        self.assertEqual(model.maps[SP][8], 3)
+
+    def test_barrier_word_follows_the_valid_bit(self):
+        model = small_model()
+        model.reg_write(REG_WAVE + 8 * 4, 0x20 | 17)
+        model.reg_write(REG_WAVE + 8 * 5, 17)
+        result = model.command(command_word(OP_PREEMPT, (1 << 4) | (1 << 5)))
+        headers = [beat for beat in result.writes.values() if beat.kind == "header"]
+        self.assertEqual(headers[0].header[3], (17 << 32) | (0x1000 + 17))
+        self.assertEqual(headers[1].header[3], 0)
+
+
+class ResumeTest(unittest.TestCase):
+    def test_lines_follow_relocation(self):
+        model = small_model()
+        model.reg_write(REG_RF_MAP + 4 * 1, MAP_ALLOCATED | 0)
+        model.reg_write(REG_SP_MAP + 4 * 5, MAP_ALLOCATED | 0)
+        model.command(command_word(OP_PREEMPT, 1))
+        model.fill(RF, 1)
+        model.fill(SP, 1)
+        model.reg_write(REG_WAVE, 0)
+        result = model.command(command_word(OP_RESUME, 1))
+        self.assertEqual(result.end_event, done_event(OP_RESUME, 1))
+        self.assertEqual(model.lines[RF][16 * 62 + 3], make_tag(0, RF, 16 + 3))
+        self.assertEqual(model.lines[SP][16 * 5 + 15], make_tag(0, SP, 95))
+        self.assertEqual(model.lines[RF][16 + 3], make_tag(1, RF, 19))
+        self.assertEqual(model.reg_read(REG_WAVE), 0x1000)
+        rf_lines = [line for line in result.lines if line.space == RF]
+        self.assertEqual([line.sequence for line in rf_lines], list(range(16)))
+        self.assertEqual(rf_lines[0].last_beat, (0x1000 >> 6) + 2)
+
+    def test_invalid_relocation_stops_the_wave(self):
+        model = small_model()
+        for granule in (4, 6, 8):
+            model.reg_write(REG_RF_MAP + 4 * granule, MAP_ALLOCATED | 1)
+        model.command(command_word(OP_PREEMPT, 2))
+        model.reg_write(REG_RELOC_RF + 4 * 6, 0)
+        result = model.command(command_word(OP_RESUME, 2))
+        self.assertEqual(result.end_event, error_event(OP_RESUME, CAUSE_RELOCATION, 1, 2))
+        start = (0x1000 >> 6) + 193
+        self.assertEqual(result.forbidden_reads, set(range(start + 33, start + 97)))
+
+
+class ErrorTest(unittest.TestCase):
+    def test_write_error_limits_frees(self):
+        model = small_model()
+        for granule, wave in ((0, 0), (1, 0), (2, 1), (3, 1)):
+            model.reg_write(REG_RF_MAP + 4 * granule, MAP_ALLOCATED | wave)
+        start = (0x1000 >> 6) + 193
+        result = model.command(command_word(OP_PREEMPT, 3), [("b", start + 40, RESP_SLVERR)])
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_WRITE_SLVERR, 1, 3))
+        self.assertEqual(result.free_candidates, {(RF, 0), (RF, 1), (RF, 2)})
+        self.assertIsNone(model.maps[RF][2])
+        self.assertEqual(model.maps[RF][3], MAP_ALLOCATED | 1)
+
+    def test_unknown_opcode(self):
+        model = small_model()
+        result = model.command(command_word(5, 0xABC))
+        self.assertEqual(result.end_event, error_event(5, CAUSE_OPCODE, 0, 0xABC))
+
+    def test_injection_is_taken_once(self):
+        model = small_model()
+        model.reg_write(REG_ERR_INJECT, (1 << 31) | (2 << 24) | 7)
+        model.command(command_word(OP_PREEMPT, 1))
+        self.assertEqual(model.ecc_corrected, 1)
+        self.assertEqual(model.reg_read(REG_ERR_INJECT), (2 << 24) | 7)
+
+
+if __name__ == "__main__":
+    unittest.main()
