@@ -20,7 +20,27 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.937, "target_ns": 0.937}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {"top": "rockfish_pce_tb",
+            "files": ["tb/rockfish_pce_tb_pkg.sv",
+                      "tb/pce_tb_line_port.sv",
+                      "tb/pce_tb_axi_subordinate.sv",
+                      "tb/rockfish_pce_tb.sv"],
+            "inc": [],
+            "data": ["tb/vectors"],
+            "timescale": "1ns/1ps",
+            "seconds": 10,
+            "plusargs": ["+test=workload",
+                         "+test=partial",
+                         "+test=split_line",
+                         "+test=big_record",
+                         "+test=backpressure +seed=1",
+                         "+test=backpressure +seed=2",
+                         "+test=stall_read",
+                         "+test=axi_error",
+                         "+test=ecc",
+                         "+test=registers",
+                         "+test=latency",
+                         "+test=reset"]},
   "spec": "doc/spec.rst",
   "model": "model/rockfish_pce_model.py",
   "macros": ["fakeregfile_128x64", "fakeram7_64x28", "fakeram_32x46"],
