@@ -123,27 +123,33 @@ module pce_axi_manager (
   assign axi_arprot = 3'b000;
 
   // AW QUEUE
-  // aw_ready is a register because the sequencer sits at the far end of the strip.
-  // It is computed from the next fill level, so a full queue that empties in the same cycle still accepts.
-  logic [59:0]                 aw_entry [AW_DEPTH];  // id, len, addr
+  // aw_ready is a register because the sequencer sits at the far end of the strip. Every count below is
+  // formed for both outcomes of its pop and picked by the pop last, so a port ready passes only a mux.
+  logic [59:0]            aw_entry [AW_DEPTH];  // id, len, addr
   logic [AW_PTR_BITS-1:0] aw_write_ptr;
   logic [AW_PTR_BITS-1:0] aw_read_ptr;
   logic [AW_PTR_BITS:0]   aw_count;
-  logic [AW_PTR_BITS:0]   aw_count_next;
-  logic                        aw_push;
-  logic                        aw_pop;
+  logic [AW_PTR_BITS:0]   aw_count_held;
+  logic [AW_PTR_BITS:0]   aw_count_popped;
+  logic                   aw_push;
+  logic                   aw_pop;
 
   logic [LENGTH_PTR_BITS:0] length_count;
-  logic [LENGTH_PTR_BITS:0] length_count_next;
+  logic [LENGTH_PTR_BITS:0] length_count_held;
+  logic                     length_room;
 
   assign aw_push = aw_valid && aw_ready;
   assign aw_pop = (aw_count != 0) && (!axi_awvalid || axi_awready);
-  assign aw_count_next = aw_count + {{AW_PTR_BITS{1'b0}}, aw_push} - {{AW_PTR_BITS{1'b0}}, aw_pop};
+  assign aw_count_held = aw_count + {{AW_PTR_BITS{1'b0}}, aw_push};
+  assign aw_count_popped = aw_count_held - 1'b1;
+
+  // A length popped in this cycle is not counted, which costs at most one cycle of aw_ready and keeps axi_wready off it.
+  assign length_count_held = length_count + {{LENGTH_PTR_BITS{1'b0}}, aw_push};
+  assign length_room = (length_count_held != LENGTH_FULL);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_write_ptr <= '0;
-      aw_read_ptr <= '0;
       aw_count <= '0;
       aw_ready <= 1'b0;
     end else begin
@@ -151,10 +157,12 @@ module pce_axi_manager (
         aw_write_ptr <= aw_write_ptr + 1'b1;
       end
       if (aw_pop) begin
-        aw_read_ptr <= aw_read_ptr + 1'b1;
+        aw_count <= aw_count_popped;
+        aw_ready <= (aw_count_popped != AW_FULL) && length_room;
+      end else begin
+        aw_count <= aw_count_held;
+        aw_ready <= (aw_count_held != AW_FULL) && length_room;
       end
-      aw_count <= aw_count_next;
-      aw_ready <= (aw_count_next != AW_FULL) && (length_count_next != LENGTH_FULL);
     end
   end
 
@@ -169,7 +177,7 @@ module pce_axi_manager (
 
   pce_clock_gate u_gate_aw (
     .clk     (clk),
-    .enable  (aw_pop),
+    .enable  (aw_pop || rst),
     .scan_en (scan_en),
     .gclk    (aw_port_clk)
   );
@@ -183,31 +191,37 @@ module pce_axi_manager (
   end
 
   always_ff @(posedge aw_port_clk) begin
+    if (rst) begin
+      aw_read_ptr <= '0;
+    end else begin
+      aw_read_ptr <= aw_read_ptr + 1'b1;
+    end
+  end
+
+  always_ff @(posedge aw_port_clk) begin
     {axi_awid, axi_awlen, axi_awaddr} <= aw_entry[aw_read_ptr];
   end
 
   // W LENGTH QUEUE
   // Burst lengths in AW order, pushed when the sequencer hands over the AW, so W never waits for the fabric's AW handshake.
-  logic [7:0]                      length_entry [LENGTH_DEPTH];
+  logic [7:0]                 length_entry [LENGTH_DEPTH];
   logic [LENGTH_PTR_BITS-1:0] length_write_ptr;
   logic [LENGTH_PTR_BITS-1:0] length_read_ptr;
-  logic                            length_pop;
-
-  assign length_count_next = length_count + {{LENGTH_PTR_BITS{1'b0}}, aw_push} - {{LENGTH_PTR_BITS{1'b0}}, length_pop};
+  logic                       length_pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       length_write_ptr <= '0;
-      length_read_ptr <= '0;
       length_count <= '0;
     end else begin
       if (aw_push) begin
         length_write_ptr <= length_write_ptr + 1'b1;
       end
       if (length_pop) begin
-        length_read_ptr <= length_read_ptr + 1'b1;
+        length_count <= length_count_held - 1'b1;
+      end else begin
+        length_count <= length_count_held;
       end
-      length_count <= length_count_next;
     end
   end
 
@@ -245,10 +259,11 @@ module pce_axi_manager (
 
   // W SKID FIFO
   // The staging control holds one credit per entry, so a beat at S3 always finds a free entry.
-  logic [512:0]                   wfifo_entry [WFIFO_DEPTH];  // bad, data
+  logic [512:0]              wfifo_entry [WFIFO_DEPTH];  // bad, data
   logic [WFIFO_PTR_BITS-1:0] wfifo_write_ptr;
   logic [WFIFO_PTR_BITS:0]   wfifo_count;
-  logic                           wfifo_pop;
+  logic [WFIFO_PTR_BITS:0]   wfifo_count_held;
+  logic                      wfifo_pop;
 
   for (genvar i = 0; i < WFIFO_DEPTH; i++) begin : g_wfifo
     logic         entry_clk;
@@ -268,6 +283,8 @@ module pce_axi_manager (
     assign wfifo_entry[i] = entry;
   end
 
+  assign wfifo_count_held = wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, w_in_valid};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wfifo_write_ptr <= '0;
@@ -276,18 +293,22 @@ module pce_axi_manager (
       if (w_in_valid) begin
         wfifo_write_ptr <= wfifo_write_ptr + 1'b1;
       end
-      wfifo_count <= wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, w_in_valid} - {{WFIFO_PTR_BITS{1'b0}}, wfifo_pop};
+      if (wfifo_pop) begin
+        wfifo_count <= wfifo_count_held - 1'b1;
+      end else begin
+        wfifo_count <= wfifo_count_held;
+      end
     end
   end
 
   // W PORT REGISTER
-  // The read pointer has one copy per 64-bit word, so no copy drives more than one word of the 8:1 mux.
-  // A beat waits in the FIFO until its burst length is known, which gives axi_wlast.
+  // axi_wready reaches only the gate of the port register and a few control flops. The FIFO read pointer,
+  // beat count and length pointer sit on the gated clock, and the read pointer has one copy per 64-bit word
+  // to keep the fan-out of the 8:1 data mux low. A beat waits in the FIFO until its burst length is known.
   logic [WFIFO_PTR_BITS-1:0] wfifo_read_ptr [8];
-  logic [7:0]                     w_beat_count;
-  logic                           w_beat_last;
-  logic [7:0]                     w_strobe_word;
-  logic                           w_port_clk;
+  logic [7:0]                w_beat_count;
+  logic                      w_beat_last;
+  logic                      w_port_clk;
 
   assign wfifo_pop = (wfifo_count != 0) && (length_count != 0) && (!axi_wvalid || axi_wready);
   assign w_beat_last = (w_beat_count == length_entry[length_read_ptr]);
@@ -295,26 +316,36 @@ module pce_axi_manager (
 
   pce_clock_gate u_gate_w_port (
     .clk     (clk),
-    .enable  (wfifo_pop),
+    .enable  (wfifo_pop || rst),
     .scan_en (scan_en),
     .gclk    (w_port_clk)
   );
 
   for (genvar k = 0; k < 8; k++) begin : g_w_word
-    always_ff @(posedge clk) begin
+    always_ff @(posedge w_port_clk) begin
       if (rst) begin
         wfifo_read_ptr[k] <= '0;
-      end else if (wfifo_pop) begin
+      end else begin
         wfifo_read_ptr[k] <= wfifo_read_ptr[k] + 1'b1;
       end
     end
 
     always_ff @(posedge w_port_clk) begin
       axi_wdata[64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
-      w_strobe_word[k] <= !wfifo_entry[wfifo_read_ptr[k]][512];
+      axi_wstrb[8*k +: 8] <= {8{!wfifo_entry[wfifo_read_ptr[k]][512]}};
     end
+  end
 
-    assign axi_wstrb[8*k +: 8] = {8{w_strobe_word[k]}};
+  always_ff @(posedge w_port_clk) begin
+    if (rst) begin
+      w_beat_count <= '0;
+      length_read_ptr <= '0;
+    end else if (w_beat_last) begin
+      w_beat_count <= '0;
+      length_read_ptr <= length_read_ptr + 1'b1;
+    end else begin
+      w_beat_count <= w_beat_count + 8'd1;
+    end
   end
 
   always_ff @(posedge w_port_clk) begin
@@ -324,14 +355,10 @@ module pce_axi_manager (
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_wvalid <= 1'b0;
-      w_beat_count <= '0;
       w_credit <= 1'b0;
     end else begin
       if (!axi_wvalid || axi_wready) begin
         axi_wvalid <= wfifo_pop;
-      end
-      if (wfifo_pop) begin
-        w_beat_count <= w_beat_last ? 8'd0 : w_beat_count + 8'd1;
       end
       w_credit <= wfifo_pop;
     end
@@ -363,31 +390,36 @@ module pce_axi_manager (
   end
 
   // AR QUEUE AND READ TAGS
-  logic [55:0]                 ar_entry [AR_DEPTH];  // len, addr
+  logic [55:0]            ar_entry [AR_DEPTH];  // len, addr
   logic [AR_PTR_BITS-1:0] ar_write_ptr;
   logic [AR_PTR_BITS-1:0] ar_read_ptr;
   logic [AR_PTR_BITS:0]   ar_count;
-  logic [AR_PTR_BITS:0]   ar_count_next;
-  logic                        ar_push;
-  logic                        ar_pop;
+  logic [AR_PTR_BITS:0]   ar_count_held;
+  logic [AR_PTR_BITS:0]   ar_count_popped;
+  logic                   ar_push;
+  logic                   ar_pop;
 
-  logic [3:0]                   tag_entry [TAG_DEPTH];  // header, wce
+  logic [3:0]              tag_entry [TAG_DEPTH];  // header, wce
   logic [TAG_PTR_BITS-1:0] tag_write_ptr;
   logic [TAG_PTR_BITS-1:0] tag_read_ptr;
   logic [TAG_PTR_BITS:0]   tag_count;
-  logic [TAG_PTR_BITS:0]   tag_count_next;
-  logic                         tag_pop;
+  logic [TAG_PTR_BITS:0]   tag_count_held;
+  logic                    tag_room;
+  logic                    tag_pop;
 
   assign ar_push = ar_valid && ar_ready;
   assign ar_pop = (ar_count != 0) && (!axi_arvalid || axi_arready);
-  assign ar_count_next = ar_count + {{AR_PTR_BITS{1'b0}}, ar_push} - {{AR_PTR_BITS{1'b0}}, ar_pop};
+  assign ar_count_held = ar_count + {{AR_PTR_BITS{1'b0}}, ar_push};
+  assign ar_count_popped = ar_count_held - 1'b1;
+
+  // As with the lengths, a tag released in this cycle is not counted, so the R port stays off ar_ready.
   assign tag_pop = axi_rvalid && axi_rready && axi_rlast;
-  assign tag_count_next = tag_count + {{TAG_PTR_BITS{1'b0}}, ar_push} - {{TAG_PTR_BITS{1'b0}}, tag_pop};
+  assign tag_count_held = tag_count + {{TAG_PTR_BITS{1'b0}}, ar_push};
+  assign tag_room = (tag_count_held != TAG_FULL);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_write_ptr <= '0;
-      ar_read_ptr <= '0;
       ar_count <= '0;
       tag_write_ptr <= '0;
       tag_read_ptr <= '0;
@@ -399,14 +431,18 @@ module pce_axi_manager (
         tag_write_ptr <= tag_write_ptr + 1'b1;
       end
       if (ar_pop) begin
-        ar_read_ptr <= ar_read_ptr + 1'b1;
+        ar_count <= ar_count_popped;
+        ar_ready <= (ar_count_popped != AR_FULL) && tag_room;
+      end else begin
+        ar_count <= ar_count_held;
+        ar_ready <= (ar_count_held != AR_FULL) && tag_room;
       end
       if (tag_pop) begin
         tag_read_ptr <= tag_read_ptr + 1'b1;
+        tag_count <= tag_count_held - 1'b1;
+      end else begin
+        tag_count <= tag_count_held;
       end
-      ar_count <= ar_count_next;
-      tag_count <= tag_count_next;
-      ar_ready <= (ar_count_next != AR_FULL) && (tag_count_next != TAG_FULL);
     end
   end
 
@@ -422,7 +458,7 @@ module pce_axi_manager (
 
   pce_clock_gate u_gate_ar (
     .clk     (clk),
-    .enable  (ar_pop),
+    .enable  (ar_pop || rst),
     .scan_en (scan_en),
     .gclk    (ar_port_clk)
   );
@@ -432,6 +468,14 @@ module pce_axi_manager (
       axi_arvalid <= 1'b0;
     end else if (!axi_arvalid || axi_arready) begin
       axi_arvalid <= (ar_count != 0);
+    end
+  end
+
+  always_ff @(posedge ar_port_clk) begin
+    if (rst) begin
+      ar_read_ptr <= '0;
+    end else begin
+      ar_read_ptr <= ar_read_ptr + 1'b1;
     end
   end
 
