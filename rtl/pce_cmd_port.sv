@@ -47,9 +47,7 @@ module pce_cmd_port (
   end
 
   always_ff @(posedge clk) begin
-    if (req_taken) begin
-      req_data <= cmd_req_data;
-    end
+    req_data <= cmd_req_data;
   end
 
   // WAITING PLACE
@@ -79,17 +77,18 @@ module pce_cmd_port (
   assert property (@(posedge clk) disable iff (rst) !(req_valid && cmd_valid));
 
   // EVENT QUEUE
+  // An event leaving in this cycle is not counted for evt_ready, so cmd_rsp_ready reaches only the count and the port register.
   logic [63:0]               event_entry [EVENT_DEPTH];
   logic [EVENT_PTR_BITS-1:0] event_write_ptr;
   logic [EVENT_PTR_BITS-1:0] event_read_ptr;
   logic [EVENT_PTR_BITS:0]   event_count;
-  logic [EVENT_PTR_BITS:0]   event_count_next;
+  logic [EVENT_PTR_BITS:0]   event_count_held;
   logic                      event_push;
   logic                      event_pop;
 
   assign event_push = evt_valid && evt_ready;
   assign event_pop = (event_count != 0) && (!cmd_rsp_valid || cmd_rsp_ready);
-  assign event_count_next = event_count + {{EVENT_PTR_BITS{1'b0}}, event_push} - {{EVENT_PTR_BITS{1'b0}}, event_pop};
+  assign event_count_held = event_count + {{EVENT_PTR_BITS{1'b0}}, event_push};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,9 +102,11 @@ module pce_cmd_port (
       end
       if (event_pop) begin
         event_read_ptr <= event_read_ptr + 1'b1;
+        event_count <= event_count_held - 1'b1;
+      end else begin
+        event_count <= event_count_held;
       end
-      event_count <= event_count_next;
-      evt_ready <= (event_count_next != EVENT_FULL);
+      evt_ready <= (event_count_held != EVENT_FULL);
     end
   end
 
