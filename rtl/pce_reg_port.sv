@@ -510,16 +510,24 @@ module pce_reg_port (
 
   assign corrected_events = {1'b0, stage_corrected[0]} + {1'b0, stage_corrected[1]} + {1'b0, table_corrected};
   assign uncorrected_events = {1'b0, stage_uncorrected[0]} + {1'b0, stage_uncorrected[1]} + {1'b0, table_uncorrected};
-  assign corrected_sum = {1'b0, clear_corrected ? 16'd0 : ecc_corrected} + {15'd0, corrected_events};
-  assign uncorrected_sum = {1'b0, clear_uncorrected ? 16'd0 : ecc_uncorrected} + {15'd0, uncorrected_events};
+  assign corrected_sum = {1'b0, ecc_corrected} + {15'd0, corrected_events};
+  assign uncorrected_sum = {1'b0, ecc_uncorrected} + {15'd0, uncorrected_events};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_corrected <= '0;
       ecc_uncorrected <= '0;
     end else begin
-      ecc_corrected <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
-      ecc_uncorrected <= uncorrected_sum[16] ? 16'hffff : uncorrected_sum[15:0];
+      if (clear_corrected) begin
+        ecc_corrected <= {14'd0, corrected_events};
+      end else begin
+        ecc_corrected <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
+      end
+      if (clear_uncorrected) begin
+        ecc_uncorrected <= {14'd0, uncorrected_events};
+      end else begin
+        ecc_uncorrected <= uncorrected_sum[16] ? 16'hffff : uncorrected_sum[15:0];
+      end
     end
   end
 
