@@ -404,6 +404,8 @@ module pce_reg_port (
   end
 
   // TABLE PORT RESULTS
+  // The read of a half-entry write is not counted. It only fetches the other half, and an entry never written
+  // since power-up would otherwise count its random contents.
   logic table_corrected;
   logic table_uncorrected;
 
@@ -416,8 +418,8 @@ module pce_reg_port (
     end else begin
       tbl_ack <= t1_valid && t1_engine;
       tbl_err <= t1_valid && t1_engine && t1_double;
-      table_corrected <= t1_valid && t1_single;
-      table_uncorrected <= t1_valid && t1_double;
+      table_corrected <= t1_valid && !t1_merge_read && t1_single;
+      table_uncorrected <= t1_valid && !t1_merge_read && t1_double;
     end
   end
 
