@@ -2,6 +2,7 @@
 module pce_staging_ctrl (
   input  logic         clk,
   input  logic         rst_in,
+  input  logic         scan_en,
 
   // SEQUENCER
   input  logic         sv_valid,
@@ -111,8 +112,34 @@ module pce_staging_ctrl (
 
   always_ff @(posedge clk) rst <= rst_in;
 
-  // SAVE RESERVATION
+  // SAVE GRANT
+  // A grant is registered before it is reserved, because its fields come from the east block.
+  // The ready drops for the cycle after every grant, so the reservation is never stale.
   logic        sv_grant;
+  logic        grant_valid;
+  logic [1:0]  grant_src;
+  logic [10:0] grant_beat;
+  logic [5:0]  grant_beats;
+
+  assign sv_grant = sv_valid && sv_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= sv_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sv_grant) begin
+      grant_src <= sv_src;
+      grant_beat <= sv_beat;
+      grant_beats <= sv_beats;
+    end
+  end
+
+  // SAVE RESERVATION
   logic [7:0]  sv_alloc;                 // next line to reserve
   logic [7:0]  sv_read;                  // next line to read, oldest held
   logic [10:0] rf_line_first;
@@ -126,30 +153,29 @@ module pce_staging_ctrl (
   logic        hdr_pending;
   logic [6:0]  hdr_line;
 
-  assign sv_grant = sv_valid && sv_ready;
-
   // An rf burst that starts on a second half finds that line already read and staged by the
   // previous burst, and one that ends on a first half reads the whole line into one extra line.
-  assign rf_line_first = 11'((12'(sv_beat) + 12'd1) >> 1);
-  assign rf_line_last = 11'((12'(sv_beat) + 12'(sv_beats) - 12'd1) >> 1);
+  assign rf_line_first = 11'((12'(grant_beat) + 12'd1) >> 1);
+  assign rf_line_last = 11'((12'(grant_beat) + 12'(grant_beats) - 12'd1) >> 1);
   assign rf_reads = (rf_line_last >= rf_line_first) ? 5'(rf_line_last - rf_line_first + 11'd1) : 5'd0;
 
   always_comb begin
-    case (sv_src)
+    case (grant_src)
       SRC_RF:  sv_new_lines = {2'b00, rf_reads, 1'b0};
-      SRC_SP:  sv_new_lines = {2'b00, sv_beats};
+      SRC_SP:  sv_new_lines = {2'b00, grant_beats};
       default: sv_new_lines = 8'd1;
     endcase
   end
 
-  assign issue_push[PORT_RF] = sv_grant && sv_src == SRC_RF && rf_reads != 5'd0;
-  assign issue_push[PORT_SP] = sv_grant && sv_src == SRC_SP;
+  assign issue_push[PORT_RF] = grant_valid && grant_src == SRC_RF && rf_reads != 5'd0;
+  assign issue_push[PORT_SP] = grant_valid && grant_src == SRC_SP;
   assign issue_push_source[PORT_RF] = rf_line_first[9:0];
-  assign issue_push_source[PORT_SP] = sv_beat[9:0];
+  assign issue_push_source[PORT_SP] = grant_beat[9:0];
   assign issue_push_last[PORT_RF] = 4'(rf_reads - 5'd1);
-  assign issue_push_last[PORT_SP] = 4'(sv_beats - 6'd1);
+  assign issue_push_last[PORT_SP] = 4'(grant_beats - 6'd1);
 
   // READ PORTS
+  // The raw request readys only select and enable registers here, since they arrive late.
   logic [1:0] rreq_ready;
   logic [1:0] rreq_valid;
   logic [9:0] rreq_addr [2];
@@ -171,17 +197,21 @@ module pce_staging_ctrl (
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [1:0] issue_count;
+    logic [1:0] issue_count_kept;
+    logic       issue_write;
+    logic       issue_read;
     logic [9:0] issue_source [2];
     logic [6:0] issue_line [2];
     logic [3:0] issue_last [2];
     logic [3:0] issue_done;              // reads of the oldest burst already loaded
+    logic       issue_final;
     logic       issue_pop;
-    logic [1:0] issue_count_next;
     logic       want;
     logic       load;
     logic [6:0] load_line;
     logic [6:0] rreq_line;
     logic       queue_push;
+    logic [4:0] queue_count_kept;
     logic [3:0] queue_write;
     logic [3:0] queue_read;
     logic [6:0] queue_line [QUEUE_DEPTH];
@@ -192,41 +222,39 @@ module pce_staging_ctrl (
     // Requests for rf lines leave a free cycle between them, because each line takes two write slots.
     if (p == PORT_RF) begin : g_paced
       assign load = want && !rreq_valid[p];
-      assign load_line = issue_line[0] + {2'b00, issue_done, 1'b0};
+      assign load_line = issue_line[issue_read] + {2'b00, issue_done, 1'b0};
     end else begin : g_streamed
       assign load = want && (!rreq_valid[p] || rreq_ready[p]);
-      assign load_line = issue_line[0] + {3'b000, issue_done};
+      assign load_line = issue_line[issue_read] + {3'b000, issue_done};
     end
 
-    assign issue_pop = load && issue_done == issue_last[0];
-    assign issue_count_next = issue_count + 2'(issue_push[p]) - 2'(issue_pop);
-    assign issue_room[p] = issue_count_next != 2'd2;
+    assign issue_final = issue_done == issue_last[issue_read];
+    assign issue_pop = load && issue_final;
+    assign issue_count_kept = issue_count + 2'(issue_push[p]);
+    assign issue_room[p] = issue_count_kept != 2'd2;
 
     // BURST QUEUE
     always_ff @(posedge clk) begin
       if (rst) begin
         issue_count <= 2'd0;
+        issue_write <= 1'b0;
+        issue_read <= 1'b0;
         issue_done <= 4'd0;
       end else begin
-        issue_count <= issue_count_next;
-        if (issue_pop) begin
-          issue_done <= 4'd0;
-        end else if (load) begin
-          issue_done <= issue_done + 4'd1;
+        issue_count <= issue_pop ? issue_count_kept - 2'd1 : issue_count_kept;
+        issue_write <= issue_write ^ issue_push[p];
+        if (load) begin
+          issue_read <= issue_read ^ issue_final;
+          issue_done <= issue_final ? 4'd0 : issue_done + 4'd1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (issue_pop) begin
-        issue_source[0] <= issue_source[1];
-        issue_line[0] <= issue_line[1];
-        issue_last[0] <= issue_last[1];
-      end
       if (issue_push[p]) begin
-        issue_source[issue_count[0] ^ issue_pop] <= issue_push_source[p];
-        issue_line[issue_count[0] ^ issue_pop] <= sv_alloc[6:0];
-        issue_last[issue_count[0] ^ issue_pop] <= issue_push_last[p];
+        issue_source[issue_write] <= issue_push_source[p];
+        issue_line[issue_write] <= sv_alloc[6:0];
+        issue_last[issue_write] <= issue_push_last[p];
       end
     end
 
@@ -243,13 +271,14 @@ module pce_staging_ctrl (
 
     always_ff @(posedge clk) begin
       if (load) begin
-        rreq_addr[p] <= issue_source[0] + {6'd0, issue_done};
+        rreq_addr[p] <= issue_source[issue_read] + {6'd0, issue_done};
         rreq_line <= load_line;
       end
     end
 
     // OUTSTANDING READ QUEUE
     assign queue_push = rreq_valid[p] && rreq_ready[p];
+    assign queue_count_kept = queue_count[p] - 5'(queue_pop[p]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -257,9 +286,11 @@ module pce_staging_ctrl (
         queue_write <= 4'd0;
         queue_read <= 4'd0;
       end else begin
-        queue_count[p] <= queue_count[p] + 5'(queue_push) - 5'(queue_pop[p]);
-        queue_write <= queue_write + 4'(queue_push);
+        queue_count[p] <= queue_push ? queue_count_kept + 5'd1 : queue_count_kept;
         queue_read <= queue_read + 4'(queue_pop[p]);
+        if (queue_push) begin
+          queue_write <= queue_write + 4'd1;
+        end
       end
     end
 
@@ -370,7 +401,7 @@ module pce_staging_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_pending <= 1'b0;
-    end else if (sv_grant && sv_src == SRC_HEADER) begin
+    end else if (grant_valid && grant_src == SRC_HEADER) begin
       hdr_pending <= 1'b1;
     end else if (sv_hdr_taken) begin
       hdr_pending <= 1'b0;
@@ -378,7 +409,7 @@ module pce_staging_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (sv_grant && sv_src == SRC_HEADER) begin
+    if (grant_valid && grant_src == SRC_HEADER) begin
       hdr_line <= sv_alloc[6:0];
     end
   end
@@ -396,7 +427,7 @@ module pce_staging_ctrl (
 
   assign sv_raddr = sv_read[6:0];
   assign sv_read_next = sv_read + 8'(sv_ren);
-  assign sv_alloc_next = sv_alloc + (sv_grant ? sv_new_lines : 8'd0);
+  assign sv_alloc_next = sv_alloc + (grant_valid ? sv_new_lines : 8'd0);
   assign w_credits_next = w_credits - 4'(sv_ren) + 4'(w_credit);
 
   // The line for the next read, with a write of this cycle counted, since it lands first.
@@ -439,63 +470,72 @@ module pce_staging_ctrl (
     if (rst) begin
       sv_ready <= 1'b0;
     end else begin
-      sv_ready <= sv_free_next >= SAVE_RESERVE && issue_room == 2'b11;
+      sv_ready <= !sv_grant && sv_free_next >= SAVE_RESERVE && issue_room == 2'b11;
     end
   end
 
   // RESTORE RESERVATION
+  // The descriptor is stored at the grant and the lines are counted a cycle later, as on save.
   logic        rs_grant;
+  logic        reserve_valid;
+  logic [4:0]  reserve_beats;
   logic [7:0]  rs_alloc;
   logic [7:0]  rs_write;
   logic [7:0]  rs_read;
   logic [7:0]  rs_release;
   logic [7:0]  rs_alloc_next;
-  logic [7:0]  rs_release_next;
-  logic [3:0]  desc_write;
-  logic [3:0]  desc_read;
-  logic [4:0]  desc_count;
-  logic [4:0]  desc_count_next;
-  logic        desc_pop;
+  logic        rs_released;              // E4 captured a line at the last edge
+  logic [4:0]  desc_write;
+  logic [4:0]  desc_read;
   logic        desc_space [DESCRIPTORS];
   logic [10:0] desc_beat [DESCRIPTORS];
   logic [3:0]  desc_last [DESCRIPTORS];
 
   assign rs_grant = rs_valid && rs_ready;
-  assign rs_alloc_next = rs_alloc + (rs_grant ? {3'b000, rs_beats} : 8'd0);
-  assign desc_count_next = desc_count + 5'(rs_grant) - 5'(desc_pop);
+  assign rs_alloc_next = rs_alloc + (reserve_valid ? {3'b000, reserve_beats} : 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rs_grant) begin
+      reserve_beats <= rs_beats;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      reserve_valid <= 1'b0;
       rs_alloc <= 8'd0;
-      desc_write <= 4'd0;
-      desc_read <= 4'd0;
-      desc_count <= 5'd0;
+      desc_write <= 5'd0;
     end else begin
+      reserve_valid <= rs_grant;
       rs_alloc <= rs_alloc_next;
-      desc_write <= desc_write + 4'(rs_grant);
-      desc_read <= desc_read + 4'(desc_pop);
-      desc_count <= desc_count_next;
+      if (rs_grant) begin
+        desc_write <= desc_write + 5'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rs_grant) begin
-      desc_space[desc_write] <= rs_space;
-      desc_beat[desc_write] <= rs_beat;
-      desc_last[desc_write] <= 4'(rs_beats - 5'd1);
+      desc_space[desc_write[3:0]] <= rs_space;
+      desc_beat[desc_write[3:0]] <= rs_beat;
+      desc_last[desc_write[3:0]] <= 4'(rs_beats - 5'd1);
     end
   end
 
   // RESTORE READY
   logic [7:0] rs_free_next;
+  logic [4:0] desc_count;
 
-  assign rs_free_next = LINES - (rs_alloc_next - rs_release_next);
+  // Counted from the release and descriptor pointer of the last cycle, which keeps the raw
+  // write-port readys off this path at the cost of one cycle of lag.
+  assign rs_free_next = LINES - (rs_alloc_next - rs_release);
+  assign desc_count = desc_write - desc_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rs_ready <= 1'b0;
     end else begin
-      rs_ready <= rs_free_next >= RESTORE_RESERVE && desc_count_next != 5'(DESCRIPTORS);
+      rs_ready <= !rs_grant && rs_free_next >= RESTORE_RESERVE && desc_count != 5'(DESCRIPTORS);
     end
   end
 
@@ -515,8 +555,18 @@ module pce_staging_ctrl (
 
   // RESTORE STALL
   // The raw write-port readys hold E3 to E6 together. While they hold, the macro reads the line
-  // of E3 again, because its output is undefined after an edge without a read.
+  // of E3 again, because its output is undefined after an edge without a read. Here they reach
+  // only the read address select and one clock gate, since they arrive late in the cycle.
+  logic stage_clk;
+
   assign rs_advance = !(rf_wreq_valid && !rf_wreq_ready) && !(sp_wreq_valid && !sp_wreq_ready);
+
+  pce_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (rs_advance || rst),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
 
   // RESTORE READ E3
   logic        rs_available;
@@ -526,21 +576,20 @@ module pce_staging_ctrl (
   logic [9:0]  e3_addr;
   logic [3:0]  desc_offset;
   logic [10:0] walk_beat;
+  logic        walk_final;
   logic [1:0]  walk_kind;
   logic [9:0]  walk_addr;
-  logic        e3_step;
 
   assign rs_available = rs_read != rs_write;
   assign rs_ren = rs_advance ? rs_available : e3_valid;
   assign rs_raddr = rs_advance ? rs_read[6:0] : e3_line;
-  assign e3_step = rs_advance && rs_available;
 
   // DESTINATION WALK
-  assign walk_beat = desc_beat[desc_read] + {7'd0, desc_offset};
-  assign desc_pop = e3_step && desc_offset == desc_last[desc_read];
+  assign walk_beat = desc_beat[desc_read[3:0]] + {7'd0, desc_offset};
+  assign walk_final = desc_offset == desc_last[desc_read[3:0]];
 
   always_comb begin
-    if (desc_space[desc_read]) begin
+    if (desc_space[desc_read[3:0]]) begin
       walk_kind = KIND_SP;
       walk_addr = walk_beat[9:0];
     end else begin
@@ -549,24 +598,26 @@ module pce_staging_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
       rs_read <= 8'd0;
       e3_valid <= 1'b0;
+      desc_read <= 5'd0;
       desc_offset <= 4'd0;
-    end else if (rs_advance) begin
-      rs_read <= rs_read + 8'(rs_available);
+    end else begin
       e3_valid <= rs_available;
-      if (desc_pop) begin
-        desc_offset <= 4'd0;
-      end else if (e3_step) begin
-        desc_offset <= desc_offset + 4'd1;
+      if (rs_available) begin
+        rs_read <= rs_read + 8'd1;
+        desc_offset <= walk_final ? 4'd0 : desc_offset + 4'd1;
+      end
+      if (rs_available && walk_final) begin
+        desc_read <= desc_read + 5'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (e3_step) begin
+  always_ff @(posedge stage_clk) begin
+    if (rs_available) begin
       e3_line <= rs_read[6:0];
       e3_kind <= walk_kind;
       e3_addr <= walk_addr;
@@ -574,68 +625,71 @@ module pce_staging_ctrl (
   end
 
   // RESTORE E4 E5 E6
-  // A line is released only when E4 captures it. A held E3 still reads it, and a new burst must
-  // not overwrite it.
+  // A line is released only after E4 has captured it. A held E3 still reads it, and a new burst
+  // must not overwrite it.
   logic [1:0] e4_kind;
   logic [9:0] e4_addr;
   logic [1:0] e5_kind;
   logic [9:0] e5_addr;
-  logic [1:0] e4_kind_next;
-  logic [1:0] e5_kind_next;
-  logic       rf_wreq_valid_next;
-  logic       sp_wreq_valid_next;
 
   assign rs_e5_kind = e4_kind;
   assign rs_e6_kind = e5_kind;
-  assign rs_release_next = rs_release + 8'(rs_advance && e3_valid);
 
-  always_comb begin
-    if (rs_advance) begin
-      e4_kind_next = e3_valid ? e3_kind : KIND_NONE;
-      e5_kind_next = e4_kind;
-      rf_wreq_valid_next = e5_kind == KIND_RF_SECOND;
-      sp_wreq_valid_next = e5_kind == KIND_SP;
+  always_ff @(posedge stage_clk) begin
+    if (rst) begin
+      e4_kind <= KIND_NONE;
+      e5_kind <= KIND_NONE;
     end else begin
-      e4_kind_next = e4_kind;
-      e5_kind_next = e5_kind;
-      rf_wreq_valid_next = rf_wreq_valid && !rf_wreq_ready;
-      sp_wreq_valid_next = sp_wreq_valid && !sp_wreq_ready;
+      e4_kind <= e3_valid ? e3_kind : KIND_NONE;
+      e5_kind <= e4_kind;
     end
   end
 
+  always_ff @(posedge stage_clk) begin
+    e4_addr <= e3_addr;
+    e5_addr <= e4_addr;
+    if (e5_kind == KIND_RF_SECOND) begin
+      rf_wreq_addr <= e5_addr;
+    end
+    if (e5_kind == KIND_SP) begin
+      sp_wreq_addr <= e5_addr;
+    end
+  end
+
+  // WRITE PORT VALIDS
   always_ff @(posedge clk) begin
     if (rst) begin
+      rs_released <= 1'b0;
       rs_release <= 8'd0;
-      e4_kind <= KIND_NONE;
-      e5_kind <= KIND_NONE;
       rf_wreq_valid <= 1'b0;
       sp_wreq_valid <= 1'b0;
     end else begin
-      rs_release <= rs_release_next;
-      e4_kind <= e4_kind_next;
-      e5_kind <= e5_kind_next;
-      rf_wreq_valid <= rf_wreq_valid_next;
-      sp_wreq_valid <= sp_wreq_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rs_advance) begin
-      e4_addr <= e3_addr;
-      e5_addr <= e4_addr;
-      if (e5_kind == KIND_RF_SECOND) begin
-        rf_wreq_addr <= e5_addr;
-      end
-      if (e5_kind == KIND_SP) begin
-        sp_wreq_addr <= e5_addr;
-      end
+      rs_released <= rs_advance && e3_valid;
+      rs_release <= rs_release + 8'(rs_released);
+      rf_wreq_valid <= rs_advance ? e5_kind == KIND_RF_SECOND : rf_wreq_valid && !rf_wreq_ready;
+      sp_wreq_valid <= rs_advance ? e5_kind == KIND_SP : sp_wreq_valid && !sp_wreq_ready;
     end
   end
 
   // ECC RESULTS
+  // The restore flags are registered with the raw advance and counted a cycle later, which keeps
+  // the write-port readys away from the counters.
   logic rs_checked;
+  logic rs_single_q;
+  logic rs_double_q;
 
-  assign rs_checked = rs_advance && e4_kind != KIND_NONE;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rs_checked <= 1'b0;
+    end else begin
+      rs_checked <= rs_advance && e4_kind != KIND_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rs_single_q <= rs_single != 8'd0;
+    rs_double_q <= rs_double != 8'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -647,9 +701,9 @@ module pce_staging_ctrl (
     end else begin
       w_beat_bad <= s1_valid && sv_double != 8'd0;
       sv_ecc_fatal <= s1_valid && sv_double != 8'd0;
-      rs_ecc_fatal <= rs_checked && rs_double != 8'd0;
-      ecc_corr_inc <= {rs_checked && rs_single != 8'd0, s1_valid && sv_single != 8'd0};
-      ecc_uncorr_inc <= {rs_checked && rs_double != 8'd0, s1_valid && sv_double != 8'd0};
+      rs_ecc_fatal <= rs_checked && rs_double_q;
+      ecc_corr_inc <= {rs_checked && rs_single_q, s1_valid && sv_single != 8'd0};
+      ecc_uncorr_inc <= {rs_checked && rs_double_q, s1_valid && sv_double != 8'd0};
     end
   end
 
@@ -686,14 +740,15 @@ module pce_staging_ctrl (
   end
 
   // IDLE
-  // Registered from the next state to keep the flags from lagging a grant of the same cycle.
+  // Registered from the next save state, so a grant of the same cycle is never missed. The restore
+  // flag looks at the current pipeline, which is conservative by a cycle and keeps the raw readys out.
   logic save_busy_next;
   logic restore_busy_next;
 
-  assign save_busy_next = sv_alloc_next != sv_read_next || sv_ren || s0_valid || s1_valid;
-  assign restore_busy_next = rs_alloc_next != rs_release_next || desc_count_next != 5'd0
-                             || e4_kind_next != KIND_NONE || e5_kind_next != KIND_NONE
-                             || rf_wreq_valid_next || sp_wreq_valid_next;
+  assign save_busy_next = sv_grant || sv_alloc_next != sv_read_next || sv_ren || s0_valid || s1_valid;
+  assign restore_busy_next = rs_grant || rs_alloc_next != rs_release || rs_released
+                             || e4_kind != KIND_NONE || e5_kind != KIND_NONE
+                             || rf_wreq_valid || sp_wreq_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -708,14 +763,14 @@ module pce_staging_ctrl (
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(sv_grant && sv_src == SRC_HEADER && hdr_pending && !sv_hdr_taken));
+      assert (!(grant_valid && grant_src == SRC_HEADER && hdr_pending && !sv_hdr_taken));
       assert (!(sv_grant && sv_src == 2'd3));
       assert (!(rs_wen && rs_write == rs_alloc));
       assert (!(w_credit && w_credits == W_CREDITS));
-      assert (!(e3_step && desc_count == 5'd0));
+      assert (!(rs_advance && rs_available && desc_count == 5'd0));
       assert (!(sv_wen && sv_written[sv_waddr]));
       assert (!(rs_wen && e3_valid && rs_waddr == e3_line));
-      assert (!(issue_push[PORT_SP] && sv_beats > 6'd16));
+      assert (!(issue_push[PORT_SP] && grant_beats > 6'd16));
     end
   end
 
