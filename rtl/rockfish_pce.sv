@@ -358,6 +358,7 @@ module rockfish_pce #(
   pce_staging_ctrl u_stg (
     .clk               (clk),
     .rst_in            (rst_sync),
+    .scan_en           (scan_en),
     .sv_valid          (sv_valid),
     .sv_ready          (sv_ready),
     .sv_src            (sv_src),
