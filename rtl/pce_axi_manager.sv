@@ -124,7 +124,7 @@ module pce_axi_manager (
 
   // AW QUEUE
   // aw_ready is a register because the sequencer sits at the far end of the strip. Every count below is
-  // formed for both outcomes of its pop and picked by the pop last, so a port ready passes only a mux.
+  // formed for both outcomes of its pop, and the pop selects one last, which leaves a port ready one mux before its flop.
   logic [59:0]            aw_entry [AW_DEPTH];  // id, len, addr
   logic [AW_PTR_BITS-1:0] aw_write_ptr;
   logic [AW_PTR_BITS-1:0] aw_read_ptr;
@@ -203,7 +203,7 @@ module pce_axi_manager (
   end
 
   // W LENGTH QUEUE
-  // Burst lengths in AW order, pushed when the sequencer hands over the AW, so W never waits for the fabric's AW handshake.
+  // Lengths are pushed when the sequencer hands over the AW, not at the fabric's AW handshake, to avoid W waiting on AW.
   logic [7:0]                 length_entry [LENGTH_DEPTH];
   logic [LENGTH_PTR_BITS-1:0] length_write_ptr;
   logic [LENGTH_PTR_BITS-1:0] length_read_ptr;
@@ -258,7 +258,7 @@ module pce_axi_manager (
   end
 
   // W SKID FIFO
-  // The staging control holds one credit per entry, so a beat at S3 always finds a free entry.
+  // A beat at S3 always finds a free entry because the staging control holds one credit per entry.
   logic [512:0]              wfifo_entry [WFIFO_DEPTH];  // bad, data
   logic [WFIFO_PTR_BITS-1:0] wfifo_write_ptr;
   logic [WFIFO_PTR_BITS:0]   wfifo_count;
@@ -365,7 +365,7 @@ module pce_axi_manager (
   end
 
   // B PORT REGISTER AND STATION
-  // The responses cross the strip to the sequencer, so they pass one more register after the port.
+  // Responses pass one more register after the port because the sequencer is at the east end.
   logic       b_port_valid;
   logic [3:0] b_port_id;
   logic [1:0] b_port_resp;
@@ -412,7 +412,7 @@ module pce_axi_manager (
   assign ar_count_held = ar_count + {{AR_PTR_BITS{1'b0}}, ar_push};
   assign ar_count_popped = ar_count_held - 1'b1;
 
-  // As with the lengths, a tag released in this cycle is not counted, so the R port stays off ar_ready.
+  // As with the lengths, a tag released in this cycle is not counted, which keeps the R port off ar_ready.
   assign tag_pop = axi_rvalid && axi_rready && axi_rlast;
   assign tag_count_held = tag_count + {{TAG_PTR_BITS{1'b0}}, ar_push};
   assign tag_room = (tag_count_held != TAG_FULL);

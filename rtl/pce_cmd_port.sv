@@ -77,7 +77,7 @@ module pce_cmd_port (
   assert property (@(posedge clk) disable iff (rst) !(req_valid && cmd_valid));
 
   // EVENT QUEUE
-  // An event leaving in this cycle is not counted for evt_ready, so cmd_rsp_ready reaches only the count and the port register.
+  // An event leaving in this cycle is not counted for evt_ready. cmd_rsp_ready then reaches only the count and the port register.
   logic [63:0]               event_entry [EVENT_DEPTH];
   logic [EVENT_PTR_BITS-1:0] event_write_ptr;
   logic [EVENT_PTR_BITS-1:0] event_read_ptr;

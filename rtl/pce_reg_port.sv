@@ -161,7 +161,7 @@ module pce_reg_port (
 
   // PORT TABLE ACCESS
   // A write to a wave or barrier half takes two passes, a read of the whole entry and then the write of the merged entry.
-  // A write is dropped when busy is seen at any time from its acceptance to its write, so a running command keeps its tables.
+  // A write is dropped when busy is seen at any time from its acceptance to its write, to keep a running command's tables as it found them.
   logic        port_pending;
   logic        port_second_pass;
   logic        port_cancel;
@@ -343,7 +343,7 @@ module pce_reg_port (
     t1_index <= t0_index;
   end
 
-  // Only one relocation and one state macro is read at a time, so each width has one decoder behind a mux.
+  // One decoder for each width, behind a mux, since only one table is read at a time.
   logic [27:0] reloc_word;
   logic [45:0] state_word;
   logic [21:0] reloc_data;
