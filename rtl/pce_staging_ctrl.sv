@@ -146,10 +146,10 @@ module pce_staging_ctrl (
   logic [10:0] rf_line_last;
   logic [4:0]  rf_reads;
   logic [7:0]  sv_new_lines;
-  logic [1:0]  issue_push;
-  logic [9:0]  issue_push_source [2];
-  logic [3:0]  issue_push_last [2];
-  logic [1:0]  issue_room;
+  logic [1:0]  burst_push;
+  logic [9:0]  burst_push_source [2];
+  logic [3:0]  burst_push_last [2];
+  logic [1:0]  burst_room;
   logic        hdr_pending;
   logic [6:0]  hdr_line;
 
@@ -167,12 +167,12 @@ module pce_staging_ctrl (
     endcase
   end
 
-  assign issue_push[PORT_RF] = grant_valid && grant_src == SRC_RF && rf_reads != 5'd0;
-  assign issue_push[PORT_SP] = grant_valid && grant_src == SRC_SP;
-  assign issue_push_source[PORT_RF] = rf_line_first[9:0];
-  assign issue_push_source[PORT_SP] = grant_beat[9:0];
-  assign issue_push_last[PORT_RF] = 4'(rf_reads - 5'd1);
-  assign issue_push_last[PORT_SP] = 4'(grant_beats - 6'd1);
+  assign burst_push[PORT_RF] = grant_valid && grant_src == SRC_RF && rf_reads != 5'd0;
+  assign burst_push[PORT_SP] = grant_valid && grant_src == SRC_SP;
+  assign burst_push_source[PORT_RF] = rf_line_first[9:0];
+  assign burst_push_source[PORT_SP] = grant_beat[9:0];
+  assign burst_push_last[PORT_RF] = 4'(rf_reads - 5'd1);
+  assign burst_push_last[PORT_SP] = 4'(grant_beats - 6'd1);
 
   // READ PORTS
   // The raw request readys only select and enable registers here, since they arrive late.
@@ -196,16 +196,16 @@ module pce_staging_ctrl (
   always_ff @(posedge clk) rdata_valid_q <= {sp_rdata_valid, rf_rdata_valid};
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [1:0] issue_count;
-    logic [1:0] issue_count_kept;
-    logic       issue_write;
-    logic       issue_read;
-    logic [9:0] issue_source [2];
-    logic [6:0] issue_line [2];
-    logic [3:0] issue_last [2];
-    logic [3:0] issue_done;              // reads of the oldest burst already loaded
-    logic       issue_final;
-    logic       issue_pop;
+    logic [1:0] burst_count;
+    logic [1:0] burst_count_kept;
+    logic       burst_write;
+    logic       burst_read;
+    logic [9:0] burst_source [2];
+    logic [6:0] burst_line [2];
+    logic [3:0] burst_last [2];
+    logic [3:0] burst_done;              // reads of the oldest burst already loaded
+    logic       burst_final;
+    logic       burst_pop;
     logic       want;
     logic       load;
     logic [6:0] load_line;
@@ -217,44 +217,44 @@ module pce_staging_ctrl (
     logic [6:0] queue_line [QUEUE_DEPTH];
 
     // At most 16 reads outstanding, counting the one in the port register.
-    assign want = issue_count != 2'd0 && (queue_count[p] + 5'(rreq_valid[p])) < 5'(QUEUE_DEPTH);
+    assign want = burst_count != 2'd0 && (queue_count[p] + 5'(rreq_valid[p])) < 5'(QUEUE_DEPTH);
 
     // Requests for rf lines leave a free cycle between them, because each line takes two write slots.
     if (p == PORT_RF) begin : g_paced
       assign load = want && !rreq_valid[p];
-      assign load_line = issue_line[issue_read] + {2'b00, issue_done, 1'b0};
+      assign load_line = burst_line[burst_read] + {2'b00, burst_done, 1'b0};
     end else begin : g_streamed
       assign load = want && (!rreq_valid[p] || rreq_ready[p]);
-      assign load_line = issue_line[issue_read] + {3'b000, issue_done};
+      assign load_line = burst_line[burst_read] + {3'b000, burst_done};
     end
 
-    assign issue_final = issue_done == issue_last[issue_read];
-    assign issue_pop = load && issue_final;
-    assign issue_count_kept = issue_count + 2'(issue_push[p]);
-    assign issue_room[p] = issue_count_kept != 2'd2;
+    assign burst_final = burst_done == burst_last[burst_read];
+    assign burst_pop = load && burst_final;
+    assign burst_count_kept = burst_count + 2'(burst_push[p]);
+    assign burst_room[p] = burst_count_kept != 2'd2;
 
     // BURST QUEUE
     always_ff @(posedge clk) begin
       if (rst) begin
-        issue_count <= 2'd0;
-        issue_write <= 1'b0;
-        issue_read <= 1'b0;
-        issue_done <= 4'd0;
+        burst_count <= 2'd0;
+        burst_write <= 1'b0;
+        burst_read <= 1'b0;
+        burst_done <= 4'd0;
       end else begin
-        issue_count <= issue_pop ? issue_count_kept - 2'd1 : issue_count_kept;
-        issue_write <= issue_write ^ issue_push[p];
+        burst_count <= burst_pop ? burst_count_kept - 2'd1 : burst_count_kept;
+        burst_write <= burst_write ^ burst_push[p];
         if (load) begin
-          issue_read <= issue_read ^ issue_final;
-          issue_done <= issue_final ? 4'd0 : issue_done + 4'd1;
+          burst_read <= burst_read ^ burst_final;
+          burst_done <= burst_final ? 4'd0 : burst_done + 4'd1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (issue_push[p]) begin
-        issue_source[issue_write] <= issue_push_source[p];
-        issue_line[issue_write] <= sv_alloc[6:0];
-        issue_last[issue_write] <= issue_push_last[p];
+      if (burst_push[p]) begin
+        burst_source[burst_write] <= burst_push_source[p];
+        burst_line[burst_write] <= sv_alloc[6:0];
+        burst_last[burst_write] <= burst_push_last[p];
       end
     end
 
@@ -271,7 +271,7 @@ module pce_staging_ctrl (
 
     always_ff @(posedge clk) begin
       if (load) begin
-        rreq_addr[p] <= issue_source[issue_read] + {6'd0, issue_done};
+        rreq_addr[p] <= burst_source[burst_read] + {6'd0, burst_done};
         rreq_line <= load_line;
       end
     end
@@ -470,7 +470,7 @@ module pce_staging_ctrl (
     if (rst) begin
       sv_ready <= 1'b0;
     end else begin
-      sv_ready <= !sv_grant && sv_free_next >= SAVE_RESERVE && issue_room == 2'b11;
+      sv_ready <= !sv_grant && sv_free_next >= SAVE_RESERVE && burst_room == 2'b11;
     end
   end
 
@@ -770,7 +770,7 @@ module pce_staging_ctrl (
       assert (!(rs_advance && rs_available && desc_count == 5'd0));
       assert (!(sv_wen && sv_written[sv_waddr]));
       assert (!(rs_wen && e3_valid && rs_waddr == e3_line));
-      assert (!(issue_push[PORT_SP] && grant_beats > 6'd16));
+      assert (!(burst_push[PORT_SP] && grant_beats > 6'd16));
     end
   end
 
