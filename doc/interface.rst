@@ -123,7 +123,7 @@ Events
    * - 2 DONE
      - 59:56 opcode of the command, 31:0 its wave mask
    * - 3 ERROR
-     - 59:56 opcode, 55:52 cause, 44:40 wave slot of the first error (0 where none applies), 31:0 wave mask
+     - 59:56 opcode, 55:52 cause, 44:40 wave slot of the first error (0 for causes 5, 6 and 8), 31:0 wave mask
 
 All other bits are zero.
 
@@ -147,7 +147,7 @@ All other bits are zero.
    * - 9
      - uncorrectable error in a relocation, wave state or barrier entry
 
-The first error detected gives the cause. The ERROR event of cause 8 follows at once. For every other cause the block first drains, as described under Errors and drain.
+The first error detected gives the cause. Staging lines do not record their wave, so an error found in staging (causes 5 and 6) names wave slot 0. The ERROR event of cause 8 follows at once. For every other cause the block first drains, as described under Errors and drain.
 
 Save record
 -----------
