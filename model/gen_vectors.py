@@ -35,8 +35,8 @@ def write_config(prog, base, pitch):
     prog.reg_write(REG_PITCH, pitch)
 
 
+# Granules that no wave owns still get an owner, without the allocated bit, so the scan must test both.
 def allocation(rng, owners, holes=()):
-    """Map values from {granule: owner}; other granules get a random owner without the allocated bit."""
     values = []
     for granule in range(GRANULES):
         if granule in owners:
@@ -55,8 +55,8 @@ def write_maps(prog, rf_values, sp_values):
         prog.reg_write(REG_SP_MAP + 4 * granule, sp_values[granule])
 
 
+# Bits 20:6 of every entry carry junk, which the block must ignore.
 def write_relocation(prog, rng, space, targets, invalid=()):
-    """Valid entries for {granule: new granule}; bits 20:6 carry junk that must be ignored."""
     register = REG_RELOC_RF if space == RF else REG_RELOC_SP
     for granule in range(GRANULES):
         junk = rng.randrange(1 << 15) << 6
@@ -96,9 +96,9 @@ def check_states(prog, waves, barriers=range(BARRIERS)):
             prog.reg_read(REG_BARRIER + 8 * barrier + 4)
 
 
+# Write every table entry once after power-up and then clear the error counters, because the first
+# writes meet entries of arbitrary content.
 def initialize_tables(prog, rng):
-    """Software writes every table entry once after power-up, then clears the error counters,
-    because the first writes meet entries of arbitrary content."""
     for space in (RF, SP):
         write_relocation(prog, rng, space, {})
     write_states(prog, rng)
@@ -330,6 +330,22 @@ def backpressure():
     prog.knobs(**RANDOM_KNOBS)
     save_and_restore(prog, rng, waves, rf_assignment, sp_assignment, epoch=1)
     mask = wave_mask(waves)
+
+    # starved ports fill the save buffer, the AW queue and the event queue
+    prog.phase("starved save")
+    write_maps(prog, rf_values, sp_values)
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(w_ready_pct=6, aw_ready_pct=25, cmd_rsp_ready_pct=3, b_latency_min=1, b_latency_max=90, reorder=1)
+    prog.preempt(mask)
+    prog.wait()
+    prog.check_maps()
+    check_counters(prog)
+
+    # starved reads and writes on the restore side
+    prog.phase("starved resume")
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(ar_ready_pct=8, rf_wreq_ready_pct=30, sp_wreq_ready_pct=20, cmd_rsp_ready_pct=10)
+    restore_again(prog, rng, mask, rf_assignment, sp_assignment, 7)
 
     # full-rate restores with one-cycle drops of the write-port readies
     for epoch, (rf_period, sp_period) in enumerate(((3, 5), (2, 7), (4, 2)), start=2):

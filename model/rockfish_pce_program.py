@@ -86,7 +86,6 @@ def beat_run(address, beat, count, bad=False, forbidden=False):
 
 
 def follows(run, address, beat):
-    """True when beat continues the run: the next address, the same granule, the next half or line."""
     first_address, first, count = run
     if beat.kind == "header" or first.kind != beat.kind or address != first_address + count:
         return False
@@ -275,7 +274,7 @@ class Program:
     def resume(self, mask, **options):
         return self.command(command_word(OP_RESUME, mask), **options)
 
-    def wait(self, timeout=200000):
+    def wait(self, timeout=60000):
         self.op(OP_WAIT, 0, timeout)
         self.pending = []
         self.before = None

@@ -8,7 +8,7 @@ module rockfish_pce_tb;
   logic        rst_n = 1'b0;
   real         period_ns = 0.937;
   int unsigned cycle = 0;
-  int unsigned cycle_limit = 600000;
+  int unsigned cycle_limit = 300000;
 
   // REGISTER FILE PORT
   logic          rf_rreq_valid;
@@ -293,12 +293,13 @@ module rockfish_pce_tb;
   int checked_lines = 0;
   int checked_events = 0;
   int checked_registers = 0;
+  int checked_splits = 0;
 
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads", test_name,
-             checked_beats, checked_lines, checked_events, checked_registers);
+    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines",
+             test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits);
     if (total_errors() == 0) begin
       $display("%0s: %0d cycles, no errors", test_name, cycle);
       $display("BENCH PASS");
@@ -875,6 +876,20 @@ module rockfish_pce_tb;
             end
           end
           check_order(burst.command, "AW");
+
+          // a write burst runs to the granule's end or the next 4 KB boundary
+          if (first.kind != 2'd0) begin
+            logic [41:0] region_end;
+            logic [41:0] cut;
+            region_end = burst.beat;
+            while (write_map.exists(region_end + 1) && same_region(first, write_map[region_end + 1])) region_end++;
+            cut = {burst.beat[41:6], 6'h3F};
+            if (region_end < cut) cut = region_end;
+            if (last != cut) begin
+              fail($sformatf("AW at %h of %0d beats, the granule's end or a 4 KB boundary gives %0d", axi_awaddr,
+                             burst.len + 1, int'(cut - burst.beat) + 1));
+            end
+          end
           if (wave_awid_command[first.wave] != burst.command) begin
             wave_awid_command[first.wave] = burst.command;
             wave_awid[first.wave] = axi_awid;
@@ -890,6 +905,7 @@ module rockfish_pce_tb;
                            {write_split_next, 6'd0}, write_split_id));
           end
           write_split_pending = 1'b0;
+          checked_splits++;
         end
         if (write_map.exists(last) && write_map[last].kind == 2'd1 && write_map[last].half == 1'b0) begin
           write_split_pending = 1'b1;
@@ -993,12 +1009,31 @@ module rockfish_pce_tb;
             read_map[address].done = 1'b1;
           end
           check_order(burst.command, "AR");
+
+          // A read burst is cut at 16 beats, counted from the burst or from the granule's start, so a
+          // shorter one must end at the granule's end, a 4 KB boundary or the granule's 16th beat.
+          if (first.kind != 2'd0 && !first.forbidden) begin
+            logic [41:0] region_start;
+            logic [41:0] region_end;
+            logic [41:0] cut;
+            region_start = burst.beat;
+            region_end = burst.beat;
+            while (read_map.exists(region_start - 1) && same_region(first, read_map[region_start - 1])) region_start--;
+            while (read_map.exists(region_end + 1) && same_region(first, read_map[region_end + 1])) region_end++;
+            cut = {burst.beat[41:6], 6'h3F};
+            if (region_end < cut) cut = region_end;
+            if (burst.beat + 15 < cut) cut = burst.beat + 15;
+            if (last < cut && last - region_start != 15) begin
+              fail($sformatf("AR at %h of %0d beats ends short of a cut", axi_araddr, burst.len + 1));
+            end
+          end
         end
         if (read_split_pending) begin
           if (burst.beat != read_split_next) begin
             fail($sformatf("AR at %h between the halves of a line, expected %h", axi_araddr, {read_split_next, 6'd0}));
           end
           read_split_pending = 1'b0;
+          checked_splits++;
         end
         if (read_map.exists(last) && read_map[last].kind == 2'd1 && read_map[last].half == 1'b0) begin
           read_split_pending = 1'b1;
