@@ -99,6 +99,11 @@ def error_event(opcode, cause, wave, mask):
     return (EVENT_ERROR << 60) | (opcode << 56) | (cause << 52) | (wave << 40) | mask
 
 
+def event_wave(cause, wave):
+    # staging lines do not record their wave
+    return 0 if cause in (CAUSE_SAVE_ECC, CAUSE_RESTORE_ECC, CAUSE_OPCODE) else wave
+
+
 def mask_bits(mask, width=64):
     return [bit for bit in range(width) if (mask >> bit) & 1]
 
@@ -393,7 +398,7 @@ class RockfishPce:
         cause, error_wave, error_beat = error
         result.error = True
         result.cause = cause
-        result.end_event = error_event(OP_PREEMPT, cause, error_wave, mask)
+        result.end_event = error_event(OP_PREEMPT, cause, event_wave(cause, error_wave), mask)
 
         # responses of one ID arrive in order, so nothing of the failing wave after the error is freed
         for wave in waves:
@@ -500,7 +505,7 @@ class RockfishPce:
         cause, error_wave = error
         result.error = True
         result.cause = cause
-        result.end_event = error_event(OP_RESUME, cause, error_wave, mask)
+        result.end_event = error_event(OP_RESUME, cause, event_wave(cause, error_wave), mask)
         for wave, state, barrier in new_states:
             known = wave == error_wave
             self.set_state(self.wave_state, wave, state if known else None)

@@ -1,7 +1,7 @@
 import unittest
 
 from rockfish_pce_model import (
-    CAUSE_OPCODE, CAUSE_RELOCATION, CAUSE_WRITE_SLVERR, MAP_ALLOCATED, OP_PREEMPT, OP_RESUME,
+    CAUSE_OPCODE, CAUSE_RELOCATION, CAUSE_SAVE_ECC, CAUSE_WRITE_SLVERR, MAP_ALLOCATED, OP_PREEMPT, OP_RESUME,
     REG_BARRIER, REG_BASE_HI, REG_BASE_LO, REG_ERR_INJECT, REG_PITCH, REG_RELOC_RF, REG_RELOC_SP,
     REG_RF_MAP, REG_SP_MAP, REG_WAVE, RELOC_VALID, RESP_SLVERR, RF, SP, RockfishPce, command_word,
     content_word, done_event, error_event, free_event, make_tag, mix64, record_bytes,
@@ -118,6 +118,13 @@ class ErrorTest(unittest.TestCase):
         model = small_model()
         result = model.command(command_word(5, 0xABC))
         self.assertEqual(result.end_event, error_event(5, CAUSE_OPCODE, 0, 0xABC))
+
+    def test_staging_error_names_no_wave(self):
+        model = small_model()
+        model.reg_write(REG_ERR_INJECT, (1 << 31) | (1 << 22) | (5 << 16) | 7)
+        result = model.command(command_word(OP_PREEMPT, 1 << 9))
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 0, 1 << 9))
+        self.assertEqual(model.ecc_uncorrected, 1)
 
     def test_injection_is_taken_once(self):
         model = small_model()
