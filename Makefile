@@ -31,10 +31,13 @@ TCL_COMMON = flow/platform.tcl flow/settings.tcl flow/checks.tcl
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,NUM_WCE=$(NUM_WCE))
 
+# Synthesis reads a copy of the RTL, which equivalence later compares with the netlists of the flow.
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL"; exit 1; }
-	mkdir -p $(BUILD)/synth
-	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)/synth $(BUILD)/rtl
+	cp $(RTL_FILES) $(BUILD)/rtl/
+	printf '$(BUILD)/rtl/%s\n' $(notdir $(RTL_FILES)) > $(BUILD)/rtl.f
 	$(call run_synthesis,$(BUILD)/rtl.f,$(BUILD)/synth)
 
 # FLOORPLAN
@@ -61,7 +64,7 @@ runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
 # EQUIVALENCE
 # The placed netlist, with scan and repair, against the RTL in functional mode.
 $(BUILD)/equiv.stamp: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$(BUILD)/2_place.v $(RTL_FILES) tools/equiv.py,)
+	$(call stamp,$(BUILD)/2_place.v $(BUILD)/rtl.f $(BUILD)/rtl/* tools/equiv.py,)
 
 $(BUILD)/equiv.pass: $(BUILD)/equiv.stamp
 	rm -f $@
