@@ -10,6 +10,6 @@ read_def $::env(IN_DEF)
 
 # PICTURE
 # Cells, macros and pins, with the supply grid left out so that the floorplan shows.
-save_image -resolution 0.2 \
+save_image -resolution 0.25 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE)
