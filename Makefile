@@ -5,8 +5,9 @@ BUILD ?= build/flow
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
+FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR = flow
-export THREADS DIE_WIDTH DIE_HEIGHT
+export FLOW_HOME THREADS DIE_WIDTH DIE_HEIGHT
 
 .PHONY: synth floorplan place image equiv early check signoff-rtl ci clean FORCE
 
