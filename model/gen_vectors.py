@@ -341,6 +341,15 @@ def backpressure():
     prog.check_maps()
     check_counters(prog)
 
+    # slow write responses keep many granules of each engine waiting to be freed
+    prog.phase("slow responses")
+    write_maps(prog, rf_values, sp_values)
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(b_latency_min=150, b_latency_max=450, reorder=1)
+    prog.preempt(mask)
+    prog.wait()
+    prog.check_maps()
+
     # starved reads and writes on the restore side
     prog.phase("starved resume")
     prog.knobs(**WORKLOAD_KNOBS)
