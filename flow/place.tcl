@@ -35,6 +35,24 @@ detailed_placement
 # Setup is repaired against ideal clocks so that the tree starts from a netlist near the period. It runs on the
 # legal placement, because a repair on the global placement came back to the timing from before it once legalized.
 repair_timing -setup
+
+# PORT BUFFERS RESTORED
+# Repair can turn the buffer of an input port into an inverter pair; such a port gets a buffer of its own again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name port_buffer
+    puts "port [$bterm getName] buffered again"
+}
 detailed_placement
 check_placement -verbose
 
