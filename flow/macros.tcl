@@ -36,8 +36,9 @@ if {[dict size $small] != 4} { error "found [dict size $small] of the 4 small ma
 
 # STAGING BAND
 # Each lane has its restore macro mirrored on the west and its save macro on the east, pins facing the channel.
-set regfile_width 8.36
-set regfile_height 33.6
+set regfile [[dict get $staging 0 save] getMaster]
+set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
 set band_y [snap [expr {$core_lly + ($core_ury - $core_lly - $regfile_height) / 2}] 0.048]
 set lane_x [snap [expr {$core_llx + $west_block}] $site_width]
 foreach lane $lane_order {
