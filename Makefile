@@ -11,6 +11,9 @@ export FLOW_HOME THREADS DIE_WIDTH DIE_HEIGHT
 
 .PHONY: synth floorplan place image equiv early check signoff-rtl ci clean FORCE
 
+# A stage that fails, a check of its log included, leaves no target that a later run could take as done.
+.DELETE_ON_ERROR:
+
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
