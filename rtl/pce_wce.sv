@@ -109,6 +109,10 @@ module pce_wce (
   logic [63:0] sp_mask;
   logic [38:0] wave_state;
   logic [38:0] barrier_state;
+  logic        rf_found;
+  logic [5:0]  rf_first;
+  logic        sp_found;
+  logic [5:0]  sp_first;
   logic        next_found;
   logic [5:0]  next_granule;
   logic        next_sp;
@@ -128,13 +132,26 @@ module pce_wce (
   logic [2:0] free_ack_ptr;
   logic [2:0] free_read_ptr;
 
-  function automatic logic [5:0] lowest_set(input logic [63:0] mask);
-    lowest_set = '0;
-    for (int g = 63; g >= 0; g--) begin
-      if (mask[g]) begin
-        lowest_set = 6'(g);
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    lowest_of_eight = '0;
+    for (int b = 7; b >= 0; b--) begin
+      if (bits[b]) begin
+        lowest_of_eight = 3'(b);
       end
     end
+  endfunction
+
+  // Lowest set bit of 64 as a tree of 8-bit encoders, to keep the depth near 10 gates
+  function automatic logic [5:0] lowest_set(input logic [63:0] mask);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int k = 0; k < 8; k++) begin
+      group_any[k] = |mask[8*k +: 8];
+      group_low[k] = lowest_of_eight(mask[8*k +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    lowest_set = {group, group_low[group]};
   endfunction
 
   // STEP CONDITIONS
@@ -479,13 +496,18 @@ module pce_wce (
   end
 
   // NEXT GRANULE
-  // The find-first runs every cycle on the masks. A granule's bit is cleared at least one cycle
+  // The find-first runs every cycle on each mask. A granule's bit is cleared at least one cycle
   // before the engine is back in WCE_GRANULE, so the registered result is current when it is used.
   always_ff @(posedge clk) begin
-    next_found <= (rf_mask != '0) || (sp_mask != '0);
-    next_sp <= (rf_mask == '0);
-    next_granule <= (rf_mask != '0) ? lowest_set(rf_mask) : lowest_set(sp_mask);
+    rf_found <= (rf_mask != '0);
+    rf_first <= lowest_set(rf_mask);
+    sp_found <= (sp_mask != '0);
+    sp_first <= lowest_set(sp_mask);
   end
+
+  assign next_found = rf_found || sp_found;
+  assign next_sp = !rf_found;
+  assign next_granule = rf_found ? rf_first : sp_first;
 
   assign header_rf_mask = rf_mask;
   assign header_sp_mask = sp_mask;
