@@ -9,7 +9,7 @@ module pce_sequencer #(
   input  logic                     cmd_valid,
   output logic                     cmd_ready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]              cmd_data,  // bits 59:32 are zero by definition
+  input  logic [63:0]              cmd_data,  // bits 59:32 unused
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                     evt_valid,
   input  logic                     evt_ready,
@@ -141,7 +141,7 @@ module pce_sequencer #(
     rst <= rst_in;
   end
 
-  // Round robin: the first requester above the last one served, else the lowest
+  // Round robin pick
   function automatic logic [2:0] next_in_turn(input logic [NUM_WCE-1:0] request, input logic [2:0] last);
     logic found;
     found = 1'b0;
@@ -326,8 +326,6 @@ module pce_sequencer #(
   end
 
   // GRANT REGISTER
-  // The register that offers a burst to the staging control is refilled in the cycle it is taken,
-  // so one burst can be granted every cycle.
   logic        header_read_valid;
   logic        grant_taken;
   logic        grant_free;
@@ -393,7 +391,6 @@ module pce_sequencer #(
   end
 
   // HEADER DATA
-  // Held from the grant of a header burst until the staging control has written its line.
   logic [63:0] header_rf_mask;
   logic [63:0] header_sp_mask;
   logic [38:0] header_state;
@@ -424,8 +421,7 @@ module pce_sequencer #(
   assign hdr_wdata = {25'b0, header_barrier, 25'b0, header_state, header_sp_mask, header_rf_mask};
 
   // AW QUEUE
-  // A shift queue, so that the AW outputs come straight from the head register. A save burst is
-  // granted only while its AW has a place reserved here.
+  // A shift queue, so that the AW outputs come straight from the head register.
   logic [AW_DEPTH-1:0]       aw_entry_valid;
   logic [AW_DEPTH-1:0][49:0] aw_entry;  // address, length, engine
   logic [AW_DEPTH-1:0][49:0] aw_entry_up;
@@ -547,7 +543,7 @@ module pce_sequencer #(
 
   assign read_done = beat_valid && beat_last;
 
-  // The header words are in the stations of lanes 4 to 7 now, and the engine copies them at E2.
+  // Header capture at E2
   always_comb begin
     for (int i = 0; i < NUM_WCE; i++) begin
       wce_hdr_load[i] = beat_valid && beat_header && !beat_resp[1] && (beat_wce == 3'(i));
@@ -585,10 +581,8 @@ module pce_sequencer #(
   end
 
   // TABLE PORT
-  // One access at a time, oldest wave first. The acknowledge comes two cycles after the request. The
-  // next request may start in the cycle of a free's acknowledge, but one cycle later after any other
-  // access, so that an engine's dependent read (the barrier after the wave state) is not overtaken.
-  // A free is granted only with room for its event.
+  // After an access other than a free, the next request waits one cycle past the acknowledge, so
+  // that an engine's dependent read (the barrier after the wave state) is not overtaken.
   logic               tbl_busy;
   logic [2:0]         tbl_owner;
   logic               tbl_owner_free;
@@ -614,7 +608,7 @@ module pce_sequencer #(
     end
   end
 
-  // Slots are unique among engines that hold a wave, and waves start in slot order.
+  // Oldest wave first
   always_comb begin
     tbl_pick_hot = tbl_eligible;
     for (int i = 0; i < NUM_WCE; i++) begin
@@ -691,8 +685,7 @@ module pce_sequencer #(
   assign wce_tbl_err = tbl_err;
 
   // ERRORS
-  // The first error detected gives the cause. Causes 5 and 6 name no wave, because a staging line
-  // carries no wave slot.
+  // Causes 5 and 6 name wave slot 0, because a staging line carries no wave slot.
   logic       error_write;
   logic       error_read;
   logic       error_table;
@@ -766,9 +759,8 @@ module pce_sequencer #(
   end
 
   // COMMAND END
-  // After an error the command ends when nothing is outstanding on any port, with the engines
-  // wherever they stopped. They are then cleared by wce_clear. A map write that frees a granule
-  // need not be acknowledged first, since the register port serves it ahead of any later access.
+  // A map write that frees a granule need not be acknowledged before the end, since the register
+  // port serves it ahead of any later access.
   logic quiet;
   logic finished;
   logic end_now;

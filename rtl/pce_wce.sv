@@ -93,7 +93,7 @@ module pce_wce (
   logic       restore;
   logic       masks_ready;
 
-  // Record cursor, split at the 4 KB page so that a burst only adds to the low six bits
+  // Record cursor, split at the 4 KB page
   logic [16:0]  product;
   logic [47:12] cursor_page;
   logic [47:12] cursor_page_next;
@@ -123,7 +123,7 @@ module pce_wce (
   logic [2:0]  main_sel;
   logic [5:0]  main_index;
 
-  // Free queue: one entry per granule, or for the header, in save order
+  // Free queue in save order
   logic       free_header [FREE_DEPTH];
   logic       free_space [FREE_DEPTH];
   logic [5:0] free_granule [FREE_DEPTH];
@@ -191,7 +191,7 @@ module pce_wce (
   assign free_request = walking && free_complete && !free_header[free_head];
   assign free_last = (free_read_ptr + 3'd1 == free_write_ptr);
 
-  // Save set-up ends with the wave state, the barrier entry when it is valid, and the owner masks
+  // Save set-up complete
   assign push_header = !restore && masks_ready
                        && ((state == WCE_STATE_WAIT && tbl_done && !tbl_err && !tbl_rdata[5])
                            || (state == WCE_BARRIER_WAIT && tbl_done && !tbl_err)
@@ -214,7 +214,6 @@ module pce_wce (
   assign reloc_bad = (state == WCE_RELOC_WAIT) && tbl_done && !tbl_err && !tbl_rdata[21];
 
   // SEGMENT IN USE
-  // A new header or granule is sized in the cycle it starts, so its first burst needs no extra step.
   logic [1:0]  segment_kind_now;
   logic [5:0]  segment_left_now;
   logic [10:0] segment_beat_now;
@@ -236,7 +235,6 @@ module pce_wce (
   end
 
   // BURST SIZE
-  // A burst stops at the end of its granule, at the 4 KB page and at 32 beats (writes) or 16 (reads).
   logic [6:0] page_room;
   logic [6:0] burst_cap;
   logic [6:0] burst_size;
@@ -407,7 +405,6 @@ module pce_wce (
   end
 
   // WAVE AND RECORD BASE
-  // The pitch is in 64-byte units, so the record base is a 5 x 12 bit product added at bit 6.
   always_ff @(posedge clk) begin
     if (state == WCE_IDLE && start) begin
       slot <= start_slot;
@@ -541,9 +538,7 @@ module pce_wce (
     end
   end
 
-  // State writes take their data from the wave state and barrier registers, which hold the header
-  // words by then. A map write of the granule with its allocated bit clear frees it, and keeps the
-  // owner field.
+  // A free writes the map entry with its allocated bit clear and the owner kept.
   assign tbl_valid = main_valid || free_request;
   assign tbl_free = !main_valid;
   assign tbl_we = main_valid ? main_we : 1'b1;
@@ -552,8 +547,6 @@ module pce_wce (
   assign tbl_wdata = !main_valid ? {34'b0, slot} : (main_sel == SEL_BARRIER) ? barrier_state : wave_state;
 
   // FREE QUEUE
-  // Each entry is loaded with its burst count before the first burst is requested, and every
-  // write response of this engine's ID counts down the oldest entry that is not yet complete.
   always_ff @(posedge clk) begin
     if (push_header) begin
       free_header[free_write_ptr[1:0]] <= 1'b1;
