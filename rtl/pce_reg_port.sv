@@ -275,12 +275,17 @@ module pce_reg_port (
       rf_map_owner <= '0;
       sp_map_alloc <= '0;
       sp_map_owner <= '0;
-    end else if (t0_write && (t0_sel == SEL_RF_MAP)) begin
-      rf_map_alloc[t0_index] <= t0_wdata[5];
-      rf_map_owner[5*t0_index +: 5] <= t0_wdata[4:0];
-    end else if (t0_write && (t0_sel == SEL_SP_MAP)) begin
-      sp_map_alloc[t0_index] <= t0_wdata[5];
-      sp_map_owner[5*t0_index +: 5] <= t0_wdata[4:0];
+    end else begin
+      for (int g = 0; g < 64; g++) begin
+        if (t0_write && (t0_sel == SEL_RF_MAP) && (t0_index == g)) begin
+          rf_map_alloc[g] <= t0_wdata[5];
+          rf_map_owner[5*g +: 5] <= t0_wdata[4:0];
+        end
+        if (t0_write && (t0_sel == SEL_SP_MAP) && (t0_index == g)) begin
+          sp_map_alloc[g] <= t0_wdata[5];
+          sp_map_owner[5*g +: 5] <= t0_wdata[4:0];
+        end
+      end
     end
   end
 
@@ -384,10 +389,18 @@ module pce_reg_port (
     t1_double = 1'b0;
     case (t1_sel)
       SEL_RF_MAP: begin
-        t1_result[5:0] = {rf_map_alloc[t1_index], rf_map_owner[5*t1_index +: 5]};
+        for (int g = 0; g < 64; g++) begin
+          if (t1_index == g) begin
+            t1_result[5:0] = {rf_map_alloc[g], rf_map_owner[5*g +: 5]};
+          end
+        end
       end
       SEL_SP_MAP: begin
-        t1_result[5:0] = {sp_map_alloc[t1_index], sp_map_owner[5*t1_index +: 5]};
+        for (int g = 0; g < 64; g++) begin
+          if (t1_index == g) begin
+            t1_result[5:0] = {sp_map_alloc[g], sp_map_owner[5*g +: 5]};
+          end
+        end
       end
       SEL_RELOC_RF, SEL_RELOC_SP: begin
         t1_result[21:0] = reloc_data;
