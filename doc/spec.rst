@@ -407,4 +407,30 @@ Cell estimate
    * - total
      - about 48,000
 
-Each WCE is about 1,500 cells. ``NUM_WCE`` is set after the first synthesis, within 2 to 6, to come nearest 48,000. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
+Each WCE was planned at about 1,500 cells. ``NUM_WCE`` is set within 2 to 6 to come nearest 48,000. The first syntheses of the full RTL (slow corner, register-keep policy, before scan and repair) gave these counts, with the save time of the workload run for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_WCE``
+     - cells
+     - registers
+     - save cycles
+   * - 2
+     - 51,978
+     - 17,601
+     - 3,133
+   * - 3
+     - 54,196
+     - 18,022
+     - 3,132
+   * - 4
+     - 57,076
+     - 18,419
+     - 3,132
+   * - 6
+     - 61,926
+     - 19,285
+     - not run
+
+``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. The count is still about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.

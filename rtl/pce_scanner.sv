@@ -1,6 +1,6 @@
 // Allocation scanner that gives a wave slot's owner masks in both granule maps.
 module pce_scanner #(
-  parameter int NUM_WCE = 4
+  parameter int NUM_WCE = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_in,

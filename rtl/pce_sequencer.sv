@@ -1,6 +1,6 @@
 // Command sequencer with wave assignment, burst and table arbitration, events and the error drain.
 module pce_sequencer #(
-  parameter int NUM_WCE = 4
+  parameter int NUM_WCE = 2
 ) (
   input  logic                     clk,
   input  logic                     rst_in,

@@ -1,6 +1,6 @@
 // Top level of the Rockfish-PCE preemption context checkpoint engine.
 module rockfish_pce #(
-  parameter int NUM_WCE = 4
+  parameter int NUM_WCE = 2
 ) (
   input  logic           clk,
   input  logic           rst_n,
