@@ -171,7 +171,7 @@ def save_and_restore(prog, rng, waves, rf_assignment, sp_assignment, epoch, meas
 
 def workload():
     rng = random.Random(11)
-    prog = Program("workload")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -191,7 +191,7 @@ def workload():
 
 def partial():
     rng = random.Random(23)
-    prog = Program("partial")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -253,7 +253,7 @@ def scattered(rng, owners):
 
 def split_line():
     rng = random.Random(31)
-    prog = Program("split_line")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -281,7 +281,7 @@ def split_line():
 
 def big_record():
     rng = random.Random(37)
-    prog = Program("big_record")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -311,7 +311,7 @@ def big_record():
 
 def backpressure():
     rng = random.Random(41)
-    prog = Program("backpressure")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -392,7 +392,7 @@ def restore_again(prog, rng, mask, rf_assignment, sp_assignment, epoch):
 
 def stall_read():
     rng = random.Random(43)
-    prog = Program("stall_read")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -422,7 +422,7 @@ def stall_read():
 
 def axi_error():
     rng = random.Random(47)
-    prog = Program("axi_error")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -490,7 +490,7 @@ def axi_error():
 
 def ecc():
     rng = random.Random(53)
-    prog = Program("ecc")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -589,7 +589,7 @@ def ecc():
 
 def registers():
     rng = random.Random(59)
-    prog = Program("registers")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -750,7 +750,7 @@ def registers():
 
 def latency():
     rng = random.Random(61)
-    prog = Program("latency")
+    prog = Program()
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -786,7 +786,7 @@ def latency():
 
 def reset():
     rng = random.Random(67)
-    prog = Program("reset")
+    prog = Program()
 
     # the minimum reset from whatever state the block starts in
     prog.reset(4)

@@ -97,8 +97,7 @@ def follows(run, address, beat):
 
 
 class Program:
-    def __init__(self, name):
-        self.name = name
+    def __init__(self):
         self.model = RockfishPce()
         self.words = []
         self.pending = []
