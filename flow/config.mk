@@ -2,10 +2,11 @@ DESIGN = rockfish_pce
 PLATFORM = asap7
 
 # OUTLINE
-# 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins, until it is fixed at RTL freeze so that
-# the scan netlist and the macros fill 46% of the core. The floorplan check holds a frozen outline to that.
-DIE_WIDTH = 333
-DIE_HEIGHT = 82
+# The scan netlist with NUM_WCE = 2 and the macros take 15,308 um2, so a core of 33,280 um2 holds them at 46%.
+# At about four times as long as high that is 368 x 93.2 um: 55 + 9 x 27 + 68 um long and 30 + 33.6 + 30 um high.
+# The floorplan check holds a frozen outline to 46%.
+DIE_WIDTH = 368
+DIE_HEIGHT = 93.2
 OUTLINE_FROZEN = no
 
 # SIZING
