@@ -83,8 +83,9 @@ check: $(BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/settings.tcl --config flow/config.mk
 	python3 scripts/check_vt_mix.py --def $(BUILD)/2_place.def
 
+# The bench, its coverage of the RTL and the mutants drawn from it.
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci: signoff-rtl place equiv early check
 
