@@ -46,3 +46,13 @@ define run_equivalence
 		--threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 	tail -1 $(4).log
 endef
+
+# SIMULATION
+# $(1): file that lists the sources, $(2): top module, $(3): log. Four states and zero delay, with the cells'
+# specify blocks left out. The exit code goes beside the log, so the check that reads the log judges a crash too.
+SIMULATION_THREADS = 4
+
+define run_simulation
+	$(SIMULATOR) sim -nospecify --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
+		-f $(1) --top $(2) > $(3) 2>&1; echo $$? > $(3).exit
+endef
