@@ -83,6 +83,31 @@ check: $(BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/settings.tcl --config flow/config.mk
 	python3 scripts/check_vt_mix.py --def $(BUILD)/2_place.def
 
+# SCAN SHIFT AND RESET
+# Each check writes its bench and source list into its folder, the simulator runs it, and the check judges the log.
+# $(1): check script, $(2): its design arguments, $(3): work folder, $(4): bench top
+VERIF = build/verif
+MACRO_MODELS = $(wildcard rtl/macros/*.sv)
+SCAN_NETLIST ?= $(BUILD)/2_place.v
+RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+.PHONY: check-scan check-reset check-reset-netlist
+
+define simulated_check
+	python3 $(1) prepare $(2) --work $(3) $(addprefix --macro ,$(MACRO_MODELS))
+	$(call run_simulation,$(3)/sources.f,$(4),$(3)/simulation.log)
+	python3 $(1) judge --work $(3)
+endef
+
+check-scan:
+	$(call simulated_check,scripts/check_scan_shift.py,--netlist $(SCAN_NETLIST),$(VERIF)/scan,scan_shift_tb)
+
+check-reset:
+	$(call simulated_check,scripts/check_reset_x.py,,$(VERIF)/reset_rtl,reset_x_tb)
+
+check-reset-netlist:
+	$(call simulated_check,scripts/check_reset_x.py,--netlist $(RESET_NETLIST),$(VERIF)/reset_netlist,reset_x_tb)
+
 # The bench, its coverage of the RTL and the mutants drawn from it.
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
