@@ -109,13 +109,14 @@ def qualifier(name, outputs):
     return max(candidates, key=len) if candidates else None
 
 
-def read_pending(path, key):
-    if not os.path.exists(path):
-        return None
-    for line in open(path):
-        words = line.split(None, 1)
-        if words and words[0] == key:
-            return words[1].strip() if len(words) > 1 else ""
+def read_pending(paths, key):
+    for path in paths:
+        if not os.path.exists(path):
+            continue
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and words[0] == key:
+                return words[1].strip() if len(words) > 1 else ""
     return None
 
 
@@ -220,7 +221,8 @@ def main():
     first.add_argument("--work", required=True)
     second = steps.add_parser("judge")
     second.add_argument("--work", required=True)
-    second.add_argument("--pending", default="signoff/pending")
+    second.add_argument("--pending", nargs="+", default=["signoff/pending", "tb/pending"],
+                        help="the lists of open items, of which the project keeps one")
     second.add_argument("--key", default="check-reset", help="the row of the pending list that this check reads")
     args = parser.parse_args()
     prepare(args) if args.step == "prepare" else judge(args)
