@@ -37,3 +37,23 @@ what = "constant_output"
 names = ["axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot",
          "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot"]
 reason = "the AXI manager issues only INCR bursts of 64-byte beats with fixed lock, cache and protection attributes, as the interface note states"
+
+[[fault]]
+name = "scan_links_swapped"
+build = "python3 tests/faults/damage_scan_netlist.py swap build/flow/2_place.v"
+command = "make check-scan"
+says = "scan shift: FAIL"
+needs = ["build/flow/2_place.v"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/damage_scan_netlist.py enable build/flow/2_place.v"
+command = "make check-scan"
+says = "matches no shifted pattern"
+needs = ["build/flow/2_place.v"]
+
+[[fault]]
+name = "event_valid_without_reset"
+patch = "tests/faults/event_valid_without_reset.patch"
+command = "make check-reset"
+says = "reset check: FAIL"
