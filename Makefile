@@ -112,7 +112,7 @@ check-reset-netlist:
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-ci: signoff-rtl place equiv early check
+ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
 clean:
 	rm -rf $(BUILD)
