@@ -341,6 +341,15 @@ def backpressure():
     prog.check_maps()
     check_counters(prog)
 
+    # a starved AW channel with W free fills the AW queue ahead of the W lengths
+    prog.phase("starved AW")
+    write_maps(prog, rf_values, sp_values)
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(aw_ready_pct=4)
+    prog.preempt(mask)
+    prog.wait()
+    prog.check_maps()
+
     # slow write responses keep many granules of each engine waiting to be freed
     prog.phase("slow responses")
     write_maps(prog, rf_values, sp_values)
@@ -349,6 +358,27 @@ def backpressure():
     prog.preempt(mask)
     prog.wait()
     prog.check_maps()
+
+    # a starved AR channel alone
+    prog.phase("starved AR")
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(ar_ready_pct=4)
+    restore_again(prog, rng, mask, rf_assignment, sp_assignment, 8)
+
+    # many one-beat header bursts fill the W length queue and the read tag queue
+    prog.phase("header flood")
+    flood = wave_mask(range(4, 28))
+    write_maps(prog, [0] * GRANULES, [0] * GRANULES)
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(w_ready_pct=3)
+    prog.preempt(flood)
+    prog.wait()
+    write_states(prog, rng)
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(r_latency_min=250, r_latency_max=300)
+    prog.resume(flood)
+    prog.wait()
+    check_states(prog, range(4, 28))
 
     # starved reads and writes on the restore side
     prog.phase("starved resume")
