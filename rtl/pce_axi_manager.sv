@@ -349,7 +349,11 @@ module pce_axi_manager (
   end
 
   always_ff @(posedge w_port_clk) begin
-    axi_wlast <= w_beat_last;
+    if (rst) begin
+      axi_wlast <= 1'b0;
+    end else begin
+      axi_wlast <= w_beat_last;
+    end
   end
 
   always_ff @(posedge clk) begin
