@@ -42,7 +42,7 @@ def read_netlist(path):
         elif ANY_FLOP.fullmatch(cell):
             other_flops.append(name)
     for target, source in ASSIGN.findall(text):
-        drivers[target] = ("buffer", "assign", source)
+        drivers[target] = ("buffer", f"assign {target}", source)
     drivers.pop(None, None)
     return drivers, flops, other_flops
 
