@@ -1,10 +1,13 @@
 include = "signoff/rockfish_pce.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rockfish_pce.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth/rockfish_pce.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
