@@ -1,0 +1,210 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
+set out $::env(OUT_DIR)
+
+# DESIGN
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+# The platform's *xp* pattern also bars the HB delay cells, which hold repair may use.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on M5 and above, at about 19.
+set_wire_rc -clock -layer M5
+
+# MACROS OFF THE TREE
+# The tree builder would put the macros on a tree of their own, far from the registers that talk to them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "tree: [llength $macro_clock_pins] macro clock pins held off"
+
+# TREE
+# The builder balances the branches behind the clock gates with the rest, so every port register sits
+# at the same depth whether gated or not.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO CLOCK OFFSET
+# Each macro gets a clock buffer beside its clock pins, fed from the tree net that brings the pins about 40 ps
+# before the registers feeding the macro, so that its inputs meet the macro's 50 ps hold with fewer delay cells.
+# Only nets above every clock gate qualify, or a gate's enable would stop the macro.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc mean_arrival {pins corner} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner }]] / [llength $pins]}
+}
+
+set macro_lead 40.0
+set lead_window 12.0
+set macros {}
+foreach iterm $macro_clock_pins {
+    dict lappend macros [$iterm getInst] $iterm
+}
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set plans {}
+dict for {macro iterms} $macros {
+    set macro_name [$macro getName]
+    set feeders {}
+    foreach pin [get_fanin -to [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] -startpoints_only] {
+        if {[string match */CLK [get_full_name $pin]]} { lappend feeders $pin }
+    }
+    if {![llength $feeders]} { error "no register feeds $macro_name" }
+
+    # Buffer on the channel side of the pins
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set macro_box [$macro getBBox]
+    set side [expr {$pin_x <= [$macro_box xMin] ? -1 : 1}]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_[dict size $plans]]
+    $buffer setLocation [expr {$pin_x + $side * round(($macro_halo + 1.0) * $dbu)}] [expr {$pin_y - round(1.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block macro_clock_net_[dict size $plans]]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    foreach iterm $iterms { $iterm connect $macro_net }
+
+    # Tree nets above the feeder nearest the pins, leaf first
+    set nearest ""
+    set best_distance Inf
+    foreach pin $feeders {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set nearest [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+    }
+    set candidates {}
+    set net [[$nearest findITerm CLK] getNet]
+    while {$net ne $clock_port_net} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set candidates {}
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            lappend candidates $net
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    if {![llength $candidates]} { error "$macro_name has no ungated tree net above its feeders" }
+    [$buffer findITerm A] connect [lindex $candidates 0]
+    dict set plans $macro_name [dict create buffer $buffer feeders $feeders candidates $candidates level 0 \
+        pin [get_pins [[lindex $iterms 0] getName]]]
+}
+
+# Each round moves every macro whose lead is outside the window one tree level up or down, and a macro
+# that would step back to a level already tried takes the best level seen.
+global_connect
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {macro_name plan} $plans {
+        if {[dict exists $plan settled]} continue
+        set lead [expr {[mean_arrival [dict get $plan feeders] ss] - [clock_arrival [dict get $plan pin] ss]}]
+        set level [dict get $plan level]
+        dict set plan leads $level $lead
+        if {$lead < $macro_lead - $lead_window && $level < [llength [dict get $plan candidates]] - 1} {
+            set next [expr {$level + 1}]
+        } elseif {$lead > $macro_lead + $lead_window && $level > 0} {
+            set next [expr {$level - 1}]
+        } else {
+            dict set plan settled 1
+            dict set plans $macro_name $plan
+            continue
+        }
+        if {[dict exists $plan leads $next]} {
+            set ranked [lsort -real -index 1 [lmap {tried tried_lead} [dict get $plan leads] {
+                list $tried [expr {abs($tried_lead - $macro_lead)}] }]]
+            set next [lindex $ranked 0 0]
+            dict set plan settled 1
+        }
+        set input [[dict get $plan buffer] findITerm A]
+        $input disconnect
+        $input connect [lindex [dict get $plan candidates] $next]
+        dict set plan level $next
+        dict set plans $macro_name $plan
+        incr moved
+    }
+    puts "macro clock round $round: $moved moved"
+    if {!$moved} break
+}
+
+estimate_parasitics -placement
+set offset_report [open $out/3_cts.macros.txt w]
+puts $offset_report "macro level ss_lead_ps ff_lead_ps"
+dict for {macro_name plan} $plans {
+    set leads {}
+    foreach corner {ss ff} {
+        lappend leads [expr {[mean_arrival [dict get $plan feeders] $corner] - [clock_arrival [dict get $plan pin] $corner]}]
+    }
+    puts $offset_report [format "%s %d %.1f %.1f" $macro_name [dict get $plan level] {*}$leads]
+}
+close $offset_report
+
+# PORT BUDGETS ON THE TREE
+# The port delays count from the registers' mean arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# scan_en is held low for setup, as in functional mode. The flow's SDC leaves it free, and its 470 ps
+# budget to the clock gates' SE pins, which are clocked early, would steer the whole repair.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+
+# HOLD REPAIR
+# Both corners are loaded, so hold is repaired at SS and FF together. The cells that hold repair adds are
+# counted apart from the rest.
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "hold repair: $hold_cells cells added"
+
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints
+
+# REPORTS
+estimate_parasitics -placement
+file delete $out/3_cts.slack.txt
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack $out/3_cts.slack.txt func {setup hold}
+set_case_analysis 1 [get_ports scan_en]
+report_corner_slack $out/3_cts.slack.txt shift hold
+unset_case_analysis [get_ports scan_en]
+set summary [open $out/3_cts.slack.txt a]
+puts $summary "hold cells $hold_cells"
+puts $summary "cells [llength [$block getInsts]]"
+close $summary
+report_clock_latency
+report_design_area
+
+write_db $out/3_cts.odb
+write_def $out/3_cts.def
