@@ -1,0 +1,96 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
+set out $::env(OUT_DIR)
+
+# DESIGN
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_thread_count $::env(THREADS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# LAYERS
+# Signals stay on M2 to M7, since M8 and M9 are the supply. Clock trunks keep to M5 and above, where the
+# tree's wires were priced.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M5-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+
+# STAGING MACRO EDGES
+# The staging macro's M4 pins are 24 nm squares 76 nm from its M4 obstruction. A via dropped on a pin
+# leaves an M4 patch too close to the obstruction, so M5 is blocked for 0.1 um either side of the pin edge
+# and every pin is reached on M4 from the channel.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    lassign [[$inst findITerm wclk] getAvgXY] found pin_x pin_y
+    set edge [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] : [$box xMax]}]
+    odb::dbObstruction_create $block [$tech findLayer M5] [expr {$edge - $reach}] [$box yMin] \
+        [expr {$edge + $reach}] [$box yMax]
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $out/4_groute.congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# Setup in functional mode with scan_en held, hold with it free so that shift paths are covered too.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/4_groute.congestion.rpt
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so this finds nothing unless that changes.
+if {[check_antennas -report_file $out/4_groute.antenna.rpt]} {
+    repair_antennas
+    check_placement
+}
+
+# FILL
+# Filler and decap cells go in before detailed routing, which then keeps its wires clear of them. Each
+# threshold flavour is offered, because a gap takes the flavour of its neighbours.
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints
+
+# REPORTS
+estimate_parasitics -global_routing
+file delete $out/4_groute.slack.txt
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack $out/4_groute.slack.txt func {setup hold}
+set_case_analysis 1 [get_ports scan_en]
+report_corner_slack $out/4_groute.slack.txt shift hold
+unset_case_analysis [get_ports scan_en]
+set summary [open $out/4_groute.slack.txt a]
+puts $summary "hold cells $hold_cells"
+puts $summary "cells [llength [$block getInsts]]"
+close $summary
+report_design_area
+
+write_db $out/4_groute.odb
