@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
+set out $::env(OUT_DIR)
+
+# DESIGN
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/5_route.drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+check_antennas -report_file $out/5_route.antenna.rpt
+
+# REPORTS
+# Timing on the routed wires is left to the final stage, which extracts them.
+set block [ord::get_db_block]
+set markers 0
+if {[file exists $out/5_route.drc.rpt]} {
+    set file [open $out/5_route.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+puts "detailed route: $markers violations left"
+
+write_db $out/5_route.odb

@@ -1,0 +1,126 @@
+set timing_corners {ss tt ff}
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
+set out $::env(OUT_DIR)
+
+# DESIGN
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set block [ord::get_db_block]
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_eco.spef
+read_spef $out/5_eco.spef
+
+# WHAT IS LEFT
+# Setup in functional mode, hold with scan_en free, as in the earlier stages. Hold is held to a margin of
+# 3 ps, because sign-off times each corner alone and takes its own register nearest the mean as the port
+# reference, which moved port hold by about 2 ps against this session.
+set hold_margin 3.0
+proc failing_endpoints {side margin} {
+    llength [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
+}
+set_case_analysis 0 [get_ports scan_en]
+set setup_misses [failing_endpoints max 0]
+unset_case_analysis [get_ports scan_en]
+set hold_misses [failing_endpoints min $hold_margin]
+puts "eco: $setup_misses setup endpoints fail and $hold_misses miss the hold margin on the extracted wires"
+set eco_report [open $out/5_eco.txt w]
+puts $eco_report "before: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps"
+
+if {$setup_misses || $hold_misses} {
+    # Cells that the repair adds, resizes or moves are noted by place and master, so that only their nets
+    # are routed again.
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+
+    # REPAIR
+    if {$setup_misses} {
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup -skip_last_gasp
+        unset_case_analysis [get_ports scan_en]
+    }
+    # Each endpoint under the hold margin gets a delay cell of its own, for at most three rounds. A whole
+    # hold repair on the extracted wires added some 1,800 buffers for 26 such endpoints.
+    set dbu [$block getDbUnitsPerMicron]
+    set delay_cells 0
+    for {set round 0} {$round < 3} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $hold_margin]
+        if {![llength $ends]} break
+        foreach end $ends {
+            set pin [get_property $end endpoint]
+            if {[get_property $pin is_port]} {
+                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+                    -buffer_name eco_hold -net_name eco_hold
+            } else {
+                set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {
+                    expr {$value / double($dbu)} }]
+                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_full_name $pin] -location $location \
+                    -buffer_name eco_hold -net_name eco_hold
+            }
+            incr delay_cells
+        }
+    }
+    puts $eco_report "delay cells: $delay_cells"
+    detailed_placement
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+                && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    puts $eco_report "changed: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+
+    # FILL AND ROUTE
+    set fillers {}
+    foreach vt {L R SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $out/5_eco.drc.rpt \
+        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    check_macros
+    check_supplies
+    write_db $out/5_eco.odb
+
+    # CHECK
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/5_eco.spef
+    read_spef $out/5_eco.spef
+    set_case_analysis 0 [get_ports scan_en]
+    set setup_misses [failing_endpoints max 0]
+    unset_case_analysis [get_ports scan_en]
+    set hold_misses [failing_endpoints min $hold_margin]
+} else {
+    # The routed database goes on as it is, since extraction may have dropped the router's patches here.
+    file copy -force $::env(IN_DB) $out/5_eco.odb
+}
+puts $eco_report "after: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps"
+close $eco_report
