@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR = flow
 export FLOW_HOME THREADS DIE_WIDTH DIE_HEIGHT
 
-.PHONY: synth floorplan place image equiv early check signoff-rtl ci clean FORCE
+.PHONY: synth floorplan place cts groute route eco finish gds image equiv early check signoff-rtl ci clean FORCE
 
 # A stage that fails, a check of its log included, leaves no target that a later run could take as done.
 .DELETE_ON_ERROR:
@@ -17,6 +17,12 @@ export FLOW_HOME THREADS DIE_WIDTH DIE_HEIGHT
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+groute: $(BUILD)/4_groute.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 image: runs/$(DESIGN)_place.png
 equiv: $(BUILD)/equiv.pass
 
@@ -65,6 +71,73 @@ runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
 	mkdir -p runs
 	$(call run_image,$(BUILD)/2_place.def,$@,$(BUILD)/image.log)
 
+# CLOCK TREE
+TCL_BACK_END = flow/corners.tcl flow/settings.tcl flow/checks.tcl flow/corner_report.tcl
+
+$(BUILD)/cts.stamp: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/cts.tcl,)
+
+$(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
+	IN_DB=$(BUILD)/2_place.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/cts.tcl,$(BUILD)/3_cts.log)
+	cat $(BUILD)/3_cts.slack.txt
+
+# GLOBAL ROUTE
+$(BUILD)/groute.stamp: $(BUILD)/3_cts.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/groute.tcl,)
+
+$(BUILD)/4_groute.odb: $(BUILD)/groute.stamp
+	IN_DB=$(BUILD)/3_cts.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/groute.tcl,$(BUILD)/4_groute.log)
+	cat $(BUILD)/4_groute.slack.txt
+
+# DETAILED ROUTE
+$(BUILD)/route.stamp: $(BUILD)/4_groute.odb FORCE
+	$(call stamp,$< $(TCL_BACK_END) flow/droute.tcl,)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	IN_DB=$(BUILD)/4_groute.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/droute.tcl,$(BUILD)/5_route.log)
+
+# ECO
+# Repairs what the extracted wires still miss, on the routed database.
+$(BUILD)/eco.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/eco.tcl,)
+
+$(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
+	IN_DB=$(BUILD)/5_route.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_eco.log)
+	cat $(BUILD)/5_eco.txt
+
+# FINAL DATABASE
+$(BUILD)/finish.stamp: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/finish.tcl,)
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	IN_DB=$(BUILD)/5_eco.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_final.log)
+	cat $(BUILD)/6_final.slack.txt
+
+# GDS
+# KLayout puts the kit's cell layouts into the final DEF. The macros ship no layout and stay empty.
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) $(addprefix --empty ,$(MACROS)) \
+		--out $@ > $(BUILD)/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/6_final.gds.log; exit 1; }
+	tail -1 $(BUILD)/6_final.gds.log
+
+runs/$(DESIGN)_route.png: $(BUILD)/6_final.odb flow/image.tcl
+	mkdir -p runs
+	$(call run_image,$(BUILD)/6_final.def,$@,$(BUILD)/route_image.log)
+
 # EQUIVALENCE
 # The placed netlist, with scan and repair, against the RTL in functional mode.
 $(BUILD)/equiv.stamp: $(BUILD)/2_place.odb FORCE
@@ -82,6 +155,28 @@ early: $(BUILD)/2_place.odb
 check: $(BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/settings.tcl --config flow/config.mk
 	python3 scripts/check_vt_mix.py --def $(BUILD)/2_place.def
+
+# Port-register skew after the tree, the west end's congestion at global route, and on the final layout the
+# threshold mix and the static drop.
+check-skew: $(BUILD)/3_cts.odb
+	IN_DB=$< SDC=$(FUNC_SDC) REPORT=$(BUILD)/3_cts.skew.txt \
+	$(call run_pnr,scripts/check_clock_skew.tcl,$(BUILD)/3_cts.skew.log)
+	cat $(BUILD)/3_cts.skew.txt
+
+check-west-cut: $(BUILD)/4_groute.odb
+	IN_DB=$< REPORT=$(BUILD)/4_groute.west_cut.txt \
+	$(call run_pnr,scripts/check_west_cut.tcl,$(BUILD)/4_groute.west_cut.log)
+	cat $(BUILD)/4_groute.west_cut.txt
+
+check-final: $(BUILD)/6_final.odb
+	python3 scripts/check_vt_mix.py --def $(BUILD)/6_final.def
+
+check-ir: $(BUILD)/6_final.odb
+	IN_DB=$< SDC=$(FUNC_SDC) SPEF=$(BUILD)/6_final.spef REPORT=$(BUILD)/6_final.ir.txt \
+	$(call run_pnr,scripts/check_ir_drop.tcl,$(BUILD)/6_final.ir.log)
+	cat $(BUILD)/6_final.ir.txt
+
+.PHONY: check-skew check-west-cut check-final check-ir
 
 # SCAN SHIFT AND RESET
 # Each check writes its bench and source list into its folder, the simulator runs it, and the check judges the log.
@@ -111,6 +206,20 @@ check-reset-netlist:
 # The bench, its coverage of the RTL and the mutants drawn from it.
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# SIGN-OFF
+# The command and every own check run to the end, and the target fails if any of them did.
+SIGNOFF_OUT = build/signoff/full
+
+signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) -k --no-print-directory check check-final check-skew check-west-cut check-ir \
+		check-scan check-reset check-reset-netlist \
+		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
