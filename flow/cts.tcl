@@ -9,8 +9,9 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
-# The platform's *xp* pattern also bars the HB delay cells, which hold repair may use.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICGx*DC_ASAP7*}
+# The platform's *xp* pattern also bars the HB delay cells, which hold repair may use. The DC clock gates
+# need about 80 ps of enable setup against 45 for the others, so the tree builder may not size up to them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # CLOCK WIRES
@@ -167,6 +168,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# GATE CLOCK DELAY
+# A gate sits early in the tree by the depth of its own branch, and the enable of the W port gate, which
+# comes from axi_wready, then missed setup by 57 ps. A gate whose enable misses setup here is clocked later
+# by one delay cell, which moves its registers about 35 ps after the mean, inside the port-register window.
+set_case_analysis 0 [get_ports scan_en]
+set delayed_gates 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set enable_path [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -group_path_count 1]
+    if {![llength $enable_path] || [get_property [lindex $enable_path 0] slack] >= 0} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
+        -buffer_name gate_clock_delay -net_name gate_clock_delay
+    incr delayed_gates
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+puts "tree: $delayed_gates clock gates delayed"
 
 # SETUP REPAIR
 # scan_en is held low for setup, as in functional mode. The flow's SDC leaves it free, and its 470 ps
