@@ -613,6 +613,64 @@ def ecc():
     prog.check_lines(RF)
     prog.check_lines(SP)
     check_counters(prog)
+
+    # a double error in each lane of each buffer, so every lane's injection and decode are used
+    prog.phase("lane doubles")
+    write_maps(prog, [0] * GRANULES, [0] * GRANULES)
+    for lane in range(8):
+        inject(False, lane, (9 * lane + 5) % 64, (13 * lane + 40) % 64)
+        prog.preempt(1 << 29)
+        prog.wait()
+        prog.reg_read(REG_ERR_INJECT)
+        prog.reg_read(REG_ECC_UNCORRECTED)
+    for lane in range(8):
+        inject(True, lane, (11 * lane + 2) % 64, (7 * lane + 33) % 64)
+        prog.resume(1 << 10)
+        prog.wait()
+        prog.reg_read(REG_ERR_INJECT)
+        prog.reg_read(REG_ECC_UNCORRECTED)
+    prog.reg_read(REG_ECC_CORRECTED)
+
+    # single errors on every bit of every lane, armed again as soon as a line takes the last one
+    prog.phase("single sweep")
+    waves = list(range(20, 28))
+    rf_sweep = spread(rng, waves, 4)
+    sp_sweep = spread(rng, waves, 4)
+    write_config(prog, 0x0000_0010_0000, 12352 // 64)
+    write_maps(prog, allocation(rng, owners_of(rf_sweep)), allocation(rng, owners_of(sp_sweep)))
+    write_states(prog, rng)
+    prog.fill(RF, 5)
+    prog.fill(SP, 5)
+    prog.reg_write(REG_ECC_CORRECTED, 0)
+    prog.reg_write(REG_ECC_UNCORRECTED, 0)
+    prog.knobs(rf_rreq_ready_pct=5, sp_rreq_ready_pct=5)
+    prog.preempt(wave_mask(waves))
+    for bit in range(64):
+        for lane in range(8):
+            prog.inject_single_during_command(False, lane, bit)
+    prog.wait()
+    prog.check_maps()
+    prog.reg_read(REG_ECC_CORRECTED)
+    prog.reg_read(REG_ECC_UNCORRECTED)
+
+    prog.knobs(**WORKLOAD_KNOBS)
+    prog.knobs(r_gap_pct=92)
+    prog.fill(RF, 3)
+    prog.fill(SP, 3)
+    write_states(prog, rng)
+    write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_sweep)))
+    write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_sweep)))
+    prog.reg_write(REG_ECC_CORRECTED, 0)
+    prog.resume(wave_mask(waves))
+    for bit in range(64):
+        for lane in range(8):
+            prog.inject_single_during_command(True, lane, bit)
+    prog.wait()
+    prog.check_lines(RF)
+    prog.check_lines(SP)
+    check_states(prog, waves)
+    prog.reg_read(REG_ECC_CORRECTED)
+    prog.reg_read(REG_ECC_UNCORRECTED)
     prog.end()
     return prog
 
@@ -773,6 +831,18 @@ def registers():
     prog.wait()
     prog.reg_expect(REG_STATUS, 0)
     check_states(prog, [15], barriers=[])
+    check_counters(prog)
+
+    # the failing wave in each place of a four-wave resume, so that each engine meets the bad entry
+    for position, wave in enumerate((0, 8, 16, 27)):
+        group = (0, 8, 16, 27)
+        write_states(prog, rng)
+        write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_assignment)),
+                         invalid=[rf_assignment[wave][position % len(rf_assignment[wave])]])
+        write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
+        prog.resume(wave_mask(group))
+        prog.wait()
+        check_states(prog, [wave], barriers=[])
     check_counters(prog)
     prog.end()
     return prog

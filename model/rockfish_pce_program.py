@@ -1,6 +1,7 @@
 from rockfish_pce_model import (
     GRANULES, OP_PREEMPT, OP_RESUME, REG_STATUS, RF, SP, STATE_BARRIER_VALID, WAVE_SLOTS,
-    RockfishPce, command_word, content_word, make_tag, mask_bits, tag_line,
+    INJECT_ARMED, REG_ERR_INJECT, RockfishPce, command_word, content_word, make_tag, mask_bits,
+    tag_line,
 )
 
 FILE_MAGIC = 0x50434554
@@ -27,6 +28,7 @@ OP_FIGURES = 0x11
 OP_RATE = 0x12
 OP_PHASE = 0x13
 OP_CONTENT = 0x14
+OP_REG_POLL = 0x15
 
 KNOBS = {
     "rf_rreq_ready_pct": 0,
@@ -190,6 +192,16 @@ class Program:
             if earlier is not None:
                 alternative = earlier
         self.reg_expect(address, value, mask, alternative, first_access)
+
+    def reg_poll(self, address, mask, expect, timeout=2000):
+        self.op(OP_REG_POLL, 0, (address << 96) | (mask << 64) | ((expect & mask) << 32) | timeout)
+
+    # An injection armed while a command runs is taken by whichever line comes next, and corrected.
+    def inject_single_during_command(self, restore, lane, bit):
+        self.reg_write(REG_ERR_INJECT, INJECT_ARMED | (int(restore) << 30) | (lane << 24) | bit)
+        self.reg_poll(REG_ERR_INJECT, INJECT_ARMED, 0)
+        self.model.err_inject &= ~INJECT_ARMED
+        self.model.ecc_corrected = min(self.model.ecc_corrected + 1, 0xFFFF)
 
     def reg_double(self, read_address, write_address, data):
         self.op(OP_REG_DOUBLE, 0, (write_address << 96) | (read_address << 64) | (data & 0xFFFFFFFF))

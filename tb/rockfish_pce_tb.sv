@@ -1552,6 +1552,19 @@ module rockfish_pce_tb;
                      read_latency_setting, restore_bytes, restore_cycles, real'(restore_bytes) / real'(restore_cycles));
           end
         end
+        OP_REG_POLL: begin
+          logic [31:0] value;
+          int unsigned start;
+          start = cycle;
+          do begin
+            reg_access(1'b0, word[107:96], 32'd0, 1'b0, value);
+            checked_registers++;
+          end while ((value & word[95:64]) !== word[63:32] && cycle < start + word[31:0]);
+          if ((value & word[95:64]) !== word[63:32]) begin
+            fail($sformatf("register %h still reads %h after %0d cycles, expected %h (mask %h)", word[107:96], value,
+                           word[31:0], word[63:32], word[95:64]));
+          end
+        end
         OP_CONTENT: begin
           if (content_word(word[99:80], int'(word[67:64])) !== word[63:0]) begin
             fail($sformatf("line contents differ from the model's for tag %h word %0d", word[99:80], word[67:64]));
