@@ -515,8 +515,8 @@ module pce_axi_manager (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(w_in_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
-  assert property (@(posedge clk) disable iff (rst) !(axi_rvalid && axi_rready && tag_count == 0));
-  assert property (@(posedge clk) disable iff (rst) !(axi_rvalid && axi_rready && axi_rid != 4'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_in_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(axi_rvalid && axi_rready && tag_count == 0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(axi_rvalid && axi_rready && axi_rid != 4'd0));
 
 endmodule

@@ -74,7 +74,7 @@ module pce_cmd_port (
 
   assign cmd_waiting = req_valid || cmd_valid;
 
-  assert property (@(posedge clk) disable iff (rst) !(req_valid && cmd_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(req_valid && cmd_valid));
 
   // EVENT QUEUE
   // An event leaving in this cycle is not counted for evt_ready. cmd_rsp_ready then reaches only the count and the port register.

@@ -547,7 +547,7 @@ module pce_reg_port (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(tbl_req && tbl_sel > SEL_BARRIER));
-  assert property (@(posedge clk) disable iff (rst) !(accept && table_hit && port_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tbl_req && tbl_sel > SEL_BARRIER));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && table_hit && port_pending));
 
 endmodule

@@ -81,6 +81,6 @@ module pce_scanner #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) (stage_owner & (stage_owner - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (stage_owner & (stage_owner - 1'b1)) == '0);
 
 endmodule

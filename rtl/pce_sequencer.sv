@@ -839,11 +839,11 @@ module pce_sequencer #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !b_valid || (writes_in_flight != '0));
-  assert property (@(posedge clk) disable iff (rst) !read_done || (reads_in_flight != '0));
-  assert property (@(posedge clk) disable iff (rst) (wce_burst_grant & (wce_burst_grant - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !(aw_push && !aw_pop) || (aw_entry_valid != '1));
-  assert property (@(posedge clk) disable iff (rst) !(ar_push && !ar_pop) || (ar_entry_valid != '1));
-  assert property (@(posedge clk) disable iff (rst) (wce_start & ~wce_idle) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !b_valid || (writes_in_flight != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !read_done || (reads_in_flight != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (wce_burst_grant & (wce_burst_grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(aw_push && !aw_pop) || (aw_entry_valid != '1));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ar_push && !ar_pop) || (ar_entry_valid != '1));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (wce_start & ~wce_idle) == '0);
 
 endmodule

@@ -567,10 +567,10 @@ module pce_wce (
   assign idle = (state == WCE_IDLE);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !b_done || (free_ack_ptr != free_write_ptr));
-  assert property (@(posedge clk) disable iff (rst) !burst_grant || burst_valid);
-  assert property (@(posedge clk) disable iff (rst) !push_header || free_empty);
-  assert property (@(posedge clk) disable iff (rst) !tbl_done || (state != WCE_PRODUCT && state != WCE_BASE));
-  assert property (@(posedge clk) disable iff (rst) !(main_valid && free_request));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !b_done || (free_ack_ptr != free_write_ptr));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !burst_grant || burst_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !push_header || free_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !tbl_done || (state != WCE_PRODUCT && state != WCE_BASE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(main_valid && free_request));
 
 endmodule
