@@ -3,7 +3,7 @@
 package rockfish_pce_tb_pkg;
 
   // BLOCK CONSTANTS
-  localparam int NUM_WCE = 4;
+  localparam int NUM_WCE = 2;
   localparam logic [31:0] ID_VALUE = 32'h5043_4501;
   localparam int STAGING_LINES = 128;
 
