@@ -169,16 +169,41 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SLEW AND LOAD
+# Later repairs resize and rebuffer, and a broadcast such as the staging write address reached 410 ps of slew.
+repair_design
+
 # GATE CLOCK DELAY
 # A gate sits early in the tree by the depth of its own branch, and the enable of the W port gate, which
 # comes from axi_wready, then missed setup by 57 ps. A gate whose enable misses setup here is clocked later
 # by one delay cell, which moves its registers about 35 ps after the mean, inside the port-register window.
+# A gate whose registers capture from an input port is left alone: the later clock made their hold from the
+# port so hard that the delay cells then broke setup at SS.
 set_case_analysis 0 [get_ports scan_en]
 set delayed_gates 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set enable_path [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -group_path_count 1]
     if {![llength $enable_path] || [get_property [lindex $enable_path 0] slack] >= 0} continue
+    set data_pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[$sink findITerm D] ne "NULL"} {
+                lappend data_pins [get_pins "[$sink getName]/D"]
+            } elseif {[$sink findITerm Y] ne "NULL"} {
+                lappend nets [[$sink findITerm Y] getNet]
+            }
+        }
+    }
+    set from_port 0
+    foreach start [get_fanin -to $data_pins -startpoints_only] {
+        if {[get_property $start is_port]} { set from_port 1 }
+    }
+    if {$from_port} continue
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
         -buffer_name gate_clock_delay -net_name gate_clock_delay
     incr delayed_gates

@@ -33,11 +33,12 @@ set_case_analysis 0 [get_ports scan_en]
 set setup_misses [failing_endpoints max 0]
 unset_case_analysis [get_ports scan_en]
 set hold_misses [failing_endpoints min $hold_margin]
-puts "eco: $setup_misses setup endpoints fail and $hold_misses miss the hold margin on the extracted wires"
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $setup_misses setup endpoints fail, $hold_misses miss the hold margin and $limit_misses pins break a slew or load limit on the extracted wires"
 set eco_report [open $out/5_eco.txt w]
-puts $eco_report "before: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps"
+puts $eco_report "before: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses"
 
-if {$setup_misses || $hold_misses} {
+if {$setup_misses || $hold_misses || $limit_misses} {
     # Cells that the repair adds, resizes or moves are noted by place and master, so that only their nets
     # are routed again.
     remove_fillers
@@ -48,6 +49,9 @@ if {$setup_misses || $hold_misses} {
     global_route -start_incremental
 
     # REPAIR
+    if {$limit_misses} {
+        repair_design
+    }
     if {$setup_misses} {
         set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -skip_last_gasp
@@ -118,9 +122,10 @@ if {$setup_misses || $hold_misses} {
     set setup_misses [failing_endpoints max 0]
     unset_case_analysis [get_ports scan_en]
     set hold_misses [failing_endpoints min $hold_margin]
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 } else {
     # The routed database goes on as it is, since extraction may have dropped the router's patches here.
     file copy -force $::env(IN_DB) $out/5_eco.odb
 }
-puts $eco_report "after: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps"
+puts $eco_report "after: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses"
 close $eco_report

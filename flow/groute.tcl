@@ -42,9 +42,11 @@ foreach inst [$block getInsts] {
 global_route -congestion_report_file $out/4_groute.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# Setup in functional mode with scan_en held, hold with it free so that shift paths are covered too.
+# Slew and load first, then setup in functional mode with scan_en held, and hold with it free so that shift
+# paths are covered too.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
