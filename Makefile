@@ -134,9 +134,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 		--out $@ > $(BUILD)/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/6_final.gds.log; exit 1; }
 	tail -1 $(BUILD)/6_final.gds.log
 
-runs/$(DESIGN)_route.png: $(BUILD)/6_final.odb flow/image.tcl
+# The routed picture, drawn by OpenROAD from the final DEF.
+runs/$(DESIGN)_route.png: $(BUILD)/6_final.odb flow/route_image.tcl
 	mkdir -p runs
-	$(call run_image,$(BUILD)/6_final.def,$@,$(BUILD)/route_image.log)
+	IN_DEF=$(BUILD)/6_final.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/route_image.tcl > $(BUILD)/route_image.log 2>&1 || { tail -20 $(BUILD)/route_image.log; exit 1; }
+	test -s $@
 
 # EQUIVALENCE
 # The placed netlist, with scan and repair, against the RTL in functional mode.
