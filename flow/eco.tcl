@@ -34,11 +34,28 @@ set setup_misses [failing_endpoints max 0]
 unset_case_analysis [get_ports scan_en]
 set hold_misses [failing_endpoints min $hold_margin]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $setup_misses setup endpoints fail, $hold_misses miss the hold margin and $limit_misses pins break a slew or load limit on the extracted wires"
-set eco_report [open $out/5_eco.txt w]
-puts $eco_report "before: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses"
 
-if {$setup_misses || $hold_misses || $limit_misses} {
+# Switching ports without a buffer of their own, which repair can take away by merging it into the logic
+# behind
+proc unbuffered_ports {} {
+    set ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        if {[get_full_name $port] eq "clk"} continue
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set cells [lmap pin [get_pins -quiet -of_objects $net] { get_property [get_cells -of_objects $pin] liberty_cell }]
+        if {![llength $cells] || [lsearch -glob [lmap cell $cells { get_property $cell name }] TIE*] >= 0} continue
+        if {[llength $cells] == 1 && [[lindex $cells 0] is_buffer]} continue
+        lappend ports $port
+    }
+    return $ports
+}
+set port_misses [llength [unbuffered_ports]]
+puts "eco: $setup_misses setup endpoints fail, $hold_misses miss the hold margin, $limit_misses pins break a slew or load limit and $port_misses ports have no buffer"
+set eco_report [open $out/5_eco.txt w]
+puts $eco_report "before: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses, $port_misses ports without a buffer"
+
+if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
     # Cells that the repair adds, resizes or moves are noted by place and master, so that only their nets
     # are routed again.
     remove_fillers
@@ -49,6 +66,10 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     global_route -start_incremental
 
     # REPAIR
+    foreach port [unbuffered_ports] {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $port]] \
+            -buffer_name port_buffer -net_name port_buffer
+    }
     if {$limit_misses} {
         repair_design
     }
@@ -123,9 +144,10 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     unset_case_analysis [get_ports scan_en]
     set hold_misses [failing_endpoints min $hold_margin]
     set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set port_misses [llength [unbuffered_ports]]
 } else {
     # The routed database goes on as it is, since extraction may have dropped the router's patches here.
     file copy -force $::env(IN_DB) $out/5_eco.odb
 }
-puts $eco_report "after: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses"
+puts $eco_report "after: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses, $port_misses ports without a buffer"
 close $eco_report
