@@ -38,8 +38,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[allow]]
 what = "constant_output"
 names = ["axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot",
-         "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot"]
-reason = "the AXI manager issues only INCR bursts of 64-byte beats with fixed lock, cache and protection attributes, as the interface note states"
+         "axi_arid", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot"]
+reason = "the AXI manager issues only INCR bursts of 64-byte beats with fixed lock, cache and protection attributes, and every read carries ARID 0, as the interface note states"
 
 [[fault]]
 name = "scan_links_swapped"
@@ -60,3 +60,13 @@ name = "event_valid_without_reset"
 patch = "tests/faults/event_valid_without_reset.patch"
 command = "make check-reset"
 says = "reset check: FAIL"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "cmd_req_data[32]", "cmd_req_data[33]", "cmd_req_data[34]", "cmd_req_data[35]",
+         "cmd_req_data[36]", "cmd_req_data[37]", "cmd_req_data[38]", "cmd_req_data[39]", "cmd_req_data[40]",
+         "cmd_req_data[41]", "cmd_req_data[42]", "cmd_req_data[43]", "cmd_req_data[44]", "cmd_req_data[45]",
+         "cmd_req_data[46]", "cmd_req_data[47]", "cmd_req_data[48]", "cmd_req_data[49]", "cmd_req_data[50]",
+         "cmd_req_data[51]", "cmd_req_data[52]", "cmd_req_data[53]", "cmd_req_data[54]", "cmd_req_data[55]",
+         "cmd_req_data[56]", "cmd_req_data[57]", "cmd_req_data[58]", "cmd_req_data[59]", "reg_addr[0]", "reg_addr[1]"]
+reason = "read data returns in request order because every read carries ARID 0, command bits 59:32 are zero by the interface note and ignored, and register addresses are word aligned"
