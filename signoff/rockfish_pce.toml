@@ -52,7 +52,7 @@ needs = ["build/flow/2_place.v"]
 name = "scan_enable_cut"
 build = "python3 tests/faults/damage_scan_netlist.py enable build/flow/2_place.v"
 command = "make check-scan"
-says = "matches no shifted pattern"
+says = "scan shift: FAIL"
 needs = ["build/flow/2_place.v"]
 
 [[fault]]
