@@ -226,6 +226,46 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png
 
 ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF with the pin order, one Liberty view a corner, the final netlist, its SPEF and the SDC of each
+# mode. The views' SDC has no driving cell, which would otherwise count into every arc of the model.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+
+.PHONY: views
+
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+	$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+$(VIEWS)/view.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/view.sdc flow/views.tcl
+	DESIGN=$(DESIGN) CORNER=$* IN_DB=$< VIEW_SDC=$(VIEWS)/view.sdc SPEF=$(BUILD)/6_final.spef OUT_LIB=$@ \
+	$(call run_pnr,flow/views.tcl,$(VIEWS)/$*.log)
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb $(VIEWS)/view.sdc flow/views.tcl
+	DESIGN=$(DESIGN) CORNER=TT IN_DB=$< VIEW_SDC=$(VIEWS)/view.sdc SPEF=$(BUILD)/6_final.spef \
+	OUT_LIB=$(VIEWS)/lef_session.lib OUT_LEF=$@ \
+	$(call run_pnr,flow/views.tcl,$(VIEWS)/lef.log)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.spef $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
 clean:
 	rm -rf $(BUILD)
 

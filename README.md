@@ -35,6 +35,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 | `make ci` | the test command: bench, coverage and mutants through sign-off, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
 | `make image` | the placed picture in `runs/` |
+| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the pin order, Liberty at SS, TT and FF, the final netlist, its SPEF and the SDC of each mode |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes.
 
