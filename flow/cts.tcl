@@ -32,6 +32,61 @@ foreach iterm [$clock_port_net getITerms] {
 }
 puts "tree: [llength $macro_clock_pins] macro clock pins held off"
 
+# CLOCK GATE COPIES
+# A gate sits early in the tree by the depth of its own branch, three buffer levels behind the W port gate,
+# whose enable comes from axi_wready. Every gate of over 128 registers whose enable has less than 150 ps of
+# slack with ideal clocks is split into four copies, each over a quarter of its registers by place, so
+# that each branch is a level shallower and the copies see the edge about 45 ps later.
+proc split_in_two {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+estimate_parasitics -placement
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= 128} continue
+    set enable_path [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -group_path_count 1]
+    if {![llength $enable_path] || [get_property [lindex $enable_path 0] slack] >= 150.0} continue
+    set groups {}
+    foreach half [split_in_two $sinks] {
+        lappend groups {*}[split_in_two $half]
+    }
+    foreach group [lrange $groups 1 end] {
+        incr copies
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_copy$copies"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        set xs [lmap sink $group { lindex $sink 1 }]
+        set ys [lmap sink $group { lindex $sink 2 }]
+        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+global_connect
+detailed_placement
+puts "tree: $copies clock gate copies"
+
 # TREE
 # The builder balances the branches behind the clock gates with the rest, so every port register sits
 # at the same depth whether gated or not.
