@@ -67,7 +67,7 @@ if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
 
     # REPAIR
     foreach port [unbuffered_ports] {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $port]] \
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $port]] \
             -buffer_name port_buffer -net_name port_buffer
     }
     if {$limit_misses} {
