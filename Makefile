@@ -212,11 +212,13 @@ signoff-rtl:
 
 # SIGN-OFF
 # The command and every own check run to the end, and the target fails if any of them did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/full
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-final check-skew check-west-cut check-ir \
 		check-scan check-reset check-reset-netlist \
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
