@@ -344,7 +344,12 @@ The block fills a strip between the register file on the north edge and the scra
 - The west block, about 40 um wide, holds the AXI manager and its 1,257 pins on M4 and M6. The east block, about 50 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
 - Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C. Commands, the register port, scan and ``rst_n`` are on the east edge, and ``clk`` at the centre of the south edge.
 
-The first outline is 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. It is fixed at RTL freeze so that the scan-inserted netlist fills 46% of the core (cells and macros), and it never grows after that.
+The first outline was 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. The scan netlist filled 58% of that core, so the frozen outline is 368 x 93.2 um (see RTL freeze), with a west block of 55 um, an east block of 68 um and bands of about 29 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ecae174, after the first full pass from synthesis to sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan. The outline was computed from that RTL's scan-inserted netlist: with ``NUM_WCE`` 2 its cells and the 22 macros take 15,308 um2, so a core of 365.8 x 91.0 um holds them at 46.0%. The die is 368 x 93.2 um, 34,297.6 um2, about four times as long as high, and it never grows.
 
 Clock tree
 ----------

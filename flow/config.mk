@@ -7,7 +7,7 @@ PLATFORM = asap7
 # The floorplan check holds a frozen outline to 46%.
 DIE_WIDTH = 368
 DIE_HEIGHT = 93.2
-OUTLINE_FROZEN = no
+OUTLINE_FROZEN = yes
 
 # SIZING
 # Empty keeps the RTL's own NUM_WCE.

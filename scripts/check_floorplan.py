@@ -321,6 +321,10 @@ def main():
             net_of[(inst, pin)] = net
     port_net = {pin: net for net, connections in design["nets"].items() for inst, pin in connections if inst == "PIN"}
 
+    # Repair also uses the strong clock inverters and the hold delay cells on the scan enable tree.
+    BUFFERS = ("BUF", "HB")
+    INVERTERS = ("INV", "CKINV")
+
     def through_buffers(net, wanted_pin):
         # Repair builds trees of buffers and inverter pairs; each load carries the parity of the inverters before it.
         found = []
@@ -335,8 +339,8 @@ def main():
                 master = components[inst]["master"] if inst in components else ""
                 if pin == wanted_pin and inst in flops:
                     found.append((inst, inverted))
-                elif pin == "A" and master.startswith(("BUF", "INV")):
-                    stack.append((net_of.get((inst, "Y")), inverted ^ master.startswith("INV")))
+                elif pin == "A" and master.startswith(BUFFERS + INVERTERS):
+                    stack.append((net_of.get((inst, "Y")), inverted ^ master.startswith(INVERTERS)))
         return found
 
     chained = collections.Counter()
@@ -370,7 +374,7 @@ def main():
             for inst, pin in design["nets"].get(current, []):
                 if inst == "PIN" and pin == f"scan_out[{chain}]":
                     reached = True
-                elif pin == "A" and inst in components and components[inst]["master"].startswith(("BUF", "INV")):
+                elif pin == "A" and inst in components and components[inst]["master"].startswith(BUFFERS + INVERTERS):
                     stack.append(net_of.get((inst, "Y")))
         if not reached:
             faults.append(f"chain {chain} does not end at scan_out[{chain}]")
