@@ -11,6 +11,8 @@ RESET_CYCLES = 4              # the specification's minimum assertion of rst_n
 SYNC_EDGES = 3                # rst_n is seen low by the units' own rst on this edge
 CYCLES = 32
 CONTROL = re.compile(r".*(valid|ready|ack)$|axi_wlast$")
+# Once the chains are stitched, scan_out is the last flop of its chain, a data register without reset.
+TEST = re.compile(r"scan_out")
 HANDSHAKE = re.compile(r".*(valid|ready|ack)$")
 REQUEST = re.compile(r".*(valid|ack)$")
 
@@ -148,11 +150,15 @@ def judge(args):
              f"{'output':<16} {'kind':<8} {'known from':>10}  result"]
     failing = []
     for name in names:
-        kind = "control" if CONTROL.fullmatch(name) else "data"
+        kind = "control" if CONTROL.fullmatch(name) else "test" if TEST.fullmatch(name) else "data"
         guard = qualifier(name, names) if kind == "data" else None
         problems = []
         notes = []
-        if kind == "control":
+        if kind == "test":
+            late = []
+            if any(unknown(n, name) for n in after):
+                notes.append("chain data while scan_en is low")
+        elif kind == "control":
             late = [n for n in range(entered, CYCLES + 1) if unknown(n, name)]
         elif guard:
             late = [n for n in after if unknown(n, name) and (high(n, guard) or unknown(n, guard))]
