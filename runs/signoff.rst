@@ -1,0 +1,205 @@
+Sign-off runs
+=============
+
+First run
+---------
+
+The first whole sign-off ran on the layout of commit af8d4a0, the first that went from synthesis to GDS with every back-end stage. It took 38 minutes with 8 cores. Layout, DRC, LVS, routing, clocks, constraints and the netlist checks passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 607 s
+   PASS  drc          3 of 3 items passed, 942 s
+   PASS  lvs          7 of 7 items passed, 245 s
+   PASS  clocks       10 of 10 items passed, 2284 s
+   PASS  equiv        6 of 6 items passed, 221 s
+
+These failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 576 s
+           fail setup/func/SS: -0.010171 ns (at least 0), axi_wready to u_axi.u_gate_w_port.u_icg/ENA; 1 of 36906 endpoints miss, by 0.01017 ns in all
+   FAIL  electrical   11 of 13 items passed, 574 s
+           fail slew/func/SS: 7 pins over; worst rebuffer9894/Y 0.4104 ns (at most 0.32), rebuffer9900/Y 0.4092 ns (at most 0.32)
+   FAIL  ir           0 of 2 items passed, 904 s
+           fail drop/VDD: 6.4084 % (at most 3), 44.9 mV at u_reg.u_barrier_state.u_macro (363.814, 44.496)
+           fail drop/VSS: 6.5061 % (at most 3), 45.5 mV at u_reg.u_barrier_state.u_macro (363.814, 44.496)
+
+The bench, coverage, structure, faults and record items failed too. They belong to the bench, the RTL and the sign-off configuration, and stand in signoff/pending with their figures.
+
+Slew
+~~~~
+
+The seven pins drive the staging control's write address to the nine save macros, about 220 um of wire and 100 fF on one inverter. Only timing repair ran after placement, and it had resized and rebuffered these nets. Slew repair now runs after the tree, on the global routes and, where the extracted wires still break a limit, in the ECO.
+
+Static drop
+~~~~~~~~~~~
+
+Sign-off fed each rail over its 17 M9 straps and counted 189 mW: 167 mW in the macros (their Liberty power and the specification's 2.5 and 1.0 mW each) and 22 mW in the cells. To compare grids without a sign-off run each, we rebuilt the grid on the routed database and solved it with sign-off's layer resistances and instance powers. That estimate read 7.5% for the grid as it was, about 1 point above sign-off, and moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - estimate
+   * - as built: M5 0.12 um every 5.4 um, M7 every 21.6 um
+     - 7.45%
+   * - M9 every 10.8 um
+     - 7.43%
+   * - M5 0.216 um
+     - 6.25%
+   * - M7 every 10.8 um
+     - 4.43%
+   * - M7 every 5.4 um
+     - 3.73%
+   * - M7 every 5.4 um, macro grid M5 every 1.08 um
+     - 2.32%
+   * - the same with M5 0.216 um
+     - 2.31%
+
+M7 was the narrow part between the M8 and M9 supply pins and the M5 and M6 straps, and the macros' M4 bars met too few M5 straps. We took the last row, which also brought the project's own drop check, whose cells switch at the default activity, from 3.15% to 2.37%.
+
+Setup
+~~~~~
+
+The one setup miss is the W port gate's enable (see the clock tree record). The extracted timing of the flow read -6.0 ps on it, sign-off -10.2 ps. Its 200 ps of logic after ``axi_wready`` leave no room after the 515 ps outside, the gate's 45 to 52 ps of enable setup and its three levels of branch. The RTL would close it by taking ``axi_wready`` into the enable through a single gate level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+   * - setup slack, SS
+     - -10.2 ps
+   * - hold slack, FF
+     - +5.5 ps
+   * - port-register skew from the mean
+     - 43.5 ps (limit 46.9)
+   * - clock latency, mean
+     - 287 ps
+   * - clock slew at registers, TT
+     - 32.3 ps (limit 60)
+   * - static drop
+     - 6.51%
+   * - power
+     - 188.6 mW
+   * - router violations
+     - 0
+
+Second run
+----------
+
+``make signoff`` ran on commit 272ca64, with the denser grid, slew repair in every stage and the ports' buffers kept. It took 33 minutes. Static drop, slew and every layout and netlist check passed, and only the W port gate's enable and the missing record file failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 306 s
+           fail setup/func/SS: -0.012002 ns (at least 0), axi_wready to u_axi.u_gate_w_port.u_icg/ENA; 1 of 36906 endpoints miss, by 0.012 ns in all
+   PASS  ir           2 of 2 items passed, 908 s
+   PASS  electrical   13 of 13 items passed, 304 s
+   SIGNOFF FAIL rockfish_pce (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own checks after it: the Vt mix (SLVT 4.0%), the port-register skew (34.4 ps at SS), the west cut (71.6%), the drop estimate (1.63%), the scan shift through all 16 chains and the RTL reset check passed. Two failed:
+
+- The floorplan check on the placed DEF found ``scan_en`` reaching 16,528 of the 17,601 scan flops "not all of them and all upright", on the placement made with the new grid. The placement's repair had turned part of the scan enable tree into inverters.
+- The four-state reset check on the final netlist found ``scan_out`` unknown after reset. Each ``scan_out`` is the last flop of its chain, which no reset clears, while the RTL ties it low. The check holds it to the rule of a data output that is never unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup slack, SS
+     - -10.2 ps
+     - -12.0 ps
+   * - hold slack, FF
+     - +5.5 ps
+     - +3.3 ps
+   * - port-register skew from the mean
+     - 43.5 ps
+     - 32.6 ps
+   * - clock latency, mean
+     - 287 ps
+     - 294 ps
+   * - clock slew at registers, TT
+     - 32.3 ps
+     - 26.6 ps
+   * - static drop
+     - 6.51%
+     - 2.14%
+   * - power
+     - 188.6 mW
+     - 188.8 mW
+   * - router violations
+     - 0
+     - 0
+   * - cell area
+     - 11,566 um2
+     - 11,614 um2
+
+Third run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit b85ddfb, with the W port gate split into four copies before the tree. It took 34 minutes and passed, and wrote the figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 217 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The project's own checks after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets, placed DEF
+     - pass
+   * - Vt mix, final DEF
+     - pass, SLVT 4.0% of 75,567 cells
+   * - port-register skew after the tree
+     - pass, 36.8 ps at SS and 28.1 ps at FF, limit 46.9 ps
+   * - west cut at global route
+     - pass, 71.1% of capacity
+   * - static drop estimate
+     - pass, 1.78% on VDD
+   * - scan shift through 16 chains, final netlist
+     - pass
+   * - four-state reset, RTL
+     - pass
+   * - four-state reset, final netlist
+     - fail, ``scan_out`` unknown after reset (in signoff/pending)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+   * - setup slack, SS
+     - +5.1 ps
+   * - hold slack, FF
+     - +4.5 ps
+   * - port-register skew from the mean
+     - 36.9 ps (limit 46.9)
+   * - clock latency, mean
+     - 287 ps
+   * - clock skew over all registers
+     - 54 ps
+   * - clock slew at registers, TT
+     - 25.8 ps (limit 60)
+   * - static drop
+     - 2.14% (limit 3)
+   * - power
+     - 188.9 mW
+   * - router violations
+     - 0
+   * - cell area
+     - 11,645 um2, 51.6% of the core with taps and macros
+   * - hold cells
+     - 8,526 after the tree, 1,916 on global routes, 1 in the ECO
+
+The macro timing views are typical only, so the slack, power and drop figures that rest on them are estimates.
