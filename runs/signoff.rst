@@ -172,7 +172,7 @@ The project's own checks after it:
    * - four-state reset, RTL
      - pass
    * - four-state reset, final netlist
-     - fail, ``scan_out`` unknown after reset (in signoff/pending)
+     - failed on ``scan_out``, which the check then took as chain data, and passed when run again
 
 .. list-table::
    :header-rows: 1
