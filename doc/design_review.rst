@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it. A run named here that does not exist yet is marked as planned.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -46,22 +46,22 @@ The plan was reviewed against the requirements before design work started, by wo
      - An east block of 30 um cannot hold the control logic and four macros below 93% density.
      - high
      - Lanes at about 27 um pitch, east block about 50 um, staging control over lane C.
-     - floorplan check, density by region at global placement (planned)
+     - floorplan check: every region at or below 53.5% at placement (``runs/num_wce_and_outline.rst``)
    * - R8
      - Hold at FF into the macros and on shift paths needs thousands of buffers that the estimate lacked.
      - medium
      - Macros clocked about 40 ps ahead of their flops, HB delay cells allowed, hold buffers reported apart.
-     - hold repair count after the clock tree (planned)
+     - hold cells counted apart: 8,101 with the 40 ps lead against 8,166 without, and no macro input left missing hold (``runs/clock_tree.rst``). The finding's count did not hold: the cells go to input ports and scan chains
    * - R9
      - Port registers behind clock gates arrive 35 to 80 ps later than ungated ones, outside the 47 ps window.
      - medium
-     - Every port-register group at the same depth below its lane tap, checked at SS and FF after the tree.
-     - port skew script after the clock tree (planned), sign-off ``clocks``
+     - The tree builder is given the whole clock, so gated and ungated branches are balanced together and every port register sits 7 or 8 cells below the pin. A project script checks the spread at SS and FF after the tree.
+     - port skew check after the tree: 36.8 ps at SS and 28.1 ps at FF against 46.9 ps (``runs/clock_tree.rst``), sign-off ``clocks``. The tree builder, given the whole clock, balanced the gated branches to 25 ps
    * - R10
      - The west cut carries about 1,220 wires, 83% of the bands' capacity.
      - medium
      - Through parts of R and W also on M6 over the macro band, ``axi_wstrb`` and ``axi_wlast`` made in the west block.
-     - global-route congestion at the west cut (planned)
+     - west cut at global route: 71.1% of capacity, M6 alone 84% (``runs/routing.rst``)
    * - R11
      - With 32-beat read bursts the restore buffer sustains full rate only to about 90 cycles of fabric latency.
      - low

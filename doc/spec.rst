@@ -354,12 +354,18 @@ The RTL is frozen at commit ecae174, after the first full pass from synthesis to
 Clock tree
 ----------
 
-The root is the ``clk`` pin at the centre of the south edge. It drives a trunk in each band with a tap for each lane. Port registers lie along all four edges, and every port-register group sits at the same depth below its tap, gated or not, so that all stay within 47 ps (5% of the period) of the mean arrival. The macros' clock pins are clocked about 40 ps ahead of the registers around them as a planned offset, because their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold. The HB delay cells are allowed for hold repair.
+The root is the ``clk`` pin at the centre of the south edge. Port registers lie along all four edges, and every register on a port path must arrive within 47 ps (5% of the period) of the mean.
+
+- The tree builder is given the whole clock, so it balances the branches behind the 86 clock gates against the ungated ones. An own trunk with a tap for each lane was built first and failed: the builder then treats each tap net and each gated net as a tree of its own, and port registers came out up to 138 ps from the mean. With the whole clock every port register sits 7 or 8 cells below the pin, gated or not.
+- Clock wires are estimated on M5, whose resistance is far below the platform's default, and the tree uses BUFx12-class buffers.
+- The macros' clock pins are taken off the clock before the tree is built. Each macro then gets its own clock buffer, fed from the tree net that arrives nearest to 40 ps before the registers that drive the macro. Their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold, so the lead is free. It clears the last hold misses at macro inputs, but saves few hold cells, because those go to the input ports and the scan chains.
+- A gate whose enable misses setup after the tree is split into copies, each with one HB1 delay cell ahead of its clock pin. Only the W port gate needs this, because its enable comes from ``axi_wready`` with 515 ps outside the block.
+- The HB delay cells are allowed for hold repair.
 
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. Straps on M5 and M6 also join the macros' M4 supply pins, and straps on M8 and M9 are the block's supply pins. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views).
+M1 and M2 carry the cell rails. Straps on M5 (0.216 um) and M6 (0.288 um) run every 5.4 um, M7 straps (0.544 um) every 5.4 um carry them up, and straps on M8 (every 10.8 um) and M9 (every 21.6 um) are the block's supply pins. The macros' M4 supply bars meet straps of their own on M5 every 1.08 um. With M7 every 21.6 um and narrower M5 straps the drop was 6.4%, worst at the small macros of the east end, so M7 is the dense layer. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views).
 
 Timing budgets
 --------------
