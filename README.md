@@ -2,29 +2,31 @@
 
 Rockfish-PCE is the preemption context checkpoint engine of one GPU compute unit. When a safety-critical frame preempts the compute unit, it streams each selected wave's registers, scratchpad range and wave and barrier state to memory over a 512-bit AXI4 port, skips unallocated granules and frees each granule once its writes are acknowledged. On resume it reads a saved context back and writes each granule to the place its relocation entry names. The block is one flat ASAP7 level at 1.067 GHz (937 ps), with 22 SRAM macros: nine save and nine restore staging macros, one per 64-bit word lane and one for the check bytes, two relocation tables and the wave and barrier state tables.
 
-![Placed layout](runs/rockfish_pce_place.png)
+![Routed layout](runs/rockfish_pce_route.png)
 
 The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lanes 4 to 7, and the engine control with the four small macros. The register file abuts the north edge and the scratchpad the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. Figures marked as estimates rest on the SRAMs' typical-only timing views.
+The layout of commit b85ddfb gave **SIGNOFF PASS** in the sign-off command's full run (`runs/signoff.rst`, figures in `runs/signoff.csv`), and every project check passed on it. A rebuild of that flow from an empty build folder is recorded in `runs/signoff.rst` when it has run. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
-| clock, functional mode, SS 0.63 V 100 C, 5% OCV | 937 ps | WNS +4.2 ps after placement, ideal clock (estimate) | f5354a1, `runs/num_wce_and_outline.rst` | open: not yet routed or signed off |
-| scan shift | 10 ns, 16 chains | 16 chains of 1,100 to 1,101 flops | f5354a1, floorplan check | open: shift timing not yet run |
-| hold at SS and FF | 10 ps uncertainty | not yet timed | | open |
-| full-CU save time | 3,150 cycles | 3,133 | a6e2435, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | a6e2435, bench `test=workload` | met |
-| starting utilization | 46% | 46.0% of the scan netlist and macros, die 368 x 93.2 um | f5354a1, floorplan check | met, outline not yet frozen |
-| SLVT share | 25% of cells | 7.5% | f5354a1, Vt-mix check | met at placement |
-| routing layers | signals M1 to M7, supply M8 and M9 | set in the flow | | open: not yet routed |
-| static IR drop | 3% per rail | not yet measured | | open |
-| cell count | about 48,000 | 51,978 with `NUM_WCE` 2 | a6e2435, `runs/num_wce_and_outline.rst` | about 4,000 over the plan |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass | | open |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +5.1 ps (estimate), 78,608 endpoints timed | b85ddfb, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +4.5 ps at FF, +19.5 ps at SS | b85ddfb, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | setup slack +7.4 ns, 16 chains of 1,100 to 1,101 flops shift correctly, ICG clock gates with `scan_en` on SE | b85ddfb, sign-off `slack`, `make check-scan` | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 47 ps | constraints pass; port registers within 36.9 ps of the mean | b85ddfb, sign-off `sdc`, `clocks` | met |
+| full-CU save time | 3,150 cycles | 3,133 | b85ddfb, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | b85ddfb, bench `test=workload` | met |
+| starting utilization | 46% | 46.0% of the scan netlist and macros; 51.6% with taps, tree, repair and hold cells | b85ddfb, floorplan check, sign-off `placement` | met |
+| frozen outline | | 368 x 93.2 um, 34,297.6 um2 | 593f1e0 | frozen with the RTL at ecae174 |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | b85ddfb, sign-off `routing`, `drc`, `lvs` | met |
+| static IR drop | 3% per rail | 2.14% (15.0 mV) at 188.9 mW, 167 mW of it in the macros (estimate) | b85ddfb, sign-off `ir`, `power` | met |
+| SLVT share | 25% of cells | 4.0% | b85ddfb, Vt-mix check | met |
+| cell count | about 48,000 | 51,883 synthesized with `NUM_WCE` 2; 75,567 placed with taps, tree, repair and 10,443 hold cells | b85ddfb, sign-off `size`, `placement` | about 4,000 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 4 not applicable | b85ddfb, `runs/signoff.rst` | met |
 
-The design is one flat level, so flat timing across a hierarchy does not apply.
+The design is one flat level, so flat timing across a hierarchy does not apply. The margins are thin (5 ps of setup, 4.5 ps of hold), and the router's own checker still reports 26 markers that sign-off does not count (`runs/routing.rst`).
 
 ## Building
 
@@ -34,6 +36,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through sign-off, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
+| `make signoff` | the whole flow to GDS, the sign-off command and every project check |
 | `make image` | the placed picture in `runs/` |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the pin order, Liberty at SS, TT and FF, the final netlist, its SPEF and the SDC of each mode |
 
