@@ -56,6 +56,20 @@ says = "scan shift: FAIL"
 needs = ["build/flow/2_place.v"]
 
 [[fault]]
+name = "restore_macro_upright"
+build = "python3 tests/faults/damage_def.py flip build/flow/2_place.def"
+command = "python3 scripts/check_floorplan.py --def build/flow/2_place.def --settings flow/settings.tcl --config flow/config.mk"
+says = "not mirrored (MY)"
+needs = ["build/flow/2_place.def"]
+
+[[fault]]
+name = "all_cells_slvt"
+build = "python3 tests/faults/damage_def.py slvt build/flow/2_place.def"
+command = "python3 scripts/check_vt_mix.py --def build/flow/2_place.def"
+says = "SLVT over 25.0%"
+needs = ["build/flow/2_place.def"]
+
+[[fault]]
 name = "event_valid_without_reset"
 patch = "tests/faults/event_valid_without_reset.patch"
 command = "make check-reset"
