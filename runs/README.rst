@@ -136,3 +136,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at sign-off, 26 in the router's own check
      - 11,645 cells, 51.6%
      - ``clock_tree.rst``, ``signoff.rst``
+   * - rebuild from an empty build folder
+     - e2edb77
+     - sign-off, passed
+     - +5.1
+     - 0
+     - +4.5
+     - 0
+     - 0 at sign-off, 26 in the router's own check
+     - 11,645 cells, 51.6%
+     - ``signoff.rst``

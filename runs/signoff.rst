@@ -203,3 +203,16 @@ The project's own checks after it:
      - 8,526 after the tree, 1,916 on global routes, 1 in the ECO
 
 The macro timing views are typical only, so the slack, power and drop figures that rest on them are estimates.
+
+Rebuild from an empty build folder
+----------------------------------
+
+``make signoff`` ran on a fresh clone of commit e2edb77 (the flow of b85ddfb with the reset check's fix), with an empty build folder and 8 threads. Synthesis to GDS took about 4 minutes and the sign-off command 33, 37 minutes in all. The layout came out the same as the third run's, figure for figure, and the record check compared all of them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 328 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every project check after it passed, the reset check on the final netlist included, and ``make signoff`` exited 0.

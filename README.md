@@ -8,7 +8,7 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-The layout of commit b85ddfb gave **SIGNOFF PASS** in the sign-off command's full run (`runs/signoff.rst`, figures in `runs/signoff.csv`), and every project check passed on it. A rebuild of that flow from an empty build folder is recorded in `runs/signoff.rst` when it has run. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+The layout of commit b85ddfb gave **SIGNOFF PASS** in the sign-off command's full run (`runs/signoff.rst`, figures in `runs/signoff.csv`), and every project check passed on it. `make signoff` from a fresh clone with an empty build folder (commit e2edb77) rebuilt the same layout, figure for figure, and gave SIGNOFF PASS again in 37 minutes. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
