@@ -13,7 +13,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^(),]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 SCAN_FLOP = re.compile(r"SDFH\w+_ASAP7_75t_\w+")
 BUFFER = re.compile(r"(BUF|HB)\w+_ASAP7_75t_\w+")
-INVERTER = re.compile(r"INV\w+_ASAP7_75t_\w+")
+INVERTER = re.compile(r"(CK)?INV\w+_ASAP7_75t_\w+")
 ANY_FLOP = re.compile(r"(DFF|SDF)\w+_ASAP7_75t_\w+")
 
 CLOCK_PERIOD_NS = 10          # shift mode
