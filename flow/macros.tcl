@@ -45,9 +45,12 @@ foreach lane $lane_order {
     set restore [dict get $staging $lane restore]
     set save [dict get $staging $lane save]
     place_macro -macro_name [$restore getName] -location [list $lane_x $band_y] -orientation MY -exact
-    set save_x [snap [expr {$lane_x + $lane_pitch - $regfile_width}] $site_width]
+    # The save macro stays one site clear of the next lane's restore macro. Snapped to the nearest site it stood
+    # 10 nm short of it, and the router's checker flagged the slit between the two obstructions.
+    set next_lane_x [snap [expr {$lane_x + $lane_pitch}] $site_width]
+    set save_x [expr {(floor(($next_lane_x - $regfile_width) / $site_width + 1e-6) - 1) * $site_width}]
     place_macro -macro_name [$save getName] -location [list $save_x $band_y] -orientation R0 -exact
-    set lane_x [snap [expr {$lane_x + $lane_pitch}] $site_width]
+    set lane_x $next_lane_x
 }
 
 # EAST BLOCK

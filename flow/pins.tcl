@@ -29,10 +29,11 @@ proc port_names {pattern} {
 }
 
 # CLOCK
-# clk enters at the centre of the south edge, under the check lane.
+# clk enters at the centre of the south edge, under the check lane. The pin is one M5 track wide, the only
+# width below 0.12 um in the layer's width table.
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 place_pin -pin_name clk -layer M5 -location [list [snap $centre_x 0.048] [expr {[$die yMin] / double($dbu)}]] \
-    -pin_size {0.048 0.6} -force_to_die_boundary
+    -pin_size {0.024 0.6} -force_to_die_boundary
 
 # REGISTER FILE, NORTH
 # Bank k holds words k and k+8 and lies over lane k; its read and write data pins stay over that lane.
