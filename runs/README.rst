@@ -146,3 +146,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at sign-off, 26 in the router's own check
      - 11,645 cells, 51.6%
      - ``signoff.rst``
+   * - staging macros a site apart, 24 nm ``clk`` pin
+     - 3fef1cc
+     - sign-off, passed
+     - +20.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 11,668 cells, 51.6%
+     - ``routing.rst``, ``signoff.rst``

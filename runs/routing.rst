@@ -41,3 +41,33 @@ The router's own checker still counts 26 violations, which sign-off's routing ch
 - 2 are on the ``clk`` pin, which is drawn 48 nm wide on M5. M5 allows widths of 24 or 120 nm, so the pin itself breaks the width table, and a via on it leaves a patch under the minimum area.
 
 Both come from the floorplan scripts. Abutting the macros or leaving one site between them, and a 24 nm ``clk`` pin, would clear them.
+
+Markers cleared
+---------------
+
+The save macro is now placed one site clear of the next lane's restore macro (64 nm apart where the slit was 10 nm), and the ``clk`` pin is drawn 24 nm wide, one M5 track. The router's own checker then counts no violation. The floorplan change moved the placement, and sign-off read a different balance of margins on the new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - macros 10 nm apart, 48 nm ``clk`` pin
+     - one site apart, 24 nm pin
+   * - router's own checker
+     - 26
+     - 0
+   * - setup slack, SS
+     - +5.1 ps
+     - +20.6 ps
+   * - hold slack, FF
+     - +4.5 ps
+     - +3.8 ps
+   * - port-register skew from the mean
+     - 36.9 ps
+     - 41.5 ps (limit 46.9)
+   * - west cut at global route
+     - 71.1%
+     - 71.7%
+   * - static drop
+     - 2.14%
+     - 2.14%

@@ -216,3 +216,57 @@ Rebuild from an empty build folder
    SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Every project check after it passed, the reset check on the final netlist included, and ``make signoff`` exited 0.
+
+Fourth run
+----------
+
+``make signoff`` ran on the flow of commit 3fef1cc, with the staging macros a site apart and a 24 nm ``clk`` pin (``routing.rst``), in a clone with its own build folder. The sign-off command passed in 35 minutes and its record check held the new figures within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 266 s
+   PASS  faults       5 of 5 items passed, 12 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Of the project's checks after it, the scan shift check failed on the final netlist:
+
+.. code-block:: text
+
+   3       1         1          2     1229    1166  FAIL  net net9659 is driven by no scan flop, buffer or inverter
+
+Repair had put a CKINVDCx20 on a flop output that also feeds the next scan input, and the chain trace did not know the cell. With CKINV cells taken as inverters (commit c7faf48) all 16 chains passed on the same netlist. The other checks passed: floorplan, Vt mix (SLVT 3.9% of 75,731 cells), port-register skew, west cut (71.7%), drop estimate (1.63%) and the reset check on the RTL and the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fourth run
+   * - setup slack, SS
+     - +5.1 ps
+     - +20.6 ps
+   * - hold slack, FF
+     - +4.5 ps
+     - +3.8 ps
+   * - port-register skew from the mean
+     - 36.9 ps
+     - 41.5 ps (limit 46.9)
+   * - clock skew over all registers
+     - 54 ps
+     - 66 ps
+   * - clock slew at registers, TT
+     - 25.8 ps
+     - 26.1 ps
+   * - static drop
+     - 2.14%
+     - 2.14%
+   * - power
+     - 188.9 mW
+     - 189.0 mW
+   * - router's own checker
+     - 26
+     - 0
+   * - placed cells
+     - 75,567
+     - 75,731

@@ -8,25 +8,25 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-The layout of commit b85ddfb gave **SIGNOFF PASS** in the sign-off command's full run (`runs/signoff.rst`, figures in `runs/signoff.csv`), and every project check passed on it. `make signoff` from a fresh clone with an empty build folder (commit e2edb77) rebuilt the same layout, figure for figure, and gave SIGNOFF PASS again in 37 minutes. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+The layout of the flow at commit 3fef1cc gave **SIGNOFF PASS** in the sign-off command's full run (`runs/signoff.rst`, fourth run), and every project check passed on it. An earlier layout (commit b85ddfb) also signed off, and `make signoff` from a fresh clone with an empty build folder rebuilt it figure for figure (`runs/signoff.rst`). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +5.1 ps (estimate), 78,608 endpoints timed | b85ddfb, sign-off `slack` | met |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +4.5 ps at FF, +19.5 ps at SS | b85ddfb, sign-off `slack` | met |
-| scan shift at 100 MHz, full scan, clock gating | 10 ns | setup slack +7.4 ns, 16 chains of 1,100 to 1,101 flops shift correctly, ICG clock gates with `scan_en` on SE | b85ddfb, sign-off `slack`, `make check-scan` | met |
-| port budgets, port-register window | 375, 515 and 470 ps; 47 ps | constraints pass; port registers within 36.9 ps of the mean | b85ddfb, sign-off `sdc`, `clocks` | met |
-| full-CU save time | 3,150 cycles | 3,133 | b85ddfb, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | b85ddfb, bench `test=workload` | met |
-| starting utilization | 46% | 46.0% of the scan netlist and macros; 51.6% with taps, tree, repair and hold cells | b85ddfb, floorplan check, sign-off `placement` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +20.6 ps (estimate), 78,600 endpoints timed | 3fef1cc, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +3.8 ps at FF | 3fef1cc, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | 16 chains of 1,100 to 1,101 flops shift correctly; ICG clock gates with `scan_en` on SE | 3fef1cc, sign-off `slack`, `make check-scan` | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 47 ps | constraints pass; port registers within 41.5 ps of the mean | 3fef1cc, sign-off `sdc`, `clocks` | met |
+| full-CU save time | 3,150 cycles | 3,133 | 3fef1cc, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | 3fef1cc, bench `test=workload` | met |
+| starting utilization | 46% | 46.0% of the scan netlist and macros; 51.6% with taps, tree, repair and hold cells | 3fef1cc, floorplan check, sign-off `placement` | met |
 | frozen outline | | 368 x 93.2 um, 34,297.6 um2 | 593f1e0 | frozen with the RTL at ecae174 |
-| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | b85ddfb, sign-off `routing`, `drc`, `lvs` | met |
-| static IR drop | 3% per rail | 2.14% (15.0 mV) at 188.9 mW, 167 mW of it in the macros (estimate) | b85ddfb, sign-off `ir`, `power` | met |
-| SLVT share | 25% of cells | 4.0% | b85ddfb, Vt-mix check | met |
-| cell count | about 48,000 | 51,883 synthesized with `NUM_WCE` 2; 75,567 placed with taps, tree, repair and 10,443 hold cells | b85ddfb, sign-off `size`, `placement` | about 4,000 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 4 not applicable | b85ddfb, `runs/signoff.rst` | met |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 3fef1cc, sign-off `routing`, `drc`, `lvs` | met |
+| static IR drop | 3% per rail | 2.14% at 189.0 mW, 167 mW of it in the macros (estimate) | 3fef1cc, sign-off `ir`, `power` | met |
+| SLVT share | 25% of cells | 3.9% | 3fef1cc, Vt-mix check | met |
+| cell count | about 48,000 | 51,883 synthesized with `NUM_WCE` 2; 75,731 placed with taps, tree, repair and hold cells | 3fef1cc, sign-off `size`, `placement` | about 4,000 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | 3fef1cc, `runs/signoff.rst` | met |
 
-The design is one flat level, so flat timing across a hierarchy does not apply. The margins are thin (5 ps of setup, 4.5 ps of hold), and the router's own checker still reports 26 markers that sign-off does not count (`runs/routing.rst`).
+The design is one flat level, so flat timing across a hierarchy does not apply. The hold margin is thin (3.8 ps at FF), and the setup margin rests on the W port clock gate split into four copies (`runs/clock_tree.rst`).
 
 ## Building
 
