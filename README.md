@@ -12,7 +12,7 @@ The layout of the flow at commit 3fef1cc gave **SIGNOFF PASS** in the sign-off c
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +20.6 ps (estimate), 78,600 endpoints timed | 3fef1cc, sign-off `slack` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +20.6 ps (estimate), 78,602 endpoints timed | 3fef1cc, sign-off `slack` | met |
 | hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +3.8 ps at FF | 3fef1cc, sign-off `slack` | met |
 | scan shift at 100 MHz, full scan, clock gating | 10 ns | 16 chains of 1,100 to 1,101 flops shift correctly; ICG clock gates with `scan_en` on SE | 3fef1cc, sign-off `slack`, `make check-scan` | met |
 | port budgets, port-register window | 375, 515 and 470 ps; 47 ps | constraints pass; port registers within 41.5 ps of the mean | 3fef1cc, sign-off `sdc`, `clocks` | met |
