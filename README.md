@@ -48,4 +48,6 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 - `doc/interface.rst`: ports, encodings, register map and where requests meet
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the review of the plan and the runs that cover each finding
+- `doc/verification.rst`: what the bench, coverage, mutants and the project's checks measured, and what stays untested
+- `tb/README.rst`: the testbench, its runs and its checks
 - `runs/`: the run table and the record of each run that decided something
