@@ -8,7 +8,7 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-The layout of the flow at commit 3fef1cc gave **SIGNOFF PASS** in the sign-off command's full run (`runs/signoff.rst`, fourth run), and every project check passed on it. An earlier layout (commit b85ddfb) also signed off, and `make signoff` from a fresh clone with an empty build folder rebuilt it figure for figure (`runs/signoff.rst`). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+The layout of the flow at commit 3fef1cc gave **SIGNOFF PASS** in the sign-off command's full run, and every project check passed on it. `make signoff` from a fresh clone of commit e49bf0b with an empty build folder rebuilt that layout figure for figure, signed it off again and recorded `runs/signoff.csv` (`runs/signoff.rst`). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
