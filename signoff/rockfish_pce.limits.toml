@@ -69,3 +69,9 @@ max = 3150
 [[goal]]
 figure = "bench_restore_latency_cycles"
 max = 8
+
+# OUTLINE
+# Frozen with the RTL: 368 x 93.2 um, sized for 46% utilization of the scan netlist and macros.
+[[goal]]
+figure = "die_area_um2"
+max = 34298
