@@ -296,7 +296,27 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` is sampled by two registers and then one register in each unit, so the block enters reset on the third rising edge after ``rst_n`` is first seen low, and leaves it on the third rising edge after ``rst_n`` is first seen high. ``rst_n`` must stay low for at least four cycles. While the internal reset is asserted every valid and ready output is low, so no port accepts a transfer. Transactions outstanding when ``rst_n`` falls are abandoned on both sides, because ``rst_n`` also resets the interface partners (the AXI4 rule for ARESETn). During the first three cycles after ``rst_n`` falls, the block's outputs are not defined, and the partners, being in reset, ignore them. Reset clears the command and event queues, the registers at 0x000 to 0x01C and the granule maps. It does not clear the relocation, wave state and barrier tables, and software writes them before use. In the first cycle after the internal reset ends every ready output of the block may be high and every port accepts a transfer.
+``rst_n`` is sampled by two registers and then one register in each unit, so the block enters reset on the third rising edge after ``rst_n`` is first seen low, and leaves it on the third rising edge after ``rst_n`` is first seen high. ``rst_n`` must stay low for at least four cycles. While the internal reset is asserted every valid and ready output is low, so no port accepts a transfer. Transactions outstanding when ``rst_n`` falls are abandoned on both sides, because ``rst_n`` also resets the interface partners.
+
+The AXI4 valids are the exception to the three-edge entry. ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are cleared by ``rst_n`` itself: they are low after the first rising edge that samples ``rst_n`` low, and stay low until the internal reset has ended. This is the earliest a registered output can follow a synchronous reset, and it meets the AXI4 rule that a manager drives its valids low during reset for every edge but the first, at which the subordinate is already in reset. The other outputs are not defined during the first three cycles after ``rst_n`` falls, and the partners, being in reset, ignore them.
+
+.. list-table:: Outputs after ``rst_n`` is first sampled low at edge 0
+   :header-rows: 1
+
+   * - outputs
+     - after edge 0
+     - after edges 1 and 2
+     - after edge 3 and while the internal reset lasts
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``
+     - low
+     - low
+     - low
+   * - every other valid and ready output
+     - not defined
+     - not defined
+     - low
+
+Reset clears the command and event queues, the registers at 0x000 to 0x01C and the granule maps. It does not clear the relocation, wave state and barrier tables, and software writes them before use. In the first cycle after the internal reset ends every ready output of the block may be high and every port accepts a transfer.
 
 Throughput and latency
 ----------------------

@@ -117,6 +117,7 @@ Save path
 3. Read data is captured by the lanes' port registers. The staging control owns the save macros' single write port and gives each cycle to one source: the first half of an rf line in the cycle after its capture, the second half in the cycle after that, an sp line in the cycle after its capture, or the header. It raises ``rf_rdata_ready`` and ``sp_rdata_ready`` only for cycles whose write slot is free, so nothing waits in the lanes.
 4. Each lane encodes its word and writes it, and sends its check byte to lane C, which writes the check word of the line at the same edge.
 5. The staging control reads the oldest written line when the W FIFO has a credit (S0). Each lane registers the data and syndrome (S1) and then the corrected word and the error flags (S2). The AXI manager's FIFO takes the beat at S3. The FIFO holds 8 beats, and a credit returns when a beat leaves it, which covers the loop from a low ``axi_wready`` to the last read already issued.
+6. A beat leaves the FIFO into a two-entry W output buffer once its burst length is known and an entry is free. The fill is decided from registered state alone, and ``axi_wready`` only advances the head pointers, the entry count and ``axi_wvalid``. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` come from the head entry through a 2:1 mux. An entry sent in one cycle is filled again in the next while the other entry is on the port, so one beat a cycle still flows.
 
 The header is written into lanes 4 to 7 (words 4 to 7) from the sequencer, and lanes 0 to 3 write zero. A beat with an uncorrectable word is sent with zero strobes and raises cause 5.
 
@@ -350,6 +351,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ecae174, after the first full pass from synthesis to sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan. The outline was computed from that RTL's scan-inserted netlist: with ``NUM_WCE`` 2 its cells and the 22 macros take 15,308 um2, so a core of 365.8 x 91.0 um holds them at 46.0%. The die is 368 x 93.2 um, 34,297.6 um2, about four times as long as high, and it never grows.
+
+Two RTL changes were made after the freeze, each with its reason, and the outline stayed as it was:
+
+- The W port register took its clock-gate enable from ``axi_wready``, which arrives 515 ps into the cycle, while the gate sees the clock edge about 175 ps before the registers. Its setup closed only by splitting the gate in the flow with delay cells ahead of its clock pins. The two-entry W output buffer of the save path replaced it, so ``axi_wready`` now reaches 11 flops and no clock-gate enable. It costs 577 flops and a 2:1 mux per bit, and the save time did not change (3,133 cycles).
+- The AW and AR port registers and the R port register had the same fault with ``axi_awready``, ``axi_arready`` and ``axi_rvalid``, and the AR gate missed setup by 28 ps at global route once the W gate split was gone. AW and AR now show the oldest entry of their two-entry queues through a 2:1 mux, and the R port gate opens while any read is outstanding. No AXI input reaches a clock-gate enable any more.
+- The AXI valids now follow ``rst_n`` itself, one edge after it is sampled low, where before they followed the internal reset three edges later (interface note, Reset).
 
 Clock tree
 ----------

@@ -2,6 +2,7 @@
 module pce_axi_manager (
   input  logic         clk,
   input  logic         rst_in,
+  input  logic         rst_n,           // the port itself, for the AXI valids
   input  logic         scan_en,
 
   // WRITE BURSTS FROM THE SEQUENCER
@@ -139,7 +140,7 @@ module pce_axi_manager (
   logic                     length_room;
 
   assign aw_push = aw_valid && aw_ready;
-  assign aw_pop = (aw_count != 0) && (!axi_awvalid || axi_awready);
+  assign aw_pop = axi_awvalid && axi_awready;
   assign aw_count_held = aw_count + {{AW_PTR_BITS{1'b0}}, aw_push};
   assign aw_count_popped = aw_count_held - 1'b1;
 
@@ -172,34 +173,26 @@ module pce_axi_manager (
     end
   end
 
-  // AW PORT REGISTER
-  logic aw_port_clk;
-
-  pce_clock_gate u_gate_aw (
-    .clk     (clk),
-    .enable  (aw_pop || rst),
-    .scan_en (scan_en),
-    .gclk    (aw_port_clk)
-  );
+  // AW PORT
+  // The port shows the oldest entry of the queue through a 2:1 mux, so axi_awready reaches only the read
+  // pointer, the count, aw_ready and axi_awvalid, and no clock-gate enable.
+  assign {axi_awid, axi_awlen, axi_awaddr} = aw_entry[aw_read_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_awvalid <= 1'b0;
-    end else if (!axi_awvalid || axi_awready) begin
-      axi_awvalid <= (aw_count != 0);
-    end
-  end
-
-  always_ff @(posedge aw_port_clk) begin
-    if (rst) begin
       aw_read_ptr <= '0;
-    end else begin
+    end else if (aw_pop) begin
       aw_read_ptr <= aw_read_ptr + 1'b1;
     end
   end
 
-  always_ff @(posedge aw_port_clk) begin
-    {axi_awid, axi_awlen, axi_awaddr} <= aw_entry[aw_read_ptr];
+  // cleared by rst_n as axi_wvalid is
+  always_ff @(posedge clk) begin
+    if (rst || !rst_n) begin
+      axi_awvalid <= 1'b0;
+    end else begin
+      axi_awvalid <= ((aw_pop ? aw_count_popped : aw_count_held) != 0);
+    end
   end
 
   // W LENGTH QUEUE
@@ -301,70 +294,122 @@ module pce_axi_manager (
     end
   end
 
-  // W PORT REGISTER
-  // axi_wready reaches only the gate of the port register and a few control flops. The FIFO read pointer,
-  // beat count and length pointer sit on the gated clock, and the read pointer has one copy per 64-bit word
-  // to keep the fan-out of the 8:1 data mux low. A beat waits in the FIFO until its burst length is known.
+  // W OUTPUT BUFFER
+  // Two entries are filled from the FIFO on registered state alone, so axi_wready reaches only the head
+  // pointers, the entry count and axi_wvalid. An entry sent in one cycle is filled again in the next while
+  // the other entry is on the port, which keeps one beat a cycle. The FIFO read pointer, beat count and
+  // length pointer sit on the fill clock, and the read and head pointers have one copy per 64-bit word to
+  // keep the fan-out of the data muxes low. A beat waits in the FIFO until its burst length is known.
   logic [WFIFO_PTR_BITS-1:0] wfifo_read_ptr [8];
   logic [7:0]                w_beat_count;
   logic                      w_beat_last;
-  logic                      w_port_clk;
+  logic                      w_fill;
+  logic                      w_fill_ptr;
+  logic                      w_fill_clk;
+  logic [1:0]                w_out_count;
+  logic [1:0]                w_out_count_next;
+  logic                      w_head_ptr [8];
+  logic                      w_send;
+  logic [511:0]              w_out_data [2];
+  logic [63:0]               w_out_strb [2];
+  logic                      w_out_last [2];
 
-  assign wfifo_pop = (wfifo_count != 0) && (length_count != 0) && (!axi_wvalid || axi_wready);
+  assign w_fill = (wfifo_count != 0) && (length_count != 0) && (w_out_count != 2'd2);
+  assign wfifo_pop = w_fill;
   assign w_beat_last = (w_beat_count == length_entry[length_read_ptr]);
-  assign length_pop = wfifo_pop && w_beat_last;
+  assign length_pop = w_fill && w_beat_last;
 
-  pce_clock_gate u_gate_w_port (
+  pce_clock_gate u_gate_w_fill (
     .clk     (clk),
-    .enable  (wfifo_pop || rst),
+    .enable  (w_fill || rst),
     .scan_en (scan_en),
-    .gclk    (w_port_clk)
+    .gclk    (w_fill_clk)
   );
 
-  for (genvar k = 0; k < 8; k++) begin : g_w_word
-    always_ff @(posedge w_port_clk) begin
+  for (genvar k = 0; k < 8; k++) begin : g_w_read
+    always_ff @(posedge w_fill_clk) begin
       if (rst) begin
         wfifo_read_ptr[k] <= '0;
       end else begin
         wfifo_read_ptr[k] <= wfifo_read_ptr[k] + 1'b1;
       end
     end
-
-    always_ff @(posedge w_port_clk) begin
-      axi_wdata[64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
-      axi_wstrb[8*k +: 8] <= {8{!wfifo_entry[wfifo_read_ptr[k]][512]}};
-    end
   end
 
-  always_ff @(posedge w_port_clk) begin
+  always_ff @(posedge w_fill_clk) begin
     if (rst) begin
+      w_fill_ptr <= 1'b0;
       w_beat_count <= '0;
       length_read_ptr <= '0;
-    end else if (w_beat_last) begin
-      w_beat_count <= '0;
-      length_read_ptr <= length_read_ptr + 1'b1;
     end else begin
-      w_beat_count <= w_beat_count + 8'd1;
+      w_fill_ptr <= !w_fill_ptr;
+      if (w_beat_last) begin
+        w_beat_count <= '0;
+        length_read_ptr <= length_read_ptr + 1'b1;
+      end else begin
+        w_beat_count <= w_beat_count + 8'd1;
+      end
     end
   end
 
-  always_ff @(posedge w_port_clk) begin
+  for (genvar e = 0; e < 2; e++) begin : g_w_out
+    logic entry_clk;
+
+    pce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (w_fill && (w_fill_ptr == e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    for (genvar k = 0; k < 8; k++) begin : g_word
+      always_ff @(posedge entry_clk) begin
+        w_out_data[e][64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
+        w_out_strb[e][8*k +: 8] <= {8{!wfifo_entry[wfifo_read_ptr[k]][512]}};
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      w_out_last[e] <= w_beat_last;
+    end
+  end
+
+  // W PORT
+  // axi_wvalid is also cleared by rst_n itself, one edge after it is sampled low, because the AXI4 rule asks
+  // a manager to drive its valids low during reset and the internal reset arrives two edges later.
+  assign w_send = axi_wvalid && axi_wready;
+  assign w_out_count_next = w_out_count + {1'b0, w_fill} - {1'b0, w_send};
+
+  for (genvar k = 0; k < 8; k++) begin : g_w_word
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        w_head_ptr[k] <= 1'b0;
+      end else if (w_send) begin
+        w_head_ptr[k] <= !w_head_ptr[k];
+      end
+    end
+
+    assign axi_wdata[64*k +: 64] = w_out_data[w_head_ptr[k]][64*k +: 64];
+    assign axi_wstrb[8*k +: 8] = w_out_strb[w_head_ptr[k]][8*k +: 8];
+  end
+
+  assign axi_wlast = w_out_last[w_head_ptr[0]];
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      axi_wlast <= 1'b0;
+      w_out_count <= '0;
+      w_credit <= 1'b0;
     end else begin
-      axi_wlast <= w_beat_last;
+      w_out_count <= w_out_count_next;
+      w_credit <= w_fill;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !rst_n) begin
       axi_wvalid <= 1'b0;
-      w_credit <= 1'b0;
     end else begin
-      if (!axi_wvalid || axi_wready) begin
-        axi_wvalid <= wfifo_pop;
-      end
-      w_credit <= wfifo_pop;
+      axi_wvalid <= (w_out_count_next != 0);
     end
   end
 
@@ -412,7 +457,7 @@ module pce_axi_manager (
   logic                    tag_pop;
 
   assign ar_push = ar_valid && ar_ready;
-  assign ar_pop = (ar_count != 0) && (!axi_arvalid || axi_arready);
+  assign ar_pop = axi_arvalid && axi_arready;
   assign ar_count_held = ar_count + {{AR_PTR_BITS{1'b0}}, ar_push};
   assign ar_count_popped = ar_count_held - 1'b1;
 
@@ -457,42 +502,35 @@ module pce_axi_manager (
     end
   end
 
-  // AR PORT REGISTER
-  logic ar_port_clk;
-
-  pce_clock_gate u_gate_ar (
-    .clk     (clk),
-    .enable  (ar_pop || rst),
-    .scan_en (scan_en),
-    .gclk    (ar_port_clk)
-  );
+  // AR PORT
+  // As on AW, the port shows the oldest entry through a 2:1 mux, and axi_arready reaches no clock-gate enable.
+  assign {axi_arlen, axi_araddr} = ar_entry[ar_read_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_arvalid <= 1'b0;
-    end else if (!axi_arvalid || axi_arready) begin
-      axi_arvalid <= (ar_count != 0);
-    end
-  end
-
-  always_ff @(posedge ar_port_clk) begin
-    if (rst) begin
       ar_read_ptr <= '0;
-    end else begin
+    end else if (ar_pop) begin
       ar_read_ptr <= ar_read_ptr + 1'b1;
     end
   end
 
-  always_ff @(posedge ar_port_clk) begin
-    {axi_arlen, axi_araddr} <= ar_entry[ar_read_ptr];
+  // cleared by rst_n as axi_wvalid is
+  always_ff @(posedge clk) begin
+    if (rst || !rst_n) begin
+      axi_arvalid <= 1'b0;
+    end else begin
+      axi_arvalid <= ((ar_pop ? ar_count_popped : ar_count_held) != 0);
+    end
   end
 
   // R PORT REGISTER (E0)
+  // The gate opens while any read is outstanding rather than on axi_rvalid, which arrives 515 ps into the cycle
+  // and would otherwise reach a clock-gate enable. rd_beat_valid marks the beats.
   logic r_port_clk;
 
   pce_clock_gate u_gate_r (
     .clk     (clk),
-    .enable  (axi_rvalid),
+    .enable  (tag_count != 0),
     .scan_en (scan_en),
     .gclk    (r_port_clk)
   );

@@ -214,6 +214,7 @@ module rockfish_pce #(
   pce_axi_manager u_axi (
     .clk            (clk),
     .rst_in         (rst_sync),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .aw_valid       (aw_valid),
     .aw_ready       (aw_ready),
