@@ -5,8 +5,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 
 # MODE
-# scan_en is held high while the chains shift, so every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to every SE pin and clock-gate test enable is timed with the 2 ns
+# budget of every input. Shift paths and the capture paths around them are then both timed at 10 ns.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
