@@ -75,7 +75,7 @@ runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
 TCL_BACK_END = flow/corners.tcl flow/settings.tcl flow/checks.tcl flow/corner_report.tcl
 
 $(BUILD)/cts.stamp: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/cts.tcl,)
+	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/cts.tcl flow/scan_restitch.tcl,)
 
 $(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
 	IN_DB=$(BUILD)/2_place.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
@@ -171,6 +171,12 @@ check-west-cut: $(BUILD)/4_groute.odb
 	$(call run_pnr,scripts/check_west_cut.tcl,$(BUILD)/4_groute.west_cut.log)
 	cat $(BUILD)/4_groute.west_cut.txt
 
+# Hold cells by class (input port, scan link, other) on the final layout.
+report-hold-cells: $(BUILD)/6_final.odb
+	IN_DB=$< REPORT=$(BUILD)/6_final.hold_cells.txt \
+	$(call run_pnr,scripts/count_hold_cells.tcl,$(BUILD)/6_final.hold_cells.log)
+	cat $(BUILD)/6_final.hold_cells.txt
+
 check-final: $(BUILD)/6_final.odb
 	python3 scripts/check_vt_mix.py --def $(BUILD)/6_final.def
 
@@ -179,7 +185,7 @@ check-ir: $(BUILD)/6_final.odb
 	$(call run_pnr,scripts/check_ir_drop.tcl,$(BUILD)/6_final.ir.log)
 	cat $(BUILD)/6_final.ir.txt
 
-.PHONY: check-skew check-west-cut check-final check-ir
+.PHONY: check-skew check-west-cut check-final check-ir report-hold-cells
 
 # SCAN SHIFT AND RESET
 # Each check writes its bench and source list into its folder, the simulator runs it, and the check judges the log.
@@ -219,7 +225,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory check check-final check-skew check-west-cut check-ir \
+	$(MAKE) -k --no-print-directory check check-final check-skew check-west-cut check-ir report-hold-cells \
 		check-scan check-reset check-reset-netlist \
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status

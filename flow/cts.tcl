@@ -32,61 +32,6 @@ foreach iterm [$clock_port_net getITerms] {
 }
 puts "tree: [llength $macro_clock_pins] macro clock pins held off"
 
-# CLOCK GATE COPIES
-# A gate sits early in the tree by the depth of its own branch, three buffer levels behind the W port gate,
-# whose enable comes from axi_wready. Every gate of over 128 registers whose enable has less than 150 ps of
-# slack with ideal clocks is split into four copies, each over a quarter of its registers by place, so
-# that each branch is a level shallower and the copies see the edge about 45 ps later.
-proc split_in_two {sinks} {
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-}
-estimate_parasitics -placement
-set copies 0
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set output [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
-    if {[llength $sinks] <= 128} continue
-    set enable_path [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -group_path_count 1]
-    if {![llength $enable_path] || [get_property [lindex $enable_path 0] slack] >= 150.0} continue
-    set groups {}
-    foreach half [split_in_two $sinks] {
-        lappend groups {*}[split_in_two $half]
-    }
-    foreach group [lrange $groups 1 end] {
-        incr copies
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$output getName]_copy$copies"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach sink $group {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $net
-        }
-        set xs [lmap sink $group { lindex $sink 1 }]
-        set ys [lmap sink $group { lindex $sink 2 }]
-        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
-        $copy setPlacementStatus PLACED
-    }
-}
-global_connect
-detailed_placement
-puts "tree: $copies clock gate copies"
-
 # TREE
 # The builder balances the branches behind the clock gates with the rest, so every port register sits
 # at the same depth whether gated or not.
@@ -224,48 +169,50 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# INPUT PORT DELAY
+# An input's hold counts from a minimum delay of 0 at the registers' mean arrival, against a port register
+# that is itself near the mean. The 10% between early and late derates on 180 to 300 ps of insertion then
+# leaves the port 10 to 25 ps short. The port buffer of each such input becomes the smallest delay cell that
+# covers it, with 20 ps of setup kept, in place of a chain of hold cells behind the buffer.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc port_slack {port side} {
+    set path [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
+    if {$path eq ""} { return Inf }
+    get_property $path slack
+}
+set resized_ports 0
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] eq "scan_en"} continue
+    if {[port_slack $port min] >= 5.0} continue
+    set loads [lmap iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength [$buffer getITerms]] > 4} continue
+    set original [[$buffer getMaster] getName]
+    set chosen $original
+    foreach cell $delay_cells {
+        replace_cell [$buffer getName] $cell
+        if {[port_slack $port max] < 20.0} break
+        set chosen $cell
+        if {[port_slack $port min] >= 5.0} break
+    }
+    if {[[$buffer getMaster] getName] ne $chosen} { replace_cell [$buffer getName] $chosen }
+    if {$chosen ne $original} { incr resized_ports }
+}
+puts "input ports: $resized_ports port buffers made delay cells"
+
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# SCAN CHAINS ON THE TREE
+source $::env(FLOW_DIR)/scan_restitch.tcl
+global_connect
+estimate_parasitics -placement
+
 # SLEW AND LOAD
 # Later repairs resize and rebuffer, and a broadcast such as the staging write address reached 410 ps of slew.
 repair_design
-
-# GATE CLOCK DELAY
-# A gate sits early in the tree by the depth of its own branch, and the enable of the W port gate, which
-# comes from axi_wready, then missed setup by 57 ps. A gate whose enable misses setup here is clocked later
-# by one delay cell, which moves its registers about 35 ps after the mean, inside the port-register window.
-# A gate whose registers capture from an input port is left alone: the later clock made their hold from the
-# port so hard that the delay cells then broke setup at SS.
-set_case_analysis 0 [get_ports scan_en]
-set delayed_gates 0
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set enable_path [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -group_path_count 1]
-    if {![llength $enable_path] || [get_property [lindex $enable_path 0] slack] >= 0} continue
-    set data_pins {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set sink [$iterm getInst]
-            if {[$sink findITerm D] ne "NULL"} {
-                lappend data_pins [get_pins "[$sink getName]/D"]
-            } elseif {[$sink findITerm Y] ne "NULL"} {
-                lappend nets [[$sink findITerm Y] getNet]
-            }
-        }
-    }
-    set from_port 0
-    foreach start [get_fanin -to $data_pins -startpoints_only] {
-        if {[get_property $start is_port]} { set from_port 1 }
-    }
-    if {$from_port} continue
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
-        -buffer_name gate_clock_delay -net_name gate_clock_delay
-    incr delayed_gates
-}
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-puts "tree: $delayed_gates clock gates delayed"
 
 # SETUP REPAIR
 # scan_en is held low for setup, as in functional mode. The flow's SDC leaves it free, and its 470 ps

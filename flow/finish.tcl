@@ -45,3 +45,24 @@ set_case_analysis 1 [get_ports scan_en]
 report_corner_slack $out/6_final.slack.txt shift hold
 unset_case_analysis [get_ports scan_en]
 report_design_area
+
+# WRITE-READY GATE ENABLES
+# Setup slack at SS of every clock-gate enable that a write ready (axi_wready, rf_wreq_ready, sp_wreq_ready)
+# reaches, and of the gates of the W output buffer.
+set_case_analysis 0 [get_ports scan_en]
+set gate_report [open $out/6_final.gates.txt w]
+puts $gate_report [format "%-48s %-24s %s" gate ready_inputs ss_setup_slack_ps]
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set readies {}
+    foreach start [get_fanin -to $enable -startpoints_only] {
+        set name [get_full_name $start]
+        if {$name in {axi_wready rf_wreq_ready sp_wreq_ready}} { lappend readies $name }
+    }
+    set name [get_full_name $gate]
+    if {![llength $readies] && ![string match *u_axi.g_w_out* $name] && ![string match *u_axi.u_gate_w_fill* $name]} continue
+    set path [lindex [find_timing_paths -to $enable -path_delay max -scenes ss -group_path_count 1] 0]
+    puts $gate_report [format "%-48s %-24s %.1f" $name [expr {[llength $readies] ? [join $readies ,] : "-"}] [get_property $path slack]]
+}
+close $gate_report
+unset_case_analysis [get_ports scan_en]
