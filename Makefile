@@ -50,12 +50,20 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.stamp
 	printf '$(BUILD)/rtl/%s\n' $(notdir $(RTL_FILES)) > $(BUILD)/rtl.f
 	$(call run_synthesis,$(BUILD)/rtl.f,$(BUILD)/synth)
 
+# PIN TABLE
+# Every pin's place comes from the floorplan settings and the top's port list, never from the netlist.
+PIN_TABLE = $(BUILD)/pins.csv
+
+$(PIN_TABLE): scripts/pin_table.py scripts/check_floorplan.py flow/settings.tcl flow/config.mk flow/pdn.tcl rtl/$(DESIGN).sv
+	python3 scripts/pin_table.py --settings flow/settings.tcl --config flow/config.mk --pdn flow/pdn.tcl \
+		--rtl rtl/$(DESIGN).sv --top $(DESIGN) --out $@
+
 # FLOORPLAN
-$(BUILD)/floorplan.stamp: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/$(DESIGN).v $(PIN_TABLE) FORCE
+	$(call stamp,$< $(PIN_TABLE) $(FUNC_SDC) $(TCL_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
-	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) PIN_TABLE=$(PIN_TABLE) \
 	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
 
 # PLACEMENT
@@ -155,9 +163,10 @@ $(BUILD)/equiv.pass: $(BUILD)/equiv.stamp
 early: $(BUILD)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
 
-check: $(BUILD)/2_place.odb
+check: $(BUILD)/2_place.odb $(PIN_TABLE)
 	python3 scripts/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/settings.tcl --config flow/config.mk
 	python3 scripts/check_vt_mix.py --def $(BUILD)/2_place.def
+	python3 scripts/check_pins.py --def $(BUILD)/2_place.def --table $(PIN_TABLE)
 
 # Port-register skew after the tree, the west end's congestion at global route, and on the final layout the
 # threshold mix and the static drop.
@@ -171,8 +180,9 @@ check-west-cut: $(BUILD)/4_groute.odb
 	$(call run_pnr,scripts/check_west_cut.tcl,$(BUILD)/4_groute.west_cut.log)
 	cat $(BUILD)/4_groute.west_cut.txt
 
-check-final: $(BUILD)/6_final.odb
+check-final: $(BUILD)/6_final.odb $(PIN_TABLE)
 	python3 scripts/check_vt_mix.py --def $(BUILD)/6_final.def
+	python3 scripts/check_pins.py --def $(BUILD)/6_final.def --table $(PIN_TABLE)
 
 check-ir: $(BUILD)/6_final.odb
 	IN_DB=$< SDC=$(FUNC_SDC) SPEF=$(BUILD)/6_final.spef REPORT=$(BUILD)/6_final.ir.txt \
