@@ -70,6 +70,13 @@ says = "SLVT over 25.0%"
 needs = ["build/flow/2_place.def"]
 
 [[fault]]
+name = "register_file_pins_swapped"
+build = "python3 tests/faults/damage_pins.py build/flow/2_place.def"
+command = "python3 scripts/check_pins.py --def build/flow/2_place.def --table build/flow/pins.csv"
+says = "north edge out of order"
+needs = ["build/flow/2_place.def", "build/flow/pins.csv"]
+
+[[fault]]
 name = "event_valid_without_reset"
 patch = "tests/faults/event_valid_without_reset.patch"
 command = "make check-reset"
