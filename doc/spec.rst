@@ -341,10 +341,33 @@ The block fills a strip between the register file on the north edge and the scra
 - The 18 staging macros stand in a band across the middle of the strip, two per lane. In a lane the restore macro is mirrored (MY) on the west and the save macro stays R0 on the east, so both pin edges face a channel of about 10 um between them. The lane pitch is 2 x 8.36 + 10, about 27 um, because the back-to-back macro edges have no pins. Those edges stand one placement site apart, because a slit under the routing spacing between two macro obstructions is a routing fault.
 - Lane order from west to east is 0, 1, 2, 3, C, 4, 5, 6, 7. Each lane sits between its register-file bank and its scratchpad bank, and lane C is in the middle because every lane exchanges check bytes with it.
 - A north band of about 22 um holds the rf port registers of each lane and carries the save data west to the W FIFO. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
-- The west block, about 40 um wide, holds the AXI manager and its 1,257 pins on M4 and M6. The east block, about 50 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
-- Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C. Commands, the register port, scan and ``rst_n`` are on the east edge, and ``clk`` at the centre of the south edge.
+- The west block, about 40 um wide, holds the AXI manager and its 1,258 pins on M4 and M6. The east block, about 50 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
+- Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C (see Bank floorplan and Pins). Commands, the register port, scan, ``rst_n`` and ``clk`` are on the east edge.
 
 The first outline was 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. The scan netlist filled 58% of that core, so the frozen outline is 368 x 93.2 um (see RTL freeze), with a west block of 55 um, an east block of 68 um and bands of about 29 um.
+
+Bank floorplan
+--------------
+
+The register file and the scratchpad abut the block without a channel, so their banks are built against the block's pins, and their floorplan is part of this specification. Positions are in um from the die's lower left corner.
+
+- Lane ``k`` starts at x = 56.106 + 27 p, where p is its place in the lane order 0, 1, 2, 3, C, 4, 5, 6, 7 (0 to 8). That is one west block (55 um) inside the core edge at 1.08 um, snapped to the 0.054 um site grid, and then one lane pitch (27 um) per lane. The lane's centre is 13.5 um further east.
+- Register-file bank ``k`` holds words ``k`` and ``k+8`` of a line and stands over lane ``k``. Its 128 bit columns run west to east through word ``k`` and then word ``k+8``, bit 0 first, at a pitch of 0.144 um, centred on the lane. They take 18.4 um of the 27 um.
+- Scratchpad bank ``k`` holds word ``k`` and stands over lane ``k``, with its 64 columns in the same order and at the same pitch.
+- Each column has the read bit and the write bit of one data bit, side by side at the bank's edge.
+- Both partners take their requests and controls over the middle of lane C, where the staging control sits.
+
+Pins
+----
+
+Every signal pin has a fixed centre, layer and size, computed from the floorplan settings, the power grid's straps and the top's port list. No pin depends on the netlist, so a netlist change never moves one, and the LEF of every build has the same pins. Each pin is centred on a track of its layer and is as long as the layer's minimum area asks: 0.038 um on M3, 0.084 um on M4 and 0.070 um on M6, at the layer's minimum width.
+
+- Register-file and scratchpad data pins are on M3, on every other track (0.072 um), so a bank column of 0.144 um holds the read bit and, east of it, the write bit. We interleave them bit by bit because a column senses its read bit and drives its write bit at the same place, so the bank needs no wiring along its edge to reach the pins. M3 carries no supply strap, and the lane pitch is 750 M3 tracks, so every bank sees exactly the same pattern.
+- The rf and sp control pins continue on M3 at 0.072 um, centred on lane C, in this order: read request valid, ready and address bits 0 to 9, read data valid and ready, write request valid, ready and address bits 0 to 9.
+- The AXI pins run from north to south on the west edge in channel order (AW, W, B, AR, R). Within a channel the fields are in the order of the AXI specification, with valid and ready last, and the bits of each field ascend. The slots are every other M4 track (0.096 um) and every other M6 track (0.128 um) within the rows, less the M6 tracks within 0.232 um of an M6 strap's centre, where the strap's wide-metal spacing would be broken. These 1,546 slots are merged by height and the 1,258 pins spread evenly over them. W data then faces the north band, which brings it from the lanes, and R data the south band, which takes it east.
+- On the east edge the small macros stand flush with the core from y = 24.9 to 68.3 um and block M4 there. ``cmd_req`` and ``cmd_rsp`` are north of them, and ``rst_n``, the register port and the scan chains south of them, on every third M4 track (0.144 um). Each run is centred in its stretch of the edge and keeps 1 um from the macros. Scan pins go chain by chain, ``scan_in[i]`` before ``scan_out[i]``.
+- ``clk`` enters at the middle of the east edge, on the M6 track nearest the middle that clears the straps (y = 46.608). The south edge abuts the scratchpad with no channel, so the top can reach the clock only at an end, and the east end is where the commands and the register port enter. The pin is 0.288 um wide, nine times the minimum and the third width of the layer's width table, and 0.6 um long, so that the top can land a wide clock route on it, and every other shape keeps the 0.072 um wide-metal spacing from it. M6 passes over the small macros, which block only M1 to M4, so the root buffer stands just west of them on the strip's centre line.
+- ``scan_en`` also reaches every flop, and the flow times its tree at the clock rate, so it enters beside ``clk`` on the first M6 track below it that keeps the wide-metal spacing (y = 46.352).
 
 RTL freeze
 ----------
