@@ -11,7 +11,9 @@ if {$header ne "pin,direction,interface,edge,layer,x_um,y_um,width_um,length_um"
 set listed {}
 while {[gets $table line] >= 0} {
     lassign [split $line ,] pin direction interface edge layer x y width length
-    if {[$block findBTerm $pin] eq "NULL"} { error "pin table: the design has no port $pin" }
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} { error "pin table: the design has no port $pin" }
+    if {[$bterm getIoType] ne [string toupper $direction]} { error "pin table: $pin is an [$bterm getIoType] port" }
     if {$edge in {north south}} {
         set size [list $width $length]
     } else {

@@ -182,7 +182,6 @@ def row(pin, ports, interface, edge, layer, x, y, width, length):
 
 
 def centred_run(plan, layer, count, step, centre):
-    # count pins on every step-th track, centred on a lane and snapped as a whole to the track grid
     offset, pitch = plan.tracks[layer]["x"]
     spacing = step * pitch
     first = centre - (count - 1) * spacing / 2
