@@ -11,7 +11,7 @@ SCAN_CHAINS = 16
 FROZEN_UTILIZATION = 46.0    # scan netlist and macros over the core, once the outline is frozen
 FROZEN_TOLERANCE = 1.0
 REGION_DENSITY_CEILING = 70.0   # cells over the free area of a region at placement
-CLOCK_PIN_WINDOW = 10.0      # um either side of the south edge's centre
+CLOCK_PIN_WINDOW = 10.0      # um either side of the east edge's centre
 
 
 def read_settings(path):
@@ -286,9 +286,11 @@ def main():
         if pin["layer"] is not None and int(pin["layer"][1:]) > int(settings["max_signal_layer"][1:]):
             faults.append(f"pin {name} is on {pin['layer']}, above the signal layers")
     clock = pins.get("clk")
-    centre = (low_x + high_x) / 2 / dbu
-    if clock is None or side(clock) != "south" or abs(clock["x"] / dbu - centre) > CLOCK_PIN_WINDOW:
-        faults.append("clk is not at the centre of the south edge")
+    centre = (low_y + high_y) / 2 / dbu
+    if clock is None or side(clock) != "east" or abs(clock["y"] / dbu - centre) > CLOCK_PIN_WINDOW:
+        faults.append("clk is not at the centre of the east edge")
+    elif clock["layer"] != "M6":
+        faults.append(f"clk is on {clock['layer']}, not M6")
 
     # ROUTING LAYERS
     if settings.get("min_signal_layer") != "M2" or settings.get("max_signal_layer") != "M7":
