@@ -298,8 +298,9 @@ module pce_axi_manager (
   // Two entries are filled from the FIFO on registered state alone, so axi_wready reaches only the head
   // pointers, the entry count and axi_wvalid. An entry sent in one cycle is filled again in the next while
   // the other entry is on the port, which keeps one beat a cycle. The FIFO read pointer, beat count and
-  // length pointer sit on the fill clock, and the read and head pointers have one copy per 64-bit word to
-  // keep the fan-out of the data muxes low. A beat waits in the FIFO until its burst length is known.
+  // length pointer sit on the fill clock. The read pointer has one copy per 64-bit word and the head pointer
+  // one per 32 bits, to keep the fan-out of the data muxes low. A beat waits in the FIFO until its burst
+  // length is known.
   logic [WFIFO_PTR_BITS-1:0] wfifo_read_ptr [8];
   logic [7:0]                w_beat_count;
   logic                      w_beat_last;
@@ -308,7 +309,7 @@ module pce_axi_manager (
   logic                      w_fill_clk;
   logic [1:0]                w_out_count;
   logic [1:0]                w_out_count_next;
-  logic                      w_head_ptr [8];
+  logic                      w_head_ptr [16];
   logic                      w_send;
   logic [511:0]              w_out_data [2];
   logic [63:0]               w_out_strb [2];
@@ -369,8 +370,13 @@ module pce_axi_manager (
       end
     end
 
-    always_ff @(posedge entry_clk) begin
-      w_out_last[e] <= w_beat_last;
+    // reset, because axi_wlast is a control output
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        w_out_last[e] <= 1'b0;
+      end else if (w_fill && (w_fill_ptr == e)) begin
+        w_out_last[e] <= w_beat_last;
+      end
     end
   end
 
@@ -380,7 +386,7 @@ module pce_axi_manager (
   assign w_send = axi_wvalid && axi_wready;
   assign w_out_count_next = w_out_count + {1'b0, w_fill} - {1'b0, w_send};
 
-  for (genvar k = 0; k < 8; k++) begin : g_w_word
+  for (genvar k = 0; k < 16; k++) begin : g_w_word
     always_ff @(posedge clk) begin
       if (rst) begin
         w_head_ptr[k] <= 1'b0;
@@ -389,8 +395,8 @@ module pce_axi_manager (
       end
     end
 
-    assign axi_wdata[64*k +: 64] = w_out_data[w_head_ptr[k]][64*k +: 64];
-    assign axi_wstrb[8*k +: 8] = w_out_strb[w_head_ptr[k]][8*k +: 8];
+    assign axi_wdata[32*k +: 32] = w_out_data[w_head_ptr[k]][32*k +: 32];
+    assign axi_wstrb[4*k +: 4] = w_out_strb[w_head_ptr[k]][4*k +: 4];
   end
 
   assign axi_wlast = w_out_last[w_head_ptr[0]];
