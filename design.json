@@ -26,7 +26,7 @@
                       "tb/pce_tb_axi_subordinate.sv",
                       "tb/rockfish_pce_tb.sv"],
             "inc": [],
-            "data": ["tb/vectors"],
+            "data": ["tests/cases/vectors"],
             "timescale": "1ns/1ps",
             "seconds": 10,
             "plusargs": ["+test=workload",

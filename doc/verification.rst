@@ -6,7 +6,7 @@ The block is verified by a self-checking top-level testbench, written from the i
 Reference model
 ---------------
 
-``model/rockfish_pce_model.py`` computes, for a scenario of maps, relocation entries, state entries, BASE, PITCH, commands and injected errors, the record images, FREE events, DONE and ERROR events, maps and restored contents that the interface note requires. ``model/gen_vectors.py`` turns each scenario into a vector file under ``tb/vectors/``. The model has unit tests of its own (``python3 -m unittest discover model``).
+``model/rockfish_pce_model.py`` computes, for a scenario of maps, relocation entries, state entries, BASE, PITCH, commands and injected errors, the record images, FREE events, DONE and ERROR events, maps and restored contents that the interface note requires. ``model/gen_vectors.py`` turns each scenario into a vector file under ``tests/cases/vectors/``. The model has unit tests of its own (``python3 -m unittest discover model``).
 
 Results
 -------

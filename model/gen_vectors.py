@@ -11,7 +11,7 @@ from rockfish_pce_model import (
 )
 from rockfish_pce_program import WORKLOAD_KNOBS, Program
 
-OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "vectors")
 SOURCE = "model/gen_vectors.py"
 
 SAVE_CYCLES_LIMIT = 3150

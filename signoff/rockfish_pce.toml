@@ -43,35 +43,35 @@ reason = "the AXI manager issues only INCR bursts of 64-byte beats with fixed lo
 
 [[fault]]
 name = "scan_links_swapped"
-build = "python3 tests/faults/damage_scan_netlist.py swap build/flow/2_place.v"
+build = "python3 tests/cases/faults/damage_scan_netlist.py swap build/flow/2_place.v"
 command = "make check-scan"
 says = "scan shift: FAIL"
 needs = ["build/flow/2_place.v"]
 
 [[fault]]
 name = "scan_enable_cut"
-build = "python3 tests/faults/damage_scan_netlist.py enable build/flow/2_place.v"
+build = "python3 tests/cases/faults/damage_scan_netlist.py enable build/flow/2_place.v"
 command = "make check-scan"
 says = "scan shift: FAIL"
 needs = ["build/flow/2_place.v"]
 
 [[fault]]
 name = "restore_macro_upright"
-build = "python3 tests/faults/damage_def.py flip build/flow/2_place.def"
+build = "python3 tests/cases/faults/damage_def.py flip build/flow/2_place.def"
 command = "python3 scripts/check_floorplan.py --def build/flow/2_place.def --settings flow/settings.tcl --config flow/config.mk"
 says = "not mirrored (MY)"
 needs = ["build/flow/2_place.def"]
 
 [[fault]]
 name = "all_cells_slvt"
-build = "python3 tests/faults/damage_def.py slvt build/flow/2_place.def"
+build = "python3 tests/cases/faults/damage_def.py slvt build/flow/2_place.def"
 command = "python3 scripts/check_vt_mix.py --def build/flow/2_place.def"
 says = "SLVT over 25.0%"
 needs = ["build/flow/2_place.def"]
 
 [[fault]]
 name = "event_valid_without_reset"
-patch = "tests/faults/event_valid_without_reset.patch"
+patch = "tests/cases/faults/event_valid_without_reset.patch"
 command = "make check-reset"
 says = "reset check: FAIL"
 

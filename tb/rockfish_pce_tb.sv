@@ -1409,7 +1409,7 @@ module rockfish_pce_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tb/vectors/", test_name, ".hex"};
+    path = {"tests/cases/vectors/", test_name, ".hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
       $display("cannot open %0s", path);
