@@ -21,11 +21,13 @@
   "clocks": [{"port": "clk", "period_ns": 0.937, "target_ns": 0.937}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "rockfish_pce_tb",
-            "files": ["tb/rockfish_pce_tb_pkg.sv",
+            "files": ["tb/pce_tb_macro_pkg.sv",
+                      "tb/rockfish_pce_tb_pkg.sv",
                       "tb/pce_tb_line_port.sv",
                       "tb/pce_tb_axi_subordinate.sv",
                       "tb/rockfish_pce_tb.sv"],
             "inc": [],
+            "defines": ["PCE_TB_MACRO_HOOK"],
             "data": ["tests/cases/vectors"],
             "timescale": "1ns/1ps",
             "seconds": 10,

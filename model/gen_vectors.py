@@ -8,8 +8,9 @@ from rockfish_pce_model import (
     REG_BASE_HI, REG_BASE_LO, REG_ECC_CORRECTED, REG_ECC_UNCORRECTED, REG_ERR_INJECT, REG_ID,
     REG_PITCH, REG_RELOC_RF, REG_RELOC_SP, REG_RF_MAP, REG_SP_MAP, REG_STATUS, REG_WAVE,
     RESP_DECERR, RESP_SLVERR, RF, SP, STATE_MASK, WAVE_SLOTS, command_word, record_bytes,
+    INJECT_ARMED, INJECT_SECOND, TABLE_BARRIER, TABLE_RELOC_RF, TABLE_RELOC_SP, TABLE_WAVE,
 )
-from rockfish_pce_program import WORKLOAD_KNOBS, Program
+from rockfish_pce_program import CHECK_LANE, WORKLOAD_KNOBS, Program
 
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "vectors")
 SOURCE = "model/gen_vectors.py"
@@ -671,8 +672,201 @@ def ecc():
     check_states(prog, waves)
     prog.reg_read(REG_ECC_CORRECTED)
     prog.reg_read(REG_ECC_UNCORRECTED)
+
+    table_errors(prog, rng)
+    check_bit_errors(prog, rng)
     prog.end()
     return prog
+
+
+def write_entry(prog, table, index, value):
+    prog.reg_write(table + 8 * index, value & 0xFFFFFFFF)
+    prog.reg_write(table + 8 * index + 4, value >> 32)
+
+
+def clear_counters(prog):
+    prog.reg_write(REG_ECC_CORRECTED, 0)
+    prog.reg_write(REG_ECC_UNCORRECTED, 0)
+
+
+# Bits of a stored entry are flipped in its macro between commands. Data bits are 21:0 (21 valid) in a relocation
+# entry and 38:0 in a state entry, check bits 27:22 and 45:39.
+def table_errors(prog, rng):
+    prog.knobs(**WORKLOAD_KNOBS)
+    rf_assignment = {2: [40, 41, 50], 19: [42, 60], 25: [43]}
+    sp_assignment = {2: [30], 19: [31, 32], 25: [33, 34, 35]}
+    rf_values = allocation(rng, owners_of(rf_assignment))
+    sp_values = allocation(rng, owners_of(sp_assignment))
+    waves = sorted(rf_assignment)
+    mask = wave_mask(waves)
+    write_config(prog, 0x0000_0020_0000, 12352 // 64)
+    write_maps(prog, rf_values, sp_values)
+    write_states(prog, rng)
+    write_entry(prog, REG_WAVE, 2, random_state(rng, True) & ~0x1F | 7)
+    write_entry(prog, REG_WAVE, 19, random_state(rng, False))
+    write_entry(prog, REG_WAVE, 25, random_state(rng, True) & ~0x1F | 12)
+    prog.fill(RF, 6)
+    prog.fill(SP, 6)
+    clear_counters(prog)
+
+    # single errors in the state entries that a save reads, corrected in its headers and counted once a read
+    prog.phase("table single")
+    prog.flip_table(TABLE_WAVE, 2, [13])
+    prog.flip_table(TABLE_BARRIER, 7, [41])
+    prog.flip_table(TABLE_WAVE, 19, [45])
+    prog.flip_table(TABLE_WAVE, 25, [38])
+    prog.preempt(mask)
+    prog.wait()
+    prog.check_maps()
+    check_counters(prog)
+
+    # The block does not write a corrected entry back, so every register read counts the error again.
+    prog.reg_read(REG_WAVE + 8 * 2)
+    prog.reg_read(REG_WAVE + 8 * 2 + 4)
+    prog.reg_read(REG_BARRIER + 8 * 7 + 4)
+    check_counters(prog)
+
+    # single errors in the relocation entries of a resume, valid and target bits among them; the resume writes
+    # the state entries whole, which clears their flips
+    write_states(prog, rng)
+    prog.fill(RF, 7)
+    prog.fill(SP, 7)
+    write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_assignment)))
+    write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
+    prog.flip_table(TABLE_RELOC_RF, rf_assignment[2][1], [21])
+    prog.flip_table(TABLE_RELOC_RF, rf_assignment[19][0], [0])
+    prog.flip_table(TABLE_RELOC_RF, rf_assignment[25][0], [27])
+    prog.flip_table(TABLE_RELOC_SP, sp_assignment[19][1], [22])
+    prog.flip_table(TABLE_RELOC_SP, sp_assignment[25][2], [5])
+    prog.flip_table(TABLE_WAVE, 19, [3])
+    prog.flip_table(TABLE_BARRIER, 7, [44])
+    clear_counters(prog)
+    prog.resume(mask)
+    prog.wait()
+    prog.check_lines(RF)
+    prog.check_lines(SP)
+    check_states(prog, waves)
+    check_counters(prog)
+
+    # a double error in the state entry of a one-wave save: cause 9 before its header
+    prog.phase("state double")
+    write_maps(prog, rf_values, sp_values)
+    clear_counters(prog)
+    prog.flip_table(TABLE_WAVE, 19, [7, 33])
+    prog.preempt(1 << 19)
+    prog.wait()
+    prog.check_maps()
+    check_counters(prog)
+
+    # A register read of the entry counts it again. A half write merges the undefined other half, and the
+    # write of that half puts the entry right.
+    prog.reg_read(REG_WAVE + 8 * 19)
+    prog.reg_read(REG_ECC_UNCORRECTED)
+    write_entry(prog, REG_WAVE, 19, random_state(rng, False))
+    check_states(prog, [19], barriers=[])
+    check_counters(prog)
+    prog.preempt(1 << 19)
+    prog.wait()
+    prog.check_maps()
+
+    # two check bits of the barrier entry named by the second wave of a save
+    prog.phase("barrier double")
+    write_maps(prog, rf_values, sp_values)
+    clear_counters(prog)
+    prog.flip_table(TABLE_BARRIER, 12, [40, 43])
+    prog.preempt(wave_mask([2, 25]))
+    prog.wait()
+    prog.check_maps()
+    check_counters(prog)
+    write_entry(prog, REG_BARRIER, 12, rng.randrange(1 << 39))
+
+    # a double error in a relocation entry ends the resume with cause 9, also where it takes the valid bit
+    prog.phase("reloc double")
+    for space, granule, bits in ((RF, rf_assignment[19][1], [2, 9]), (SP, sp_assignment[19][0], [21, 24])):
+        prog.fill(RF, 8)
+        prog.fill(SP, 8)
+        write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_assignment)))
+        write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
+        clear_counters(prog)
+        prog.flip_table(TABLE_RELOC_RF if space == RF else TABLE_RELOC_SP, granule, bits)
+        prog.resume(1 << 19)
+        prog.wait()
+        check_states(prog, [19], barriers=[])
+        check_counters(prog)
+    prog.reg_read(REG_RELOC_SP + 4 * sp_assignment[19][0])
+    prog.reg_read(REG_ECC_UNCORRECTED)
+
+    # the same resume whole afterwards
+    write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
+    prog.fill(RF, 9)
+    prog.fill(SP, 9)
+    prog.resume(1 << 19)
+    prog.wait()
+    prog.check_lines(RF)
+    prog.check_lines(SP)
+    check_counters(prog)
+
+
+# Check bits are flipped in lane C's macros, on the next line written: the header of a one-wave save, or the
+# first data line of a one-wave resume. One data bit from ERR_INJECT and one check bit of the same word make a
+# double error.
+def check_bit_errors(prog, rng):
+    rf_assignment = {19: [42, 60]}
+    sp_assignment = {19: [31, 32]}
+    rf_values = allocation(rng, owners_of(rf_assignment))
+    sp_values = allocation(rng, owners_of(sp_assignment))
+    prog.knobs(**WORKLOAD_KNOBS)
+    clear_counters(prog)
+
+    prog.phase("save check")
+    for flips, inject in ((((CHECK_LANE, [5 * 8 + 3]),), None),
+                          (((CHECK_LANE, [2 * 8, 2 * 8 + 5]),), None),
+                          (((CHECK_LANE, [4 * 8 + 6]),), (4, 9)),
+                          (((6, [12]),), None),
+                          (((3, [0, 63]),), None)):
+        write_maps(prog, rf_values, sp_values)
+        if inject is not None:
+            arm_injection(prog, False, *inject)
+        for lane, bits in flips:
+            prog.flip_staging(False, lane, bits)
+        prog.preempt(1 << 19)
+        prog.wait()
+        prog.reg_read(REG_ERR_INJECT)
+        prog.check_maps()
+        check_counters(prog)
+
+    prog.phase("restore check")
+    write_maps(prog, rf_values, sp_values)
+    prog.preempt(1 << 19)
+    prog.wait()
+    for flips, inject in ((((CHECK_LANE, [7 * 8 + 1]),), None),
+                          (((CHECK_LANE, [0, 7]),), None),
+                          (((CHECK_LANE, [3 * 8 + 2]),), (3, 40)),
+                          (((1, [3, 60]),), None),
+                          (((5, [33]),), None)):
+        prog.fill(RF, 10)
+        prog.fill(SP, 10)
+        write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_assignment)))
+        write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
+        if inject is not None:
+            arm_injection(prog, True, *inject)
+        for lane, bits in flips:
+            prog.flip_staging(True, lane, bits)
+        prog.resume(1 << 19)
+        prog.wait()
+        prog.reg_read(REG_ERR_INJECT)
+        check_states(prog, [19], barriers=[])
+        check_counters(prog)
+        if not prog.last_result.error:
+            prog.check_lines(RF)
+            prog.check_lines(SP)
+
+
+def arm_injection(prog, restore, lane, first, second=None):
+    value = INJECT_ARMED | (int(restore) << 30) | (lane << 24) | first
+    if second is not None:
+        value |= INJECT_SECOND | (second << 16)
+    prog.reg_write(REG_ERR_INJECT, value)
 
 
 def registers():

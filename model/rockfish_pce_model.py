@@ -63,6 +63,23 @@ INJECT_ARMED = 1 << 31
 INJECT_RESTORE = 1 << 30
 INJECT_SECOND = 1 << 22
 
+# TABLE MACROS
+# Each entry is stored with its check bits above its data: 22 + 6 bits in the relocation macros and 39 + 7 in
+# the state macros.
+TABLE_RELOC_RF = "reloc_rf"
+TABLE_RELOC_SP = "reloc_sp"
+TABLE_WAVE = "wave"
+TABLE_BARRIER = "barrier"
+TABLE_DATA_BITS = {TABLE_RELOC_RF: 22, TABLE_RELOC_SP: 22, TABLE_WAVE: 39, TABLE_BARRIER: 39}
+TABLE_WORD_BITS = {TABLE_RELOC_RF: 28, TABLE_RELOC_SP: 28, TABLE_WAVE: 46, TABLE_BARRIER: 46}
+TABLE_ENTRIES = {TABLE_RELOC_RF: GRANULES, TABLE_RELOC_SP: GRANULES, TABLE_WAVE: WAVE_SLOTS, TABLE_BARRIER: BARRIERS}
+RELOC_TABLES = (TABLE_RELOC_RF, TABLE_RELOC_SP)
+
+# STAGING WORDS
+# A staging line holds eight data words, one in each lane's macro, and their eight check bytes in lane C.
+STAGING_WORDS = 8
+CHECK_BITS = 8
+
 
 def mix64(value):
     z = (value + 0x9E3779B97F4A7C15) & MASK64
@@ -180,6 +197,10 @@ class RockfishPce:
         self.busy = False
         self.commands = 0
 
+        # bits flipped in the stored table entries, and in the next line of each staging buffer
+        self.table_flips = {}
+        self.staging_flips = {False: [0] * STAGING_WORDS, True: [0] * STAGING_WORDS}
+
     # RESET
 
     def reset(self):
@@ -218,20 +239,78 @@ class RockfishPce:
         elif REG_SP_MAP <= address < REG_SP_MAP + 0x100:
             self.maps[SP][(address - REG_SP_MAP) >> 2] = data & 0x3F
         elif REG_RELOC_RF <= address < REG_RELOC_RF + 0x100:
-            self.reloc[RF][(address - REG_RELOC_RF) >> 2] = data & 0x3FFFFF
+            granule = (address - REG_RELOC_RF) >> 2
+            self.reloc[RF][granule] = data & 0x3FFFFF
+            self.table_flips.pop((TABLE_RELOC_RF, granule), None)
         elif REG_RELOC_SP <= address < REG_RELOC_SP + 0x100:
-            self.reloc[SP][(address - REG_RELOC_SP) >> 2] = data & 0x3FFFFF
+            granule = (address - REG_RELOC_SP) >> 2
+            self.reloc[SP][granule] = data & 0x3FFFFF
+            self.table_flips.pop((TABLE_RELOC_SP, granule), None)
         elif REG_WAVE <= address < REG_WAVE + 0x100:
-            self._write_state(self.wave_state, (address - REG_WAVE) >> 3, address & 4, data)
+            self._write_state(TABLE_WAVE, (address - REG_WAVE) >> 3, address & 4, data)
         elif REG_BARRIER <= address < REG_BARRIER + 0x100:
-            self._write_state(self.barrier_state, (address - REG_BARRIER) >> 3, address & 4, data)
+            self._write_state(TABLE_BARRIER, (address - REG_BARRIER) >> 3, address & 4, data)
 
-    @staticmethod
-    def _write_state(table, index, high, data):
+    # A half write reads the whole entry first, uncounted, and writes it back merged with new check bits.
+    # The other half then holds what the decoder gave, which is unknown after an uncorrectable error.
+    def _write_state(self, name, index, high, data):
+        table = self.wave_state if name == TABLE_WAVE else self.barrier_state
+        if len(self.table_flips.pop((name, index), ())) >= 2:
+            table[index] = [None, None]
         if high:
             table[index][1] = data & 0x7F
         else:
             table[index][0] = data
+
+    # TABLE ERRORS
+
+    def flip_table(self, name, index, bits):
+        key = (name, index)
+        flips = set(self.table_flips.get(key, ()))
+        for bit in bits:
+            if not 0 <= bit < TABLE_WORD_BITS[name]:
+                raise ModelError(f"bit {bit} is outside a {name} entry")
+            flips ^= {bit}
+        if len(flips) > 2:
+            raise ModelError("more than two flips in one entry are beyond the code")
+        if flips:
+            self.table_flips[key] = frozenset(flips)
+        else:
+            self.table_flips.pop(key, None)
+
+    def table_errors(self, name, index):
+        return len(self.table_flips.get((name, index), ()))
+
+    def count_table_read(self, name, index):
+        errors = self.table_errors(name, index)
+        if errors == 1:
+            self.ecc_corrected = min(self.ecc_corrected + 1, 0xFFFF)
+        elif errors == 2:
+            self.ecc_uncorrected = min(self.ecc_uncorrected + 1, 0xFFFF)
+        return errors
+
+    @staticmethod
+    def table_of(address):
+        address &= 0xFFC
+        for base, name, step in ((REG_RELOC_RF, TABLE_RELOC_RF, 4), (REG_RELOC_SP, TABLE_RELOC_SP, 4),
+                                 (REG_WAVE, TABLE_WAVE, 8), (REG_BARRIER, TABLE_BARRIER, 8)):
+            if base <= address < base + 0x100:
+                return name, (address - base) // step
+        return None
+
+    def _state_written(self, name, index):
+        self.table_flips.pop((name, index), None)
+
+    # STAGING ERRORS
+
+    def flip_staging(self, restore, lane, bits):
+        # lane 8 is the check lane, where byte k holds the check bits of word k
+        words = self.staging_flips[restore]
+        for bit in bits:
+            if lane < STAGING_WORDS:
+                words[lane] += 1
+            else:
+                words[bit // CHECK_BITS] += 1
 
     def reg_read(self, address):
         address &= 0xFFC
@@ -268,6 +347,13 @@ class RockfishPce:
     @staticmethod
     def _read_state(table, index, high):
         return table[index][1 if high else 0]
+
+    # a register read, which decodes and counts like an engine's
+    def reg_access(self, address):
+        table = self.table_of(address)
+        if table is None:
+            return 0
+        return self.count_table_read(*table)
 
     @staticmethod
     def state_known(table, index):
@@ -315,29 +401,54 @@ class RockfishPce:
         return CommandResult(self.commands, opcode, mask, error_event(opcode, CAUSE_OPCODE, 0, mask),
                              error=True, cause=CAUSE_OPCODE)
 
+    # ERR_INJECT and the flips armed in the staging macros both fall on the next line written into the buffer.
+    # The line is then counted once, as corrected or as uncorrectable.
     def _take_injection(self, restore):
+        words = list(self.staging_flips[restore])
+        self.staging_flips[restore] = [0] * STAGING_WORDS
+        armed = any(words)
         inject = self.err_inject
-        if not inject & INJECT_ARMED or bool(inject & INJECT_RESTORE) != restore:
+        if inject & INJECT_ARMED and bool(inject & INJECT_RESTORE) == restore:
+            armed = True
+            self.err_inject &= ~INJECT_ARMED
+            flips = 1 << (inject & 0x3F)
+            if inject & INJECT_SECOND:
+                flips ^= 1 << ((inject >> 16) & 0x3F)
+            words[(inject >> 24) & 7] += bin(flips).count("1")
+        if not armed:
             return None
-        self.err_inject &= ~INJECT_ARMED
-        first = inject & 0x3F
-        second = (inject >> 16) & 0x3F
-        flips = 1 << first
-        if inject & INJECT_SECOND:
-            flips ^= 1 << second
-        return bin(flips).count("1")
+        flipped = [count for count in words if count]
+        if len(flipped) > 1 or max(words) > 2:
+            raise ModelError("flips in two words of a line, or three in one word, have no outcome in the note")
+        return flipped[0] if flipped else 0
+
+    def _first_table_error(self, reads):
+        return next((read for read in reads if self.table_errors(read[0], read[1]) >= 2), None)
+
+    # Once a command has an error, the engines' reads after it depend on timing, so no entry but the failing
+    # one may carry a flip there.
+    def _count_engine_reads(self, reads, error, failing):
+        if error is not None:
+            others = [read for read in reads if self.table_errors(read[0], read[1]) and read is not failing]
+            if others:
+                raise ModelError(f"entries {others} carry flips in a command that ends with an error")
+        for name, index, _ in reads:
+            self.count_table_read(name, index)
 
     def preempt(self, mask, axi_errors=()):
         result = CommandResult(self.commands, OP_PREEMPT, mask, done_event(OP_PREEMPT, mask))
         result.maps_before = (list(self.maps[RF]), list(self.maps[SP]))
         waves = mask_bits(mask, WAVE_SLOTS)
         order = {}
+        table_reads = []
         for wave in waves:
             masks = (self.owned_mask(RF, wave), self.owned_mask(SP, wave))
             state = self.state_entry(self.wave_state, wave)
+            table_reads.append((TABLE_WAVE, wave, wave))
             barrier = 0
-            if state & STATE_BARRIER_VALID:
+            if state & STATE_BARRIER_VALID and self.table_errors(TABLE_WAVE, wave) < 2:
                 barrier = self.state_entry(self.barrier_state, state & 0x1F)
+                table_reads.append((TABLE_BARRIER, state & 0x1F, wave))
             start = self.record_beat(wave)
             header = Beat("header", wave, header=(masks[RF], masks[SP], state, barrier))
             result.writes[start] = header
@@ -362,9 +473,20 @@ class RockfishPce:
             for space, granule in order[wave]:
                 result.frees.append(free_event(space, granule, wave))
 
-        # injected staging error on the first line written, the header of the lowest wave
-        flips = self._take_injection(restore=False) if waves else None
+        # An uncorrectable state entry halts its engine before the header, so nothing of that wave is written.
+        failing = self._first_table_error(table_reads)
         error = None
+        if failing is not None:
+            error_wave = failing[2]
+            error = (CAUSE_TABLE_ECC, error_wave, None)
+            for address in [address for address, beat in result.writes.items() if beat.wave == error_wave]:
+                del result.writes[address]
+            result.frees = [event for event in result.frees if (event >> 40) & 0x1F != error_wave]
+            if any(self.staging_flips[False]) or self.err_inject & INJECT_ARMED:
+                raise ModelError("a staging injection waits for a header that a table error holds back")
+
+        # injected staging error on the first line written, the header of the lowest wave
+        flips = self._take_injection(restore=False) if waves and error is None else None
         if flips is not None:
             if len(waves) != 1:
                 raise ModelError("save injection needs exactly one wave to name the line")
@@ -387,6 +509,7 @@ class RockfishPce:
             cause = CAUSE_WRITE_SLVERR if response == RESP_SLVERR else CAUSE_WRITE_DECERR
             error = (cause, beat.wave, beat)
 
+        self._count_engine_reads(table_reads, error, failing)
         if error is None:
             for wave in waves:
                 for space, granule in order[wave]:
@@ -422,6 +545,8 @@ class RockfishPce:
         result.maps_before = (list(self.maps[RF]), list(self.maps[SP]))
         waves = mask_bits(mask, WAVE_SLOTS)
         error = None
+        failing = None
+        table_reads = []
         new_lines = []
         new_states = []
         for wave in waves:
@@ -443,9 +568,16 @@ class RockfishPce:
                     entry = self.reloc[space][granule]
                     if entry is None:
                         raise ModelError(f"relocation entry {granule} of space {space} is unknown")
-                    if stopped or not entry & RELOC_VALID:
+                    uncorrectable = False
+                    if not stopped:
+                        read = (RELOC_TABLES[space], granule, wave)
+                        table_reads.append(read)
+                        uncorrectable = self.table_errors(RELOC_TABLES[space], granule) >= 2
+                        if uncorrectable and failing is None:
+                            failing = read
+                    if stopped or uncorrectable or not entry & RELOC_VALID:
                         if not stopped and error is None:
-                            error = (CAUSE_RELOCATION, wave)
+                            error = (CAUSE_TABLE_ECC if uncorrectable else CAUSE_RELOCATION, wave)
                         stopped = True
                         result.forbidden_reads.update(range(first, first + beats))
                         continue
@@ -491,6 +623,13 @@ class RockfishPce:
                 raise ModelError("one error per command")
             cause = CAUSE_READ_SLVERR if response == RESP_SLVERR else CAUSE_READ_DECERR
             error = (cause, beat.wave)
+
+        # every state entry of a resumed wave is written whole, with new check bits
+        self._count_engine_reads(table_reads, error, failing)
+        for wave, state, barrier in new_states:
+            self._state_written(TABLE_WAVE, wave)
+            if state & STATE_BARRIER_VALID:
+                self._state_written(TABLE_BARRIER, state & 0x1F)
 
         if error is None:
             for wave, state, barrier in new_states:

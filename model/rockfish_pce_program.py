@@ -1,7 +1,7 @@
 from rockfish_pce_model import (
-    GRANULES, OP_PREEMPT, OP_RESUME, REG_STATUS, RF, SP, STATE_BARRIER_VALID, WAVE_SLOTS,
-    INJECT_ARMED, REG_ERR_INJECT, RockfishPce, command_word, content_word, make_tag, mask_bits,
-    tag_line,
+    GRANULES, OP_PREEMPT, OP_RESUME, REG_STATUS, RF, SP, STAGING_WORDS, STATE_BARRIER_VALID, TABLE_BARRIER,
+    TABLE_RELOC_RF, TABLE_RELOC_SP, TABLE_WAVE, WAVE_SLOTS, INJECT_ARMED, REG_ERR_INJECT, RockfishPce,
+    command_word, content_word, make_tag, mask_bits, tag_line,
 )
 
 FILE_MAGIC = 0x50434554
@@ -29,6 +29,7 @@ OP_RATE = 0x12
 OP_PHASE = 0x13
 OP_CONTENT = 0x14
 OP_REG_POLL = 0x15
+OP_MACRO_FLIP = 0x16
 
 KNOBS = {
     "rf_rreq_ready_pct": 0,
@@ -71,6 +72,14 @@ WORKLOAD_KNOBS = {
 HOLD_PORTS = {"rf_rreq_ready": 0, "rf_wreq_ready": 1, "sp_rreq_ready": 2, "sp_wreq_ready": 3}
 
 KIND_CODE = {"header": 0, "rf": 1, "sp": 2}
+
+# macro codes of the bench's flip hook
+TABLE_MACROS = {TABLE_RELOC_RF: 1, TABLE_RELOC_SP: 2, TABLE_WAVE: 3, TABLE_BARRIER: 4}
+MACRO_CHECK_SAVE = 5
+MACRO_CHECK_RESTORE = 6
+MACRO_LANE_SAVE = 8
+MACRO_LANE_RESTORE = 16
+CHECK_LANE = STAGING_WORDS
 
 
 def beat_run(address, beat, count, bad=False, forbidden=False):
@@ -182,6 +191,15 @@ class Program:
         self.op(OP_REG_READ, int(first_access), args)
 
     def reg_read(self, address, mask=0xFFFFFFFF, first_access=False):
+        # A read of a flipped entry is decoded and counted, and an uncorrectable one returns undefined data.
+        table = self.model.table_of(address)
+        if table is not None and self.model.table_errors(*table):
+            if self.pending:
+                raise ValueError(f"register {address:#x} holds a flip while a command may read it too")
+            if self.model.reg_access(address) >= 2:
+                self.reg_expect(address, 0, mask=0, first_access=first_access)
+                return
+
         # during a command a table entry may hold its value from before the command
         value = self.model.reg_read(address)
         if value is None:
@@ -202,6 +220,32 @@ class Program:
         self.reg_poll(REG_ERR_INJECT, INJECT_ARMED, 0)
         self.model.err_inject &= ~INJECT_ARMED
         self.model.ecc_corrected = min(self.model.ecc_corrected + 1, 0xFFFF)
+
+    # MACRO FLIPS
+
+    def flip_table(self, name, index, bits):
+        if self.pending:
+            raise ValueError("table entries are flipped only between commands")
+        mask = 0
+        for bit in bits:
+            mask ^= 1 << bit
+        self.op(OP_MACRO_FLIP, 0, (TABLE_MACROS[name] << 80) | (index << 64) | mask)
+        self.model.flip_table(name, index, bits)
+
+    # The flip lands on the next word written into the macro: lane 0 to 7 holds data word k of a line, and
+    # CHECK_LANE its eight check bytes.
+    def flip_staging(self, restore, lane, bits):
+        if self.pending:
+            raise ValueError("staging flips are armed only between commands")
+        if lane == CHECK_LANE:
+            code = MACRO_CHECK_RESTORE if restore else MACRO_CHECK_SAVE
+        else:
+            code = (MACRO_LANE_RESTORE if restore else MACRO_LANE_SAVE) + lane
+        mask = 0
+        for bit in bits:
+            mask ^= 1 << bit
+        self.op(OP_MACRO_FLIP, 1, (code << 80) | mask)
+        self.model.flip_staging(restore, lane, bits)
 
     def reg_double(self, read_address, write_address, data):
         self.op(OP_REG_DOUBLE, 0, (write_address << 96) | (read_address << 64) | (data & 0xFFFFFFFF))

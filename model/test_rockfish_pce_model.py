@@ -1,7 +1,8 @@
 import unittest
 
 from rockfish_pce_model import (
-    CAUSE_OPCODE, CAUSE_RELOCATION, CAUSE_SAVE_ECC, CAUSE_WRITE_SLVERR, MAP_ALLOCATED, OP_PREEMPT, OP_RESUME,
+    CAUSE_OPCODE, CAUSE_RELOCATION, CAUSE_RESTORE_ECC, CAUSE_SAVE_ECC, CAUSE_TABLE_ECC, CAUSE_WRITE_SLVERR,
+    MAP_ALLOCATED, ModelError, OP_PREEMPT, OP_RESUME, TABLE_BARRIER, TABLE_RELOC_RF, TABLE_RELOC_SP, TABLE_WAVE,
     REG_BARRIER, REG_BASE_HI, REG_BASE_LO, REG_ERR_INJECT, REG_PITCH, REG_RELOC_RF, REG_RELOC_SP,
     REG_RF_MAP, REG_SP_MAP, REG_WAVE, RELOC_VALID, RESP_SLVERR, RF, SP, RockfishPce, command_word,
     content_word, done_event, error_event, free_event, make_tag, mix64, record_bytes,
@@ -132,6 +133,96 @@ class ErrorTest(unittest.TestCase):
         model.command(command_word(OP_PREEMPT, 1))
         self.assertEqual(model.ecc_corrected, 1)
         self.assertEqual(model.reg_read(REG_ERR_INJECT), (2 << 24) | 7)
+
+
+class TableErrorTest(unittest.TestCase):
+    def saved_wave(self):
+        model = small_model()
+        model.reg_write(REG_RF_MAP + 4 * 4, MAP_ALLOCATED | 6)
+        model.reg_write(REG_RF_MAP + 4 * 5, MAP_ALLOCATED | 6)
+        model.reg_write(REG_SP_MAP + 4 * 9, MAP_ALLOCATED | 6)
+        return model
+
+    def test_single_errors_are_corrected_and_counted_at_every_read(self):
+        model = self.saved_wave()
+        model.reg_write(REG_WAVE + 8 * 6, 0x20 | 11)
+        model.flip_table(TABLE_WAVE, 6, [2])
+        model.flip_table(TABLE_BARRIER, 11, [44])
+        result = model.command(command_word(OP_PREEMPT, 1 << 6))
+        header = result.writes[(0x1000 >> 6) + 6 * 193]
+        self.assertEqual(header.header[2], model.state_entry(model.wave_state, 6))
+        self.assertEqual(model.ecc_corrected, 2)
+        model.reg_access(REG_WAVE + 8 * 6 + 4)
+        self.assertEqual(model.ecc_corrected, 3)
+
+    def test_double_error_in_the_state_holds_back_the_wave(self):
+        model = self.saved_wave()
+        model.flip_table(TABLE_WAVE, 6, [1, 40])
+        result = model.command(command_word(OP_PREEMPT, 1 << 6))
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_TABLE_ECC, 6, 1 << 6))
+        self.assertEqual(result.writes, {})
+        self.assertEqual(result.frees, [])
+        self.assertEqual(model.ecc_uncorrected, 1)
+        self.assertEqual(model.maps[RF][4], MAP_ALLOCATED | 6)
+
+    def test_double_error_in_a_relocation_entry_stops_the_wave(self):
+        model = self.saved_wave()
+        model.command(command_word(OP_PREEMPT, 1 << 6))
+        model.flip_table(TABLE_RELOC_RF, 5, [21, 23])
+        result = model.command(command_word(OP_RESUME, 1 << 6))
+        self.assertEqual(result.end_event, error_event(OP_RESUME, CAUSE_TABLE_ECC, 6, 1 << 6))
+        start = (0x1000 >> 6) + 6 * 193
+        self.assertEqual(result.forbidden_reads, set(range(start + 33, start + 81)))
+        self.assertEqual(model.ecc_uncorrected, 1)
+
+    def test_resume_rewrites_the_state_entries(self):
+        model = self.saved_wave()
+        model.command(command_word(OP_PREEMPT, 1 << 6))
+        model.flip_table(TABLE_WAVE, 6, [9])
+        model.flip_table(TABLE_RELOC_SP, 9, [0])
+        model.command(command_word(OP_RESUME, 1 << 6))
+        self.assertEqual(model.table_errors(TABLE_WAVE, 6), 0)
+        self.assertEqual(model.ecc_corrected, 1)
+
+    def test_half_write_after_a_double_error_loses_the_other_half(self):
+        model = small_model()
+        model.flip_table(TABLE_BARRIER, 3, [0, 1])
+        model.reg_write(REG_BARRIER + 8 * 3, 0x1234)
+        self.assertIsNone(model.barrier_state[3][1])
+        model.reg_write(REG_BARRIER + 8 * 3 + 4, 0x5)
+        self.assertEqual(model.state_entry(model.barrier_state, 3), (5 << 32) | 0x1234)
+
+    def test_other_flips_in_a_failing_command_are_refused(self):
+        model = self.saved_wave()
+        model.reg_write(REG_RF_MAP + 4 * 7, MAP_ALLOCATED | 8)
+        model.flip_table(TABLE_WAVE, 6, [1, 2])
+        model.flip_table(TABLE_WAVE, 8, [3])
+        with self.assertRaises(ModelError):
+            model.command(command_word(OP_PREEMPT, (1 << 6) | (1 << 8)))
+
+
+class StagingCheckTest(unittest.TestCase):
+    def test_check_byte_and_data_bit_of_one_word_make_a_double_error(self):
+        model = small_model()
+        model.reg_write(REG_ERR_INJECT, (1 << 31) | (4 << 24) | 9)
+        model.flip_staging(False, 8, [4 * 8 + 6])
+        result = model.command(command_word(OP_PREEMPT, 1 << 2))
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 0, 1 << 2))
+        self.assertEqual(model.ecc_uncorrected, 1)
+
+    def test_restore_check_flip(self):
+        model = small_model()
+        model.reg_write(REG_SP_MAP + 4 * 2, MAP_ALLOCATED | 1)
+        model.command(command_word(OP_PREEMPT, 2))
+        model.flip_staging(True, 8, [0, 7])
+        result = model.command(command_word(OP_RESUME, 2))
+        self.assertEqual(result.end_event, error_event(OP_RESUME, CAUSE_RESTORE_ECC, 0, 2))
+
+    def test_flips_in_two_words_are_refused(self):
+        model = small_model()
+        model.flip_staging(False, 8, [0, 8])
+        with self.assertRaises(ModelError):
+            model.command(command_word(OP_PREEMPT, 1))
 
 
 if __name__ == "__main__":

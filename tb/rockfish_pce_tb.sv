@@ -285,7 +285,7 @@ module rockfish_pce_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + rf_errors + sp_errors + axi_errors;
+    return errors + rf_errors + sp_errors + axi_errors + int'(pce_tb_macro_pkg::clock_faults);
   endfunction
 
   bit finished = 1'b0;
@@ -298,14 +298,16 @@ module rockfish_pce_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines",
-             test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits);
+    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines, %0d macro flips",
+             test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits,
+             pce_tb_macro_pkg::flips_taken);
     if (total_errors() == 0) begin
       $display("%0s: %0d cycles, no errors", test_name, cycle);
       $display("BENCH PASS");
     end else begin
       $display("%0s: %0d errors", test_name, total_errors());
       $display("BENCH FAIL");
+      $error("%0s failed", test_name);
     end
     $finish;
   endtask
@@ -343,6 +345,30 @@ module rockfish_pce_tb;
       if (reg_ack) $display("%0d register ack %h", cycle, reg_rdata);
     end
   end
+
+  // MACRO MODELS
+  // Every macro must have found its code by the first edge, in RTL and in netlists alike, or no flip lands.
+  initial begin
+    @(posedge clk);
+    if (pce_tb_macro_pkg::macros_found != pce_tb_macro_pkg::MACRO_COUNT) begin
+      fail($sformatf("%0d of %0d macro models know their place; build them with PCE_TB_MACRO_HOOK",
+                     pce_tb_macro_pkg::macros_found, pce_tb_macro_pkg::MACRO_COUNT));
+    end
+  end
+
+  task automatic macro_flip(input int macro, input logic [6:0] address, input logic [63:0] mask, input bit on_write);
+    @(negedge clk);
+    if (pce_tb_macro_pkg::flip_armed) fail($sformatf("flip for macro %0d armed before the last was taken", macro));
+    pce_tb_macro_pkg::flip_macro = macro;
+    pce_tb_macro_pkg::flip_address = address;
+    pce_tb_macro_pkg::flip_mask = mask;
+    pce_tb_macro_pkg::flip_on_write = on_write;
+    pce_tb_macro_pkg::flip_armed = 1'b1;
+    if (!on_write) begin
+      repeat (3) @(negedge clk);
+      if (pce_tb_macro_pkg::flip_armed) fail($sformatf("macro %0d did not take the flip of entry %0d", macro, address));
+    end
+  endtask
 
   // WATCHDOG
   always @(posedge clk) begin
@@ -1357,6 +1383,10 @@ module rockfish_pce_tb;
       end
     end
     repeat (2) @(negedge clk);
+    if (pce_tb_macro_pkg::flip_armed) begin
+      fail($sformatf("no word was written into macro %0d after its flip was armed", pce_tb_macro_pkg::flip_macro));
+      pce_tb_macro_pkg::flip_armed = 1'b0;
+    end
   endtask
 
   task automatic print_figures(input int save_limit, input int latency_limit);
@@ -1571,6 +1601,7 @@ module rockfish_pce_tb;
           end
         end
         OP_PHASE: $display("cycle %0d: %0s", cycle, string'(word[111:0]));
+        OP_MACRO_FLIP: macro_flip(int'(word[87:80]), word[70:64], word[63:0], flags[0]);
         default: begin
           fail($sformatf("unknown operation %h at word %0d of the vector file", op, pc - 1));
           finish_run();

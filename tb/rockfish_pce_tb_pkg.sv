@@ -33,6 +33,7 @@ package rockfish_pce_tb_pkg;
   localparam logic [7:0] OP_PHASE = 8'h13;
   localparam logic [7:0] OP_CONTENT = 8'h14;
   localparam logic [7:0] OP_REG_POLL = 8'h15;
+  localparam logic [7:0] OP_MACRO_FLIP = 8'h16;
 
   // PARTNER SETTINGS
   localparam int KNOB_RF_RREQ_READY_PCT = 0;

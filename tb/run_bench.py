@@ -47,6 +47,7 @@ def build(design, threads):
     sources = bench["files"] + rtl + macro_models() + clock_gate_models(rtl)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", bench.get("timescale", "1ns/1ps"), "-j", str(threads),
+               *[f"-D{define}" for define in bench.get("defines", [])],
                "--top-module", bench["top"], "-Mdir", os.path.join(BUILD, "obj")] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     with open(os.path.join(BUILD, "build.log"), "w") as handle:

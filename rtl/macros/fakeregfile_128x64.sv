@@ -31,4 +31,41 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef PCE_TB_MACRO_HOOK
+  // BENCH FLIPS
+  // A flip armed for this macro falls on the next word written, at the falling edge after the write.
+  int          hook_code;
+  int unsigned hook_taken = 0;
+  int unsigned hook_done = 0;
+  logic [6:0]  hook_address;
+  logic [63:0] hook_mask;
+
+  initial hook_code = pce_tb_macro_pkg::macro_code($sformatf("%m"));
+
+  always @(posedge wclk) begin
+    if (wen_in && pce_tb_macro_pkg::write_flip(hook_code) != '0) begin
+      hook_taken <= hook_taken + 1;
+      hook_address <= waddr_in;
+      hook_mask <= pce_tb_macro_pkg::flip_mask;
+    end
+  end
+
+  always @(negedge wclk) begin
+    if (hook_done != hook_taken) begin
+      mem[hook_address] = mem[hook_address] ^ hook_mask;
+      hook_done = hook_taken;
+    end
+  end
+
+  // CLOCK PINS
+  // The read port's model takes both clocks as one edge. A write on a wclk edge that rclk does not share
+  // would land half a cycle early and show nowhere at the ports, so it is reported here.
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && rclk !== 1'b1) begin
+      pce_tb_macro_pkg::clock_faults++;
+      $error("%m: write on a wclk edge without a rising rclk");
+    end
+  end
+`endif
+
 endmodule
