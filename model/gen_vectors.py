@@ -1185,8 +1185,90 @@ def reset():
     prog.wait()
     prog.check_maps()
     check_counters(prog)
+
+    # AXI requests held on the port by a low ready when rst_n falls: the valids must drop after that edge
+    prog.phase("held AW")
+    for knobs, offered in (({"aw_ready_pct": 0}, ("aw",)), ({"w_ready_pct": 0}, ("w",)),
+                           ({"w_ready_pct": 0, "aw_ready_pct": 0}, ("aw", "w"))):
+        write_config(prog, base, pitch)
+        write_maps(prog, rf_values, sp_values)
+        prog.knobs(**knobs)
+        prog.preempt(wave_mask(waves))
+        prog.delay(400)
+        prog.reset(4, mid_traffic=True, offered=offered)
+        prog.knobs(**WORKLOAD_KNOBS)
+    write_config(prog, base, pitch)
+    write_maps(prog, rf_values, sp_values)
+    prog.preempt(wave_mask(waves))
+    prog.wait()
+    prog.check_maps()
+
+    prog.phase("held AR")
+    prog.knobs(ar_ready_pct=0)
+    prog.resume(wave_mask(waves))
+    prog.delay(300)
+    prog.reset(4, mid_traffic=True, offered=("ar",))
+    prog.knobs(**WORKLOAD_KNOBS)
+
+    # W beats, AW and AR moving at full rate
+    prog.phase("moving AXI")
+    write_states(prog, rng)
+    prog.fill(RF, 5)
+    prog.fill(SP, 5)
+    write_config(prog, base, pitch)
+    write_maps(prog, rf_values, sp_values)
+    prog.preempt(wave_mask(waves))
+    prog.delay(150)
+    prog.reset(4, mid_traffic=True, offered=("w",))
+    reset_sweep(prog, rng)
     prog.end()
     return prog
+
+
+# A reset at every cycle of a one-wave save and then of its resume, from before the command is offered to after
+# its end, each followed by the next command's set-up in the first cycles after reset.
+SWEEP_CYCLES = 110
+
+
+def reset_sweep(prog, rng):
+    rf_granule, sp_granule, wave = 44, 45, 13
+    base, pitch = 0x0000_00E0_0040, 200
+
+    def set_up():
+        write_config(prog, base, pitch)
+        prog.reg_write(REG_RF_MAP + 4 * rf_granule, MAP_ALLOCATED | wave)
+        prog.reg_write(REG_SP_MAP + 4 * sp_granule, MAP_ALLOCATED | wave)
+
+    prog.phase("save sweep")
+    for offset in range(SWEEP_CYCLES):
+        set_up()
+        prog.preempt(1 << wave)
+        prog.delay(offset)
+        prog.reset(4, mid_traffic=True)
+    set_up()
+    prog.preempt(1 << wave)
+    prog.wait()
+    prog.check_maps()
+    prog.fill(RF, 3)
+    prog.fill(SP, 3)
+    write_relocation(prog, rng, RF, {rf_granule: 7})
+    write_relocation(prog, rng, SP, {sp_granule: 61})
+
+    prog.phase("resume sweep")
+    for offset in range(SWEEP_CYCLES):
+        write_config(prog, base, pitch)
+        prog.resume(1 << wave)
+        prog.delay(offset)
+        prog.reset(4, mid_traffic=True)
+    write_config(prog, base, pitch)
+    prog.fill(RF, 4)
+    prog.fill(SP, 4)
+    prog.resume(1 << wave)
+    prog.wait()
+    prog.check_lines(RF)
+    prog.check_lines(SP)
+    check_states(prog, [wave], barriers=[])
+    check_counters(prog)
 
 
 RUNS = {

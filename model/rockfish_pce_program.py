@@ -69,6 +69,8 @@ WORKLOAD_KNOBS = {
     "cmd_rsp_ready_pct": 100, "cmd_gap_pct": 0, "queue_check": 0,
 }
 
+RESET_OFFERED = {"ar": 1, "w": 2, "aw": 4}
+
 HOLD_PORTS = {"rf_rreq_ready": 0, "rf_wreq_ready": 1, "sp_rreq_ready": 2, "sp_wreq_ready": 3}
 
 KIND_CODE = {"header": 0, "rf": 1, "sp": 2}
@@ -136,10 +138,12 @@ class Program:
         for name, value in settings.items():
             self.op(OP_KNOB, 0, (KNOBS[name] << 48) | value)
 
-    def reset(self, cycles=4, mid_traffic=False, first_access=False):
+    # offered names the AXI valids ("aw", "w", "ar") that must be high at the edge that first samples rst_n low
+    def reset(self, cycles=4, mid_traffic=False, first_access=False, offered=()):
         if self.pending and not mid_traffic:
             raise ValueError("a reset with commands pending must be marked as mid-traffic")
-        self.op(OP_RESET, int(mid_traffic) | (int(first_access) << 1), cycles)
+        valids = sum(RESET_OFFERED[name] for name in set(offered))
+        self.op(OP_RESET, int(mid_traffic) | (int(first_access) << 1) | (valids << 2), cycles)
         for result in self.pending:
             self._abandon(result)
         self.model.reset()

@@ -75,6 +75,16 @@ patch = "tests/cases/faults/event_valid_without_reset.patch"
 command = "make check-reset"
 says = "reset check: FAIL"
 
+[[fault]]
+name = "wvalid_after_internal_reset"
+patch = "tests/cases/faults/wvalid_after_internal_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "table_error_dropped"
+patch = "tests/cases/faults/table_error_dropped.patch"
+fails = "bench"
+
 [[allow]]
 what = "unread_input"
 names = ["axi_rid", "cmd_req_data[32]", "cmd_req_data[33]", "cmd_req_data[34]", "cmd_req_data[35]",

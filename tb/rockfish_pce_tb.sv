@@ -534,13 +534,17 @@ module rockfish_pce_tb;
   int unsigned first_access_edge = 0;
   logic        reg_ack_prev = 1'b0;
 
+  logic [2:0]  reset_offered = '0;  // AW, W and AR valid at the edge that first sampled rst_n low
+
   always @(posedge clk) begin
     bit require_low;
     bit require_high;
+    bit require_axi_low;
     if (!rst_n) begin
       if (!reset_low_run) begin
         reset_low_run = 1'b1;
         reset_low_edge = cycle;
+        reset_offered = {axi_awvalid === 1'b1, axi_wvalid === 1'b1, axi_arvalid === 1'b1};
       end
     end else if (reset_low_run) begin
       reset_low_run = 1'b0;
@@ -551,7 +555,14 @@ module rockfish_pce_tb;
     require_low = reset_done ? ((!rst_n && cycle >= reset_low_edge + 4) || (rst_n && cycle <= reset_high_edge + 3))
                              : (!rst_n && cycle >= reset_low_edge + 4);
     require_high = reset_done && rst_n && cycle >= reset_high_edge + 4;
+    require_axi_low = (!rst_n && cycle >= reset_low_edge + 1) || (reset_done && rst_n && cycle <= reset_high_edge + 3);
     if (require_low) judge <= 1'b1;
+
+    // The AXI valids follow rst_n itself, so they are low after the very edge that first samples it low.
+    if (require_axi_low && {axi_awvalid, axi_wvalid, axi_arvalid} !== '0) begin
+      fail($sformatf("axi_awvalid, axi_wvalid, axi_arvalid are %b, %0d edges after rst_n was first sampled low",
+                     {axi_awvalid, axi_wvalid, axi_arvalid}, cycle - reset_low_edge));
+    end
 
     // outputs low in reset
     if (require_low) begin
@@ -1356,12 +1367,15 @@ module rockfish_pce_tb;
     endcase
   endtask
 
-  task automatic run_reset(input int cycles, input bit first_access);
+  task automatic run_reset(input int cycles, input bit first_access, input logic [2:0] offered);
     if (rst_n) begin
       @(negedge clk);
       rst_n = 1'b0;
     end
     @(negedge clk);
+    if ((reset_offered & offered) != offered) begin
+      fail($sformatf("the reset met AW, W and AR valid as %b, where the run needs %b", reset_offered, offered));
+    end
     abandon_all();
     repeat (cycles - 1) @(negedge clk);
     rst_n = 1'b1;
@@ -1471,7 +1485,7 @@ module rockfish_pce_tb;
         end
         OP_DELAY: repeat (int'(word[31:0])) @(negedge clk);
         OP_KNOB: set_knob(int'(word[55:48]), word[31:0]);
-        OP_RESET: run_reset(int'(word[31:0]), flags[1]);
+        OP_RESET: run_reset(int'(word[31:0]), flags[1], flags[4:2]);
         OP_REG_WRITE: begin
           logic [31:0] ignored;
           reg_access(1'b1, word[75:64], word[31:0], 1'b0, ignored);
