@@ -56,3 +56,15 @@ define run_simulation
 	$(SIMULATOR) sim -nospecify --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
 		-f $(1) --top $(2) > $(3) 2>&1; echo $$? > $(3).exit
 endef
+
+# BENCH
+# Every bench entry in Poppy, four states from the first edge. The macros alone start two-state from random
+# contents, as an SRAM powers up: from X, the half-entry writes of the state tables merge an unknown half
+# through the decoder and never become known. $(1): folder for the source list and the logs
+BENCH_SIMULATION = $(SIMULATOR) sim -f {sources} {defines} --top {top} --timescale {timescale} --seed 1 \
+	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --two-state=random:1 \
+	$(addprefix --two-state-module ,$(MACROS)) {plusargs}
+
+define run_bench_simulation
+	python3 tb/run_bench.py --command '$(BENCH_SIMULATION)' --out $(1)
+endef
