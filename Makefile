@@ -212,6 +212,12 @@ check-reset:
 check-reset-netlist:
 	$(call simulated_check,scripts/check_reset_x.py,--netlist $(RESET_NETLIST),$(VERIF)/reset_netlist,reset_x_tb)
 
+# Every bench entry in the simulator, besides sign-off's Verilator runs.
+bench-sim:
+	$(call run_bench_simulation,build/tb/sim)
+
+.PHONY: bench-sim
+
 # The bench, its coverage of the RTL and the mutants drawn from it.
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
