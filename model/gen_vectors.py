@@ -1003,6 +1003,33 @@ def registers():
     prog.wait()
     prog.knobs(queue_check=0)
 
+    # With cmd_rsp_ready low the event queue fills, and commands end while it is full
+    prog.phase("event backlog")
+    prog.knobs(cmd_rsp_ready_pct=0)
+    for opcode in (0, 4, 9, 12):
+        prog.command(command_word(opcode, rng.randrange(1 << 32)))
+    prog.preempt(0)
+    for opcode in (5, 13):
+        prog.command(command_word(opcode, rng.randrange(1 << 32)))
+    prog.delay(200)
+    prog.reg_expect(REG_STATUS, 3)
+    prog.knobs(cmd_rsp_ready_pct=100)
+    prog.wait()
+    prog.reg_expect(REG_STATUS, 0)
+
+    # Saves with one FREE event more than the event queue and the port hold, so that the command ends with its
+    # last FREE still waiting to enter the queue
+    write_states(prog, rng, waves=[7])
+    for granules in (5, 6):
+        write_maps(prog, allocation(rng, {granule: 7 for granule in range(granules)}), allocation(rng, {}))
+        prog.knobs(cmd_rsp_ready_pct=0)
+        prog.preempt(1 << 7)
+        prog.delay(600)
+        prog.reg_expect(REG_STATUS, 1)
+        prog.knobs(cmd_rsp_ready_pct=100)
+        prog.wait()
+        prog.check_maps()
+
     # a wave with no granules is saved as its header alone
     write_maps(prog, [0] * GRANULES, [0] * GRANULES)
     prog.preempt((1 << 0) | (1 << 30))
