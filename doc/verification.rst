@@ -6,44 +6,101 @@ The block is verified by a self-checking top-level testbench, written from the i
 Reference model
 ---------------
 
-``model/rockfish_pce_model.py`` computes, for a scenario of maps, relocation entries, state entries, BASE, PITCH, commands and injected errors, the record images, FREE events, DONE and ERROR events, maps and restored contents that the interface note requires. ``model/gen_vectors.py`` turns each scenario into a vector file under ``tests/cases/vectors/``. The model has unit tests of its own (``python3 -m unittest discover model``).
+``model/rockfish_pce_model.py`` computes, for a scenario of maps, relocation entries, state entries, BASE, PITCH, commands and injected errors, the record images, FREE events, DONE and ERROR events, maps, error counters and restored contents that the interface note requires. It also keeps the bits that the bench flips in the table and staging macros, and gives for each one the correction, the count or the ERROR event. ``model/gen_vectors.py`` turns each scenario into a vector file under ``tests/cases/vectors/``. The model has unit tests of its own (``python3 -m unittest discover model``).
 
 Results
 -------
+
+The figures before are from the bench at commit a72a6bc, on the RTL before the AXI valids change. The figures after are from commit bde2e93, on the RTL with that change, whose RTL has 8 more lines and 2 more branches.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - before
+     - after
      - run
    * - 12 bench runs on the RTL
      - all pass; save 3,133 cycles, restore latency 6 cycles
-     - sign-off ``bench``, commit 8dad54e
-   * - line and branch coverage over all runs
-     - 99.0% of lines, 97.5% of branches (limit 90%)
+     - all pass; save 3,133 cycles, restore latency 6 cycles
+     - sign-off ``bench``
+   * - line coverage over all runs (limit 90%)
+     - 99.0%, 1,286 of 1,299
+     - 99.5%, 1,301 of 1,307
      - sign-off ``coverage``
-   * - mutants
-     - 29 of 30 caught, 19 of 20 in control logic (limits 26 and 14)
+   * - branch coverage over all runs (limit 90%)
+     - 97.5%, 578 of 593
+     - 98.5%, 586 of 595
+     - sign-off ``coverage``
+   * - mutants over all modules (limit 26 of 30)
+     - 29 of 30
+     - 30 of 30
      - sign-off ``mutants``
+   * - mutants in control logic (limit 14 of 20)
+     - 19 of 20
+     - 19 of 20
+     - sign-off ``mutants``
+   * - 12 bench runs on gates, four starts each
+     - not run
+     - all pass on the synthesized netlist of this RTL, the reset checks from random starts included; no routed netlist of this RTL was at hand
+     - sign-off ``gatesim``
+   * - 12 bench runs in the team's simulator
+     - not run
+     - all pass, four states with the macros started from random contents
+     - ``make bench-sim``
    * - four-state reset check
      - no control output unknown from the fourth cycle of reset, on the RTL and the synthesized netlist
+     - not run again
      - ``make check-reset``, ``make check-reset-netlist``
    * - scan shift through all 16 chains
      - every chain returns its pattern after its length, with the inversions of its QN stages and inverters counted
+     - not run again
      - ``make check-scan``
+
+The runs were ``signoff run signoff/rockfish_pce.toml --only lock,design,bench,coverage,mutants -j 4`` for the bench, coverage and mutants, and ``--only gatesim`` for the netlists. The lock check had nothing to compare in this checkout.
+
+Errors in the macros
+--------------------
+
+Single and double errors in the tables and in the staging check bytes cannot be made at the ports, because ERR_INJECT flips only the data words of a staging line. The bench therefore flips them in the macros' behavioural models, which the bench owns (see the testbench notes). The table entries are flipped where they are stored, between commands, and a staging word on its next write. ``test=ecc`` covers:
+
+- one data, check, valid or target bit in wave state, barrier and relocation entries read by a save, a resume and the register port, which is corrected and counted at every read;
+- two bits in a wave state entry of a one-wave save, in the barrier entry of the second wave of a save, and in relocation entries of a resume, one pair holding the valid bit, each ending the command with cause 9 and the failing wave;
+- a register read of an uncorrectable entry (counted) and a half write over one (the other half then written);
+- one and two check bits of one word in both staging buffers, a check bit with an ERR_INJECT bit of the same word, and one and two bits of a data lane, for correction or causes 5 and 6.
+
+Every macro instance keeps its RTL path in one escaped name in the synthesized and routed netlists (``\u_reg.u_reloc_rf.u_macro``, ``\g_lane[0].u_lane.u_save_ram.u_macro``), and each model finds its code from its own instance path, so the bench reaches no path inside ``dut`` and one form works in RTL and in gates. Sign-off's ``gatesim`` passed all 12 runs from all four starts on the synthesized netlist of commit 9203b21 and on a routed netlist of the same RTL, and again on the synthesized netlist of commit bde2e93. Every ``test=ecc`` run there took all 25 flips. The bench fails when fewer than 22 models find their place, so a netlist that renamed a macro would show.
 
 Surviving mutants
 -----------------
 
-- The save macro's write clock inverted. In a zero-delay simulation the write then lands half a cycle later with the same data, so no port shows it. Static timing covers the clock pin.
-- Lane 0's reset register stuck low. The only registers it resets are the S1 and S2 load flags, whose inputs are themselves low through every reset, so the mutant changes no output once reset has lasted two cycles.
+Before this work two mutants survived. One is caught now, through a check in the macro model. No port test can catch either, and the reasons are worked through here.
+
+**The save macro's write clock inverted** (lane 0, ``wclk`` of ``u_save_ram``). Every pin of the save macro is driven by a register on the rising edge of ``clk``: ``sv_wen``, ``sv_waddr`` and ``sv_wsel`` by the staging control, the word by the lane's port registers or the header register, and the flip mask by the injection registers. In a zero-delay simulation these pins therefore hold one value from one rising edge to the next. With ``wclk`` inverted, the macro samples that same value at the falling edge inside the cycle, half a period before the rising edge at which it would otherwise write. It stores the same word at the same line, only half a cycle earlier.
+
+A read at the rising edge that closes that cycle is the only access that could tell the two apart, and only if it reads the same line. The model returns X for that read in both cases, and the design never issues it: the staging control reads a line one edge after the edge that writes it at the earliest, through its bypass of the written flags, and its assertion checks this. Every later read finds the same word. Reset does not change the argument, because ``sv_wen`` is low throughout reset, and neither does a random start, because every line is written before it is read. So at the ports the mutant cannot be seen in a zero-delay simulation with any inputs.
+
+The two-port model now reports a write on a ``wclk`` edge at which ``rclk`` is not high. Both pins sit on one net in the RTL wrapper and on one macro clock buffer in the routed netlist, so the check holds there, and with the mutant it fails at the first write of every run. Static timing still covers the clock pins as before.
+
+**Lane 0's reset register stuck low** (``g_lane[0].u_lane.rst``). That register resets only ``s1_load`` and ``s2_load``, the load enables of the lane's S1 registers (``s1_data``, ``s1_syndrome``) and of its S2 register (``w_beat_data``). They follow the staging control's ``sv_ren`` one and two edges later. Take ``rst_n`` first sampled low at edge 0. The units' ``rst`` is high from edge 2, so at edge 3 the staging control clears ``sv_ren`` and its valid chain (``s0_valid``, ``s1_valid``, ``w_beat_valid``), and the lane clears both load flags. With the mutant, ``s1_load`` takes the last ``sv_ren`` at edge 3, which may be high, and ``s2_load`` takes it at edge 4. From edge 5 on both flags are low, and after that they follow ``sv_ren`` exactly as without the mutant, because ``sv_ren`` has a reset of its own.
+
+The mutant therefore adds at most one load of the S1 registers and one of ``w_beat_data``, inside the reset. None of these registers has a reset. They reach the outside only through the AXI manager's W FIFO, which takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports can catch it in a zero-delay simulation. Sign-off's prover could not settle it, because the RTL now holds a memory cell (``$mem_v2``) that the prover cannot model.
+
+Faults
+------
+
+Two faults planted in the RTL must fail the bench (``[[fault]]`` entries ``wvalid_after_internal_reset`` and ``table_error_dropped``). Each was applied by hand and failed its run: ``test=reset`` with ``axi_wvalid`` still high one edge after ``rst_n`` was sampled low, and ``test=ecc`` with W beats of a wave whose state entry was uncorrectable. Sign-off's ``faults`` group was not run here.
 
 Known gaps
 ----------
 
-- Uncorrectable errors in the tables (cause 9), check-bit errors and counter saturation cannot be produced at the ports, so they are not tested.
+- Counter saturation is not tested. It needs 65,535 counted reads, about 400,000 cycles of register traffic for each counter, which would take a gate-level run far past the bench's time limit.
+- For cause 9 no error is seen at the ports, so the bench cannot tell when the block detected it. FREE events after such an error are checked against the model's list, but not against the moment of detection.
+- The wait of ``pce_wce`` for the scanner's masks after its state reads was not reached. The scanner serves the lower engine first and the table port the older wave first, and waves go to the engines in ascending order, so we found no order of starts with two engines in which an engine's state reads end before its masks arrive.
 - The restore latency is measured on register-file lines only.
+- The bench's reset checks from a random start run in sign-off's netlist simulations only. In the team's simulator, a start with the whole design random trips RTL assertions at the first edges, because their ``disable iff (rst !== 1'b0)`` holds them off for an unknown ``rst`` but not for one that starts at 0 (see the tools notes). The bench itself passes there.
 - Starting the four-state simulation with every macro unknown, a write of one half of a wave or barrier entry leaves the whole entry unknown, because the read-modify-write passes the unknown half through the decoder. The bench therefore runs in four states only from zero, random or all-ones memory contents.
 - The scan check exercises shift only, with zero delay. Capture with ``scan_en`` toggling is not simulated, and shift-mode hold is left to timing sign-off.
 - The reset check is one short run from an all-unknown start with inputs held low. Reset in mid-traffic and from random states is covered by the bench's ``test=reset``.
+
+No RTL fault was found, so no failing test is kept.
