@@ -89,7 +89,12 @@ The mutant therefore adds at most one load of the S1 registers and one of ``w_be
 Faults
 ------
 
-Two faults planted in the RTL must fail the bench (``[[fault]]`` entries ``wvalid_after_internal_reset`` and ``table_error_dropped``). Each was applied by hand and failed its run: ``test=reset`` with ``axi_wvalid`` still high one edge after ``rst_n`` was sampled low, and ``test=ecc`` with W beats of a wave whose state entry was uncorrectable. Sign-off's ``faults`` group was not run here.
+Two faults planted in the RTL must fail the bench (``[[fault]]`` entries ``wvalid_after_internal_reset`` and ``table_error_dropped``). ``signoff run ... --only faults`` caught both:
+
+- ``test=reset`` failed with ``axi_awvalid, axi_wvalid, axi_arvalid are 010, 1 edges after rst_n was first sampled low``;
+- ``test=ecc`` failed with ``AW at 0000002394c0 outside every record being saved``, the header of the wave whose state entry was uncorrectable.
+
+The other five entries ended in errors in that run, because their clean command failed too: four need the placed layout, which this build folder does not hold, and ``make check-reset`` fails on the RTL since the AXI valids change (``axi_wlast`` unknown from cycle 4, with the macro models before and after this work alike).
 
 Known gaps
 ----------
