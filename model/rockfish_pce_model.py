@@ -70,7 +70,6 @@ TABLE_RELOC_RF = "reloc_rf"
 TABLE_RELOC_SP = "reloc_sp"
 TABLE_WAVE = "wave"
 TABLE_BARRIER = "barrier"
-TABLE_DATA_BITS = {TABLE_RELOC_RF: 22, TABLE_RELOC_SP: 22, TABLE_WAVE: 39, TABLE_BARRIER: 39}
 TABLE_WORD_BITS = {TABLE_RELOC_RF: 28, TABLE_RELOC_SP: 28, TABLE_WAVE: 46, TABLE_BARRIER: 46}
 TABLE_ENTRIES = {TABLE_RELOC_RF: GRANULES, TABLE_RELOC_SP: GRANULES, TABLE_WAVE: WAVE_SLOTS, TABLE_BARRIER: BARRIERS}
 RELOC_TABLES = (TABLE_RELOC_RF, TABLE_RELOC_SP)
@@ -265,6 +264,8 @@ class RockfishPce:
     # TABLE ERRORS
 
     def flip_table(self, name, index, bits):
+        if not 0 <= index < TABLE_ENTRIES[name]:
+            raise ModelError(f"{name} has no entry {index}")
         key = (name, index)
         flips = set(self.table_flips.get(key, ()))
         for bit in bits:
@@ -482,7 +483,8 @@ class RockfishPce:
             for address in [address for address, beat in result.writes.items() if beat.wave == error_wave]:
                 del result.writes[address]
             result.frees = [event for event in result.frees if (event >> 40) & 0x1F != error_wave]
-            if any(self.staging_flips[False]) or self.err_inject & INJECT_ARMED:
+            save_armed = self.err_inject & INJECT_ARMED and not self.err_inject & INJECT_RESTORE
+            if any(self.staging_flips[False]) or save_armed:
                 raise ModelError("a staging injection waits for a header that a table error holds back")
 
         # injected staging error on the first line written, the header of the lowest wave
