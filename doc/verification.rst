@@ -78,7 +78,7 @@ Before this work two mutants survived. One is caught now, through a check in the
 
 **The save macro's write clock inverted** (lane 0, ``wclk`` of ``u_save_ram``). Every pin of the save macro is driven by a register on the rising edge of ``clk``: ``sv_wen``, ``sv_waddr`` and ``sv_wsel`` by the staging control, the word by the lane's port registers or the header register, and the flip mask by the injection registers. In a zero-delay simulation these pins therefore hold one value from one rising edge to the next. With ``wclk`` inverted, the macro samples that same value at the falling edge inside the cycle, half a period before the rising edge at which it would otherwise write. It stores the same word at the same line, only half a cycle earlier.
 
-A read at the rising edge that closes that cycle is the only access that could tell the two apart, and only if it reads the same line. The model returns X for that read in both cases, and the design never issues it: the staging control reads a line one edge after the edge that writes it at the earliest, through its bypass of the written flags, and its assertion checks this. Every later read finds the same word. Reset does not change the argument, because ``sv_wen`` is low throughout reset, and neither does a random start, because every line is written before it is read. So at the ports the mutant cannot be seen in a zero-delay simulation with any inputs.
+A read at the rising edge that closes that cycle is the only access that could tell the two apart, and only if it reads the same line. The model returns X for that read in both cases, and the design never issues it: the staging control's read enable is a register, set from the line's written flag or from the write in progress, so a line is read one edge after the edge that writes it at the earliest. Every later read finds the same word. Reset does not change the argument, because ``sv_wen`` is low throughout reset, and neither does a random start, because every line is written before it is read. So at the ports the mutant cannot be seen in a zero-delay simulation with any inputs.
 
 The two-port model now reports a write on a ``wclk`` edge at which ``rclk`` is not high. Both pins sit on one net in the RTL wrapper and on one macro clock buffer in the routed netlist, so the check holds there, and with the mutant it fails at the first write of every run. Static timing still covers the clock pins as before.
 
