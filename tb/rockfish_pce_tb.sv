@@ -285,7 +285,7 @@ module rockfish_pce_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + rf_errors + sp_errors + axi_errors;
+    return errors + rf_errors + sp_errors + axi_errors + int'(pce_tb_macro_pkg::clock_faults);
   endfunction
 
   bit finished = 1'b0;
@@ -298,14 +298,16 @@ module rockfish_pce_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines",
-             test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits);
+    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines, %0d macro flips",
+             test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits,
+             pce_tb_macro_pkg::flips_taken);
     if (total_errors() == 0) begin
       $display("%0s: %0d cycles, no errors", test_name, cycle);
       $display("BENCH PASS");
     end else begin
       $display("%0s: %0d errors", test_name, total_errors());
       $display("BENCH FAIL");
+      $error("%0s failed", test_name);
     end
     $finish;
   endtask
@@ -343,6 +345,30 @@ module rockfish_pce_tb;
       if (reg_ack) $display("%0d register ack %h", cycle, reg_rdata);
     end
   end
+
+  // MACRO MODELS
+  // Every macro must have found its code by the first edge, in RTL and in netlists alike, or no flip lands.
+  initial begin
+    @(posedge clk);
+    if (pce_tb_macro_pkg::macros_found != pce_tb_macro_pkg::MACRO_COUNT) begin
+      fail($sformatf("%0d of %0d macro models know their place; build them with PCE_TB_MACRO_HOOK",
+                     pce_tb_macro_pkg::macros_found, pce_tb_macro_pkg::MACRO_COUNT));
+    end
+  end
+
+  task automatic macro_flip(input int macro, input logic [6:0] address, input logic [63:0] mask, input bit on_write);
+    @(negedge clk);
+    if (pce_tb_macro_pkg::flip_armed) fail($sformatf("flip for macro %0d armed before the last was taken", macro));
+    pce_tb_macro_pkg::flip_macro = macro;
+    pce_tb_macro_pkg::flip_address = address;
+    pce_tb_macro_pkg::flip_mask = mask;
+    pce_tb_macro_pkg::flip_on_write = on_write;
+    pce_tb_macro_pkg::flip_armed = 1'b1;
+    if (!on_write) begin
+      repeat (3) @(negedge clk);
+      if (pce_tb_macro_pkg::flip_armed) fail($sformatf("macro %0d did not take the flip of entry %0d", macro, address));
+    end
+  endtask
 
   // WATCHDOG
   always @(posedge clk) begin
@@ -508,13 +534,17 @@ module rockfish_pce_tb;
   int unsigned first_access_edge = 0;
   logic        reg_ack_prev = 1'b0;
 
+  logic [2:0]  reset_offered = '0;  // AW, W and AR valid at the edge that first sampled rst_n low
+
   always @(posedge clk) begin
     bit require_low;
     bit require_high;
+    bit require_axi_low;
     if (!rst_n) begin
       if (!reset_low_run) begin
         reset_low_run = 1'b1;
         reset_low_edge = cycle;
+        reset_offered = {axi_awvalid === 1'b1, axi_wvalid === 1'b1, axi_arvalid === 1'b1};
       end
     end else if (reset_low_run) begin
       reset_low_run = 1'b0;
@@ -525,7 +555,14 @@ module rockfish_pce_tb;
     require_low = reset_done ? ((!rst_n && cycle >= reset_low_edge + 4) || (rst_n && cycle <= reset_high_edge + 3))
                              : (!rst_n && cycle >= reset_low_edge + 4);
     require_high = reset_done && rst_n && cycle >= reset_high_edge + 4;
+    require_axi_low = (!rst_n && cycle >= reset_low_edge + 1) || (reset_done && rst_n && cycle <= reset_high_edge + 3);
     if (require_low) judge <= 1'b1;
+
+    // The AXI valids follow rst_n itself, so they are low after the very edge that first samples it low.
+    if (require_axi_low && {axi_awvalid, axi_wvalid, axi_arvalid} !== '0) begin
+      fail($sformatf("axi_awvalid, axi_wvalid, axi_arvalid are %b, %0d edges after rst_n was first sampled low",
+                     {axi_awvalid, axi_wvalid, axi_arvalid}, cycle - reset_low_edge));
+    end
 
     // outputs low in reset
     if (require_low) begin
@@ -1330,12 +1367,15 @@ module rockfish_pce_tb;
     endcase
   endtask
 
-  task automatic run_reset(input int cycles, input bit first_access);
+  task automatic run_reset(input int cycles, input bit first_access, input logic [2:0] offered);
     if (rst_n) begin
       @(negedge clk);
       rst_n = 1'b0;
     end
     @(negedge clk);
+    if ((reset_offered & offered) != offered) begin
+      fail($sformatf("the reset met AW, W and AR valid as %b, where the run needs %b", reset_offered, offered));
+    end
     abandon_all();
     repeat (cycles - 1) @(negedge clk);
     rst_n = 1'b1;
@@ -1357,6 +1397,10 @@ module rockfish_pce_tb;
       end
     end
     repeat (2) @(negedge clk);
+    if (pce_tb_macro_pkg::flip_armed) begin
+      fail($sformatf("no word was written into macro %0d after its flip was armed", pce_tb_macro_pkg::flip_macro));
+      pce_tb_macro_pkg::flip_armed = 1'b0;
+    end
   endtask
 
   task automatic print_figures(input int save_limit, input int latency_limit);
@@ -1409,7 +1453,7 @@ module rockfish_pce_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tb/vectors/", test_name, ".hex"};
+    path = {"tests/cases/vectors/", test_name, ".hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
       $display("cannot open %0s", path);
@@ -1441,7 +1485,7 @@ module rockfish_pce_tb;
         end
         OP_DELAY: repeat (int'(word[31:0])) @(negedge clk);
         OP_KNOB: set_knob(int'(word[55:48]), word[31:0]);
-        OP_RESET: run_reset(int'(word[31:0]), flags[1]);
+        OP_RESET: run_reset(int'(word[31:0]), flags[1], flags[4:2]);
         OP_REG_WRITE: begin
           logic [31:0] ignored;
           reg_access(1'b1, word[75:64], word[31:0], 1'b0, ignored);
@@ -1571,6 +1615,7 @@ module rockfish_pce_tb;
           end
         end
         OP_PHASE: $display("cycle %0d: %0s", cycle, string'(word[111:0]));
+        OP_MACRO_FLIP: macro_flip(int'(word[87:80]), word[70:64], word[63:0], flags[0]);
         default: begin
           fail($sformatf("unknown operation %h at word %0d of the vector file", op, pc - 1));
           finish_run();
