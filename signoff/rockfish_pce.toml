@@ -70,6 +70,13 @@ says = "SLVT over 25.0%"
 needs = ["build/flow/2_place.def"]
 
 [[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/damage_lef.py move build/views/rockfish_pce.lef"
+command = "python3 scripts/check_lef.py --lef build/views/rockfish_pce.lef --def build/flow/6_final.def"
+says = "check_lef: FAIL"
+needs = ["build/views/rockfish_pce.lef", "build/flow/6_final.def"]
+
+[[fault]]
 name = "event_valid_without_reset"
 patch = "tests/faults/event_valid_without_reset.patch"
 command = "make check-reset"
