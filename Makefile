@@ -229,29 +229,103 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png
 ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF with the pin order, one Liberty view a corner, the final netlist, its SPEF and the SDC of each
-# mode. The views' SDC has no driving cell, which would otherwise count into every arc of the model.
-VIEWS = $(BUILD)/views
+# Built from the final database into one folder, a session for each mode and corner. The SDC of each is resolved
+# in the open timer that sign-off runs, on the final netlist and SPEF, and the timing reports read it in a fresh
+# session of that timer: the router counts an output's reference register at the capture side, which put every
+# output budget about 30 ps away from sign-off's. Liberty, LEF and the drop analysis come from the router.
+VIEWS = build/views
+VIEW_WORK = $(VIEWS)/work
+VIEW_REPORTS = $(VIEWS)/reports
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_TIMER = sta -no_init -exit
+VIEW_INPUTS = $(BUILD)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/view_ports.tcl
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+view_sdc = $(if $(filter shift,$(call view_mode,$(1))),$(SHIFT_SDC),$(FUNC_SDC))
+
+# The pin table joins the LEF check once its generator is in the project.
+PIN_TABLE ?= $(BUILD)/$(DESIGN)_pins.csv
+VIEW_PIN_TABLE = $(if $(wildcard scripts/pin_table.py),$(PIN_TABLE))
+
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+	$(VIEWS)/$(DESIGN).scan $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).lib $(VIEWS)/$(DESIGN)_$(case).sdc)
+VIEW_REPORT_FILES = $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/timing_$(case).txt $(VIEW_REPORTS)/router/timing_$(case).txt) \
+	$(VIEW_REPORTS)/power_ir_TT.txt \
+	$(VIEW_REPORTS)/port_slack.txt $(VIEW_REPORTS)/check_lef.txt
 
 .PHONY: views
 
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
-	$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(VIEWS)/SHA256SUMS
+	cat $(VIEW_REPORTS)/check_lef.txt | tail -1
+	tail -1 $(VIEW_REPORTS)/port_slack.txt
 
-$(VIEWS)/view.sdc: $(FUNC_SDC)
+$(VIEWS)/SHA256SUMS: $(VIEW_FILES) $(VIEW_REPORT_FILES)
+	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+
+# CONSTRAINTS
+# $(VIEW_WORK)/project_CASE.tsv holds the port-path slack of the same session, with the project SDC.
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) flow/view_sdc.tcl
+	mkdir -p $(VIEW_WORK)
+	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
+	SPEF=$(BUILD)/6_final.spef SDC=$(call view_sdc,$*) OUT_SDC=$@ OUT_PORTS=$(VIEW_WORK)/project_$*.tsv \
+	$(VIEW_TIMER) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	tail -1 $(VIEW_WORK)/sdc_$*.log
+
+# TIMING REPORTS
+$(VIEW_REPORTS)/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
+	mkdir -p $(VIEW_REPORTS)
+	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
+	SPEF=$(BUILD)/6_final.spef VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/fresh_$*.tsv REPORT=$@ \
+	$(VIEW_TIMER) flow/view_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
+	tail -1 $(VIEW_WORK)/timing_$*.log
+
+# The same reports from the router. In shift mode they are the complete ones, because the open timer passes no
+# edge through a clock gate whose SE is held at 1 and leaves the registers behind it unclocked.
+$(VIEW_WORK)/router_%.tsv $(VIEW_REPORTS)/router/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
+	mkdir -p $(VIEW_REPORTS)/router
+	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
+	SPEF=$(BUILD)/6_final.spef VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/router_$*.tsv REPORT=$(VIEW_REPORTS)/router/timing_$*.txt \
+	$(call run_pnr,flow/view_timing.tcl,$(VIEW_WORK)/router_$*.log)
+
+# A fresh session must give the project SDC's port-path slack.
+$(VIEW_REPORTS)/port_slack.txt: $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/timing_$(case).txt $(VIEW_WORK)/router_$(case).tsv) \
+		scripts/compare_port_slack.py
+	python3 scripts/compare_port_slack.py --cases $(VIEW_CASES) --work $(VIEW_WORK) --out $@
+
+# LIBERTY
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/6_final.odb flow/views.tcl flow/corners.tcl
+	grep -v '^set_driving_cell' $< > $(VIEW_WORK)/$*.view.sdc
+	DESIGN=$(DESIGN) CORNER=$(call view_corner,$*) IN_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
+	VIEW_SDC=$(VIEW_WORK)/$*.view.sdc LIBRARY=$(DESIGN)_$* OUT_LIB=$@ \
+	$(call run_pnr,flow/views.tcl,$(VIEW_WORK)/lib_$*.log)
+
+# LEF
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/view_lef.tcl
+	mkdir -p $(VIEW_WORK)
+	IN_DB=$< OUT_LEF=$@ $(call run_pnr,flow/view_lef.tcl,$(VIEW_WORK)/lef.log)
+
+$(VIEW_REPORTS)/check_lef.txt: $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.odb scripts/check_lef.py $(VIEW_PIN_TABLE)
+	mkdir -p $(VIEW_REPORTS)
+	python3 scripts/check_lef.py --lef $< --def $(BUILD)/6_final.def $(addprefix --pins ,$(VIEW_PIN_TABLE)) > $@ \
+		|| { cat $@; exit 1; }
+
+# SCAN CHAINS
+$(VIEWS)/$(DESIGN).scan: $(BUILD)/6_final.odb scripts/scan_chains.py
 	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $< > $@
+	python3 scripts/scan_chains.py --netlist $(BUILD)/6_final.v --design $(DESIGN) --out $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/view.sdc flow/views.tcl
-	DESIGN=$(DESIGN) CORNER=$* IN_DB=$< VIEW_SDC=$(VIEWS)/view.sdc SPEF=$(BUILD)/6_final.spef OUT_LIB=$@ \
-	$(call run_pnr,flow/views.tcl,$(VIEWS)/$*.log)
+# POWER AND DROP
+# The drop check's own analysis, written into the views folder.
+$(VIEW_REPORTS)/power_ir_TT.txt: $(BUILD)/6_final.odb scripts/check_ir_drop.tcl scripts/power_report.py
+	mkdir -p $(VIEW_WORK) $(VIEW_REPORTS)
+	IN_DB=$< SDC=$(FUNC_SDC) SPEF=$(BUILD)/6_final.spef REPORT=$(VIEW_WORK)/ir.txt \
+	$(call run_pnr,scripts/check_ir_drop.tcl,$(VIEW_WORK)/ir.log)
+	python3 scripts/power_report.py --summary $(VIEW_WORK)/ir.txt --log $(VIEW_WORK)/ir.log \
+		--def $(BUILD)/6_final.def --corner TT --out $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb $(VIEWS)/view.sdc flow/views.tcl
-	DESIGN=$(DESIGN) CORNER=TT IN_DB=$< VIEW_SDC=$(VIEWS)/view.sdc SPEF=$(BUILD)/6_final.spef \
-	OUT_LIB=$(VIEWS)/lef_session.lib OUT_LEF=$@ \
-	$(call run_pnr,flow/views.tcl,$(VIEWS)/lef.log)
-
+# COPIES
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
@@ -263,10 +337,6 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.odb
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.spef $@
-
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
 
 clean:
 	rm -rf $(BUILD)
