@@ -246,7 +246,7 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 view_sdc = $(if $(filter shift,$(call view_mode,$(1))),$(SHIFT_SDC),$(FUNC_SDC))
 
 # The pin table joins the LEF check once its generator is in the project.
-PIN_TABLE ?= $(BUILD)/$(DESIGN)_pins.csv
+PIN_TABLE ?= $(BUILD)/pins.csv
 VIEW_PIN_TABLE = $(if $(wildcard scripts/pin_table.py),$(PIN_TABLE))
 
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \

@@ -1,27 +1,248 @@
 Integration notes
 =================
 
-Rockfish-PCE is delivered as one hard block with its GDS, LEF, Liberty views per corner, the scan-inserted netlist, SPEF and the SDC of each mode. These notes cover what chip integration needs beyond the interface note.
+Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
+
+The figures below come from the layout of commit 3fef1cc, built with the flow of that commit and handed over by ``make views`` (see the hand-off run record). They will be renewed at release. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+
+Views
+-----
+
+``make views`` builds every view from the final database of ``make signoff`` into ``build/views``. Each Liberty view and each SDC is written in a session of its own, with one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content and how it is made
+   * - ``rockfish_pce.gds``
+     - the signed-off GDS, cells merged from the kit; the macros have no layout and stay empty cells
+   * - ``rockfish_pce.v``
+     - the scan-inserted final netlist, without fill and tap cells
+   * - ``rockfish_pce.spef``
+     - the final extraction, one set of rules for every corner
+   * - ``rockfish_pce.lef``
+     - abstract with the floorplan's pin shapes and places, every layer blocked over the die; checked against the final DEF by ``scripts/check_lef.py``
+   * - ``rockfish_pce_func_SS.lib``, ``_TT``, ``_FF``
+     - functional mode at each corner, from that corner's hand-off SDC without its driving cells
+   * - ``rockfish_pce_shift_SS.lib``, ``_TT``, ``_FF``
+     - scan shift at each corner, likewise
+   * - ``rockfish_pce_func_SS.sdc`` and the other five
+     - the constraints of one mode at one corner, resolved on the final netlist and SPEF (see Port budgets)
+   * - ``rockfish_pce.scan``
+     - the scan chains, their order of flops and the polarity of every link, read from the final netlist
+   * - ``reports/timing_MODE_CORNER.txt``
+     - WNS, TNS, the 20 worst setup and hold paths and the clock insertion, from the open timer that sign-off uses; ``reports/router/`` holds the same from the router
+   * - ``reports/power_ir_TT.txt``
+     - power by group, rail currents, static drop per rail and the worst instances of each rail
+   * - ``reports/port_slack.txt``, ``reports/check_lef.txt``
+     - the fresh-session comparison of the SDC and the LEF check
+   * - ``SHA256SUMS``
+     - checksums of the views
 
 Placement and neighbours
 ------------------------
 
-- The block abuts the register file on its north edge and the scratchpad on its south edge. The rf and sp port budgets of 375 ps assume abutment, so no repeater or pipeline stage may be added between them.
-- Register-file data pins follow the bank order: the pins of words ``k`` and ``k+8`` sit over lane ``k``, and lanes run 0, 1, 2, 3, C, 4, 5, 6, 7 from west to east. Scratchpad data pins follow the same order. The register file's banks must be placed to match, or the wires cross the strip.
-- The AXI4 port faces the fabric at the west end. Its 1,257 pins are on M4 and M6.
-- Commands, the register port, scan and ``rst_n`` are on the east edge. ``clk`` enters at the centre of the south edge.
-- Signals use M1 to M7. M8 and M9 carry the block's supply straps, which are its power pins. The top must not route signals over the block on M8 or M9.
+- The rf and sp port budgets of 375 ps assume abutment, so no repeater or pipeline stage may be added between the block and the register file or scratchpad.
+- Register-file data pins follow the bank order. The register file's and the scratchpad's banks must be placed to match, or the wires cross the strip.
+- The AXI4 port's 1,257 pins are on the west edge, on M4 and M6. Commands, the register port, scan and ``rst_n`` are on the east edge.
+- The LEF blocks M1 to M9 over the whole die. The top must route nothing over the block on M1 to M7. M8 and M9 carry only the block's own supply straps, which are its power pins, and the top connects to them and routes no signal over them.
+- The block needs no halo outside its outline. Its core stands 1.08 um inside the die edge, and its signal pins touch the edge.
 
-Clock and reset
----------------
+Pins
+----
 
-- One clock, ``clk``, at 937 ps in functional mode and 10 ns in scan shift. The port budgets count from the mean clock arrival at the block's port registers, so the top's tree must deliver ``clk`` with the latency given in the block's Liberty views.
-- ``rst_n`` is synchronous and active low. It must reach the block and the interface partners (fabric port, register file, scratchpad) in the same cycle, because transactions outstanding when it falls are abandoned on both sides, as AXI4 requires of ARESETn. Hold it low for at least four cycles.
+Another change writes the pin table in this section.
+
+Clock
+-----
+
+``clk`` is the only clock. In the layout handed over it enters on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - centre (um)
+     - size (um)
+   * - ``clk``
+     - south (to be updated: moves to the east edge)
+     - M5 (to be updated)
+     - x 183.996, y 0.3 (to be updated)
+     - 0.024 x 0.6 (to be updated)
+
+Port budgets count from the mean clock arrival at the block's registers, midway between the early and the late arrival, as sign-off counts them. The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 4,813 registers that capture from an input or launch to an output, in functional mode.
+
+.. list-table:: Clock insertion in functional mode (ps)
+   :header-rows: 1
+
+   * - corner
+     - mean, all registers
+     - port registers, minimum
+     - mean
+     - maximum
+     - skew
+   * - SS
+     - 286.7
+     - 266.9
+     - 295.3
+     - 326.7
+     - 59.9
+   * - TT
+     - 210.8
+     - 196.0
+     - 217.5
+     - 247.3
+     - 51.2
+   * - FF
+     - 168.4
+     - 156.4
+     - 173.7
+     - 202.3
+     - 45.9
+
+In scan shift the insertion is the same, since the tree does not change with the mode.
+
+Port budgets
+------------
+
+Every input and output has a maximum delay outside the block and a minimum of 0, counted from the mean arrival above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - maximum delay outside (ps)
+     - minimum (ps)
+   * - ``rf_*``, ``sp_*``
+     - 375
+     - 0
+   * - ``axi_*``
+     - 515
+     - 0
+   * - ``cmd_*``, ``reg_*``, ``scan_*``, ``rst_n``
+     - 470
+     - 0
+   * - every port in scan shift
+     - 2,000
+     - 0
+
+A minimum delay of 0 means that a partner's output must not change before the block's mean clock arrival at the same edge, and that the block's outputs may change as early as their clock-to-output after that arrival. The block keeps hold at its port registers with that assumption and a 10 ps uncertainty. The least input hold slack in functional mode is 7.2 ps at FF (9.9 ps at SS), so a partner whose data changes that much earlier than the mean arrival breaks hold inside the block.
+
+The hand-off SDC of each mode and corner is self-contained. It is written from the final netlist and SPEF with the project SDC read as sign-off reads it, and each port delay that counts from the register nearest the mean is given as a plain delay against ``clk``, with that register's late arrival added on maximum delays and its early arrival on minimum delays. Its first lines name the register and its arrivals. It sets propagated clocks and reads in any timer with the netlist, SPEF and Liberty alone. In a fresh session it gives the project SDC's port-path slack to 0.005 ps at every mode and corner. Because the figures are resolved at one corner, the SDC of each corner is read with that corner's libraries only.
+
+Supply
+------
+
+The block is fed over its M9 and M8 straps, which are its supply pins. The top's grid joins the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - count
+     - centres (um)
+   * - ``VDD``
+     - M9
+     - vertical, y 1.071 to 92.079
+     - 1.6
+     - 21.6
+     - 17
+     - x 6.28 to 351.88
+   * - ``VSS``
+     - M9
+     - vertical, y 1.071 to 92.079
+     - 1.6
+     - 21.6
+     - 17
+     - x 3.08 to 348.68
+   * - ``VDD``
+     - M8
+     - horizontal, x 1.08 to 366.876
+     - 1.6
+     - 10.8
+     - 8
+     - y 6.28 to 81.88
+   * - ``VSS``
+     - M8
+     - horizontal, x 1.08 to 366.876
+     - 1.6
+     - 10.8
+     - 9
+     - y 3.08 to 89.48
+
+Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5.4 um, and M1 and M2 carry the cell rails.
+
+.. list-table:: Power and static drop at TT, 0.7 V (cells at the timer's default activity)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 97.1 mW
+   * - macros, at the specification's figures
+     - 48.9 mW, estimate
+   * - total
+     - 146.0 mW, estimate
+   * - current on each of VDD and VSS
+     - 208.6 mA, estimate
+   * - worst static drop, VDD
+     - 10.7 mV, 1.53%, estimate
+   * - worst static drop, VSS
+     - 11.4 mV, 1.63%, estimate
+
+The drop is computed with a source every 10 um along each M9 strap. Sign-off, with its own activity from the workload run and its own sources, read 189.0 mW and 2.14%. The block's drop adds to the top's, so the top must keep its own share of the 3% per rail below 3% less the block's.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it resets the interface partners in the same cycle (the fabric port, the register file and the scratchpad), because transactions outstanding when it falls are abandoned on both sides. It must stay low for at least four cycles. The block enters reset on the third rising edge after ``rst_n`` is first seen low and leaves it on the third rising edge after it is first seen high.
+
+.. list-table:: Outputs after ``rst_n`` is first sampled low at edge 0
+   :header-rows: 1
+
+   * - interface
+     - after edge 0
+     - after edges 1 and 2
+     - after edge 3, while the internal reset lasts
+   * - AXI4 ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``
+     - low
+     - low
+     - low
+   * - AXI4 ``axi_bready``, ``axi_rready``
+     - not defined
+     - not defined
+     - low
+   * - register file and scratchpad valids and readies
+     - not defined
+     - not defined
+     - low
+   * - command and event valids and readies
+     - not defined
+     - not defined
+     - low
+   * - ``reg_ack``
+     - not defined
+     - not defined
+     - low
+
+The AXI4 valids follow ``rst_n`` itself, which is the wording of the interface note on main. The netlist of the layout handed over here predates that change, and its AXI4 valids follow the three-edge entry like every other output. The partners, being in reset, ignore outputs that are not defined. In the first cycle after the internal reset ends every ready output may be high and every port accepts a transfer.
 
 Scan
 ----
 
-The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after placement. ``scan_en`` is buffered inside the block. The chains end on ordinary scan flops, and clock gates take ``scan_en`` on their test-enable pin. Chain lengths and the inversion of each chain are given with the netlist.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location, with 17,601 scan flops in all. Chains 0 to 8 and 10 to 15 hold 1,100 flops and chain 9 holds 1,101. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
+
+The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 9 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
+
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise, so shift paths are bound by hold alone. The shift SDC of the layout handed over still holds ``scan_en`` high by case analysis, so its shift Liberty views have no ``scan_en`` arcs, while ``scan_in`` has setup and hold arcs in both modes. The shift SDC on main leaves ``scan_en`` free, and with it the views get setup and hold arcs on ``scan_en`` as well. The open timer passes no clock edge through a clock gate whose test enable is held at 1, so until that change the open timer's shift reports leave the 11,643 registers behind clock gates unclocked. The router's shift reports time them.
 
 Software
 --------
