@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4, and a reading of the first signed-off layout as a hand-off added H1 to H10. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,53 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - A burst is granted whole: the drain finishes its reads as well as its W beats. No filler beats are needed.
      - ``test=axi_error`` (error while another WCE's burst is only partly read)
+   * - H1
+     - rf and sp data pins got only a lane region, so the pin placer chose their order and layer once, read and write bits mixed, and a netlist change could reorder them. The abutting register file and scratchpad could not be built against the LEF.
+     - high
+     - Every pin at a computed position from the banks' floorplan in the specification (``scripts/pin_table.py``), AXI pins by channel and bit, east pins by interface.
+     - ``scripts/check_pins.py`` on the placed and final DEF, fault ``register_file_pins_swapped``; ``scripts/check_lef.py`` on the LEF, fault ``lef_pin_moved`` (``runs/pins.rst``)
+   * - H2
+     - ``clk`` entered at the centre of the south edge, which the scratchpad abuts, on a 24 nm M5 pin.
+     - high
+     - ``clk`` on the east edge on M6, 0.288 um wide, and the tree rebuilt from there.
+     - skew check before and after (``runs/pins.rst``, ``runs/closure.rst``)
+   * - H3
+     - The W port gate's enable came from ``axi_wready`` while its clock pin saw the edge 175 ps early; setup passed only through a gate split with delay cells.
+     - medium
+     - Two-entry W output buffer filled from registered state; AW and AR from their queues through a 2:1 mux and the R port gate on outstanding reads, so no AXI input reaches a gate enable; split and delay cells removed.
+     - sign-off slack, the flow's gate-enable report and the port-window check (``runs/closure.rst``)
+   * - H4
+     - About 10,400 hold cells, 14% of the placed cells, mostly on scan links and input ports.
+     - medium
+     - Chains stitched again on the built tree, leaf by leaf; hold-critical input ports get a delay cell as their port buffer.
+     - hold cells by class (``make report-hold-cells``, ``runs/closure.rst``)
+   * - H5
+     - ``scan_en`` was a constant in both modes, so its tree was never timed and the views had no ``scan_en`` or ``scan_in`` arcs.
+     - medium
+     - The shift SDC leaves ``scan_en`` free with its 2 ns budget; shift-mode Liberty views at each corner.
+     - sign-off slack in shift mode; ``make views``
+   * - H6
+     - Table and staging check-bit errors were listed as untestable, though the bench owns the macro models; two mutants survived without a better test.
+     - medium
+     - Bench flips of one and two bits in data and check bits of every table and in staging check bytes, with the outcomes from the model; a write-clock check in the staging model.
+     - ``test=ecc``; sign-off ``mutants`` (30 of 30, and 19 of 20 with the survivor explained in ``doc/verification.rst``)
+   * - H7
+     - The AXI valids kept their values for three edges after ``rst_n`` fell.
+     - low
+     - The three valids are cleared by ``rst_n`` itself, one edge after it is sampled low (interface note, Reset).
+     - ``test=reset``, with resets on held AW, W and AR and at each cycle of a save and a resume
+   * - H8
+     - The hand-off SDC sourced the sign-off helper and relied on tool state, so a top-level session shifted every budget by the clock insertion.
+     - medium
+     - Self-contained SDC of each mode and corner written from the final layout, with the insertion in the integration notes.
+     - ``make views``; fresh-session comparison in ``runs/handoff.rst``
+   * - H9
+     - Figures disagreed between the specification, the README and the run table.
+     - low
+     - One pass over the figures, each naming its run and commit.
+     - README and ``runs/``
+   * - H10
+     - Bench vectors and fault inputs were outside ``tests/cases``, and the bench had never run in the team's simulator.
+     - low
+     - Moved to ``tests/cases``; ``make bench-sim`` runs every bench entry in the team's simulator.
+     - CI; ``tools/README.rst``

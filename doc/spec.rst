@@ -384,13 +384,13 @@ Two RTL changes were made after the freeze, each with its reason, and the outlin
 Clock tree
 ----------
 
-The root is the ``clk`` pin at the centre of the south edge. Port registers lie along all four edges, and every register on a port path must arrive within 47 ps (5% of the period) of the mean.
+The root is the ``clk`` pin at the centre of the east edge, on M6 and 0.288 um wide. Port registers lie along all four edges, and every register on a port path must arrive within 47 ps (5% of the period) of the mean.
 
-- The tree builder is given the whole clock, so it balances the branches behind the 86 clock gates against the ungated ones. An own trunk with a tap for each lane was built first and failed: the builder then treats each tap net and each gated net as a tree of its own, and port registers came out up to 138 ps from the mean. With the whole clock every port register sits 7 or 8 cells below the pin, gated or not.
+- The tree builder is given the whole clock, so it balances the branches behind the clock gates against the ungated ones. An own trunk with a tap for each lane was built first and failed: the builder then treats each tap net and each gated net as a tree of its own, and port registers came out up to 138 ps from the mean. With the whole clock every port register sits 8 or 9 cells below the pin, gated or not, and the mean insertion is about 387 ps at SS and 243 ps at FF, because the west end is 360 um from the pin.
 - Clock wires are estimated on M5, whose resistance is far below the platform's default, and the tree uses BUFx12-class buffers.
-- The macros' clock pins are taken off the clock before the tree is built. Each macro then gets its own clock buffer, fed from the tree net that arrives nearest to 40 ps before the registers that drive the macro. Their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold, so the lead is free. It clears the last hold misses at macro inputs, but saves few hold cells, because those go to the input ports and the scan chains.
-- A gate whose enable misses setup after the tree is split into copies, each with one HB1 delay cell ahead of its clock pin. Only the W port gate needs this, because its enable comes from ``axi_wready`` with 515 ps outside the block.
-- The HB delay cells are allowed for hold repair.
+- The macros' clock pins are taken off the clock before the tree is built. Each macro then gets its own clock buffer, fed from the tree net that arrives nearest to 40 ps before the registers that drive the macro. Their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold, so the lead is free.
+- No clock-gate enable comes from an input port of the AXI4 interface, so no gate is split or delayed. The write-ready gates of lane stages E3 to E6 take ``rf_wreq_ready`` and ``sp_wreq_ready`` with 375 ps outside, and the flow reports their slack.
+- After the tree the scan chains are stitched again leaf by leaf, so that a scan link has no skew except where a chain passes to the next leaf, and the port buffer of each hold-critical input becomes an HB delay cell. The HB delay cells are allowed for hold repair.
 
 Power grid
 ----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at the SS corner in functional mode with 5% OCV, 10% on the macros and 28 ps of setup uncertainty, from the placement's own timer with ideal clocks until the clock tree exists. From the routed runs on, WNS and TNS are the flow's extracted timing at SS, or sign-off's where the stage is a sign-off, and hold is the worst at FF. Overflow counts global-route edges over their real track capacity.
+Each run that decided something has a record beside this table. Timing is at the SS corner in functional mode with 5% OCV, 10% on the macros and 28 ps of setup uncertainty, from the placement's own timer with ideal clocks until the clock tree exists. From the routed runs on, WNS and TNS are the flow's extracted timing at SS, or sign-off's where the stage is a sign-off, and hold is the worst at FF. Overflow counts global-route edges over their real track capacity. Area is the router's design area of the placed cells and macros at the stage reached, and its share of the core.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - not timed
      - not routed
      - not routed
-     - 58,505 cells
+     - not recorded (58,505 cells)
      - ``placement_trial.rst``
    * - synthesis estimate without tree latency
      - f795b38
@@ -54,7 +54,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - not timed
      - not routed
      - not routed
-     - 57,076 cells, 61% utilization
+     - about 16,100 (61% of the core; 57,076 cells)
      - ``placement_trial.rst``
    * - ``NUM_WCE`` 2, 333 x 82 um
      - a6e2435
@@ -64,7 +64,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - not timed
      - not routed
      - not routed
-     - 51,978 cells, 58.1%
+     - about 15,350 (58.1%; 51,978 cells)
      - ``num_wce_and_outline.rst``
    * - outline 368 x 93.2 um
      - f5354a1
@@ -74,7 +74,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - not timed
      - not routed
      - not routed
-     - 16,381 placed, 46.0% scan netlist
+     - 16,381 placed (46.0% of the scan netlist)
      - ``num_wce_and_outline.rst``
    * - own trunk with a tap per lane, builder below the taps
      - trial on bcc9816
@@ -84,7 +84,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - not timed
      - not routed
      - not routed
-     - port registers 138 ps from the mean
+     - not recorded
      - ``clock_tree.rst``
    * - builder's tree, staging pins reached by vias
      - trial on 43058d0
@@ -94,7 +94,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - +6.7 at global route
      - 0
      - 1,876
-     - 17,144 cells and macros, 52%
+     - 17,144 with the macros (52%)
      - ``routing.rst``
    * - staging pins reached on M4, ECO with delay cells
      - 59f5bc6
@@ -104,7 +104,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - -1.3 before the ECO, 26 delay cells
      - 0
      - 26
-     - 17,176, 52%
+     - 17,176 (52%)
      - ``routing.rst``, ``eco.rst``
    * - RTL fd472b2, W port gate delayed
      - af8d4a0
@@ -114,7 +114,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - +5.5
      - 0
      - 0 at sign-off, 26 in the router's own check
-     - 17,081, 51%
+     - 17,081 (51%)
      - ``clock_tree.rst``, ``signoff.rst``
    * - denser grid, slew repair, port buffers kept
      - 272ca64
@@ -124,7 +124,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - +3.3
      - 0
      - 0 at sign-off, 26 in the router's own check
-     - 11,614 cells, 51.5%
+     - about 17,140 with the macros (51.5%), 11,614 of cells
      - ``signoff.rst``
    * - W port gate split into four copies
      - b85ddfb
@@ -134,7 +134,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - +4.5
      - 0
      - 0 at sign-off, 26 in the router's own check
-     - 11,645 cells, 51.6%
+     - about 17,170 with the macros (51.6%), 11,645 of cells
      - ``clock_tree.rst``, ``signoff.rst``
    * - rebuild from an empty build folder
      - e2edb77
@@ -144,7 +144,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - +4.5
      - 0
      - 0 at sign-off, 26 in the router's own check
-     - 11,645 cells, 51.6%
+     - about 17,170 with the macros (51.6%), 11,645 of cells
      - ``signoff.rst``
    * - staging macros a site apart, 24 nm ``clk`` pin
      - 3fef1cc
@@ -154,5 +154,75 @@ Each run that decided something has a record beside this table. Timing is at the
      - +3.8
      - 0
      - 0
-     - 11,668 cells, 51.6%
+     - about 17,200 with the macros (51.6%), 11,668 of cells
      - ``routing.rst``, ``signoff.rst``
+   * - run 1: W output buffer, chains on the tree, capture drivers moved
+     - trial before a5b436f
+     - global route
+     - -27.7
+     - -36.7
+     - +9.5
+     - 0
+     - not routed
+     - 16,728 at placement (50%)
+     - ``closure.rst``
+   * - run 2: port buffers as delay cells
+     - 3ee645b
+     - final layout
+     - +12.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - not recorded
+     - ``closure.rst``
+   * - run 3: pin table, ``clk`` on the east edge
+     - 887c83c
+     - final layout
+     - +0.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 17,173 (52%)
+     - ``pins.rst``, ``closure.rst``
+   * - run 4: lanes 8 um east, W head pointer per 32 bits
+     - 912bac2 (before the ``axi_wlast`` reset)
+     - final layout
+     - +4.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 16,600 at placement (50%)
+     - ``closure.rst``
+   * - trial: AXI manager in a region west of the band
+     - on 912bac2
+     - global route, failed
+     - -
+     - -
+     - -
+     - 10,848 nets for 2,711 tracks
+     - not routed
+     - 16,822 at placement (51%)
+     - ``closure.rst``
+   * - trial: AXI port registers in a 22 um strip
+     - on 912bac2
+     - global route
+     - -45.8
+     - -45.8
+     - -3.8
+     - 0
+     - not routed
+     - 17,082 (51%)
+     - ``closure.rst``
+   * - release 1.0 from an empty build folder
+     - 13ac7e6
+     - RELEASE_STAGE
+     - RELEASE_WNS
+     - RELEASE_TNS
+     - RELEASE_HOLD
+     - 0
+     - RELEASE_DRC
+     - 17,104 (51%)
+     - ``closure.rst``, ``signoff.rst``, ``handoff.rst``

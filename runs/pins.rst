@@ -101,11 +101,9 @@ The west cut now reads:
    M6         1210     1456   83.1%
    all        3111     4268   72.9%
 
-What is open
-------------
+What followed
+-------------
 
-With the root at the east end the tree grew by 76 ps of mean insertion at SS, because the far end of the strip is now 360 um from the pin. The port budgets count from the mean arrival at the port registers, so the enable paths from input ports into clock gates that see the edge early lost the difference. At global route the W port gate's enable from ``axi_wready`` misses by 100.3 ps (17.8 ps before), the W FIFO counters behind it by up to 44.1 ps, ``axi_araddr[33]`` by 46.3 ps, and after the tree the lane E5 gates' enables from ``sp_wreq_ready`` by up to 20.1 ps. The tree itself must answer this, so no timing figure of this run stands as a sign-off figure.
-
-The floorplan check still asks for ``clk`` at the centre of the south edge, so ``make check`` fails on this layout with ``FAIL clk is not at the centre of the south edge``, and the fault ``restore_macro_upright``, which runs that check, errors because the check fails without its fault. The other five faults, the new one included, pass with ``signoff run signoff/rockfish_pce.toml --only faults``. The Clock tree section of the specification and the integration notes' placement section still place ``clk`` on the south edge.
+With the root at the east end the tree grew by 76 ps of mean insertion at SS, because the far end of the strip is now 360 um from the pin. On the RTL of this run the enables that come from AXI inputs into clock gates then missed by up to 100 ps at global route (the W port gate on ``axi_wready``), so no timing figure of this run stands as a sign-off figure. The AXI readies were taken off every clock-gate enable in the RTL, and the release layout with these pins closed timing (``closure.rst``). The floorplan check now holds ``clk`` to the centre of the east edge on M6 (commit 887c83c), and the fault ``restore_macro_upright`` runs again.
 
 Not run: the sign-off command beyond its faults, the GDS, the Liberty views and the scan and reset simulations. The abstract LEF was written from the final layout and carries the table's pins, for example ``clk`` as ``RECT 367.4 46.464 368 46.752`` on M6.

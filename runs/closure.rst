@@ -1,0 +1,120 @@
+Closure on the locked outline
+=============================
+
+The first signed-off layout (commit 3fef1cc) passed sign-off on an outline that was not yet locked, and a later reading of it as a hand-off found faults that passed only at the symptom (review findings H1 to H10 in ``doc/design_review.rst``). This record covers the changes made at their cause, in the order they were made, and the layout that came out. The pin table and the clock entry on the east edge have their own record, ``pins.rst``. All runs used 8 threads unless said otherwise, and the figures at placement, tree and global route are the flow's own timer.
+
+Write readies and clock-gate enables
+------------------------------------
+
+The W port register (577 flops with ``axi_wlast`` and the strobes) took its clock-gate enable from ``axi_wready``, which arrives 515 ps into the cycle, while the gate sees the edge about 175 ps before its registers. It missed by 57 ps after the tree and by 10.2 and 12.0 ps at sign-off on commits af8d4a0 and 272ca64, and it passed on b85ddfb and 3fef1cc only because the flow split the gate into four copies with a delay cell ahead of each clock pin (``clock_tree.rst``), which pushed the W port registers to 37 to 41 ps of the 46.9 ps port window.
+
+Commit a5b436f replaced the port register with a two-entry W output buffer that is filled from the FIFO on registered state alone. ``axi_wready`` now moves only the head pointers, the entry count and ``axi_wvalid``. The flow's gate split and gate delay cells were then removed (3ee645b). At global route the AR port gate then missed by 27.7 ps on ``axi_arready``, the same fault on another channel, so AW and AR now show the oldest entry of their two-entry queues through a 2:1 mux, and the R port gate opens while a read is outstanding instead of on ``axi_rvalid``. No AXI input reaches a clock-gate enable.
+
+On the final layout the W head pointer's fan-out into the 2:1 data muxes became the worst path (+0.5 ps at SS in the flow, ``w_head_ptr[6]`` to ``axi_wdata[399]``), so commit 912bac2 gave the head pointer one copy per 32 bits instead of per 64, and ``axi_wready`` now reaches 19 flops. The bench gave ``save_cycles`` 3,133 and ``restore_latency_cycles`` 6 before and after every one of these changes, and equivalence of the placed netlist against the RTL passed on each.
+
+The flow's final report lists the setup slack of every clock-gate enable that a write ready reaches (``build/flow/6_final.gates.txt``). On the release layout:
+
+RELEASE_GATES
+
+Hold at its cause
+-----------------
+
+The layout of 3fef1cc carried 10,987 hold cells among 78,923 placed cells (fill and taps left out), counted by ``scripts/count_hold_cells.tcl``, which follows each chain of hold cells to the pins it feeds and back to its source. Most of them sat on scan links, because the chains were stitched by location before the tree, so neighbours hung from different leaves.
+
+- The chains are now stitched again after the tree (``flow/scan_restitch.tcl``), leaf by leaf: the flops of a leaf follow each other, the chain runs west along the upper leaves of its strip and back east along the lower ones, so it starts and ends at the east edge, and the 16 chains stay within one flop of each other in length. Each chain leaves a leaf only once per leaf, about 630 links in all.
+- The input ports' hold is bound by the minimum input delay of 0 at the registers' mean arrival. We first moved the tree drivers of hold-critical capture registers one level up, so that they arrived before the mean (run 1). Only 16 drivers qualified in each of two rounds, and the input-port class fell only from 2,861 to 2,489 cells, because the capture registers already sat 0 to 30 ps before the mean at FF. What is left is the 10% between the early and late derates on 180 to 300 ps of insertion, which a register at the mean cannot avoid. The port buffer of each hold-critical input is now the smallest HB delay cell that covers its hold with 20 ps of setup kept, in place of a chain of hold cells behind a buffer, and the driver moves were taken out again (run 2).
+
+.. list-table:: Hold cells by class
+   :header-rows: 1
+
+   * - layout
+     - input port
+     - scan link
+     - other
+     - all
+     - placed cells
+   * - 3fef1cc, final
+     - 2,861
+     - 5,969
+     - 2,157
+     - 10,987
+     - 78,923
+   * - run 1 (W output buffer only, chains on the tree, drivers moved), global route
+     - 2,489
+     - 366
+     - 1,790
+     - 4,645
+     - 73,240
+   * - run 2 (port delay cells), global route
+     - 1,655
+     - 521
+     - 2,243
+     - 4,419
+     - 74,493
+   * - release layout, final
+     - RELEASE_HOLD_INPUT
+     - RELEASE_HOLD_SCAN
+     - RELEASE_HOLD_OTHER
+     - RELEASE_HOLD_ALL
+     - RELEASE_HOLD_CELLS
+
+The scan-link class fell by more than 90% and the total by more than half. The input-port class fell by less: 1,795 of about 2,160 input ports now have a delay cell as their port buffer, and a port whose register is more than a cell's reach past the mean still takes one or two hold cells behind it (``rf_rdata_data`` took 869 cells for 1,024 ports in run 2). The class ``other`` did not drop. It holds register-to-register paths between leaves, most of them between gated and ungated branches, and the macro inputs, whose 50 ps hold the macro clock lead already covers.
+
+Scan enable timed
+-----------------
+
+``scan_en`` was held by case analysis in both modes, so its tree to the 18,073 SE pins and the clock-gate test enables was never timed. The shift SDC now leaves it free with the 2 ns budget of every input at 10 ns (b0dfd98), and the hand-off views of shift mode carry ``scan_en`` and ``scan_in`` arcs. Shift mode on the release layout:
+
+RELEASE_SHIFT
+
+West cut
+--------
+
+Review finding R10 holds the routing across the west end to 75% of its tracks at global route (``routing.rst``). The W output buffer and the pin table together pushed it over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - west block
+     - M2
+     - M4
+     - M6
+     - all
+   * - run 2, a5b436f RTL, pins by the placer
+     - 55 um
+     - 65.5%
+     - 65.2%
+     - 84.0%
+     - 71.7%
+   * - run 3, pin table
+     - 55 um
+     - 78.4%
+     - 72.4%
+     - 86.7%
+     - 79.5%
+   * - run 4, lanes 8 um east, head pointer per 32 bits
+     - 63 um
+     - 78.0%
+     - 68.3%
+     - 85.9%
+     - 77.9%
+   * - trial: AXI port registers in a 22 um strip at the west edge
+     - 63 um
+     - 68.9%
+     - 64.6%
+     - 81.7%
+     - 72.0%
+
+Counting the nets across the cut showed about 400 AXI port nets that should not cross it at all: the timing-driven placement drew the R port registers and the W output logic toward the lanes that their data feeds, and their port buffers followed. Three trials held them west:
+
+- The whole AXI manager (6,777 cells) in an inclusive region west of the first staging macro: global route failed, with 10,848 nets across the region's edge for 2,711 tracks.
+- The 1,704 port registers and W output flops in a 15 um strip at the west edge: global route failed at the strip's corner (137% of the tracks).
+- The same in a 22 um strip: the west cut fell to 72.0%, but setup at global route missed by 36.6 ps on ``axi_rdata[57]``, whose port buffer had become an HB4 taking 230 ps at SS on its routed wire, and, with the delay cells limited to HB3 and 60 ps of setup kept, by 45.8 ps on a lane-to-check-lane path, with hold at FF 3.8 ps short.
+
+The strip is the fix at the cause, but it was not closed in the time of this pass, so the release layout keeps the lanes at 63 um and no strip, and the west cut stays open in ``signoff/pending`` with its figure. Detailed routing of that layout is clean.
+
+Release layout
+--------------
+
+RELEASE_SUMMARY
