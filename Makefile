@@ -238,7 +238,8 @@ signoff-rtl:
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png
+# The LEF view is built first, because a fault of the sign-off configuration damages a copy of it.
+signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png build/views/$(DESIGN).lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-final check-skew check-west-cut check-ir report-hold-cells \
@@ -267,9 +268,7 @@ view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_sdc = $(if $(filter shift,$(call view_mode,$(1))),$(SHIFT_SDC),$(FUNC_SDC))
 
-# The pin table joins the LEF check once its generator is in the project.
-PIN_TABLE ?= $(BUILD)/pins.csv
-VIEW_PIN_TABLE = $(if $(wildcard scripts/pin_table.py),$(PIN_TABLE))
+VIEW_PIN_TABLE = $(PIN_TABLE)
 
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
 	$(VIEWS)/$(DESIGN).scan $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).lib $(VIEWS)/$(DESIGN)_$(case).sdc)

@@ -342,17 +342,17 @@ The block fills a strip between the register file on the north edge and the scra
 - The 18 staging macros stand in a band across the middle of the strip, two per lane. In a lane the restore macro is mirrored (MY) on the west and the save macro stays R0 on the east, so both pin edges face a channel of about 10 um between them. The lane pitch is 2 x 8.36 + 10, about 27 um, because the back-to-back macro edges have no pins. Those edges stand one placement site apart, because a slit under the routing spacing between two macro obstructions is a routing fault.
 - Lane order from west to east is 0, 1, 2, 3, C, 4, 5, 6, 7. Each lane sits between its register-file bank and its scratchpad bank, and lane C is in the middle because every lane exchanges check bytes with it.
 - A north band of about 22 um holds the rf port registers of each lane and carries the save data west to the W FIFO. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
-- The west block, 63 um wide, holds the AXI manager and its 1,258 pins on M4 and M6. The east block, 60 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
+- The west block, 60.4 um wide, holds the AXI manager and its 1,258 pins on M4 and M6. The east block, 62.6 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
 - Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C (see Bank floorplan and Pins). Commands, the register port, scan, ``rst_n`` and ``clk`` are on the east edge.
 
-The first outline was 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. The scan netlist filled 58% of that core, so the frozen outline is 368 x 93.2 um (see RTL freeze), with a west block of 55 um, an east block of 68 um and bands of about 29 um. The W output buffer added after the freeze raised the west block's density from 38% to 45% and the routing across the west cut from 72% to 80%, while the east block stood at 22%, so the lanes moved 8 um east: the west block is now 63 um and the east block 60 um.
+The first outline was 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. The scan netlist filled 58% of that core, so the frozen outline is 368 x 93.2 um (see RTL freeze), with a west block of 55 um, an east block of 68 um and bands of about 29 um. The W output buffer added after the freeze raised the west block's density from 38% to 45% and the routing across the west cut from 72% to 80%, while the east block stood at 22%, so the lanes moved east by one strap pitch of the power grid (5.4 um): the west block is now 60.4 um and the east block 62.6 um. A shift of 8 um had left one M5 and M7 strap pair in each lane's channel instead of two, and the drop pre-check then read 3.70%.
 
 Bank floorplan
 --------------
 
 The register file and the scratchpad abut the block without a channel, so their banks are built against the block's pins, and their floorplan is part of this specification. Positions are in um from the die's lower left corner.
 
-- Lane ``k`` starts at x = 64.098 + 27 p, where p is its place in the lane order 0, 1, 2, 3, C, 4, 5, 6, 7 (0 to 8). That is one west block (63 um) inside the core edge at 1.08 um, snapped to the 0.054 um site grid, and then one lane pitch (27 um) per lane. The lane's centre is 13.5 um further east.
+- Lane ``k`` starts at x = 61.506 + 27 p, where p is its place in the lane order 0, 1, 2, 3, C, 4, 5, 6, 7 (0 to 8). That is one west block (60.4 um) inside the core edge at 1.08 um, snapped to the 0.054 um site grid, and then one lane pitch (27 um) per lane. The lane's centre is 13.5 um further east.
 - Register-file bank ``k`` holds words ``k`` and ``k+8`` of a line and stands over lane ``k``. Its 128 bit columns run west to east through word ``k`` and then word ``k+8``, bit 0 first, at a pitch of 0.144 um, centred on the lane. They take 18.4 um of the 27 um.
 - Scratchpad bank ``k`` holds word ``k`` and stands over lane ``k``, with its 64 columns in the same order and at the same pitch.
 - Each column has the read bit and the write bit of one data bit, side by side at the bank's edge.

@@ -3,7 +3,7 @@ PLATFORM = asap7
 
 # OUTLINE
 # The scan netlist with NUM_WCE = 2 and the macros take 15,308 um2, so a core of 33,280 um2 holds them at 46%.
-# At about four times as long as high that is 368 x 93.2 um: 63 + 9 x 27 + 60 um long and 30 + 33.6 + 30 um high.
+# At about four times as long as high that is 368 x 93.2 um: 60.4 + 9 x 27 + 62.6 um long and 30 + 33.6 + 30 um high.
 # The floorplan check holds a frozen outline to 46%.
 DIE_WIDTH = 368
 DIE_HEIGHT = 93.2

@@ -9,7 +9,7 @@ set core_sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
 set core_rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
 
 # MACRO BAND
-set west_block 63.0        ;# AXI manager and its pins
+set west_block 60.4        ;# AXI manager and its pins, 55 um and one strap pitch
 set lane_pitch 27.0        ;# two 8.36 um macros and a 10.28 um channel, lanes abutting
 set lane_order {0 1 2 3 C 4 5 6 7}
 set macro_halo 1.0         ;# no cells this close to a macro edge

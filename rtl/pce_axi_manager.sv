@@ -354,7 +354,9 @@ module pce_axi_manager (
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_w_out
-    logic entry_clk;
+    logic         entry_clk;
+    logic [511:0] data;
+    logic [63:0]  strb;
 
     pce_clock_gate u_gate (
       .clk     (clk),
@@ -365,10 +367,13 @@ module pce_axi_manager (
 
     for (genvar k = 0; k < 8; k++) begin : g_word
       always_ff @(posedge entry_clk) begin
-        w_out_data[e][64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
-        w_out_strb[e][8*k +: 8] <= {8{!wfifo_entry[wfifo_read_ptr[k]][512]}};
+        data[64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
+        strb[8*k +: 8] <= {8{!wfifo_entry[wfifo_read_ptr[k]][512]}};
       end
     end
+
+    assign w_out_data[e] = data;
+    assign w_out_strb[e] = strb;
 
     // reset, because axi_wlast is a control output
     always_ff @(posedge clk) begin

@@ -207,13 +207,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 16,822 at placement (51%)
      - ``closure.rst``
    * - trial: AXI port registers in a 22 um strip
-     - on 912bac2
-     - global route
-     - -45.8
+     - on 912bac2 and 13ac7e6
+     - detailed route, failed
+     - -45.8 at global route
      - -45.8
      - -3.8
      - 0
-     - not routed
+     - 1,019 router violations
      - 17,082 (51%)
      - ``closure.rst``
    * - release 1.0 from an empty build folder

@@ -110,9 +110,9 @@ Counting the nets across the cut showed about 400 AXI port nets that should not 
 
 - The whole AXI manager (6,777 cells) in an inclusive region west of the first staging macro: global route failed, with 10,848 nets across the region's edge for 2,711 tracks.
 - The 1,704 port registers and W output flops in a 15 um strip at the west edge: global route failed at the strip's corner (137% of the tracks).
-- The same in a 22 um strip: the west cut fell to 72.0%, but setup at global route missed by 36.6 ps on ``axi_rdata[57]``, whose port buffer had become an HB4 taking 230 ps at SS on its routed wire, and, with the delay cells limited to HB3 and 60 ps of setup kept, by 45.8 ps on a lane-to-check-lane path, with hold at FF 3.8 ps short.
+- The same in a 22 um strip: the west cut fell to 72.0%, but setup at global route missed by 36.6 ps on ``axi_rdata[57]``, whose port buffer had become an HB4 taking 230 ps at SS on its routed wire, and, with the delay cells limited to HB3 and 60 ps of setup kept, by 45.8 ps on a lane-to-check-lane path, with hold at FF 3.8 ps short. Taken through detailed routing on the final RTL, that layout left 1,019 router violations, 933 of them along the strip's east edge between x = 20 and 30 um south of y = 40 um, where the R port registers piled up against the edge nearest the lanes that their data feeds.
 
-The strip is the fix at the cause, but it was not closed in the time of this pass, so the release layout keeps the lanes at 63 um and no strip, and the west cut stays open in ``signoff/pending`` with its figure. Detailed routing of that layout is clean.
+A hard edge around the port registers moves the crowding to that edge rather than removing it, so after these three attempts the release layout keeps the lanes at 63 um and no region, and the west cut stays open in ``signoff/pending`` with its figure and cause. Detailed routing of that layout is clean, so the crowding costs no router violation. A fix would hold the R port registers near their pins by timing (a tighter input budget in the flow's own SDC only, or a placement weight on those nets) rather than by a region, and it is not tried here.
 
 Release layout
 --------------
