@@ -53,7 +53,7 @@ Placement and neighbours
 Clock
 -----
 
-``clk`` is the only clock. In the layout handed over it enters on the south edge.
+``clk`` is the only clock. It enters at the middle of the east edge, where the top can reach it past the abutting register file and scratchpad, on a pin wide enough for a clock route.
 
 .. list-table::
    :header-rows: 1
@@ -64,10 +64,10 @@ Clock
      - centre (um)
      - size (um)
    * - ``clk``
-     - south (to be updated: moves to the east edge)
-     - M5 (to be updated)
-     - x 183.996, y 0.3 (to be updated)
-     - 0.024 x 0.6 (to be updated)
+     - east
+     - M6
+     - x 367.7, y 46.608
+     - 0.288 wide, 0.6 deep
 
 Port budgets count from the mean clock arrival at the block's registers, midway between the early and the late arrival, as sign-off counts them. The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 4,813 registers that capture from an input or launch to an output, in functional mode.
 
@@ -292,53 +292,53 @@ Bank ``k`` gets words ``k`` and ``k+8``. Its 256 data pins run west to east thro
    * - bank 0: words 0 and 8
      - M3
      - 0.072
-     - ``rf_rdata_data[0]`` at x = 60.417
-     - ``rf_wreq_data[575]`` at x = 78.777
+     - ``rf_rdata_data[0]`` at x = 65.817
+     - ``rf_wreq_data[575]`` at x = 84.177
    * - bank 1: words 1 and 9
      - M3
      - 0.072
-     - 87.417
-     - 105.777
+     - 92.817
+     - 111.177
    * - bank 2: words 2 and 10
      - M3
      - 0.072
-     - 114.417
-     - 132.777
+     - 119.817
+     - 138.177
    * - bank 3: words 3 and 11
      - M3
      - 0.072
-     - 141.417
-     - 159.777
+     - 146.817
+     - 165.177
    * - controls, 26 pins over lane C
      - M3
      - 0.072
-     - ``rf_rreq_valid`` at x = 176.697
-     - ``rf_wreq_addr[9]`` at x = 178.497
+     - ``rf_rreq_valid`` at x = 182.097
+     - ``rf_wreq_addr[9]`` at x = 183.897
    * - bank 4: words 4 and 12
      - M3
      - 0.072
-     - 195.417
-     - 213.777
+     - 200.817
+     - 219.177
    * - bank 5: words 5 and 13
      - M3
      - 0.072
-     - 222.417
-     - 240.777
+     - 227.817
+     - 246.177
    * - bank 6: words 6 and 14
      - M3
      - 0.072
-     - 249.417
-     - 267.777
+     - 254.817
+     - 273.177
    * - bank 7: words 7 and 15
      - M3
      - 0.072
-     - 276.417
-     - ``rf_wreq_data[1023]`` at x = 294.777
+     - 281.817
+     - ``rf_wreq_data[1023]`` at x = 300.177
 
 Scratchpad, south edge
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Bank ``k`` gets word ``k``, with 128 data pins in the same order as the register file's (``sp_rdata_data[64k]``, ``sp_wreq_data[64k]``, and so on). Bank ``k`` runs from x = 65.025 + 27 p to 74.169 + 27 p, where p is the lane's place in the lane order (0 to 3 for banks 0 to 3, 5 to 8 for banks 4 to 7).
+Bank ``k`` gets word ``k``, with 128 data pins in the same order as the register file's (``sp_rdata_data[64k]``, ``sp_wreq_data[64k]``, and so on). Bank ``k`` runs from x = 70.425 + 27 p to 79.569 + 27 p, where p is the lane's place in the lane order (0 to 3 for banks 0 to 3, 5 to 8 for banks 4 to 7).
 
 .. list-table::
    :header-rows: 1
@@ -351,13 +351,13 @@ Bank ``k`` gets word ``k``, with 128 data pins in the same order as the register
    * - data, 1,024 pins in banks 0 to 7
      - M3
      - 0.072
-     - ``sp_rdata_data[0]`` at x = 65.025
-     - ``sp_wreq_data[511]`` at x = 290.169
+     - ``sp_rdata_data[0]`` at x = 70.425
+     - ``sp_wreq_data[511]`` at x = 295.569
    * - controls, 26 pins over lane C
      - M3
      - 0.072
-     - ``sp_rreq_valid`` at x = 176.697
-     - ``sp_wreq_addr[9]`` at x = 178.497
+     - ``sp_rreq_valid`` at x = 182.097
+     - ``sp_wreq_addr[9]`` at x = 183.897
 
 AXI4 port, west edge
 ~~~~~~~~~~~~~~~~~~~~

@@ -283,3 +283,20 @@ Recorded rebuild of the final flow
    SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 Every project check after it passed: floorplan and scan targets, Vt mix, port-register skew, west cut, drop estimate, the scan shift through all 16 chains of the final netlist, and the reset check on the RTL and the final netlist. ``make signoff`` exited 0.
+
+Closure run on the locked outline
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 13ac7e6 with an empty build folder, after the closure changes of ``closure.rst``. The flow took about 8 minutes and the sign-off command 47. Timing, layout and every deck passed, with better margins than before: setup +20.6 ps at SS, hold +7.2 ps at FF, port-register skew 24.1 ps, static drop 2.15% and 70,904 placed cells. Two checks failed:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 268 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+           error lef_pin_moved: the command fails without the fault: check_lef: FAIL, [Errno 2] No such file or directory: 'build/views/rockfish_pce.lef'
+   SIGNOFF FAIL rockfish_pce (not signed off): 26 passed; failed: rtl, faults; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+- The two entries of the W output buffer were one array written from two gated clocks, which the RTL reading leaves as an unmapped memory. Each entry is now a register of its own (commit 151f284).
+- The fault ``lef_pin_moved`` damages a copy of the LEF view, which only ``make views`` built. ``make signoff`` now builds the LEF view before the command.
+
+Of the project checks, the west cut read 78.3% (open, see ``closure.rst``), and the drop pre-check read 3.70% on VDD against 1.78% before. Its worst point lay in lane 2's channel, 4.5 um from the only M5 and M7 strap pair there: moving the lanes 8 um east had left one pair in each channel where the 55 um west block had two. Moving them by one strap pitch (5.4 um) instead brought it back to 1.79%. Every other project check passed.
