@@ -216,13 +216,23 @@ Each run that decided something has a record beside this table. Timing is at the
      - 1,019 router violations
      - 17,082 (51%)
      - ``closure.rst``
-   * - release 1.0 from an empty build folder
+   * - closure run from an empty build folder
      - 13ac7e6
-     - RELEASE_STAGE
-     - RELEASE_WNS
-     - RELEASE_TNS
-     - RELEASE_HOLD
+     - sign-off, failed (rtl, faults)
+     - +20.6
      - 0
-     - RELEASE_DRC
+     - +7.2
+     - 0
+     - 0
      - 17,104 (51%)
+     - ``signoff.rst``
+   * - lanes one strap pitch east, W entries as registers, from an empty build folder
+     - 151f284
+     - sign-off, passed
+     - +22.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 16,838 (51.0%)
      - ``closure.rst``, ``signoff.rst``, ``handoff.rst``

@@ -14,7 +14,15 @@ On the final layout the W head pointer's fan-out into the 2:1 data muxes became 
 
 The flow's final report lists the setup slack of every clock-gate enable that a write ready reaches (``build/flow/6_final.gates.txt``). On the release layout:
 
-RELEASE_GATES
+.. code-block:: text
+
+   gate                                             ready_inputs             ss_setup_slack_ps
+   g_lane[0].u_lane.u_e4_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 69.7
+   g_lane[1].u_lane.u_e4_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 71.4
+   g_lane[1].u_lane.u_half_gate.u_icg               rf_wreq_ready,sp_wreq_ready 92.8
+   g_lane[7].u_lane.u_e4_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 94.4
+
+The report lists 44 gates: the E3 to E6 gates of every lane (stage, half, E4, E5 and the rf and sp write gates), the staging control's stage gate and the three gates of the W output buffer. The four above are the worst. The W output buffer's gates, which take registered state only, have 259 to 294 ps.
 
 Hold at its cause
 -----------------
@@ -51,21 +59,38 @@ The layout of 3fef1cc carried 10,987 hold cells among 78,923 placed cells (fill 
      - 2,243
      - 4,419
      - 74,493
-   * - release layout, final
-     - RELEASE_HOLD_INPUT
-     - RELEASE_HOLD_SCAN
-     - RELEASE_HOLD_OTHER
-     - RELEASE_HOLD_ALL
-     - RELEASE_HOLD_CELLS
+   * - release layout (151f284), final
+     - 2,799
+     - 249
+     - 1,592
+     - 4,640
+     - 72,851
 
-The scan-link class fell by more than 90% and the total by more than half. The input-port class fell by less: 1,795 of about 2,160 input ports now have a delay cell as their port buffer, and a port whose register is more than a cell's reach past the mean still takes one or two hold cells behind it (``rf_rdata_data`` took 869 cells for 1,024 ports in run 2). The class ``other`` did not drop. It holds register-to-register paths between leaves, most of them between gated and ungated branches, and the macro inputs, whose 50 ps hold the macro clock lead already covers.
+The scan-link class fell by 96% and the total by 58%. The input-port class did not drop on the release layout, although it had fallen to 1,655 in run 2. The east-edge root raised the mean insertion from 295 to 382 ps at SS, so the 10% between early and late derates grew with it, and the capture registers of the west lanes hang from branches that arrive late. The worst case shows it, at FF on the final extraction:
+
+.. code-block:: text
+
+   213.1   reference register g_lane[5].u_lane.rf_first_q[46]/CLK (early), input external delay 0
+    34.7   input1188/Y (HB4xp67, the port buffer of rf_rdata_data[5])
+    20.8   hold26342/Y (HB2xp67)
+    19.8   hold26943/Y (HB2xp67)
+   289.3   data arrival at g_lane[0].u_lane.rf_first_q[5]/D
+   258.9   capture clock (late), + 10.0 uncertainty, - 4.6 library hold
+    24.9   slack (MET)
+
+The capture register sits 46 ps after the reference at FF, so this port needs about 50 ps of delay, more than the largest delay cell gives, and hold repair added two cells behind it. The 24.9 ps left at sign-off also show that the flow repaired against its own, more pessimistic figures at global route. The class ``other`` fell by a quarter: register-to-register paths between leaves, most of them between gated and ungated branches, and the macro inputs.
 
 Scan enable timed
 -----------------
 
 ``scan_en`` was held by case analysis in both modes, so its tree to the 18,073 SE pins and the clock-gate test enables was never timed. The shift SDC now leaves it free with the 2 ns budget of every input at 10 ns (b0dfd98), and the hand-off views of shift mode carry ``scan_en`` and ``scan_in`` arcs. Shift mode on the release layout:
 
-RELEASE_SHIFT
+.. code-block:: text
+
+   setup_slack_shift_SS_ns 7.1233   TT 7.3749   FF 7.5119
+   hold_slack_shift_SS_ns  0.0159   TT 0.0111   FF 0.0074
+
+Sign-off times every SE pin and clock-gate test enable through the ``scan_en`` tree in shift mode, and ``make check-scan`` shifts through all 16 chains of the final netlist (1,130 or 1,131 flops each).
 
 West cut
 --------
@@ -117,4 +142,47 @@ A hard edge around the port registers moves the crowding to that edge rather tha
 Release layout
 --------------
 
-RELEASE_SUMMARY
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 151f284 with an empty build folder: about 5 minutes of flow and 50 of sign-off. The command gave SIGNOFF PASS (28 passed, 6 not applicable) and renewed ``signoff.csv``. Every project check passed except the west cut (78.4%, open above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3fef1cc
+     - 151f284
+   * - setup slack at SS, sign-off
+     - +20.6 ps
+     - +22.7 ps
+   * - hold slack at FF, sign-off
+     - +3.8 ps
+     - +7.4 ps
+   * - port-register skew, sign-off
+     - 41.5 ps
+     - 24.6 ps
+   * - clock slew at TT
+     - 26.1 ps
+     - 35.2 ps
+   * - mean insertion at SS, skew check
+     - 292.7 ps
+     - 382.4 ps
+   * - hold cells
+     - 10,987
+     - 4,640
+   * - placed cells, sign-off
+     - 75,731
+     - 69,495
+   * - synthesized cells
+     - 51,883
+     - 52,290
+   * - static drop, sign-off
+     - 2.14%
+     - 2.15%
+   * - west cut at global route
+     - 71.7%
+     - 78.4%
+   * - save cycles, restore latency
+     - 3,133, 6
+     - 3,133, 6
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20

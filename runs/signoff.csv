@@ -1,15 +1,15 @@
 name,figure,value
 rockfish_pce,bench_restore_latency_cycles,6
 rockfish_pce,bench_save_cycles,3133
-rockfish_pce,cell_area_um2,11667.8
+rockfish_pce,cell_area_um2,11469.8
 rockfish_pce,core_area_um2,33283.8
 rockfish_pce,die_area_um2,34297.6
 rockfish_pce,excepted_endpoints,0
-rockfish_pce,exceptions,2
-rockfish_pce,hold_slack_ns,0.003793
+rockfish_pce,exceptions,1
+rockfish_pce,hold_slack_ns,0.007378
 rockfish_pce,period_ns,0.937
-rockfish_pce,power_mw,189.011
-rockfish_pce,setup_slack_ns,0.020628
-rockfish_pce,synth_cells,51883
-rockfish_pce,timed_endpoints,78602
-rockfish_pce,wire_length_um,754297
+rockfish_pce,power_mw,189.093
+rockfish_pce,setup_slack_ns,0.022691
+rockfish_pce,synth_cells,52290
+rockfish_pce,timed_endpoints,98689
+rockfish_pce,wire_length_um,823284

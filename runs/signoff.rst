@@ -300,3 +300,21 @@ Closure run on the locked outline
 - The fault ``lef_pin_moved`` damages a copy of the LEF view, which only ``make views`` built. ``make signoff`` now builds the LEF view before the command.
 
 Of the project checks, the west cut read 78.3% (open, see ``closure.rst``), and the drop pre-check read 3.70% on VDD against 1.78% before. Its worst point lay in lane 2's channel, 4.5 um from the only M5 and M7 strap pair there: moving the lanes 8 um east had left one pair in each channel where the 55 um west block had two. Moving them by one strap pitch (5.4 um) instead brought it back to 1.79%. Every other project check passed.
+
+Sign-off on the locked outline
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 151f284 with an empty build folder and 8 threads: about 5 minutes of flow and 50 of sign-off, most of it in the constraint checks. It passed, with the die-area goal of the locked outline in force, and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 474 s
+   PASS  rtl          7 of 7 items passed, 715 s
+   PASS  drc          3 of 3 items passed, 950 s
+   PASS  mutants      2 of 2 items passed, 1053 s
+   PASS  clocks       10 of 10 items passed
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 107 s
+   SIGNOFF PASS rockfish_pce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Setup slack is +22.7 ps at SS, hold +7.4 ps at FF, port-register skew 24.6 ps, clock slew 35.2 ps at TT, static drop 2.15% at 189.1 mW (167.3 mW of it the macros' Liberty power, an estimate), and 69,495 cells are placed. Every project check after it passed but the west cut, which read 78.4% against its 75% ceiling and stands in ``signoff/pending`` (``closure.rst``), so ``make signoff`` exited non-zero. The floorplan, pin, Vt-mix (SLVT 6.6% of 69,495 cells), skew, drop (1.79%), scan shift and reset checks passed.
