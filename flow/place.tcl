@@ -10,6 +10,24 @@ source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 
+# WEST CHANNEL
+# Every bus between the west block and the lanes crosses the west edge of the staging band, where the band leaves
+# only the north and south strips. A soft blockage keeps cells out of a channel along that edge, so that local
+# wiring does not take the tracks that the buses cross on. Without it the crossing used 78.4% of its tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_west ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set edge [[$inst getBBox] xMin]
+    if {$band_west eq "" || $edge < $band_west} { set band_west $edge }
+}
+set channel_half [expr {round($west_channel / 2.0 * $dbu)}]
+set channel [odb::dbBlockage_create $block [expr {$band_west - $channel_half}] [$core yMin] \
+    [expr {$band_west + $channel_half}] [$core yMax]]
+$channel setSoft
+
 # FIRST PLACEMENT
 # A placement by wire length alone, only to give the scan flops their places for stitching.
 global_placement -density $placement_density
@@ -38,8 +56,6 @@ repair_timing -setup
 
 # PORT BUFFERS RESTORED
 # Repair can turn the buffer of an input port into an inverter pair; such a port gets a buffer of its own again.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set clock_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

@@ -25,3 +25,4 @@ set scan_max_fanout 24
 
 # PLACEMENT
 set placement_density 0.62
+set west_channel 6.0       ;# cell-free channel centred on the staging band's west edge
