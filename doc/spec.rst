@@ -343,6 +343,7 @@ The block fills a strip between the register file on the north edge and the scra
 - Lane order from west to east is 0, 1, 2, 3, C, 4, 5, 6, 7. Each lane sits between its register-file bank and its scratchpad bank, and lane C is in the middle because every lane exchanges check bytes with it.
 - A north band of about 22 um holds the rf port registers of each lane and carries the save data west to the W FIFO. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
 - The west block, 60.4 um wide, holds the AXI manager and its 1,258 pins on M4 and M6. The east block, 62.6 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
+- A channel of 6 um centred on the staging band's west edge is kept free of cells, so that local wiring does not take the tracks on which every bus between the west block and the lanes crosses. Without it that crossing used 78% of its tracks at global route, against the 75% that review finding R10 allows.
 - Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C (see Bank floorplan and Pins). Commands, the register port, scan, ``rst_n`` and ``clk`` are on the east edge.
 
 The first outline was 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. The scan netlist filled 58% of that core, so the frozen outline is 368 x 93.2 um (see RTL freeze), with a west block of 55 um, an east block of 68 um and bands of about 29 um. The W output buffer added after the freeze raised the west block's density from 38% to 45% and the routing across the west cut from 72% to 80%, while the east block stood at 22%, so the lanes moved east by one strap pitch of the power grid (5.4 um): the west block is now 60.4 um and the east block 62.6 um. A shift of 8 um had left one M5 and M7 strap pair in each lane's channel instead of two, and the drop pre-check then read 3.70%.
@@ -395,7 +396,7 @@ The root is the ``clk`` pin at the centre of the east edge, on M6 and 0.288 um w
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. Straps on M5 (0.216 um) and M6 (0.288 um) run every 5.4 um, M7 straps (0.544 um) every 5.4 um carry them up, and straps on M8 (every 10.8 um) and M9 (every 21.6 um) are the block's supply pins. The macros' M4 supply bars meet straps of their own on M5 every 1.08 um. With M7 every 21.6 um and narrower M5 straps the drop was 6.4%, worst at the small macros of the east end, so M7 is the dense layer. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views).
+M1 and M2 carry the cell rails. Straps on M5 (0.216 um) and M6 (0.288 um) run every 5.4 um, M7 straps (0.544 um) every 5.4 um carry them up, and straps on M8 (every 10.8 um) and M9 (every 21.6 um) are the block's supply pins. The macros' M4 supply bars meet straps of their own on M5 every 1.08 um. With M7 every 21.6 um and narrower M5 straps the drop was 6.4%, worst at the small macros of the east end, so M7 is the dense layer. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views). Sign-off's power check counts the macros' own Liberty power instead, 167 mW of 189 mW on the layout of commit 151f284, so the two figures differ by that assumption.
 
 Timing budgets
 --------------
@@ -474,4 +475,4 @@ Each WCE was planned at about 1,500 cells. ``NUM_WCE`` is set within 2 to 6 to c
      - 19,285
      - not run
 
-``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. The count is still about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
+``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). The count is still about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.

@@ -137,12 +137,39 @@ Counting the nets across the cut showed about 400 AXI port nets that should not 
 - The 1,704 port registers and W output flops in a 15 um strip at the west edge: global route failed at the strip's corner (137% of the tracks).
 - The same in a 22 um strip: the west cut fell to 72.0%, but setup at global route missed by 36.6 ps on ``axi_rdata[57]``, whose port buffer had become an HB4 taking 230 ps at SS on its routed wire, and, with the delay cells limited to HB3 and 60 ps of setup kept, by 45.8 ps on a lane-to-check-lane path, with hold at FF 3.8 ps short. Taken through detailed routing on the final RTL, that layout left 1,019 router violations, 933 of them along the strip's east edge between x = 20 and 30 um south of y = 40 um, where the R port registers piled up against the edge nearest the lanes that their data feeds.
 
-A hard edge around the port registers moves the crowding to that edge rather than removing it, so after these three attempts the release layout keeps the lanes at 63 um and no region, and the west cut stays open in ``signoff/pending`` with its figure and cause. Detailed routing of that layout is clean, so the crowding costs no router violation. A fix would hold the R port registers near their pins by timing (a tighter input budget in the flow's own SDC only, or a placement weight on those nets) rather than by a region, and it is not tried here.
+A hard edge around the port registers moved the crowding to that edge rather than removing it. The layer figures pointed elsewhere: M2, which carries local wiring, had risen most (65% to 78%), and the cut column itself was full of cells whose short wires took the tracks that the buses cross on. Commit 692809c keeps a cell-free channel of 6 um centred on the staging band's west edge, as a soft blockage, so global placement puts no cell there and the buses own the column. On the placement of 151f284:
 
-Release layout
---------------
+.. list-table::
+   :header-rows: 1
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 151f284 with an empty build folder: about 5 minutes of flow and 50 of sign-off. The command gave SIGNOFF PASS (28 passed, 6 not applicable) and renewed ``signoff.csv``. Every project check passed except the west cut (78.4%, open above).
+   * - west cut at global route
+     - M2
+     - M4
+     - M6
+     - all
+     - setup, SS
+     - hold, FF
+   * - no channel (151f284)
+     - 77.4%
+     - 70.6%
+     - 86.1%
+     - 78.4%
+     - +21.6 ps
+     - +7.5 ps
+   * - 6 um channel
+     - 64.3%
+     - 64.8%
+     - 83.8%
+     - 71.1%
+     - +9.7 ps
+     - +6.3 ps
+
+The placement's own slack read -54.3 ps with the channel, on the ``scan_en`` paths that the flow times at the clock rate before the tree holds it, and the tree's setup repair cleared it as before.
+
+Layouts signed off
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 151f284 with an empty build folder: about 5 minutes of flow and 50 of sign-off. The command gave SIGNOFF PASS (28 passed, 6 not applicable) and renewed ``signoff.csv``. Every project check passed except the west cut (78.4%), which the channel of 692809c then answered.
 
 .. list-table::
    :header-rows: 1
