@@ -3,7 +3,7 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The figures below come from the layout of commit 3fef1cc, built with the flow of that commit and handed over by ``make views`` (see the hand-off run record). They will be renewed at release. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from the layout of commit 692809c, built by ``make signoff`` in a fresh clone with an empty build folder and handed over by ``make views`` (see the hand-off run record). The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -69,7 +69,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-Port budgets count from the mean clock arrival at the block's registers, midway between the early and the late arrival, as sign-off counts them. The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 4,813 registers that capture from an input or launch to an output, in functional mode.
+Port budgets count from the mean clock arrival at the block's registers, midway between the early and the late arrival, as sign-off counts them. The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on the flow's extraction.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -81,23 +81,23 @@ Port budgets count from the mean clock arrival at the block's registers, midway 
      - maximum
      - skew
    * - SS
-     - 286.7
-     - 266.9
-     - 295.3
-     - 326.7
-     - 59.9
+     - 382.5
+     - 365.3
+     - 381.9
+     - 407.2
+     - 41.9
    * - TT
-     - 210.8
-     - 196.0
-     - 217.5
-     - 247.3
-     - 51.2
+     - 287.8
+     - 275.9
+     - 287.1
+     - 303.5
+     - 27.6
    * - FF
-     - 168.4
-     - 156.4
-     - 173.7
-     - 202.3
-     - 45.9
+     - 233.4
+     - 223.2
+     - 232.6
+     - 246.3
+     - 23.0
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -125,7 +125,7 @@ Every input and output has a maximum delay outside the block and a minimum of 0,
      - 2,000
      - 0
 
-A minimum delay of 0 means that a partner's output must not change before the block's mean clock arrival at the same edge, and that the block's outputs may change as early as their clock-to-output after that arrival. The block keeps hold at its port registers with that assumption and a 10 ps uncertainty. The least input hold slack in functional mode is 7.2 ps at FF (9.9 ps at SS), so a partner whose data changes that much earlier than the mean arrival breaks hold inside the block.
+A minimum delay of 0 means that a partner's output must not change before the block's mean clock arrival at the same edge, and that the block's outputs may change as early as their clock-to-output after that arrival. The block keeps hold at its port registers with that assumption and a 10 ps uncertainty. The least input hold slack in functional mode is 9.5 ps at FF (27.6 ps at SS), so a partner whose data changes that much earlier than the mean arrival breaks hold inside the block.
 
 The hand-off SDC of each mode and corner is self-contained. It is written from the final netlist and SPEF with the project SDC read as sign-off reads it, and each port delay that counts from the register nearest the mean is given as a plain delay against ``clk``, with that register's late arrival added on maximum delays and its early arrival on minimum delays. Its first lines name the register and its arrivals. It sets propagated clocks and reads in any timer with the netlist, SPEF and Liberty alone. In a fresh session it gives the project SDC's port-path slack to 0.005 ps at every mode and corner. Because the figures are resolved at one corner, the SDC of each corner is read with that corner's libraries only.
 
@@ -181,19 +181,19 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 97.1 mW
+     - 103.3 mW
    * - macros, at the specification's figures
-     - 48.9 mW, estimate
+     - 48.7 mW, estimate
    * - total
-     - 146.0 mW, estimate
+     - 152.0 mW, estimate
    * - current on each of VDD and VSS
-     - 208.6 mA, estimate
+     - 217.1 mA, estimate
    * - worst static drop, VDD
-     - 10.7 mV, 1.53%, estimate
+     - 13.1 mV, 1.87%, estimate
    * - worst static drop, VSS
-     - 11.4 mV, 1.63%, estimate
+     - 13.3 mV, 1.90%, estimate
 
-The drop is computed with a source every 10 um along each M9 strap. Sign-off, with its own activity from the workload run and its own sources, read 189.0 mW and 2.14%. The block's drop adds to the top's, so the top must keep its own share of the 3% per rail below 3% less the block's.
+The drop is computed with a source every 10 um along each M9 strap. Sign-off, with its own activity from the workload run, the macros' Liberty power and its own sources, read 189 mW and 2.15% on this layout. The block's drop adds to the top's, so the top must keep its own share of the 3% per rail below 3% less the block's.
 
 Reset
 -----
@@ -228,16 +228,16 @@ Reset
      - not defined
      - low
 
-The AXI4 valids follow ``rst_n`` itself, which is the wording of the interface note on main. The netlist of the layout handed over here predates that change, and its AXI4 valids follow the three-edge entry like every other output. The partners, being in reset, ignore outputs that are not defined. In the first cycle after the internal reset ends every ready output may be high and every port accepts a transfer.
+The AXI4 valids follow ``rst_n`` itself, as the interface note states. The partners, being in reset, ignore outputs that are not defined. In the first cycle after the internal reset ends every ready output may be high and every port accepts a transfer.
 
 Scan
 ----
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location, with 17,601 scan flops in all. Chains 0 to 8 and 10 to 15 hold 1,100 flops and chain 9 holds 1,101. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 18,081 scan flops in all. Chain 0 holds 1,131 flops and the others 1,130. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
 
-The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 9 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
+The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 0 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise, so shift paths are bound by hold alone. The shift SDC of the layout handed over still holds ``scan_en`` high by case analysis, so its shift Liberty views have no ``scan_en`` arcs, while ``scan_in`` has setup and hold arcs in both modes. The shift SDC on main leaves ``scan_en`` free, and with it the views get setup and hold arcs on ``scan_en`` as well. The open timer passes no clock edge through a clock gate whose test enable is held at 1, so until that change the open timer's shift reports leave the 11,643 registers behind clock gates unclocked. The router's shift reports time them.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 8.1 ps at FF on the views.
 
 Software
 --------

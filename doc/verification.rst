@@ -84,7 +84,7 @@ The two-port model now reports a write on a ``wclk`` edge at which ``rclk`` is n
 
 **Lane 0's reset register stuck low** (``g_lane[0].u_lane.rst``). That register resets only ``s1_load`` and ``s2_load``, the load enables of the lane's S1 registers (``s1_data``, ``s1_syndrome``) and of its S2 register (``w_beat_data``). They follow the staging control's ``sv_ren`` one and two edges later. Take ``rst_n`` first sampled low at edge 0. The units' ``rst`` is high from edge 2, so at edge 3 the staging control clears ``sv_ren`` and its valid chain (``s0_valid``, ``s1_valid``, ``w_beat_valid``), and the lane clears both load flags. With the mutant, ``s1_load`` takes the last ``sv_ren`` at edge 3, which may be high, and ``s2_load`` takes it at edge 4. From edge 5 on both flags are low, and after that they follow ``sv_ren`` exactly as without the mutant, because ``sv_ren`` has a reset of its own.
 
-The mutant therefore adds at most one load of the S1 registers and one of ``w_beat_data``, inside the reset. None of these registers has a reset. They reach the outside only through the AXI manager's W FIFO, which takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports can catch it in a zero-delay simulation. Sign-off's prover could not settle it, because the RTL now holds a memory cell (``$mem_v2``) that the prover cannot model.
+The mutant therefore adds at most one load of the S1 registers and one of ``w_beat_data``, inside the reset. None of these registers has a reset. They reach the outside only through the AXI manager's W FIFO, which takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
 
 Faults
 ------
@@ -94,7 +94,7 @@ Two faults planted in the RTL must fail the bench (``[[fault]]`` entries ``wvali
 - ``test=reset`` failed with ``axi_awvalid, axi_wvalid, axi_arvalid are 010, 1 edges after rst_n was first sampled low``;
 - ``test=ecc`` failed with ``AW at 0000002394c0 outside every record being saved``, the header of the wave whose state entry was uncorrectable.
 
-The other five entries ended in errors in that run, because their clean command failed too: four need the placed layout, which this build folder does not hold, and ``make check-reset`` fails on the RTL since the AXI valids change (``axi_wlast`` unknown from cycle 4, with the macro models before and after this work alike).
+The other five entries ended in errors in that run, because their clean command failed too: four need the placed layout, which that build folder did not hold, and ``make check-reset`` failed on the RTL of that time, whose ``axi_wlast`` was unknown from cycle 4 after reset. Commit 912bac2 gave the W output buffer's last flags a reset, and in the sign-off of commit 151f284 from an empty build folder all nine fault entries passed.
 
 Known gaps
 ----------
