@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The west cut carries about 1,220 wires, 83% of the bands' capacity.
      - medium
      - Through parts of R and W also on M6 over the macro band, ``axi_wstrb`` and ``axi_wlast`` made in the west block.
-     - west cut at global route: 71.1% of capacity, M6 alone 84% (``runs/routing.rst``)
+     - west cut at global route: 71.1% of capacity, M6 alone 84% (``runs/routing.rst``); 71.1% again on the layout of 692809c with the west channel, after the W output buffer had raised it to 78.4% (``runs/closure.rst``)
    * - R11
      - With 32-beat read bursts the restore buffer sustains full rate only to about 90 cycles of fabric latency.
      - low

@@ -4,29 +4,30 @@ Rockfish-PCE is the preemption context checkpoint engine of one GPU compute unit
 
 ![Routed layout](runs/rockfish_pce_route.png)
 
-The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lanes 4 to 7, and the engine control with the four small macros. The register file abuts the north edge and the scratchpad the south edge.
+The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lanes 4 to 7, and the engine control with the four small macros. The register file abuts the north edge and the scratchpad the south edge, and `clk` enters at the middle of the east edge.
 
 ## Targets and results
 
-The layout of the flow at commit 3fef1cc gave **SIGNOFF PASS** in the sign-off command's full run, and every project check passed on it. `make signoff` from a fresh clone of commit e49bf0b with an empty build folder rebuilt that layout figure for figure, signed it off again and recorded `runs/signoff.csv` (`runs/signoff.rst`). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+The layout of commit 151f284, rebuilt by `make signoff` from a fresh clone with an empty build folder, gave **SIGNOFF PASS** on the locked outline (368 x 93.2 um), and `runs/signoff.csv` holds its figures (`runs/signoff.rst`, `runs/closure.rst`). Every project check passed on it except the west cut, the project's own congestion guard, which stands open in `signoff/pending`. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +20.6 ps (estimate), 78,602 endpoints timed | 3fef1cc, sign-off `slack` | met |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +3.8 ps at FF | 3fef1cc, sign-off `slack` | met |
-| scan shift at 100 MHz, full scan, clock gating | 10 ns | 16 chains of 1,100 to 1,101 flops shift correctly; ICG clock gates with `scan_en` on SE | 3fef1cc, sign-off `slack`, `make check-scan` | met |
-| port budgets, port-register window | 375, 515 and 470 ps; 47 ps | constraints pass; port registers within 41.5 ps of the mean | 3fef1cc, sign-off `sdc`, `clocks` | met |
-| full-CU save time | 3,150 cycles | 3,133 | 3fef1cc, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | 3fef1cc, bench `test=workload` | met |
-| starting utilization | 46% | 46.0% of the scan netlist and macros; 51.6% with taps, tree, repair and hold cells | 3fef1cc, floorplan check, sign-off `placement` | met |
-| frozen outline | | 368 x 93.2 um, 34,297.6 um2 | 593f1e0 | frozen with the RTL at ecae174 |
-| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 3fef1cc, sign-off `routing`, `drc`, `lvs` | met |
-| static IR drop | 3% per rail | 2.14% at 189.0 mW, 167 mW of it in the macros (estimate) | 3fef1cc, sign-off `ir`, `power` | met |
-| SLVT share | 25% of cells | 3.9% | 3fef1cc, Vt-mix check | met |
-| cell count | about 48,000 | 51,883 synthesized with `NUM_WCE` 2; 75,731 placed with taps, tree, repair and hold cells | 3fef1cc, sign-off `size`, `placement` | about 4,000 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | 3fef1cc, `runs/signoff.rst` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +22.7 ps (estimate), 98,689 endpoints timed | 151f284, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +7.4 ps at FF, +15.9 ps at SS | 151f284, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +7.12 ns, hold +7.4 ps; 16 chains of 1,130 to 1,131 flops shift correctly | 151f284, sign-off `slack`, `make check-scan` | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 24.6 ps of the mean | 151f284, sign-off `sdc`, `clocks` | met |
+| full-CU save time | 3,150 cycles | 3,133 | 151f284, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | 151f284, bench `test=workload` | met |
+| starting utilization | 46% | 46.7% of the scan netlist and macros; 51.0% with taps, tree, repair and hold cells | 151f284, floorplan check, sign-off `placement` | met (within the check's 1 point) |
+| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2 | 151f284, sign-off `goals` | met, frozen with the RTL |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 151f284, sign-off `routing`, `drc`, `lvs` | met |
+| static IR drop | 3% per rail | 2.15% at 189.1 mW, 167.3 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 151f284, sign-off `ir`, `power` | met |
+| SLVT share | 25% of cells | 6.6% of 69,495 | 151f284, Vt-mix check | met |
+| cell count | about 48,000 | 52,290 synthesized with `NUM_WCE` 2; 69,495 placed with taps, tree, repair and hold cells | 151f284, sign-off `size`, `placement` | about 4,300 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| west cut at global route (review finding R10) | 75% of the tracks | 78.4% | 151f284, `make check-west-cut` | open, `runs/closure.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 151f284, `runs/signoff.rst` | met |
 
-The design is one flat level, so flat timing across a hierarchy does not apply. The hold margin is thin (3.8 ps at FF), and the setup margin rests on the W port clock gate split into four copies (`runs/clock_tree.rst`).
+The design is one flat level, so flat timing across a hierarchy does not apply. Open: the west cut (78.4% of the tracks at the first staging macro, after the W output buffer added after the RTL freeze grew the west block; three attempts to hold the AXI port logic west failed or moved the crowding, and detailed routing is clean), the surviving control mutant (lane 0's reset register, unobservable at the ports, `doc/verification.rst`), and the untested cases that `doc/verification.rst` lists.
 
 ## Building
 
@@ -34,20 +35,29 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, scan and Vt-mix checks |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
-| `make signoff` | the whole flow to GDS, the sign-off command and every project check |
+| `make signoff` | the whole flow to GDS, the sign-off command and every project check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views of the final layout in `build/views` (below) |
+| `make bench-sim` | every bench run in the team's simulator |
 | `make image` | the placed picture in `runs/` |
-| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the pin order, Liberty at SS, TT and FF, the final netlist, its SPEF and the SDC of each mode |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes.
 
+## Hand-off views
+
+`make views`, after `make signoff`, writes into `build/views`: the GDS, the scan-inserted final netlist, its SPEF, the abstract LEF with the pin table's pins, Liberty at SS, TT and FF for functional mode and for scan shift, the scan chain definition, and a self-contained SDC for each mode and corner. Its `reports/` folder holds the extracted timing of each mode and corner, the static drop per rail and the power, and the checks of the LEF against the final DEF and the pin table and of the SDC in a fresh session. Figures that rest on the SRAM macros' typical-only views are estimates, and each report says so in its first lines. `doc/integration.rst` is written for the top-level team, and `runs/handoff.rst` holds the checksums of the views of the release.
+
+## Releases
+
+RELEASES
+
 ## Documents
 
-- `doc/spec.rst`: the design specification, with its floorplan, clocking and budgets
-- `doc/interface.rst`: ports, encodings, register map and where requests meet
-- `doc/integration.rst`: integration notes
-- `doc/design_review.rst`: the review of the plan and the runs that cover each finding
+- `doc/spec.rst`: the design specification, with its floorplan, banks, pins, clocking and budgets
+- `doc/interface.rst`: ports, encodings, register map, reset and where requests meet
+- `doc/integration.rst`: integration notes for the top level
+- `doc/design_review.rst`: the reviews of the plan and of the first signed-off layout, and the runs that cover each finding
 - `doc/verification.rst`: what the bench, coverage, mutants and the project's checks measured, and what stays untested
 - `tb/README.rst`: the testbench, its runs and its checks
 - `runs/`: the run table and the record of each run that decided something
