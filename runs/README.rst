@@ -236,3 +236,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,838 (51.0%)
      - ``closure.rst``, ``signoff.rst``, ``handoff.rst``
+   * - west channel, from an empty build folder
+     - 692809c (record 7696956)
+     - sign-off, passed, every project check passed
+     - +35.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 16,919 (51.3%)
+     - ``closure.rst``, ``signoff.rst``, ``handoff.rst``

@@ -12,17 +12,16 @@ Commit a5b436f replaced the port register with a two-entry W output buffer that 
 
 On the final layout the W head pointer's fan-out into the 2:1 data muxes became the worst path (+0.5 ps at SS in the flow, ``w_head_ptr[6]`` to ``axi_wdata[399]``), so commit 912bac2 gave the head pointer one copy per 32 bits instead of per 64, and ``axi_wready`` now reaches 19 flops. The bench gave ``save_cycles`` 3,133 and ``restore_latency_cycles`` 6 before and after every one of these changes, and equivalence of the placed netlist against the RTL passed on each.
 
-The flow's final report lists the setup slack of every clock-gate enable that a write ready reaches (``build/flow/6_final.gates.txt``). On the release layout:
+The flow's final report lists the setup slack of every clock-gate enable that a write ready reaches (``build/flow/6_final.gates.txt``). On the layout of commit 692809c:
 
 .. code-block:: text
 
    gate                                             ready_inputs             ss_setup_slack_ps
-   g_lane[0].u_lane.u_e4_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 69.7
-   g_lane[1].u_lane.u_e4_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 71.4
-   g_lane[1].u_lane.u_half_gate.u_icg               rf_wreq_ready,sp_wreq_ready 92.8
-   g_lane[7].u_lane.u_e4_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 94.4
+   g_lane[7].u_lane.u_e5_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 113.3
+   g_lane[0].u_lane.u_e5_gate.u_icg                 rf_wreq_ready,sp_wreq_ready 116.6
+   u_axi.g_w_out[1].u_gate.u_icg                    -                        111.3
 
-The report lists 44 gates: the E3 to E6 gates of every lane (stage, half, E4, E5 and the rf and sp write gates), the staging control's stage gate and the three gates of the W output buffer. The four above are the worst. The W output buffer's gates, which take registered state only, have 259 to 294 ps.
+The report lists 44 gates: the E3 to E6 gates of every lane (stage, half, E4, E5 and the rf and sp write gates), the staging control's stage gate and the three gates of the W output buffer, which take registered state only. The worst lane gate has 113.3 ps, and on the layout of 151f284 it had 69.7 ps.
 
 Hold at its cause
 -----------------
@@ -59,14 +58,20 @@ The layout of 3fef1cc carried 10,987 hold cells among 78,923 placed cells (fill 
      - 2,243
      - 4,419
      - 74,493
-   * - release layout (151f284), final
+   * - layout of 151f284, final
      - 2,799
      - 249
      - 1,592
      - 4,640
      - 72,851
+   * - layout of 692809c, final
+     - 2,521
+     - 456
+     - 2,188
+     - 5,165
+     - 73,876
 
-The scan-link class fell by 96% and the total by 58%. The input-port class did not drop on the release layout, although it had fallen to 1,655 in run 2. The east-edge root raised the mean insertion from 295 to 382 ps at SS, so the 10% between early and late derates grew with it, and the capture registers of the west lanes hang from branches that arrive late. The worst case shows it, at FF on the final extraction:
+On the layout of 692809c the scan-link class fell by 92% and the total by 53%. The input-port class fell by only 12%, although it had fallen to 1,655 in run 2. The east-edge root raised the mean insertion from 295 to 382 ps at SS, so the 10% between early and late derates grew with it, and the capture registers of the west lanes hang from branches that arrive late. The worst case shows it, at FF on the final extraction of the layout of 151f284:
 
 .. code-block:: text
 
@@ -78,7 +83,7 @@ The scan-link class fell by 96% and the total by 58%. The input-port class did n
    258.9   capture clock (late), + 10.0 uncertainty, - 4.6 library hold
     24.9   slack (MET)
 
-The capture register sits 46 ps after the reference at FF, so this port needs about 50 ps of delay, more than the largest delay cell gives, and hold repair added two cells behind it. The 24.9 ps left at sign-off also show that the flow repaired against its own, more pessimistic figures at global route. The class ``other`` fell by a quarter: register-to-register paths between leaves, most of them between gated and ungated branches, and the macro inputs.
+The capture register sits 46 ps after the reference at FF, so this port needs about 50 ps of delay, more than the largest delay cell gives, and hold repair added two cells behind it. The 24.9 ps left at sign-off also show that the flow repaired against its own, more pessimistic figures at global route. The class ``other`` stayed at its size (2,157 to 2,188, and 1,592 on the layout of 151f284): register-to-register paths between leaves, most of them between gated and ungated branches, and the macro inputs, whose count moves from layout to layout with the tree.
 
 Scan enable timed
 -----------------
@@ -169,7 +174,7 @@ The placement's own slack read -54.3 ps with the channel, on the ``scan_en`` pat
 Layouts signed off
 ------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 151f284 with an empty build folder: about 5 minutes of flow and 50 of sign-off. The command gave SIGNOFF PASS (28 passed, 6 not applicable) and renewed ``signoff.csv``. Every project check passed except the west cut (78.4%), which the channel of 692809c then answered.
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 151f284 with an empty build folder: about 5 minutes of flow and 50 of sign-off. The command gave SIGNOFF PASS (28 passed, 6 not applicable), and every project check passed except the west cut (78.4%). It ran again on a fresh clone of 692809c, with the west channel: SIGNOFF PASS, every project check passed (``make signoff`` exited 0), and the run wrote ``signoff.csv`` (commit 7696956).
 
 .. list-table::
    :header-rows: 1
@@ -177,39 +182,52 @@ Layouts signed off
    * - figure
      - 3fef1cc
      - 151f284
+     - 692809c
    * - setup slack at SS, sign-off
      - +20.6 ps
      - +22.7 ps
+     - +35.7 ps
    * - hold slack at FF, sign-off
      - +3.8 ps
      - +7.4 ps
+     - +6.9 ps
    * - port-register skew, sign-off
      - 41.5 ps
      - 24.6 ps
+     - 25.4 ps
    * - clock slew at TT
      - 26.1 ps
      - 35.2 ps
+     - 29.9 ps
    * - mean insertion at SS, skew check
      - 292.7 ps
      - 382.4 ps
+     - 385.3 ps
    * - hold cells
      - 10,987
      - 4,640
+     - 5,165
    * - placed cells, sign-off
      - 75,731
      - 69,495
+     - 70,520
    * - synthesized cells
      - 51,883
+     - 52,290
      - 52,290
    * - static drop, sign-off
      - 2.14%
      - 2.15%
+     - 2.15%
    * - west cut at global route
      - 71.7%
      - 78.4%
+     - 71.1%
    * - save cycles, restore latency
+     - 3,133, 6
      - 3,133, 6
      - 3,133, 6
    * - mutants, all and control
      - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20

@@ -318,3 +318,16 @@ Sign-off on the locked outline
    SIGNOFF PASS rockfish_pce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 Setup slack is +22.7 ps at SS, hold +7.4 ps at FF, port-register skew 24.6 ps, clock slew 35.2 ps at TT, static drop 2.15% at 189.1 mW (167.3 mW of it the macros' Liberty power, an estimate), and 69,495 cells are placed. Every project check after it passed but the west cut, which read 78.4% against its 75% ceiling and stands in ``signoff/pending`` (``closure.rst``), so ``make signoff`` exited non-zero. The floorplan, pin, Vt-mix (SLVT 6.6% of 69,495 cells), skew, drop (1.79%), scan shift and reset checks passed.
+
+The west channel of commit 692809c then answered the west cut. ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of that commit with an empty build folder, about 5 minutes of flow and 57 of sign-off, and exited 0:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed, 1227 s
+   PASS  sdc          20 of 20 items passed, 3447 s
+   PASS  faults       9 of 9 items passed, 117 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rockfish_pce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Setup slack is +35.7 ps at SS, hold +6.9 ps at FF, port-register skew 25.4 ps, clock slew 29.9 ps at TT, static drop 2.15% at 189.4 mW (167.2 mW of it the macros' Liberty power, an estimate), and 70,520 cells are placed. Every project check passed: floorplan (46.7% of the scan netlist and macros), pins, Vt mix (SLVT 5.5% of 70,520 cells), port-register skew (20.9 ps at SS), west cut (71.1%), drop pre-check (1.90%), scan shift through all 16 chains, and the reset check on the RTL and the final netlist. The figures went into ``runs/signoff.csv`` in commit 7696956.

@@ -8,26 +8,26 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-The layout of commit 151f284, rebuilt by `make signoff` from a fresh clone with an empty build folder, gave **SIGNOFF PASS** on the locked outline (368 x 93.2 um), and `runs/signoff.csv` holds its figures (`runs/signoff.rst`, `runs/closure.rst`). Every project check passed on it except the west cut, the project's own congestion guard, which stands open in `signoff/pending`. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+The layout of commit 692809c, rebuilt by `make signoff` from a fresh clone with an empty build folder, gave **SIGNOFF PASS** on the locked outline (368 x 93.2 um), every project check passed on it, and the run recorded `runs/signoff.csv` in commit 7696956 (`runs/signoff.rst`, `runs/closure.rst`). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +22.7 ps (estimate), 98,689 endpoints timed | 151f284, sign-off `slack` | met |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +7.4 ps at FF, +15.9 ps at SS | 151f284, sign-off `slack` | met |
-| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +7.12 ns, hold +7.4 ps; 16 chains of 1,130 to 1,131 flops shift correctly | 151f284, sign-off `slack`, `make check-scan` | met |
-| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 24.6 ps of the mean | 151f284, sign-off `sdc`, `clocks` | met |
-| full-CU save time | 3,150 cycles | 3,133 | 151f284, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | 151f284, bench `test=workload` | met |
-| starting utilization | 46% | 46.7% of the scan netlist and macros; 51.0% with taps, tree, repair and hold cells | 151f284, floorplan check, sign-off `placement` | met (within the check's 1 point) |
-| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2 | 151f284, sign-off `goals` | met, frozen with the RTL |
-| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 151f284, sign-off `routing`, `drc`, `lvs` | met |
-| static IR drop | 3% per rail | 2.15% at 189.1 mW, 167.3 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 151f284, sign-off `ir`, `power` | met |
-| SLVT share | 25% of cells | 6.6% of 69,495 | 151f284, Vt-mix check | met |
-| cell count | about 48,000 | 52,290 synthesized with `NUM_WCE` 2; 69,495 placed with taps, tree, repair and hold cells | 151f284, sign-off `size`, `placement` | about 4,300 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
-| west cut at global route (review finding R10) | 75% of the tracks | 78.4% | 151f284, `make check-west-cut` | open, `runs/closure.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 151f284, `runs/signoff.rst` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +35.7 ps (estimate), 98,689 endpoints timed | 692809c, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +6.9 ps at FF, +22.2 ps at SS | 692809c, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +7.1 ns, hold +6.9 ps; 16 chains of 1,130 to 1,131 flops shift correctly | 692809c, sign-off `slack`, `make check-scan` | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 25.4 ps of the mean | 692809c, sign-off `sdc`, `clocks` | met |
+| full-CU save time | 3,150 cycles | 3,133 | 692809c, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | 692809c, bench `test=workload` | met |
+| starting utilization | 46% | 46.7% of the scan netlist and macros; 51.3% with taps, tree, repair and hold cells | 692809c, floorplan check, sign-off `placement` | met (within the check's 1 point) |
+| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2 | 692809c, sign-off `goals` | met, frozen with the RTL |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 692809c, sign-off `routing`, `drc`, `lvs` | met |
+| static IR drop | 3% per rail | 2.15% at 189.4 mW, 167.2 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 692809c, sign-off `ir`, `power` | met |
+| SLVT share | 25% of cells | 5.5% of 70,520 | 692809c, Vt-mix check | met |
+| cell count | about 48,000 | 52,290 synthesized with `NUM_WCE` 2; 70,520 placed with taps, tree, repair and 5,165 hold cells | 692809c, sign-off `size`, `placement` | about 4,300 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| west cut at global route (review finding R10) | 75% of the tracks | 71.1% | 692809c, `make check-west-cut` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 692809c, `runs/signoff.rst` | met |
 
-The design is one flat level, so flat timing across a hierarchy does not apply. Open: the west cut (78.4% of the tracks at the first staging macro, after the W output buffer added after the RTL freeze grew the west block; three attempts to hold the AXI port logic west failed or moved the crowding, and detailed routing is clean), the surviving control mutant (lane 0's reset register, unobservable at the ports, `doc/verification.rst`), and the untested cases that `doc/verification.rst` lists.
+The design is one flat level, so flat timing across a hierarchy does not apply. Still open: the surviving control mutant (lane 0's reset register, which no port can observe, `doc/verification.rst`), the untested cases that `doc/verification.rst` lists (counter saturation among them), and the input-port hold cells, which fell by only 12% because the east-edge clock root put the west lanes' capture registers up to 46 ps after the reference register at FF (`runs/closure.rst`).
 
 ## Building
 
