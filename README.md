@@ -50,7 +50,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 ## Releases
 
-RELEASES
+Release 1.0 is being built from commit 7696956 (the layout of 692809c and its sign-off record). Its `make signoff` run from a fresh clone passed with every project check, and `make views` built every view; the release run of the sign-off command is recorded in `runs/signoff.rst` when it ends.
 
 ## Documents
 
