@@ -331,3 +331,18 @@ The west channel of commit 692809c then answered the west cut. ``make signoff SI
    SIGNOFF PASS rockfish_pce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 Setup slack is +35.7 ps at SS, hold +6.9 ps at FF, port-register skew 25.4 ps, clock slew 29.9 ps at TT, static drop 2.15% at 189.4 mW (167.2 mW of it the macros' Liberty power, an estimate), and 70,520 cells are placed. Every project check passed: floorplan (46.7% of the scan netlist and macros), pins, Vt mix (SLVT 5.5% of 70,520 cells), port-register skew (20.9 ps at SS), west cut (71.1%), drop pre-check (1.90%), scan shift through all 16 chains, and the reset check on the RTL and the final netlist. The figures went into ``runs/signoff.csv`` in commit 7696956.
+
+Release 1.0
+-----------
+
+The record was committed in the same clone (commit 7696956), and ``signoff run signoff/rockfish_pce.toml --release`` then ran there on that clean checkout, 52 minutes with 8 cores. The sign-off command will not take ``--release`` and ``--record`` in one run, so they are two runs. Nothing was open:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 408 s
+   PASS  clocks       10 of 10 items passed, 3037 s
+   PASS  faults       9 of 9 items passed, 96 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``make views -j 4`` built every hand-off view from the same final database (``handoff.rst``).

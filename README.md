@@ -50,7 +50,11 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 ## Releases
 
-Release 1.0 is being built from commit 7696956 (the layout of 692809c and its sign-off record). Its `make signoff` run from a fresh clone passed with every project check, and `make views` built every view; the release run of the sign-off command is recorded in `runs/signoff.rst` when it ends.
+| release | commit | how it was built | result |
+|---|---|---|---|
+| 1.0 | 7696956 (the layout of 692809c and its sign-off record) | fresh clone, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, and `make views` | SIGNOFF PASS with every project check passing; the release run passed (29 checks, the record compared on 16 figures); every view built (`runs/handoff.rst`) |
+
+Open at 1.0: the surviving control mutant, the untested cases of `doc/verification.rst`, and input-port hold cells that fell by only 12% (`runs/closure.rst`).
 
 ## Documents
 
