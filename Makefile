@@ -60,18 +60,18 @@ $(PIN_TABLE): scripts/pin_table.py scripts/check_floorplan.py flow/settings.tcl 
 
 # FLOORPLAN
 $(BUILD)/floorplan.stamp: $(BUILD)/synth/$(DESIGN).v $(PIN_TABLE) FORCE
-	$(call stamp,$< $(PIN_TABLE) $(FUNC_SDC) $(TCL_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
+	$(call stamp,$< $(PIN_TABLE) $(FLOW_SDC) $(FUNC_SDC) $(TCL_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
-	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) PIN_TABLE=$(PIN_TABLE) \
+	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) PIN_TABLE=$(PIN_TABLE) \
 	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
 
 # PLACEMENT
 $(BUILD)/place.stamp: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_COMMON) flow/place.tcl flow/scan_stitch.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_COMMON) flow/place.tcl flow/scan_stitch.tcl,)
 
 $(BUILD)/2_place.odb: $(BUILD)/place.stamp
-	IN_DB=$(BUILD)/1_floorplan.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/1_floorplan.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/place.tcl,$(BUILD)/2_place.log)
 	cat $(BUILD)/2_place.slack.txt
 
@@ -83,46 +83,46 @@ runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
 TCL_BACK_END = flow/corners.tcl flow/settings.tcl flow/checks.tcl flow/corner_report.tcl
 
 $(BUILD)/cts.stamp: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/cts.tcl flow/scan_restitch.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/cts.tcl flow/scan_restitch.tcl,)
 
 $(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
-	IN_DB=$(BUILD)/2_place.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/2_place.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/cts.tcl,$(BUILD)/3_cts.log)
 	cat $(BUILD)/3_cts.slack.txt
 
 # GLOBAL ROUTE
 $(BUILD)/groute.stamp: $(BUILD)/3_cts.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/groute.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/groute.tcl,)
 
 $(BUILD)/4_groute.odb: $(BUILD)/groute.stamp
-	IN_DB=$(BUILD)/3_cts.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/3_cts.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/groute.tcl,$(BUILD)/4_groute.log)
 	cat $(BUILD)/4_groute.slack.txt
 
 # DETAILED ROUTE
 $(BUILD)/route.stamp: $(BUILD)/4_groute.odb FORCE
-	$(call stamp,$< $(TCL_BACK_END) flow/droute.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/droute.tcl,)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
-	IN_DB=$(BUILD)/4_groute.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/4_groute.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/droute.tcl,$(BUILD)/5_route.log)
 
 # ECO
 # Repairs what the extracted wires still miss, on the routed database.
 $(BUILD)/eco.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/eco.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/eco.tcl,)
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
-	IN_DB=$(BUILD)/5_route.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/5_route.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_eco.log)
 	cat $(BUILD)/5_eco.txt
 
 # FINAL DATABASE
 $(BUILD)/finish.stamp: $(BUILD)/5_eco.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(TCL_BACK_END) flow/finish.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
-	IN_DB=$(BUILD)/5_eco.odb SDC=$(FUNC_SDC) SCAN_EN_FREE=1 OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/5_eco.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_final.log)
 	cat $(BUILD)/6_final.slack.txt
 
@@ -186,6 +186,11 @@ report-hold-cells: $(BUILD)/6_final.odb
 	$(call run_pnr,scripts/count_hold_cells.tcl,$(BUILD)/6_final.hold_cells.log)
 	cat $(BUILD)/6_final.hold_cells.txt
 
+# The routing's DRC report after the ECO stage. It names no prerequisite, so that a missing report fails the
+# check instead of being rebuilt.
+check-route:
+	tclsh scripts/check_route.tcl $(BUILD)/5_eco.drc.rpt
+
 check-final: $(BUILD)/6_final.odb $(PIN_TABLE)
 	python3 scripts/check_vt_mix.py --def $(BUILD)/6_final.def
 	python3 scripts/check_pins.py --def $(BUILD)/6_final.def --table $(PIN_TABLE)
@@ -195,7 +200,7 @@ check-ir: $(BUILD)/6_final.odb
 	$(call run_pnr,scripts/check_ir_drop.tcl,$(BUILD)/6_final.ir.log)
 	cat $(BUILD)/6_final.ir.txt
 
-.PHONY: check-skew check-west-cut check-final check-ir report-hold-cells
+.PHONY: check-skew check-west-cut check-route check-final check-ir report-hold-cells
 
 # SCAN SHIFT AND RESET
 # Each check writes its bench and source list into its folder, the simulator runs it, and the check judges the log.
@@ -242,7 +247,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png build/views/$(DESIGN).lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory check check-final check-skew check-west-cut check-ir report-hold-cells \
+	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
 		check-scan check-reset check-reset-netlist \
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status

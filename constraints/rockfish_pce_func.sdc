@@ -5,11 +5,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 
 # MODE
-# Functional mode holds scan_en low. The flow sets SCAN_EN_FREE to leave it free, so that repair also sees the shift paths.
-if {![info exists ::env(SCAN_EN_FREE)]} {
-    # scan_en is held low in functional operation, which turns every scan flop and clock gate into its capture form
-    set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is held low in functional operation, which turns every scan flop and clock gate into its capture form
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -19,6 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 # The staging, relocation and state macros ship a typical view only, so they get 10% either way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
+# Their setup and hold requirements are typical too. The timer takes a check's late factor for setup and its early
+# factor for hold, so both are 1.10: each requirement grows by 10%.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
 
 # DRIVERS AND LOADS
 set rf_sp_inputs [get_ports {rf_* sp_*} -filter "direction == input"]

@@ -16,6 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 # The staging, relocation and state macros ship a typical view only, so they get 10% either way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
+# Their setup and hold requirements are typical too. The timer takes a check's late factor for setup and its early
+# factor for hold, so both are 1.10: each requirement grows by 10%.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeram_32x46}]
 
 # DRIVERS AND LOADS
 set inputs [all_inputs -no_clocks]

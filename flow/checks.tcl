@@ -75,3 +75,27 @@ proc check_constraints {} {
     }
     puts "constraints: every endpoint constrained"
 }
+
+# Violations in a DRC report that detailed_route wrote with -output_drc. A report that is missing or holds a
+# line that is neither a violation record nor one of its fields stops the flow: no report is never no violations.
+proc route_violations {path} {
+    if {![file exists $path]} {
+        error "detailed route: DRC report $path is missing"
+    }
+    if {[catch {open $path} file]} {
+        error "detailed route: DRC report $path cannot be read: $file"
+    }
+    set count 0
+    set line_number 0
+    while {[gets $file line] >= 0} {
+        incr line_number
+        if {[regexp {^\s*violation type:} $line]} {
+            incr count
+        } elseif {![regexp {^\s*$|^\s*(srcs|bbox|comment)\s*[:=]|^\s+\S} $line]} {
+            close $file
+            error "detailed route: DRC report $path line $line_number cannot be read: $line"
+        }
+    }
+    close $file
+    return $count
+}

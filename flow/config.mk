@@ -17,3 +17,5 @@ NUM_WCE =
 THREADS = 8
 FUNC_SDC = constraints/$(DESIGN)_func.sdc
 SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
+# The layout flow repairs functional mode and scan shift in one session, from a constraint file of its own.
+FLOW_SDC = constraints/$(DESIGN)_flow.sdc

@@ -19,13 +19,8 @@ check_antennas -report_file $out/5_route.antenna.rpt
 
 # REPORTS
 # Timing on the routed wires is left to the final stage, which extracts them.
-set block [ord::get_db_block]
-set markers 0
-if {[file exists $out/5_route.drc.rpt]} {
-    set file [open $out/5_route.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-}
+# The ECO stage routes again and must end with none; here a missing or unreadable report stops the flow.
+set markers [route_violations $out/5_route.drc.rpt]
 puts "detailed route: $markers violations left"
 
 write_db $out/5_route.odb

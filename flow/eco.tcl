@@ -131,6 +131,7 @@ if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
     check_placement -verbose
     detailed_route -output_drc $out/5_eco.drc.rpt \
         -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    set route_misses [route_violations $out/5_eco.drc.rpt]
     check_macros
     check_supplies
     write_db $out/5_eco.odb
@@ -148,6 +149,13 @@ if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
 } else {
     # The routed database goes on as it is, since extraction may have dropped the router's patches here.
     file copy -force $::env(IN_DB) $out/5_eco.odb
+    set route_misses [route_violations $out/5_route.drc.rpt]
+    file copy -force $out/5_route.drc.rpt $out/5_eco.drc.rpt
 }
 puts $eco_report "after: $setup_misses setup endpoints failing, $hold_misses hold endpoints under $hold_margin ps, $limit_misses slew or load misses, $port_misses ports without a buffer"
+puts $eco_report "routing: $route_misses DRC violations left"
 close $eco_report
+# No routing violation goes on to the final stage.
+if {$route_misses > 0} {
+    error "ECO: $route_misses DRC violations left in the routing, see $out/5_eco.drc.rpt"
+}

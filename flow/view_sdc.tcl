@@ -6,12 +6,10 @@ source $::env(FLOW_DIR)/view_ports.tcl
 
 # FINAL NETLIST
 # The parasitics go in ahead of the SDC, as sign-off reads them, because the SDC picks the register that the
-# port budgets count from on the timed tree. The flow's own stages leave scan_en free; here each mode holds it as
-# its SDC says.
+# port budgets count from on the timed tree. Each mode reads its own sign-off SDC.
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_spef $::env(SPEF)
-unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

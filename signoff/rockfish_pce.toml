@@ -84,6 +84,13 @@ says = "check_lef: FAIL"
 needs = ["build/views/rockfish_pce.lef", "build/flow/6_final.def"]
 
 [[fault]]
+name = "route_report_missing"
+build = "rm build/flow/5_eco.drc.rpt"
+command = "make check-route"
+says = "DRC report build/flow/5_eco.drc.rpt is missing"
+needs = ["build/flow/5_eco.drc.rpt"]
+
+[[fault]]
 name = "event_valid_without_reset"
 patch = "tests/cases/faults/event_valid_without_reset.patch"
 command = "make check-reset"
