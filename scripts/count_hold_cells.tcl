@@ -1,7 +1,9 @@
 # HOLD CELLS BY CLASS
 # A hold cell is one that hold repair or the ECO stage inserted (instance names hold* and eco_hold*). Each chain
 # of them is followed forward to the pins it feeds and back to its source: a chain that ends on a scan input is a
-# scan link, one that starts at an input port or its port buffer is an input port, and the rest are other paths.
+# scan link, one that ends on macro pins only is a macro input, one that starts at an input port or its port
+# buffer is an input port, and the rest are other paths. The port buffers that the clock-tree stage made delay
+# cells (HB*) for hold are a class of their own: they are not inserted cells, but they are there for hold.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
@@ -68,13 +70,22 @@ proc chain_source {net} {
     return other
 }
 
-set counts [dict create input_port 0 scan_link 0 other 0]
+set counts [dict create input_port 0 scan_link 0 macro_input 0 other 0]
+set port_delay_cells 0
 set cells 0
 set hold_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$inst getName]] || [string match TAP* [$inst getName]]} continue
     incr cells
+    if {[string match HB* [$master getName]] && ![is_hold_cell $inst]} {
+        set net [input_net $inst]
+        if {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { incr port_delay_cells; break }
+            }
+        }
+    }
     if {![is_hold_cell $inst]} continue
     incr hold_cells
 
@@ -83,8 +94,14 @@ foreach inst [$block getInsts] {
     foreach load $loads {
         if {$load eq "port" || [[$load getMTerm] getName] ne "SI"} { set on_scan_input 0 }
     }
+    set on_macro [llength $loads]
+    foreach load $loads {
+        if {$load eq "port" || ![[[$load getInst] getMaster] isBlock]} { set on_macro 0 }
+    }
     if {$on_scan_input} {
         set class scan_link
+    } elseif {$on_macro} {
+        set class macro_input
     } elseif {[chain_source [input_net $inst]] eq "input_port"} {
         set class input_port
     } else {
@@ -95,8 +112,9 @@ foreach inst [$block getInsts] {
 
 set report [open $::env(REPORT) w]
 puts $report "placed cells $cells (no fill or tap cells)"
-puts $report "hold cells $hold_cells"
+puts $report "hold cells $hold_cells inserted, $port_delay_cells port buffers made delay cells, [expr {$hold_cells + $port_delay_cells}] in all"
 dict for {class count} $counts {
-    puts $report [format "hold cells %-10s %6d" $class $count]
+    puts $report [format "hold cells %-17s %6d" $class $count]
 }
+puts $report [format "hold cells %-17s %6d" port_buffer_delay $port_delay_cells]
 close $report
