@@ -123,7 +123,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The three valids are cleared by ``rst_n`` itself, one edge after it is sampled low (interface note, Reset).
      - ``test=reset``, with resets on held AW, W and AR and at each cycle of a save and a resume
    * - H8
-     - The hand-off SDC sourced the sign-off helper and relied on tool state, so a top-level session shifted every budget by the clock insertion.
+     - The hand-off SDC sourced the sign-off command's SDC procedures (at_mean_arrival) and relied on tool state, so a top-level session shifted every budget by the clock insertion.
      - medium
      - Self-contained SDC of each mode and corner written from the final layout, with the insertion in the integration notes.
      - ``make views``; fresh-session comparison in ``runs/handoff.rst``

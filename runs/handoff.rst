@@ -31,7 +31,7 @@ Each Liberty view holds one mode at one corner and was written in a session of i
 The SDC
 -------
 
-The first hand-off SDC sourced the machine's sign-off helper and needed tool state, so a top-level session read ``-clock clk`` and every budget moved by the clock insertion. The hand-off SDC is now written per mode and corner from a session that reads the final netlist and SPEF first and then the project SDC, as sign-off reads them. Every port delay that counts from the reference register is resolved to a plain delay against ``clk``, with the register's late arrival added on maximum delays and its early arrival on minimum ones:
+The first hand-off SDC sourced the sign-off command's SDC procedures (at_mean_arrival) and needed tool state, so a top-level session read ``-clock clk`` and every budget moved by the clock insertion. The hand-off SDC is now written per mode and corner from a session that reads the final netlist and SPEF first and then the project SDC, as sign-off reads them. Every port delay that counts from the reference register is resolved to a plain delay against ``clk``, with the register's late arrival added on maximum delays and its early arrival on minimum ones:
 
 .. code-block:: text
 

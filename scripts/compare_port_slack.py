@@ -54,7 +54,7 @@ def main():
 
     with open(arguments.out, "w") as out:
         out.write("Port-path slack (ps) of the hand-off SDC in a fresh session against the project SDC\n")
-        out.write("project: the final netlist and SPEF with the project SDC and the sign-off helper, read as sign-off reads them\n")
+        out.write("project: the final netlist and SPEF with the project SDC and the sign-off command's SDC procedures, read as sign-off reads them\n")
         out.write("fresh: a new session of the same timer with only the netlist, SPEF, Liberty and the hand-off SDC\n")
         out.write("router: the router reading the hand-off SDC the same way (not judged: its delay calculation differs)\n")
         out.write("Each row is the worst path through the interface's ports; the five worst of each are compared.\n")
