@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/settings.tcl
 # Global-route usage against capacity across the west end (review finding R10): for every horizontal signal
 # layer, every gcell column from the west edge of the die through the east edge of lane 1, summed over the
 # strip's height. The router counts an obstruction as usage, so a gcell that a macro obstructs on a layer is left
-# out of both. Each layer's worst column is held to the ceiling.
+# out of both, and so is one that borders such a gcell along the layer, because the router keeps a gcell's usage
+# on the edge to its neighbour and a blocked edge reads full. Each layer's worst column is held to the ceiling.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -59,7 +60,9 @@ foreach layer [$tech getLayers] {
         set capacity 0
         set skipped 0
         for {set row 0} {$row < $rows} {incr row} {
-            if {[obstructed $boxes $x0 [lindex $grid_y $row] $x1 [lindex $grid_y [expr {$row + 1}]]]} {
+            set west [lindex $grid_x [expr {max($column - 1, 0)}]]
+            set east [lindex $grid_x [expr {min($column + 2, [llength $grid_x] - 1)}]]
+            if {[obstructed $boxes $west [lindex $grid_y $row] $east [lindex $grid_y [expr {$row + 1}]]]} {
                 incr skipped
                 continue
             }
