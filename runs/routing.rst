@@ -1,6 +1,146 @@
 Routing
 =======
 
+West cut by layer
+-----------------
+
+``make check-west-cut`` holds each horizontal layer's worst gcell column, from the west edge through lane 1, to 75% of its capacity at global route. On the build of commit 645098a it fails:
+
+.. code-block:: text
+
+   layer   column       x range (um)    usage capacity   share  left out
+   M2         139    79.23-79.80         2102     2415   87.0%         0
+   M4         163    92.91-93.48         1076     1230   87.5%        60
+   M6         140    79.80-80.37         1298     1456   89.1%         0
+
+A plain ``global_route`` with the flow's settings on that build's clock tree database gives the same figures (86.6%, 87.6%, 89.4%), so we measured the causes in such routes, on scratch copies of the database.
+
+What fills the worst columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's usage holds more than wires. We routed the floorplan of 645098a with every signal net taken out, once with the flow's layer adjustment of 0.25 and once with none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer and column
+     - capacity
+     - no signal net, adjustment 0.25
+     - no signal net, no adjustment
+   * - M2, column 139
+     - 2415
+     - 1465 (60.7%)
+     - 1079 (44.7%)
+   * - M4, column 163
+     - 1230
+     - 615 (50.0%)
+     - 386 (31.4%)
+   * - M6, column 140
+     - 1456
+     - 621 (42.7%)
+     - 225 (15.5%)
+
+- On M6 the reserve reads 3 of the 9 tracks of a gcell, and the supply strap pairs (0.288 um wide, every 5.4 um) read as 225 tracks, one to two gcell rows a pair.
+- Column 139 ends 0.28 um short of lane 0's save macro, so its M2 tracks in the staging band's 60 rows end at the macro and read full (900 tracks). The check does not leave that column out, because the macro does not overlap it.
+- Column 163 holds an M5 strap pair. With no reserve its band gcells still read 3 to 5 of 12 M4 tracks, where column 139 reads none, which we take to be the grid's M2 to M5 via stacks under the strap.
+
+The limit of 75% therefore leaves signal wires about 32% of M6, 14% of M2 in column 139 and 25% of M4 in column 163. The wires fill what is left. With every M6 strap removed, M6 fell only from 89.4% to 89.1%, because the router filled the freed tracks with wires that it had pushed onto other rows and layers.
+
+In the global-route guides of 645098a, 3,056 wires cross x = 80.0 um on M2, M4 and M6 (857, 1,325 and 874), against about 1,220 that the R and W buses need. The largest groups, traced through buffers to the registers at both ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - connection
+     - crossings
+   * - ``axi_rdata`` ports to ``u_axi.rd_beat_data``
+     - 422
+   * - save macro read data to the logic of its lane
+     - 246
+   * - ``u_axi.w_in_data`` to the W FIFO entries
+     - 234
+   * - ``u_stg.flip_mask`` to the lanes
+     - 212
+   * - logic to logic
+     - 204
+   * - clock
+     - 185
+   * - W FIFO entries to the read multiplexers
+     - 147
+   * - read multiplexers to ``u_axi.g_w_out`` data
+     - 120
+   * - scan enable
+     - 109
+   * - logic to ``axi_wdata`` ports
+     - 101
+
+Placement leaves the AXI manager's registers along the whole west end. Of its W FIFO entry flops, 1,323 stand over lanes 0 and 1 and 417 further east, and 268 of the 512 ``rd_beat_data`` flops are east of lane 1. Lanes 0 and 1 have their save-read (``s1_data``, ``w_beat_data``) and station flops in the west block, and lane 2 its save-read flops. A bit of W data then crosses the cut between the FIFO's write, its read and the output register, two to four times instead of once.
+
+Attempts
+~~~~~~~~
+
+Each attempt was run on scratch copies of ``flow/place.tcl`` from the floorplan of 645098a, and judged by a plain global route after placement (645098a itself reads 85.0%, 85.9% and 86.9% there, with a placement slack of +6.1 ps). None is committed. A change of the placer's target density alone (0.72 and 0.82) moved none of these registers and is in the table for comparison.
+
+1. Placement regions. A region for the AXI manager over the west block and one for each lane, holding their named flops, stopped in detailed placement (DPL-0036, 100,502 sites short), whether the regions were marked inclusive or suggested: the placer keeps every other cell out of a region. A region for the AXI manager alone (x = 5.1 to 58.5 um), with its 6,777 named flops and the 4,910 logic cells that connect only to them, placed, but the port buffers and the scan enable tree, added later, had to stay outside it. 5,674 wires then crossed the west block's east edge (1,801 before), and the route failed with GRT-1285 (3,642 nets across 2,707 tracks).
+2. Registers moved into their own span before the timing-driven placement and held there during it: the AXI manager's into the west block, in their order along x, and each lane's into its channel where they stood outside the lane.
+3. Narrower M6 straps, to free M6 tracks. A width of 0.144 um is no legal M6 width (PDN-0114). At 0.16 um the pin table, which keeps the west M4 and M6 pins clear of the straps, would move the published AXI pins, so it was not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement (scratch, from 645098a)
+     - M2
+     - M4
+     - M6
+     - setup slack after placement
+   * - 645098a
+     - 85.0%
+     - 85.9%
+     - 86.9%
+     - +6.1 ps
+   * - target density 0.72
+     - 86.0%
+     - 85.4%
+     - 89.0%
+     - -15.4 ps
+   * - target density 0.82
+     - 85.5%
+     - 86.3%
+     - 88.8%
+     - +16.4 ps
+   * - 1: region for the AXI manager
+     - 122.4%
+     - 120.4%
+     - 126.6%
+     - -15.4 ps, route fails
+   * - 2: AXI manager and lanes held
+     - 82.3%
+     - 88.9%
+     - 84.3%
+     - -189.5 ps
+   * - 2: AXI manager held
+     - 83.5%
+     - 89.0%
+     - 83.7%
+     - -123.0 ps
+   * - 2: lanes held
+     - 84.7%
+     - 87.7%
+     - 89.0%
+     - -74.7 ps
+
+Holding the AXI manager in the west block took 3 to 5 points off M2 and M6 at the cut, but its W FIFO then crowds the west block, where M4 reached 89.0% in column 96 (x = 54.7 um). The slack was lost in the east block (the WCE multiplier, and the staging control to the check lane), not on the held paths, and we did not find why.
+
+Result
+~~~~~~
+
+The west cut stays at 87.0%, 87.5% and 89.1% on the build of 645098a, and is listed as a miss. Timing, routing and the drop were not changed (``make check-ir``: VDD 2.07%, VSS 2.13% on that build). What limits it:
+
+- The floor in the worst columns with no signal routed (reserve, straps, via stacks and the save macro's edge) is 43% to 61%. In column 140 the limit leaves room for about 1,600 wires on the three layers together.
+- The placement carries about 3,050 wires across x = 80 um, against about 1,220 that the buses need. The rest are lane 0's own logic, the clock and scan enable, the broadcast of ``u_stg.flip_mask``, and the extra crossings of R and W registers and W FIFO entries that stand away from their units.
+
+The next steps we see are a placement of the AXI manager's W FIFO and output registers in the west block with room for its routing (a denser row plan of the FIFO, or a W FIFO of fewer entries in the RTL, which is outside this work), fewer M2 to M5 via stacks under the M5 straps, which does not move any pin, and a region adjustment only if detailed routing is shown to need less reserve on M6.
+
 West end
 --------
 
