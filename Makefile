@@ -257,10 +257,11 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png build/views/$(DESIGN).lef
 ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
-# Built from the final database into one folder, a session for each mode and corner. The SDC of each is resolved
-# in the open timer that sign-off runs, on the final netlist and SPEF, and the timing reports read it in a fresh
-# session of that timer: the router counts an output's reference register at the capture side, which put every
-# output budget about 30 ps away from sign-off's. Liberty, LEF and the drop analysis come from the router.
+# Built from the final database and from the parasitics of the sign-off run in $(SIGNOFF_OUT), into one folder,
+# a session for each mode and corner, so that every view and report rests on sign-off's own extraction. The SDC of
+# each is resolved in the open timer that sign-off runs, and the timing reports read it in a fresh session of
+# that timer: the router counts an output's reference register at the capture side, which put every output
+# budget about 30 ps away from sign-off's. Liberty and LEF come from the router.
 VIEWS = build/views
 VIEW_WORK = $(VIEWS)/work
 VIEW_REPORTS = $(VIEWS)/reports
@@ -268,24 +269,29 @@ VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_TIMER = sta -no_init -exit
-VIEW_INPUTS = $(BUILD)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/view_ports.tcl
+SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
+VIEW_INPUTS = $(BUILD)/6_final.odb $(SIGNOFF_REPORT) $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/view_ports.tcl
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_sdc = $(if $(filter shift,$(call view_mode,$(1))),$(SHIFT_SDC),$(FUNC_SDC))
+view_spef = $(SIGNOFF_OUT)/parasitics/$(call view_corner,$(1)).spef
 
 VIEW_PIN_TABLE = $(PIN_TABLE)
 
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-	$(VIEWS)/$(DESIGN).scan $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).lib $(VIEWS)/$(DESIGN)_$(case).sdc)
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) $(VIEWS)/$(DESIGN).scan $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).lib $(VIEWS)/$(DESIGN)_$(case).sdc)
 VIEW_REPORT_FILES = $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/timing_$(case).txt $(VIEW_REPORTS)/router/timing_$(case).txt) \
-	$(VIEW_REPORTS)/power_ir_TT.txt \
-	$(VIEW_REPORTS)/port_slack.txt $(VIEW_REPORTS)/check_lef.txt
+	$(VIEW_REPORTS)/signoff.txt $(VIEW_REPORTS)/port_slack.txt $(VIEW_REPORTS)/check_lef.txt
 
 .PHONY: views
 
 views: $(VIEWS)/SHA256SUMS
 	cat $(VIEW_REPORTS)/check_lef.txt | tail -1
 	tail -1 $(VIEW_REPORTS)/port_slack.txt
+	tail -1 $(VIEW_REPORTS)/signoff.txt
+
+$(SIGNOFF_REPORT):
+	@echo "$@ is missing: the views are built from a sign-off run, so run make signoff first"; exit 1
 
 $(VIEWS)/SHA256SUMS: $(VIEW_FILES) $(VIEW_REPORT_FILES)
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
@@ -295,7 +301,7 @@ $(VIEWS)/SHA256SUMS: $(VIEW_FILES) $(VIEW_REPORT_FILES)
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) flow/view_sdc.tcl
 	mkdir -p $(VIEW_WORK)
 	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
-	SPEF=$(BUILD)/6_final.spef SDC=$(call view_sdc,$*) OUT_SDC=$@ OUT_PORTS=$(VIEW_WORK)/project_$*.tsv \
+	SPEF=$(call view_spef,$*) SDC=$(call view_sdc,$*) OUT_SDC=$@ OUT_PORTS=$(VIEW_WORK)/project_$*.tsv \
 	$(VIEW_TIMER) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 	tail -1 $(VIEW_WORK)/sdc_$*.log
 
@@ -303,7 +309,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) flow/view_sdc.tcl
 $(VIEW_REPORTS)/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
 	mkdir -p $(VIEW_REPORTS)
 	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
-	SPEF=$(BUILD)/6_final.spef VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/fresh_$*.tsv REPORT=$@ \
+	SPEF=$(call view_spef,$*) VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/fresh_$*.tsv REPORT=$@ \
 	$(VIEW_TIMER) flow/view_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
 	tail -1 $(VIEW_WORK)/timing_$*.log
 
@@ -312,7 +318,7 @@ $(VIEW_REPORTS)/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
 $(VIEW_WORK)/router_%.tsv $(VIEW_REPORTS)/router/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
 	mkdir -p $(VIEW_REPORTS)/router
 	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
-	SPEF=$(BUILD)/6_final.spef VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/router_$*.tsv REPORT=$(VIEW_REPORTS)/router/timing_$*.txt \
+	SPEF=$(call view_spef,$*) VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/router_$*.tsv REPORT=$(VIEW_REPORTS)/router/timing_$*.txt \
 	$(call run_pnr,flow/view_timing.tcl,$(VIEW_WORK)/router_$*.log)
 
 # A fresh session must give the project SDC's port-path slack.
@@ -323,7 +329,7 @@ $(VIEW_REPORTS)/port_slack.txt: $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/tim
 # LIBERTY
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/6_final.odb flow/views.tcl flow/corners.tcl
 	grep -v '^set_driving_cell' $< > $(VIEW_WORK)/$*.view.sdc
-	DESIGN=$(DESIGN) CORNER=$(call view_corner,$*) IN_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
+	DESIGN=$(DESIGN) CORNER=$(call view_corner,$*) IN_DB=$(BUILD)/6_final.odb SPEF=$(call view_spef,$*) \
 	VIEW_SDC=$(VIEW_WORK)/$*.view.sdc LIBRARY=$(DESIGN)_$* OUT_LIB=$@ \
 	$(call run_pnr,flow/views.tcl,$(VIEW_WORK)/lib_$*.log)
 
@@ -342,14 +348,33 @@ $(VIEWS)/$(DESIGN).scan: $(BUILD)/6_final.odb scripts/scan_chains.py
 	mkdir -p $(VIEWS)
 	python3 scripts/scan_chains.py --netlist $(BUILD)/6_final.v --design $(DESIGN) --out $@
 
-# POWER AND DROP
-# The drop check's own analysis, written into the views folder.
-$(VIEW_REPORTS)/power_ir_TT.txt: $(BUILD)/6_final.odb scripts/check_ir_drop.tcl scripts/power_report.py
-	mkdir -p $(VIEW_WORK) $(VIEW_REPORTS)
-	IN_DB=$< SDC=$(FUNC_SDC) SPEF=$(BUILD)/6_final.spef REPORT=$(VIEW_WORK)/ir.txt \
-	$(call run_pnr,scripts/check_ir_drop.tcl,$(VIEW_WORK)/ir.log)
-	python3 scripts/power_report.py --summary $(VIEW_WORK)/ir.txt --log $(VIEW_WORK)/ir.log \
-		--def $(BUILD)/6_final.def --corner TT --out $@
+# PORT BUDGETS IN THE NOTES
+# The integration notes' budget table must equal the hand-off SDCs. The second run shifts one delay by 1 ps and
+# must fail, so the check is seen to catch an edited delay every time it runs.
+VIEW_SDCS = $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).sdc)
+BUDGET_CHECK = python3 scripts/port_budgets.py check --doc doc/integration.rst --sdc-dir $(VIEWS) --design $(DESIGN)
+
+check-budgets: $(VIEW_SDCS) scripts/port_budgets.py
+	$(BUDGET_CHECK)
+	if $(BUDGET_CHECK) --edit 1.0 > $(VIEW_WORK)/budgets_edited.txt; then \
+		echo "port budgets: FAIL, the check passed with one delay edited by 1 ps"; exit 1; fi
+	head -2 $(VIEW_WORK)/budgets_edited.txt
+
+# Writes the table into the notes from the views of the layout named by BUDGET_SOURCE.
+budget-table: $(VIEW_SDCS) scripts/port_budgets.py
+	python3 scripts/port_budgets.py table --doc doc/integration.rst --sdc-dir $(VIEWS) --design $(DESIGN) \
+		--source "$(BUDGET_SOURCE)"
+
+.PHONY: check-budgets budget-table
+
+# SIGN-OFF FIGURES
+# Sign-off's figures, its drop and power results, and each view report's figure beside them, with the tool that
+# made each one.
+$(VIEW_REPORTS)/signoff.txt: $(SIGNOFF_REPORT) $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/timing_$(case).txt) \
+		scripts/view_figures.py
+	mkdir -p $(VIEW_REPORTS)/signoff
+	python3 scripts/view_figures.py --signoff $(SIGNOFF_OUT) --reports $(VIEW_REPORTS) --cases $(VIEW_CASES) \
+		--copy $(VIEW_REPORTS)/signoff --out $@
 
 # COPIES
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
@@ -360,9 +385,9 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.v $@
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.odb
+$(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_REPORT)
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.spef $@
+	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4, and a reading of the first signed-off layout as a hand-off added H1 to H10. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4, a reading of the first signed-off layout as a hand-off added H1 to H10, and a reading of release 1.0 as chip integration would read it added A1 to A10. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,53 @@ The plan was reviewed against the requirements before design work started, by wo
      - low
      - Moved to ``tests/cases``; ``make bench-sim`` runs every bench entry in the team's simulator.
      - CI; ``tools/README.rst``
+   * - A1
+     - The ``lock`` check was not applicable in every recorded run since 13ac7e6, the release run included, because the fresh clone had no locked folder beside it.
+     - high
+     - Recorded and released runs are made in a clone with the locked folder beside it, so that ``lock`` passes.
+     - sign-off report of the release 1.0.1 runs (``runs/signoff.rst``)
+   * - A2
+     - The functional SDC dropped the ``scan_en`` case analysis when an environment switch was set, and every flow stage set it, so the signed-off file meant two things.
+     - medium
+     - The mode SDCs are exactly what sign-off reads. The flow's merged-mode repair reads ``constraints/rockfish_pce_flow.sdc``, which sources the functional SDC and frees ``scan_en``.
+     - sign-off ``sdc``; the flow and sign-off read distinct files
+   * - A3
+     - The integration notes counted every budget from the mean arrival, while sign-off and the hand-off SDC resolve maximum delays against the reference register's late arrival and minimum delays against its early one.
+     - medium
+     - The notes give the resolved delays against ``clk`` per mode and corner, with the reference register and its arrivals.
+     - ``make check-budgets``, which also fails on a delay edited by 1 ps
+   * - A4
+     - The west-cut check read one gcell column inside the channel that had been added on that edge to pass it.
+     - medium
+     - Every column from the west edge through lane 1, each horizontal layer's worst held to 75%.
+     - ``make check-west-cut``; the miss and its cause in ``runs/routing.rst``
+   * - A5
+     - The view SPEF and reports came from the flow's extraction and the drop report from an own script, so their figures differed from sign-off's.
+     - medium
+     - Views and reports built on sign-off's parasitics, with sign-off's figures, drop and power beside them; the top's share of the drop budget in mV per rail.
+     - ``make views`` (``reports/signoff.txt``); ``runs/handoff.rst``
+   * - A6
+     - Figures disagreed between files, verification figures were for older RTL, port-buffer delay cells were counted in no hold class and the release's worst paths were not recorded.
+     - medium
+     - One figure set from the release run; hold cells in five classes; worst setup, hold and shift paths with their limiter.
+     - README, ``runs/signoff.rst``, ``runs/closure.rst``, ``doc/verification.rst``
+   * - A7
+     - The 10% macro derate applied to the macros' delays only, not to their setup and hold requirements.
+     - low
+     - ``-cell_check`` derates of 1.10 late and early, so both requirements grow from 50 to 55 ps.
+     - sign-off ``slack``
+   * - A8
+     - The route stage reported no violations when the DRC report was missing and never failed.
+     - low
+     - A missing or unreadable report, or a violation left after the ECO stage, stops the flow.
+     - fault ``route_report_missing`` (``make check-route``)
+   * - A9
+     - The clock tree is the builder's stock tree from the east pin, 382 ps of mean insertion at SS, and inputs pay the derate gap on it; ``scan_en`` is buffered against the functional clock.
+     - medium
+     - Release 1.1: a designed trunk with matched taps, early input capture, ``scan_en`` built to its shift budget and hold-cell removal on extracted parasitics.
+     - release 1.1 (``runs/clock_tree.rst``, ``runs/closure.rst``)
+   * - A10
+     - Error events of causes 5 and 6 name wave slot 0, so software cannot tell which wave's context is corrupt.
+     - medium
+     - A functional ECO after release 1.1, with its RTL and bench change as a patch.
+     - open, after release 1.1

@@ -139,6 +139,8 @@ The west cut stays at 87.0%, 87.5% and 89.1% on the build of 645098a, and is lis
 - The floor in the worst columns with no signal routed (reserve, straps, via stacks and the save macro's edge) is 43% to 61%. In column 140 the limit leaves room for about 1,600 wires on the three layers together.
 - The placement carries about 3,050 wires across x = 80 um, against about 1,220 that the buses need. The rest are lane 0's own logic, the clock and scan enable, the broadcast of ``u_stg.flip_mask``, and the extra crossings of R and W registers and W FIFO entries that stand away from their units.
 
+The check then left out the gcells along a layer that border a macro obstruction, as well as those that the macro covers, because a blocked edge reads full. On the same build it reads M2 81.9% (column 118, x = 67.3 um, the rows above and below lane 0's west macro), M4 87.5% and M6 89.1%, and still fails.
+
 The next steps we see are a placement of the AXI manager's W FIFO and output registers in the west block with room for its routing (a denser row plan of the FIFO, or a W FIFO of fewer entries in the RTL, which is outside this work), fewer M2 to M5 via stacks under the M5 straps, which does not move any pin, and a region adjustment only if detailed routing is shown to need less reserve on M6.
 
 West end
