@@ -128,7 +128,7 @@ puts $out [join $hold_lines \n]
 if {$mode eq "func"} {
     puts $out ""
     puts $out "Power at $tag, cells at the timer's default activity. The macros' figure comes from their typical view"
-    puts $out "and is an estimate. The drop analysis uses the specification's macro figures instead (see the IR report)."
+    puts $out "and is an estimate. Sign-off's power, from its workload activity, and its drop are in signoff.txt."
     with_output_to_variable power { report_power }
     puts $out $power
 }
