@@ -3,7 +3,7 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The figures below come from the layout of commit 692809c, built by ``make signoff`` in a fresh clone with an empty build folder and handed over by ``make views`` (see the hand-off run record). The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from release 1.0.1: the layout of commit 645098a, built by ``make signoff`` in a fresh clone with the locked limits beside it and an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -20,8 +20,8 @@ Views
      - the signed-off GDS, cells merged from the kit; the macros have no layout and stay empty cells
    * - ``rockfish_pce.v``
      - the scan-inserted final netlist, without fill and tap cells
-   * - ``rockfish_pce.spef``
-     - the final extraction, one set of rules for every corner
+   * - ``rockfish_pce_SS.spef``, ``_TT``, ``_FF``
+     - sign-off's own extraction of the final layout at each corner, copied from the sign-off run
    * - ``rockfish_pce.lef``
      - abstract with the floorplan's pin shapes and places, every layer blocked over the die; checked against the final DEF by ``scripts/check_lef.py``
    * - ``rockfish_pce_func_SS.lib``, ``_TT``, ``_FF``
@@ -33,9 +33,9 @@ Views
    * - ``rockfish_pce.scan``
      - the scan chains, their order of flops and the polarity of every link, read from the final netlist
    * - ``reports/timing_MODE_CORNER.txt``
-     - WNS, TNS, the 20 worst setup and hold paths and the clock insertion, from the open timer that sign-off uses; ``reports/router/`` holds the same from the router
-   * - ``reports/power_ir_TT.txt``
-     - power by group, rail currents, static drop per rail and the worst instances of each rail
+     - WNS, TNS, the 20 worst setup and hold paths and the clock insertion, from the open timer that sign-off uses, on sign-off's SPEF of that corner; ``reports/router/`` holds the same from the router
+   * - ``reports/signoff.txt`` and ``reports/signoff/``
+     - sign-off's slack of every mode and corner beside the views' own, its static drop per rail and its power; copies of its timing reports, its report of figures, the drop summary of each rail and the 20 worst points of each
    * - ``reports/port_slack.txt``, ``reports/check_lef.txt``
      - the fresh-session comparison of the SDC and the LEF check
    * - ``SHA256SUMS``
@@ -69,7 +69,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-Port budgets count from the mean clock arrival at the block's registers, midway between the early and the late arrival, as sign-off counts them. The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on the flow's extraction.
+The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -81,30 +81,30 @@ Port budgets count from the mean clock arrival at the block's registers, midway 
      - maximum
      - skew
    * - SS
-     - 382.5
-     - 365.3
-     - 381.9
-     - 407.2
-     - 41.9
+     - 377.7
+     - 359.3
+     - 377.8
+     - 393.0
+     - 33.7
    * - TT
-     - 287.8
+     - 286.9
      - 275.9
-     - 287.1
-     - 303.5
-     - 27.6
+     - 286.7
+     - 301.1
+     - 25.3
    * - FF
-     - 233.4
-     - 223.2
-     - 232.6
-     - 246.3
-     - 23.0
+     - 234.2
+     - 226.5
+     - 233.7
+     - 248.4
+     - 21.9
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
 Port budgets
 ------------
 
-Every input and output has a maximum delay outside the block and a minimum of 0, counted from the mean arrival above.
+The specification gives each port a maximum delay outside the block and a minimum of 0, counted from the mean clock arrival at the block's registers:
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +125,45 @@ Every input and output has a maximum delay outside the block and a minimum of 0,
      - 2,000
      - 0
 
-A minimum delay of 0 means that a partner's output must not change before the block's mean clock arrival at the same edge, and that the block's outputs may change as early as their clock-to-output after that arrival. The block keeps hold at its port registers with that assumption and a 10 ps uncertainty. The least input hold slack in functional mode is 9.5 ps at FF (27.6 ps at SS), so a partner whose data changes that much earlier than the mean arrival breaks hold inside the block.
+Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 54 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
-The hand-off SDC of each mode and corner is self-contained. It is written from the final netlist and SPEF with the project SDC read as sign-off reads it, and each port delay that counts from the register nearest the mean is given as a plain delay against ``clk``, with that register's late arrival added on maximum delays and its early arrival on minimum delays. Its first lines name the register and its arrivals. It sets propagated clocks and reads in any timer with the netlist, SPEF and Liberty alone. In a fresh session it gives the project SDC's port-path slack to 0.005 ps at every mode and corner. Because the figures are resolved at one corner, the SDC of each corner is read with that corner's libraries only.
+.. port budgets: begin
+.. Written by scripts/port_budgets.py from the hand-off SDCs of the layout of commit 645098a (candidate build of release 1.0.1); do not edit by hand.
+
+.. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
+   :header: mode, corner, ports, input max, input min, output max, output min
+
+   func, SS, "rf_*, sp_*", 779.8, 350.4, -29.8, -350.4
+   func, SS, "axi_*", 919.8, 350.4, 110.2, -350.4
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 874.8, 350.4, 65.2, -350.4
+   func, TT, "rf_*, sp_*", 681.7, 267.0, 68.3, -267.0
+   func, TT, "axi_*", 821.7, 267.0, 208.3, -267.0
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 776.7, 267.0, 163.3, -267.0
+   func, FF, "rf_*, sp_*", 624.2, 219.1, 125.8, -219.1
+   func, FF, "axi_*", 764.2, 219.1, 265.8, -219.1
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 719.2, 219.1, 220.8, -219.1
+   shift, SS, "every port", 2404.8, 350.4, 1595.2, -350.4
+   shift, TT, "every port", 2306.7, 267.0, 1693.3, -267.0
+   shift, FF, "every port", 2249.2, 219.1, 1750.8, -219.1
+
+.. csv-table:: Reference register and clock arrivals (ps)
+   :header: mode, corner, mean arrival, reference register, early arrival, late arrival
+
+   func, SS, 377.6, ``u_axi.g_w_out[0].data[43]$_DFF_P_/CLK``, 350.4, 404.8
+   func, TT, 286.9, ``u_axi.g_wfifo[5].entry[140]$_DFF_P_/CLK``, 267.0, 306.7
+   func, FF, 234.1, ``u_seq.header_rf_mask[22]$_DFFE_PP_/CLK``, 219.1, 249.2
+   shift, SS, 377.6, ``u_axi.g_w_out[0].data[43]$_DFF_P_/CLK``, 350.4, 404.8
+   shift, TT, 286.9, ``u_axi.g_wfifo[5].entry[140]$_DFF_P_/CLK``, 267.0, 306.7
+   shift, FF, 234.1, ``u_seq.header_rf_mask[22]$_DFFE_PP_/CLK``, 219.1, 249.2
+
+.. port budgets: end
+
+At the pin, against the ``clk`` edge at the block's ``clk`` pin, the top must meet the following, where the figures are those of the table for the mode and corner:
+
+- An input must settle no later than its maximum after the edge and must not change earlier than its minimum after the edge. The block's own 28 ps setup and 10 ps hold uncertainty are inside these figures.
+- An output settles no later than 909 ps (the period less the 28 ps setup uncertainty) less its maximum after the edge, and does not change earlier than 10 ps less its minimum after the edge. The top's path from the pin to its register must fit in the rest of the cycle.
+
+The hand-off SDC is self-contained. It sets propagated clocks and reads in any timer with the netlist, sign-off's SPEF of its corner and the kit's Liberty alone, and in a fresh session it gives the project SDC's port-path slack to 0.005 ps at every mode and corner. Because the figures are resolved at one corner, the SDC of each corner is read with that corner's libraries only.
 
 Supply
 ------
@@ -175,25 +211,23 @@ The block is fed over its M9 and M8 straps, which are its supply pins. The top's
 
 Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5.4 um, and M1 and M2 carry the cell rails.
 
-.. list-table:: Power and static drop at TT, 0.7 V (cells at the timer's default activity)
+.. list-table:: Power and static drop at sign-off, TT, 0.7 V (activity from the workload run)
    :header-rows: 1
 
    * - figure
      - value
    * - cells
-     - 103.3 mW
-   * - macros, at the specification's figures
-     - 48.7 mW, estimate
+     - 22.0 mW
+   * - macros, their Liberty power and the specification's figures
+     - 167.2 mW, estimate
    * - total
-     - 152.0 mW, estimate
-   * - current on each of VDD and VSS
-     - 217.1 mA, estimate
+     - 189.3 mW, estimate
    * - worst static drop, VDD
-     - 13.1 mV, 1.87%, estimate
+     - 14.0 mV, 1.99%, estimate
    * - worst static drop, VSS
-     - 13.3 mV, 1.90%, estimate
+     - 15.0 mV, 2.15%, estimate
 
-The drop is computed with a source every 10 um along each M9 strap. Sign-off, with its own activity from the workload run, the macros' Liberty power and its own sources, read 189 mW and 2.15% on this layout. The block's drop adds to the top's, so the top must keep its own share of the 3% per rail below 3% less the block's.
+Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.0 mV on VDD and 6.0 mV on VSS at the block's 189 mW. The macros' share is an estimate, because their views give typical power only.
 
 Reset
 -----
@@ -237,7 +271,7 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after t
 
 The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 0 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 8.1 ps at FF on the views.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 6.3 ps at FF at sign-off.
 
 Software
 --------
