@@ -108,13 +108,15 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(call run_pnr,flow/droute.tcl,$(BUILD)/5_route.log)
 
 # ECO
-# Repairs what the extracted wires still miss, on the routed database.
+# Repairs what the extracted wires still miss, on the routed database. With nothing to repair the routed
+# database is copied with its date, so the target is touched to stay newer than its stamp.
 $(BUILD)/eco.stamp: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/eco.tcl,)
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
 	IN_DB=$(BUILD)/5_route.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_eco.log)
+	touch $@
 	cat $(BUILD)/5_eco.txt
 
 # FINAL DATABASE
@@ -281,7 +283,7 @@ VIEW_PIN_TABLE = $(PIN_TABLE)
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) $(VIEWS)/$(DESIGN).scan $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).lib $(VIEWS)/$(DESIGN)_$(case).sdc)
 VIEW_REPORT_FILES = $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/timing_$(case).txt $(VIEW_REPORTS)/router/timing_$(case).txt) \
-	$(VIEW_REPORTS)/signoff.txt $(VIEW_REPORTS)/port_slack.txt $(VIEW_REPORTS)/check_lef.txt
+	$(VIEW_REPORTS)/signoff.txt $(VIEW_REPORTS)/input_hold_FF.txt $(VIEW_REPORTS)/port_slack.txt $(VIEW_REPORTS)/check_lef.txt
 
 .PHONY: views
 
@@ -366,6 +368,14 @@ budget-table: $(VIEW_SDCS) scripts/port_budgets.py
 		--source "$(BUDGET_SOURCE)"
 
 .PHONY: check-budgets budget-table
+
+# INPUT HOLD
+# For the worst hold path from each input at FF, the capture register's skew against the reference register and
+# the gap between early and late arrivals that the derates open on the tree.
+$(VIEW_REPORTS)/input_hold_FF.txt: $(VIEWS)/$(DESIGN)_func_FF.sdc scripts/input_hold_cause.tcl
+	DESIGN=$(DESIGN) NETLIST=$(BUILD)/6_final.v SPEF=$(call view_spef,func_FF) SDC_VIEW=$< REPORT=$@ \
+	$(VIEW_TIMER) scripts/input_hold_cause.tcl > $(VIEW_WORK)/input_hold_FF.log 2>&1 || { tail -20 $(VIEW_WORK)/input_hold_FF.log; exit 1; }
+	grep "input hold cause" $(VIEW_WORK)/input_hold_FF.log
 
 # SIGN-OFF FIGURES
 # Sign-off's figures, its drop and power results, and each view report's figure beside them, with the tool that
