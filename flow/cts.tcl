@@ -32,18 +32,24 @@ foreach iterm [$clock_port_net getITerms] {
 }
 puts "tree: [llength $macro_clock_pins] macro clock pins held off"
 
-# TREE
-# The builder balances the branches behind the clock gates with the rest, so every port register sits
-# at the same depth whether gated or not.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# TRUNK AND TAPS
+source $::env(FLOW_DIR)/clock_trunk.tcl
+
+# TREES BELOW THE TAPS
+# For the tree builder alone, each tap output is the source of a clock of its own, so that the builder traces
+# the gated branches below the tap and balances them against the ungated ones, as it does for a whole clock.
+# These clocks are deleted before anything is timed, and the constraints are read again.
+set period [get_property [get_clocks clk] period]
+delete_clock [all_clocks]
+dict for {tap name} $::tap_names {
+    create_clock -name $name -period $period [get_pins $name/Y]
+}
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+delete_clock [all_clocks]
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# MACRO CLOCK OFFSET
-# Each macro gets a clock buffer beside its clock pins, fed from the tree net that brings the pins about 40 ps
-# before the registers feeding the macro, so that its inputs meet the macro's 50 ps hold with fewer delay cells.
-# Only nets above every clock gate qualify, or a gate's enable would stop the macro.
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -55,6 +61,97 @@ proc mean_arrival {pins corner} {
     expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner }]] / [llength $pins]}
 }
 
+# TAP MATCHING
+# Every main tap is brought to the mean arrival of the latest one at SS, and every port tap to the planned lead
+# before that, by a chain of buffers and delay cells between the trunk and the tap, largest first. A port tap that
+# comes later than its goal keeps a smaller lead. Each tap is judged by a sample of its registers.
+set port_lead 35.0
+set match_tolerance 3.0
+set tap_sizes {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trim_cells {HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set samples {}
+dict for {tap names} $::tap_registers {
+    set picked {}
+    for {set i 0} {$i < [llength $names]} {incr i [expr {max(1, [llength $names] / 64)}]} {
+        lappend picked [lindex $names $i]
+    }
+    dict set samples $tap [get_pins $picked]
+}
+set latest -Inf
+dict for {tap name} $::tap_names {
+    set built [mean_arrival [dict get $samples $tap] ss]
+    puts [format "tap %-7s as built %6.1f ps at SS" $tap $built]
+    if {[string match main* $tap]} { set latest [expr {max($latest, $built)}] }
+}
+
+set trims 0
+dict for {tap name} $::tap_names {
+    set goal [expr {$latest - ([string match main* $tap] ? 0.0 : $port_lead)}]
+    set pins [dict get $samples $tap]
+    set tap_cell [$block findInst $name]
+    set tap_input [$tap_cell findITerm A]
+    foreach cell $trim_cells {
+        while {[mean_arrival $pins ss] < $goal - $match_tolerance} {
+            set trunk_net [$tap_input getNet]
+            set trim [odb::dbInst_create $block [$db findMaster $cell] clock_trim_$trims]
+            set trim_net [odb::dbNet_create $block clock_trim_$trims]
+            $trim_net setSigType CLOCK
+            [$trim findITerm A] connect $trunk_net
+            [$trim findITerm Y] connect $trim_net
+            $tap_input disconnect
+            $tap_input connect $trim_net
+            $trim setLocation {*}[$tap_cell getLocation]
+            $trim setPlacementStatus PLACED
+            estimate_parasitics -placement
+            if {[mean_arrival $pins ss] > $goal + $match_tolerance} {
+                $tap_input disconnect
+                $tap_input connect $trunk_net
+                odb::dbInst_destroy $trim
+                odb::dbNet_destroy $trim_net
+                estimate_parasitics -placement
+                break
+            }
+            lappend trunk_cells clock_trim_$trims
+            incr trims
+        }
+    }
+
+    # The tap's own size takes up what is left.
+    set best [list [expr {abs([mean_arrival $pins ss] - $goal)}] [[$tap_cell getMaster] getName]]
+    foreach cell $tap_sizes {
+        $tap_cell swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([mean_arrival $pins ss] - $goal)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+    }
+    $tap_cell swapMaster [$db findMaster [lindex $best 1]]
+}
+estimate_parasitics -placement
+puts "tap matching: $trims buffers and delay cells, main taps at [format %.1f $latest] ps at SS"
+
+set tap_report [open $out/3_cts.taps.txt w]
+puts $tap_report [format "%-7s %9s %-20s %6s %8s %8s" tap registers cell trims ss_ps ff_ps]
+dict for {tap name} $::tap_names {
+    set depth 0
+    set net [[[$block findInst $name] findITerm A] getNet]
+    while {[string match clock_trim_* [[[$net getFirstOutput] getInst] getName]]} {
+        incr depth
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set pins [dict get $samples $tap]
+    puts $tap_report [format "%-7s %9d %-20s %6d %8.1f %8.1f" $tap [llength [dict get $::tap_registers $tap]] \
+        [[[$block findInst $name] getMaster] getName] $depth \
+        [mean_arrival $pins ss] [mean_arrival $pins ff]]
+}
+close $tap_report
+
+# MACRO CLOCK OFFSET
+# Each macro gets a clock buffer beside its clock pins, fed from the tree net that brings the pins about 40 ps
+# before the registers feeding the macro, so that its inputs meet the macro's 50 ps hold with fewer delay cells.
+# Only nets above every clock gate qualify, or a gate's enable would stop the macro, and no net behind a tap's
+# matching cells, which are too weak for the stubs. The two clock pins of a
+# staging macro take 25 fF each, so the buffer is a BUFx12f, which passes the edge in about 40 ps at SS.
+
 set macro_lead 40.0
 set lead_window 12.0
 set macros {}
@@ -62,7 +159,7 @@ foreach iterm $macro_clock_pins {
     dict lappend macros [$iterm getInst] $iterm
 }
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set plans {}
 dict for {macro iterms} $macros {
     set macro_name [$macro getName]
@@ -103,7 +200,7 @@ dict for {macro iterms} $macros {
             set candidates {}
             set net [[$driver findITerm CLK] getNet]
         } else {
-            lappend candidates $net
+            if {![string match clock_trim_* [$driver getName]]} { lappend candidates $net }
             set net [[$driver findITerm A] getNet]
         }
     }
@@ -161,6 +258,10 @@ dict for {macro_name plan} $plans {
     puts $offset_report [format "%s %d %.1f %.1f" $macro_name [dict get $plan level] {*}$leads]
 }
 close $offset_report
+
+# Repair and legalisation leave the trunk as it was matched.
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
 
 # PORT BUDGETS ON THE TREE
 # The port delays count from the registers' mean arrival, which exists only now.

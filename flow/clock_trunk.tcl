@@ -1,0 +1,270 @@
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# REGIONS
+# The strip is cut into equal regions along its length, each with a main tap and a port tap.
+set ::tap_regions 8
+set ::region_left $core_left
+set ::region_width [expr {($core_right - $core_left) / $::tap_regions}]
+
+proc centre_x {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+proc region_of {x} {
+    expr {max(0, min($::tap_regions - 1, int(($x - $::region_left) / $::region_width)))}
+}
+
+# EARLY REGISTERS
+# Input capture registers are found as the skew check finds them, with scan_en held low.
+set_case_analysis 0 [get_ports scan_en]
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] { get_full_name $port }] clk]
+set capturing {}
+foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    dict set capturing [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+
+# A register that takes a capture register's output through nothing but an inverter or a buffer (the R beat
+# stations and the rf hold registers) goes early with it. Left at the mean, each such path would lose the
+# whole lead on a hold margin of 10 to 30 ps at FF.
+proc register_loads {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found [$inst getName]
+        } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend found {*}[register_loads [$output getNet] [expr {$depth - 1}]] }
+            }
+        }
+    }
+    return $found
+}
+set followers 0
+foreach name [dict keys $capturing] {
+    foreach output [[$block findInst $name] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [register_loads [$output getNet] 1] {
+            if {![dict exists $capturing $load]} {
+                dict set capturing $load 1
+                incr followers
+            }
+        }
+    }
+}
+
+# SINKS
+set registers {}
+set gates {}
+foreach iterm [$clock_port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } else {
+        lappend registers $inst
+    }
+}
+puts "trunk: [llength $registers] ungated registers, [llength $gates] clock gates, [dict size $capturing] early registers ($followers behind a capture register)"
+
+# GATE COPIES
+# A gate whose registers spread over several regions is copied once for each region that holds at least
+# min_gate_group of them, so that every tap balances a gated branch of its own region. Registers in other
+# regions go to the nearest copy.
+set min_gate_group 16
+set gate_copies 0
+set all_gates {}
+foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        dict lappend groups [region_of [centre_x [$iterm getInst]]] $iterm
+    }
+    set kept [lmap {region members} $groups { if {[llength $members] >= $min_gate_group} { set region } else continue }]
+    if {![llength $kept]} {
+        set kept [list [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+            [concat {*}[lmap {region members} $groups { list $region [llength $members] }]]] 0]]
+    }
+    set moved {}
+    dict for {region members} $groups {
+        set nearest [lindex [lsort -integer -index 1 [lmap candidate $kept { list $candidate [expr {abs($candidate - $region)}] }]] 0 0]
+        dict lappend moved $nearest {*}$members
+    }
+    set first 1
+    dict for {region members} $moved {
+        if {$first} {
+            set copy $gate
+            set copy_net $gate_net
+            set first 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$region"]
+            set copy_net [odb::dbNet_create $block "[$gate_net getName]_region$region"]
+            $copy_net setSigType CLOCK
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm CLK] connect $clock_port_net
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr gate_copies
+        }
+        if {[dict size $moved] > 1} {
+            set xs [lmap iterm $members { lindex [$iterm getAvgXY] 1 }]
+            set ys [lmap iterm $members { lindex [$iterm getAvgXY] 2 }]
+            $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $copy setPlacementStatus PLACED
+        }
+        lappend all_gates $copy
+    }
+}
+puts "trunk: $gate_copies clock gate copies"
+
+# PLACES
+# Trunk cells sit on the middle line of the macro band, where the clock pin is. Along that line only the lane
+# channels and the end blocks have rows, so a cell whose ideal place falls on a macro moves to the nearest
+# free column.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set ::trunk_blocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::trunk_blocked [lmap edge [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] sign {-1 1 -1 1} {
+        expr {$edge / double($dbu) + $sign * ($macro_halo + 1.0)}
+    }]
+}
+proc free_x {x y} {
+    foreach box [lsort -real -index 0 $::trunk_blocked] {
+        lassign $box low high bottom top
+        if {$x > $low && $x < $high && $y > $bottom && $y < $top} {
+            set x [expr {$x - $low < $high - $x ? $low : $high}]
+        }
+    }
+    return $x
+}
+
+# TAP ASSIGNMENT
+# An ungated register goes to the main tap of its region, or, if it is an early register, to the port tap of its
+# band (north or south of the trunk line) in that region. A gate goes by where its registers lie, and to a port
+# tap if most of them are early.
+proc centre_y {inst} {
+    set box [$inst getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+set tap_sinks {}
+set tap_places {}
+set ::tap_registers {}
+foreach inst $registers {
+    set kind main
+    if {[dict exists $capturing [$inst getName]]} {
+        set kind [expr {[centre_y $inst] > $trunk_y ? "north" : "south"}]
+    }
+    set tap "${kind}[region_of [centre_x $inst]]"
+    dict lappend tap_sinks $tap [$inst findITerm CLK]
+    dict lappend tap_places $tap [list [centre_x $inst] [centre_y $inst]]
+    dict lappend ::tap_registers $tap "[$inst getName]/CLK"
+}
+foreach gate $all_gates {
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    set captured [llength [lmap inst $loads { if {[dict exists $capturing [$inst getName]]} { set inst } else continue }]]
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $loads { centre_x $inst }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap inst $loads { centre_y $inst }]] / [llength $loads]}]
+    set kind main
+    if {2 * $captured >= [llength $loads]} {
+        set kind [expr {$y > $trunk_y ? "north" : "south"}]
+    }
+    set tap "${kind}[region_of $x]"
+    dict lappend tap_sinks $tap [$gate findITerm CLK]
+    dict lappend tap_places $tap [list $x $y]
+    foreach inst $loads { dict lappend ::tap_registers $tap "[$inst getName]/CLK" }
+}
+
+# TRUNK
+# The root at the pin drives one long run to the middle of the strip, where the centre buffer splits it into a
+# west and an east branch, each ending at the middle of its half. A branch buffer drives the taps of its four
+# regions, so every tap is four cells from the pin. The centre buffer sits halfway between the root and the
+# west branch, so that the three runs to the far west taps are of about equal length, since the delay of a run
+# grows with its square. Taps sit on the trunk line, a main tap in the middle of its region and a port tap at
+# the middle of its sinks, because a stub into a band would load the branch.
+set trunk_cell BUFx24_ASAP7_75t_SL
+set tap_cell BUFx16f_ASAP7_75t_SL
+set middle [expr {($core_left + $core_right) / 2.0}]
+set quarter [expr {($core_right - $core_left) / 4.0}]
+set trunk_nets {}
+set trunk_cells {}
+
+proc place_cell {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round([free_x $x $y] * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+proc trunk_cell {name cell x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    place_cell $inst $x $y
+    return $net
+}
+
+set root_x [expr {$core_right - 8.0}]
+set root_net [trunk_cell clock_trunk_root $trunk_cell $root_x $trunk_y $clock_port_net]
+set centre_net [trunk_cell clock_trunk_centre $trunk_cell [expr {($root_x + $middle - $quarter) / 2.0}] $trunk_y $root_net]
+set branch_nets [list \
+    [trunk_cell clock_trunk_west $trunk_cell [expr {$middle - $quarter}] $trunk_y $centre_net] \
+    [trunk_cell clock_trunk_east $trunk_cell [expr {$middle + $quarter}] $trunk_y $centre_net]]
+lappend trunk_nets $clock_port_net $root_net $centre_net {*}$branch_nets
+lappend trunk_cells clock_trunk_root clock_trunk_centre clock_trunk_west clock_trunk_east
+
+set ::tap_names {}
+for {set region 0} {$region < $::tap_regions} {incr region} {
+    set x [expr {$::region_left + ($region + 0.5) * $::region_width}]
+    set branch [lindex $branch_nets [expr {$region < $::tap_regions / 2 ? 0 : 1}]]
+    foreach kind {main north south} {
+        set tap "${kind}$region"
+        if {![dict exists $tap_sinks $tap]} continue
+        set tap_x $x
+        if {$kind ne "main"} {
+            set places [dict get $tap_places $tap]
+            set tap_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+        }
+        set net [trunk_cell clock_tap_$tap $tap_cell $tap_x $trunk_y $branch]
+        lappend trunk_cells clock_tap_$tap
+        dict set ::tap_names $tap clock_tap_$tap
+        foreach iterm [dict get $tap_sinks $tap] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+foreach {tap iterms} $tap_sinks {
+    puts [format "trunk: tap %-6s %5d sinks" $tap [llength $iterms]]
+}
+
+# NON-DEFAULT RULE
+# Trunk nets are routed at twice the width and spacing on M6 and M7, above the grid's M5 straps.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets { $net getName }]]
+
+detailed_placement
