@@ -18,15 +18,24 @@ proc region_of {x} {
 }
 
 # EARLY REGISTERS
-# Input capture registers are found as the skew check finds them, with scan_en held low.
+# Input capture registers are found as the skew check finds them, with scan_en held low. One whose input path
+# carries logic (under 150 ps of setup slack with ideal clocks, such as axi_wvalid behind axi_wready) stays at
+# the mean: its logic covers hold, and the lead would come off its setup.
+set early_setup_floor 150.0
+estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] { get_full_name $port }] clk]
 set capturing {}
+set late_captures 0
 foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
     set endpoint [get_property $end endpoint]
     if {[get_property $endpoint is_port]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
     if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    if {[get_property $end slack] < $early_setup_floor} {
+        incr late_captures
+        continue
+    }
     dict set capturing [$inst getName] 1
 }
 unset_case_analysis [get_ports scan_en]
@@ -75,7 +84,7 @@ foreach iterm [$clock_port_net getITerms] {
         lappend registers $inst
     }
 }
-puts "trunk: [llength $registers] ungated registers, [llength $gates] clock gates, [dict size $capturing] early registers ($followers behind a capture register)"
+puts "trunk: [llength $registers] ungated registers, [llength $gates] clock gates, [dict size $capturing] early registers ($followers behind a capture register, $late_captures capture registers left at the mean)"
 
 # GATE COPIES
 # A gate whose registers spread over several regions is copied once for each region that holds at least
