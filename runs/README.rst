@@ -246,3 +246,23 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,919 (51.3%)
      - ``closure.rst``, ``signoff.rst``, ``handoff.rst``
+   * - stock tree on the placement of this branch, 4 threads
+     - 645098a
+     - final layout, not signed off
+     - +24.5
+     - 0
+     - +6.3
+     - not recorded
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - trunk with matched taps, capture registers with logic at the mean
+     - 957ddae
+     - final layout, not signed off
+     - +19.1
+     - 0
+     - +5.5
+     - not recorded
+     - 0
+     - 16,895 (51%)
+     - ``clock_tree.rst``

@@ -1,8 +1,125 @@
 Clock tree
 ==========
 
-Trunk and taps
---------------
+Release 1.1: trunk and matched taps
+-----------------------------------
+
+Release 1.0 used the tree builder's stock tree from the east ``clk`` pin: 8 to 10 levels, 387.6 ps of mean insertion at SS and 243.2 ps at FF on the placement of this branch. Every input capture register pays the 10% between the early and late derates on that insertion, because the port budgets count from a reference register and no common path is credited. Release 1.1 replaces the top of the tree with a designed trunk and leaves the builder only the trees below the taps.
+
+Trunk
+~~~~~
+
+The pin sits at the middle of the east edge (M6, fixed by the pin table), and the farthest registers lie 360 um west of it. At SS a BUFx24 stage with a trunk load costs 35 to 50 ps and a 175 um run on M6 about 26 ps more, so the far end needs three buffered runs. The trunk is a binary tree on the line through the pin, at mid-height of the macro band:
+
+- a root BUFx24 beside the pin;
+- a centre BUFx24 halfway between the root and the west branch, so that the three runs to the far west taps are of about equal length (a run's delay grows with the square of its length);
+- a west and an east branch BUFx24 at the quarter points, each driving the taps of four regions.
+
+Along the trunk line only the lane channels and the end blocks have rows, so each cell goes to the nearest free column. The trunk nets carry the rule ``clock_trunk`` (twice the width and spacing), are kept to M6 and M7, and are held by ``set_dont_touch`` with every trunk, tap and matching cell. Trunk, taps and the builder's buffers are SLVT: in a trial on this placement, the latest main tap came at 341 ps with LVT cells and at 293 ps with SLVT, for about 850 cells (1.2% of the cells, against the 25% limit).
+
+Taps
+~~~~
+
+The strip is cut into eight regions of 45.7 um. Each region has a main tap on the trunk line and up to two port taps (north and south of the trunk line) for the early registers below. A clock gate whose registers spread over several regions is copied once for each region that holds 16 or more of them (36 copies, mostly of the W FIFO and W output gates, which span up to 140 um), so that every tap balances gated branches of its own region.
+
+The tree builder is run with one clock on each tap output, in the tree stage only. It then traces the gated branches below each tap and balances them against the ungated ones, as it does for a whole clock. These clocks are deleted and the constraints read again before any timing. In the trial, the 3,327 registers of main tap 0, most of them behind W FIFO gate copies, came within 10.5 ps of each other at SS.
+
+The taps are then matched at SS. The latest main tap sets the goal, every other main tap gets a chain of delay cells and buffers between the trunk and the tap (largest first), and the tap's own size takes up the rest. Port taps get the same, with a goal 35 ps earlier.
+
+Early registers
+~~~~~~~~~~~~~~~
+
+An input's hold counts from the reference register's early arrival against the capture register's late arrival, so at FF it needs about 0.1 x 195 ps + 10 ps of uncertainty + 5 ps of library hold, or 35 ps, from the port buffer and from a lead of the capture register. A port buffer gives 10 to 19 ps at FF. The matching cells scale from SS to FF by about 0.6, so a lead of 35 ps at SS gives about 22 ps at FF. With about a fifth of the registers early, that places the port registers about 28 ps before the mean at SS, within the 46.9 ps window.
+
+The early registers are the input capture registers (found as the skew check finds them) and every register that takes a capture register's output through nothing but an inverter or a buffer (the R beat stations and the rf hold registers, 1,032 registers). Left at the mean, those follower paths, with 10 to 30 ps of hold margin at FF, would each lose the lead. A capture register whose input path has under 150 ps of setup slack with ideal clocks stays at the mean (273 registers), because its own logic or wire covers hold and the lead with the derate gap would come off its setup.
+
+Measured
+~~~~~~~~
+
+Runs on the placement of this branch, from commit 645098a (``make cts``, ``make check-skew``, ``make finish``, ``make report-hold-cells``, 4 threads). The stock tree is the flow of commit 645098a, run on the same placement. Insertion and window are the skew check's after the tree, slack is the flow's own report, and hold cells are counted on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stock tree (645098a)
+     - trunk, run 4 (20bcfa8)
+     - trunk, run 5 (957ddae)
+   * - mean insertion at SS / FF
+     - 387.6 / 243.2 ps
+     - 294.6 / 198.7 ps
+     - 292.5 / 197.3 ps
+   * - port window at SS / FF
+     - 20.6 / 13.6 ps
+     - 34.4 / 24.9 ps
+     - 36.2 / 24.8 ps
+   * - setup at SS, CTS / global route / final
+     - +32.5 / +18.8 / +24.5 ps
+     - +19.5 / +10.9 / +16.3 ps
+     - +21.0 / -3.5 / +19.1 ps
+   * - hold at FF, final
+     - +6.3 ps
+     - +8.0 ps
+     - +5.5 ps
+   * - hold cells added at CTS / global route
+     - 2,692 / 1,534
+     - 501 / 1,365
+     - 1,198 / 846
+   * - hold cells: input port
+     - 1,874
+     - 587
+     - 833
+   * - hold cells: scan link, macro input, other
+     - 416, 23, 2,008
+     - 467, 52, 769
+     - 450, 32, 741
+   * - hold cells inserted
+     - 4,321
+     - 1,875
+     - 2,056
+   * - port buffers made delay cells
+     - 1,484
+     - 1,758
+     - 1,714
+   * - all classes
+     - 5,805
+     - 3,633
+     - 3,770
+
+Run 4, per tap after matching (``build/flow/3_cts.taps.txt``, placement estimate):
+
+.. code-block:: text
+
+   tap     registers cell                  trims    ss_ps    ff_ps
+   main0        3199 BUFx16f_ASAP7_75t_SL      1    297.5    201.5
+   south0        263 BUFx12f_ASAP7_75t_SL      1    265.5    181.4
+   main1        2024 BUFx12f_ASAP7_75t_SL      1    302.6    202.9
+   north1        257 BUFx10_ASAP7_75t_SL       1    265.3    180.1
+   main2        2087 BUFx24_ASAP7_75t_SL       0    301.0    207.1
+   north2        514 BUFx12f_ASAP7_75t_SL      0    264.1    184.3
+   main4        1185 BUFx12f_ASAP7_75t_SL      2    298.9    198.2
+   north4        463 BUFx16f_ASAP7_75t_SL      0    261.0    178.1
+   main7         827 BUFx16f_ASAP7_75t_SL      3    299.7    198.1
+   south7         44 BUFx12f_ASAP7_75t_SL      3    267.7    179.6
+
+The inserted hold cells fell by 57% and the input-port class by 69%, most of it at the tree stage (501 cells against 2,692). The port buffers made delay cells did not fall: at FF the lead of about 22 ps still leaves most ports a few picoseconds short with a plain buffer, and a larger lead does not fit the window at SS. The class ``other`` fell from 2,008 to 769, since the followers of the capture registers now share their tap.
+
+In run 4 setup at SS lost 8.2 ps on the final layout. The worst path is ``axi_wready`` into ``u_axi.axi_wvalid``, whose register is early, so its input path pays the lead on top of the derate gap against the reference register (late arrival 360.7 ps, capture at 273.0 ps). Extraction also shows the trunk slower than the placement estimate, which prices the trunk at single width: 66 ps for the centre stage and 77 ps for the west branch at SS, against about 65 and 48 ps estimated.
+
+Attempts that failed
+~~~~~~~~~~~~~~~~~~~~
+
+- An inverter trunk (INVx13, four stages): the inverters are too weak for the trunk loads, slews reached 130 ps and the taps came later than with BUFx24.
+- A fishbone with the taps on the centre net: the far taps gained only 9 ps and the near ones were early, so matching paid it back.
+- One port tap per region at mid-height: the R port gate copy behind its own buffer made port tap 4 the latest tap (283.5 ps), and the goal of 318.5 ps put the mean at 310.9 ps.
+- Port taps placed in their bands: the stubs loaded the branch nets, every main tap came about 10 ps later, and the goal rose to 306.8 ps.
+- Macro clock buffers on the tap nets with a BUFx4: the two 25 fF clock pins of a staging macro took about 100 ps, and the leads came out at -26 to +11 ps (the BUFx12f now in use gives 20 to 66 ps). Macro buffers on a matching cell's net then loaded an HB2 delay cell to 167 ps, and 42 registers of main tap 7 came 126 ps late, which the skew check failed.
+- Run 5 keeps a capture register at the mean when its input path has under 150 ps of setup slack with ideal clocks (273 registers, among them ``axi_wvalid``), because its logic covers hold and the lead came off its setup. Setup on the final layout rose from +16.3 to +19.1 ps, still 5.4 ps under the stock tree's, and the input-port class rose from 587 to 833. At global route setup missed by 3.5 ps on ``axi_araddr[5]``, launched from a west main tap at 352.9 ps against a reference at 303.2 ps: the taps are matched on placement estimates, and at global route the west main taps came up to 17 ps later than the east ones (run 4, 316 to 333 ps). The ECO stage closed it.
+
+Not run: sign-off (``--only slack,clocks``) on any of these layouts, so the figures above are the flow's own. The west-cut check fails on this placement with the stock tree as well (M6 89.1%), and the clock work does not change it.
+
+Release 1.0: trunk and taps
+---------------------------
 
 We first built the tree as the plan draws it: a root buffer at the ``clk`` pin, a trunk buffer in the middle of each band and a tap buffer over each lane column and each end block, 22 taps in all, with every register and clock gate moved to the nearest tap. The tree builder was then given the tap nets and the gated nets. It built each of them as a tree of its own and balanced none against the others, so the taps' own distances and the gated branches showed in full. The skew check failed on that database, which is the failing run it needs:
 
