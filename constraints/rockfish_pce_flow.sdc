@@ -9,3 +9,9 @@ source constraints/rockfish_pce_func.sdc
 # MODE
 # scan_en is left free, so that the shift paths are timed beside the functional ones in the flow's session.
 unset_case_analysis [get_ports scan_en]
+
+# SCAN ENABLE
+# scan_en switches only in test, where shift mode gives it 2 ns of a 10 ns cycle, and sign-off times its setup
+# there. Here its setup would count against the 937 ps functional cycle and size its tree for that, so only its
+# hold stays timed in this session.
+set_false_path -setup -from [get_ports scan_en]
