@@ -315,9 +315,40 @@ estimate_parasitics -placement
 # Later repairs resize and rebuffer, and a broadcast such as the staging write address reached 410 ps of slew.
 repair_design
 
+# SCAN ENABLE ROOT DELAY
+# scan_en reaches every SE pin and clock-gate test enable through the buffer tree that repair_design built, and
+# its hold counts from the reference register's early arrival as any input's does. Delay cells after its port
+# buffer cover the pins' common shortfall once, where hold repair would add cells at the leaves. Its setup is
+# timed in shift mode only, with 8 ns to spare.
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set scan_enable_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+set scan_enable_cells 0
+while {$scan_enable_cells < 8} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= 5.0} break
+    set root [[$scan_enable_net getFirstOutput] getInst]
+    set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_R] scan_enable_delay_$scan_enable_cells]
+    set delayed [odb::dbNet_create $block scan_enable_delayed_$scan_enable_cells]
+    foreach iterm [$scan_enable_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+    }
+    [$delay findITerm A] connect $scan_enable_net
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    set scan_enable_net $delayed
+    incr scan_enable_cells
+    estimate_parasitics -placement
+}
+global_connect
+puts "scan_en: $scan_enable_cells delay cells after its port buffer"
+
 # SETUP REPAIR
-# scan_en is held low for setup, as in functional mode. The flow's SDC leaves it free, and its 470 ps
-# budget to the clock gates' SE pins, which are clocked early, would steer the whole repair.
+# scan_en is held low for setup, as in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
