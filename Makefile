@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR = flow
 export FLOW_HOME THREADS DIE_WIDTH DIE_HEIGHT
 
-.PHONY: synth floorplan place cts groute route eco finish gds image equiv early check signoff-rtl ci clean FORCE
+.PHONY: synth floorplan place cts groute route eco hold finish gds image equiv early check signoff-rtl ci clean FORCE
 
 # A stage that fails, a check of its log included, leaves no target that a later run could take as done.
 .DELETE_ON_ERROR:
@@ -21,6 +21,7 @@ cts: $(BUILD)/3_cts.odb
 groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+hold: $(BUILD)/5_hold.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 image: runs/$(DESIGN)_place.png
@@ -117,12 +118,22 @@ $(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_eco.log)
 	cat $(BUILD)/5_eco.txt
 
+# HOLD RECOVERY
+# Takes out the hold cells that the extracted wires show are not needed, and routes the touched nets again.
+$(BUILD)/hold.stamp: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/hold_cells.tcl flow/hold_recovery.tcl,)
+
+$(BUILD)/5_hold.odb: $(BUILD)/hold.stamp
+	IN_DB=$(BUILD)/5_eco.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
+	$(call run_pnr,flow/hold_recovery.tcl,$(BUILD)/5_hold.log)
+	cat $(BUILD)/5_hold.txt
+
 # FINAL DATABASE
-$(BUILD)/finish.stamp: $(BUILD)/5_eco.odb FORCE
+$(BUILD)/finish.stamp: $(BUILD)/5_hold.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
-	IN_DB=$(BUILD)/5_eco.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/5_hold.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_final.log)
 	cat $(BUILD)/6_final.slack.txt
 
@@ -186,10 +197,11 @@ report-hold-cells: $(BUILD)/6_final.odb
 	$(call run_pnr,scripts/count_hold_cells.tcl,$(BUILD)/6_final.hold_cells.log)
 	cat $(BUILD)/6_final.hold_cells.txt
 
-# The routing's DRC report after the ECO stage. It names no prerequisite, so that a missing report fails the
-# check instead of being rebuilt.
+# The routing's DRC reports after the ECO and hold recovery stages. It names no prerequisite, so that a missing
+# report fails the check instead of being rebuilt.
 check-route:
 	tclsh scripts/check_route.tcl $(BUILD)/5_eco.drc.rpt
+	tclsh scripts/check_route.tcl $(BUILD)/5_hold.drc.rpt
 
 check-final: $(BUILD)/6_final.odb $(PIN_TABLE)
 	python3 scripts/check_vt_mix.py --def $(BUILD)/6_final.def
