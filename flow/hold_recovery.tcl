@@ -187,24 +187,33 @@ proc mend_hold {hold_margin} {
     set dbu [$block getDbUnitsPerMicron]
     set mended 0
     for {set round 0} {$round < 3} {incr round} {
-        set ends {}
+        # Paths are read out before any edit, which would leave them stale.
+        set misses {}
         foreach mode {free func} {
             set_mode $mode
-            lappend ends {*}[find_timing_paths -path_delay min -scenes {ff ss} -group_path_count 1000000 \
-                -endpoint_path_count 1 -slack_max $hold_margin]
+            foreach end [find_timing_paths -path_delay min -scenes {ff ss} -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+                set pin [get_property $end endpoint]
+                if {[get_property $pin is_port]} {
+                    set place [list net [get_full_name [get_nets -of_objects $pin]]]
+                } else {
+                    set place [list location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {
+                        expr {$value / double($dbu)} }]]
+                }
+                lappend misses [list [get_full_name $pin] $place \
+                    [lreverse [lmap point [get_property $end points] { get_full_name [get_property $point pin] }]]]
+            }
         }
         set_mode free
-        if {![llength $ends]} break
+        if {![llength $misses]} break
         set grown [dict create]
         set done [dict create]
-        foreach end $ends {
-            set pin [get_property $end endpoint]
-            set endpoint [get_full_name $pin]
+        foreach miss $misses {
+            lassign $miss endpoint place pins
             if {[dict exists $done $endpoint]} continue
             dict set done $endpoint 1
             set larger ""
-            foreach point [lreverse [get_property $end points]] {
-                set name [get_full_name [get_property $point pin]]
+            foreach name $pins {
                 if {![regexp {^((?:eco_)?hold[^/]*)/Y$} $name -> cell]} continue
                 set master [[[$block findInst $cell] getMaster] getName]
                 if {[dict exists $grown $cell]} { set larger grown; break }
@@ -219,13 +228,11 @@ proc mend_hold {hold_margin} {
                 incr mended
                 continue
             }
-            if {[get_property $pin is_port]} {
-                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+            if {[dict exists $place net]} {
+                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [dict get $place net] \
                     -buffer_name hold -net_name hold_net
             } else {
-                set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {
-                    expr {$value / double($dbu)} }]
-                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $endpoint -location $location \
+                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $endpoint -location [dict get $place location] \
                     -buffer_name hold -net_name hold_net
             }
             incr mended
