@@ -246,3 +246,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,919 (51.3%)
      - ``closure.rst``, ``signoff.rst``, ``handoff.rst``
+   * - hold recovery on the routed database of 645098a
+     - 4bb7c03 (branch hold)
+     - final layout and GDS, sign-off ``--only slack,electrical,clocks``
+     - +41.9
+     - 0
+     - +1.3
+     - not reported (incremental route)
+     - 0
+     - 16,836 (51%)
+     - ``closure.rst``

@@ -1,6 +1,102 @@
 Closure on the locked outline
 =============================
 
+Hold recovery on the routed database (release 1.1)
+--------------------------------------------------
+
+Hold repair runs at the clock-tree and global-route stages on estimated wires, with a margin of 5 ps at SS and FF, and the ECO stage adds what the extracted wires still miss. The review of release 1.0 as a hand-off (finding A9) asked for hold cells to be removed where the extracted wires show they are not needed. A stage between the ECO and the final database now answers that for each cell (``flow/hold_recovery.tcl``, ``make hold``, writing ``build/flow/5_hold.odb`` and the report ``5_hold.txt``). It works on any routed database and needs no setting of its own:
+
+- It extracts the routed wires and times hold at FF and SS in two modes: functional, with ``scan_en`` held low, and with ``scan_en`` free, so that the shift paths count.
+- For every hold cell (``hold*`` and ``eco_hold*``, classed as in ``scripts/count_hold_cells.tcl``) it takes the worst hold slack through the cell's output, less the cell's own delay on that path. A cell is removed where that leaves the ECO stage's 3 ps plus 2 ps. Each round removes one cell of a chain and one cell ahead of an endpoint, so that no two removals spend the same slack. After a round the design is timed again, and a cell whose former loads lie on a path that now misses is put back where it stood. Setup at SS in functional mode may not fall below 0.
+- A cell that cannot be spared whole is stepped down one delay-cell size per round (HB4 to HB3 and so on), and the steps on paths that then miss are taken back.
+- The touched nets are routed again incrementally, as in the ECO stage, the rows are filled and the wires extracted. An endpoint that then has less than 3 ps of hold gets the delay cell nearest it one size larger, or a cell of its own, and is routed again, for at most three passes. The stage stops on any router violation and on any miss left after the last pass.
+
+The 2 ps are there because the nets beside a changed cell are routed again. The first trial accepted a change at 3 ps, and after routing 14 endpoints missed, the worst by 3.1 ps at FF:
+
+.. code-block:: text
+
+   before routing   input1648/Y (BUFx4) 14.3 fF   hold24684/Y (HB1xp67) 31.5 ps   slack 3.5 ps
+   after routing    input1648/Y (BUFx4) 10.5 fF   hold24684/Y (HB1xp67) 25.7 ps   slack -3.1 ps
+   endpoint u_cmd.event_entry[3][54]/SI, from scan_in[4]
+
+The input net of that downsized cell was routed shorter, its slew fell and the cell became 5.8 ps faster. The stage stopped with ``14 endpoints miss hold or setup on the routed wires``, which is also the run in which its own check was seen to fail. A whole-design ``repair_timing -hold -hold_margin 3`` on that layout was tried for the remaining misses. It added 1,736 cells for 7 endpoints and left setup at -0.02 ps at SS, because it pads every endpoint near the margin (the ECO record saw the same), so the stage mends one endpoint at a time.
+
+Port buffers that the tree stage made delay cells were tried as downsizing candidates as well. That saved 7 um2 more and brought the worst hold at FF down to the 3.0 ps margin itself, so they are left as the tree stage made them.
+
+The stage ran on the routed database of commit 645098a, the main build at the start of this work (``5_eco.odb``, to which the ECO stage had added nothing), in the build of commit 4bb7c03 on branch ``hold``, with 4 threads. It took 1 min 37 s, and two runs gave the same figures. From ``5_hold.txt``:
+
+.. code-block:: text
+
+   edits: 2287 hold cells removed, 0 put back, 840 resized, 1 hold misses mended
+   routing: 3419 nets routed again in 2 passes, 0 DRC violations left
+   after: 0 endpoints under 3.0 ps of hold or below 0.0 ps of setup
+
+.. list-table:: Hold recovery on the layout of 645098a (flow figures from the extracted wires; sign-off from ``--only slack,electrical,clocks``)
+   :header-rows: 1
+
+   * - figure
+     - before (``5_eco.odb``)
+     - after (``5_hold.odb``, 4bb7c03)
+   * - hold cells, input port
+     - 1,874
+     - 1,414
+   * - hold cells, scan link
+     - 416
+     - 139
+   * - hold cells, macro input
+     - 23
+     - 6
+   * - hold cells, other
+     - 2,008
+     - 475
+   * - hold cells inserted, all
+     - 4,321
+     - 2,034
+   * - port buffers made delay cells
+     - 1,484
+     - 1,484
+   * - placed cells (no fill or taps)
+     - 72,539
+     - 70,252
+   * - standard-cell area
+     - 11,566.8 um2
+     - 11,418.5 um2
+   * - design area with macros
+     - 16,985 um2
+     - 16,836 um2
+   * - setup at SS, functional, flow
+     - +24.5 ps
+     - +24.6 ps
+   * - hold at FF, flow (both modes)
+     - +6.3 ps
+     - +4.7 ps
+   * - hold at SS, flow (both modes)
+     - +21.2 ps
+     - +11.0 ps
+   * - setup at SS, functional, sign-off
+     - +41.9 ps
+     - +41.9 ps
+   * - hold at FF, functional and shift, sign-off
+     - +6.3 and +6.3 ps
+     - +1.3 and +1.4 ps
+   * - hold at SS, functional and shift, sign-off
+     - +21.1 and +28.4 ps
+     - +9.6 and +9.6 ps
+   * - sign-off ``slack`` and ``electrical``
+     - pass
+     - pass
+
+Sign-off ran with ``--only slack,electrical,clocks`` on the final layout of each, ``build/signoff/hold`` for the stage and ``build/signoff/baseline`` for the main build's ``6_final.def`` without it. The ``clocks`` check had not finished on either layout after an hour, so clock slew and port-register skew are unchecked here.
+
+Sign-off reads hold at FF 3.8 ps lower than the flow on the worst endpoint, ``u_axi.rd_beat_data[44]/D`` behind ``axi_rdata[44]`` (flow +5.1 ps, sign-off +1.3 ps): its reference register arrives 1.0 ps earlier, the port delay cell and the hold cell are 1.1 ps faster on its own extraction, and the capture clock arrives 1.8 ps later. On the main build the two readings of the worst endpoint agreed (+6.3 ps), because the early repairs had left every endpoint several picoseconds above the margin. The stage takes many endpoints down to the flow's 3 ps, so the gap now shows. A trial with a margin of 5 ps in the stage (same layout, ``--only slack``) kept 2,293 hold cells (1,461, 178, 8 and 646 by class) and read +5.4 ps at FF in the flow and +3.0 ps at sign-off. The stage keeps the ECO stage's 3 ps, which sign-off meets, and the margin is the one number to raise if the release wants more room at FF.
+
+Most of the cells removed were on register-to-register paths (``other``, 76% removed) and scan links (67%), whose slack the early repairs had sized on estimated wires with 5 ps of margin. The input-port class fell by a quarter only. Those cells cover the gap between the early and late derates on the insertion delay, which the extracted wires do not change, so they belong to the clock tree's own work. The area gained is small (1.3% of the cell area), because 79% of the hold cells were already the smallest delay cell, HB1xp67.
+
+After the stage, ``make finish`` and ``make gds`` ran, ``make check-route`` passed on the DRC reports of both the ECO and the hold recovery stage, ``make check-final`` passed (SLVT 5.5%, all 4,628 pins in place), ``make check-scan`` shifted through the 16 chains of the final netlist, and equivalence of the final netlist against the RTL passed (eqcheck, exit 0). The whole sign-off, the drop check and the views were not run on this layout.
+
+Changes at their cause (release 1.0)
+------------------------------------
+
 The first signed-off layout (commit 3fef1cc) passed sign-off on an outline that was not yet locked, and a later reading of it as a hand-off found faults that passed only at the symptom (review findings H1 to H10 in ``doc/design_review.rst``). This record covers the changes made at their cause, in the order they were made, and the layout that came out. The pin table and the clock entry on the east edge have their own record, ``pins.rst``. All runs used 8 threads unless said otherwise, and the figures at placement, tree and global route are the flow's own timer.
 
 Write readies and clock-gate enables
