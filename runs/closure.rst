@@ -11,7 +11,7 @@ Hold repair runs at the clock-tree and global-route stages on estimated wires, w
 - A cell that cannot be spared whole is stepped down one delay-cell size per round (HB4 to HB3 and so on), and the steps on paths that then miss are taken back.
 - The touched nets are routed again incrementally, as in the ECO stage, the rows are filled and the wires extracted. An endpoint that then has less than 3 ps of hold gets the delay cell nearest it one size larger, or a cell of its own, and is routed again, for at most three passes. The stage stops on any router violation and on any miss left after the last pass.
 
-The 2 ps are there because the nets beside a changed cell are routed again. The first trial accepted a change at 3 ps, and after routing 14 endpoints missed, the worst by 3.1 ps at FF:
+The 2 ps are there because the nets beside a changed cell are routed again. The first trial accepted a change down to 3 ps, and after routing 14 endpoints missed, the worst by 3.1 ps at FF:
 
 .. code-block:: text
 
@@ -23,7 +23,7 @@ The input net of that downsized cell was routed shorter, its slew fell and the c
 
 Port buffers that the tree stage made delay cells were tried as downsizing candidates as well. That saved 7 um2 more and brought the worst hold at FF down to the 3.0 ps margin itself, so they are left as the tree stage made them.
 
-The stage ran on the routed database of commit 645098a, the main build at the start of this work (``5_eco.odb``, to which the ECO stage had added nothing), in the build of commit 4bb7c03 on branch ``hold``, with 4 threads. It took 1 min 37 s, and two runs gave the same figures. From ``5_hold.txt``:
+The stage ran on the routed database of commit 645098a, the main build at the start of this work (``5_eco.odb``, to which the ECO stage had added nothing), in the build of commit 4bb7c03 on branch ``hold``, with 4 threads. It took about 1.5 minutes. Three runs gave the same figures, and the build of 1933ce5 gave the same database bit for bit. From ``5_hold.txt``:
 
 .. code-block:: text
 
@@ -92,7 +92,7 @@ Sign-off reads hold at FF 3.8 ps lower than the flow on the worst endpoint, ``u_
 
 Most of the cells removed were on register-to-register paths (``other``, 76% removed) and scan links (67%), whose slack the early repairs had sized on estimated wires with 5 ps of margin. The input-port class fell by a quarter only. Those cells cover the gap between the early and late derates on the insertion delay, which the extracted wires do not change, so they belong to the clock tree's own work. The area gained is small (1.3% of the cell area), because 79% of the hold cells were already the smallest delay cell, HB1xp67.
 
-After the stage, ``make finish`` and ``make gds`` ran, ``make check-route`` passed on the DRC reports of both the ECO and the hold recovery stage, ``make check-final`` passed (SLVT 5.5%, all 4,628 pins in place), ``make check-scan`` shifted through the 16 chains of the final netlist, and equivalence of the final netlist against the RTL passed (eqcheck, exit 0). The whole sign-off, the drop check and the views were not run on this layout.
+After the stage, ``make finish`` and ``make gds`` ran, ``make check-route`` passed on the DRC reports of both the ECO and the hold recovery stage, ``make check-final`` passed (SLVT 5.5%, all 4,628 pins in place), ``make check-scan`` shifted through the 16 chains of the final netlist, and the final netlist was proven equal to the RTL in functional mode with the project's equivalence step (``run_equivalence`` on ``6_final.v``). The whole sign-off, the drop check and the views were not run on this layout.
 
 Changes at their cause (release 1.0)
 ------------------------------------
