@@ -82,11 +82,11 @@ The stage ran on the routed database of commit 645098a, the main build at the st
    * - hold at SS, functional and shift, sign-off
      - +21.1 and +28.4 ps
      - +9.6 and +9.6 ps
-   * - sign-off ``slack`` and ``electrical``
+   * - sign-off ``slack``, ``electrical`` and ``clocks``
      - pass
      - pass
 
-Sign-off ran with ``--only slack,electrical,clocks`` on the final layout of each, ``build/signoff/hold`` for the stage and ``build/signoff/baseline`` for the main build's ``6_final.def`` without it. The ``clocks`` check had not finished on either layout after an hour, so clock slew and port-register skew are unchecked here.
+Sign-off ran with ``--only slack,electrical,clocks`` on the final layout of each, ``build/signoff/hold`` for the stage and ``build/signoff/baseline`` for the main build's ``6_final.def`` without it. On the stage's layout ``clocks`` passed after an hour (10 of 10 items: port-register skew 20.0 ps, clock skew 39.8 ps, clock slew 37.1 ps, insertion 377.7 ps at SS). On the main build's layout it passed with the same figures to 0.1 ps (port-register skew 20.0 ps, clock skew 39.9 ps, clock slew 37.1 ps), so the stage left the clock tree as it was. Each ``clocks`` run took about an hour at 4 jobs, and ``slack`` and ``electrical`` about 10 minutes.
 
 Sign-off reads hold at FF 3.8 ps lower than the flow on the worst endpoint, ``u_axi.rd_beat_data[44]/D`` behind ``axi_rdata[44]`` (flow +5.1 ps, sign-off +1.3 ps): its reference register arrives 1.0 ps earlier, the port delay cell and the hold cell are 1.1 ps faster on its own extraction, and the capture clock arrives 1.8 ps later. On the main build the two readings of the worst endpoint agreed (+6.3 ps), because the early repairs had left every endpoint several picoseconds above the margin. The stage takes many endpoints down to the flow's 3 ps, so the gap now shows. A trial with a margin of 5 ps in the stage (same layout, ``--only slack``) kept 2,293 hold cells (1,461, 178, 8 and 646 by class) and read +5.4 ps at FF in the flow and +3.0 ps at sign-off. The stage keeps the ECO stage's 3 ps, which sign-off meets, and the margin is the one number to raise if the release wants more room at FF.
 
