@@ -266,3 +266,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,895 (51%)
      - ``clock_tree.rst``
+   * - hold recovery on the routed database of 645098a
+     - 4bb7c03 (branch hold)
+     - final layout and GDS, sign-off ``--only slack,electrical,clocks``
+     - +41.9
+     - 0
+     - +1.3
+     - not reported (incremental route)
+     - 0
+     - 16,836 (51%)
+     - ``closure.rst``
