@@ -415,6 +415,55 @@ for {set round 0} {$round < 6} {incr round} {
     if {$taken_back == [dict size $steps]} break
 }
 
+# PORT BUFFERS
+# The clock-tree stage made the port buffer of each hold-critical input a delay cell, on placement estimates.
+# Where the extracted slack can spare it, each round steps such a buffer one size down, to a plain buffer after
+# HB1, and takes back the steps on paths that then miss.
+proc port_delay_cells {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match HB* [[$inst getMaster] getName]] && ![is_hold_cell $inst]} {
+                lappend names [$inst getName]
+            }
+        }
+    }
+    return $names
+}
+set port_steps 0
+for {set round 0} {$round < 6} {incr round} {
+    set room [hold_room [port_delay_cells]]
+    set steps [dict create]
+    dict for {name entry} $room {
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $master -> size vt]} continue
+        if {[dict get $entry slack] < $accept_margin || [dict exists $settled $name]} continue
+        set smaller [expr {$size > 1 ? "HB[expr {$size - 1}]xp67_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
+        replace_cell $name $smaller
+        dict set steps $name $master
+    }
+    if {![dict size $steps]} break
+
+    set taken_back 0
+    set missed [missed_paths $accept_margin $setup_floor]
+    set on_paths [dict create]
+    foreach path $missed {
+        foreach pin $path { dict set on_paths $pin 1 }
+    }
+    dict for {name master} $steps {
+        if {[dict exists $on_paths $name/Y]} {
+            replace_cell $name $master
+            dict set settled $name 1
+            incr taken_back
+        }
+    }
+    incr port_steps [expr {[dict size $steps] - $taken_back}]
+    puts "hold recovery: port buffer round $round stepped [dict size $steps] down and took $taken_back back"
+    if {$taken_back == [dict size $steps]} break
+}
+
 # REPAIR AND ROUTE
 # What misses the margin is mended, the touched nets are routed again, and the extracted wires are checked,
 # for at most three passes.
@@ -466,7 +515,7 @@ foreach {key label format} {
 } {
     lappend lines [format "%-26s %10s %10s" $label [format $format [dict get $before $key]] [format $format [dict get $after $key]]]
 }
-lappend lines "edits: $removed hold cells removed, $restored put back, $downsized resized, $mended hold misses mended"
+lappend lines "edits: $removed hold cells removed, $restored put back, $downsized resized, $port_steps port buffer steps down, $mended hold misses mended"
 lappend lines "routing: $routed_nets nets routed again in [expr {$pass + 1}] passes, $route_misses DRC violations left"
 lappend lines "after: [llength $missed] endpoints under $hold_margin ps of hold or below $setup_floor ps of setup"
 foreach line $lines {
