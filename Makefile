@@ -156,12 +156,11 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 	tail -1 $(BUILD)/6_final.gds.log
 
 # The routed picture, drawn by OpenROAD from the final DEF.
-# The clock trunk and taps over the macros and cells.
-runs/$(DESIGN)_clock.png: $(BUILD)/6_final.odb flow/clock_image.tcl
+# The clock trunk and taps over the macros, drawn from the final DEF.
+MACRO_LEFS = $(foreach macro,fakeregfile_128x64 fakeram7_64x28 fakeram_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+runs/$(DESIGN)_clock.svg: $(BUILD)/6_final.odb scripts/clock_picture.py
 	mkdir -p runs
-	IN_DEF=$(BUILD)/6_final.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/clock_image.tcl > $(BUILD)/clock_image.log 2>&1 || { tail -20 $(BUILD)/clock_image.log; exit 1; }
-	test -s $@
+	python3 scripts/clock_picture.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) --out $@
 
 runs/$(DESIGN)_route.png: $(BUILD)/6_final.odb flow/route_image.tcl
 	mkdir -p runs
@@ -265,7 +264,7 @@ SIGNOFF_OUT = build/signoff/full
 SIGNOFF_FLAGS ?=
 
 # The LEF view is built first, because a fault of the sign-off configuration damages a copy of it.
-signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.png build/views/$(DESIGN).lef
+signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg build/views/$(DESIGN).lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
