@@ -226,7 +226,7 @@ proc place_cell {inst x y} {
 proc trunk_cell {name cell x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net

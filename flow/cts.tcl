@@ -94,7 +94,7 @@ dict for {tap name} $::tap_names {
         while {[mean_arrival $pins ss] < $goal - $match_tolerance} {
             set trunk_net [$tap_input getNet]
             set trim [odb::dbInst_create $block [$db findMaster $cell] clock_trim_$trims]
-            set trim_net [odb::dbNet_create $block clock_trim_$trims]
+            set trim_net [odb::dbNet_create $block clock_trim_${trims}_net]
             $trim_net setSigType CLOCK
             [$trim findITerm A] connect $trunk_net
             [$trim findITerm Y] connect $trim_net
