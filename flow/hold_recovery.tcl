@@ -418,7 +418,9 @@ for {set round 0} {$round < 6} {incr round} {
 # PORT BUFFERS
 # The clock-tree stage made the port buffer of each hold-critical input a delay cell, on placement estimates.
 # Where the extracted slack can spare it, each round steps such a buffer one size down, to a plain buffer after
-# HB1, and takes back the steps on paths that then miss.
+# HB1, and takes back the steps on paths that then miss. Sign-off takes the register nearest the mean as the
+# reference of every input and read these inputs up to 4.7 ps below this timer, so a port buffer steps down
+# only where 5 ps more are left than for a hold cell.
 proc port_delay_cells {} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -439,7 +441,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {name entry} $room {
         set master [[[$block findInst $name] getMaster] getName]
         if {![regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $master -> size vt]} continue
-        if {[dict get $entry slack] < $accept_margin || [dict exists $settled $name]} continue
+        if {[dict get $entry slack] < $accept_margin + 5.0 || [dict exists $settled $name]} continue
         set smaller [expr {$size > 1 ? "HB[expr {$size - 1}]xp67_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
         replace_cell $name $smaller
         dict set steps $name $master
@@ -447,7 +449,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {![dict size $steps]} break
 
     set taken_back 0
-    set missed [missed_paths $accept_margin $setup_floor]
+    set missed [missed_paths [expr {$accept_margin + 5.0}] $setup_floor]
     set on_paths [dict create]
     foreach path $missed {
         foreach pin $path { dict set on_paths $pin 1 }
