@@ -11,53 +11,43 @@ Reference model
 Results
 -------
 
-The figures before are from the bench at commit a72a6bc, on the RTL before the AXI valids change. The figures after are from commit bde2e93, on the RTL with that change, whose RTL has 8 more lines and 2 more branches.
+The figures are from the sign-off run that recorded release 1.0.1 (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 645098a with the locked folder beside it, ``runs/signoff.rst``), which runs the locked testbench on the release RTL, and from the project's checks that ``make signoff`` runs after it. The RTL has not changed since the freeze described in the specification.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - before
-     - after
+     - result on release 1.0.1
      - run
    * - 12 bench runs on the RTL
      - all pass; save 3,133 cycles, restore latency 6 cycles
-     - all pass; save 3,133 cycles, restore latency 6 cycles
      - sign-off ``bench``
    * - line coverage over all runs (limit 90%)
-     - 99.0%, 1,286 of 1,299
-     - 99.5%, 1,301 of 1,307
+     - 99.5%, 1,304 of 1,310
      - sign-off ``coverage``
    * - branch coverage over all runs (limit 90%)
-     - 97.5%, 578 of 593
-     - 98.5%, 586 of 595
+     - 98.5%, 589 of 598
      - sign-off ``coverage``
-   * - mutants over all modules (limit 26 of 30)
-     - 29 of 30
-     - 30 of 30
+   * - mutants over all modules (limit 85%)
+     - 30 of 30, and 1 proved equivalent
      - sign-off ``mutants``
-   * - mutants in control logic (limit 14 of 20)
-     - 19 of 20
-     - 19 of 20
+   * - mutants in control logic (limit 70%)
+     - 19 of 20; mutant 97 survives (below)
      - sign-off ``mutants``
    * - 12 bench runs on gates, four starts each
-     - not run
-     - all pass on the synthesized netlist of this RTL, the reset checks from random starts included; no routed netlist of this RTL was at hand
+     - all pass on the synthesized and on the final netlist
      - sign-off ``gatesim``
-   * - 12 bench runs in the team's simulator
-     - not run
-     - all pass, four states with the macros started from random contents
-     - ``make bench-sim``
    * - four-state reset check
-     - no control output unknown from the fourth cycle of reset, on the RTL and the synthesized netlist
-     - not run again
+     - no control output unknown from the fourth cycle of reset, on the RTL and on the final netlist (0 of 42 outputs fail)
      - ``make check-reset``, ``make check-reset-netlist``
-   * - scan shift through all 16 chains
-     - every chain returns its pattern after its length, with the inversions of its QN stages and inverters counted
-     - not run again
+   * - scan shift through all 16 chains of the final netlist
+     - every chain returns its pattern after its length (18,081 flops, 1,259 shift cycles)
      - ``make check-scan``
+   * - 12 bench runs in the team's simulator
+     - see below
+     - ``make bench-sim``
 
-The runs were ``signoff run signoff/rockfish_pce.toml --only lock,design,bench,coverage,mutants -j 4`` for the bench, coverage and mutants, and ``--only gatesim`` for the netlists. The lock check had nothing to compare in this checkout.
+The lock check passed in that run, so the bench and its vectors are the locked ones.
 
 Errors in the macros
 --------------------
@@ -69,7 +59,7 @@ Single and double errors in the tables and in the staging check bytes cannot be 
 - a register read of an uncorrectable entry (counted) and a half write over one (the other half then written);
 - one and two check bits of one word in both staging buffers, a check bit with an ERR_INJECT bit of the same word, and one and two bits of a data lane, for correction or causes 5 and 6.
 
-Every macro instance keeps its RTL path in one escaped name in the synthesized and routed netlists (``\u_reg.u_reloc_rf.u_macro``, ``\g_lane[0].u_lane.u_save_ram.u_macro``), and each model finds its code from its own instance path, so the bench reaches no path inside ``dut`` and one form works in RTL and in gates. Sign-off's ``gatesim`` passed all 12 runs from all four starts on the synthesized netlist of commit 9203b21 and on a routed netlist of the same RTL, and again on the synthesized netlist of commit bde2e93. Every ``test=ecc`` run there took all 25 flips. The bench fails when fewer than 22 models find their place, so a netlist that renamed a macro would show.
+Every macro instance keeps its RTL path in one escaped name in the synthesized and routed netlists (``\u_reg.u_reloc_rf.u_macro``, ``\g_lane[0].u_lane.u_save_ram.u_macro``), and each model finds its code from its own instance path, so the bench reaches no path inside ``dut`` and one form works in RTL and in gates. Sign-off's ``gatesim`` passed all 12 runs from all four starts on the synthesized and on the final netlist of release 1.0.1. Every ``test=ecc`` run there took all 25 flips. The bench fails when fewer than 22 models find their place, so a netlist that renamed a macro would show.
 
 Surviving mutants
 -----------------

@@ -246,3 +246,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,919 (51.3%)
      - ``closure.rst``, ``signoff.rst``, ``handoff.rst``
+   * - release 1.0.1, flow constraints apart, macro checks derated, from an empty build folder beside the locked folder
+     - 645098a (record 8c1d0a1)
+     - sign-off, passed; every project check passed but the west cut
+     - +41.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 16,985 (51.0%)
+     - ``signoff.rst``, ``closure.rst``, ``routing.rst``, ``handoff.rst``

@@ -1,6 +1,74 @@
 Closure on the locked outline
 =============================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the layout of commit 645098a, built by ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with the locked folder beside it and an empty build folder (record commit 8c1d0a1). Against release 1.0 the flow reads its own constraint file, and the macros' setup and hold requirements carry the 10% derate (``constraints/``). A candidate build of the same commit in the working tree gave every figure below to the last digit, so the flow repeats exactly at 8 threads.
+
+Hold cells by class
+~~~~~~~~~~~~~~~~~~~
+
+``make report-hold-cells`` now counts five classes. The port buffers that the clock-tree stage makes HB delay cells for hold are a class of their own, since they are there for hold but are not inserted cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0.1
+   * - input port (inserted)
+     - 1,874
+   * - port buffers made delay cells
+     - 1,484
+   * - scan link
+     - 416
+   * - macro input
+     - 23
+   * - other
+     - 2,008
+   * - all classes
+     - 5,805
+   * - placed cells, without fill and taps
+     - 72,539
+
+Release 1.0 counted 5,165 inserted cells in three classes and left its port-buffer delay cells out. The 4,321 inserted cells of 1.0.1 compare with those 5,165.
+
+Cause of input hold
+~~~~~~~~~~~~~~~~~~~
+
+An input's minimum delay counts from the reference register's early clock arrival, and the capture register checks hold at its own late arrival. ``reports/input_hold_FF.txt`` of the views splits that distance, for the worst hold path of each of the 2,167 inputs at FF on sign-off's parasitics, into skew (the capture register's mean arrival against the reference's) and the derate gap (half the early-to-late spread at each register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - count
+     - skew, mean and range (ps)
+     - derate gap, mean and range (ps)
+   * - every input
+     - 2,167
+     - +0.4 (-7.1 to +14.3)
+     - 31.0 (29.6 to 32.0)
+   * - under 15 ps of hold slack
+     - 20
+     - -1.0 (-5.0 to +6.3)
+     - 30.7 (30.2 to 31.1)
+   * - ``rf_*``
+     - 1,027
+     - -2.0 (-7.1 to +0.6)
+     - 31.1
+   * - ``axi_*``
+     - 526
+     - +4.2 (-6.7 to +14.3)
+     - 30.8
+
+The reference register (``u_seq.header_rf_mask[22]``) has its edge at 219.1 ps early and 249.2 ps late at FF. The derate gap is about 31 ps on every input, against a skew within 15 ps either way, so the input-port hold cells pay for the 5% derates on 234 ps of insertion at FF, not for the capture registers' place in the tree. The earlier reading from the layout of 151f284 (below), where a west-lane register sat 46 ps after the reference, does not hold on this layout. A shorter tree, or capture registers placed early on purpose, is the cure (review finding A9, release 1.1).
+
+Worst paths
+~~~~~~~~~~~
+
+The worst paths of the release at sign-off are in ``signoff.rst``.
+
 The first signed-off layout (commit 3fef1cc) passed sign-off on an outline that was not yet locked, and a later reading of it as a hand-off found faults that passed only at the symptom (review findings H1 to H10 in ``doc/design_review.rst``). This record covers the changes made at their cause, in the order they were made, and the layout that came out. The pin table and the clock entry on the east edge have their own record, ``pins.rst``. All runs used 8 threads unless said otherwise, and the figures at placement, tree and global route are the flow's own timer.
 
 Write readies and clock-gate enables

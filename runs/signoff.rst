@@ -346,3 +346,52 @@ The record was committed in the same clone (commit 7696956), and ``signoff run s
    SIGNOFF PASS rockfish_pce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 ``make views -j 4`` built every hand-off view from the same final database (``handoff.rst``).
+
+Release 1.0.1
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 645098a, with the locked folder beside the clone and an empty build folder, 8 threads: about 8 minutes of flow and 70 of sign-off. The ``lock`` check passed, where every earlier recorded run had it not applicable for want of the locked folder (review finding A1):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 821 s
+   PASS  mutants      2 of 2 items passed, 2048 s
+   PASS  clocks       10 of 10 items passed, 4164 s
+   PASS  sdc          20 of 20 items passed, 4174 s
+   PASS  faults       10 of 10 items passed, 115 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup slack is +41.9 ps at SS and hold +6.3 ps at FF, with the macros' setup and hold requirements now derated too (finding A7). The port registers lie within 18.3 ps of the mean at SS (limit 46.9), clock slew is 37.1 ps at TT, static drop 1.99% on VDD and 2.15% on VSS at 189.3 mW (167.2 mW of it the macros, an estimate), and 52,276 cells were synthesized. The fault ``route_report_missing`` caught a missing DRC report (finding A8). The record went into ``runs/signoff.csv`` in commit 8c1d0a1.
+
+Of the project checks, every one passed but the west cut, now read over every column from the west edge through lane 1 (finding A4): M2 87.0%, M4 87.5% and M6 89.1% against 75%, so ``make signoff`` exited non-zero. The miss, its causes and three failed attempts are in ``routing.rst``. The floorplan, pin, route report, Vt-mix (SLVT 5.5%), skew, drop pre-check, scan shift and reset checks passed, and there are 5,805 hold cells in five classes (``closure.rst``).
+
+Worst paths
+~~~~~~~~~~~
+
+From sign-off's reports of the record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - path
+     - what limits it
+   * - setup, functional, SS
+     - +41.9 ps
+     - ``u_stg.sv_wsel[1]`` to ``u_stg.hdr_next``
+     - logic depth: 821 ps of data path through the staging control's header selection (OR, AO, OA, AND5 and an adder carry), launched from a register whose clock arrives at 407 ps
+   * - hold, functional and shift, FF
+     - +6.3 ps
+     - ``scan_in[13]`` to ``u_reg.sp_map_owner[121]``
+     - input hold: the minimum delay counts from the reference register's early arrival (219.1 ps), the capture register checks at its late one (256.3 ps), and hold repair stopped at the flow's margin
+   * - setup, shift, SS
+     - +7.19 ns
+     - ``scan_en`` to the SE pin of ``u_axi.g_wfifo[2].entry[406]``
+     - the 2 ns budget outside and 685 ps through the ``scan_en`` tree, against the 10 ns shift cycle
+   * - hold, shift, SS
+     - +28.4 ps
+     - ``u_axi.rd_beat_data[182]`` to ``g_lane[2].u_lane.station_q[54]``
+     - a short register-to-register path across the R beat stations, clocked from different branches

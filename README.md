@@ -8,26 +8,31 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-The layout of commit 692809c, rebuilt by `make signoff` from a fresh clone with an empty build folder, gave **SIGNOFF PASS** on the locked outline (368 x 93.2 um), every project check passed on it, and the run recorded `runs/signoff.csv` in commit 7696956 (`runs/signoff.rst`, `runs/closure.rst`). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+Release 1.0.1 is the layout of commit 645098a, rebuilt by `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with the locked folder beside it and an empty build folder. It gave **SIGNOFF PASS** with the `lock` check passing on the locked outline (368 x 93.2 um), and the run recorded `runs/signoff.csv` in commit 8c1d0a1 (`runs/signoff.rst`, `runs/closure.rst`). Every project check passed but the west cut, which is open. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +35.7 ps (estimate), 98,689 endpoints timed | 692809c, sign-off `slack` | met |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +6.9 ps at FF, +22.2 ps at SS | 692809c, sign-off `slack` | met |
-| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +7.1 ns, hold +6.9 ps; 16 chains of 1,130 to 1,131 flops shift correctly | 692809c, sign-off `slack`, `make check-scan` | met |
-| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 25.4 ps of the mean | 692809c, sign-off `sdc`, `clocks` | met |
-| full-CU save time | 3,150 cycles | 3,133 | 692809c, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | 692809c, bench `test=workload` | met |
-| starting utilization | 46% | 46.7% of the scan netlist and macros; 51.3% with taps, tree, repair and hold cells | 692809c, floorplan check, sign-off `placement` | met (within the check's 1 point) |
-| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2 | 692809c, sign-off `goals` | met, frozen with the RTL |
-| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 692809c, sign-off `routing`, `drc`, `lvs` | met |
-| static IR drop | 3% per rail | 2.15% at 189.4 mW, 167.2 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 692809c, sign-off `ir`, `power` | met |
-| SLVT share | 25% of cells | 5.5% of 70,520 | 692809c, Vt-mix check | met |
-| cell count | about 48,000 | 52,290 synthesized with `NUM_WCE` 2; 70,520 placed with taps, tree, repair and 5,165 hold cells | 692809c, sign-off `size`, `placement` | about 4,300 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
-| west cut at global route (review finding R10) | 75% of the tracks | 71.1% | 692809c, `make check-west-cut` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 692809c, `runs/signoff.rst` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +41.9 ps (estimate), 98,689 endpoints timed; macro setup and hold requirements derated 10% | 1.0.1 record run, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +6.3 ps at FF, +21.1 ps at SS | 1.0.1 record run, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +7.19 ns, hold +6.3 ps at FF; 16 chains of 1,130 to 1,131 flops shift correctly | 1.0.1 record run, sign-off `slack`, `make check-scan` | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 18.3 ps of the mean at SS; resolved budgets in `doc/integration.rst` | 1.0.1 record run, sign-off `sdc`, `clocks`; `make check-budgets` | met |
+| full-CU save time | 3,150 cycles | 3,133 | 1.0.1 record run, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | 1.0.1 record run, bench `test=workload` | met |
+| starting utilization | 46% | 46.7% of the scan netlist and macros; 51.0% with taps, tree, repair and hold cells | 1.0.1 record run, floorplan check, flow | met (within the check's 1 point) |
+| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2 | 1.0.1 record run, sign-off `goals` | met, frozen with the RTL |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 1.0.1 record run, sign-off `routing`, `drc`, `lvs`, `make check-route` | met |
+| static IR drop | 3% per rail | 1.99% on VDD, 2.15% on VSS at 189.3 mW, 167.2 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 1.0.1 record run, sign-off `ir`, `power` | met |
+| SLVT share | 25% of cells | 5.5% | 1.0.1 record run, Vt-mix check | met |
+| cell count | about 48,000 | 52,276 synthesized with `NUM_WCE` 2; 72,539 placed with taps, tree, repair and 5,805 hold cells in five classes | 1.0.1 record run, sign-off `size`, `make report-hold-cells` | about 4,300 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| west cut at global route (review finding R10) | 75% of the tracks, each layer's worst column from the west edge through lane 1 | M2 87.0%, M4 87.5%, M6 89.1% | 1.0.1 record run, `make check-west-cut` | missed, see `runs/routing.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed with `lock`, 5 not applicable | 1.0.1 record run, `runs/signoff.rst` | met |
 
-The design is one flat level, so flat timing across a hierarchy does not apply. Still open: the surviving control mutant (lane 0's reset register, which no port can observe, `doc/verification.rst`), the untested cases that `doc/verification.rst` lists (counter saturation among them), and the input-port hold cells, which fell by only 12% because the east-edge clock root put the west lanes' capture registers up to 46 ps after the reference register at FF (`runs/closure.rst`).
+The design is one flat level, so flat timing across a hierarchy does not apply. Still open:
+
+- The west cut misses 75% on every horizontal layer. With no signal routed, the worst columns already read 43% to 61% (the router's reserve, the supply straps and via stacks), and placement carries about 3,050 wires across x = 80 um where the R and W buses need about 1,220 (`runs/routing.rst`).
+- The surviving control mutant (lane 0's reset register, which no port can observe) and the untested cases that `doc/verification.rst` lists, counter saturation among them.
+- Input-port hold cells: about 31 ps of each input's hold is the gap between early and late derates on the tree, against a skew within 15 ps (`runs/closure.rst`). Release 1.1 answers it with a designed clock distribution (review finding A9).
+- Error events of causes 5 and 6 name wave slot 0 (review finding A10), for a functional ECO after release 1.1.
 
 ## Building
 
@@ -37,8 +42,9 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through sign-off, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
-| `make signoff` | the whole flow to GDS, the sign-off command and every project check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | the hand-off views of the final layout in `build/views` (below) |
+| `make signoff` | the whole flow to GDS, the sign-off command and every project check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Recorded and released runs are made in a clone with the locked folder beside it, so that the `lock` check passes |
+| `make views` | after `make signoff`, the hand-off views of the final layout in `build/views`, on sign-off's parasitics (below) |
+| `make check-budgets` | after `make views`, holds the port budget table of `doc/integration.rst` to the hand-off SDCs, and checks that one delay edited by 1 ps fails it |
 | `make bench-sim` | every bench run in the team's simulator |
 | `make image` | the placed picture in `runs/` |
 
@@ -46,7 +52,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 ## Hand-off views
 
-`make views`, after `make signoff`, writes into `build/views`: the GDS, the scan-inserted final netlist, its SPEF, the abstract LEF with the pin table's pins, Liberty at SS, TT and FF for functional mode and for scan shift, the scan chain definition, and a self-contained SDC for each mode and corner. Its `reports/` folder holds the extracted timing of each mode and corner, the static drop per rail and the power, and the checks of the LEF against the final DEF and the pin table and of the SDC in a fresh session. Figures that rest on the SRAM macros' typical-only views are estimates, and each report says so in its first lines. `doc/integration.rst` is written for the top-level team, and `runs/handoff.rst` holds the checksums of the views of the release.
+`make views`, after `make signoff`, writes into `build/views`: the GDS, the scan-inserted final netlist, sign-off's SPEF of each corner, the abstract LEF with the pin table's pins, Liberty at SS, TT and FF for functional mode and for scan shift, the scan chain definition, and a self-contained SDC for each mode and corner. Every view and report rests on the parasitics of the sign-off run in `build/signoff/full`. Its `reports/` folder holds the timing of each mode and corner, sign-off's slack, drop per rail and power beside the views' own figures (`signoff.txt`, with copies of sign-off's reports), the cause of input hold at FF, and the checks of the LEF against the final DEF and the pin table and of the SDC in a fresh session. Figures that rest on the SRAM macros' typical-only views are estimates, and each report says so in its first lines. `doc/integration.rst` is written for the top-level team, and `runs/handoff.rst` holds the checksums of the views of the release.
 
 ## Releases
 
