@@ -44,8 +44,8 @@ The figures are from the sign-off run that recorded release 1.0.1 (``make signof
      - every chain returns its pattern after its length (18,081 flops, 1,259 shift cycles)
      - ``make check-scan``
    * - 12 bench runs in the team's simulator
-     - see below
-     - ``make bench-sim``
+     - all 12 pass on the release RTL, in four states with the macros started from random contents
+     - ``make bench-sim`` on commit 59bc5f6, whose RTL and bench are those of the release
 
 The lock check passed in that run, so the bench and its vectors are the locked ones.
 
