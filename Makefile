@@ -211,6 +211,16 @@ check-route:
 	tclsh scripts/check_route.tcl $(BUILD)/5_eco.drc.rpt
 	tclsh scripts/check_route.tcl $(BUILD)/5_hold.drc.rpt
 
+# Clock network power at SS and TT on the sign-off run's parasitics, with the timer's default activity.
+report-clock-power: $(SIGNOFF_OUT)/report.json
+	for corner in SS TT; do \
+		FLOW_DIR=flow CORNER=$$corner NETLIST=$(BUILD)/6_final.v DESIGN=$(DESIGN) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+		SDC=$(FUNC_SDC) sta -no_init -exit scripts/clock_power.tcl > $(BUILD)/clock_power_$$corner.log 2>&1 || exit 1; \
+		grep "clock power" $(BUILD)/clock_power_$$corner.log || exit 1; \
+	done
+
+.PHONY: report-clock-power
+
 check-final: $(BUILD)/6_final.odb $(PIN_TABLE)
 	python3 scripts/check_vt_mix.py --def $(BUILD)/6_final.def
 	python3 scripts/check_pins.py --def $(BUILD)/6_final.def --table $(PIN_TABLE)
