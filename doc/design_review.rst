@@ -180,8 +180,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - A9
      - The clock tree is the builder's stock tree from the east pin, 382 ps of mean insertion at SS, and inputs pay the derate gap on it; ``scan_en`` is buffered against the functional clock.
      - medium
-     - Release 1.1: a designed trunk with matched taps, early input capture, ``scan_en`` built to its shift budget and hold-cell removal on extracted parasitics.
-     - release 1.1 (``runs/clock_tree.rst``, ``runs/closure.rst``)
+     - Release 1.1: a trunk from the east pin with eight matched main taps and port taps 35 ps early at SS, the tree builder only below the taps, ``scan_en`` setup left to shift mode in the flow, and a hold-recovery stage on the routed and extracted database.
+     - sign-off of release 1.1 against 1.0.1, hold cells by class and the tap record (``runs/clock_tree.rst``, ``runs/closure.rst``); the targets missed are listed in ``signoff/pending``
    * - A10
      - Error events of causes 5 and 6 name wave slot 0, so software cannot tell which wave's context is corrupt.
      - medium

@@ -116,7 +116,48 @@ Attempts that failed
 - Macro clock buffers on the tap nets with a BUFx4: the two 25 fF clock pins of a staging macro took about 100 ps, and the leads came out at -26 to +11 ps (the BUFx12f now in use gives 20 to 66 ps). Macro buffers on a matching cell's net then loaded an HB2 delay cell to 167 ps, and 42 registers of main tap 7 came 126 ps late, which the skew check failed.
 - Run 5 keeps a capture register at the mean when its input path has under 150 ps of setup slack with ideal clocks (273 registers, among them ``axi_wvalid``), because its logic covers hold and the lead came off its setup. Setup on the final layout rose from +16.3 to +19.1 ps, still 5.4 ps under the stock tree's, and the input-port class rose from 587 to 833. At global route setup missed by 3.5 ps on ``axi_araddr[5]``, launched from a west main tap at 352.9 ps against a reference at 303.2 ps: the taps are matched on placement estimates, and at global route the west main taps came up to 17 ps later than the east ones (run 4, 316 to 333 ps). The ECO stage closed it.
 
-Not run: sign-off (``--only slack,clocks``) on any of these layouts, so the figures above are the flow's own. The west-cut check fails on this placement with the stock tree as well (M6 89.1%), and the clock work does not change it.
+Sign-off was not run on runs 4 and 5, so the figures above are the flow's own. The west-cut check fails on this placement with the stock tree as well (M6 89.1%), and the clock work does not change it.
+
+Release layout
+~~~~~~~~~~~~~~
+
+The release 1.1 layout keeps run 5 and adds, after the tree, hold recovery on the routed database (``closure.rst``) and a root delay for ``scan_en`` that was not needed on this layout (below). Its trunk nets and cells are named apart (``clock_trunk_root_net`` for the net of cell ``clock_trunk_root``): with one name for both, sign-off's netlist checks could not read the final netlist, and its timing left the trunk nets without their parasitics (2.3 fF where the extraction holds 23 fF), which had shown the taps about 100 ps early. The picture ``rockfish_pce_clock.svg`` draws the trunk (red) and the taps with their matching cells (blue) over the macros, from the final DEF (``scripts/clock_picture.py``).
+
+Taps after matching, on placement estimates (``build/flow/3_cts.taps.txt``):
+
+.. code-block:: text
+
+   tap     registers cell                  trims    ss_ps    ff_ps
+   main0        3495 BUFx12f_ASAP7_75t_SL      1    292.6    198.3
+   south0        257 BUFx24_ASAP7_75t_SL       0    254.5    176.7
+   main1        1988 BUFx16f_ASAP7_75t_SL      1    292.9    198.0
+   north1        195 BUFx12f_ASAP7_75t_SL      1    258.0    177.2
+   south1        167 BUFx12f_ASAP7_75t_SL      1    258.8    176.0
+   main2        2098 BUFx16f_ASAP7_75t_SL      0    290.3    199.2
+   north2        390 BUFx12f_ASAP7_75t_SL      0    262.9    184.9
+   south2        284 BUFx16f_ASAP7_75t_SL      0    256.0    178.8
+   main3        1547 BUFx12f_ASAP7_75t_SL      1    294.5    203.0
+   north3        193 BUFx16f_ASAP7_75t_SL      0    257.1    181.1
+   south3        146 BUFx12f_ASAP7_75t_SL      0    258.2    181.4
+   main4        1077 BUFx24_ASAP7_75t_SL       1    288.4    195.7
+   north4        469 BUFx12f_ASAP7_75t_SL      0    258.3    176.8
+   south4        318 BUFx12f_ASAP7_75t_SL      0    257.9    174.8
+   main5        1859 BUFx16f_ASAP7_75t_SL      2    290.6    191.5
+   north5        384 BUFx10_ASAP7_75t_SL       0    249.9    170.0
+   south5        192 BUFx12f_ASAP7_75t_SL      1    256.2    172.0
+   main6        1813 BUFx16f_ASAP7_75t_SL      2    288.0    189.9
+   north6        192 BUFx10_ASAP7_75t_SL       1    253.2    169.4
+   south6         64 BUFx10_ASAP7_75t_SL       1    253.9    169.6
+   main7         842 BUFx16f_ASAP7_75t_SL      3    289.0    191.9
+   north7         67 BUFx12f_ASAP7_75t_SL      2    256.5    172.5
+   south7         44 BUFx12f_ASAP7_75t_SL      3    257.2    173.1
+
+The skew check after the tree reads a mean insertion of 286.6 ps at SS and 194.0 ps at FF over the 18,081 registers, with every port register within 34.7 ps of the mean at SS and 25.4 ps at FF (limit 46.9 ps). Sign-off's figures for the release are in ``closure.rst``.
+
+``scan_en``
+~~~~~~~~~~~
+
+The flow's merged-mode repair no longer times ``scan_en`` setup against the 937 ps functional cycle: the flow's constraint file leaves its setup to shift mode, where sign-off times it with 2 ns outside of the 10 ns cycle (``constraints/rockfish_pce_flow.sdc``). Its hold stays timed in the flow. The tree to the 18,073 SE pins and clock-gate test enables is then what ``repair_design`` builds for slew and load. The tree stage puts HB4 delay cells after the ``scan_en`` port buffer while the worst ``scan_en`` hold path has less than 5 ps, so the pins' common shortfall would be covered once and not at the leaves. On this layout the tree already met hold, and no cell was added.
 
 Release 1.0: trunk and taps
 ---------------------------

@@ -75,9 +75,9 @@ Hold recovery on the routed database (release 1.1)
 Hold repair runs at the clock-tree and global-route stages on estimated wires, with a margin of 5 ps at SS and FF, and the ECO stage adds what the extracted wires still miss. The review of release 1.0 as a hand-off (finding A9) asked for hold cells to be removed where the extracted wires show they are not needed. A stage between the ECO and the final database now answers that for each cell (``flow/hold_recovery.tcl``, ``make hold``, writing ``build/flow/5_hold.odb`` and the report ``5_hold.txt``). It works on any routed database and needs no setting of its own:
 
 - It extracts the routed wires and times hold at FF and SS in two modes: functional, with ``scan_en`` held low, and with ``scan_en`` free, so that the shift paths count.
-- For every hold cell (``hold*`` and ``eco_hold*``, classed as in ``scripts/count_hold_cells.tcl``) it takes the worst hold slack through the cell's output, less the cell's own delay on that path. A cell is removed where that leaves the ECO stage's 3 ps plus 2 ps. Each round removes one cell of a chain and one cell ahead of an endpoint, so that no two removals spend the same slack. After a round the design is timed again, and a cell whose former loads lie on a path that now misses is put back where it stood. Setup at SS in functional mode may not fall below 0.
+- For every hold cell (``hold*`` and ``eco_hold*``, classed as in ``scripts/count_hold_cells.tcl``) it takes the worst hold slack through the cell's output, less the cell's own delay on that path. A cell is removed where that leaves the hold margin (5 ps since the release layout, 3 ps in the trial below) plus 2 ps. Each round removes one cell of a chain and one cell ahead of an endpoint, so that no two removals spend the same slack. After a round the design is timed again, and a cell whose former loads lie on a path that now misses is put back where it stood. Setup at SS in functional mode may not fall below 0.
 - A cell that cannot be spared whole is stepped down one delay-cell size per round (HB4 to HB3 and so on), and the steps on paths that then miss are taken back.
-- The touched nets are routed again incrementally, as in the ECO stage, the rows are filled and the wires extracted. An endpoint that then has less than 3 ps of hold gets the delay cell nearest it one size larger, or a cell of its own, and is routed again, for at most three passes. The stage stops on any router violation and on any miss left after the last pass.
+- The touched nets are routed again incrementally, as in the ECO stage, the rows are filled and the wires extracted. An endpoint that then has less than the margin gets the delay cell nearest it one size larger, or a cell of its own, and is routed again, for at most three passes. The stage stops on any router violation and on any miss left after the last pass.
 
 The 2 ps are there because the nets beside a changed cell are routed again. The first trial accepted a change down to 3 ps, and after routing 14 endpoints missed, the worst by 3.1 ps at FF:
 
@@ -89,7 +89,7 @@ The 2 ps are there because the nets beside a changed cell are routed again. The 
 
 The input net of that downsized cell was routed shorter, its slew fell and the cell became 5.8 ps faster. The stage stopped with ``14 endpoints miss hold or setup on the routed wires``, which is also the run in which its own check was seen to fail. A whole-design ``repair_timing -hold -hold_margin 3`` on that layout was tried for the remaining misses. It added 1,736 cells for 7 endpoints and left setup at -0.02 ps at SS, because it pads every endpoint near the margin (the ECO record saw the same), so the stage mends one endpoint at a time.
 
-Port buffers that the tree stage made delay cells were tried as downsizing candidates as well. That saved 7 um2 more and brought the worst hold at FF down to the 3.0 ps margin itself, so they are left as the tree stage made them.
+Port buffers that the tree stage made delay cells were tried as downsizing candidates as well. On the layout of 645098a that saved 7 um2 more and brought the worst hold at FF down to the 3.0 ps margin itself, so the trial left them. On the trunk layout of release 1.1 the port taps lead their registers, so many of them can be spared, and the stage steps them down too (to a plain buffer after HB1), but only where 5 ps more are left than for a hold cell, because sign-off read such inputs up to 4.7 ps below the flow.
 
 The stage ran on the routed database of commit 645098a, the main build at the start of this work (``5_eco.odb``, to which the ECO stage had added nothing), in the build of commit 4bb7c03 on branch ``hold``, with 4 threads. It took about 1.5 minutes. Three runs gave the same figures, and the build of 1933ce5 gave the same database bit for bit. From ``5_hold.txt``:
 
@@ -156,7 +156,7 @@ The stage ran on the routed database of commit 645098a, the main build at the st
 
 Sign-off ran with ``--only slack,electrical,clocks`` on the final layout of each, ``build/signoff/hold`` for the stage and ``build/signoff/baseline`` for the main build's ``6_final.def`` without it. On the stage's layout ``clocks`` passed after an hour (10 of 10 items: port-register skew 20.0 ps, clock skew 39.8 ps, clock slew 37.1 ps, insertion 377.7 ps at SS). On the main build's layout it passed with the same figures to 0.1 ps (port-register skew 20.0 ps, clock skew 39.9 ps, clock slew 37.1 ps), so the stage left the clock tree as it was. Each ``clocks`` run took about an hour at 4 jobs, and ``slack`` and ``electrical`` about 10 minutes.
 
-Sign-off reads hold at FF 3.8 ps lower than the flow on the worst endpoint, ``u_axi.rd_beat_data[44]/D`` behind ``axi_rdata[44]`` (flow +5.1 ps, sign-off +1.3 ps): its reference register arrives 1.0 ps earlier, the port delay cell and the hold cell are 1.1 ps faster on its own extraction, and the capture clock arrives 1.8 ps later. On the main build the two readings of the worst endpoint agreed (+6.3 ps), because the early repairs had left every endpoint several picoseconds above the margin. The stage takes many endpoints down to the flow's 3 ps, so the gap now shows. A trial with a margin of 5 ps in the stage (same layout, ``--only slack``) kept 2,293 hold cells (1,461, 178, 8 and 646 by class) and read +5.4 ps at FF in the flow and +3.0 ps at sign-off. The stage keeps the ECO stage's 3 ps, which sign-off meets, and the margin is the one number to raise if the release wants more room at FF.
+Sign-off reads hold at FF 3.8 ps lower than the flow on the worst endpoint, ``u_axi.rd_beat_data[44]/D`` behind ``axi_rdata[44]`` (flow +5.1 ps, sign-off +1.3 ps): its reference register arrives 1.0 ps earlier, the port delay cell and the hold cell are 1.1 ps faster on its own extraction, and the capture clock arrives 1.8 ps later. On the main build the two readings of the worst endpoint agreed (+6.3 ps), because the early repairs had left every endpoint several picoseconds above the margin. The stage takes many endpoints down to the flow's 3 ps, so the gap now shows. A trial with a margin of 5 ps in the stage (same layout, ``--only slack``) kept 2,293 hold cells (1,461, 178, 8 and 646 by class) and read +5.4 ps at FF in the flow and +3.0 ps at sign-off. The release layout uses the 5 ps margin, since sign-off read its worst inputs about 5 ps below the flow.
 
 Most of the cells removed were on register-to-register paths (``other``, 76% removed) and scan links (67%), whose slack the early repairs had sized on estimated wires with 5 ps of margin. The input-port class fell by a quarter only. Those cells cover the gap between the early and late derates on the insertion delay, which the extracted wires do not change, so they belong to the clock tree's own work. The area gained is small (1.3% of the cell area), because 79% of the hold cells were already the smallest delay cell, HB1xp67.
 
