@@ -1,6 +1,105 @@
 Closure on the locked outline
 =============================
 
+Release 1.1 against release 1.0.1
+---------------------------------
+
+Release 1.1 is the layout of commit 1ea11ec: the trunk with matched taps (``clock_tree.rst``), ``scan_en`` setup left to shift mode in the flow, and hold recovery on the routed database (below). ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone beside the locked folder with an empty build folder (record commit b4a40b0), as for release 1.0.1 (record 8c1d0a1). Sign-off figures come from those two runs, hold cells from ``make report-hold-cells`` in them, and clock power at SS and TT with the timer's default activity from ``make report-clock-power`` on each run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+     - asked for 1.1
+   * - mean clock insertion at SS, sign-off
+     - 377.7 ps
+     - 318.8 ps
+     - at most 300 ps: missed
+   * - mean clock insertion at SS, the flow's skew check after the tree
+     - 387.6 ps
+     - 286.6 ps
+     -
+   * - port registers from the mean, SS
+     - 18.3 ps
+     - 42.3 ps
+     - within 46.9 ps: met
+   * - clock skew over all registers, sign-off
+     - 39.9 ps
+     - 66.4 ps
+     -
+   * - setup at SS, sign-off
+     - +41.9 ps
+     - +34.9 ps
+     - at least +36.9 ps: missed by 2.0 ps
+   * - hold at FF, sign-off
+     - +6.3 ps
+     - +1.0 ps
+     - at least +1.3 ps: missed by 0.3 ps
+   * - hold cells, input port (inserted)
+     - 1,874
+     - 606
+     -
+   * - port buffers made delay cells
+     - 1,484
+     - 1,718
+     -
+   * - hold cells, scan link
+     - 416
+     - 206
+     -
+   * - hold cells, macro input
+     - 23
+     - 19
+     -
+   * - hold cells, other
+     - 2,008
+     - 66
+     -
+   * - hold cells, all classes
+     - 5,805
+     - 2,615
+     - at most 2,902: met
+   * - hold cells on input ports, inserted and port buffers
+     - 3,358
+     - 2,324
+     - at most 1,679: missed (606 of 1,874 inserted alone: met)
+   * - placed cells, without fill and taps
+     - 72,539
+     - 69,023
+     -
+   * - standard-cell area, sign-off
+     - 11,470 um2
+     - 11,264 um2
+     -
+   * - clock power at SS, default activity
+     - 6.07 mW
+     - 8.59 mW
+     -
+   * - clock power at TT, default activity
+     - 7.61 mW
+     - 9.76 mW
+     -
+   * - clock power at TT, sign-off's workload activity
+     - 5.51 mW
+     - 7.36 mW
+     -
+   * - static drop, power
+     - 2.15%, 189.3 mW
+     - 2.15%, 190.7 mW
+     -
+
+What limits the missed targets:
+
+- Insertion. The skew check after the tree reads 286.6 ps, on placement estimates that price the trunk at single width. Extracted, the trunk stages are slower (66 and 77 ps for the centre and west stages at SS on run 4, against about 65 and 48 ps estimated), and the taps, matched on the estimates, came out up to 17 ps apart at global route. The trunk's non-default rule is recorded, but the router laid most of its wires at the default width (``TAPER`` in the DEF), which we found only on the release layout.
+- Setup. The worst path is ``rf_wreq_ready`` into the restore macros' read enables. Its budget counts from the reference register's late arrival (342.1 ps at SS), and the macros' clocks lead their feeders by about 40 ps (the macro clock offset). With the taps' spread, the reference arrives later against the macros than on the stock tree.
+- Hold at FF. The worst paths are ``sp_rdata`` inputs into lane 3 on port tap ``south3``. The flow reads them about 5 ps better than sign-off, because sign-off takes another reference register, and hold recovery holds 5 ps in the flow (``5_hold.txt``: worst +6.1 ps at FF).
+- Input-port hold cells. The port taps lead by about 22 ps at FF, which leaves most inputs a few picoseconds short of the derate gap, the 10 ps uncertainty and the library hold with a plain port buffer, so 1,718 port buffers stay delay cells. A larger lead does not fit the 46.9 ps window at SS, where the port registers already reach 42.3 ps.
+
+The figures were reached after the attempts of ``clock_tree.rst`` (runs 4 and 5 and six failed structures) and two margins of the hold recovery (3 ps, where sign-off read +1.3 ps at FF on the stock tree, and 5 ps with 5 ps more for port buffers). The four misses stand in ``signoff/pending`` with these figures.
+
+
 Release 1.0.1
 -------------
 

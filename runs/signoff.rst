@@ -395,3 +395,48 @@ From sign-off's reports of the record run:
      - +28.4 ps
      - ``u_axi.rd_beat_data[182]`` to ``g_lane[2].u_lane.station_q[54]``
      - a short register-to-register path across the R beat stations, clocked from different branches
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 1ea11ec beside the locked folder, with an empty build folder and 8 threads: about 10 minutes of flow, the hold-recovery stage included, and 67 of sign-off. The netlist checks and equivalence passed with the copied clock gates of the taps, and ``lock`` passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 731 s
+   PASS  slack        36 of 36 items passed, 720 s
+   PASS  clocks       10 of 10 items passed, 3520 s
+   PASS  sdc          20 of 20 items passed, 3527 s
+   PASS  faults       10 of 10 items passed, 100 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup slack is +34.9 ps at SS, hold +1.0 ps at FF, the mean clock arrival 318.8 ps at SS, the port registers within 42.3 ps of it, clock slew 36.1 ps at TT, static drop 2.00% on VDD and 2.15% on VSS at 190.7 mW, and shift setup +6.20 ns. Every project check passed but the west cut, which read M2 85.3%, M4 89.2% and M6 91.0% (``routing.rst``): the trunk's M6 wires add to the columns it crosses. The figures went into ``runs/signoff.csv`` in commit b4a40b0. Against release 1.0.1, and the targets that were missed, see ``closure.rst``.
+
+Worst paths
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - path
+     - what limits it
+   * - setup, functional, SS
+     - +34.9 ps
+     - ``rf_wreq_ready`` to the read enable of ``g_lane[0].u_lane.u_restore_ram``
+     - the 375 ps budget from the reference register's late arrival (342.1 ps), 354 ps to the nine restore macros, and the macro's clock, which leads its feeders by about 40 ps
+   * - hold, functional and shift, FF
+     - +1.0 ps
+     - ``sp_rdata_data[205]`` to ``g_lane[3].u_lane.sp_read_q[13]``
+     - input hold: the reference's early arrival (209.2 ps) against the capture register's late one (242.1 ps) on port tap ``south3``, with 10 ps of uncertainty; the flow read it about 5 ps better
+   * - setup, shift, SS
+     - +6.20 ns
+     - ``scan_en`` to the SE pin of ``g_lane[3].u_lane.station_q[13]``
+     - 2 ns outside and 1.64 ns through the ``scan_en`` tree, which the flow no longer sizes for the functional cycle
+   * - hold, shift, SS
+     - +20.7 ps
+     - ``scan_in[14]`` to ``u_reg.sp_map_owner[81]``
+     - input hold at SS, as above
