@@ -1,10 +1,66 @@
 Hand-off views
 ==============
 
+Release 1.0.1
+-------------
+
+``make views -j 4`` built the hand-off views of release 1.0.1 in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit 645098a, at commit d61b010, after the release run. No flow stage ran again. Every view and report now rests on the parasitics of that sign-off run (``build/signoff/full``), where the views of release 1.0 rested on the flow's own extraction (review finding A5).
+
+.. code-block:: text
+
+   2d354debeb4185cce6a4208cc3ab11aae319c0539f9d711c9f4bd41f26b113ad  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   d56dc95376e6ade29f7dbdd3704e9fb2e7146b60eb15fed7b67529f178da418c  rockfish_pce.v
+   f51a6438c5037bb2fa877b1f6de71330785a3b4a3f8810131cc927f13cb3971f  rockfish_pce_SS.spef
+   f51a6438c5037bb2fa877b1f6de71330785a3b4a3f8810131cc927f13cb3971f  rockfish_pce_TT.spef
+   f51a6438c5037bb2fa877b1f6de71330785a3b4a3f8810131cc927f13cb3971f  rockfish_pce_FF.spef
+   580cee6082945817f78a1770faabd70e65fcf0168eb1d9cf9b9586d0a57d8e8d  rockfish_pce.scan
+   d2542da0865df8dbb5c63bcc07f0aa5968288cdc7798f3a1083edab2783b285c  rockfish_pce_func_SS.lib
+   43e2e387ad23d4fc05454245e63910efdba01720b227fb419defc69cc6c52eea  rockfish_pce_func_SS.sdc
+   486251e1a7d9a35d8f3af718d49e1b01f9441e8e67ce09fb5db697ccda8e2e7d  rockfish_pce_func_TT.lib
+   5a6d5d1278e38c004c62c2029167423e10482e6dfbbc7f03acf3c49cb400483b  rockfish_pce_func_TT.sdc
+   0d8daf72bcdcfd90e7aef728723a3a1c709bde37f0d1392a5840c47ce71be202  rockfish_pce_func_FF.lib
+   dfc32fa4cbf9cd04248917a14c36286f0935b88b4170d993350789a0ce58c290  rockfish_pce_func_FF.sdc
+   b54670a1a465a69fe40ae7e9523b0911f8eba80d5601636a3619298164363d42  rockfish_pce_shift_SS.lib
+   c39a887a72002b1a8815b6b9104d83910ef77534df4bca677c47dcbd78c1c4f8  rockfish_pce_shift_SS.sdc
+   d73b01ca3288be031f0629e1e55741df246cac4f8d9d612ca617bab77bdb2d4e  rockfish_pce_shift_TT.lib
+   770578162890e6b8f15497375b2ef60a227de0cf9ba742ee3190898a4d9626e0  rockfish_pce_shift_TT.sdc
+   697519cc920ac0c37eb97299a738af3f92a1fe3cdcdb834a1f899e4c92b4b55b  rockfish_pce_shift_FF.lib
+   37bbcd7565f2ed2d3c167a3d68c65c9771a1c45056f110897373a5b36d575b0e  rockfish_pce_shift_FF.sdc
+
+ASAP7 has one set of extraction rules, so sign-off's SPEF is the same file at every corner, and so are the three views.
+
+Sign-off's figures and the views'
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reports/signoff.txt`` sets sign-off's slack beside the views' own, which the open timer reads in a fresh session on sign-off's SPEF and the hand-off SDC:
+
+.. code-block:: text
+
+   mode   corner check   sign-off (ps)  views (ps)  difference
+   func   SS     setup           41.93       41.93       +0.00
+   func   SS     hold            21.10       20.63       -0.47
+   func   FF     setup          201.69      201.87       +0.18
+   func   FF     hold             6.35        6.46       +0.11
+   shift  SS     setup         7189.82     7189.44       -0.38
+   shift  FF     hold             6.35        6.46       +0.11
+
+The views differ from sign-off by at most 0.5 ps, because sign-off reads every threshold's register library and the views the low-threshold one that the flow maps registers to. At release 1.0 the views' own extraction gave 26.3 ps of setup at SS and 8.10 ps of hold at FF, against sign-off's 35.7 and 6.9 ps. The drop and power in the views are now sign-off's: 14.0 mV (1.99%) on VDD and 15.0 mV (2.15%) on VSS at 189.3 mW, where the flow's own analysis had read 152 mW. ``reports/signoff/`` holds sign-off's timing reports of every mode and corner, its report of figures, the drop summary of each rail and its 20 worst points.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+- ``make check-budgets`` passed: the budget table of the integration notes, written from the candidate build of the same commit, equals the release's hand-off SDCs, and the check failed as it must with one delay moved by 1 ps (``func SS axi_* input min: the SDC holds several: 350.4 351.4``).
+- A fresh session of the open timer gave the project SDC's port-path slack to 0.005 ps at every mode and corner (``reports/port_slack.txt``), and the LEF check passed.
+- ``reports/input_hold_FF.txt``: 2,167 inputs, mean hold slack 29.7 ps at FF, mean skew +0.4 ps and mean derate gap 31.0 ps (``closure.rst``).
+
+Release 1.0
+-----------
+
 ``make views -j 4 THREADS=4`` built the hand-off views of the layout of commit 692809c, in the fresh clone where ``make signoff`` had built and signed off that layout, and took about ten minutes beside the sign-off run. No flow stage ran again.
 
 Views
------
+~~~~~
 
 .. code-block:: text
 
@@ -29,7 +85,7 @@ Views
 Each Liberty view holds one mode at one corner and was written in a session of its own, from that corner's hand-off SDC without its driving cells. The shift views carry setup and hold arcs on ``scan_en`` as well as on ``scan_in``, because the shift SDC now leaves ``scan_en`` free.
 
 The SDC
--------
+~~~~~~~
 
 The first hand-off SDC sourced the sign-off command's SDC procedures (at_mean_arrival) and needed tool state, so a top-level session read ``-clock clk`` and every budget moved by the clock insertion. The hand-off SDC is now written per mode and corner from a session that reads the final netlist and SPEF first and then the project SDC, as sign-off reads them. Every port delay that counts from the reference register is resolved to a plain delay against ``clk``, with the register's late arrival added on maximum delays and its early arrival on minimum ones:
 
@@ -56,7 +112,7 @@ The reference pin stays out of the SDC because the timers read it differently: t
 The router column is not judged, because the router's delay calculation differs from the open timer's on some arcs.
 
 Timing
-------
+~~~~~~
 
 .. list-table:: Extracted timing of the views (ps), open timer on the flow's extraction, no failing endpoint
    :header-rows: 1
@@ -100,7 +156,7 @@ Timing
 TNS is 0 everywhere. Eight of the 20 worst setup paths at SS end at a macro pin and are estimates. Sign-off extracts its own parasitics and reads its own figures (``signoff.rst``).
 
 Power and drop
---------------
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -117,12 +173,12 @@ Power and drop
 The worst instances lie in the middle of the strip's height, over lane C and lane 7.
 
 LEF check and scan chains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_lef.py`` passed on the abstract against the final DEF and the pin table: 368 x 93.2 um, 4,630 pins with 4,679 shapes, 4,628 rows of the table. The fault ``lef_pin_moved`` damages a copy of the LEF and the check then fails, which sign-off's ``faults`` check ran. ``rockfish_pce.scan`` lists 16 chains of 18,081 flops (chain 0 with 1,131, the others 1,130), each flop's polarity and each link's inversions.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The views were not read by a top-level flow, and the Liberty views were not compared with flat timing.
 - The power figures of the views use the timer's default activity. Sign-off's workload activity gave 189 mW.

@@ -395,3 +395,17 @@ From sign-off's reports of the record run:
      - +28.4 ps
      - ``u_axi.rd_beat_data[182]`` to ``g_lane[2].u_lane.station_q[54]``
      - a short register-to-register path across the R beat stations, clocked from different branches
+
+The record was committed in the same clone (commit 8c1d0a1), the commits that change only the views, checks and notes were merged on top (commit d61b010, no flow stage input changed), and ``signoff run signoff/rockfish_pce.toml --release`` ran there on the clean checkout with 8 threads, about 70 minutes. Nothing was open, the lock passed and the record matched on every figure:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 688 s
+   PASS  clocks       10 of 10 items passed, 3660 s
+   PASS  sdc          20 of 20 items passed, 3666 s
+   PASS  faults       10 of 10 items passed, 128 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make views`` then built every hand-off view from the record run's sign-off results (``handoff.rst``).

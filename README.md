@@ -58,9 +58,10 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 | release | commit | how it was built | result |
 |---|---|---|---|
-| 1.0 | 7696956 (the layout of 692809c and its sign-off record) | fresh clone, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, and `make views` | SIGNOFF PASS with every project check passing; the release run passed (29 checks, the record compared on 16 figures); every view built (`runs/handoff.rst`) |
+| 1.0 | 7696956 (the layout of 692809c and its sign-off record) | fresh clone, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, and `make views` | SIGNOFF PASS with every project check passing, but `lock` not applicable, since no locked folder stood beside the clone (review finding A1); the release run passed (29 checks, the record compared on 16 figures); every view built (`runs/handoff.rst`) |
+| 1.0.1 | d61b010 (the layout of 645098a, its record 8c1d0a1) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, `make views` and `make check-budgets` | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics (`runs/handoff.rst`) |
 
-Open at 1.0: the surviving control mutant, the untested cases of `doc/verification.rst`, and input-port hold cells that fell by only 12% (`runs/closure.rst`).
+Open at 1.0: the surviving control mutant, the untested cases of `doc/verification.rst`, and input-port hold cells that fell by only 12% (`runs/closure.rst`). Release 1.0.1 corrects the hand-off (constraints as signed off, macro checks derated, budgets as checked, views on sign-off's parasitics, one figure set) and measures the west cut over the whole west end, where it is open.
 
 ## Documents
 
