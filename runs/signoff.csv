@@ -1,15 +1,15 @@
 name,figure,value
 rockfish_pce,bench_restore_latency_cycles,6
 rockfish_pce,bench_save_cycles,3133
-rockfish_pce,cell_area_um2,11469.6
+rockfish_pce,cell_area_um2,11264
 rockfish_pce,core_area_um2,33283.8
 rockfish_pce,die_area_um2,34297.6
 rockfish_pce,excepted_endpoints,0
 rockfish_pce,exceptions,1
-rockfish_pce,hold_slack_ns,0.006348
+rockfish_pce,hold_slack_ns,0.001021
 rockfish_pce,period_ns,0.937
-rockfish_pce,power_mw,189.281
-rockfish_pce,setup_slack_ns,0.041929
+rockfish_pce,power_mw,190.697
+rockfish_pce,setup_slack_ns,0.034883
 rockfish_pce,synth_cells,52276
-rockfish_pce,timed_endpoints,98689
-rockfish_pce,wire_length_um,836307
+rockfish_pce,timed_endpoints,98785
+rockfish_pce,wire_length_um,844199
