@@ -246,6 +246,16 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,919 (51.3%)
      - ``closure.rst``, ``signoff.rst``, ``handoff.rst``
+   * - release 1.0.1, flow constraints apart, macro checks derated, from an empty build folder beside the locked folder
+     - 645098a (record 8c1d0a1)
+     - sign-off, passed; every project check passed but the west cut
+     - +41.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 16,985 (51.0%)
+     - ``signoff.rst``, ``closure.rst``, ``routing.rst``, ``handoff.rst``
    * - stock tree on the placement of this branch, 4 threads
      - 645098a
      - final layout, not signed off
@@ -276,13 +286,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,836 (51%)
      - ``closure.rst``
-   * - release 1.0.1, flow constraints apart, macro checks derated, from an empty build folder beside the locked folder
-     - 645098a (record 8c1d0a1)
+   * - release 1.1, trunk with matched taps and hold recovery, from an empty build folder beside the locked folder
+     - 1ea11ec (record b4a40b0)
      - sign-off, passed; every project check passed but the west cut
-     - +41.9
+     - +34.9
      - 0
-     - +6.3
+     - +1.0
      - 0
      - 0
-     - 16,985 (51.0%)
-     - ``signoff.rst``, ``closure.rst``, ``routing.rst``, ``handoff.rst``
+     - 16,779 (50.4%)
+     - ``closure.rst``, ``clock_tree.rst``, ``signoff.rst``, ``handoff.rst``
