@@ -3,7 +3,7 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The figures below come from release 1.0.1: the layout of commit 645098a, built by ``make signoff`` in a fresh clone with the locked limits beside it and an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from release 1.1: the layout of commit 1ea11ec, built by ``make signoff`` in a fresh clone with the locked limits beside it and an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -81,23 +81,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 377.7
-     - 359.3
-     - 377.8
-     - 393.0
-     - 33.7
+     - 318.8
+     - 276.5
+     - 311.3
+     - 338.9
+     - 62.4
    * - TT
-     - 286.9
-     - 275.9
-     - 286.7
-     - 301.1
-     - 25.3
+     - 258.0
+     - 222.9
+     - 252.5
+     - 277.7
+     - 54.8
    * - FF
-     - 234.2
-     - 226.5
-     - 233.7
-     - 248.4
-     - 21.9
+     - 225.1
+     - 192.9
+     - 220.9
+     - 245.7
+     - 52.9
+
+The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 62 ps at SS, within 42.3 ps of the mean.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -125,36 +127,36 @@ The specification gives each port a maximum delay outside the block and a minimu
      - 2,000
      - 0
 
-Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 54 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
+Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of the layout of commit 645098a (candidate build of release 1.0.1); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.1 (the layout of commit 1ea11ec, views built at its record b4a40b0); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 779.8, 350.4, -29.8, -350.4
-   func, SS, "axi_*", 919.8, 350.4, 110.2, -350.4
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 874.8, 350.4, 65.2, -350.4
-   func, TT, "rf_*, sp_*", 681.7, 267.0, 68.3, -267.0
-   func, TT, "axi_*", 821.7, 267.0, 208.3, -267.0
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 776.7, 267.0, 163.3, -267.0
-   func, FF, "rf_*, sp_*", 624.2, 219.1, 125.8, -219.1
-   func, FF, "axi_*", 764.2, 219.1, 265.8, -219.1
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 719.2, 219.1, 220.8, -219.1
-   shift, SS, "every port", 2404.8, 350.4, 1595.2, -350.4
-   shift, TT, "every port", 2306.7, 267.0, 1693.3, -267.0
-   shift, FF, "every port", 2249.2, 219.1, 1750.8, -219.1
+   func, SS, "rf_*, sp_*", 717.6, 294.9, 32.4, -294.9
+   func, SS, "axi_*", 857.6, 294.9, 172.4, -294.9
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 812.6, 294.9, 127.4, -294.9
+   func, TT, "rf_*, sp_*", 650.8, 240.0, 99.2, -240.0
+   func, TT, "axi_*", 790.8, 240.0, 239.2, -240.0
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 745.8, 240.0, 194.2, -240.0
+   func, FF, "rf_*, sp_*", 616.0, 209.2, 134.0, -209.2
+   func, FF, "axi_*", 756.0, 209.2, 274.0, -209.2
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 711.0, 209.2, 229.0, -209.2
+   shift, SS, "every port", 2342.6, 294.9, 1657.4, -294.9
+   shift, TT, "every port", 2275.8, 240.0, 1724.2, -240.0
+   shift, FF, "every port", 2241.0, 209.2, 1759.0, -209.2
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 377.6, ``u_axi.g_w_out[0].data[43]$_DFF_P_/CLK``, 350.4, 404.8
-   func, TT, 286.9, ``u_axi.g_wfifo[5].entry[140]$_DFF_P_/CLK``, 267.0, 306.7
-   func, FF, 234.1, ``u_seq.header_rf_mask[22]$_DFFE_PP_/CLK``, 219.1, 249.2
-   shift, SS, 377.6, ``u_axi.g_w_out[0].data[43]$_DFF_P_/CLK``, 350.4, 404.8
-   shift, TT, 286.9, ``u_axi.g_wfifo[5].entry[140]$_DFF_P_/CLK``, 267.0, 306.7
-   shift, FF, 234.1, ``u_seq.header_rf_mask[22]$_DFFE_PP_/CLK``, 219.1, 249.2
+   func, SS, 318.8, ``u_reg.sp_map_owner[15]$_DFFE_PP_/CLK``, 294.9, 342.6
+   func, TT, 257.9, ``u_axi.rd_beat_data[508]$_DFF_P_/CLK``, 240.0, 275.8
+   func, FF, 225.1, ``g_lane[0].u_lane.e4_data[14]$_DFF_P_/CLK``, 209.2, 241.0
+   shift, SS, 318.8, ``u_reg.sp_map_owner[15]$_DFFE_PP_/CLK``, 294.9, 342.6
+   shift, TT, 257.9, ``u_axi.rd_beat_data[508]$_DFF_P_/CLK``, 240.0, 275.8
+   shift, FF, 225.1, ``g_lane[0].u_lane.e4_data[14]$_DFF_P_/CLK``, 209.2, 241.0
 
 .. port budgets: end
 
@@ -217,17 +219,17 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 22.0 mW
+     - 23.4 mW
    * - macros, their Liberty power and the specification's figures
-     - 167.2 mW, estimate
+     - 167.3 mW, estimate
    * - total
-     - 189.3 mW, estimate
+     - 190.7 mW, estimate
    * - worst static drop, VDD
-     - 14.0 mV, 1.99%, estimate
+     - 14.0 mV, 2.00%, estimate
    * - worst static drop, VSS
-     - 15.0 mV, 2.15%, estimate
+     - 15.1 mV, 2.15%, estimate
 
-Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.0 mV on VDD and 6.0 mV on VSS at the block's 189 mW. The macros' share is an estimate, because their views give typical power only.
+Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.0 mV on VDD and 5.9 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
 
 Reset
 -----
@@ -271,7 +273,7 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after t
 
 The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 0 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 6.3 ps at FF at sign-off.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 1.0 ps at FF at sign-off.
 
 Software
 --------
