@@ -1,6 +1,48 @@
 Hand-off views
 ==============
 
+Release 1.1
+-----------
+
+``make views -j 4`` built the hand-off views of release 1.1 in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit 1ea11ec, at its record commit b4a40b0, beside the release run. No flow stage ran again. The first call stopped before the checksums for a reason the log does not show, and a second call wrote them with nothing else to do.
+
+.. code-block:: text
+
+   3ca0a90972bf18cf3d53c8bb4c3b17f07dc35819931b01f616adc2ca502c038e  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   9757df8dfa90046ccd12f5cc39f5c0720221b42e0d924d4ee06baa69d64da810  rockfish_pce.v
+   957f9c1e9c947f5c14d7569aa5cc65b735818cd990004ffaa852c64916317ef3  rockfish_pce_SS.spef
+   957f9c1e9c947f5c14d7569aa5cc65b735818cd990004ffaa852c64916317ef3  rockfish_pce_TT.spef
+   957f9c1e9c947f5c14d7569aa5cc65b735818cd990004ffaa852c64916317ef3  rockfish_pce_FF.spef
+   a87c58be92af8c5ef39decd5ab5f431a7e07ec93f9509369dfc872c27048270d  rockfish_pce.scan
+   be4eb8df81887d56fe00d34bcfe28dc259ae7d9f83c299bdd2c9b9c08594e9ab  rockfish_pce_func_SS.lib
+   1b58b315b0efe14bad570024cf3003db9009a10dff8479dbd6f4f7e2fb6f5592  rockfish_pce_func_SS.sdc
+   329269626aeaeb0cc54124c378cfe7f388ba873b1384644c295edf46e94bb584  rockfish_pce_func_TT.lib
+   49a0a1a9634e573e1f6f38a2eb75137cc0ca4197cab90379c9dea719a519ce7e  rockfish_pce_func_TT.sdc
+   4bc84750aa9cfa4110b1bd8d5c819c50058822d02c8eb3048661494182419797  rockfish_pce_func_FF.lib
+   700a4465836a15f2dcece2088bf4473513e13fe78c082679684981b7f67fa451  rockfish_pce_func_FF.sdc
+   9b01c571ed1ce603aa886823444c3bd582b38be7bebf97e6de0ade1a517a2331  rockfish_pce_shift_SS.lib
+   331b38d9b4dbcba40e40740a292fd8c30eeca2d3e2c0488b76353f8c7d550a8c  rockfish_pce_shift_SS.sdc
+   81c724bcc49d2583fdbe69f24fe3a63911679380801b6339264b4a73511228b9  rockfish_pce_shift_TT.lib
+   2822f240e6c4d50e89685041646960386fc06a548aac0f64a81bbc59e34e6557  rockfish_pce_shift_TT.sdc
+   02fcdd429d827cce08b810a08ae091fa1a7921cab4dbcdcff9425ad25424848f  rockfish_pce_shift_FF.lib
+   4a7385a5258b3d5d33951e84f0fe05420c73e60d4c27798ddb7e307cd3c3400e  rockfish_pce_shift_FF.sdc
+
+``reports/signoff.txt`` against sign-off:
+
+.. code-block:: text
+
+   mode   corner check   sign-off (ps)  views (ps)  difference
+   func   SS     setup           34.88       34.33       -0.55
+   func   SS     hold            20.69       20.02       -0.67
+   func   FF     setup          202.36      202.40       +0.04
+   func   FF     hold             1.02        0.99       -0.03
+   shift  SS     setup         6203.92     6203.37       -0.55
+   shift  FF     hold             1.03        1.00       -0.03
+
+Drop and power are sign-off's: 14.0 mV (2.00%) on VDD and 15.1 mV (2.15%) on VSS at 190.7 mW. The LEF check and the fresh-session SDC comparison passed. The budget table of the integration notes was written from these views (``scripts/port_budgets.py table``) and ``scripts/port_budgets.py check`` passed on them. ``reports/input_hold_FF.txt`` reads 1,904 inputs at FF with a mean skew of -17.2 ps against the reference register, the port taps' lead, and a mean derate gap of 30.1 ps.
+
+
 Release 1.0.1
 -------------
 
