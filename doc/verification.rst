@@ -11,7 +11,7 @@ Reference model
 Results
 -------
 
-The figures are from the sign-off run that recorded release 1.0.1 (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 645098a with the locked folder beside it, ``runs/signoff.rst``), which runs the locked testbench on the release RTL, and from the project's checks that ``make signoff`` runs after it. The RTL has not changed since the freeze described in the specification.
+The figures are from the sign-off run that recorded release 1.0.1 (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 645098a with the locked folder beside it, ``runs/signoff.rst``), which runs the locked testbench on the release RTL, and from the project's checks that ``make signoff`` runs after it. The RTL has not changed since the freeze described in the specification, and the run that recorded release 1.1 (commit 1ea11ec) gave the same bench, coverage, mutant and gate figures, on its own final netlist for the gate runs.
 
 .. list-table::
    :header-rows: 1
