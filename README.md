@@ -78,7 +78,7 @@ Open at 1.0: the surviving control mutant, the untested cases of `doc/verificati
 - `doc/spec.rst`: the design specification, with its floorplan, banks, pins, clocking and budgets
 - `doc/interface.rst`: ports, encodings, register map, reset and where requests meet
 - `doc/integration.rst`: integration notes for the top level
-- `doc/design_review.rst`: the reviews of the plan and of the first signed-off layout, and the runs that cover each finding
+- `doc/design_review.rst`: the reviews of the plan, of the first signed-off layout and of release 1.0 as a hand-off, and the runs that cover each finding
 - `doc/verification.rst`: what the bench, coverage, mutants and the project's checks measured, and what stays untested
 - `tb/README.rst`: the testbench, its runs and its checks
 - `runs/`: the run table and the record of each run that decided something
