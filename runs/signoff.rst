@@ -454,3 +454,13 @@ Worst paths
      - +20.7 ps
      - ``scan_in[14]`` to ``u_reg.sp_map_owner[81]``
      - input hold at SS, as above
+
+The record was committed in the same clone (commit b4a40b0), the notes and the open rows of the release were merged on top (commit e059529, no flow stage input changed), and ``signoff run signoff/rockfish_pce.toml --release`` ran there on the clean checkout with 8 threads, about 60 minutes. The rows of ``signoff/pending`` carry the project's own keys, so the sign-off command counted nothing open:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  sdc          20 of 20 items passed, 2514 s
+   PASS  faults       10 of 10 items passed, 100 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
