@@ -130,7 +130,7 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.1 (the layout of commit 1ea11ec, views built at its record b4a40b0); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.1 (the layout of commit 1ea11ec, views built at commit e059529); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min

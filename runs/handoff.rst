@@ -4,7 +4,7 @@ Hand-off views
 Release 1.1
 -----------
 
-``make views -j 4`` built the hand-off views of release 1.1 in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit 1ea11ec, at its record commit b4a40b0, beside the release run. No flow stage ran again. The first call stopped before the checksums for a reason the log does not show, and a second call wrote them with nothing else to do.
+``make views -j 4`` built the hand-off views of release 1.1 in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit 1ea11ec, at commit e059529, beside the release run. No flow stage ran again. The first call stopped before the checksums for a reason the log does not show, and a second call wrote them with nothing else to do.
 
 .. code-block:: text
 
