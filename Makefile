@@ -431,3 +431,20 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# FUNCTIONAL ECO
+# The ECO's RTL, model and bench changes are patches in eco/, applied in name order to a copy of the design under
+# $(ECO_SRC). The release's own sources stay as they are, so that its database is rebuilt unchanged.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(shell find rtl model tb tests -type f ! -name '*.pyc' | sort) design.json
+
+$(ECO_SRC).stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_tree.py,)
+
+$(ECO_SRC)/design.json: $(ECO_SRC).stamp
+	python3 scripts/eco_tree.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
+
+eco-src: $(ECO_SRC)/design.json
+
+.PHONY: eco-src
