@@ -35,6 +35,14 @@ def main():
             sys.exit(f"eco tree: {patch} does not apply")
         print(f"eco tree: applied {patch}")
 
+    # The bench's vectors come from the patched model, written into the copy.
+    result = subprocess.run([sys.executable, os.path.join(arguments.out, "model", "gen_vectors.py")],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stdout.write(result.stdout + result.stderr)
+        sys.exit("eco tree: the patched model did not write the vectors")
+    print(f"eco tree: {result.stdout.strip().splitlines()[-1]}")
+
     # Sign-off and the simulator run from the project root, so every path in the copy's design.json points
     # into the copy.
     design_path = os.path.join(arguments.out, "design.json")
