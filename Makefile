@@ -448,3 +448,49 @@ $(ECO_SRC)/design.json: $(ECO_SRC).stamp
 eco-src: $(ECO_SRC)/design.json
 
 .PHONY: eco-src
+
+# The patched copy is synthesized as the release was, and the registers whose next state changed are found by
+# comparing both netlists on random values of their cones' leaves.
+ECO = build/eco
+ECO_RTL_LIST = $(ECO)/rtl.f
+
+$(ECO)/synth.stamp: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null) $(FUNC_SDC) tools/synth.tcl,NUM_WCE=$(NUM_WCE))
+
+$(ECO)/synth/$(DESIGN).v: $(ECO)/synth.stamp
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' > $(ECO_RTL_LIST)
+	$(call run_synthesis,$(ECO_RTL_LIST),$(ECO)/synth)
+
+$(ECO)/cones.json: $(ECO)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v scripts/eco_cones.py scripts/eco_netlist.py
+	python3 scripts/eco_cones.py --before $(BUILD)/synth/$(DESIGN).v --after $(ECO)/synth/$(DESIGN).v \
+		$(addprefix --lib ,$(SLOW_LIBS)) --out $@
+
+# The router's commands that copy the changed cones into the release database and sweep what they replace.
+$(ECO)/edits.tcl: $(ECO)/cones.json $(BUILD)/6_final.odb scripts/eco_edits.py
+	python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
+		--after $(ECO)/synth/$(DESIGN).v --cones $(ECO)/cones.json $(addprefix --lib ,$(SLOW_LIBS)) \
+		--tcl $@ --summary $(ECO)/edits.json
+
+$(ECO)/eco.stamp: $(ECO)/edits.tcl FORCE
+	$(call stamp,$< $(BUILD)/6_final.odb $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/hold_cells.tcl flow/eco_functional.tcl,)
+
+$(ECO)/6_final.odb: $(ECO)/eco.stamp
+	IN_DB=$(BUILD)/6_final.odb EDITS=$(ECO)/edits.tcl SDC=$(FLOW_SDC) OUT_DIR=$(ECO) \
+	$(call run_pnr,flow/eco_functional.tcl,$(ECO)/eco.log)
+	cat $(ECO)/eco.txt
+
+eco-synth: $(ECO)/synth/$(DESIGN).v
+eco-edits: $(ECO)/edits.tcl
+eco-layout: $(ECO)/6_final.odb
+
+.PHONY: eco-synth eco-edits eco-layout
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) $(addprefix --empty ,$(MACROS)) \
+		--out $@ > $(ECO)/6_final.gds.log 2>&1 || { tail -20 $(ECO)/6_final.gds.log; exit 1; }
+	tail -1 $(ECO)/6_final.gds.log
+
+eco-gds: $(ECO)/6_final.gds
+
+.PHONY: eco-gds
