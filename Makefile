@@ -4,6 +4,8 @@ include tools/tools.mk
 BUILD ?= build/flow
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+ECO = build/eco
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR = flow
@@ -268,13 +270,20 @@ signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # SIGN-OFF
-# The command and every own check run to the end, and the target fails if any of them did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Release 1.1's database is rebuilt and signed off first, then the ECO on it. The command and every own check
+# run to the end, and the target fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/full
+ECO_SIGNOFF_OUT = build/signoff/eco
 SIGNOFF_FLAGS ?=
 
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
 # The LEF view is built first, because a fault of the sign-off configuration damages a copy of it.
-signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg build/views/$(DESIGN).lef
+signoff-release: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg build/views/$(DESIGN).lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
@@ -282,12 +291,23 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg 
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status
 
-.PHONY: signoff
+# The ECO's own checks read its database in place of the release's.
+signoff-eco: $(ECO)/6_final.gds runs/$(DESIGN)_eco_route.png
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory check-eco || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-release signoff-eco
 
 ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
-# Built from the final database and from the parasitics of the sign-off run in $(SIGNOFF_OUT), into one folder,
+# Release 1.2 hands off the ECO's database, so the views come from it and from its own sign-off run.
+VIEW_BUILD = $(ECO)
+VIEW_SIGNOFF = $(ECO_SIGNOFF_OUT)
+
+# Built from the final database and from the parasitics of the sign-off run in $(VIEW_SIGNOFF), into one folder,
 # a session for each mode and corner, so that every view and report rests on sign-off's own extraction. The SDC of
 # each is resolved in the open timer that sign-off runs, and the timing reports read it in a fresh session of
 # that timer: the router counts an output's reference register at the capture side, which put every output
@@ -299,12 +319,12 @@ VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_TIMER = sta -no_init -exit
-SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
-VIEW_INPUTS = $(BUILD)/6_final.odb $(SIGNOFF_REPORT) $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/view_ports.tcl
+SIGNOFF_REPORT = $(VIEW_SIGNOFF)/report.json
+VIEW_INPUTS = $(VIEW_BUILD)/6_final.odb $(SIGNOFF_REPORT) $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/view_ports.tcl
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_sdc = $(if $(filter shift,$(call view_mode,$(1))),$(SHIFT_SDC),$(FUNC_SDC))
-view_spef = $(SIGNOFF_OUT)/parasitics/$(call view_corner,$(1)).spef
+view_spef = $(VIEW_SIGNOFF)/parasitics/$(call view_corner,$(1)).spef
 
 VIEW_PIN_TABLE = $(PIN_TABLE)
 
@@ -330,7 +350,7 @@ $(VIEWS)/SHA256SUMS: $(VIEW_FILES) $(VIEW_REPORT_FILES)
 # $(VIEW_WORK)/project_CASE.tsv holds the port-path slack of the same session, with the project SDC.
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) flow/view_sdc.tcl
 	mkdir -p $(VIEW_WORK)
-	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
+	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(VIEW_BUILD)/6_final.v \
 	SPEF=$(call view_spef,$*) SDC=$(call view_sdc,$*) OUT_SDC=$@ OUT_PORTS=$(VIEW_WORK)/project_$*.tsv \
 	$(VIEW_TIMER) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 	tail -1 $(VIEW_WORK)/sdc_$*.log
@@ -338,7 +358,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) flow/view_sdc.tcl
 # TIMING REPORTS
 $(VIEW_REPORTS)/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
 	mkdir -p $(VIEW_REPORTS)
-	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
+	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(VIEW_BUILD)/6_final.v \
 	SPEF=$(call view_spef,$*) VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/fresh_$*.tsv REPORT=$@ \
 	$(VIEW_TIMER) flow/view_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
 	tail -1 $(VIEW_WORK)/timing_$*.log
@@ -347,7 +367,7 @@ $(VIEW_REPORTS)/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
 # edge through a clock gate whose SE is held at 1 and leaves the registers behind it unclocked.
 $(VIEW_WORK)/router_%.tsv $(VIEW_REPORTS)/router/timing_%.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/view_timing.tcl
 	mkdir -p $(VIEW_REPORTS)/router
-	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(BUILD)/6_final.v \
+	DESIGN=$(DESIGN) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) NETLIST=$(VIEW_BUILD)/6_final.v \
 	SPEF=$(call view_spef,$*) VIEW_SDC=$< OUT_PORTS=$(VIEW_WORK)/router_$*.tsv REPORT=$(VIEW_REPORTS)/router/timing_$*.txt \
 	$(call run_pnr,flow/view_timing.tcl,$(VIEW_WORK)/router_$*.log)
 
@@ -357,26 +377,26 @@ $(VIEW_REPORTS)/port_slack.txt: $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/tim
 	python3 scripts/compare_port_slack.py --cases $(VIEW_CASES) --work $(VIEW_WORK) --out $@
 
 # LIBERTY
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/6_final.odb flow/views.tcl flow/corners.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.sdc $(VIEW_BUILD)/6_final.odb flow/views.tcl flow/corners.tcl
 	grep -v '^set_driving_cell' $< > $(VIEW_WORK)/$*.view.sdc
-	DESIGN=$(DESIGN) CORNER=$(call view_corner,$*) IN_DB=$(BUILD)/6_final.odb SPEF=$(call view_spef,$*) \
+	DESIGN=$(DESIGN) CORNER=$(call view_corner,$*) IN_DB=$(VIEW_BUILD)/6_final.odb SPEF=$(call view_spef,$*) \
 	VIEW_SDC=$(VIEW_WORK)/$*.view.sdc LIBRARY=$(DESIGN)_$* OUT_LIB=$@ \
 	$(call run_pnr,flow/views.tcl,$(VIEW_WORK)/lib_$*.log)
 
 # LEF
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/view_lef.tcl
+$(VIEWS)/$(DESIGN).lef: $(VIEW_BUILD)/6_final.odb flow/view_lef.tcl
 	mkdir -p $(VIEW_WORK)
 	IN_DB=$< OUT_LEF=$@ $(call run_pnr,flow/view_lef.tcl,$(VIEW_WORK)/lef.log)
 
-$(VIEW_REPORTS)/check_lef.txt: $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.odb scripts/check_lef.py $(VIEW_PIN_TABLE)
+$(VIEW_REPORTS)/check_lef.txt: $(VIEWS)/$(DESIGN).lef $(VIEW_BUILD)/6_final.odb scripts/check_lef.py $(VIEW_PIN_TABLE)
 	mkdir -p $(VIEW_REPORTS)
-	python3 scripts/check_lef.py --lef $< --def $(BUILD)/6_final.def $(addprefix --pins ,$(VIEW_PIN_TABLE)) > $@ \
+	python3 scripts/check_lef.py --lef $< --def $(VIEW_BUILD)/6_final.def $(addprefix --pins ,$(VIEW_PIN_TABLE)) > $@ \
 		|| { cat $@; exit 1; }
 
 # SCAN CHAINS
-$(VIEWS)/$(DESIGN).scan: $(BUILD)/6_final.odb scripts/scan_chains.py
+$(VIEWS)/$(DESIGN).scan: $(VIEW_BUILD)/6_final.odb scripts/scan_chains.py
 	mkdir -p $(VIEWS)
-	python3 scripts/scan_chains.py --netlist $(BUILD)/6_final.v --design $(DESIGN) --out $@
+	python3 scripts/scan_chains.py --netlist $(VIEW_BUILD)/6_final.v --design $(DESIGN) --out $@
 
 # PORT BUDGETS IN THE NOTES
 # The integration notes' budget table must equal the hand-off SDCs. The second run shifts one delay by 1 ps and
@@ -401,7 +421,7 @@ budget-table: $(VIEW_SDCS) scripts/port_budgets.py
 # For the worst hold path from each input at FF, the capture register's skew against the reference register and
 # the gap between early and late arrivals that the derates open on the tree.
 $(VIEW_REPORTS)/input_hold_FF.txt: $(VIEWS)/$(DESIGN)_func_FF.sdc scripts/input_hold_cause.tcl
-	DESIGN=$(DESIGN) NETLIST=$(BUILD)/6_final.v SPEF=$(call view_spef,func_FF) SDC_VIEW=$< REPORT=$@ \
+	DESIGN=$(DESIGN) NETLIST=$(VIEW_BUILD)/6_final.v SPEF=$(call view_spef,func_FF) SDC_VIEW=$< REPORT=$@ \
 	$(VIEW_TIMER) scripts/input_hold_cause.tcl > $(VIEW_WORK)/input_hold_FF.log 2>&1 || { tail -20 $(VIEW_WORK)/input_hold_FF.log; exit 1; }
 	grep "input hold cause" $(VIEW_WORK)/input_hold_FF.log
 
@@ -411,21 +431,21 @@ $(VIEW_REPORTS)/input_hold_FF.txt: $(VIEWS)/$(DESIGN)_func_FF.sdc scripts/input_
 $(VIEW_REPORTS)/signoff.txt: $(SIGNOFF_REPORT) $(foreach case,$(VIEW_CASES),$(VIEW_REPORTS)/timing_$(case).txt) \
 		scripts/view_figures.py
 	mkdir -p $(VIEW_REPORTS)/signoff
-	python3 scripts/view_figures.py --signoff $(SIGNOFF_OUT) --reports $(VIEW_REPORTS) --cases $(VIEW_CASES) \
+	python3 scripts/view_figures.py --signoff $(VIEW_SIGNOFF) --reports $(VIEW_REPORTS) --cases $(VIEW_CASES) \
 		--copy $(VIEW_REPORTS)/signoff --out $@
 
 # COPIES
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
+$(VIEWS)/$(DESIGN).v: $(VIEW_BUILD)/6_final.odb
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.v $@
+	cp $(VIEW_BUILD)/6_final.v $@
 
 $(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_REPORT)
 	mkdir -p $(VIEWS)
-	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+	cp $(VIEW_SIGNOFF)/parasitics/$*.spef $@
 
 clean:
 	rm -rf $(BUILD)
@@ -451,7 +471,6 @@ eco-src: $(ECO_SRC)/design.json
 
 # The patched copy is synthesized as the release was, and the registers whose next state changed are found by
 # comparing both netlists on random values of their cones' leaves.
-ECO = build/eco
 ECO_RTL_LIST = $(ECO)/rtl.f
 
 $(ECO)/synth.stamp: $(ECO_SRC)/design.json FORCE
@@ -494,3 +513,64 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
 eco-gds: $(ECO)/6_final.gds
 
 .PHONY: eco-gds
+
+# The frozen-design exceptions of the ECO's sign-off configuration are the cells its edit list sweeps and the
+# registers it adds.
+eco-except: $(ECO)/edits.tcl
+	python3 scripts/eco_frozen.py write --summary $(ECO)/edits.json --config signoff/rockfish_pce_eco.toml
+
+check-eco-except: $(ECO)/edits.tcl
+	python3 scripts/eco_frozen.py check --summary $(ECO)/edits.json --config signoff/rockfish_pce_eco.toml
+
+.PHONY: eco-except check-eco-except
+
+# The edit step alone, on the cone list as it stands, with no prerequisite rebuilt: a fault of the ECO damages
+# that list and this must refuse it.
+check-eco-edits:
+	python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
+		--after $(ECO)/synth/$(DESIGN).v --cones $(ECO)/cones.json $(addprefix --lib ,$(SLOW_LIBS)) \
+		--tcl $(ECO)/check_edits.tcl --summary $(ECO)/check_edits.json
+
+.PHONY: check-eco-edits
+
+# The project's own checks on the ECO's layout: threshold mix, pins, routing report, west cut, static drop, hold
+# cells, the frozen exceptions, scan shift, and the reset check on the patched RTL and on the ECO's netlist.
+ECO_MACRO_MODELS = $(wildcard $(ECO_SRC)/rtl/macros/*.sv)
+
+check-eco: $(ECO)/6_final.odb $(PIN_TABLE)
+	status=0; \
+	python3 scripts/check_vt_mix.py --def $(ECO)/6_final.def || status=1; \
+	python3 scripts/check_pins.py --def $(ECO)/6_final.def --table $(PIN_TABLE) || status=1; \
+	tclsh scripts/check_route.tcl $(ECO)/eco.drc.rpt || status=1; \
+	python3 scripts/eco_frozen.py check --summary $(ECO)/edits.json --config $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k --no-print-directory check-west-cut-eco check-ir-eco report-hold-cells-eco || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO)/6_final.v VERIF=$(ECO)/verif || status=1; \
+	$(MAKE) --no-print-directory check-reset-eco || status=1; \
+	exit $$status
+
+check-west-cut-eco: $(ECO)/6_final.odb
+	IN_DB=$< REPORT=$(ECO)/6_final.west_cut.txt \
+	$(call run_pnr,scripts/check_west_cut.tcl,$(ECO)/6_final.west_cut.log)
+	cat $(ECO)/6_final.west_cut.txt
+
+check-ir-eco: $(ECO)/6_final.odb
+	IN_DB=$< SDC=$(FUNC_SDC) SPEF=$(ECO)/6_final.spef REPORT=$(ECO)/6_final.ir.txt \
+	$(call run_pnr,scripts/check_ir_drop.tcl,$(ECO)/6_final.ir.log)
+	cat $(ECO)/6_final.ir.txt
+
+report-hold-cells-eco: $(ECO)/6_final.odb
+	IN_DB=$< REPORT=$(ECO)/6_final.hold_cells.txt \
+	$(call run_pnr,scripts/count_hold_cells.tcl,$(ECO)/6_final.hold_cells.log)
+	cat $(ECO)/6_final.hold_cells.txt
+
+check-reset-eco: $(ECO_SRC)/design.json
+	$(call simulated_check,scripts/check_reset_x.py,--design $(ECO_SRC)/design.json,$(ECO)/verif/reset_rtl,reset_x_tb)
+	$(call simulated_check,scripts/check_reset_x.py,--netlist $(ECO)/6_final.v,$(ECO)/verif/reset_netlist,reset_x_tb)
+
+runs/$(DESIGN)_eco_route.png: $(ECO)/6_final.odb flow/route_image.tcl
+	mkdir -p runs
+	IN_DEF=$(ECO)/6_final.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/route_image.tcl > $(ECO)/route_image.log 2>&1 || { tail -20 $(ECO)/route_image.log; exit 1; }
+	test -s $@
+
+.PHONY: check-eco check-west-cut-eco check-ir-eco report-hold-cells-eco check-reset-eco
