@@ -245,15 +245,19 @@ def main():
         if kind != "register":
             faults.append(f"changed {kind} {odb_name(name)} {pin} is not a register input, which this stage does not handle")
             continue
-        instance = after_registers[name]
-        net = after.netlist.instances[instance][1][pin]
+        instance = after_registers.get(name)
         if instance in added_registers:
+            net = after.netlist.instances[instance][1][pin]
             patch.connections.append([added_registers[instance], pin, patch.source(net)])
             continue
         twin = release.by_base.get(name)
         if twin is None:
             faults.append(f"register {odb_name(name)} has no twin in the database")
             continue
+        if instance is None:
+            faults.append(f"register {odb_name(name)} is not in the patched netlist")
+            continue
+        net = after.netlist.instances[instance][1][pin]
         reconnected.append([odb_name(twin), pin, patch.source(net)])
         released_nets.append(release.pin_net(twin, pin))
     for instance, target in added_registers.items():
