@@ -183,6 +183,8 @@ The sequencer takes a command from the queue, gives the selected wave slots to f
 
 At the first error the sequencer stops granting and stops freeing. Bursts already granted complete, their reads included. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
 
+An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL.
+
 Unit interfaces
 ---------------
 
@@ -216,10 +218,14 @@ Sequencer to staging control:
      - first destination beat: rf line x 2 + half, or sp line
    * - ``rs_beats[4:0]``
      - 1 to 16
+   * - ``rs_slot[4:0]``
+     - wave slot of the restore burst
    * - ``stg_save_idle``, ``stg_restore_idle``
      - no line reserved or held, no read outstanding, no port register holding data
    * - ``sv_ecc_fatal``, ``rs_ecc_fatal``
      - pulse on a staging read with an uncorrectable word
+   * - ``rs_ecc_slot[4:0]``
+     - wave slot of the line of ``rs_ecc_fatal``
 
 Staging control and lanes to the AXI manager:
 
@@ -267,6 +273,8 @@ Sequencer and AXI manager:
      - a read burst; header and WCE go into the read tag queue
    * - ``b_valid``, ``b_id[3:0]``, ``b_resp[1:0]``
      - a write response was taken
+   * - ``w_bad_fill``, ``w_bad_wce``
+     - a beat with an uncorrectable word entered the W output buffer, and the engine of its burst
 
 Staging control and lanes (broadcast; ``k`` is the lane index):
 
