@@ -147,7 +147,7 @@ All other bits are zero.
    * - 9
      - uncorrectable error in a relocation, wave state or barrier entry
 
-The first error detected gives the cause and the wave slot. An error found in staging names the wave whose line failed. For cause 5 that is the wave whose record the failing W beat belongs to, and for cause 6 the wave whose record the failing line was read from. When lines of two waves fail in one save or one resume, the event names the wave of the line whose error was detected first, as for every other cause. Errors detected in the same cycle are taken in the order of the cause table (write response, read data, save staging, restore staging, tables, relocation). The ERROR event of cause 8 follows at once. For every other cause the block first drains, as described under Errors and drain.
+The first error detected gives the cause and the wave slot. An error found in staging names the wave whose line failed. For cause 5 that is the wave whose record the failing W beat belongs to, and for cause 6 the wave whose record the failing line was read from. When lines of two waves fail in one save or one resume, the event names the wave of the line whose error was detected first, as for every other cause. Errors detected in the same cycle are taken in this order: write response, read data, save staging, restore staging, tables, relocation. The ERROR event of cause 8 follows at once. For every other cause the block first drains, as described under Errors and drain.
 
 Release 1.1 named wave slot 0 for causes 5 and 6. Release 1.2 names the failing wave.
 
