@@ -300,7 +300,13 @@ signoff-eco: $(ECO)/6_final.gds runs/$(DESIGN)_eco_route.png
 
 .PHONY: signoff signoff-release signoff-eco
 
-ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
+# The ECO's patched copy: its bench and mutants.
+signoff-rtl-eco: $(ECO_SRC)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco_rtl -j $(THREADS)
+
+.PHONY: signoff-rtl-eco
+
+ci: signoff-rtl signoff-rtl-eco check-reset place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
 # Release 1.2 hands off the ECO's database, so the views come from it and from its own sign-off run.

@@ -456,5 +456,6 @@ if {[llength $new_misses]} {
     error "functional eco: [llength $new_misses] endpoints miss hold or setup on the routed wires, such as [lrange $new_misses 0 4]"
 }
 if {[dict get $after limit_misses] > [dict get $before limit_misses]} {
+    report_check_types -max_slew -max_capacitance -violators
     error "functional eco: slew or load misses rose from [dict get $before limit_misses] to [dict get $after limit_misses]"
 }

@@ -14,6 +14,9 @@ CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 # as many, so that a nearly constant function is never mistaken for another.
 SAFE_COUNT = 32
 
+# Added registers hung on one leaf net of the clock tree
+LEAF_SHARE = 6
+
 
 def odb_name(name):
     return name[1:] if name.startswith("\\") else name
@@ -302,22 +305,32 @@ def main():
             fixed_of.setdefault(net, []).append(place_of(target))
     new_cells = set(patch.cells)
     positions = {}
-    for _ in range(40):
-        for target in new_cells:
-            points = []
-            for net, who in members.items():
-                if target not in who:
+
+    def settle(pinned):
+        for _ in range(40):
+            for target in new_cells:
+                if target in pinned:
+                    positions[target] = pinned[target]
                     continue
-                points.extend(fixed_of.get(net, []))
-                points.extend(positions[other] for other in who if other != target and other in positions)
-            if points:
-                positions[target] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                points = []
+                for net, who in members.items():
+                    if target not in who:
+                        continue
+                    points.extend(fixed_of.get(net, []))
+                    points.extend(positions[other] for other in who if other != target and other in positions)
+                if points:
+                    positions[target] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    settle({})
     for target in new_cells:
         if target not in positions:
             faults.append(f"{target} joins no placed cell")
 
+    # At most a few added registers go on one leaf net, so that no leaf buffer's load and slew, nor the skew of
+    # its registers, moves far from what the tree builder balanced.
     clock_choice = {}
-    for instance, target in added_registers.items():
+    added_on = {}
+    for instance, target in sorted(added_registers.items()):
         clock_net = after.netlist.instances[instance][1]["CLK"]
         if clock_net == "clk":
             source = "clk"
@@ -329,9 +342,19 @@ def main():
             faults.append(f"no database register is clocked from {source} below a main tap, for {target}")
             continue
         x, y = positions[target]
-        best = min(candidates, key=lambda inst: (place_of(inst)[0] - x) ** 2 + (place_of(inst)[1] - y) ** 2
-                   if place_of(inst) else float("inf"))
-        clock_choice[target] = [odb_name(release.pin_net(best, "CLK")), odb_name(best)]
+        ranked = sorted(candidates, key=lambda inst: (place_of(inst)[0] - x) ** 2 + (place_of(inst)[1] - y) ** 2
+                        if place_of(inst) else float("inf"))
+        best = next((inst for inst in ranked if added_on.get(release.pin_net(inst, "CLK"), 0) < LEAF_SHARE), None)
+        if best is None:
+            faults.append(f"every leaf net near {target} already takes {LEAF_SHARE} added registers")
+            continue
+        net = release.pin_net(best, "CLK")
+        added_on[net] = added_on.get(net, 0) + 1
+        clock_choice[target] = [odb_name(net), odb_name(best)]
+
+    # An added register stands beside the register whose leaf net clocks it, so its clock wire stays short, and
+    # the cone's logic settles again around it.
+    settle({target: place_of(neighbour) for target, (net, neighbour) in clock_choice.items()})
 
     # SWEEP
     # Logic left without loads once the roots have moved is taken out, back to registers, macros and ports.

@@ -52,3 +52,48 @@ names = ["axi_rid", "cmd_req_data[32]", "cmd_req_data[33]", "cmd_req_data[34]", 
          "cmd_req_data[51]", "cmd_req_data[52]", "cmd_req_data[53]", "cmd_req_data[54]", "cmd_req_data[55]",
          "cmd_req_data[56]", "cmd_req_data[57]", "cmd_req_data[58]", "cmd_req_data[59]", "reg_addr[0]", "reg_addr[1]"]
 reason = "read data returns in request order because every read carries ARID 0, command bits 59:32 are zero by the interface note and ignored, and register addresses are word aligned"
+
+[frozen]
+start = "$flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# frozen except: begin
+# Written by scripts/eco_frozen.py from the ECO's edit list: the cells it sweeps, then the registers it adds.
+except = [
+    "_070175_", "_070183_", "_070188_", "_070192_", "_070195_", "_070199_",
+    "_070200_", "_070201_", "_070203_", "_070204_", "_070205_", "_070206_",
+    "_070207_", "_070208_", "_070209_", "_070210_", "_070211_", "_070212_",
+    "_070213_", "_070214_", "_070215_", "_070216_", "_070217_", "_070218_",
+    "_070219_", "_070220_", "_070221_", "_070222_", "_070223_", "_070224_",
+    "_070225_", "_070226_", "_070227_", "_070228_", "_070229_", "_070230_",
+    "_070231_", "_070232_", "_070233_", "_070234_", "_070235_", "_070236_",
+    "_070237_", "_070238_", "_070239_", "u_axi.length_wce[0]$_DFFE_PP_", "u_axi.length_wce[1]$_DFFE_PP_", "u_axi.length_wce[2]$_DFFE_PP_",
+    "u_axi.length_wce[3]$_DFFE_PP_", "u_axi.length_wce[4]$_DFFE_PP_", "u_axi.length_wce[5]$_DFFE_PP_", "u_axi.length_wce[6]$_DFFE_PP_", "u_axi.length_wce[7]$_DFFE_PP_", "u_axi.w_bad_fill$_DFF_P_",
+    "u_axi.w_bad_wce$_DFF_P_", "u_seq.bad_fill$_DFF_P_", "u_seq.bad_fill_wce$_DFF_P_", "u_seq.save_slot_pending$_DFFE_PP_", "u_stg.desc_slot[0][0]$_DFFE_PP_", "u_stg.desc_slot[0][1]$_DFFE_PP_",
+    "u_stg.desc_slot[0][2]$_DFFE_PP_", "u_stg.desc_slot[0][3]$_DFFE_PP_", "u_stg.desc_slot[0][4]$_DFFE_PP_", "u_stg.desc_slot[10][0]$_DFFE_PP_", "u_stg.desc_slot[10][1]$_DFFE_PP_", "u_stg.desc_slot[10][2]$_DFFE_PP_",
+    "u_stg.desc_slot[10][3]$_DFFE_PP_", "u_stg.desc_slot[10][4]$_DFFE_PP_", "u_stg.desc_slot[11][0]$_DFFE_PP_", "u_stg.desc_slot[11][1]$_DFFE_PP_", "u_stg.desc_slot[11][2]$_DFFE_PP_", "u_stg.desc_slot[11][3]$_DFFE_PP_",
+    "u_stg.desc_slot[11][4]$_DFFE_PP_", "u_stg.desc_slot[12][0]$_DFFE_PP_", "u_stg.desc_slot[12][1]$_DFFE_PP_", "u_stg.desc_slot[12][2]$_DFFE_PP_", "u_stg.desc_slot[12][3]$_DFFE_PP_", "u_stg.desc_slot[12][4]$_DFFE_PP_",
+    "u_stg.desc_slot[13][0]$_DFFE_PP_", "u_stg.desc_slot[13][1]$_DFFE_PP_", "u_stg.desc_slot[13][2]$_DFFE_PP_", "u_stg.desc_slot[13][3]$_DFFE_PP_", "u_stg.desc_slot[13][4]$_DFFE_PP_", "u_stg.desc_slot[14][0]$_DFFE_PP_",
+    "u_stg.desc_slot[14][1]$_DFFE_PP_", "u_stg.desc_slot[14][2]$_DFFE_PP_", "u_stg.desc_slot[14][3]$_DFFE_PP_", "u_stg.desc_slot[14][4]$_DFFE_PP_", "u_stg.desc_slot[15][0]$_DFFE_PP_", "u_stg.desc_slot[15][1]$_DFFE_PP_",
+    "u_stg.desc_slot[15][2]$_DFFE_PP_", "u_stg.desc_slot[15][3]$_DFFE_PP_", "u_stg.desc_slot[15][4]$_DFFE_PP_", "u_stg.desc_slot[1][0]$_DFFE_PP_", "u_stg.desc_slot[1][1]$_DFFE_PP_", "u_stg.desc_slot[1][2]$_DFFE_PP_",
+    "u_stg.desc_slot[1][3]$_DFFE_PP_", "u_stg.desc_slot[1][4]$_DFFE_PP_", "u_stg.desc_slot[2][0]$_DFFE_PP_", "u_stg.desc_slot[2][1]$_DFFE_PP_", "u_stg.desc_slot[2][2]$_DFFE_PP_", "u_stg.desc_slot[2][3]$_DFFE_PP_",
+    "u_stg.desc_slot[2][4]$_DFFE_PP_", "u_stg.desc_slot[3][0]$_DFFE_PP_", "u_stg.desc_slot[3][1]$_DFFE_PP_", "u_stg.desc_slot[3][2]$_DFFE_PP_", "u_stg.desc_slot[3][3]$_DFFE_PP_", "u_stg.desc_slot[3][4]$_DFFE_PP_",
+    "u_stg.desc_slot[4][0]$_DFFE_PP_", "u_stg.desc_slot[4][1]$_DFFE_PP_", "u_stg.desc_slot[4][2]$_DFFE_PP_", "u_stg.desc_slot[4][3]$_DFFE_PP_", "u_stg.desc_slot[4][4]$_DFFE_PP_", "u_stg.desc_slot[5][0]$_DFFE_PP_",
+    "u_stg.desc_slot[5][1]$_DFFE_PP_", "u_stg.desc_slot[5][2]$_DFFE_PP_", "u_stg.desc_slot[5][3]$_DFFE_PP_", "u_stg.desc_slot[5][4]$_DFFE_PP_", "u_stg.desc_slot[6][0]$_DFFE_PP_", "u_stg.desc_slot[6][1]$_DFFE_PP_",
+    "u_stg.desc_slot[6][2]$_DFFE_PP_", "u_stg.desc_slot[6][3]$_DFFE_PP_", "u_stg.desc_slot[6][4]$_DFFE_PP_", "u_stg.desc_slot[7][0]$_DFFE_PP_", "u_stg.desc_slot[7][1]$_DFFE_PP_", "u_stg.desc_slot[7][2]$_DFFE_PP_",
+    "u_stg.desc_slot[7][3]$_DFFE_PP_", "u_stg.desc_slot[7][4]$_DFFE_PP_", "u_stg.desc_slot[8][0]$_DFFE_PP_", "u_stg.desc_slot[8][1]$_DFFE_PP_", "u_stg.desc_slot[8][2]$_DFFE_PP_", "u_stg.desc_slot[8][3]$_DFFE_PP_",
+    "u_stg.desc_slot[8][4]$_DFFE_PP_", "u_stg.desc_slot[9][0]$_DFFE_PP_", "u_stg.desc_slot[9][1]$_DFFE_PP_", "u_stg.desc_slot[9][2]$_DFFE_PP_", "u_stg.desc_slot[9][3]$_DFFE_PP_", "u_stg.desc_slot[9][4]$_DFFE_PP_",
+    "u_stg.e3_slot[0]$_DFF_P_", "u_stg.e3_slot[1]$_DFF_P_", "u_stg.e3_slot[2]$_DFF_P_", "u_stg.e3_slot[3]$_DFF_P_", "u_stg.e3_slot[4]$_DFF_P_", "u_stg.e4_slot[0]$_DFF_P_",
+    "u_stg.e4_slot[1]$_DFF_P_", "u_stg.e4_slot[2]$_DFF_P_", "u_stg.e4_slot[3]$_DFF_P_", "u_stg.e4_slot[4]$_DFF_P_", "u_stg.e5_slot[0]$_DFF_P_", "u_stg.e5_slot[1]$_DFF_P_",
+    "u_stg.e5_slot[2]$_DFF_P_", "u_stg.e5_slot[3]$_DFF_P_", "u_stg.e5_slot[4]$_DFF_P_", "u_stg.reserve_slot[0]$_DFF_P_", "u_stg.reserve_slot[1]$_DFF_P_", "u_stg.reserve_slot[2]$_DFF_P_",
+    "u_stg.reserve_slot[3]$_DFF_P_", "u_stg.reserve_slot[4]$_DFF_P_", "u_stg.rs_ecc_slot[0]$_DFF_P_", "u_stg.rs_ecc_slot[1]$_DFF_P_", "u_stg.rs_ecc_slot[2]$_DFF_P_", "u_stg.rs_ecc_slot[3]$_DFF_P_",
+    "u_stg.rs_ecc_slot[4]$_DFF_P_",
+]
+# frozen except: end
+reason = "release 1.2 is a functional ECO on the routed database of release 1.1: only the changed registers' cones are added, and what they leave dead is removed"
+
+[[fault]]
+name = "eco_register_without_twin"
+build = "python3 tests/cases/faults/damage_eco_cones.py build/eco/cones.json"
+command = "make check-eco-edits"
+says = "has no twin in the database"
+needs = ["build/eco/cones.json", "build/eco/synth/rockfish_pce.v", "build/flow/6_final.v", "build/flow/6_final.def"]
