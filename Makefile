@@ -545,7 +545,7 @@ ECO_MACRO_MODELS = $(wildcard $(ECO_SRC)/rtl/macros/*.sv)
 
 check-eco: $(ECO)/6_final.odb $(PIN_TABLE)
 	status=0; \
-	python3 scripts/check_vt_mix.py --def $(ECO)/6_final.def || status=1; \
+	python3 scripts/check_vt_mix.py --def $(ECO)/6_final.def --baseline $(BUILD)/6_final.def || status=1; \
 	python3 scripts/check_pins.py --def $(ECO)/6_final.def --table $(PIN_TABLE) || status=1; \
 	tclsh scripts/check_route.tcl $(ECO)/eco.drc.rpt || status=1; \
 	python3 scripts/eco_frozen.py check --summary $(ECO)/edits.json --config $(ECO_SIGNOFF_CONFIG) || status=1; \

@@ -94,19 +94,36 @@ puts "functional eco: start at [dict get $before func_ss_setup] ps setup (SS), [
 set hold_margin 5.0
 set setup_floor [expr {min(0.0, [dict get $before func_ss_setup])}]
 
-proc missed_endpoints {hold_margin setup_floor} {
+# The registers that the ECO adds or changes keep 20 ps of hold in this timer. On the first ECO layout sign-off
+# read the added restore-slot registers 14.5 ps below it at FF (-3.4 against +11.1 ps): their clock pins hang
+# on other leaf nets than the tree builder balanced, and this session's fast corner gave their cells slower
+# delays than sign-off's.
+set eco_hold_margin 20.0
+
+proc missed_endpoints {hold_margin setup_floor {eco_registers {}} {eco_hold_margin 0.0}} {
     set ends [dict create]
+    set watched [dict create]
+    foreach name $eco_registers { dict set watched $name/D 1 }
     foreach mode {free func} {
         set_mode $mode
         foreach end [find_timing_paths -path_delay min -scenes {ff ss} -group_path_count 1000000 -endpoint_path_count 1 \
-                -slack_max $hold_margin] {
-            dict set ends [get_full_name [get_property $end endpoint]] hold
+                -slack_max [expr {max($hold_margin, $eco_hold_margin)}]] {
+            set endpoint [get_full_name [get_property $end endpoint]]
+            set slack [get_property $end slack]
+            set wanted [expr {[dict exists $watched $endpoint] ? $eco_hold_margin : $hold_margin}]
+            if {$slack >= $wanted} continue
+            if {[dict exists $ends $endpoint]} {
+                set short [expr {max([dict get $ends $endpoint short], $wanted - $slack)}]
+            } else {
+                set short [expr {$wanted - $slack}]
+            }
+            dict set ends $endpoint [dict create kind hold short $short]
         }
     }
     set_mode func
     foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 \
             -slack_max [expr {$setup_floor - 0.01}]] {
-        dict set ends [get_full_name [get_property $end endpoint]] setup
+        dict set ends [get_full_name [get_property $end endpoint]] [dict create kind setup short 0.0]
     }
     set_mode free
     return $ends
@@ -119,20 +136,27 @@ set missed_at_start [missed_endpoints $hold_margin $setup_floor]
 set added {}
 set removed {}
 set joined_nets {}
+set eco_registers {}
 
 proc eco_cell {name cell} {
-    global block db added
+    global block db added eco_registers
     if {[$block findInst $name] ne "NULL"} { error "functional eco: $name already exists" }
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { error "functional eco: no cell $cell" }
     odb::dbInst_create $block $master $name
     lappend added $name
+    if {[regexp {^(DFF|SDF)} $cell]} { lappend eco_registers $name }
 }
 
 proc eco_net {name} {
     global block
     if {[$block findNet $name] ne "NULL"} { error "functional eco: net $name already exists" }
     odb::dbNet_create $block $name
+}
+
+proc eco_clock_net {name} {
+    eco_net $name
+    [[ord::get_db_block] findNet $name] setSigType CLOCK
 }
 
 proc eco_iterm {name pin} {
@@ -155,7 +179,8 @@ proc eco_connect {name pin net_name} {
 }
 
 proc eco_reconnect {name pin net_name} {
-    global block joined_nets
+    global block joined_nets eco_registers
+    lappend eco_registers $name
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "functional eco: no net $net_name for $name/$pin" }
     set iterm [eco_iterm $name $pin]
@@ -307,15 +332,18 @@ proc route_touched {joined_nets names drc_report} {
 }
 
 # Each new hold miss gets a delay cell ahead of its endpoint, as the release's hold-recovery stage does.
-proc mend_hold {endpoints} {
+# The delay cell is sized to the shortfall: an HB1 gives about 15 ps at FF, an HB2 about 25 and an HB3 about 35.
+proc mend_hold {misses} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set mended {}
-    foreach endpoint $endpoints {
+    foreach miss $misses {
+        lassign $miss endpoint short
+        set cell [expr {$short <= 12.0 ? "HB1xp67_ASAP7_75t_R" : ($short <= 22.0 ? "HB2xp67_ASAP7_75t_R" : "HB3xp67_ASAP7_75t_R")}]
         set pin [get_pins $endpoint]
         set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {
             expr {$value / double($dbu)} }]
-        set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -location $location \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
             -buffer_name eco_hold -net_name eco_hold_net]
         lappend mended [get_full_name $buffer]
     }
@@ -340,7 +368,7 @@ extract_again $out/6_final.spef
 # The copied cells come from synthesis at their smallest size, and the cone spans the strip, so its nets are
 # repaired on the extracted wires: slew and load first, then setup, then hold. Every start cell is kept from the
 # repair, so only new cells are sized and only new buffers are added. Each pass routes the touched nets again
-# and extracts them, at most four times.
+# and extracts them, at most six times.
 proc protect_start {names} {
     set new [dict create]
     foreach name $names { dict set new $name 1 }
@@ -354,13 +382,17 @@ proc release_start {} {
 }
 
 set mended {}
-for {set pass 0} {$pass < 4} {incr pass} {
-    set misses [missed_endpoints $hold_margin $setup_floor]
+for {set pass 0} {$pass < 6} {incr pass} {
+    set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin]
     set new_hold {}
     set new_setup {}
     dict for {endpoint kind} $misses {
         if {[dict exists $missed_at_start $endpoint]} continue
-        if {$kind eq "hold"} { lappend new_hold $endpoint } else { lappend new_setup $endpoint }
+        if {[dict get $kind kind] eq "hold"} {
+            lappend new_hold [list $endpoint [dict get $kind short]]
+        } else {
+            lappend new_setup $endpoint
+        }
     }
     set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "functional eco: pass $pass, [llength $new_setup] new setup misses, [llength $new_hold] new hold misses, $limit_misses slew or load misses"
@@ -393,7 +425,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     extract_again $out/6_final.spef
 }
 set after [design_figures]
-set misses [missed_endpoints $hold_margin $setup_floor]
+set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin]
 set new_misses [lmap endpoint [dict keys $misses] { if {[dict exists $missed_at_start $endpoint]} continue; set endpoint }]
 
 # OPEN AND UNPLACED
@@ -433,7 +465,7 @@ lappend lines "edits: [llength $new_cells] cells added, [llength $mended] of the
 lappend lines "fill: $fill_kept fill cells kept in place, [llength [lsort -unique $fill_dropped]] taken out under new cells"
 lappend lines "routing: [llength [lsort -unique $touched_nets]] nets routed again, $route_misses DRC violations left"
 lappend lines "nets: [llength $open_nets] open or undriven, cells: [llength $unplaced] unplaced"
-lappend lines "after: [llength $new_misses] endpoints newly under $hold_margin ps of hold or below $setup_floor ps of setup"
+lappend lines "after: [llength $new_misses] endpoints newly under $hold_margin ps of hold ($eco_hold_margin ps at the ECO's registers) or below $setup_floor ps of setup"
 foreach line $lines {
     puts $report $line
     puts $line

@@ -11,11 +11,27 @@ SLVT_CEILING = 25.0   # percent of cells, the specification's leakage bound
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--baseline", help="a DEF whose SLVT share this one may not exceed, such as a release's")
     args = parser.parse_args()
 
+    shares, total = vt_shares(args.def_file)
+    print(f"vt mix: {total} cells, LVT {shares['L']:.1f}%, RVT {shares['R']:.1f}%, SLVT {shares['SL']:.1f}%")
+    if shares["SL"] > SLVT_CEILING:
+        print(f"vt mix: FAIL, SLVT over {SLVT_CEILING}%")
+        sys.exit(1)
+    if args.baseline:
+        base, base_total = vt_shares(args.baseline)
+        if shares["SL"] > base["SL"]:
+            print(f"vt mix: FAIL, SLVT {shares['SL']:.3f}% over the baseline's {base['SL']:.3f}% ({args.baseline})")
+            sys.exit(1)
+        print(f"vt mix: SLVT {shares['SL']:.3f}% against the baseline's {base['SL']:.3f}%")
+    print("vt mix: PASS")
+
+
+def vt_shares(path):
     counts = collections.Counter()
     inside = False
-    for line in open(args.def_file):
+    for line in open(path):
         if line.startswith("COMPONENTS"):
             inside = True
         elif line.startswith("END COMPONENTS"):
@@ -32,13 +48,8 @@ def main():
 
     total = sum(counts.values())
     if not total:
-        sys.exit("vt mix: no standard cells found")
-    shares = {flavour: 100.0 * counts[flavour] / total for flavour in ("L", "R", "SL")}
-    print(f"vt mix: {total} cells, LVT {shares['L']:.1f}%, RVT {shares['R']:.1f}%, SLVT {shares['SL']:.1f}%")
-    if shares["SL"] > SLVT_CEILING:
-        print(f"vt mix: FAIL, SLVT over {SLVT_CEILING}%")
-        sys.exit(1)
-    print("vt mix: PASS")
+        sys.exit(f"vt mix: no standard cells found in {path}")
+    return {flavour: 100.0 * counts[flavour] / total for flavour in ("L", "R", "SL")}, total
 
 
 if __name__ == "__main__":

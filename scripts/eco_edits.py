@@ -14,8 +14,11 @@ CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 # as many, so that a nearly constant function is never mistaken for another.
 SAFE_COUNT = 32
 
-# Added registers hung on one leaf net of the clock tree
-LEAF_SHARE = 6
+# Added registers hung on one leaf net of the clock tree, through one buffer
+LEAF_SHARE = 24
+
+# Drives the added registers of one leaf net
+CLOCK_BUFFER = "BUFx4_ASAP7_75t_L"
 
 
 def odb_name(name):
@@ -326,8 +329,8 @@ def main():
         if target not in positions:
             faults.append(f"{target} joins no placed cell")
 
-    # At most a few added registers go on one leaf net, so that no leaf buffer's load and slew, nor the skew of
-    # its registers, moves far from what the tree builder balanced.
+    # Each added register joins the leaf net of the nearest database register with its clock source, at most
+    # LEAF_SHARE of them on one net.
     clock_choice = {}
     added_on = {}
     for instance, target in sorted(added_registers.items()):
@@ -352,9 +355,20 @@ def main():
         added_on[net] = added_on.get(net, 0) + 1
         clock_choice[target] = [odb_name(net), odb_name(best)]
 
-    # An added register stands beside the register whose leaf net clocks it, so its clock wire stays short, and
-    # the cone's logic settles again around it.
+    # An added register stands beside the register whose leaf net it joins, and the cone's logic settles again
+    # around it. The added registers of one leaf net hang on a buffer of their own on that net, so the leaf
+    # buffer, its tap and the port registers' reference see one input pin, not each register's clock pin.
     settle({target: place_of(neighbour) for target, (net, neighbour) in clock_choice.items()})
+    clock_buffers = []
+    groups = {}
+    for target, (net, neighbour) in sorted(clock_choice.items()):
+        groups.setdefault(net, []).append(target)
+    for index, (net, targets) in enumerate(sorted(groups.items())):
+        name = f"{PREFIX}clock_buffer_{index}"
+        output = f"{PREFIX}clock_net_{index}"
+        points = [positions[target] for target in targets]
+        place = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        clock_buffers.append([name, net, output, targets, place])
 
     # SWEEP
     # Logic left without loads once the roots have moved is taken out, back to registers, macros and ports.
@@ -408,8 +422,14 @@ def main():
         lines.append(f"eco_connect {{{target}}} {pin} {{{net}}}")
     for target, pin, net in reconnected:
         lines.append(f"eco_reconnect {{{target}}} {pin} {{{net}}}")
-    for target, (net, neighbour) in sorted(clock_choice.items()):
-        lines.append(f"eco_connect {{{target}}} CLK {{{net}}}")
+    for name, net, output, targets, (x, y) in clock_buffers:
+        lines.append(f"eco_cell {{{name}}} {CLOCK_BUFFER}")
+        lines.append(f"eco_clock_net {{{output}}}")
+        lines.append(f"eco_connect {{{name}}} A {{{odb_name(net)}}}")
+        lines.append(f"eco_connect {{{name}}} Y {{{output}}}")
+        for target in targets:
+            lines.append(f"eco_connect {{{target}}} CLK {{{output}}}")
+        lines.append(f"eco_place {{{name}}} {int(x)} {int(y)}")
     for instance in removed:
         lines.append(f"eco_remove {{{odb_name(instance)}}}")
     for target in sorted(new_cells):
@@ -424,12 +444,13 @@ def main():
         stream.write("\n".join(lines) + "\n")
 
     summary = {
-        "cells_added": sorted(new_cells),
+        "cells_added": sorted(list(new_cells) + [name for name, *_ in clock_buffers]),
         "registers_added": sorted(added_registers.values()),
         "registers_changed": sorted(target for target, _, _ in reconnected),
         "cells_removed": sorted(odb_name(instance) for instance in removed),
         "nets_reused": sorted(patch.reused),
         "clock_nets": clock_choice,
+        "clock_buffers": [name for name, *_ in clock_buffers],
         "new_nets": sorted(patch.new_nets),
     }
     with open(arguments.summary, "w") as stream:

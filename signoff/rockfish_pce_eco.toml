@@ -97,3 +97,47 @@ build = "python3 tests/cases/faults/damage_eco_cones.py build/eco/cones.json"
 command = "make check-eco-edits"
 says = "has no twin in the database"
 needs = ["build/eco/cones.json", "build/eco/synth/rockfish_pce.v", "build/flow/6_final.v", "build/flow/6_final.def"]
+
+# ECO SIZE
+# The patch adds 118 registers, and the patched netlist's cones of the 123 changed registers hold 438 logic
+# cells, which is the most the copy can add; repair and hold cells may add a tenth more.
+[[goal]]
+figure = "cells_added"
+max = 612
+
+# Only the old cones of the five changed error_slot registers can die: 108 cells in the release's synthesized
+# netlist, with about half as many again in repair buffers and hold cells in its routed database.
+[[goal]]
+figure = "cells_removed"
+max = 162
+
+# Every start cell is locked while the new ones are legalized, and kept from the repair.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# A rerouted net has a pin on an added or removed cell, or lost its wire beside one: at most about three nets
+# a cell for the 774 cells that the two bounds above allow.
+[[goal]]
+figure = "nets_rerouted"
+max = 2300
+
+# RELEASE 1.1 MARGINS
+# Figures of release 1.1's sign-off (setup +34.9 ps at SS, hold +1.0 ps at FF) that the ECO may not spend.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.034883
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.001021
+
+# Release 1.1 dropped 2.151% at the workload's power. The added cells carry about 0.6% of the cells and a share of
+# the clock's load, so the drop may rise by 0.01 point and no more.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.161
