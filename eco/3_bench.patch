@@ -1,0 +1,522 @@
+diff --git a/model/gen_vectors.py b/model/gen_vectors.py
+index f88f652..b62d32a 100644
+--- a/model/gen_vectors.py
++++ b/model/gen_vectors.py
+@@ -675,6 +675,7 @@ def ecc():
+ 
+     table_errors(prog, rng)
+     check_bit_errors(prog, rng)
++    failing_lines_of_two_waves(prog, rng)
+     prog.end()
+     return prog
+ 
+@@ -862,6 +863,71 @@ def check_bit_errors(prog, rng):
+             prog.check_lines(SP)
+ 
+ 
++# Two bits are flipped in one word of a named beat of each of two waves, in the save and restore staging macros. On
++# save W is held back until both lines are staged, and on resume the read latency keeps both bursts outstanding
++# until the first line arrives, so both lines fail before either is detected. In the grant order of the release RTL
++# the higher wave's line comes first in the first command of each pair and the lower wave's in the second. The bench
++# takes the order from the ports.
++def failing_lines_of_two_waves(prog, rng):
++    rf_assignment = {9: [4, 5], 22: [36, 37]}
++    sp_assignment = {9: [12], 22: [44]}
++    rf_values = allocation(rng, owners_of(rf_assignment))
++    sp_values = allocation(rng, owners_of(sp_assignment))
++    waves = sorted(rf_assignment)
++    mask = wave_mask(waves)
++    prog.knobs(**WORKLOAD_KNOBS)
++    write_config(prog, 0x0000_0030_0000, 12352 // 64)
++    write_states(prog, rng)
++    prog.fill(RF, 11)
++    prog.fill(SP, 11)
++    clear_counters(prog)
++
++    # Beat 0 is the header (lane 6 holds the wave state), beats 1 to 64 the two register-file granules and 65 to 80
++    # the scratchpad granule.
++    prog.phase("save pair")
++    for line_flips in (((22, 0, 6, [7, 41]), (9, 1 + 64 + 4, 5, [0, 30])),
++                       ((9, 1 + 20, 6, [13, 62]), (22, 1 + 32 + 20, 1, [33, 34]))):
++        write_maps(prog, rf_values, sp_values)
++        prog.knobs(w_ready_pct=0)
++        prog.preempt(mask, line_flips=line_flips)
++        prog.delay(400)
++        prog.knobs(w_ready_pct=100)
++        prog.wait()
++        prog.check_maps()
++        check_counters(prog)
++        clear_counters(prog)
++
++    write_maps(prog, rf_values, sp_values)
++    prog.preempt(mask)
++    prog.wait()
++    prog.check_maps()
++
++    prog.phase("resume pair")
++    for line_flips in (((22, 1 + 5, 3, [2, 50]), (9, 1 + 64 + 3, 6, [11, 12])),
++                       ((9, 1 + 5, 0, [40, 45]), (22, 1 + 32 + 3, 7, [1, 63]))):
++        prog.fill(RF, 12)
++        prog.fill(SP, 12)
++        write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_assignment)))
++        write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
++        prog.knobs(r_latency_min=150, r_latency_max=150)
++        prog.resume(mask, line_flips=line_flips)
++        prog.wait()
++        prog.knobs(**WORKLOAD_KNOBS)
++        check_states(prog, waves)
++        check_counters(prog)
++        clear_counters(prog)
++
++    # the same resume whole afterwards
++    prog.fill(RF, 13)
++    prog.fill(SP, 13)
++    prog.resume(mask)
++    prog.wait()
++    prog.check_lines(RF)
++    prog.check_lines(SP)
++    check_states(prog, waves)
++    check_counters(prog)
++
++
+ def arm_injection(prog, restore, lane, first, second=None):
+     value = INJECT_ARMED | (int(restore) << 30) | (lane << 24) | first
+     if second is not None:
+diff --git a/model/rockfish_pce_program.py b/model/rockfish_pce_program.py
+index 4bb26fd..fd29a42 100644
+--- a/model/rockfish_pce_program.py
++++ b/model/rockfish_pce_program.py
+@@ -30,6 +30,7 @@ OP_PHASE = 0x13
+ OP_CONTENT = 0x14
+ OP_REG_POLL = 0x15
+ OP_MACRO_FLIP = 0x16
++OP_MACRO_MATCH = 0x17
+ 
+ KNOBS = {
+     "rf_rreq_ready_pct": 0,
+@@ -84,7 +85,8 @@ MACRO_LANE_RESTORE = 16
+ CHECK_LANE = STAGING_WORDS
+ 
+ 
+-def beat_run(address, beat, count, bad=False, forbidden=False):
++# A run may start inside its granule, after a failing beat, so it carries its first beat's place in the granule.
++def beat_run(address, beat, count, bad=False, forbidden=False, position=0):
+     word = address & ((1 << 42) - 1)
+     word |= KIND_CODE[beat.kind] << 42
+     word |= beat.half << 44
+@@ -95,6 +97,7 @@ def beat_run(address, beat, count, bad=False, forbidden=False):
+     word |= beat.granule << 56
+     word |= (beat.tag & 0xFFFFF) << 64
+     word |= count << 96
++    word |= position << 107
+     return word
+ 
+ 
+@@ -105,7 +108,8 @@ def follows(run, address, beat):
+     if (beat.wave, beat.space, beat.granule) != (first.wave, first.space, first.granule):
+         return False
+     if beat.kind == "rf":
+-        return beat.tag == first.tag + count // 2 and beat.half == count % 2
++        position = first.half + count
++        return beat.tag == first.tag + position // 2 and beat.half == position % 2
+     return beat.tag == first.tag + count
+ 
+ 
+@@ -256,17 +260,22 @@ class Program:
+ 
+     # COMMANDS
+ 
+-    def command(self, word, measure=False, axi_errors=()):
++    # line_flips names record beats by wave, beat of the record and data lane, with the bits to flip in that word.
++    # The staging macro of the lane flips them when it is written with the beat's word.
++    def command(self, word, measure=False, axi_errors=(), line_flips=()):
+         if not self.pending:
+             self.before = self.model.snapshot()
+         self.model.busy = False
+-        result = self.model.command(word, axi_errors)
++        line_errors = [(self.model.record_beat(wave) + offset, len(bits)) for wave, offset, _, bits in line_flips]
++        result = self.model.command(word, axi_errors, line_errors)
+         self.model.busy = True
+         self.pending.append(result)
+         self.last_result = result
+ 
+         for channel, beat_address, response in axi_errors:
+             self.op(OP_AXI_ERR, int(channel == "r"), (beat_address << 64) | response)
++        for (address, _), (_, _, lane, bits) in zip(line_errors, line_flips):
++            self._match_flip(result, address, lane, bits)
+ 
+         writes = [(address, beat) for address, beat in sorted(result.writes.items())]
+         if writes:
+@@ -274,7 +283,7 @@ class Program:
+         reads = [(address, beat) for address, beat in sorted(result.reads.items())]
+         forbidden = sorted(result.forbidden_reads)
+         if reads or forbidden:
+-            self._beats(reads, reads=True, forbidden=forbidden)
++            self._beats(reads, reads=True, bad=result.bad_reads, forbidden=forbidden)
+         if result.frees:
+             self.op(OP_EXP_FREES, 0, len(result.frees))
+             self.words.extend(result.frees)
+@@ -282,9 +291,25 @@ class Program:
+             self._lines(result.lines)
+ 
+         self.op(OP_CMD, int(measure), word)
+-        self.words.append(result.end_event | (int(result.error) << 64))
++        self.words.append(result.end_event | (int(result.error) << 64) | (int(result.first_line_names_wave) << 65))
+         return result
+ 
++    def _match_flip(self, result, address, lane, bits):
++        restore = result.opcode == OP_RESUME
++        beats = result.reads if restore else result.writes
++        if lane >= STAGING_WORDS:
++            raise ValueError("a named line takes its flips in a data lane")
++        word = beats[address].words()[lane]
++        staged = [beat for other, beat in beats.items() if other != address and not (restore and beat.kind == "header")]
++        if any(beat.words()[lane] == word for beat in staged):
++            raise ValueError(f"the word of lane {lane} at beat {address:#x} is not unique in the command")
++        mask = 0
++        for bit in bits:
++            mask ^= 1 << bit
++        code = (MACRO_LANE_RESTORE if restore else MACRO_LANE_SAVE) + lane
++        self.op(OP_MACRO_MATCH, 0, (code << 80) | mask)
++        self.words.append(word)
++
+     def _beats(self, beats, reads, bad=(), forbidden=()):
+         runs = []
+         for address, beat in beats:
+@@ -299,9 +324,13 @@ class Program:
+                 forbidden_runs[-1][1] += 1
+             else:
+                 forbidden_runs.append([address, 1])
++        granule_start = {}
++        for address, beat in beats:
++            granule_start.setdefault((beat.kind, beat.wave, beat.space, beat.granule), address)
+         self.op(OP_EXP_BEATS, int(reads), len(runs) + len(forbidden_runs))
+         for address, beat, count in runs:
+-            self.words.append(beat_run(address, beat, count, bad=address in bad))
++            position = address - granule_start[(beat.kind, beat.wave, beat.space, beat.granule)]
++            self.words.append(beat_run(address, beat, count, bad=address in bad, position=position))
+             if beat.kind == "header" and not reads:
+                 words = beat.header
+                 self.words.append(words[0] | (words[1] << 64))
+diff --git a/rtl/macros/fakeregfile_128x64.sv b/rtl/macros/fakeregfile_128x64.sv
+index c46bfc3..d2005c1 100644
+--- a/rtl/macros/fakeregfile_128x64.sv
++++ b/rtl/macros/fakeregfile_128x64.sv
+@@ -33,20 +33,25 @@ module fakeregfile_128x64 (
+ 
+ `ifdef PCE_TB_MACRO_HOOK
+   // BENCH FLIPS
+-  // A flip armed for this macro falls on the next word written, at the falling edge after the write.
++  // A flip armed for this macro falls on the next word written, or on the word that it names, at the falling
++  // edge after the write.
+   int          hook_code;
+   int unsigned hook_taken = 0;
+   int unsigned hook_done = 0;
+   logic [6:0]  hook_address;
+   logic [63:0] hook_mask;
++  logic [63:0] hook_flip;
+ 
+   initial hook_code = pce_tb_macro_pkg::macro_code($sformatf("%m"));
+ 
+   always @(posedge wclk) begin
+-    if (wen_in && pce_tb_macro_pkg::write_flip(hook_code) != '0) begin
+-      hook_taken <= hook_taken + 1;
+-      hook_address <= waddr_in;
+-      hook_mask <= pce_tb_macro_pkg::flip_mask;
++    if (wen_in) begin
++      hook_flip = pce_tb_macro_pkg::write_flip(hook_code) | pce_tb_macro_pkg::match_flip(hook_code, wdata_in);
++      if (hook_flip != '0) begin
++        hook_taken <= hook_taken + 1;
++        hook_address <= waddr_in;
++        hook_mask <= hook_flip;
++      end
+     end
+   end
+ 
+diff --git a/tb/pce_tb_macro_pkg.sv b/tb/pce_tb_macro_pkg.sv
+index b2ab938..4210e0e 100644
+--- a/tb/pce_tb_macro_pkg.sv
++++ b/tb/pce_tb_macro_pkg.sv
+@@ -24,6 +24,15 @@ package pce_tb_macro_pkg;
+   logic [63:0] flip_mask = '0;
+   int unsigned flips_taken = 0;
+ 
++  // FLIPS ON A GIVEN WORD
++  // These wait for their macro to be written with a given word, which ties each to one record beat wherever the
++  // engines place it. Several may be armed at once, and each is taken once.
++  localparam int MATCH_SLOTS = 4;
++  bit          match_armed [MATCH_SLOTS];
++  int          match_macro [MATCH_SLOTS];
++  logic [63:0] match_word [MATCH_SLOTS];
++  logic [63:0] match_mask [MATCH_SLOTS];
++
+   // MODEL CHECKS
+   int unsigned macros_found = 0;
+   logic [31:0] macro_seen = '0;
+@@ -67,6 +76,17 @@ package pce_tb_macro_pkg;
+     return '0;
+   endfunction
+ 
++  function automatic logic [63:0] match_flip(input int code, input logic [63:0] word);
++    for (int slot = 0; slot < MATCH_SLOTS; slot++) begin
++      if (match_armed[slot] && code != MACRO_NONE && match_macro[slot] == code && match_word[slot] === word) begin
++        match_armed[slot] = 1'b0;
++        flips_taken++;
++        return match_mask[slot];
++      end
++    end
++    return '0;
++  endfunction
++
+   function automatic bit stored_flip(input int code);
+     if (flip_armed && !flip_on_write && code != MACRO_NONE && flip_macro == code) begin
+       flip_armed = 1'b0;
+diff --git a/tb/rockfish_pce_tb.sv b/tb/rockfish_pce_tb.sv
+index 76af41a..5217da6 100644
+--- a/tb/rockfish_pce_tb.sv
++++ b/tb/rockfish_pce_tb.sv
+@@ -294,13 +294,14 @@ module rockfish_pce_tb;
+   int checked_events = 0;
+   int checked_registers = 0;
+   int checked_splits = 0;
++  int checked_slots = 0;
+ 
+   task automatic finish_run();
+     if (finished) return;
+     finished = 1'b1;
+-    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines, %0d macro flips",
++    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines, %0d macro flips, %0d staging error slots",
+              test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits,
+-             pce_tb_macro_pkg::flips_taken);
++             pce_tb_macro_pkg::flips_taken, checked_slots);
+     if (total_errors() == 0) begin
+       $display("%0s: %0d cycles, no errors", test_name, cycle);
+       $display("BENCH PASS");
+@@ -370,6 +371,23 @@ module rockfish_pce_tb;
+     end
+   endtask
+ 
++  task automatic macro_match(input int macro, input logic [63:0] mask, input logic [63:0] match);
++    int slot;
++    @(negedge clk);
++    slot = -1;
++    for (int index = 0; index < pce_tb_macro_pkg::MATCH_SLOTS; index++) begin
++      if (slot < 0 && !pce_tb_macro_pkg::match_armed[index]) slot = index;
++    end
++    if (slot < 0) begin
++      fail($sformatf("no free slot for the flip of word %h in macro %0d", match, macro));
++      return;
++    end
++    pce_tb_macro_pkg::match_macro[slot] = macro;
++    pce_tb_macro_pkg::match_word[slot] = match;
++    pce_tb_macro_pkg::match_mask[slot] = mask;
++    pce_tb_macro_pkg::match_armed[slot] = 1'b1;
++  endtask
++
+   // WATCHDOG
+   always @(posedge clk) begin
+     if (cycle >= cycle_limit) begin
+@@ -424,6 +442,7 @@ module rockfish_pce_tb;
+     bit          error;
+     int          command;
+     bit          measure;
++    bit          first_line;
+   } end_t;
+ 
+   typedef struct {
+@@ -466,6 +485,7 @@ module rockfish_pce_tb;
+ 
+   bit          error_seen = 1'b0;
+   int unsigned error_cycle = 0;
++  int          first_failing_wave [int];
+   int          drain_write_beats = 0;
+   int          drain_read_beats = 0;
+   bit          write_split_pending = 1'b0;
+@@ -503,6 +523,12 @@ module rockfish_pce_tb;
+     end
+   endfunction
+ 
++  // Each staging buffer is read in the order of its writes, so the first failing W beat of a save and the first
++  // failing R beat of a resume carry the first staging error that the block detected.
++  function automatic void note_failing_line(input beat_t entry);
++    if (!first_failing_wave.exists(entry.command)) first_failing_wave[entry.command] = int'(entry.wave);
++  endfunction
++
+   function automatic logic [511:0] expected_beat(input beat_t entry);
+     case (entry.kind)
+       2'd0: return {entry.header, 256'd0};
+@@ -739,6 +765,7 @@ module rockfish_pce_tb;
+       if (line_exp[index].command == command) line_exp[index].valid = 1'b0;
+     end
+     if (expected.error) error_seen = 1'b0;
++    first_failing_wave.delete(command);
+   endtask
+ 
+   task automatic idle_checks(input logic [63:0] event_word);
+@@ -754,6 +781,12 @@ module rockfish_pce_tb;
+     end
+   endtask
+ 
++  localparam logic [63:0] WAVE_FIELD = 64'h0000_1F00_0000_0000;
++
++  function automatic bit staging_error(input logic [63:0] event_word);
++    return event_word[63:60] == 4'd3 && (event_word[55:52] == 4'd5 || event_word[55:52] == 4'd6);
++  endfunction
++
+   task automatic handle_event(input logic [63:0] event_word);
+     logic [3:0] kind;
+     kind = event_word[63:60];
+@@ -794,9 +827,21 @@ module rockfish_pce_tb;
+       end else begin
+         expected = end_queue.pop_front();
+         commands_ended++;
++
++        // Where lines of two waves fail, the model leaves the wave to the order in which they were staged.
++        if (expected.first_line) begin
++          if (!first_failing_wave.exists(expected.command)) fail($sformatf("ERROR event %h, but no failing line was seen", event_word));
++          else expected.event_word[44:40] = 5'(first_failing_wave[expected.command]);
++        end
+         if (event_word != expected.event_word) begin
+-          fail($sformatf("end event %h, expected %h", event_word, expected.event_word));
++          if (staging_error(expected.event_word) && (event_word & ~WAVE_FIELD) == (expected.event_word & ~WAVE_FIELD)) begin
++            fail($sformatf("ERROR event %h of cause %0d names wave %0d, the failing line's wave is %0d", event_word,
++                           event_word[55:52], event_word[44:40], expected.event_word[44:40]));
++          end else begin
++            fail($sformatf("end event %h, expected %h", event_word, expected.event_word));
++          end
+         end
++        if (staging_error(expected.event_word)) checked_slots++;
+         if (expected.measure) begin
+           int unsigned duration;
+           duration = cycle - accept_cycle[expected.command];
+@@ -856,6 +901,7 @@ module rockfish_pce_tb;
+       fail($sformatf("beat at %h sent with partial strobes %h", {address, 6'd0}, beat.strb));
+     end
+     if (beat.strb == '0) note_error(beat.arrival);
++    if (beat.strb == '0 && write_map[address].bad) note_failing_line(write_map[address]);
+     if (write_map[address].done) fail($sformatf("record beat at %h written twice", {address, 6'd0}));
+     if (beat.strb == '1 && beat.data !== expected_beat(write_map[address])) begin
+       logic [511:0] expected;
+@@ -1094,6 +1140,7 @@ module rockfish_pce_tb;
+           if (read_map.exists(address)) begin
+             read_map[address].arrived = 1'b1;
+             read_map[address].arrival = cycle;
++            if (read_map[address].bad) note_failing_line(read_map[address]);
+           end
+           if (axi_rresp >= 2) note_error(cycle);
+           burst.done++;
+@@ -1198,6 +1245,7 @@ module rockfish_pce_tb;
+     write_map.delete();
+     read_map.delete();
+     open_bursts.delete();
++    first_failing_wave.delete();
+     cmd_pending.delete();
+     for (int index = 0; index < 2048; index++) line_exp[index].valid = 1'b0;
+     commands_issued = commands_accepted;
+@@ -1221,6 +1269,7 @@ module rockfish_pce_tb;
+       logic [127:0] word;
+       beat_t entry;
+       int beats;
++      int start;
+       word = next_word();
+       entry.kind = word[43:42];
+       entry.bad = word[45];
+@@ -1235,6 +1284,7 @@ module rockfish_pce_tb;
+       entry.arrived = 1'b0;
+       entry.arrival = 0;
+       beats = int'(word[105:96]);
++      start = int'(word[111:107]);
+       if (entry.kind == 2'd0 && !reads) begin
+         logic [127:0] low;
+         logic [127:0] high;
+@@ -1242,22 +1292,28 @@ module rockfish_pce_tb;
+         high = next_word();
+         entry.header = {high, low};
+       end
++      // a run that starts inside its granule adds to the granule's beats
+       if (!reads && entry.kind != 2'd0 && entry.kind != 2'd3) begin
+         int granule_index;
+         granule_index = int'({entry.space, entry.granule});
+-        granule_beats[granule_index] = beats;
+-        granule_acked[granule_index] = 0;
+-        granule_last_ack[granule_index] = 0;
++        if (start == 0) begin
++          granule_beats[granule_index] = 0;
++          granule_acked[granule_index] = 0;
++          granule_last_ack[granule_index] = 0;
++        end
++        granule_beats[granule_index] += beats;
+       end
+       for (int index = 0; index < beats; index++) begin
+         beat_t beat;
++        int position;
+         beat = entry;
+-        beat.half = (entry.kind == 2'd1) ? index[0] : 1'b0;
+-        beat.tag = word[83:64] + ((entry.kind == 2'd1) ? 20'(index / 2) : (entry.kind == 2'd2) ? 20'(index) : 20'd0);
++        position = start + index;
++        beat.half = (entry.kind == 2'd1) ? position[0] : 1'b0;
++        beat.tag = word[83:64] + ((entry.kind == 2'd1) ? 20'(position / 2 - start / 2) : (entry.kind == 2'd2) ? 20'(index) : 20'd0);
+         if (reads) read_map[word[41:0] + 42'(index)] = beat;
+         else write_map[word[41:0] + 42'(index)] = beat;
+-        if (!reads && entry.kind == 2'd1) rf_read_allowed[{entry.granule, 4'(index / 2)}] = 1'b1;
+-        if (!reads && entry.kind == 2'd2) sp_read_allowed[{entry.granule, 4'(index)}] = 1'b1;
++        if (!reads && entry.kind == 2'd1) rf_read_allowed[{entry.granule, 4'(position / 2)}] = 1'b1;
++        if (!reads && entry.kind == 2'd2) sp_read_allowed[{entry.granule, 4'(position)}] = 1'b1;
+       end
+     end
+   endtask
+@@ -1401,6 +1457,13 @@ module rockfish_pce_tb;
+       fail($sformatf("no word was written into macro %0d after its flip was armed", pce_tb_macro_pkg::flip_macro));
+       pce_tb_macro_pkg::flip_armed = 1'b0;
+     end
++    for (int slot = 0; slot < pce_tb_macro_pkg::MATCH_SLOTS; slot++) begin
++      if (pce_tb_macro_pkg::match_armed[slot]) begin
++        fail($sformatf("word %h was never written into macro %0d", pce_tb_macro_pkg::match_word[slot],
++                       pce_tb_macro_pkg::match_macro[slot]));
++        pce_tb_macro_pkg::match_armed[slot] = 1'b0;
++      end
++    end
+   endtask
+ 
+   task automatic print_figures(input int save_limit, input int latency_limit);
+@@ -1453,7 +1516,7 @@ module rockfish_pce_tb;
+       $display("BENCH FAIL");
+       $finish;
+     end
+-    path = {"tests/cases/vectors/", test_name, ".hex"};
++    path = {"build/eco/src/tests/cases/vectors/", test_name, ".hex"};
+     handle = $fopen(path, "r");
+     if (handle == 0) begin
+       $display("cannot open %0s", path);
+@@ -1521,6 +1584,7 @@ module rockfish_pce_tb;
+           expected.error = result[64];
+           expected.command = commands_issued;
+           expected.measure = flags[0];
++          expected.first_line = result[65];
+           command_error[commands_issued] = result[64];
+           command_measure[commands_issued] = flags[0];
+           if (flags[0]) measured_bytes = 0;
+@@ -1616,6 +1680,11 @@ module rockfish_pce_tb;
+         end
+         OP_PHASE: $display("cycle %0d: %0s", cycle, string'(word[111:0]));
+         OP_MACRO_FLIP: macro_flip(int'(word[87:80]), word[70:64], word[63:0], flags[0]);
++        OP_MACRO_MATCH: begin
++          logic [127:0] match;
++          match = next_word();
++          macro_match(int'(word[87:80]), word[63:0], match[63:0]);
++        end
+         default: begin
+           fail($sformatf("unknown operation %h at word %0d of the vector file", op, pc - 1));
+           finish_run();
+diff --git a/tb/rockfish_pce_tb_pkg.sv b/tb/rockfish_pce_tb_pkg.sv
+index 177f9ec..1cd8f62 100644
+--- a/tb/rockfish_pce_tb_pkg.sv
++++ b/tb/rockfish_pce_tb_pkg.sv
+@@ -34,6 +34,7 @@ package rockfish_pce_tb_pkg;
+   localparam logic [7:0] OP_CONTENT = 8'h14;
+   localparam logic [7:0] OP_REG_POLL = 8'h15;
+   localparam logic [7:0] OP_MACRO_FLIP = 8'h16;
++  localparam logic [7:0] OP_MACRO_MATCH = 8'h17;
+ 
+   // PARTNER SETTINGS
+   localparam int KNOB_RF_RREQ_READY_PCT = 0;
