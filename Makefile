@@ -448,3 +448,32 @@ $(ECO_SRC)/design.json: $(ECO_SRC).stamp
 eco-src: $(ECO_SRC)/design.json
 
 .PHONY: eco-src
+
+# The ECO's bench must fail on the release RTL. That combination is built from every patch in eco/ but the RTL's,
+# in a folder of its own, and the bench and a copy of the ECO's sign-off configuration are pointed at it, because
+# the patched bench reads its vectors from $(ECO_SRC). Every error of the run must be a cause 5 or 6 event that
+# names another wave than its failing line.
+ECO_RELEASE_SRC = build/eco/src_release_rtl
+ECO_RELEASE_CONFIG = build/eco/release_rtl.toml
+ECO_RELEASE_OUT = build/signoff/eco_bench_release_rtl
+
+eco-bench-release-rtl:
+	python3 scripts/eco_tree.py --out $(ECO_RELEASE_SRC) $(addprefix --patch ,$(filter-out eco/1_rtl.patch,$(ECO_PATCHES)))
+	sed -i 's|"$(ECO_SRC)/tests/cases/vectors/"|"$(ECO_RELEASE_SRC)/tests/cases/vectors/"|' $(ECO_RELEASE_SRC)/tb/rockfish_pce_tb.sv
+	grep -q '"$(ECO_RELEASE_SRC)/tests/cases/vectors/"' $(ECO_RELEASE_SRC)/tb/rockfish_pce_tb.sv
+	sed 's|"$(ECO_SRC)/|"$(ECO_RELEASE_SRC)/|' signoff/rockfish_pce_eco.toml > $(ECO_RELEASE_CONFIG)
+	status=0; signoff run $(ECO_RELEASE_CONFIG) --only design,bench --out $(ECO_RELEASE_OUT) -j $(THREADS) \
+		> $(ECO_RELEASE_OUT).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^ +fail ' $(ECO_RELEASE_OUT).log; \
+	test $$status -eq 1 || { echo "eco bench on the release RTL: FAIL, sign-off exited with $$status"; exit 1; }
+	grep -q '^PASS  design' $(ECO_RELEASE_OUT).log
+	grep -q '^FAIL  bench' $(ECO_RELEASE_OUT).log
+	if grep -E '^ +fail ' $(ECO_RELEASE_OUT).log | grep -v ' names wave '; then \
+		echo "eco bench on the release RTL: FAIL, a run failed on something other than a wave slot"; exit 1; fi
+	cat $(ECO_RELEASE_OUT)/bench/run.*.log | grep '^ERROR at' > $(ECO_RELEASE_OUT)/errors.txt
+	if grep -v ' names wave ' $(ECO_RELEASE_OUT)/errors.txt; then \
+		echo "eco bench on the release RTL: FAIL, an error other than a wave slot"; exit 1; fi
+	sed 's/^ERROR at cycle [0-9]*: //' $(ECO_RELEASE_OUT)/errors.txt | sort | uniq -c
+	echo "eco bench on the release RTL: fails as it must, on $$(wc -l < $(ECO_RELEASE_OUT)/errors.txt) wave slots"
+
+.PHONY: eco-bench-release-rtl
