@@ -477,3 +477,16 @@ eco-bench-release-rtl:
 	echo "eco bench on the release RTL: fails as it must, on $$(wc -l < $(ECO_RELEASE_OUT)/errors.txt) wave slots"
 
 .PHONY: eco-bench-release-rtl
+
+# ECC COUNTER SATURATION
+# Each counter driven past 65,535 events through the register port, on the RTL of the ECO copy unless
+# COUNTER_DESIGN names the design.json of another tree. It runs in the simulator for seconds, outside sign-off's
+# bench set.
+COUNTER_DESIGN ?= $(ECO_SRC)/design.json
+
+check-counters: eco-src
+	python3 scripts/check_counters.py prepare --design $(COUNTER_DESIGN) --work $(VERIF)/counters
+	$(call run_simulation,$(VERIF)/counters/sources.f,pce_counter_tb,$(VERIF)/counters/simulation.log)
+	python3 scripts/check_counters.py judge --work $(VERIF)/counters
+
+.PHONY: check-counters
