@@ -1,16 +1,80 @@
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index f88f652..b62d32a 100644
+index f88f652..d7be973 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -675,6 +675,7 @@ def ecc():
+@@ -675,6 +675,8 @@ def ecc():
  
      table_errors(prog, rng)
      check_bit_errors(prog, rng)
 +    failing_lines_of_two_waves(prog, rng)
++    late_table_error(prog, rng)
      prog.end()
      return prog
  
-@@ -862,6 +863,71 @@ def check_bit_errors(prog, rng):
+@@ -684,6 +686,38 @@ def write_entry(prog, table, index, value):
+     prog.reg_write(table + 8 * index + 4, value >> 32)
+ 
+ 
++# An uncorrectable table entry is counted when the block detects it, and nothing else shows that moment at the
++# ports. The first register read that shows the command's count therefore bounds the detection, and the bench holds
++# the FREE events and the drain to that bound.
++def watch_table_error(prog):
++    prog.reg_poll(REG_ECC_UNCORRECTED, 0xFFFF, prog.model.ecc_uncorrected, marks_error=True)
++
++
++# A save of three waves on two engines, whose third wave's state entry is uncorrectable: its engine reads the entry
++# only once it has finished another wave, while the other engine's bursts are in flight.
++def late_table_error(prog, rng):
++    rf_assignment = {3: [8, 9, 10, 11], 11: [20, 21, 22], 27: [50]}
++    sp_assignment = {3: [1], 11: [2, 3], 27: [4]}
++    rf_values = allocation(rng, owners_of(rf_assignment))
++    sp_values = allocation(rng, owners_of(sp_assignment))
++    prog.knobs(**WORKLOAD_KNOBS)
++    write_config(prog, 0x0000_0040_0000, 12352 // 64)
++    write_maps(prog, rf_values, sp_values)
++    write_states(prog, rng)
++    prog.fill(RF, 14)
++    prog.fill(SP, 14)
++    clear_counters(prog)
++
++    prog.phase("late state")
++    prog.flip_table(TABLE_WAVE, 27, [6, 30])
++    prog.preempt(wave_mask(sorted(rf_assignment)))
++    watch_table_error(prog)
++    prog.wait()
++    prog.check_maps()
++    check_counters(prog)
++    write_entry(prog, REG_WAVE, 27, random_state(rng, False))
++
++
+ def clear_counters(prog):
+     prog.reg_write(REG_ECC_CORRECTED, 0)
+     prog.reg_write(REG_ECC_UNCORRECTED, 0)
+@@ -754,6 +788,7 @@ def table_errors(prog, rng):
+     clear_counters(prog)
+     prog.flip_table(TABLE_WAVE, 19, [7, 33])
+     prog.preempt(1 << 19)
++    watch_table_error(prog)
+     prog.wait()
+     prog.check_maps()
+     check_counters(prog)
+@@ -775,6 +810,7 @@ def table_errors(prog, rng):
+     clear_counters(prog)
+     prog.flip_table(TABLE_BARRIER, 12, [40, 43])
+     prog.preempt(wave_mask([2, 25]))
++    watch_table_error(prog)
+     prog.wait()
+     prog.check_maps()
+     check_counters(prog)
+@@ -790,6 +826,7 @@ def table_errors(prog, rng):
+         clear_counters(prog)
+         prog.flip_table(TABLE_RELOC_RF if space == RF else TABLE_RELOC_SP, granule, bits)
+         prog.resume(1 << 19)
++        watch_table_error(prog)
+         prog.wait()
+         check_states(prog, [19], barriers=[])
+         check_counters(prog)
+@@ -862,6 +899,71 @@ def check_bit_errors(prog, rng):
              prog.check_lines(SP)
  
  
@@ -83,7 +147,7 @@ index f88f652..b62d32a 100644
      value = INJECT_ARMED | (int(restore) << 30) | (lane << 24) | first
      if second is not None:
 diff --git a/model/rockfish_pce_program.py b/model/rockfish_pce_program.py
-index 4bb26fd..fd29a42 100644
+index 4bb26fd..1eb6d7d 100644
 --- a/model/rockfish_pce_program.py
 +++ b/model/rockfish_pce_program.py
 @@ -30,6 +30,7 @@ OP_PHASE = 0x13
@@ -122,7 +186,19 @@ index 4bb26fd..fd29a42 100644
      return beat.tag == first.tag + count
  
  
-@@ -256,17 +260,22 @@ class Program:
+@@ -215,8 +219,9 @@ class Program:
+                 alternative = earlier
+         self.reg_expect(address, value, mask, alternative, first_access)
+ 
+-    def reg_poll(self, address, mask, expect, timeout=2000):
+-        self.op(OP_REG_POLL, 0, (address << 96) | (mask << 64) | ((expect & mask) << 32) | timeout)
++    # marks_error: the read that matches bounds the moment at which the running command's error was detected
++    def reg_poll(self, address, mask, expect, timeout=2000, marks_error=False):
++        self.op(OP_REG_POLL, int(marks_error), (address << 96) | (mask << 64) | ((expect & mask) << 32) | timeout)
+ 
+     # An injection armed while a command runs is taken by whichever line comes next, and corrected.
+     def inject_single_during_command(self, restore, lane, bit):
+@@ -256,17 +261,22 @@ class Program:
  
      # COMMANDS
  
@@ -147,7 +223,7 @@ index 4bb26fd..fd29a42 100644
  
          writes = [(address, beat) for address, beat in sorted(result.writes.items())]
          if writes:
-@@ -274,7 +283,7 @@ class Program:
+@@ -274,7 +284,7 @@ class Program:
          reads = [(address, beat) for address, beat in sorted(result.reads.items())]
          forbidden = sorted(result.forbidden_reads)
          if reads or forbidden:
@@ -156,7 +232,7 @@ index 4bb26fd..fd29a42 100644
          if result.frees:
              self.op(OP_EXP_FREES, 0, len(result.frees))
              self.words.extend(result.frees)
-@@ -282,9 +291,25 @@ class Program:
+@@ -282,9 +292,25 @@ class Program:
              self._lines(result.lines)
  
          self.op(OP_CMD, int(measure), word)
@@ -183,7 +259,7 @@ index 4bb26fd..fd29a42 100644
      def _beats(self, beats, reads, bad=(), forbidden=()):
          runs = []
          for address, beat in beats:
-@@ -299,9 +324,13 @@ class Program:
+@@ -299,9 +325,13 @@ class Program:
                  forbidden_runs[-1][1] += 1
              else:
                  forbidden_runs.append([address, 1])
@@ -689,7 +765,7 @@ index b2ab938..4210e0e 100644
      if (flip_armed && !flip_on_write && code != MACRO_NONE && flip_macro == code) begin
        flip_armed = 1'b0;
 diff --git a/tb/rockfish_pce_tb.sv b/tb/rockfish_pce_tb.sv
-index 76af41a..5217da6 100644
+index 76af41a..7aceb43 100644
 --- a/tb/rockfish_pce_tb.sv
 +++ b/tb/rockfish_pce_tb.sv
 @@ -294,13 +294,14 @@ module rockfish_pce_tb;
@@ -913,7 +989,17 @@ index 76af41a..5217da6 100644
            command_error[commands_issued] = result[64];
            command_measure[commands_issued] = flags[0];
            if (flags[0]) measured_bytes = 0;
-@@ -1616,6 +1680,11 @@ module rockfish_pce_tb;
+@@ -1607,6 +1671,9 @@ module rockfish_pce_tb;
+           if ((value & word[95:64]) !== word[63:32]) begin
+             fail($sformatf("register %h still reads %h after %0d cycles, expected %h (mask %h)", word[107:96], value,
+                            word[31:0], word[63:32], word[95:64]));
++          end else if (flags[0]) begin
++            $display("cycle %0d: register %h shows the error of command %0d", cycle, word[107:96], commands_issued);
++            note_error(cycle);
+           end
+         end
+         OP_CONTENT: begin
+@@ -1616,6 +1683,11 @@ module rockfish_pce_tb;
          end
          OP_PHASE: $display("cycle %0d: %0s", cycle, string'(word[111:0]));
          OP_MACRO_FLIP: macro_flip(int'(word[87:80]), word[70:64], word[63:0], flags[0]);
