@@ -3,6 +3,8 @@ Verification
 
 The block is verified by a self-checking top-level testbench, written from the interface note and the design specification, whose expected results all come from a Python reference model. The testbench, its runs and its checks are described in ``tb/README.rst``. This note gives what was measured and what stays open.
 
+Release 1.2 is a functional ECO, so the release 1.1 model and bench stay as they are and their 1.2 versions are patches applied to a copy of the design (see Release 1.2). The testbench notes describe release 1.1.
+
 Reference model
 ---------------
 
@@ -86,11 +88,105 @@ Two faults planted in the RTL must fail the bench (``[[fault]]`` entries ``wvali
 
 The other five entries ended in errors in that run, because their clean command failed too: four need the placed layout, which that build folder did not hold, and ``make check-reset`` failed on the RTL of that time, whose ``axi_wlast`` was unknown from cycle 4 after reset. Commit 912bac2 gave the W output buffer's last flags a reset, and in the sign-off of commit 151f284 from an empty build folder all nine fault entries passed.
 
+Release 1.2
+-----------
+
+In release 1.2 an ERROR event of cause 5 or 6 names the wave whose staging line failed, where release 1.1 named slot 0. The model and bench changes are two patches that ``make eco-src`` applies to the copy in ``build/eco/src``, after the RTL patch:
+
+- ``eco/2_model.patch``: the model gives the failing line's wave for causes 5 and 6. It also takes double flips on named record beats of several waves. Where lines of two waves fail in one command, the interface note names the wave of the line detected first, and the order between engines is free, so the model's result marks the event's wave as the one of the first failing line seen at the ports.
+- ``eco/3_bench.patch``: the bench, the vector generator, the staging macro model and the counter bench. The bench reads its vectors from ``build/eco/src/tests/cases/vectors/``, where the copy's own generator writes them.
+
+What the patched bench checks beyond release 1.1:
+
+- the wave slot of every cause 5 and 6 event against the model, with its own message (``ERROR event ... of cause 5 names wave 0, the failing line's wave is 10``), 28 events in ``test=ecc``, all but 4 of them in one-wave commands on slots 10, 17, 19 and 29;
+- two saves and two resumes of waves 9 and 22 with one failing line in each wave. A staging macro model flips two bits of a word when it is written with a given value, which ties the flip to one record beat wherever the engines place it. On save, W is held back for 400 cycles so that both lines are staged before either is read, and on resume a read latency of 150 cycles keeps both bursts outstanding. Each buffer is read in the order of its writes, so the bench takes the wave of the first zero-strobe W beat, or of the first failing R beat, as the wave to be named. In the RTL of both releases, wave 22's line comes first in the first command of each pair and wave 9's in the second, so a block that names the lowest, the highest or the last failing wave fails one of them;
+- the moment of a cause 9 error, bounded through the register port (below);
+- vector runs that start inside a granule. Before this change a run was taken to start at the granule's first beat, so a run that started after a failing beat would have given the wrong rf lines to be read.
+
+Cause 9 errors show nothing at the AXI or command ports until the ERROR event, but ECC_UNCORRECTED counts an uncorrectable table entry when the block detects it. Every cause 9 command of ``test=ecc`` therefore polls ECC_UNCORRECTED, about every 4 cycles, until it shows the command's count, and the bench takes the acknowledge of that read as the moment of the error. The detection came before it, so a granule whose last OKAY came at or after that cycle must not be freed, and the write bursts that start after it must carry at most 128 beats, as for errors seen on AXI. A new save of waves 3, 11 and 27 makes the state entry of the third wave uncorrectable, which its engine reads only after finishing wave 3 while wave 11's bursts are in flight. In the release 1.2 run below, repeated with ``+trace``, wave 3's last FREE event came at cycle 91,732, the count was read at 91,739, and four of wave 11's write responses followed at 91,759 to 91,791 without a FREE event.
+
+Runs on the RTL
+^^^^^^^^^^^^^^^
+
+All of the following are at commit 3ee081e, whose ``eco/`` holds the RTL patch of commit 80603c0 and the model and bench patches of commit 372c5c0, with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - result
+     - command
+   * - patched bench on the release 1.1 RTL
+     - design passes; bench fails ``test=ecc`` alone, 14 of 15 items, with 28 errors, each a cause 5 or 6 event naming wave 0; 40 s
+     - ``make eco-bench-release-rtl``
+   * - patched bench on the release 1.2 RTL
+     - design and bench pass, 15 of 15 items; save 3,133 cycles, restore latency 6 cycles; 4.3 s of simulation in the 12 runs, 35 s with the build
+     - ``signoff run signoff/rockfish_pce_eco.toml --only design,bench``
+   * - counter bench on the release 1.2 RTL
+     - both counters hold 65,535 from event 65,535 to 66,559, then clear to 0 and count 1; 1,485,876 cycles, 7.5 s with the copy and the compile
+     - ``make check-counters``
+   * - mutants of the release 1.2 RTL, all modules (limit 85%)
+     - 30 of 30, and 1 proved equivalent; 496 s
+     - ``signoff run signoff/rockfish_pce_eco.toml --only mutants``
+   * - mutants of the release 1.2 RTL, control logic (limit 70%)
+     - 19 of 20; mutant 97 (``g_lane[0].u_lane.rst`` stuck at 0) survives, as in release 1.1 (see Surviving mutants)
+     - same run
+
+The failing run on the release 1.1 RTL gave these errors, by count:
+
+.. code-block:: text
+
+      1 ERROR event 3150000000000400 of cause 5 names wave 0, the failing line's wave is 10
+      3 ERROR event 3150000000080000 of cause 5 names wave 0, the failing line's wave is 19
+      1 ERROR event 3150000000400200 of cause 5 names wave 0, the failing line's wave is 22
+      1 ERROR event 3150000000400200 of cause 5 names wave 0, the failing line's wave is 9
+      8 ERROR event 3150000020000000 of cause 5 names wave 0, the failing line's wave is 29
+      8 ERROR event 3260000000000400 of cause 6 names wave 0, the failing line's wave is 10
+      1 ERROR event 3260000000020000 of cause 6 names wave 0, the failing line's wave is 17
+      3 ERROR event 3260000000080000 of cause 6 names wave 0, the failing line's wave is 19
+      1 ERROR event 3260000000400200 of cause 6 names wave 0, the failing line's wave is 22
+      1 ERROR event 3260000000400200 of cause 6 names wave 0, the failing line's wave is 9
+
+``make eco-bench-release-rtl`` builds that combination in ``build/eco/src_release_rtl`` from every patch in ``eco/`` but ``1_rtl.patch``, and points the bench's vector path and a copy of the ECO's sign-off configuration at it. It passes only when the bench fails and every error is such a wave slot. With a model patch that changed the ID register's value added, it failed on ``register 000 reads 50434501, expected 50434502``, as it must. The same combination also ran ``test=ecc`` once in the team's simulator, outside make, four states with random macro contents, and gave the same 28 errors and no other.
+
+The same combination was also built as sign-off would build a ``[[fault]]`` entry, in a trial configuration with that entry alone: its build step, ``python3 scripts/eco_tree.py --out build/eco/src --patch eco/2_model.patch --patch eco/3_bench.patch``, turns the fault's copy of ``build/eco/src`` back to the release RTL, and ``--only faults`` reported it caught by ``bench:run/test=ecc`` (79 s). The ECO's own sign-off configuration does not hold that entry.
+
+Coverage and the gate-level runs of the patched bench were not run, and neither were its other eleven runs in the team's simulator.
+
+ECC counters
+^^^^^^^^^^^^
+
+The counters are driven through the ports alone. ERR_INJECT arms one staging line per register write, so the register port bounds the rate at one event for each write and read. The counter bench (``tb/pce_counter_tb.sv`` of the copy) resumes a wave that owns every granule, 3,072 lines at one a cycle, and arms one restore line at a time, single bits for ECC_CORRECTED and pairs for ECC_UNCORRECTED, spread over every lane and bit. A double error ends its resume with cause 6, and the bench offers the next one at once, so most pairs land on lines of the drain. Each injection is seen taken before the next is written, which keeps the count exact: it is read every 4,096 events, at every event from 65,527 to 65,543, and at 66,559, and must equal the events taken, held at 65,535. A clearing write at saturation must read 0, and one more event 1. The run takes 1.49 million cycles, about 3 s in the team's simulator, and runs outside sign-off's bench set.
+
+With both counters made to wrap (``sum[15:0]`` in place of the saturation in ``pce_reg_port.sv`` of a copy built from every patch of commit 3ee081e), ``make check-counters COUNTER_DESIGN=build/eco/counter_wraps/design.json`` failed:
+
+.. code-block:: text
+
+   ERROR at cycle 598133: ecc_corrected reads 0 after 65536 events, expected 65535
+   ERROR at cycle 1459514: ecc_uncorrected reads 0 after 65536 events, expected 65535
+
+Injections written back to back, each as soon as the last write was acknowledged, stopped after the first was taken, on the RTL of both releases. After 200 such writes during a resume, ERR_INJECT still read ``c7240007`` 20,000 cycles later, with ECC_CORRECTED at 1, and a further arming write was never taken either. A write that clears bit 31 first brings the injections back. In the release 1.1 RTL a write in the cycle of ``inj_taken`` keeps ``inj_armed`` set, and the staging control takes no injection until ``inj_armed`` has fallen once. The interface note does not say what such a write does, and the model takes every armed injection on the next line. The bench in the sign-off set confirms each injection before the next, so it does not meet this.
+
+Cause 9 check on a bad input
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In a copy of the release 1.1 RTL with the model and bench patches of commit 372c5c0, the sequencer was changed to let the engines' frees through after a table error (``(!error_flag || (wce_tbl_free[i] && error_cause == CAUSE_TABLE_ECC))`` in ``tbl_eligible``). ``test=ecc`` failed at the second wave of the barrier double error:
+
+.. code-block:: text
+
+   cycle 61028: register 018 shows the error of command 29
+   ERROR at cycle 61079: FREE event 1028020000000000 for a granule acknowledged after the error at cycle 61028
+   ERROR at cycle 61111: FREE event 1029020000000000 for a granule acknowledged after the error at cycle 61028
+
+The same change also left that command without an end event, which the bench reported 60,000 cycles later.
+
 Known gaps
 ----------
 
-- Counter saturation is not tested. It needs 65,535 counted reads, about 400,000 cycles of register traffic for each counter, which would take a gate-level run far past the bench's time limit.
-- For cause 9 no error is seen at the ports, so the bench cannot tell when the block detected it. FREE events after such an error are checked against the model's list, but not against the moment of detection.
+- Counter saturation is tested on the RTL of the ECO copy only, by ``make check-counters``, not on gates and not by sign-off.
+- For cause 9 the moment of detection is bounded by a register read, so a FREE event for a granule whose last OKAY came in the few cycles between the detection and that read is not caught.
+- An ERR_INJECT write in the cycle in which the previous injection is taken leaves the injection armed for good (see Release 1.2). No test holds the block to a behaviour there, because the interface note gives none.
 - The wait of ``pce_wce`` for the scanner's masks after its state reads was not reached. The scanner serves the lower engine first and the table port the older wave first, and waves go to the engines in ascending order, so we found no order of starts with two engines in which an engine's state reads end before its masks arrive.
 - The restore latency is measured on register-file lines only.
 - The bench's reset checks from a random start run in sign-off's netlist simulations only. In the team's simulator, a start with the whole design random trips RTL assertions at the first edges, because their ``disable iff (rst !== 1'b0)`` holds them off for an unknown ``rst`` but not for one that starts at 0 (see the tools notes). The bench itself passes there.
