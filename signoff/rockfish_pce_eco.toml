@@ -141,3 +141,10 @@ min = 0.001021
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.161
+
+# The patched bench on the release 1.1 RTL: the copy is made again without the RTL patch, and test=ecc must
+# fail on the wave slot of its cause 5 and 6 events.
+[[fault]]
+name = "eco_bench_on_release_rtl"
+build = "python3 scripts/eco_tree.py --out build/eco/src --patch eco/2_model.patch --patch eco/3_bench.patch"
+fails = "bench:run/test=ecc"
