@@ -529,12 +529,12 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth.stamp
 	$(call run_synthesis,$(ECO_RTL_LIST),$(ECO)/synth)
 
 $(ECO)/cones.json: $(ECO)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v scripts/eco_cones.py scripts/eco_netlist.py
-	python3 scripts/eco_cones.py --before $(BUILD)/synth/$(DESIGN).v --after $(ECO)/synth/$(DESIGN).v \
+	PYTHONHASHSEED=0 python3 scripts/eco_cones.py --before $(BUILD)/synth/$(DESIGN).v --after $(ECO)/synth/$(DESIGN).v \
 		$(addprefix --lib ,$(SLOW_LIBS)) --out $@
 
 # The router's commands that copy the changed cones into the release database and sweep what they replace.
 $(ECO)/edits.tcl: $(ECO)/cones.json $(BUILD)/6_final.odb scripts/eco_edits.py
-	python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
+	PYTHONHASHSEED=0 python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
 		--after $(ECO)/synth/$(DESIGN).v --cones $(ECO)/cones.json $(addprefix --lib ,$(SLOW_LIBS)) \
 		--tcl $@ --summary $(ECO)/edits.json
 
@@ -575,7 +575,7 @@ check-eco-except: $(ECO)/edits.tcl
 # The edit step alone, on the cone list as it stands, with no prerequisite rebuilt: a fault of the ECO damages
 # that list and this must refuse it.
 check-eco-edits:
-	python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
+	PYTHONHASHSEED=0 python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
 		--after $(ECO)/synth/$(DESIGN).v --cones $(ECO)/cones.json $(addprefix --lib ,$(SLOW_LIBS)) \
 		--tcl $(ECO)/check_edits.tcl --summary $(ECO)/check_edits.json
 

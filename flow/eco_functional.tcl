@@ -81,9 +81,52 @@ proc extract_again {spef} {
     read_spef $spef
 }
 
+# PORT REFERENCE
+# The port budgets count from the register whose clock arrives nearest the mean arrival over all registers, in
+# each corner. Registers that the ECO adds move that mean, and with it the reference and every port path.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc port_reference {corner} {
+    set arrivals {}
+    set net_arrivals [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        set inst [$db_pin getInst]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set arrival [clock_arrival $pin $corner]
+        lappend arrivals [list [get_full_name $pin] $arrival [[$db_pin getNet] getName]]
+        dict set net_arrivals [[$db_pin getNet] getName] $arrival
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {
+        list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 2] }]] 0]
+    dict create mean $mean nearest [lindex $nearest 0] net [lindex $nearest 2] count [llength $arrivals] \
+        net_arrivals $net_arrivals
+}
+
+proc report_references {label} {
+    set_mode func
+    set references [dict create]
+    foreach corner {ss ff} {
+        set reference [port_reference $corner]
+        dict set references $corner $reference
+        puts [format "functional eco: %s %s mean clock arrival %.3f ps over %d registers, nearest %s" $label $corner \
+            [dict get $reference mean] [dict get $reference count] [dict get $reference nearest]]
+    }
+    set_mode free
+    return $references
+}
+
 # START
 # The release database is timed on its own extracted wires, so the figures before and after the edits compare.
 extract_again $out/eco_start.spef
+set references_before [report_references start]
 set before [design_figures]
 puts "functional eco: start at [dict get $before func_ss_setup] ps setup (SS), [dict get $before func_ff_hold] ps hold (FF)"
 
@@ -424,6 +467,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     write_outputs
     extract_again $out/6_final.spef
 }
+set references_after [report_references eco]
 set after [design_figures]
 set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin]
 set new_misses [lmap endpoint [dict keys $misses] { if {[dict exists $missed_at_start $endpoint]} continue; set endpoint }]

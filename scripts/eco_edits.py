@@ -311,16 +311,16 @@ def main():
 
     def settle(pinned):
         for _ in range(40):
-            for target in new_cells:
+            for target in sorted(new_cells):
                 if target in pinned:
                     positions[target] = pinned[target]
                     continue
                 points = []
-                for net, who in members.items():
+                for net, who in sorted(members.items()):
                     if target not in who:
                         continue
                     points.extend(fixed_of.get(net, []))
-                    points.extend(positions[other] for other in who if other != target and other in positions)
+                    points.extend(positions[other] for other in sorted(who) if other != target and other in positions)
                 if points:
                     positions[target] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
