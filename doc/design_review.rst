@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4, a reading of the first signed-off layout as a hand-off added H1 to H10, and a reading of release 1.0 as chip integration would read it added A1 to A10. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4, a reading of the first signed-off layout as a hand-off added H1 to H10, a reading of release 1.0 as chip integration would read it added A1 to A10, and a reading of releases 1.0.1 and 1.1 added B1 to B5. Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -185,5 +185,30 @@ The plan was reviewed against the requirements before design work started, by wo
    * - A10
      - Error events of causes 5 and 6 name wave slot 0, so software cannot tell which wave's context is corrupt.
      - medium
-     - A functional ECO after release 1.1, with its RTL and bench change as a patch.
-     - open, after release 1.1
+     - Release 1.2, a functional ECO on the routed database of release 1.1: the W length queue keeps each burst's engine, each restore descriptor its wave slot, and the slot travels with the line to the check (118 flops). The RTL, model and bench changes are patches in ``eco/``.
+     - the patched bench fails on the 1.1 RTL and passes on the 1.2 RTL (fault ``eco_bench_on_release_rtl``, ``make eco-bench-release-rtl``); ``runs/functional_eco.rst``
+   * - B1
+     - The 1.1 trunk was laid mostly at default width although its non-default rule was assigned, so the west branch read 77 ps against 48 estimated and mean insertion 318.8 ps against 300.
+     - medium
+     - For the next revision, which rebuilds the tree. The ECO keeps the trunk, taps and their nets as they are.
+     - open; ``release_1_1_insertion`` in ``signoff/pending``
+   * - B2
+     - The flow and sign-off take different reference registers for the port budgets, so any change to the routed database can break hold at sign-off unseen by the flow.
+     - medium
+     - The ECO judges every margin on sign-off's figure: its stage keeps 20 ps of hold on the ECO's registers after sign-off read one path 14.5 ps below the flow, and reports the mean clock arrival and the reference register before and after.
+     - sign-off ``slack`` of the ECO layout, hold at or above 0 in every mode and corner
+   * - B3
+     - The 8-entry, 513-bit W skid FIFO of the AXI manager spreads over the west block and lanes 0 and 1, so W data crosses x = 80 um two to four times, which is the west cut's cause.
+     - medium
+     - For the next revision, which moves each lane's slice of the skid entries into its lane. The ECO leaves it as it is.
+     - open; ``west_cut`` in ``signoff/pending``
+   * - B4
+     - Clock power rose from 5.51 to 7.36 mW at TT with the trunk, and no record weighs it or gives it at SS.
+     - low
+     - For the next revision.
+     - open
+   * - B5
+     - The project's own pending rows carried colons in their keys.
+     - low
+     - Keys without colons.
+     - ``signoff/pending``

@@ -1,0 +1,79 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 changes one function: ERROR events of causes 5 and 6 name the wave whose staging line failed, where release 1.1 named wave slot 0 (review finding A10, ``doc/interface.rst``, Events). The RTL, model and bench changes are the patches in ``eco/``. The release's own sources, constraints and flow are untouched, so ``make`` still rebuilds the 1.1 database, and the ECO is a stage on that routed database (``flow/eco_functional.tcl``, ``make eco-layout``).
+
+The patch
+---------
+
+The RTL patch adds 118 registers and changes the next state of one existing register, ``u_seq.error_slot`` (``doc/spec.rst``, Commands, waves and the drain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers added
+     - bits
+   * - AXI manager
+     - engine of each W length entry (8 x 1), bad-beat report and its engine
+     - 10
+   * - sequencer
+     - bad-beat report, its engine, save slot pending
+     - 3
+   * - staging control
+     - slot of each restore descriptor (16 x 5), the reservation's slot, the slot at E3, E4 and E5 and beside ``rs_ecc_fatal``
+     - 105
+
+The stage
+---------
+
+1. Synthesis runs on the patched copy as it did on the release (52,668 cells, 18,199 registers, against 52,298 and 18,081).
+2. ``scripts/eco_cones.py`` compares the release and patched netlists on 4,096 random patterns of every cone leaf (register outputs by name, macro outputs, ports). 123 register inputs differ: the 118 new registers and the five bits of ``error_slot``. Their cones in the patched netlist hold 438 logic cells.
+3. ``scripts/eco_edits.py`` builds each changed function from the database's own nets wherever one carries it (112 nets taken over, 4,096 patterns each, none nearly constant), and copies the patched netlist's cells for the rest: 282 logic cells. It moves the five ``error_slot`` inputs to the new logic, sweeps the 45 cells left without loads, and writes the router's edit commands.
+4. The stage applies them to the release database with every start cell locked. Each added register stands beside the nearest register of the same clock source below a main tap, and the added registers of one leaf net hang on a buffer of their own on that net (14 buffers, BUFx4, at most 24 registers each). The release fill is put back under its own names except where a new cell landed (570 fill cells taken out).
+5. The touched nets are routed again and extracted, and slew, setup and hold are repaired on new cells only, every start cell being kept from the repair. Hold keeps 5 ps on every endpoint and 20 ps on the ECO's own registers. Four passes settled it: 9 delay cells and one repair buffer.
+6. The stage stops on a DRC violation, an open or undriven net, an unplaced cell, a new timing miss or more slew and load misses than the release had.
+
+Two runs of one commit gave the same DEF.
+
+.. code-block:: text
+
+   figure                        release        eco
+   placed cells                    65667      66046
+   cell area (um2)               11264.0    11326.8
+   func ss setup (ps)               23.6       21.9
+   func ff hold (ps)                 6.1        6.1
+   edits: 424 cells added, 9 of them hold cells, 45 swept
+   fill: 105557 fill cells kept in place, 570 taken out under new cells
+   routing: 651 nets routed again, 0 DRC violations left
+   nets: 0 open or undriven, cells: 0 unplaced
+
+These are the flow's own figures, with its extraction and all three corners in one session.
+
+What failed on the way
+----------------------
+
+- A structural comparison of the two netlists (a hash of each cone's cells) flagged 8,653 of the roots as changed on a one-line trial patch, because synthesis restructures logic far from the change. Simulation on random patterns flagged the five registers that the trial changed.
+- Copying the whole changed cones (113 cells on the trial) put cells between leaves up to 240 um apart: -1,386 ps of setup and 103 slew misses. Taking over the database's nets shrank the copy to 45 cells, with no miss.
+- With every added register on the leaf net of its nearest neighbour, 80 registers went onto one net. With at most four to a net and the registers left at their cones' centres, 23 pins broke the slew limit on clock wires up to 54 um long.
+- Sign-off of the first complete layout read -3.4 ps of hold at FF between ``u_stg.e3_slot`` and ``u_stg.e4_slot``, where the flow read +11.1 ps: one register hung below the gate's tree at the main tap and the other on its region copy, 49 ps later, and this flow's fast corner gave the new cells about 14 ps more delay than sign-off. The hold margin on the ECO's registers went from 5 to 20 ps.
+- Sign-off setup at SS fell 0.48 to 0.65 ps below release 1.1's on the release's own worst path (``rf_wreq_ready`` into lane 0's restore macro). The port budgets count from the register nearest the mean clock arrival over all registers, and the added registers move that mean. The stage now reports it at SS: 320.10 ps before and 320.73 ps after, with another reference register. Joining the registers to the leaf nets directly moved the mean 0.94 ps, since 118 clock pins load the leaf buffers and taps. Buffers on leaf nets chosen to balance the added registers' arrivals against the mean moved it 1.09 ps, because the leaf nets near the staging control all arrive late. The buffered hookup, with the smallest move, was kept, and the miss stands in ``signoff/pending``.
+- The edit list first followed Python's set order, so two runs of one commit gave two layouts. The edits are now ordered.
+
+Sign-off against release 1.1
+----------------------------
+
+Release 1.1 as rebuilt and signed off in a fresh clone in this session, against the ECO's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (ECO)
+   * - setup at SS
+     - +34.9 ps
+     - +34.4 ps (``--only slack``, commit 0afdf63)
+   * - hold at FF
+     - +1.0 ps
+     - +1.1 ps
