@@ -5,6 +5,7 @@ BUILD ?= build/flow
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 ECO = build/eco
+ECO_SRC = build/eco/src
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -461,7 +462,6 @@ FORCE:
 # FUNCTIONAL ECO
 # The ECO's RTL, model and bench changes are patches in eco/, applied in name order to a copy of the design under
 # $(ECO_SRC). The release's own sources stay as they are, so that its database is rebuilt unchanged.
-ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(shell find rtl model tb tests -type f ! -name '*.pyc' | sort) design.json
 

@@ -342,6 +342,20 @@ proc legalize_new {names} {
     }
 }
 
+# Place and cell of each named instance. A later pass routes again only the nets of cells that it added, moved
+# or resized: a net whose wire is taken away without a change that global routing sees gets no new guides, and
+# the detailed router then leaves it open.
+proc cell_state {names} {
+    set block [ord::get_db_block]
+    set state [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        dict set state $name [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
 proc cell_names {} {
     lmap inst [[ord::get_db_block] getInsts] { $inst getName }
 }
@@ -446,6 +460,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set joined_nets {}
     set names_before [dict create]
     foreach name [cell_names] { dict set names_before $name 1 }
+    set state_before [cell_state $new_cells]
     if {[llength $new_setup] || $limit_misses > [dict get $before limit_misses]} {
         protect_start $new_cells
         repair_design
@@ -462,7 +477,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
     legalize_new $new_cells
     lassign [put_back_fill $fill $new_cells] fill_kept more_dropped
     lappend fill_dropped {*}$more_dropped
-    lassign [route_touched $joined_nets $new_cells $out/eco.drc.rpt] nets route_misses more_touched
+    set changed [lmap name $new_cells {
+        if {[dict exists $state_before $name] && [dict get $state_before $name] eq [dict get [cell_state [list $name]] $name]} continue
+        set name
+    }]
+    lassign [route_touched $joined_nets $changed $out/eco.drc.rpt] nets route_misses more_touched
     lappend touched_nets {*}$more_touched
     write_outputs
     extract_again $out/6_final.spef

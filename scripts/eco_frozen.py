@@ -11,11 +11,11 @@ END = "# frozen except: end"
 def expected(summary):
     with open(summary) as stream:
         edits = json.load(stream)
-    return sorted(edits["cells_removed"]) + sorted(edits["registers_added"])
+    return sorted(edits["cells_removed"]) + sorted(edits["registers_added"]) + sorted(edits.get("clock_buffers", []))
 
 
 def block(names):
-    lines = [BEGIN, "# Written by scripts/eco_frozen.py from the ECO's edit list: the cells it sweeps, then the registers it adds."]
+    lines = [BEGIN, "# Written by scripts/eco_frozen.py from the ECO's edit list: the cells it sweeps, then the registers and clock buffers it adds."]
     lines.append("except = [")
     for start in range(0, len(names), 6):
         lines.append("    " + ", ".join(json.dumps(name) for name in names[start:start + 6]) + ",")

@@ -57,7 +57,7 @@ reason = "read data returns in request order because every read carries ARID 0, 
 start = "$flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # frozen except: begin
-# Written by scripts/eco_frozen.py from the ECO's edit list: the cells it sweeps, then the registers it adds.
+# Written by scripts/eco_frozen.py from the ECO's edit list: the cells it sweeps, then the registers and clock buffers it adds.
 except = [
     "_070175_", "_070183_", "_070188_", "_070192_", "_070195_", "_070199_",
     "_070200_", "_070201_", "_070203_", "_070204_", "_070205_", "_070206_",
@@ -86,7 +86,9 @@ except = [
     "u_stg.e4_slot[1]$_DFF_P_", "u_stg.e4_slot[2]$_DFF_P_", "u_stg.e4_slot[3]$_DFF_P_", "u_stg.e4_slot[4]$_DFF_P_", "u_stg.e5_slot[0]$_DFF_P_", "u_stg.e5_slot[1]$_DFF_P_",
     "u_stg.e5_slot[2]$_DFF_P_", "u_stg.e5_slot[3]$_DFF_P_", "u_stg.e5_slot[4]$_DFF_P_", "u_stg.reserve_slot[0]$_DFF_P_", "u_stg.reserve_slot[1]$_DFF_P_", "u_stg.reserve_slot[2]$_DFF_P_",
     "u_stg.reserve_slot[3]$_DFF_P_", "u_stg.reserve_slot[4]$_DFF_P_", "u_stg.rs_ecc_slot[0]$_DFF_P_", "u_stg.rs_ecc_slot[1]$_DFF_P_", "u_stg.rs_ecc_slot[2]$_DFF_P_", "u_stg.rs_ecc_slot[3]$_DFF_P_",
-    "u_stg.rs_ecc_slot[4]$_DFF_P_",
+    "u_stg.rs_ecc_slot[4]$_DFF_P_", "eco_clock_buffer_0", "eco_clock_buffer_1", "eco_clock_buffer_10", "eco_clock_buffer_11", "eco_clock_buffer_12",
+    "eco_clock_buffer_13", "eco_clock_buffer_2", "eco_clock_buffer_3", "eco_clock_buffer_4", "eco_clock_buffer_5", "eco_clock_buffer_6",
+    "eco_clock_buffer_7", "eco_clock_buffer_8", "eco_clock_buffer_9",
 ]
 # frozen except: end
 reason = "release 1.2 is a functional ECO on the routed database of release 1.1: only the changed registers' cones are added, and what they leave dead is removed"
