@@ -143,17 +143,24 @@ set setup_floor [expr {min(0.0, [dict get $before func_ss_setup])}]
 # delays than sign-off's.
 set eco_hold_margin 20.0
 
-proc missed_endpoints {hold_margin setup_floor {eco_registers {}} {eco_hold_margin 0.0}} {
+# Setup at the ECO's registers may not fall below the release's own worst setup in this timer, which read the
+# release 11 ps below sign-off, so the ECO's paths never become the block's worst. A first layout without this
+# floor put error_slot at +29.7 ps at sign-off, under release 1.1's +34.9.
+set eco_setup_floor [expr {max(0.0, [dict get $before func_ss_setup])}]
+
+proc missed_endpoints {hold_margin setup_floor {eco_registers {}} {eco_hold_margin 0.0} {eco_setup_floor -Inf}} {
     set ends [dict create]
     set watched [dict create]
-    foreach name $eco_registers { dict set watched $name/D 1 }
+    # Names are compared without the escapes that the database keeps on brackets.
+    foreach name $eco_registers { dict set watched [string map {\\ ""} $name]/D 1 }
     foreach mode {free func} {
         set_mode $mode
         foreach end [find_timing_paths -path_delay min -scenes {ff ss} -group_path_count 1000000 -endpoint_path_count 1 \
                 -slack_max [expr {max($hold_margin, $eco_hold_margin)}]] {
             set endpoint [get_full_name [get_property $end endpoint]]
             set slack [get_property $end slack]
-            set wanted [expr {[dict exists $watched $endpoint] ? $eco_hold_margin : $hold_margin}]
+            set key [string map {\\ ""} $endpoint]
+            set wanted [expr {[dict exists $watched $key] ? $eco_hold_margin : $hold_margin}]
             if {$slack >= $wanted} continue
             if {[dict exists $ends $endpoint]} {
                 set short [expr {max([dict get $ends $endpoint short], $wanted - $slack)}]
@@ -165,8 +172,11 @@ proc missed_endpoints {hold_margin setup_floor {eco_registers {}} {eco_hold_marg
     }
     set_mode func
     foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 \
-            -slack_max [expr {$setup_floor - 0.01}]] {
-        dict set ends [get_full_name [get_property $end endpoint]] [dict create kind setup short 0.0]
+            -slack_max [expr {max($setup_floor, $eco_setup_floor) - 0.01}]] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set floor [expr {[dict exists $watched [string map {\\ ""} $endpoint]] ? max($setup_floor, $eco_setup_floor) : $setup_floor}]
+        if {[get_property $end slack] >= $floor} continue
+        dict set ends $endpoint [dict create kind setup short [expr {$floor - [get_property $end slack]}]]
     }
     set_mode free
     return $ends
@@ -429,18 +439,30 @@ extract_again $out/6_final.spef
 proc protect_start {names} {
     set new [dict create]
     foreach name $names { dict set new $name 1 }
+    set open_nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $new [$inst getName]]} { $inst setDoNotTouch 1 }
+        if {![dict exists $new [$inst getName]]} {
+            $inst setDoNotTouch 1
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set open_nets [[$iterm getNet] getName] 1 }
+        }
+    }
+    # Nets without a new cell on them are kept too, so that the repair buffers no path of the release.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $open_nets [$net getName]]} { $net setDoNotTouch 1 }
     }
 }
 
 proc release_start {} {
     foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch 0 }
+    foreach net [[ord::get_db_block] getNets] { $net setDoNotTouch 0 }
 }
 
 set mended {}
 for {set pass 0} {$pass < 6} {incr pass} {
-    set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin]
+    set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin $eco_setup_floor]
     set new_hold {}
     set new_setup {}
     dict for {endpoint kind} $misses {
@@ -465,7 +487,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         protect_start $new_cells
         repair_design
         set_mode func
-        repair_timing -setup -setup_margin 5.0 -skip_pin_swap
+        repair_timing -setup -setup_margin [expr {$eco_setup_floor + 2.0}] -skip_pin_swap
         set_mode free
         release_start
     } else {
@@ -488,7 +510,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 set references_after [report_references eco]
 set after [design_figures]
-set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin]
+set misses [missed_endpoints $hold_margin $setup_floor $eco_registers $eco_hold_margin $eco_setup_floor]
 set new_misses [lmap endpoint [dict keys $misses] { if {[dict exists $missed_at_start $endpoint]} continue; set endpoint }]
 
 # OPEN AND UNPLACED
@@ -528,7 +550,7 @@ lappend lines "edits: [llength $new_cells] cells added, [llength $mended] of the
 lappend lines "fill: $fill_kept fill cells kept in place, [llength [lsort -unique $fill_dropped]] taken out under new cells"
 lappend lines "routing: [llength [lsort -unique $touched_nets]] nets routed again, $route_misses DRC violations left"
 lappend lines "nets: [llength $open_nets] open or undriven, cells: [llength $unplaced] unplaced"
-lappend lines "after: [llength $new_misses] endpoints newly under $hold_margin ps of hold ($eco_hold_margin ps at the ECO's registers) or below $setup_floor ps of setup"
+lappend lines [format "after: %d endpoints newly under %.1f ps of hold (%.1f ps at the ECO's registers) or below %.1f ps of setup (%.1f ps at the ECO's registers)" [llength $new_misses] $hold_margin $eco_hold_margin $setup_floor $eco_setup_floor]
 foreach line $lines {
     puts $report $line
     puts $line

@@ -25,6 +25,12 @@ def odb_name(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def new_name(name):
+    """A name for a new instance or net as the database keeps names read from escaped identifiers: with its
+    brackets escaped, which sign-off's readers of the DEF expect."""
+    return odb_name(name).replace("[", "\\[").replace("]", "\\]")
+
+
 def read_def_places(path):
     """Lower-left corner of every placed component, in database units."""
     places = {}
@@ -121,16 +127,16 @@ class Patch:
         self.ties = set()
         self.reused = set()
         self.faults = []
-        existing = {odb_name(name) for name in release.netlist.instances}
+        existing = {odb_name(name) for name in release.netlist.instances} | {new_name(name) for name in release.netlist.instances}
         self.existing = existing
         for name, target in added_registers.items():
             net = after.netlist.instances[name][1].get("QN")
             if net is not None:
-                self.memo[net] = PREFIX + odb_name(net)
+                self.memo[net] = PREFIX + new_name(net)
                 self.new_nets.add(self.memo[net])
 
     def new_cell(self, name, cell):
-        target = PREFIX + odb_name(name)
+        target = PREFIX + new_name(name)
         if target in self.existing:
             self.faults.append(f"{target} already stands in the database")
         self.cells[target] = cell
@@ -191,13 +197,13 @@ class Patch:
             found = odb_name(self.release.best(self.release.index[inverse]))
             self.reused.add(found)
             target = self.new_cell(f"{instance}_inverse", "INVx1_ASAP7_75t_R")
-            output = PREFIX + odb_name(net)
+            output = PREFIX + new_name(net)
             self.new_nets.add(output)
             self.connections.append([target, "A", found])
             self.connections.append([target, "Y", output])
             return output
         target = self.new_cell(instance, cell)
-        output = PREFIX + odb_name(net)
+        output = PREFIX + new_name(net)
         self.new_nets.add(output)
         self.memo[net] = output
         for name, bit in sorted(pins.items()):
@@ -205,7 +211,7 @@ class Patch:
                 if bit == net:
                     self.connections.append([target, name, output])
                 elif bit is not None:
-                    extra = PREFIX + odb_name(bit)
+                    extra = PREFIX + new_name(bit)
                     self.new_nets.add(extra)
                     self.memo[bit] = extra
                     self.connections.append([target, name, extra])
@@ -234,7 +240,7 @@ def main():
     faults = [f"the patch removes {' '.join(key)}, which this stage does not handle" for key in cones["removed_roots"]]
     added_registers = {}
     for name in cones["registers_added"]:
-        added_registers[name] = odb_name(name)
+        added_registers[name] = new_name(name)
     patch = Patch(release, after, added_registers)
     for target in added_registers.values():
         if target in patch.existing:

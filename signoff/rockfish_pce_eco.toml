@@ -66,27 +66,27 @@ except = [
     "_070219_", "_070220_", "_070221_", "_070222_", "_070223_", "_070224_",
     "_070225_", "_070226_", "_070227_", "_070228_", "_070229_", "_070230_",
     "_070231_", "_070232_", "_070233_", "_070234_", "_070235_", "_070236_",
-    "_070237_", "_070238_", "_070239_", "u_axi.length_wce[0]$_DFFE_PP_", "u_axi.length_wce[1]$_DFFE_PP_", "u_axi.length_wce[2]$_DFFE_PP_",
-    "u_axi.length_wce[3]$_DFFE_PP_", "u_axi.length_wce[4]$_DFFE_PP_", "u_axi.length_wce[5]$_DFFE_PP_", "u_axi.length_wce[6]$_DFFE_PP_", "u_axi.length_wce[7]$_DFFE_PP_", "u_axi.w_bad_fill$_DFF_P_",
-    "u_axi.w_bad_wce$_DFF_P_", "u_seq.bad_fill$_DFF_P_", "u_seq.bad_fill_wce$_DFF_P_", "u_seq.save_slot_pending$_DFFE_PP_", "u_stg.desc_slot[0][0]$_DFFE_PP_", "u_stg.desc_slot[0][1]$_DFFE_PP_",
-    "u_stg.desc_slot[0][2]$_DFFE_PP_", "u_stg.desc_slot[0][3]$_DFFE_PP_", "u_stg.desc_slot[0][4]$_DFFE_PP_", "u_stg.desc_slot[10][0]$_DFFE_PP_", "u_stg.desc_slot[10][1]$_DFFE_PP_", "u_stg.desc_slot[10][2]$_DFFE_PP_",
-    "u_stg.desc_slot[10][3]$_DFFE_PP_", "u_stg.desc_slot[10][4]$_DFFE_PP_", "u_stg.desc_slot[11][0]$_DFFE_PP_", "u_stg.desc_slot[11][1]$_DFFE_PP_", "u_stg.desc_slot[11][2]$_DFFE_PP_", "u_stg.desc_slot[11][3]$_DFFE_PP_",
-    "u_stg.desc_slot[11][4]$_DFFE_PP_", "u_stg.desc_slot[12][0]$_DFFE_PP_", "u_stg.desc_slot[12][1]$_DFFE_PP_", "u_stg.desc_slot[12][2]$_DFFE_PP_", "u_stg.desc_slot[12][3]$_DFFE_PP_", "u_stg.desc_slot[12][4]$_DFFE_PP_",
-    "u_stg.desc_slot[13][0]$_DFFE_PP_", "u_stg.desc_slot[13][1]$_DFFE_PP_", "u_stg.desc_slot[13][2]$_DFFE_PP_", "u_stg.desc_slot[13][3]$_DFFE_PP_", "u_stg.desc_slot[13][4]$_DFFE_PP_", "u_stg.desc_slot[14][0]$_DFFE_PP_",
-    "u_stg.desc_slot[14][1]$_DFFE_PP_", "u_stg.desc_slot[14][2]$_DFFE_PP_", "u_stg.desc_slot[14][3]$_DFFE_PP_", "u_stg.desc_slot[14][4]$_DFFE_PP_", "u_stg.desc_slot[15][0]$_DFFE_PP_", "u_stg.desc_slot[15][1]$_DFFE_PP_",
-    "u_stg.desc_slot[15][2]$_DFFE_PP_", "u_stg.desc_slot[15][3]$_DFFE_PP_", "u_stg.desc_slot[15][4]$_DFFE_PP_", "u_stg.desc_slot[1][0]$_DFFE_PP_", "u_stg.desc_slot[1][1]$_DFFE_PP_", "u_stg.desc_slot[1][2]$_DFFE_PP_",
-    "u_stg.desc_slot[1][3]$_DFFE_PP_", "u_stg.desc_slot[1][4]$_DFFE_PP_", "u_stg.desc_slot[2][0]$_DFFE_PP_", "u_stg.desc_slot[2][1]$_DFFE_PP_", "u_stg.desc_slot[2][2]$_DFFE_PP_", "u_stg.desc_slot[2][3]$_DFFE_PP_",
-    "u_stg.desc_slot[2][4]$_DFFE_PP_", "u_stg.desc_slot[3][0]$_DFFE_PP_", "u_stg.desc_slot[3][1]$_DFFE_PP_", "u_stg.desc_slot[3][2]$_DFFE_PP_", "u_stg.desc_slot[3][3]$_DFFE_PP_", "u_stg.desc_slot[3][4]$_DFFE_PP_",
-    "u_stg.desc_slot[4][0]$_DFFE_PP_", "u_stg.desc_slot[4][1]$_DFFE_PP_", "u_stg.desc_slot[4][2]$_DFFE_PP_", "u_stg.desc_slot[4][3]$_DFFE_PP_", "u_stg.desc_slot[4][4]$_DFFE_PP_", "u_stg.desc_slot[5][0]$_DFFE_PP_",
-    "u_stg.desc_slot[5][1]$_DFFE_PP_", "u_stg.desc_slot[5][2]$_DFFE_PP_", "u_stg.desc_slot[5][3]$_DFFE_PP_", "u_stg.desc_slot[5][4]$_DFFE_PP_", "u_stg.desc_slot[6][0]$_DFFE_PP_", "u_stg.desc_slot[6][1]$_DFFE_PP_",
-    "u_stg.desc_slot[6][2]$_DFFE_PP_", "u_stg.desc_slot[6][3]$_DFFE_PP_", "u_stg.desc_slot[6][4]$_DFFE_PP_", "u_stg.desc_slot[7][0]$_DFFE_PP_", "u_stg.desc_slot[7][1]$_DFFE_PP_", "u_stg.desc_slot[7][2]$_DFFE_PP_",
-    "u_stg.desc_slot[7][3]$_DFFE_PP_", "u_stg.desc_slot[7][4]$_DFFE_PP_", "u_stg.desc_slot[8][0]$_DFFE_PP_", "u_stg.desc_slot[8][1]$_DFFE_PP_", "u_stg.desc_slot[8][2]$_DFFE_PP_", "u_stg.desc_slot[8][3]$_DFFE_PP_",
-    "u_stg.desc_slot[8][4]$_DFFE_PP_", "u_stg.desc_slot[9][0]$_DFFE_PP_", "u_stg.desc_slot[9][1]$_DFFE_PP_", "u_stg.desc_slot[9][2]$_DFFE_PP_", "u_stg.desc_slot[9][3]$_DFFE_PP_", "u_stg.desc_slot[9][4]$_DFFE_PP_",
-    "u_stg.e3_slot[0]$_DFF_P_", "u_stg.e3_slot[1]$_DFF_P_", "u_stg.e3_slot[2]$_DFF_P_", "u_stg.e3_slot[3]$_DFF_P_", "u_stg.e3_slot[4]$_DFF_P_", "u_stg.e4_slot[0]$_DFF_P_",
-    "u_stg.e4_slot[1]$_DFF_P_", "u_stg.e4_slot[2]$_DFF_P_", "u_stg.e4_slot[3]$_DFF_P_", "u_stg.e4_slot[4]$_DFF_P_", "u_stg.e5_slot[0]$_DFF_P_", "u_stg.e5_slot[1]$_DFF_P_",
-    "u_stg.e5_slot[2]$_DFF_P_", "u_stg.e5_slot[3]$_DFF_P_", "u_stg.e5_slot[4]$_DFF_P_", "u_stg.reserve_slot[0]$_DFF_P_", "u_stg.reserve_slot[1]$_DFF_P_", "u_stg.reserve_slot[2]$_DFF_P_",
-    "u_stg.reserve_slot[3]$_DFF_P_", "u_stg.reserve_slot[4]$_DFF_P_", "u_stg.rs_ecc_slot[0]$_DFF_P_", "u_stg.rs_ecc_slot[1]$_DFF_P_", "u_stg.rs_ecc_slot[2]$_DFF_P_", "u_stg.rs_ecc_slot[3]$_DFF_P_",
-    "u_stg.rs_ecc_slot[4]$_DFF_P_", "eco_clock_buffer_0", "eco_clock_buffer_1", "eco_clock_buffer_10", "eco_clock_buffer_11", "eco_clock_buffer_12",
+    "_070237_", "_070238_", "_070239_", "u_axi.length_wce\\[0\\]$_DFFE_PP_", "u_axi.length_wce\\[1\\]$_DFFE_PP_", "u_axi.length_wce\\[2\\]$_DFFE_PP_",
+    "u_axi.length_wce\\[3\\]$_DFFE_PP_", "u_axi.length_wce\\[4\\]$_DFFE_PP_", "u_axi.length_wce\\[5\\]$_DFFE_PP_", "u_axi.length_wce\\[6\\]$_DFFE_PP_", "u_axi.length_wce\\[7\\]$_DFFE_PP_", "u_axi.w_bad_fill$_DFF_P_",
+    "u_axi.w_bad_wce$_DFF_P_", "u_seq.bad_fill$_DFF_P_", "u_seq.bad_fill_wce$_DFF_P_", "u_seq.save_slot_pending$_DFFE_PP_", "u_stg.desc_slot\\[0\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[0\\]\\[1\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[0\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[0\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[0\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[10\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[10\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[10\\]\\[2\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[10\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[10\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[11\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[11\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[11\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[11\\]\\[3\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[11\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[12\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[12\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[12\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[12\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[12\\]\\[4\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[13\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[13\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[13\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[13\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[13\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[14\\]\\[0\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[14\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[14\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[14\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[14\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[15\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[15\\]\\[1\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[15\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[15\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[15\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[1\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[1\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[1\\]\\[2\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[1\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[1\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[2\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[2\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[2\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[2\\]\\[3\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[2\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[3\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[3\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[3\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[3\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[3\\]\\[4\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[4\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[4\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[4\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[4\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[4\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[5\\]\\[0\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[5\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[5\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[5\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[5\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[6\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[6\\]\\[1\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[6\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[6\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[6\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[7\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[7\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[7\\]\\[2\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[7\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[7\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[8\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[8\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[8\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[8\\]\\[3\\]$_DFFE_PP_",
+    "u_stg.desc_slot\\[8\\]\\[4\\]$_DFFE_PP_", "u_stg.desc_slot\\[9\\]\\[0\\]$_DFFE_PP_", "u_stg.desc_slot\\[9\\]\\[1\\]$_DFFE_PP_", "u_stg.desc_slot\\[9\\]\\[2\\]$_DFFE_PP_", "u_stg.desc_slot\\[9\\]\\[3\\]$_DFFE_PP_", "u_stg.desc_slot\\[9\\]\\[4\\]$_DFFE_PP_",
+    "u_stg.e3_slot\\[0\\]$_DFF_P_", "u_stg.e3_slot\\[1\\]$_DFF_P_", "u_stg.e3_slot\\[2\\]$_DFF_P_", "u_stg.e3_slot\\[3\\]$_DFF_P_", "u_stg.e3_slot\\[4\\]$_DFF_P_", "u_stg.e4_slot\\[0\\]$_DFF_P_",
+    "u_stg.e4_slot\\[1\\]$_DFF_P_", "u_stg.e4_slot\\[2\\]$_DFF_P_", "u_stg.e4_slot\\[3\\]$_DFF_P_", "u_stg.e4_slot\\[4\\]$_DFF_P_", "u_stg.e5_slot\\[0\\]$_DFF_P_", "u_stg.e5_slot\\[1\\]$_DFF_P_",
+    "u_stg.e5_slot\\[2\\]$_DFF_P_", "u_stg.e5_slot\\[3\\]$_DFF_P_", "u_stg.e5_slot\\[4\\]$_DFF_P_", "u_stg.reserve_slot\\[0\\]$_DFF_P_", "u_stg.reserve_slot\\[1\\]$_DFF_P_", "u_stg.reserve_slot\\[2\\]$_DFF_P_",
+    "u_stg.reserve_slot\\[3\\]$_DFF_P_", "u_stg.reserve_slot\\[4\\]$_DFF_P_", "u_stg.rs_ecc_slot\\[0\\]$_DFF_P_", "u_stg.rs_ecc_slot\\[1\\]$_DFF_P_", "u_stg.rs_ecc_slot\\[2\\]$_DFF_P_", "u_stg.rs_ecc_slot\\[3\\]$_DFF_P_",
+    "u_stg.rs_ecc_slot\\[4\\]$_DFF_P_", "eco_clock_buffer_0", "eco_clock_buffer_1", "eco_clock_buffer_10", "eco_clock_buffer_11", "eco_clock_buffer_12",
     "eco_clock_buffer_13", "eco_clock_buffer_2", "eco_clock_buffer_3", "eco_clock_buffer_4", "eco_clock_buffer_5", "eco_clock_buffer_6",
     "eco_clock_buffer_7", "eco_clock_buffer_8", "eco_clock_buffer_9",
 ]
