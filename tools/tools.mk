@@ -47,6 +47,18 @@ define run_equivalence
 	tail -1 $(4).log
 endef
 
+# EQUIVALENCE FROM RESET
+# Both designs power up alike in the registers that the prover pairs, see rst_n low for $(5) cycles and then take
+# any inputs, with scan_en held low, and every output and macro pin is compared. Exit 2 (no answer) fails.
+# $(1): netlist, $(2): file that lists the reference RTL, $(3): stages of synthesis, $(4): work folder,
+# $(5): reset cycles, $(6): equivalent, or different for a control that must fail
+define run_reset_equivalence
+	python3 tools/equiv_reset.py --top $(DESIGN) --netlist $(1) --rtl $(2) --stages $(3) --work $(4) \
+		--reset rst_n=0 --reset-cycles $(5) --constant scan_en=0 --expect $(6) --threads $(THREADS) \
+		$(addprefix --lib ,$(SLOW_LIBS)) > $(4).log 2>&1 || { grep -v 'search is at work' $(4).log | tail -12; exit 1; }
+	tail -2 $(4).log
+endef
+
 # SIMULATION
 # $(1): file that lists the sources, $(2): top module, $(3): log. Four states and zero delay, with the cells'
 # specify blocks left out. The exit code goes beside the log, so the check that reads the log judges a crash too.
