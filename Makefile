@@ -178,6 +178,38 @@ $(BUILD)/equiv.pass: $(BUILD)/equiv.stamp
 	$(call run_equivalence,$(BUILD)/2_place.v,$(BUILD)/rtl.f,$(BUILD)/synth/stages,$(BUILD)/equiv)
 	touch $@
 
+# MUTANT PROOFS
+# A surviving mutant is patched into a copy of the RTL and synthesized. Its netlist must equal its own RTL and the
+# release RTL from a reset of the interface note's minimum length, every output compared. The control mutant
+# holds a write port low and runs first, so each run shows the proof failing on a mutant that can be seen.
+MUTANTS = build/mutants
+MUTANT_RESET_CYCLES = 4
+MUTANT_97 = tests/cases/mutants/lane0_reset_stuck_low.patch
+MUTANT_CONTROL = tests/cases/mutants/lane0_write_data_stuck_low.patch
+
+# $(1): patch, $(2): folder
+define mutant_copy
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl $(2)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(2) < $(1)
+	printf '$(2)/%s\n' $(RTL_FILES) > $(2)/rtl.f
+endef
+
+.PHONY: prove-mutant-97
+
+prove-mutant-97: THREADS = 4
+prove-mutant-97:
+	mkdir -p $(MUTANTS)
+	printf '%s\n' $(RTL_FILES) > $(MUTANTS)/release.f
+	$(call mutant_copy,$(MUTANT_CONTROL),$(MUTANTS)/control)
+	$(call run_synthesis,$(MUTANTS)/control/rtl.f,$(MUTANTS)/control/synth)
+	$(call run_reset_equivalence,$(MUTANTS)/control/synth/$(DESIGN).v,$(MUTANTS)/release.f,$(MUTANTS)/control/synth/stages,$(MUTANTS)/control/release,$(MUTANT_RESET_CYCLES),different)
+	$(call mutant_copy,$(MUTANT_97),$(MUTANTS)/97)
+	$(call run_synthesis,$(MUTANTS)/97/rtl.f,$(MUTANTS)/97/synth)
+	$(call run_reset_equivalence,$(MUTANTS)/97/synth/$(DESIGN).v,$(MUTANTS)/97/rtl.f,$(MUTANTS)/97/synth/stages,$(MUTANTS)/97/own,$(MUTANT_RESET_CYCLES),equivalent)
+	$(call run_reset_equivalence,$(MUTANTS)/97/synth/$(DESIGN).v,$(MUTANTS)/release.f,$(MUTANTS)/97/synth/stages,$(MUTANTS)/97/release,$(MUTANT_RESET_CYCLES),equivalent)
+
 # CHECKS
 early: $(BUILD)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
