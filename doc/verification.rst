@@ -72,9 +72,42 @@ A read at the rising edge that closes that cycle is the only access that could t
 
 The two-port model now reports a write on a ``wclk`` edge at which ``rclk`` is not high. Both pins sit on one net in the RTL wrapper and on one macro clock buffer in the routed netlist, so the check holds there, and with the mutant it fails at the first write of every run. Static timing still covers the clock pins as before.
 
-**Lane 0's reset register stuck low** (``g_lane[0].u_lane.rst``). That register resets only ``s1_load`` and ``s2_load``, the load enables of the lane's S1 registers (``s1_data``, ``s1_syndrome``) and of its S2 register (``w_beat_data``). They follow the staging control's ``sv_ren`` one and two edges later. Take ``rst_n`` first sampled low at edge 0. The units' ``rst`` is high from edge 2, so at edge 3 the staging control clears ``sv_ren`` and its valid chain (``s0_valid``, ``s1_valid``, ``w_beat_valid``), and the lane clears both load flags. With the mutant, ``s1_load`` takes the last ``sv_ren`` at edge 3, which may be high, and ``s2_load`` takes it at edge 4. From edge 5 on both flags are low, and after that they follow ``sv_ren`` exactly as without the mutant, because ``sv_ren`` has a reset of its own.
+**Lane 0's reset register stuck low** (``g_lane[0].u_lane.rst``). That register resets only ``s1_load`` and ``s2_load``, the load enables of the lane's S1 registers (``s1_data``, ``s1_syndrome``) and of its S2 register (``w_beat_data``). They follow the staging control's ``sv_ren`` one and two edges later. Take ``rst_n`` first sampled low at edge 0. The units' ``rst`` is high from edge 2, so at edge 3 the staging control clears ``sv_ren`` and its valid chain (``s0_valid``, ``s1_valid``, ``w_beat_valid``), and the lane clears both load flags. With the mutant, ``s1_load`` takes the last ``sv_ren`` at edge 3, which may be high, and ``s2_load`` takes ``s1_load`` at edges 3 and 4, so it may be high after either. From edge 5 on both flags are low, and after that they follow ``sv_ren`` exactly as without the mutant, because ``sv_ren`` has a reset of its own.
 
-The mutant therefore adds at most one load of the S1 registers and one of ``w_beat_data``, inside the reset. None of these registers has a reset. They reach the outside only through the AXI manager's W FIFO, which takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
+The mutant therefore adds at most one load of the S1 registers (edge 4) and two of ``w_beat_data`` (edges 4 and 5), inside the reset. None of these registers has a reset. They reach the outside only through the AXI manager's W FIFO, which takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports that holds ``scan_en`` low can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
+
+**Mutant 97 from reset.** ``make prove-mutant-97`` hands the argument above to the equivalence checker. It applies ``tests/cases/mutants/lane0_reset_stuck_low.patch`` to a copy of the RTL under ``build/mutants/97``, synthesizes the copy, and proves the netlist from reset first against the mutant's own RTL and then against the release RTL. The checker takes RTL only as its reference, so the mutant enters as its netlist, and the first job carries a result over to the mutant's RTL. Both jobs assume:
+
+- both designs power up alike in every register pair that the checker forms, with any values in the other registers;
+- ``rst_n`` is low for the first 4 cycles, the minimum of the interface note, and every input is free after that, ``rst_n`` included, so longer resets and resets in mid-traffic are covered;
+- ``scan_en`` is held low, as in functional mode;
+- the 22 macros are black boxes whose read data can take any value, the same in both designs.
+
+Every output (2,425 bits) and every macro pin (2,810) is compared in every cycle after the 4 reset cycles. The same target first runs a control mutant, ``lane0_write_data_stuck_low.patch``, which holds lane 0's ``sp_wreq_data`` register output at 0 and must end in a difference. The run below was made on commit 31e9680 with 4 threads and a budget of 1,800 s a job, and took 24 minutes in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - result
+     - time
+   * - control against the release RTL
+     - differs at ``sp_wreq_data[0]`` after the reset, where the release's register powered up at 1 (a difference, as required)
+     - 77 s
+   * - mutant 97 against its own RTL
+     - equivalent
+     - 11 s
+   * - mutant 97 against the release RTL
+     - no answer: the checker's search ran out of budget with no relation found between the registers, and 13,945 registers of the release stayed unknown
+     - 1,315 s
+
+Mutant 97 is therefore not proved, and it stays a survivor. The checker's search looks for registers that are equal or opposite in every state, and this mutant needs more. After each reset, lane 0's ``s1_data``, ``s1_syndrome`` and ``w_beat_data`` may hold other values than the release's, and they stay hidden only because ``s1_valid`` and ``w_beat_valid`` are low until the next load. The invariant that the proof needs is equality of these registers whenever their valid is high, which is the argument above. The checker's list of what the reset sets agrees with the edges counted there: in the mutant's netlist lane 0's ``s1_load`` is set after 5 cycles of reset and ``s2_load`` after 6, where the release sets both after 4. Three more jobs were written by hand for the same mutant netlist (byte for byte the one of the run above, built under ``build/mutant_try`` from the same patch and synthesis script):
+
+- the release's netlist against the mutant's, with the same assumptions, also ended without an answer, after 681 s;
+- with the registers that no reset sets chosen freely after a 6-cycle reset, the job ended without an answer after 1,339 s, which we expect, since every later reset opens the same difference again;
+- with ``scan_en`` free, the checker reported a difference at ``axi_wdata[0]`` after 1,221 s.
+
+A high ``scan_en`` opens every clock gate of the RTL, so ``w_in_data``, the W FIFO and the W output buffer load lane 0's ``w_beat_data`` without ``w_beat_valid``, and a word that the mutant loaded during reset can reach the port. The checker marked that witness incomplete and it was not replayed in simulation, so the path is read from the RTL. In shift mode the netlist's flops shift instead of loading, so the argument holds for functional mode, with ``scan_en`` low.
 
 Faults
 ------
