@@ -183,7 +183,7 @@ The failing run on the release 1.1 RTL gave these errors, by count:
 
 ``make eco-bench-release-rtl`` builds that combination in ``build/eco/src_release_rtl`` from every patch in ``eco/`` but ``1_rtl.patch``, and points the bench's vector path and a copy of the ECO's sign-off configuration at it. It passes only when the bench fails and every error is such a wave slot. With a model patch that changed the ID register's value added, it failed on ``register 000 reads 50434501, expected 50434502``, as it must. The same combination also ran ``test=ecc`` once in the team's simulator, outside make, four states with random macro contents, and gave the same 28 errors and no other.
 
-The same combination was also built as sign-off would build a ``[[fault]]`` entry, in a trial configuration with that entry alone: its build step, ``python3 scripts/eco_tree.py --out build/eco/src --patch eco/2_model.patch --patch eco/3_bench.patch``, turns the fault's copy of ``build/eco/src`` back to the release RTL, and ``--only faults`` reported it caught by ``bench:run/test=ecc`` (79 s). The ECO's own sign-off configuration does not hold that entry.
+The same combination was also built as sign-off would build a ``[[fault]]`` entry, in a trial configuration with that entry alone: its build step, ``python3 scripts/eco_tree.py --out build/eco/src --patch eco/2_model.patch --patch eco/3_bench.patch``, turns the fault's copy of ``build/eco/src`` back to the release RTL, and ``--only faults`` reported it caught by ``bench:run/test=ecc`` (79 s). The ECO's sign-off configuration holds it as the fault ``eco_bench_on_release_rtl``.
 
 Coverage and the gate-level runs of the patched bench were not run, and neither were its other eleven runs in the team's simulator.
 
