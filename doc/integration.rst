@@ -3,7 +3,15 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The figures below come from release 1.1: the layout of commit 1ea11ec, built by ``make signoff`` in a fresh clone with the locked limits beside it and an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The block handed off is release 1.2, a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec). Its ERROR events of causes 5 and 6 name the wave whose staging line failed (interface note, Events). The ECO added 400 logic cells and registers, 14 clock buffers on leaf nets of the tree and 10 repair and delay cells, removed 45 cells and routed 651 nets again. It moved no start cell and changed no port, pin, pin order, outline, supply pin, trunk or tap, which sign-off's ``frozen`` check holds against the 1.1 database (run record ``runs/functional_eco.rst``).
+
+For the top level, release 1.2 changes:
+
+- nothing in the LEF's pins, outline or blockages, nor in the supply straps;
+- the netlist, the GDS, the parasitics and the timing views, which must be taken again;
+- the resolved port budgets by the move of the reference register (Port budgets), about 1 ps, because the added registers moved the mean clock arrival from which the budgets count.
+
+The figures below come from release 1.2, built by ``make signoff`` in a fresh clone with the locked limits beside it and an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record), unless they name release 1.1. Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
