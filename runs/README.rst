@@ -296,3 +296,33 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,779 (50.4%)
      - ``closure.rst``, ``clock_tree.rst``, ``signoff.rst``, ``handoff.rst``
+   * - release 1.2 trial: whole changed cones copied, one-line trial patch
+     - 4724d1d (trial patch not committed)
+     - ECO stage, stopped on its own checks
+     - -1,386.5
+     - not recorded
+     - +6.0
+     - 0 (incremental route)
+     - 0
+     - 11,266.7 um2 of cells
+     - ``functional_eco.rst``
+   * - release 1.2 ECO, first complete layout, registers on leaf nets directly
+     - 4405eaf
+     - final layout, sign-off ``--only slack,electrical``
+     - +34.4
+     - 0
+     - -3.4
+     - 0 (incremental route)
+     - 0
+     - 11,325.4 um2 of cells
+     - ``functional_eco.rst``
+   * - release 1.2 ECO, from an empty build folder beside the locked folder, on the rebuilt 1.1 database
+     - 8fde42c (record f39f341)
+     - sign-off, open on the setup goal; every project check passed but the west cut and the scan check
+     - +34.7
+     - 0
+     - +1.1
+     - 0 (incremental route)
+     - 0
+     - 16,842 (50.6%)
+     - ``functional_eco.rst``, ``signoff.rst``, ``handoff.rst``

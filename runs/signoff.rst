@@ -464,3 +464,25 @@ The record was committed in the same clone (commit b4a40b0), the notes and the o
    PASS  faults       10 of 10 items passed, 100 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2, the functional ECO
+-------------------------------
+
+In one fresh clone beside the locked folder, with an empty build folder, ``make signoff-release SIGNOFF_FLAGS=--record`` on commit b7a3e63 rebuilt release 1.1 and passed (29 checks, record unchanged). The clone was then brought to commit 8fde42c, which changes nothing that the release's flow reads, and ``make signoff-eco SIGNOFF_FLAGS=--record`` built the ECO on that database and signed it off with ``signoff/rockfish_pce_eco.toml`` in 66 minutes on 8 threads:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 433 s
+   PASS  slack        36 of 36 items passed, 290 s
+   PASS  bench        15 of 15 items passed, 732 s
+   PASS  mutants      2 of 2 items passed, 1107 s
+   PASS  faults       2 of 2 items passed, 45 s
+   OPEN  goals        10 of 11 items passed, 0 s
+           fail setup_slack_ns: 0.034669 (at least 0.034883) [open: setup at SS is +34.7 ps on the ECO layout against +34.9 in release 1.1 ...
+   SIGNOFF OPEN rockfish_pce_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+
+The goal is the ECO's own: release 1.1's setup at SS, which it may not spend. The path is the release's own worst (``rf_wreq_ready`` into lane 0's restore macro), unchanged in cells, wires and clock, and its budget moved with the register nearest the mean clock arrival (``functional_eco.rst``). The ECO's own worst path, ``u_axi.b_valid`` into ``u_seq.error_slot[1]``, has +38.0 ps.
+
+The project's checks on the ECO's layout passed but two: the west cut, with the figures of release 1.1 (M2 85.3%, M4 89.2%, M6 91.0%), and the scan shift, whose chains all shift but which finds the 118 added registers on no chain. The drop check read 2.14% on VDD and 2.12% on VSS, the reset check 0 of 42 outputs unknown on the patched RTL and on the ECO's netlist, and the Vt-mix check 6.6% SLVT against release 1.1's 6.7%.
