@@ -138,33 +138,33 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.1 (the layout of commit 1ea11ec, views built at commit e059529); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.2 (the ECO layout of commit 8fde42c on the database of release 1.1, views built at commit f39f341); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 717.6, 294.9, 32.4, -294.9
-   func, SS, "axi_*", 857.6, 294.9, 172.4, -294.9
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 812.6, 294.9, 127.4, -294.9
-   func, TT, "rf_*, sp_*", 650.8, 240.0, 99.2, -240.0
-   func, TT, "axi_*", 790.8, 240.0, 239.2, -240.0
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 745.8, 240.0, 194.2, -240.0
-   func, FF, "rf_*, sp_*", 616.0, 209.2, 134.0, -209.2
-   func, FF, "axi_*", 756.0, 209.2, 274.0, -209.2
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 711.0, 209.2, 229.0, -209.2
-   shift, SS, "every port", 2342.6, 294.9, 1657.4, -294.9
-   shift, TT, "every port", 2275.8, 240.0, 1724.2, -240.0
-   shift, FF, "every port", 2241.0, 209.2, 1759.0, -209.2
+   func, SS, "rf_*, sp_*", 717.9, 296.4, 32.1, -296.4
+   func, SS, "axi_*", 857.9, 296.4, 172.1, -296.4
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 812.9, 296.4, 127.1, -296.4
+   func, TT, "rf_*, sp_*", 651.8, 240.4, 98.2, -240.4
+   func, TT, "axi_*", 791.8, 240.4, 238.2, -240.4
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 746.8, 240.4, 193.2, -240.4
+   func, FF, "rf_*, sp_*", 616.2, 210.2, 133.8, -210.2
+   func, FF, "axi_*", 756.2, 210.2, 273.8, -210.2
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 711.2, 210.2, 228.8, -210.2
+   shift, SS, "every port", 2342.9, 296.4, 1657.1, -296.4
+   shift, TT, "every port", 2276.8, 240.4, 1723.2, -240.4
+   shift, FF, "every port", 2241.2, 210.2, 1758.8, -210.2
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 318.8, ``u_reg.sp_map_owner[15]$_DFFE_PP_/CLK``, 294.9, 342.6
-   func, TT, 257.9, ``u_axi.rd_beat_data[508]$_DFF_P_/CLK``, 240.0, 275.8
-   func, FF, 225.1, ``g_lane[0].u_lane.e4_data[14]$_DFF_P_/CLK``, 209.2, 241.0
-   shift, SS, 318.8, ``u_reg.sp_map_owner[15]$_DFFE_PP_/CLK``, 294.9, 342.6
-   shift, TT, 257.9, ``u_axi.rd_beat_data[508]$_DFF_P_/CLK``, 240.0, 275.8
-   shift, FF, 225.1, ``g_lane[0].u_lane.e4_data[14]$_DFF_P_/CLK``, 209.2, 241.0
+   func, SS, 319.6, ``g_lane[7].u_lane.rf_wreq_first[13]$_DFF_P_/CLK``, 296.4, 342.9
+   func, TT, 258.6, ``u_seq.command_mask[25]$_DFFE_PP_/CLK``, 240.4, 276.9
+   func, FF, 225.7, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 210.2, 241.2
+   shift, SS, 319.6, ``g_lane[7].u_lane.rf_wreq_first[13]$_DFF_P_/CLK``, 296.4, 342.9
+   shift, TT, 258.6, ``u_seq.command_mask[25]$_DFFE_PP_/CLK``, 240.4, 276.9
+   shift, FF, 225.7, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 210.2, 241.2
 
 .. port budgets: end
 

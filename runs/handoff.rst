@@ -1,6 +1,47 @@
 Hand-off views
 ==============
 
+Release 1.2
+-----------
+
+``make views -j 4`` built the hand-off views of the ECO's database in the clone where ``make signoff-eco SIGNOFF_FLAGS=--record`` had built and signed off the ECO of commit 8fde42c, at commit f39f341 and beside the ECO's release run, with no flow stage run again. The views rest on the ECO's sign-off run (``build/signoff/eco``). The LEF is the same file as release 1.1's, checksum for checksum, since the ECO changed no pin, outline or obstruction.
+
+.. code-block:: text
+
+   6c4b81eb1ec175fdc9b7a6055352041effdfb9a14c1f8b066c5ac4aa95eb2316  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   8ee849aa1302ec9506a30b625e5126ee3fc1621c9717836a2fe4debb6bb67589  rockfish_pce.v
+   060f319a1ca2e3c4e9e135787dad5bbae4f9a78e74f3a6d1e1feb831559b1a9b  rockfish_pce_SS.spef
+   060f319a1ca2e3c4e9e135787dad5bbae4f9a78e74f3a6d1e1feb831559b1a9b  rockfish_pce_TT.spef
+   060f319a1ca2e3c4e9e135787dad5bbae4f9a78e74f3a6d1e1feb831559b1a9b  rockfish_pce_FF.spef
+   c1cb03654238a8b9a3bc218d30cdfb7292ee902f05075bdc89255eb969d78790  rockfish_pce.scan
+   b8f8339b5214993a10214e8ab7f0c22415a0be8ece41517f71c7b8a62433b278  rockfish_pce_func_SS.lib
+   3e0a7231066f374814beff1a252fd928a70e3377e1010bbead105069289a7f34  rockfish_pce_func_SS.sdc
+   f1b1cba26c650904c5ed236b1a98b77446d2062c7e72bef8269ead9eafd4435b  rockfish_pce_func_TT.lib
+   55a11c8dc6fe07f7ec8f285d9278daaf8e7f6825f47db865ea2ea44ed7faf173  rockfish_pce_func_TT.sdc
+   519fb67ee147916954c7361314c6c2e07cf920301a27889cb233c964ebf9acdf  rockfish_pce_func_FF.lib
+   74b8af86a3ef30440e9d10cff41cd492ae18b7c49a8d4ba7688ef30d6c7d5347  rockfish_pce_func_FF.sdc
+   97c0be64cfb31e95f06b26695cbb63d08dead8e58f46f331ec28031fd5959a66  rockfish_pce_shift_SS.lib
+   bc9fa1a6aa5f2bfd3f546e33087d63da122d7b3c6034f52a8b40ec222cb3f11c  rockfish_pce_shift_SS.sdc
+   8001e92a0d3abac647f713713e8c52fd1e6486c423706a03e54e1e09637dcef4  rockfish_pce_shift_TT.lib
+   c09dcbc371cc2ee2c729001bd67800931da6fe68572fe558c360e3d739616ce2  rockfish_pce_shift_TT.sdc
+   c9f18a7c5b25d53d756a6d87b593b0395e244360ad25b2322456814ea616fee6  rockfish_pce_shift_FF.lib
+   2f3a10e6e0dc2245c3bed0c499e8b1be123800f82960ebc3a4fe512a04c65a9d  rockfish_pce_shift_FF.sdc
+
+``reports/signoff.txt`` against sign-off:
+
+.. code-block:: text
+
+   mode   corner check   sign-off (ps)  views (ps)  difference
+   func   SS     setup           34.67       34.63       -0.04
+   func   SS     hold            21.08       20.92       -0.16
+   func   FF     setup          202.14      202.63       +0.49
+   func   FF     hold             1.12        1.54       +0.42
+   shift  SS     setup         6197.38     6197.34       -0.04
+   shift  FF     hold             1.12        1.55       +0.43
+
+Drop and power are sign-off's: 14.0 mV (2.00%) on VDD and 15.1 mV (2.15%) on VSS at 190.9 mW. The LEF check and the fresh-session SDC comparison passed. ``make check-budgets`` first failed against the notes of release 1.1, because the reference register moved (at FF from ``g_lane[0].u_lane.e4_data[14]`` at 209.2 ps early to ``g_lane[6].u_lane.sp_wreq_data[54]`` at 210.2 ps). The table of the integration notes was then written from these views with ``make budget-table``, and ``make check-budgets`` passed, its self-test with one delay moved 1 ps failing as it must. The budgets moved by 0.2 to 1.5 ps.
+
 Release 1.1
 -----------
 
