@@ -77,7 +77,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics.
+The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics of release 1.1. The ECO left their clock wires and cells as they were, and the mean over all registers is sign-off's of release 1.2, which the ECO's added registers moved by up to 0.9 ps.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -89,25 +89,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 318.8
+     - 319.7
      - 276.5
      - 311.3
      - 338.9
      - 62.4
    * - TT
-     - 258.0
+     - 258.7
      - 222.9
      - 252.5
      - 277.7
      - 54.8
    * - FF
-     - 225.1
+     - 225.7
      - 192.9
      - 220.9
      - 245.7
      - 52.9
 
-The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 62 ps at SS, within 42.3 ps of the mean.
+The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 62 ps at SS, within 42.6 ps of the mean at sign-off of release 1.2.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -231,7 +231,7 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - macros, their Liberty power and the specification's figures
      - 167.3 mW, estimate
    * - total
-     - 190.7 mW, estimate
+     - 190.9 mW, estimate
    * - worst static drop, VDD
      - 14.0 mV, 2.00%, estimate
    * - worst static drop, VSS
@@ -277,11 +277,11 @@ The AXI4 valids follow ``rst_n`` itself, as the interface note states. The partn
 Scan
 ----
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 18,081 scan flops in all. Chain 0 holds 1,131 flops and the others 1,130. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 18,081 scan flops in all. The 118 registers that release 1.2 added are plain flops on no chain, so scan does not reach them. Chain 0 holds 1,131 flops and the others 1,130. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
 
 The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 0 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 1.0 ps at FF at sign-off.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 1.1 ps at FF at sign-off.
 
 Software
 --------
