@@ -227,7 +227,7 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 23.4 mW
+     - 23.6 mW
    * - macros, their Liberty power and the specification's figures
      - 167.3 mW, estimate
    * - total
