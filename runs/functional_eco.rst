@@ -67,7 +67,7 @@ What failed on the way
 Sign-off against release 1.1
 ----------------------------
 
-Release 1.1 as rebuilt and signed off in a fresh clone in this session, against the ECO's sign-off:
+Both from one fresh clone beside the locked folder with an empty build folder: release 1.1 rebuilt and signed off at commit b7a3e63, and the ECO on that database at commit 8fde42c (record f39f341, ``signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +75,53 @@ Release 1.1 as rebuilt and signed off in a fresh clone in this session, against 
    * - figure
      - release 1.1
      - release 1.2 (ECO)
+   * - verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF OPEN, 29 passed, goal ``setup_slack_ns`` open
    * - setup at SS
      - +34.9 ps
-     - +34.4 ps (``--only slack``, commit 0afdf63)
+     - +34.7 ps, on the same release path
    * - hold at FF
      - +1.0 ps
      - +1.1 ps
+   * - scan shift setup at SS
+     - +6.20 ns
+     - +6.20 ns
+   * - mean clock insertion at SS, TT, FF
+     - 318.8, 258.0, 225.1 ps
+     - 319.7, 258.7, 225.7 ps
+   * - port registers from the mean at SS
+     - 42.3 ps
+     - 42.6 ps
+   * - clock skew, clock slew at TT
+     - 66.4 ps, 36.1 ps
+     - 94.2 ps, 46.7 ps
+   * - static drop at the workload's power
+     - 2.151% at 190.7 mW
+     - 2.151% at 190.9 mW
+   * - clock power at TT
+     - 7.36 mW
+     - 7.45 mW
+   * - synthesized cells, registers
+     - 52,276, 18,081
+     - 52,646, 18,199
+   * - placed cells, standard-cell area
+     - 65,667, 11,264 um2
+     - 66,046, 11,327 um2
+   * - wire length
+     - 844,199 um
+     - 849,536 um
+   * - ECO size (``frozen``)
+     -
+     - 424 cells added, 45 removed, 0 moved, 0 resized, 826 nets rerouted
+   * - bench, coverage, mutants
+     - 12 runs; 99.5% lines, 98.5% branches; 30 of 30, 19 of 20
+     - 12 runs of the patched bench; 99.6%, 98.5%; 30 of 30, 19 of 20
+
+The clock skew and slew grew because the 14 clock buffers each drive up to 24 added registers, and the clocks check still passes. The project's checks on the ECO's layout passed but the west cut (unchanged, M2 85.3%, M4 89.2%, M6 91.0%) and the scan shift check, which finds the 118 added registers on no chain. Both stand in ``signoff/pending``, with the setup goal.
+
+Not done
+--------
+
+- The added registers are not stitched into the scan chains: that needs SDFH cells, the scan enable and one broken link each in the nearest chain, with shift hold repaired, and a new sign-off record.
+- Sign-off's own hold and setup were read by ``--only slack`` runs between builds; the stage itself keeps flow margins (20 ps of hold and the release's worst setup at the ECO's registers) that cover the gaps seen there, not sign-off's reading.
