@@ -68,7 +68,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 | 1.0 | 7696956 (the layout of 692809c and its sign-off record) | fresh clone, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, and `make views` | SIGNOFF PASS with every project check passing, but `lock` not applicable, since no locked folder stood beside the clone (review finding A1); the release run passed (29 checks, the record compared on 16 figures); every view built (`runs/handoff.rst`) |
 | 1.0.1 | d61b010 (the layout of 645098a, its record 8c1d0a1) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, `make views` and `make check-budgets` | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics (`runs/handoff.rst`) |
 | 1.1 | e059529 (the layout of 1ea11ec, its record b4a40b0) | as for 1.0.1 | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures, the open rows being the project's own); every view built on sign-off's parasitics (`runs/handoff.rst`) |
-| 1.2 | RELEASE_COMMIT (the ECO layout of 8fde42c on the 1.1 database, its record f39f341) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1, then the ECO), then `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 again SIGNOFF PASS; the ECO SIGNOFF OPEN (29 passed, the setup goal open by 0.21 ps); every project check on the ECO's layout passed but the west cut and the scan check (the added registers on no chain); RELEASE_RUN; VIEWS_RESULT |
+| 1.2 | f39f341 (the ECO layout of 8fde42c on the 1.1 database, its record and views at f39f341) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1, then the ECO), then `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 again SIGNOFF PASS; the ECO SIGNOFF OPEN (29 passed, the setup goal open by 0.21 ps); every project check on the ECO's layout passed but the west cut and the scan check (the added registers on no chain); RELEASE_RUN; VIEWS_RESULT |
 
 | figure, sign-off | 1.0.1 | 1.1 | 1.2 |
 |---|---|---|---|
@@ -87,7 +87,8 @@ Open at 1.0: the surviving control mutant, the untested cases of `doc/verificati
 - `doc/spec.rst`: the design specification, with its floorplan, banks, pins, clocking and budgets
 - `doc/interface.rst`: ports, encodings, register map, reset and where requests meet
 - `doc/integration.rst`: integration notes for the top level
-- `doc/design_review.rst`: the reviews of the plan, of the first signed-off layout and of release 1.0 as a hand-off, and the runs that cover each finding
+- `doc/design_review.rst`: the reviews of the plan, of the first signed-off layout, of release 1.0 and of releases 1.0.1 and 1.1 as hand-offs, and the runs that cover each finding
+- `eco/`: the RTL, model and bench patches of release 1.2, applied to a copy of the design by `make eco-src`
 - `doc/verification.rst`: what the bench, coverage, mutants and the project's checks measured, and what stays untested
 - `tb/README.rst`: the testbench, its runs and its checks
-- `runs/`: the run table and the record of each run that decided something
+- `runs/`: the run table and the record of each run that decided something, `runs/functional_eco.rst` for release 1.2
