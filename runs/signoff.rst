@@ -486,3 +486,12 @@ In one fresh clone beside the locked folder, with an empty build folder, ``make 
 The goal is the ECO's own: release 1.1's setup at SS, which it may not spend. The path is the release's own worst (``rf_wreq_ready`` into lane 0's restore macro), unchanged in cells, wires and clock, and its budget moved with the register nearest the mean clock arrival (``functional_eco.rst``). The ECO's own worst path, ``u_axi.b_valid`` into ``u_seq.error_slot[1]``, has +38.0 ps.
 
 The project's checks on the ECO's layout passed but two: the west cut, with the figures of release 1.1 (M2 85.3%, M4 89.2%, M6 91.0%), and the scan shift, whose chains all shift but which finds the 118 added registers on no chain. The drop check read 2.14% on VDD and 2.12% on VSS, the reset check 0 of 42 outputs unknown on the patched RTL and on the ECO's netlist, and the Vt-mix check 6.6% SLVT against release 1.1's 6.7%.
+
+In the same clone, ``signoff run signoff/rockfish_pce_eco.toml --release`` then failed on the open goal alone, since a release run takes no open item:
+
+.. code-block:: text
+
+   FAIL  goals        10 of 11 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 65 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL rockfish_pce_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels

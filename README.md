@@ -31,7 +31,7 @@ Release 1.2 is a functional ECO on the routed database of release 1.1 (the layou
 
 The design is one flat level, so flat timing across a hierarchy does not apply. Still open, each in `signoff/pending` with its figure and cause:
 
-- The ECO spends 0.21 ps of setup at SS on release 1.1's own worst path, whose cells, wires and clock it did not touch: the port budgets count from the register nearest the mean clock arrival, and the 118 added registers moved that mean 0.68 ps later. Two other ways of clocking them moved it further (`runs/functional_eco.rst`). The release run of the ECO configuration therefore cannot pass.
+- The ECO spends 0.21 ps of setup at SS on release 1.1's own worst path, whose cells, wires and clock it did not touch: the port budgets count from the register nearest the mean clock arrival, and the 118 added registers moved that mean 0.68 ps later. Two other ways of clocking them moved it further (`runs/functional_eco.rst`). The release run of the ECO configuration therefore failed on this goal alone.
 - The ECO's 118 added registers are plain flops on no scan chain.
 - The west cut misses 75% on every horizontal layer, at 1.1 and 1.2. With no signal routed, the worst columns already read 43% to 61%, and placement carries about 3,050 wires across x = 80 um where the R and W buses need about 1,220 (`runs/routing.rst`). The design review's fix (B3) moves the W skid entries into the lanes in the next revision.
 - Four targets of release 1.1 (`runs/closure.rst`): mean insertion at SS of 318.8 ps at sign-off against 300 (319.7 ps at 1.2), setup at SS and hold at FF below release 1.0.1, and 2,324 hold cells on input ports when the port buffers made delay cells are counted, against half of 3,358.
@@ -68,7 +68,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 | 1.0 | 7696956 (the layout of 692809c and its sign-off record) | fresh clone, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, and `make views` | SIGNOFF PASS with every project check passing, but `lock` not applicable, since no locked folder stood beside the clone (review finding A1); the release run passed (29 checks, the record compared on 16 figures); every view built (`runs/handoff.rst`) |
 | 1.0.1 | d61b010 (the layout of 645098a, its record 8c1d0a1) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, `make views` and `make check-budgets` | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics (`runs/handoff.rst`) |
 | 1.1 | e059529 (the layout of 1ea11ec, its record b4a40b0) | as for 1.0.1 | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures, the open rows being the project's own); every view built on sign-off's parasitics (`runs/handoff.rst`) |
-| 1.2 | f39f341 (the ECO layout of 8fde42c on the 1.1 database, its record and views at f39f341) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1, then the ECO), then `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 again SIGNOFF PASS; the ECO SIGNOFF OPEN (29 passed, the setup goal open by 0.21 ps); every project check on the ECO's layout passed but the west cut and the scan check (the added registers on no chain); RELEASE_RUN; VIEWS_RESULT |
+| 1.2 | f39f341 (the ECO layout of 8fde42c on the 1.1 database, its record and views at f39f341) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1, then the ECO), then `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 again SIGNOFF PASS; the ECO SIGNOFF OPEN (29 passed, the setup goal open by 0.21 ps); every project check on the ECO's layout passed but the west cut and the scan check (the added registers on no chain); the release run failed as expected on that goal alone (SIGNOFF FAIL, 30 checks passed, the record compared on 16 figures); every view built on the ECO's sign-off parasitics and `make check-budgets` passed once the budget table was rewritten from them (`runs/handoff.rst`) |
 
 | figure, sign-off | 1.0.1 | 1.1 | 1.2 |
 |---|---|---|---|
