@@ -14,6 +14,8 @@ source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The ECO's cells take no SLVT, so that the block's SLVT share stays at release 1.1's or below.
+set_dont_use {*_ASAP7_75t_SL}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,11 +150,18 @@ set eco_hold_margin 20.0
 # floor put error_slot at +29.7 ps at sign-off, under release 1.1's +34.9.
 set eco_setup_floor [expr {max(0.0, [dict get $before func_ss_setup])}]
 
+# Registers of the release whose scan input the edits link again (eco_relink below).
+set scan_relinked {}
+
 proc missed_endpoints {hold_margin setup_floor {eco_registers {}} {eco_hold_margin 0.0} {eco_setup_floor -Inf}} {
     set ends [dict create]
     set watched [dict create]
     # Names are compared without the escapes that the database keeps on brackets.
-    foreach name $eco_registers { dict set watched [string map {\\ ""} $name]/D 1 }
+    foreach name $eco_registers {
+        dict set watched [string map {\\ ""} $name]/D 1
+        dict set watched [string map {\\ ""} $name]/SI 1
+    }
+    foreach name $::scan_relinked { dict set watched [string map {\\ ""} $name]/SI 1 }
     foreach mode {free func} {
         set_mode $mode
         foreach end [find_timing_paths -path_delay min -scenes {ff ss} -group_path_count 1000000 -endpoint_path_count 1 \
@@ -182,6 +191,38 @@ proc missed_endpoints {hold_margin setup_floor {eco_registers {}} {eco_hold_marg
     return $ends
 }
 set missed_at_start [missed_endpoints $hold_margin $setup_floor]
+
+# INPUT HOLD RECOVERY
+# Release 1.1's worst hold at FF at sign-off is +1.0 ps, on input ports into lane registers, and the next input
+# endpoints follow within tenths of a ps. Their launch counts from the port budgets' reference register, which the
+# added registers move with the mean clock arrival. The input endpoints whose hold at FF lies within 2 ps of the
+# release's worst input hold in this timer therefore get one delay cell each ahead of the register, so that
+# release 1.1's hold is not spent; at most 40 of them, or the stage stops.
+set input_hold_window 2.0
+set input_hold_most 40
+proc input_hold_endpoints {window} {
+    set worst Inf
+    set found {}
+    foreach mode {func shift} {
+        set_mode $mode
+        set ends [find_timing_paths -path_delay min -scenes ff -from [all_inputs] -group_path_count 100000 \
+            -endpoint_path_count 1 -sort_by_slack -slack_max 100.0]
+        if {[llength $ends]} { set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}] }
+        lappend found {*}$ends
+    }
+    set_mode free
+    set names [dict create]
+    foreach end $found {
+        if {[get_property $end slack] < $worst + $window} { dict set names [get_full_name [get_property $end endpoint]] 1 }
+    }
+    list $worst [lsort [dict keys $names]]
+}
+lassign [input_hold_endpoints $input_hold_window] input_hold_worst input_hold_ends
+puts [format "functional eco: worst input hold at FF %.1f ps, %d input endpoints within %.1f ps" \
+    $input_hold_worst [llength $input_hold_ends] $input_hold_window]
+if {[llength $input_hold_ends] > $input_hold_most} {
+    error "functional eco: [llength $input_hold_ends] input endpoints within $input_hold_window ps of the worst input hold, more than $input_hold_most"
+}
 
 # EDIT COMMANDS
 # The edits come from scripts/eco_edits.py. Every name they give must be new or must exist, so that a stale
@@ -243,6 +284,23 @@ proc eco_reconnect {name pin net_name} {
     $iterm disconnect
     $iterm connect $net
     lappend joined_nets $net_name
+}
+
+# A register of the release whose scan input now comes from an added register. Its scan input keeps the ECO's
+# hold margin, as the added registers' inputs do.
+proc eco_relink {name pin net_name} {
+    global block joined_nets scan_relinked
+    if {$pin ne "SI"} { error "functional eco: only a scan input is linked again, not $name/$pin" }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "functional eco: no net $net_name for $name/$pin" }
+    set iterm [eco_iterm $name $pin]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} { error "functional eco: $name/$pin was not connected" }
+    lappend joined_nets [$old getName]
+    $iterm disconnect
+    $iterm connect $net
+    lappend joined_nets $net_name
+    lappend scan_relinked $name
 }
 
 # A swept cell's nets are routed again, and a net left without pins is deleted.
@@ -421,8 +479,29 @@ proc mend_hold {misses} {
 set fill [take_fill]
 global_route -start_incremental
 source $::env(EDITS)
+
+# RECOVERY
+# In release 1.1 one endpoint is below 40 ps of setup at SS at sign-off: rf_wreq_ready into lane 0's restore
+# macro, at +34.9 ps, where the next is above +40. Every cell of that path but the input's hold buffer is
+# already SLVT. The added registers move the mean clock arrival, and with it the port budgets' reference
+# register, by a few tenths of a ps, and the new wires couple onto the path's nets as much again. The hold
+# buffer therefore goes from RVT to LVT, the same footprint and pins, so that the path gains about 12 ps at SS;
+# the input's hold at FF (+14.6 ps at sign-off, into u_stg.rf_wreq_valid) keeps several ps.
+set resized {}
+foreach {name cell} {input1635 HB2xp67_ASAP7_75t_L} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "functional eco: no instance $name to swap" }
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} { error "functional eco: no cell $cell" }
+    set was [[$inst getMaster] getName]
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} { error "functional eco: $cell is not the footprint of $was" }
+    $inst swapMaster $master
+    lappend resized $name
+    puts "functional eco: $name swapped from $was to $cell"
+}
 global_connect
-set new_cells $added
+set input_hold_cells [mend_hold [lmap end $input_hold_ends { list $end 10.0 }]]
+set new_cells [concat $added $input_hold_cells]
 legalize_new $new_cells
 lassign [put_back_fill $fill $new_cells] fill_kept fill_dropped
 lassign [route_touched $joined_nets $new_cells $out/eco.drc.rpt] routed_nets route_misses touched_nets
@@ -546,7 +625,7 @@ foreach {key label format} {
 } {
     lappend lines [format "%-26s %10s %10s" $label [format $format [dict get $before $key]] [format $format [dict get $after $key]]]
 }
-lappend lines "edits: [llength $new_cells] cells added, [llength $mended] of them hold cells, [llength $removed] swept"
+lappend lines "edits: [llength $new_cells] cells added, [llength $mended] of them hold cells and [llength $input_hold_cells] input hold cells, [llength $removed] swept, [llength $resized] swapped in threshold"
 lappend lines "fill: $fill_kept fill cells kept in place, [llength [lsort -unique $fill_dropped]] taken out under new cells"
 lappend lines "routing: [llength [lsort -unique $touched_nets]] nets routed again, $route_misses DRC violations left"
 lappend lines "nets: [llength $open_nets] open or undriven, cells: [llength $unplaced] unplaced"

@@ -14,11 +14,14 @@ CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 # as many, so that a nearly constant function is never mistaken for another.
 SAFE_COUNT = 32
 
-# Added registers hung on one leaf net of the clock tree, through one buffer
+# Added registers on one new leaf buffer of the clock tree
 LEAF_SHARE = 24
 
-# Drives the added registers of one leaf net
+# Drives the added registers of one leaf net where the leaf net's driver is no buffer of the tree
 CLOCK_BUFFER = "BUFx4_ASAP7_75t_L"
+
+# The scan twin of each flop that synthesis gives: same size and threshold, SE and SI added, QN kept
+SCAN_FLOP = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$")
 
 
 def odb_name(name):
@@ -274,7 +277,11 @@ def main():
         released_nets.append(release.pin_net(twin, pin))
     for instance, target in added_registers.items():
         cell, pins = after.netlist.instances[instance]
-        patch.cells[target] = cell
+        scan = SCAN_FLOP.match(cell)
+        if scan is None:
+            faults.append(f"added register {target} is a {cell}, which has no scan twin")
+            continue
+        patch.cells[target] = f"SDFHx{scan.group(1)}_ASAP7_75t_{scan.group(2)}"
         patch.connections.append([target, "QN", patch.memo[pins["QN"]]])
     faults.extend(patch.faults)
 
@@ -362,8 +369,10 @@ def main():
         clock_choice[target] = [odb_name(net), odb_name(best)]
 
     # An added register stands beside the register whose leaf net it joins, and the cone's logic settles again
-    # around it. The added registers of one leaf net hang on a buffer of their own on that net, so the leaf
-    # buffer, its tap and the port registers' reference see one input pin, not each register's clock pin.
+    # around it. The added registers of one leaf net get a leaf of their own: a twin of that net's leaf buffer,
+    # the same size on the same input net, so that they arrive with their neighbours. No leaf net of the release
+    # gains a pin; the net above it gains the twin's input. Where a clock gate drives the leaf net itself, a
+    # buffer on the leaf net serves.
     settle({target: place_of(neighbour) for target, (net, neighbour) in clock_choice.items()})
     clock_buffers = []
     groups = {}
@@ -374,7 +383,38 @@ def main():
         output = f"{PREFIX}clock_net_{index}"
         points = [positions[target] for target in targets]
         place = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        clock_buffers.append([name, net, output, targets, place])
+        verilog = net if net in release.graph.drivers else "\\" + net
+        driver = release.graph.drivers.get(verilog)
+        cell, pins = release.netlist.instances[driver[0]] if driver else (None, {})
+        if cell and cell.startswith("BUF") and pins.get("A"):
+            # The twin takes LVT where the leaf buffer is SLVT, so that the block's SLVT share does not grow.
+            twin = re.sub(r"_SL$", "_L", cell)
+            clock_buffers.append([name, odb_name(pins["A"]), twin, output, targets, place])
+        else:
+            clock_buffers.append([name, net, CLOCK_BUFFER, output, targets, place])
+
+    # SCAN
+    # Each added register joins the scan chain of the register beside it, just ahead of it: it takes that
+    # register's scan input, and its own output becomes that register's scan input. Several added registers
+    # beside one register follow each other in name order. SE joins the neighbour's scan enable net.
+    scan_links = []
+    scan_relinks = []
+    before = {}
+    for target, (net, neighbour) in sorted(clock_choice.items()):
+        before.setdefault(neighbour, []).append(target)
+    for neighbour, targets in sorted(before.items()):
+        verilog = "\\" + neighbour if ("\\" + neighbour) in release.netlist.instances else neighbour
+        cell, pins = release.netlist.instances[verilog]
+        if not cell.startswith("SDFH") or pins.get("SI") is None or pins.get("SE") is None:
+            faults.append(f"{neighbour} ({cell}) is on no scan chain, for {' '.join(targets)}")
+            continue
+        previous = odb_name(pins["SI"])
+        for target in targets:
+            instance = next(inst for inst, name in added_registers.items() if name == target)
+            scan_links.append([target, "SI", previous])
+            scan_links.append([target, "SE", odb_name(pins["SE"])])
+            previous = patch.memo[after.netlist.instances[instance][1]["QN"]]
+        scan_relinks.append([odb_name(neighbour), "SI", previous])
 
     # SWEEP
     # Logic left without loads once the roots have moved is taken out, back to registers, macros and ports.
@@ -428,8 +468,12 @@ def main():
         lines.append(f"eco_connect {{{target}}} {pin} {{{net}}}")
     for target, pin, net in reconnected:
         lines.append(f"eco_reconnect {{{target}}} {pin} {{{net}}}")
-    for name, net, output, targets, (x, y) in clock_buffers:
-        lines.append(f"eco_cell {{{name}}} {CLOCK_BUFFER}")
+    for target, pin, net in scan_links:
+        lines.append(f"eco_connect {{{target}}} {pin} {{{net}}}")
+    for target, pin, net in scan_relinks:
+        lines.append(f"eco_relink {{{target}}} {pin} {{{net}}}")
+    for name, net, cell, output, targets, (x, y) in clock_buffers:
+        lines.append(f"eco_cell {{{name}}} {cell}")
         lines.append(f"eco_clock_net {{{output}}}")
         lines.append(f"eco_connect {{{name}}} A {{{odb_name(net)}}}")
         lines.append(f"eco_connect {{{name}}} Y {{{output}}}")
@@ -457,13 +501,16 @@ def main():
         "nets_reused": sorted(patch.reused),
         "clock_nets": clock_choice,
         "clock_buffers": [name for name, *_ in clock_buffers],
+        "clock_buffer_inputs": {name: net for name, net, *_ in clock_buffers},
+        "scan_links": scan_links,
+        "scan_relinks": scan_relinks,
         "new_nets": sorted(patch.new_nets),
     }
     with open(arguments.summary, "w") as stream:
         json.dump(summary, stream, indent=1)
     print(f"eco edits: {len(new_cells) - len(added_registers)} logic cells and {len(added_registers)} registers added, "
           f"{len(reconnected)} register inputs moved, {len(patch.reused)} database nets taken over, "
-          f"{len(removed)} cells swept, {len(patch.new_nets)} new nets")
+          f"{len(removed)} cells swept, {len(patch.new_nets)} new nets, {len(scan_relinks)} scan links broken")
 
 
 if __name__ == "__main__":

@@ -118,9 +118,12 @@ max = 162
 figure = "cells_moved"
 max = 0
 
+# One start cell changes its threshold in place: rf_wreq_ready's input hold buffer, from RVT to LVT, on the only
+# endpoint of release 1.1 below 40 ps of setup at SS, so that the moved port reference and the new wires'
+# coupling do not spend release 1.1's setup (flow/eco_functional.tcl, RECOVERY).
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1
 
 # A rerouted net has a pin on an added or removed cell, or lost its wire beside one: at most about three nets
 # a cell for the 774 cells that the two bounds above allow.
