@@ -15,15 +15,15 @@ rockfish_pce,timed_endpoints,98785
 rockfish_pce,wire_length_um,844199
 rockfish_pce_eco,bench_restore_latency_cycles,6
 rockfish_pce_eco,bench_save_cycles,3133
-rockfish_pce_eco,cell_area_um2,11326.8
+rockfish_pce_eco,cell_area_um2,11339.1
 rockfish_pce_eco,core_area_um2,33283.8
 rockfish_pce_eco,die_area_um2,34297.6
 rockfish_pce_eco,excepted_endpoints,0
 rockfish_pce_eco,exceptions,1
-rockfish_pce_eco,hold_slack_ns,0.001115
+rockfish_pce_eco,hold_slack_ns,0.002205
 rockfish_pce_eco,period_ns,0.937
-rockfish_pce_eco,power_mw,190.933
-rockfish_pce_eco,setup_slack_ns,0.034669
+rockfish_pce_eco,power_mw,190.988
+rockfish_pce_eco,setup_slack_ns,0.042242
 rockfish_pce_eco,synth_cells,52646
-rockfish_pce_eco,timed_endpoints,99021
-rockfish_pce_eco,wire_length_um,849536
+rockfish_pce_eco,timed_endpoints,99375
+rockfish_pce_eco,wire_length_um,850519
