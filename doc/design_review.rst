@@ -195,8 +195,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - B2
      - The flow and sign-off take different reference registers for the port budgets, so any change to the routed database can break hold at sign-off unseen by the flow.
      - medium
-     - The ECO judges every margin on sign-off's figure: its stage keeps 20 ps of hold on the ECO's registers after sign-off read one path 14.5 ps below the flow, and reports the mean clock arrival and the reference register before and after.
-     - sign-off ``slack`` of the ECO layout, hold at or above 0 in every mode and corner
+     - The ECO judges every margin on sign-off's figure: its stage keeps 20 ps of hold on the ECO's registers after sign-off read one path 14.5 ps below the flow, and reports the mean clock arrival and the reference register before and after. Since the added registers move that reference, the stage also recovers release 1.1's setup and hold at sign-off: rf_wreq_ready's input hold buffer goes from RVT to LVT in place, and the eight input endpoints nearest the worst input hold get a delay cell each.
+     - sign-off ``slack`` of the ECO layout, hold at or above 0 in every mode and corner; the goals on release 1.1's setup at SS and hold at FF (``runs/functional_eco.rst``)
    * - B3
      - The 8-entry, 513-bit W skid FIFO of the AXI manager spreads over the west block and lanes 0 and 1, so W data crosses x = 80 um two to four times, which is the west cut's cause.
      - medium

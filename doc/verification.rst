@@ -185,7 +185,7 @@ The failing run on the release 1.1 RTL gave these errors, by count:
 
 The same combination was also built as sign-off would build a ``[[fault]]`` entry, in a trial configuration with that entry alone: its build step, ``python3 scripts/eco_tree.py --out build/eco/src --patch eco/2_model.patch --patch eco/3_bench.patch``, turns the fault's copy of ``build/eco/src`` back to the release RTL, and ``--only faults`` reported it caught by ``bench:run/test=ecc`` (79 s). The ECO's sign-off configuration holds it as the fault ``eco_bench_on_release_rtl``.
 
-The ECO's sign-off record run (commit 8fde42c, in a fresh clone beside the locked folder) ran the patched bench on the patched RTL, its synthesized netlist and the ECO's final netlist: bench 15 of 15, coverage 99.6% of lines and 98.5% of branches, gate runs 24 of 24 from all four starts, mutants 30 of 30 and 19 of 20 in control logic (mutant 97 survives). The patched bench's other eleven runs were not run in the team's simulator.
+The ECO's sign-off record run (commit 3eaf298, in the release clone beside the locked folder) ran the patched bench on the patched RTL, its synthesized netlist and the ECO's final netlist: bench 15 of 15, coverage 99.6% of lines and 98.5% of branches, gate runs 24 of 24 from all four starts, mutants 30 of 30 and 19 of 20 in control logic (mutant 97 survives). The patched bench's other eleven runs were not run in the team's simulator. The added registers are on the scan chains: ``make check-scan`` on the ECO's netlist shifted 1,302 cycles through all 16 chains, 18,199 flops, with no error.
 
 ECC counters
 ^^^^^^^^^^^^

@@ -326,3 +326,43 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,842 (50.6%)
      - ``functional_eco.rst``, ``signoff.rst``, ``handoff.rst``
+   * - release 1.2 ECO trial: scan-stitched registers on twins of their leaf buffers, SLVT twins
+     - working tree before 3eaf298
+     - final layout, sign-off ``--only parasitics,slack,frozen``
+     - +33.8
+     - 0
+     - +1.9
+     - 0 (incremental route)
+     - 0
+     - not recorded
+     - ``functional_eco.rst``
+   * - release 1.2 ECO trial: as above, rf_wreq_ready's input hold buffer in LVT
+     - working tree before 3eaf298
+     - final layout, sign-off ``--only parasitics,slack,frozen``
+     - +43.2
+     - 0
+     - +1.9
+     - 0 (incremental route)
+     - 0
+     - 11,341.0 um2 of cells
+     - ``functional_eco.rst``
+   * - release 1.2 ECO trial: LVT twins, no SLVT in the repair
+     - working tree before 3eaf298
+     - final layout, sign-off ``--only parasitics,slack,frozen``
+     - +43.5
+     - 0
+     - +1.1
+     - 0 (incremental route)
+     - 0
+     - 11,338.6 um2 of cells
+     - ``functional_eco.rst``
+   * - release 1.2 ECO, input hold recovery, in the release clone on the 1.1 database built from an empty build folder
+     - 3eaf298 (record 8274471)
+     - sign-off PASS; every project check passed but the west cut
+     - +42.2
+     - 0
+     - +2.2
+     - 0 (incremental route)
+     - 0
+     - 16,854 (50.6%)
+     - ``functional_eco.rst``, ``signoff.rst``, ``handoff.rst``
