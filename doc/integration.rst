@@ -3,15 +3,17 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The block handed off is release 1.2, a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec). Its ERROR events of causes 5 and 6 name the wave whose staging line failed (interface note, Events). The ECO added 400 logic cells and registers, 14 clock buffers on leaf nets of the tree and 10 repair and delay cells, removed 45 cells and routed 651 nets again. It moved no start cell and changed no port, pin, pin order, outline, supply pin, trunk or tap, which sign-off's ``frozen`` check holds against the 1.1 database (run record ``runs/functional_eco.rst``).
+The block handed off is release 1.2, a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec). Its ERROR events of causes 5 and 6 name the wave whose staging line failed (interface note, Events). The ECO added 400 logic cells and registers, 14 clock buffers (twins of leaf buffers of the tree, on the nets that feed those), 8 delay cells on input ports and 39 repair and delay cells, removed 45 cells, swapped one input buffer from RVT to LVT in place, and routed 947 nets again. It moved no start cell and changed no port, pin, pin order, outline, supply pin, trunk or tap, which sign-off's ``frozen`` check holds against the 1.1 database (run record ``runs/functional_eco.rst``).
 
 For the top level, release 1.2 changes:
 
 - nothing in the LEF's pins, outline or blockages, nor in the supply straps;
 - the netlist, the GDS, the parasitics and the timing views, which must be taken again;
-- the resolved port budgets by the move of the reference register (Port budgets), about 1 ps, because the added registers moved the mean clock arrival from which the budgets count.
+- the scan chains: the 118 added registers are scan flops on the chains, so chain lengths, orders and the polarity at ``scan_out`` changed (Scan), and the scan chain definition must be taken again;
+- the resolved port budgets by the move of the reference register (Port budgets), below 1 ps, because the ECO moved the mean clock arrival from which the budgets count;
+- rf_wreq_ready's input buffer, now LVT, and a delay cell behind eight inputs (``axi_rlast``, ``sp_rdata_data`` bits 89, 205 and 226, ``rf_rdata_data`` bits 213, 215, 218 and 219), which the timing views include.
 
-The figures below come from release 1.2, built by ``make signoff`` in a fresh clone with the locked limits beside it and an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record), unless they name release 1.1. Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from release 1.2, built in a fresh clone with the locked limits beside it (release 1.1 by ``make signoff`` from an empty build folder, the ECO on it by ``make signoff-eco``), signed off there and handed over by ``make views`` (see the hand-off run record), unless they name release 1.1. Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -77,7 +79,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics of release 1.1. The ECO left their clock wires and cells as they were, and the mean over all registers is sign-off's of release 1.2, which the ECO's added registers moved by up to 0.9 ps.
+The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics of release 1.1. The ECO kept their clock cells and wires but moves their arrivals by tenths of a ps, since its twin buffers load the nets above some leaves and its new wires cross the trunk. The mean over all registers is sign-off's of release 1.2, 0.3 ps later at SS than release 1.1's.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -89,25 +91,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 319.7
+     - 319.1
      - 276.5
      - 311.3
      - 338.9
      - 62.4
    * - TT
-     - 258.7
+     - 258.2
      - 222.9
      - 252.5
      - 277.7
      - 54.8
    * - FF
-     - 225.7
+     - 225.3
      - 192.9
      - 220.9
      - 245.7
      - 52.9
 
-The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 62 ps at SS, within 42.6 ps of the mean at sign-off of release 1.2.
+The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 62 ps at SS, within 42.8 ps of the mean at sign-off of release 1.2.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -138,33 +140,33 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.2 (the ECO layout of commit 8fde42c on the database of release 1.1, views built at commit f39f341); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.2 (the ECO layout of commit 3eaf298 on the database of release 1.1, views built at commit 8274471); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 717.9, 296.4, 32.1, -296.4
-   func, SS, "axi_*", 857.9, 296.4, 172.1, -296.4
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 812.9, 296.4, 127.1, -296.4
-   func, TT, "rf_*, sp_*", 651.8, 240.4, 98.2, -240.4
-   func, TT, "axi_*", 791.8, 240.4, 238.2, -240.4
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 746.8, 240.4, 193.2, -240.4
-   func, FF, "rf_*, sp_*", 616.2, 210.2, 133.8, -210.2
-   func, FF, "axi_*", 756.2, 210.2, 273.8, -210.2
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 711.2, 210.2, 228.8, -210.2
-   shift, SS, "every port", 2342.9, 296.4, 1657.1, -296.4
-   shift, TT, "every port", 2276.8, 240.4, 1723.2, -240.4
-   shift, FF, "every port", 2241.2, 210.2, 1758.8, -210.2
+   func, SS, "rf_*, sp_*", 717.7, 295.4, 32.3, -295.4
+   func, SS, "axi_*", 857.7, 295.4, 172.3, -295.4
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 812.7, 295.4, 127.3, -295.4
+   func, TT, "rf_*, sp_*", 651.3, 239.9, 98.7, -239.9
+   func, TT, "axi_*", 791.3, 239.9, 238.7, -239.9
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 746.3, 239.9, 193.7, -239.9
+   func, FF, "rf_*, sp_*", 615.7, 209.7, 134.3, -209.7
+   func, FF, "axi_*", 755.7, 209.7, 274.3, -209.7
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 710.7, 209.7, 229.3, -209.7
+   shift, SS, "every port", 2342.7, 295.4, 1657.3, -295.4
+   shift, TT, "every port", 2276.3, 239.9, 1723.7, -239.9
+   shift, FF, "every port", 2240.7, 209.7, 1759.3, -209.7
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 319.6, ``g_lane[7].u_lane.rf_wreq_first[13]$_DFF_P_/CLK``, 296.4, 342.9
-   func, TT, 258.6, ``u_seq.command_mask[25]$_DFFE_PP_/CLK``, 240.4, 276.9
-   func, FF, 225.7, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 210.2, 241.2
-   shift, SS, 319.6, ``g_lane[7].u_lane.rf_wreq_first[13]$_DFF_P_/CLK``, 296.4, 342.9
-   shift, TT, 258.6, ``u_seq.command_mask[25]$_DFFE_PP_/CLK``, 240.4, 276.9
-   shift, FF, 225.7, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 210.2, 241.2
+   func, SS, 319.1, ``u_reg.rf_map_owner[30]$_DFFE_PP_/CLK``, 295.4, 342.7
+   func, TT, 258.1, ``u_cmd.event_entry[3][30]$_DFFE_PP_/CLK``, 239.9, 276.3
+   func, FF, 225.2, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 209.7, 240.7
+   shift, SS, 319.1, ``u_reg.rf_map_owner[30]$_DFFE_PP_/CLK``, 295.4, 342.7
+   shift, TT, 258.1, ``u_cmd.event_entry[3][30]$_DFFE_PP_/CLK``, 239.9, 276.3
+   shift, FF, 225.2, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 209.7, 240.7
 
 .. port budgets: end
 
@@ -227,11 +229,11 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 23.6 mW
+     - 23.7 mW
    * - macros, their Liberty power and the specification's figures
      - 167.3 mW, estimate
    * - total
-     - 190.9 mW, estimate
+     - 191.0 mW, estimate
    * - worst static drop, VDD
      - 14.0 mV, 2.00%, estimate
    * - worst static drop, VSS
@@ -277,11 +279,11 @@ The AXI4 valids follow ``rst_n`` itself, as the interface note states. The partn
 Scan
 ----
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 18,081 scan flops in all. The 118 registers that release 1.2 added are plain flops on no chain, so scan does not reach them. Chain 0 holds 1,131 flops and the others 1,130. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 18,199 scan flops in all. The 118 registers that release 1.2 added are on the chains, each just ahead of the register beside it, so chains 2 to 7 and 9 grew: the chains hold 1,130 to 1,174 flops. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
 
-The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chain 0 delivers its bits at ``scan_out`` inverted, and every other chain delivers them true.
+The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chains 0, 4, 6, 7 and 9 deliver their bits at ``scan_out`` inverted, and every other chain delivers them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 1.1 ps at FF at sign-off.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 2.4 ps at FF at sign-off.
 
 Software
 --------

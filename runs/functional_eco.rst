@@ -31,7 +31,7 @@ The stage
 2. ``scripts/eco_cones.py`` compares the release and patched netlists on 4,096 random patterns of every cone leaf (register outputs by name, macro outputs, ports). 123 register inputs differ: the 118 new registers and the five bits of ``error_slot``. Their cones in the patched netlist hold 438 logic cells.
 3. ``scripts/eco_edits.py`` builds each changed function from the database's own nets wherever one carries it (112 nets taken over, 4,096 patterns each, none nearly constant), and copies the patched netlist's cells for the rest: 282 logic cells. It moves the five ``error_slot`` inputs to the new logic, sweeps the 45 cells left without loads, and writes the router's edit commands.
 4. The stage applies them to the release database with every start cell locked. Each added register stands beside the nearest register of the same clock source below a main tap. It is an SDFH flop, the scan twin of synthesis's flop, and joins that register's scan chain just ahead of it: it takes the register's scan input and scan enable, and its output becomes the register's scan input (16 links broken, up to 24 added registers in a row). The added registers beside one leaf net hang on a twin of that net's leaf buffer: the same size, in LVT, on the same input net (14 buffers). No leaf net of the release gains a pin. The release fill is put back under its own names except where a new cell landed.
-5. Two edits recover release 1.1's margins at sign-off (see below): ``input1635``, rf_wreq_ready's input hold buffer, goes from RVT to LVT in place, and the eight input endpoints whose hold at FF lies within 2 ps of the worst input hold in the flow's timer each get one delay cell ahead of the register.
+5. Two edits recover release 1.1's margins at sign-off (see below): ``input1635``, rf_wreq_ready's input hold buffer, goes from RVT to LVT in place, and the eight input endpoints whose hold at FF lies within 2 ps of the worst input hold in the flow's timer each get one delay cell ahead of the register (from ``axi_rlast``, ``sp_rdata_data`` bits 89, 205 and 226 and ``rf_rdata_data`` bits 213, 215, 218 and 219).
 6. The touched nets are routed again and extracted, and slew, setup and hold are repaired on new cells only: every start cell and every net without a new cell on it is kept from the repair, and the repair takes no SLVT cell. Hold keeps 5 ps on every endpoint and 20 ps on the ECO's own registers and on the scan inputs it links, and setup at the ECO's registers keeps the release's own worst setup in this timer (23.6 ps). Each pass after the first routes again only the nets of cells that it added, moved or resized.
 7. The stage stops on a DRC violation, an open or undriven net, an unplaced cell, a new timing miss, more slew and load misses than the release had, or more than 40 input endpoints to recover. It also reports the mean clock arrival over all registers and the register nearest it, before and after, because sign-off counts the port budgets from that register.
 

@@ -4,43 +4,43 @@ Hand-off views
 Release 1.2
 -----------
 
-``make views -j 4`` built the hand-off views of the ECO's database in the clone where ``make signoff-eco SIGNOFF_FLAGS=--record`` had built and signed off the ECO of commit 8fde42c, at commit f39f341 and beside the ECO's release run, with no flow stage run again. The views rest on the ECO's sign-off run (``build/signoff/eco``). The LEF is the same file as release 1.1's, checksum for checksum, since the ECO changed no pin, outline or obstruction.
+``make views`` built the hand-off views of the ECO's database in the clone where ``make signoff-eco SIGNOFF_FLAGS=--record`` had built and signed off the ECO of commit 3eaf298, at commit 8274471 and beside the ECO's release run, with no flow stage run again (33 minutes). The views rest on the ECO's sign-off run (``build/signoff/eco``). The LEF is the same file as release 1.1's, checksum for checksum, since the ECO changed no pin, outline or obstruction. They replace the views of the first ECO layout (commit 8fde42c, built at f39f341), whose added registers were on no scan chain.
 
 .. code-block:: text
 
-   6c4b81eb1ec175fdc9b7a6055352041effdfb9a14c1f8b066c5ac4aa95eb2316  rockfish_pce.gds
+   9a70c69e0936ff685e18b6e72bf20b14271162983bab12a79533a6f9797fc7f4  rockfish_pce.gds
    da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
-   8ee849aa1302ec9506a30b625e5126ee3fc1621c9717836a2fe4debb6bb67589  rockfish_pce.v
-   060f319a1ca2e3c4e9e135787dad5bbae4f9a78e74f3a6d1e1feb831559b1a9b  rockfish_pce_SS.spef
-   060f319a1ca2e3c4e9e135787dad5bbae4f9a78e74f3a6d1e1feb831559b1a9b  rockfish_pce_TT.spef
-   060f319a1ca2e3c4e9e135787dad5bbae4f9a78e74f3a6d1e1feb831559b1a9b  rockfish_pce_FF.spef
-   c1cb03654238a8b9a3bc218d30cdfb7292ee902f05075bdc89255eb969d78790  rockfish_pce.scan
-   b8f8339b5214993a10214e8ab7f0c22415a0be8ece41517f71c7b8a62433b278  rockfish_pce_func_SS.lib
-   3e0a7231066f374814beff1a252fd928a70e3377e1010bbead105069289a7f34  rockfish_pce_func_SS.sdc
-   f1b1cba26c650904c5ed236b1a98b77446d2062c7e72bef8269ead9eafd4435b  rockfish_pce_func_TT.lib
-   55a11c8dc6fe07f7ec8f285d9278daaf8e7f6825f47db865ea2ea44ed7faf173  rockfish_pce_func_TT.sdc
-   519fb67ee147916954c7361314c6c2e07cf920301a27889cb233c964ebf9acdf  rockfish_pce_func_FF.lib
-   74b8af86a3ef30440e9d10cff41cd492ae18b7c49a8d4ba7688ef30d6c7d5347  rockfish_pce_func_FF.sdc
-   97c0be64cfb31e95f06b26695cbb63d08dead8e58f46f331ec28031fd5959a66  rockfish_pce_shift_SS.lib
-   bc9fa1a6aa5f2bfd3f546e33087d63da122d7b3c6034f52a8b40ec222cb3f11c  rockfish_pce_shift_SS.sdc
-   8001e92a0d3abac647f713713e8c52fd1e6486c423706a03e54e1e09637dcef4  rockfish_pce_shift_TT.lib
-   c09dcbc371cc2ee2c729001bd67800931da6fe68572fe558c360e3d739616ce2  rockfish_pce_shift_TT.sdc
-   c9f18a7c5b25d53d756a6d87b593b0395e244360ad25b2322456814ea616fee6  rockfish_pce_shift_FF.lib
-   2f3a10e6e0dc2245c3bed0c499e8b1be123800f82960ebc3a4fe512a04c65a9d  rockfish_pce_shift_FF.sdc
+   71c28b0d70ffef092387040f5e1dc4152ba06b706978627a34d3b28d926b5754  rockfish_pce.v
+   45a3de25c0d5d31928c4699fd84dd525de985d06d4dfe0c11be6c54b9d0f3982  rockfish_pce_SS.spef
+   45a3de25c0d5d31928c4699fd84dd525de985d06d4dfe0c11be6c54b9d0f3982  rockfish_pce_TT.spef
+   45a3de25c0d5d31928c4699fd84dd525de985d06d4dfe0c11be6c54b9d0f3982  rockfish_pce_FF.spef
+   60d9480125029676c8415d13ef2c844db8651ae70992362226d5152bd4d8d5a3  rockfish_pce.scan
+   56a2a5f2e76057bf32a60a2f969f47ade73151b549c3d1f93239343e7b963c0e  rockfish_pce_func_SS.lib
+   d4a6ef619928344a92bdfc0748f25ddb87fe862c9cc2164da08b4ddf89a99113  rockfish_pce_func_SS.sdc
+   362cd4590fc52ca4acd267480e895093b25476b1a9cff31164a337e1cf587d41  rockfish_pce_func_TT.lib
+   dd1a927cec3c639ecc8524aef11af8d14d01a4ac9d87580c07e807e74eaf20e5  rockfish_pce_func_TT.sdc
+   e55059554cc5f43cbbb316b8eb1bae4df4a14291973f7f9a09a57bd67d4e4f86  rockfish_pce_func_FF.lib
+   5eb720cc9c9eda249da7188a24716eef41e81ffc77961fb8bd1ca475e6d6eddc  rockfish_pce_func_FF.sdc
+   482aa9b6f406a5b25a920512c617eefb9bb3aaa0a1ef59eb1e0ca8a6aa128642  rockfish_pce_shift_SS.lib
+   3e06d0e17fe5a28a2ae9de0c97906e03dc623d4cce3fd4904f2f7d7cc82c3e67  rockfish_pce_shift_SS.sdc
+   5dee9ca01f77d7e4f3e063fa14fc06e8841179b094ce1df56d6711661e35827c  rockfish_pce_shift_TT.lib
+   69d21ba5d55e218426f8b6f314a61ac0fcb036fc81bafbeb9cb81147bd4baac5  rockfish_pce_shift_TT.sdc
+   5d58807ae9f7305b221d0ced17b434fa9b37e2e48ddff99e8bc7b2c22b778fd0  rockfish_pce_shift_FF.lib
+   de8b2db8266128202cc913fb758fd36ba77a2092fb32e2dd9bb18e418041a439  rockfish_pce_shift_FF.sdc
 
 ``reports/signoff.txt`` against sign-off:
 
 .. code-block:: text
 
    mode   corner check   sign-off (ps)  views (ps)  difference
-   func   SS     setup           34.67       34.63       -0.04
-   func   SS     hold            21.08       20.92       -0.16
-   func   FF     setup          202.14      202.63       +0.49
-   func   FF     hold             1.12        1.54       +0.42
-   shift  SS     setup         6197.38     6197.34       -0.04
-   shift  FF     hold             1.12        1.55       +0.43
+   func   SS     setup           42.24       42.14       -0.10
+   func   SS     hold            20.63       20.42       -0.21
+   func   FF     setup          202.25      202.73       +0.48
+   func   FF     hold             2.21        2.63       +0.42
+   shift  SS     setup         6199.33     6199.22       -0.11
+   shift  FF     hold             2.36        2.78       +0.42
 
-Drop and power are sign-off's: 14.0 mV (2.00%) on VDD and 15.1 mV (2.15%) on VSS at 190.9 mW. The LEF check and the fresh-session SDC comparison passed. ``make check-budgets`` first failed against the notes of release 1.1, because the reference register moved (at FF from ``g_lane[0].u_lane.e4_data[14]`` at 209.2 ps early to ``g_lane[6].u_lane.sp_wreq_data[54]`` at 210.2 ps). The table of the integration notes was then written from these views with ``make budget-table``, and ``make check-budgets`` passed, its self-test with one delay moved 1 ps failing as it must. The budgets moved by 0.2 to 1.5 ps.
+Drop and power are sign-off's: 14.0 mV (2.00%) on VDD and 15.1 mV (2.15%) on VSS at 191.0 mW. The LEF check and the fresh-session SDC comparison passed. ``make check-budgets`` first failed against the notes of the first ECO layout (54 figures), because the reference register moved (at SS from ``u_seq.wce_base[26]`` to ``u_reg.rf_map_owner[30]``, at TT to ``u_cmd.event_entry[3][30]``). The table of the integration notes was then written from these views with ``scripts/port_budgets.py table``, as ``make budget-table`` does, and ``make check-budgets`` passed on them, its self-test with one delay moved 1 ps failing as it must. The budgets moved by at most 1.0 ps.
 
 Release 1.1
 -----------

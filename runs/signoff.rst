@@ -465,8 +465,8 @@ The record was committed in the same clone (commit b4a40b0), the notes and the o
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Release 1.2, the functional ECO
--------------------------------
+Release 1.2, the functional ECO: first layout (8fde42c)
+-------------------------------------------------------
 
 In one fresh clone beside the locked folder, with an empty build folder, ``make signoff-release SIGNOFF_FLAGS=--record`` on commit b7a3e63 rebuilt release 1.1 and passed (29 checks, record unchanged). The clone was then brought to commit 8fde42c, which changes nothing that the release's flow reads, and ``make signoff-eco SIGNOFF_FLAGS=--record`` built the ECO on that database and signed it off with ``signoff/rockfish_pce_eco.toml`` in 66 minutes on 8 threads:
 
@@ -495,3 +495,36 @@ In the same clone, ``signoff run signoff/rockfish_pce_eco.toml --release`` then 
    PASS  faults       2 of 2 items passed, 65 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF FAIL rockfish_pce_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels
+
+Release 1.2, the functional ECO: second layout (3eaf298)
+--------------------------------------------------------
+
+Commit 3eaf298 stitches the added registers into the scan chains, clocks them from twins of their neighbours' leaf buffers, and recovers release 1.1's setup and hold at sign-off (``functional_eco.rst``). The same clone, whose release 1.1 database was built from an empty build folder at b7a3e63, was brought to 3eaf298, which changes nothing that the release's flow reads, and ``make signoff-eco SIGNOFF_FLAGS=--record`` rebuilt the ECO (its DEF equal to the one built from 3eaf298 in the working tree) and signed it off in 44 minutes on 8 threads:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 200 s
+   PASS  slack        36 of 36 items passed, 247 s
+   PASS  equiv        6 of 6 items passed, 286 s
+   PASS  bench        15 of 15 items passed, 570 s
+   PASS  mutants      2 of 2 items passed, 1168 s
+   PASS  clocks       10 of 10 items passed, 2420 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 62 s
+   SIGNOFF PASS rockfish_pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup is +42.2 ps at SS (``sp_wreq_ready`` into lane 0's restore macro) against the goal of +34.9, hold +2.2 ps at FF (``sp_rdata_data[255]`` into lane 3) against +1.0, and shift hold +2.4 ps at FF. The ECO added 461 cells, removed 45, resized one in threshold (``input1635``) and moved none, and routed 947 nets again. The mean clock arrival is 319.1 ps at SS, the port registers lie within 42.8 ps of it, clock skew and slew at TT read 66.6 and 36.3 ps, and the drop 2.151% at 191.0 mW.
+
+The project's checks on the ECO's layout passed but the west cut, with the figures of release 1.1 (M2 85.3%, M4 89.2%, M6 91.0%): Vt mix 6.630% SLVT against 6.675%, pins, routing report, frozen exceptions, drop 2.14% on VDD and 2.12% on VSS, 2,658 hold cells in five classes, scan shift through all 16 chains with the 18,199 flops, and the reset check, 0 of 42 outputs unknown on the patched RTL and on the ECO's netlist. The figures went into ``runs/signoff.csv`` in commit 8274471.
+
+In the same clone, on the clean checkout of commit 8274471, ``signoff run signoff/rockfish_pce_eco.toml --release`` passed with 8 threads in 61 minutes, beside ``make views``. Nothing was open, the lock passed and the record matched on every figure:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 64 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
