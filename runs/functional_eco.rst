@@ -62,7 +62,7 @@ What failed on the way
 - Copying the whole changed cones (113 cells on the trial) put cells between leaves up to 240 um apart: -1,386 ps of setup and 103 slew misses. Taking over the database's nets shrank the copy to 45 cells, with no miss.
 - With every added register on the leaf net of its nearest neighbour, 80 registers went onto one net. With at most four to a net and the registers left at their cones' centres, 23 pins broke the slew limit on clock wires up to 54 um long.
 - Sign-off of the first complete layout read -3.4 ps of hold at FF between ``u_stg.e3_slot`` and ``u_stg.e4_slot``, where the flow read +11.1 ps: one register hung below the gate's tree at the main tap and the other on its region copy, 49 ps later, and this flow's fast corner gave the new cells about 14 ps more delay than sign-off. The hold margin on the ECO's registers went from 5 to 20 ps.
-- Sign-off setup at SS fell 0.2 to 0.65 ps below release 1.1's on the release's own worst path (``rf_wreq_ready`` into lane 0's restore macro), the block's only endpoint below +40 ps in release 1.1. The port budgets count from the register nearest the mean clock arrival over all registers, one corner at a time, and the ECO moves that mean. On the layout of commit 8fde42c (one BUFx4 per leaf net) sign-off's own latencies, read from its parasitics, showed two causes at SS: the 118 added registers arrived 45.9 ps after the mean (+0.30 ps on the mean), and every register of the release arrived about 0.53 ps later, because new wires crossing the trunk's root net added 0.22 fF to it. The port-path endpoints moved with the trunk, but the reference register moved further. Crossings of the trunk cannot be avoided: 92 rerouted nets pass within 0.3 um of the root or tap nets on a neighbouring layer.
+- Sign-off setup at SS fell 0.2 to 0.65 ps below release 1.1's on the release's own worst path (``rf_wreq_ready`` into lane 0's restore macro), the block's only endpoint below +40 ps in release 1.1. The port budgets count from the register nearest the mean clock arrival over all registers, one corner at a time, and the ECO moves that mean. On the layout of commit 8fde42c (one BUFx4 per leaf net), every register's latency, read by the open timer on sign-off's parasitics with the SDC's own mean-arrival helper, showed two causes at SS: the 118 added registers arrived 45.9 ps after the mean (+0.30 ps on the mean), and every register of the release arrived about 0.53 ps later, because new wires crossing the trunk's root net added 0.22 fF to it. The port-path endpoints moved with the trunk, but the reference register moved further. Such crossings cannot all be avoided: 92 rerouted nets run within 0.3 um of the root net or of two tap-level nets, on the same or a neighbouring layer.
 - The setup and hold figures of release 1.1 are both input paths against that one reference register, setup at SS and hold at FF, so moving the added registers' clock earlier or later trades one against the other. On trial layouts, twins of the leaf buffers brought the added registers to their neighbours (2.9 ps before the mean at SS), but the twins' inputs slowed the nets above them for about 0.19 ps of the mean, and new wires next to two nets of the worst path cost it 0.7 ps: setup +33.8 ps, hold +1.9 ps. Releasing the path instead: its input hold buffer, the only cell of the path not yet SLVT, swapped in place to LVT gave setup +43.2 ps.
 - The twins first copied the leaf buffers' SLVT, and the repair took SLVT buffers: the SLVT share rose to 6.698% against release 1.1's 6.675% and ``check_vt_mix.py`` failed. The twins are now LVT and the repair takes no SLVT (6.630%).
 - With those changes sign-off read hold +1.10 ps at FF, 0.08 ps above release 1.1, on ``sp_rdata_data`` inputs into lane 3. The eight input endpoints within 2 ps of the worst input hold in the flow's timer (sign-off reads four of release 1.1's inputs below +2 ps and 18 below +3 ps) now get a delay cell each: hold +2.2 ps at FF, setup +42.2 ps at SS.
