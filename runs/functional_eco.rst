@@ -74,7 +74,7 @@ What failed on the way
 Sign-off against release 1.1
 ----------------------------
 
-Release 1.1 was rebuilt from an empty build folder and signed off at commit b7a3e63 in a fresh clone beside the locked folder (``signoff.rst``). The ECO of commit 3eaf298 was built on that database in the same clone and signed off there by ``make signoff-eco SIGNOFF_FLAGS=--record`` (record 8274471). Its DEF equals the one built in the working tree from the same commit.
+Release 1.1 was rebuilt from an empty build folder and signed off at commit b7a3e63 in a fresh clone beside the locked folder (``signoff.rst``). The ECO of commit 3eaf298 was built on that database in the same clone and signed off there by ``make signoff-eco SIGNOFF_FLAGS=--record`` (record 8274471). Its DEF equals the one built in the working tree from the same commit, and the one that a second, wholly fresh clone of commit 9e6d6f8 built by ``make signoff`` from an empty build folder (SIGNOFF PASS on both configurations there too).
 
 .. list-table::
    :header-rows: 1

@@ -528,3 +528,6 @@ In the same clone, on the clean checkout of commit 8274471, ``signoff run signof
    PASS  faults       2 of 2 items passed, 64 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rockfish_pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+A second, wholly fresh clone of commit 9e6d6f8 beside the locked folder, with an empty build folder, then ran ``make signoff SIGNOFF_FLAGS=--record`` from the start in 114 minutes on 8 threads. Release 1.1 was rebuilt and gave SIGNOFF PASS (29 checks), and the ECO built on it gave SIGNOFF PASS (30 checks). Every project check passed on both layouts but the west cut. The ECO's DEF equals the one above, and the run left ``runs/signoff.csv`` and the layout pictures as committed, byte for byte.
+

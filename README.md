@@ -8,7 +8,7 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-Release 1.2 is a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec): its ERROR events of causes 5 and 6 name the wave whose staging line failed. The RTL, model and bench changes are patches in `eco/`, and the ECO is a stage on the 1.1 database (`runs/functional_eco.rst`). In one fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit b7a3e63 rebuilt release 1.1 and gave it **SIGNOFF PASS** (29 checks passed, `lock` among them) with the recorded figures unchanged. In the same clone, brought to commit 3eaf298 (no input of the release's flow changed), `make signoff-eco SIGNOFF_FLAGS=--record` gave the ECO **SIGNOFF PASS**: 30 checks passed, `lock`, `goals` and `faults` among them, and every project check on its layout passed but the listed west cut. The ECO's figures are recorded in `runs/signoff.csv` (commit 8274471). In the same clone, `signoff run signoff/rockfish_pce_eco.toml --release` passed on the clean checkout of commit 8274471 (31 checks, the record compared on 16 figures), and `make views` and `make check-budgets` passed on the ECO's views. Release 1.2 is signed off (SIGNOFF PASS); the project's west-cut check stays missed, as at 1.0.1 and 1.1, and is listed below. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+Release 1.2 is a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec): its ERROR events of causes 5 and 6 name the wave whose staging line failed. The RTL, model and bench changes are patches in `eco/`, and the ECO is a stage on the 1.1 database (`runs/functional_eco.rst`). In one fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit b7a3e63 rebuilt release 1.1 and gave it **SIGNOFF PASS** (29 checks passed, `lock` among them) with the recorded figures unchanged. In the same clone, brought to commit 3eaf298 (no input of the release's flow changed), `make signoff-eco SIGNOFF_FLAGS=--record` gave the ECO **SIGNOFF PASS**: 30 checks passed, `lock`, `goals` and `faults` among them, and every project check on its layout passed but the listed west cut. The ECO's figures are recorded in `runs/signoff.csv` (commit 8274471). In the same clone, `signoff run signoff/rockfish_pce_eco.toml --release` passed on the clean checkout of commit 8274471 (31 checks, the record compared on 16 figures), and `make views` and `make check-budgets` passed on the ECO's views. A second, wholly fresh clone of commit 9e6d6f8 with an empty build folder then ran `make signoff SIGNOFF_FLAGS=--record` from the start: release 1.1 and the ECO both gave SIGNOFF PASS, every project check passed but the west cut, and the record and pictures came out byte for byte as committed (`runs/signoff.rst`). Release 1.2 is signed off (SIGNOFF PASS); the project's west-cut check stays missed, as at 1.0.1 and 1.1, and is listed below. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result, release 1.2 | from | state |
 |---|---|---|---|---|
@@ -66,7 +66,7 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 | 1.0 | 7696956 (the layout of 692809c and its sign-off record) | fresh clone, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, and `make views` | SIGNOFF PASS with every project check passing, but `lock` not applicable, since no locked folder stood beside the clone (review finding A1); the release run passed (29 checks, the record compared on 16 figures); every view built (`runs/handoff.rst`) |
 | 1.0.1 | d61b010 (the layout of 645098a, its record 8c1d0a1) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/rockfish_pce.toml --release`, `make views` and `make check-budgets` | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics (`runs/handoff.rst`) |
 | 1.1 | e059529 (the layout of 1ea11ec, its record b4a40b0) | as for 1.0.1 | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures, the open rows being the project's own); every view built on sign-off's parasitics (`runs/handoff.rst`) |
-| 1.2 | 8274471 (the ECO layout of 3eaf298 on the 1.1 database, its record and views at 8274471) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1 at b7a3e63), then in the same clone `make signoff-eco SIGNOFF_FLAGS=--record` at 3eaf298, `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 SIGNOFF PASS; the ECO SIGNOFF PASS (30 passed, `lock`, `goals` and `faults` among them) with every project check on its layout passing but the west cut; the release run passed (31 checks, the record compared on 16 figures); every view built on the ECO's sign-off parasitics and `make check-budgets` passed once the budget table was rewritten from them (`runs/handoff.rst`). The first ECO layout (8fde42c, record f39f341) was open on its setup goal and left the added registers off the scan chains |
+| 1.2 | 8274471 (the ECO layout of 3eaf298 on the 1.1 database, its record and views at 8274471) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1 at b7a3e63), then in the same clone `make signoff-eco SIGNOFF_FLAGS=--record` at 3eaf298, `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 SIGNOFF PASS; the ECO SIGNOFF PASS (30 passed, `lock`, `goals` and `faults` among them) with every project check on its layout passing but the west cut; the release run passed (31 checks, the record compared on 16 figures); every view built on the ECO's sign-off parasitics and `make check-budgets` passed once the budget table was rewritten from them (`runs/handoff.rst`). A second fresh clone of 9e6d6f8 with an empty build folder repeated `make signoff SIGNOFF_FLAGS=--record` whole: both SIGNOFF PASS, record unchanged. The first ECO layout (8fde42c, record f39f341) was open on its setup goal and left the added registers off the scan chains |
 
 | figure, sign-off | 1.0.1 | 1.1 | 1.2 |
 |---|---|---|---|
