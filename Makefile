@@ -4,9 +4,6 @@ include tools/tools.mk
 BUILD ?= build/flow
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-ECO = build/eco
-ECO_SRC = build/eco/src
-ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR = flow
@@ -303,20 +300,13 @@ signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # SIGN-OFF
-# Release 1.1's database is rebuilt and signed off first, then the ECO on it. The command and every own check
-# run to the end, and the target fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The command and every own check run to the end, and the target fails if any of them did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/full
-ECO_SIGNOFF_OUT = build/signoff/eco
 SIGNOFF_FLAGS ?=
 
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
 # The LEF view is built first, because a fault of the sign-off configuration damages a copy of it.
-signoff-release: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg build/views/$(DESIGN).lef
+signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg build/views/$(DESIGN).lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
@@ -324,27 +314,13 @@ signoff-release: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_cl
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status
 
-# The ECO's own checks read its database in place of the release's.
-signoff-eco: $(ECO)/6_final.gds runs/$(DESIGN)_eco_route.png
-	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory check-eco || status=1; \
-	exit $$status
+.PHONY: signoff
 
-.PHONY: signoff signoff-release signoff-eco
-
-# The ECO's patched copy: its bench and mutants.
-signoff-rtl-eco: $(ECO_SRC)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco_rtl -j $(THREADS)
-
-.PHONY: signoff-rtl-eco
-
-ci: signoff-rtl signoff-rtl-eco check-reset place equiv early check check-reset-netlist check-scan
+ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
-# Release 1.2 hands off the ECO's database, so the views come from it and from its own sign-off run.
-VIEW_BUILD = $(ECO)
-VIEW_SIGNOFF = $(ECO_SIGNOFF_OUT)
+VIEW_BUILD = $(BUILD)
+VIEW_SIGNOFF = $(SIGNOFF_OUT)
 
 # Built from the final database and from the parasitics of the sign-off run in $(VIEW_SIGNOFF), into one folder,
 # a session for each mode and corner, so that every view and report rests on sign-off's own extraction. The SDC of
@@ -491,166 +467,14 @@ clean:
 
 FORCE:
 
-# FUNCTIONAL ECO
-# The ECO's RTL, model and bench changes are patches in eco/, applied in name order to a copy of the design under
-# $(ECO_SRC). The release's own sources stay as they are, so that its database is rebuilt unchanged.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(shell find rtl model tb tests -type f ! -name '*.pyc' | sort) design.json
-
-$(ECO_SRC).stamp: FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_tree.py,)
-
-$(ECO_SRC)/design.json: $(ECO_SRC).stamp
-	python3 scripts/eco_tree.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
-
-eco-src: $(ECO_SRC)/design.json
-
-.PHONY: eco-src
-
-# The ECO's bench must fail on the release RTL. That combination is built from every patch in eco/ but the RTL's,
-# in a folder of its own, and the bench and a copy of the ECO's sign-off configuration are pointed at it, because
-# the patched bench reads its vectors from $(ECO_SRC). Every error of the run must be a cause 5 or 6 event that
-# names another wave than its failing line.
-ECO_RELEASE_SRC = build/eco/src_release_rtl
-ECO_RELEASE_CONFIG = build/eco/release_rtl.toml
-ECO_RELEASE_OUT = build/signoff/eco_bench_release_rtl
-
-eco-bench-release-rtl:
-	python3 scripts/eco_tree.py --out $(ECO_RELEASE_SRC) $(addprefix --patch ,$(filter-out eco/1_rtl.patch,$(ECO_PATCHES)))
-	sed -i 's|"$(ECO_SRC)/tests/cases/vectors/"|"$(ECO_RELEASE_SRC)/tests/cases/vectors/"|' $(ECO_RELEASE_SRC)/tb/rockfish_pce_tb.sv
-	grep -q '"$(ECO_RELEASE_SRC)/tests/cases/vectors/"' $(ECO_RELEASE_SRC)/tb/rockfish_pce_tb.sv
-	sed 's|"$(ECO_SRC)/|"$(ECO_RELEASE_SRC)/|' signoff/rockfish_pce_eco.toml > $(ECO_RELEASE_CONFIG)
-	status=0; signoff run $(ECO_RELEASE_CONFIG) --only design,bench --out $(ECO_RELEASE_OUT) -j $(THREADS) \
-		> $(ECO_RELEASE_OUT).log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL) |^ +fail ' $(ECO_RELEASE_OUT).log; \
-	test $$status -eq 1 || { echo "eco bench on the release RTL: FAIL, sign-off exited with $$status"; exit 1; }
-	grep -q '^PASS  design' $(ECO_RELEASE_OUT).log
-	grep -q '^FAIL  bench' $(ECO_RELEASE_OUT).log
-	if grep -E '^ +fail ' $(ECO_RELEASE_OUT).log | grep -v ' names wave '; then \
-		echo "eco bench on the release RTL: FAIL, a run failed on something other than a wave slot"; exit 1; fi
-	cat $(ECO_RELEASE_OUT)/bench/run.*.log | grep '^ERROR at' > $(ECO_RELEASE_OUT)/errors.txt
-	if grep -v ' names wave ' $(ECO_RELEASE_OUT)/errors.txt; then \
-		echo "eco bench on the release RTL: FAIL, an error other than a wave slot"; exit 1; fi
-	sed 's/^ERROR at cycle [0-9]*: //' $(ECO_RELEASE_OUT)/errors.txt | sort | uniq -c
-	echo "eco bench on the release RTL: fails as it must, on $$(wc -l < $(ECO_RELEASE_OUT)/errors.txt) wave slots"
-
-.PHONY: eco-bench-release-rtl
-
 # ECC COUNTER SATURATION
-# Each counter driven past 65,535 events through the register port, on the RTL of the ECO copy unless
-# COUNTER_DESIGN names the design.json of another tree. It runs in the simulator for seconds, outside sign-off's
-# bench set.
-COUNTER_DESIGN ?= $(ECO_SRC)/design.json
+# Each counter driven past 65,535 events through the register port, on the project's RTL unless COUNTER_DESIGN
+# names the design.json of another tree. It runs in the simulator for seconds, outside sign-off's bench set.
+COUNTER_DESIGN ?= design.json
 
-check-counters: eco-src
+check-counters:
 	python3 scripts/check_counters.py prepare --design $(COUNTER_DESIGN) --work $(VERIF)/counters
 	$(call run_simulation,$(VERIF)/counters/sources.f,pce_counter_tb,$(VERIF)/counters/simulation.log)
 	python3 scripts/check_counters.py judge --work $(VERIF)/counters
 
 .PHONY: check-counters
-
-# The patched copy is synthesized as the release was, and the registers whose next state changed are found by
-# comparing both netlists on random values of their cones' leaves.
-ECO_RTL_LIST = $(ECO)/rtl.f
-
-$(ECO)/synth.stamp: $(ECO_SRC)/design.json FORCE
-	$(call stamp,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null) $(FUNC_SDC) tools/synth.tcl,NUM_WCE=$(NUM_WCE))
-
-$(ECO)/synth/$(DESIGN).v: $(ECO)/synth.stamp
-	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' > $(ECO_RTL_LIST)
-	$(call run_synthesis,$(ECO_RTL_LIST),$(ECO)/synth)
-
-$(ECO)/cones.json: $(ECO)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v scripts/eco_cones.py scripts/eco_netlist.py
-	PYTHONHASHSEED=0 python3 scripts/eco_cones.py --before $(BUILD)/synth/$(DESIGN).v --after $(ECO)/synth/$(DESIGN).v \
-		$(addprefix --lib ,$(SLOW_LIBS)) --out $@
-
-# The router's commands that copy the changed cones into the release database and sweep what they replace.
-$(ECO)/edits.tcl: $(ECO)/cones.json $(BUILD)/6_final.odb scripts/eco_edits.py
-	PYTHONHASHSEED=0 python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
-		--after $(ECO)/synth/$(DESIGN).v --cones $(ECO)/cones.json $(addprefix --lib ,$(SLOW_LIBS)) \
-		--tcl $@ --summary $(ECO)/edits.json
-
-$(ECO)/eco.stamp: $(ECO)/edits.tcl FORCE
-	$(call stamp,$< $(BUILD)/6_final.odb $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/hold_cells.tcl flow/eco_functional.tcl,)
-
-$(ECO)/6_final.odb: $(ECO)/eco.stamp
-	IN_DB=$(BUILD)/6_final.odb EDITS=$(ECO)/edits.tcl SDC=$(FLOW_SDC) OUT_DIR=$(ECO) \
-	$(call run_pnr,flow/eco_functional.tcl,$(ECO)/eco.log)
-	cat $(ECO)/eco.txt
-
-eco-synth: $(ECO)/synth/$(DESIGN).v
-eco-edits: $(ECO)/edits.tcl
-eco-layout: $(ECO)/6_final.odb
-
-.PHONY: eco-synth eco-edits eco-layout
-
-$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(ECO)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) $(addprefix --empty ,$(MACROS)) \
-		--out $@ > $(ECO)/6_final.gds.log 2>&1 || { tail -20 $(ECO)/6_final.gds.log; exit 1; }
-	tail -1 $(ECO)/6_final.gds.log
-
-eco-gds: $(ECO)/6_final.gds
-
-.PHONY: eco-gds
-
-# The frozen-design exceptions of the ECO's sign-off configuration are the cells its edit list sweeps and the
-# registers it adds.
-eco-except: $(ECO)/edits.tcl
-	python3 scripts/eco_frozen.py write --summary $(ECO)/edits.json --config signoff/rockfish_pce_eco.toml
-
-check-eco-except: $(ECO)/edits.tcl
-	python3 scripts/eco_frozen.py check --summary $(ECO)/edits.json --config signoff/rockfish_pce_eco.toml
-
-.PHONY: eco-except check-eco-except
-
-# The edit step alone, on the cone list as it stands, with no prerequisite rebuilt: a fault of the ECO damages
-# that list and this must refuse it.
-check-eco-edits:
-	PYTHONHASHSEED=0 python3 scripts/eco_edits.py --release $(BUILD)/6_final.v --release-def $(BUILD)/6_final.def \
-		--after $(ECO)/synth/$(DESIGN).v --cones $(ECO)/cones.json $(addprefix --lib ,$(SLOW_LIBS)) \
-		--tcl $(ECO)/check_edits.tcl --summary $(ECO)/check_edits.json
-
-.PHONY: check-eco-edits
-
-# The project's own checks on the ECO's layout: threshold mix, pins, routing report, west cut, static drop, hold
-# cells, the frozen exceptions, scan shift, and the reset check on the patched RTL and on the ECO's netlist.
-ECO_MACRO_MODELS = $(wildcard $(ECO_SRC)/rtl/macros/*.sv)
-
-check-eco: $(ECO)/6_final.odb $(PIN_TABLE)
-	status=0; \
-	python3 scripts/check_vt_mix.py --def $(ECO)/6_final.def --baseline $(BUILD)/6_final.def || status=1; \
-	python3 scripts/check_pins.py --def $(ECO)/6_final.def --table $(PIN_TABLE) || status=1; \
-	tclsh scripts/check_route.tcl $(ECO)/eco.drc.rpt || status=1; \
-	python3 scripts/eco_frozen.py check --summary $(ECO)/edits.json --config $(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k --no-print-directory check-west-cut-eco check-ir-eco report-hold-cells-eco || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO)/6_final.v VERIF=$(ECO)/verif || status=1; \
-	$(MAKE) --no-print-directory check-reset-eco || status=1; \
-	exit $$status
-
-check-west-cut-eco: $(ECO)/6_final.odb
-	IN_DB=$< REPORT=$(ECO)/6_final.west_cut.txt \
-	$(call run_pnr,scripts/check_west_cut.tcl,$(ECO)/6_final.west_cut.log)
-	cat $(ECO)/6_final.west_cut.txt
-
-check-ir-eco: $(ECO)/6_final.odb
-	IN_DB=$< SDC=$(FUNC_SDC) SPEF=$(ECO)/6_final.spef REPORT=$(ECO)/6_final.ir.txt \
-	$(call run_pnr,scripts/check_ir_drop.tcl,$(ECO)/6_final.ir.log)
-	cat $(ECO)/6_final.ir.txt
-
-report-hold-cells-eco: $(ECO)/6_final.odb
-	IN_DB=$< REPORT=$(ECO)/6_final.hold_cells.txt \
-	$(call run_pnr,scripts/count_hold_cells.tcl,$(ECO)/6_final.hold_cells.log)
-	cat $(ECO)/6_final.hold_cells.txt
-
-check-reset-eco: $(ECO_SRC)/design.json
-	$(call simulated_check,scripts/check_reset_x.py,--design $(ECO_SRC)/design.json,$(ECO)/verif/reset_rtl,reset_x_tb)
-	$(call simulated_check,scripts/check_reset_x.py,--netlist $(ECO)/6_final.v,$(ECO)/verif/reset_netlist,reset_x_tb)
-
-runs/$(DESIGN)_eco_route.png: $(ECO)/6_final.odb flow/route_image.tcl
-	mkdir -p runs
-	IN_DEF=$(ECO)/6_final.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/route_image.tcl > $(ECO)/route_image.log 2>&1 || { tail -20 $(ECO)/route_image.log; exit 1; }
-	test -s $@
-
-.PHONY: check-eco check-west-cut-eco check-ir-eco report-hold-cells-eco check-reset-eco

@@ -675,6 +675,8 @@ def ecc():
 
     table_errors(prog, rng)
     check_bit_errors(prog, rng)
+    failing_lines_of_two_waves(prog, rng)
+    late_table_error(prog, rng)
     prog.end()
     return prog
 
@@ -682,6 +684,38 @@ def ecc():
 def write_entry(prog, table, index, value):
     prog.reg_write(table + 8 * index, value & 0xFFFFFFFF)
     prog.reg_write(table + 8 * index + 4, value >> 32)
+
+
+# An uncorrectable table entry is counted when the block detects it, and nothing else shows that moment at the
+# ports. The first register read that shows the command's count therefore bounds the detection, and the bench holds
+# the FREE events and the drain to that bound.
+def watch_table_error(prog):
+    prog.reg_poll(REG_ECC_UNCORRECTED, 0xFFFF, prog.model.ecc_uncorrected, marks_error=True)
+
+
+# A save of three waves on two engines, whose third wave's state entry is uncorrectable: its engine reads the entry
+# only once it has finished another wave, while the other engine's bursts are in flight.
+def late_table_error(prog, rng):
+    rf_assignment = {3: [8, 9, 10, 11], 11: [20, 21, 22], 27: [50]}
+    sp_assignment = {3: [1], 11: [2, 3], 27: [4]}
+    rf_values = allocation(rng, owners_of(rf_assignment))
+    sp_values = allocation(rng, owners_of(sp_assignment))
+    prog.knobs(**WORKLOAD_KNOBS)
+    write_config(prog, 0x0000_0040_0000, 12352 // 64)
+    write_maps(prog, rf_values, sp_values)
+    write_states(prog, rng)
+    prog.fill(RF, 14)
+    prog.fill(SP, 14)
+    clear_counters(prog)
+
+    prog.phase("late state")
+    prog.flip_table(TABLE_WAVE, 27, [6, 30])
+    prog.preempt(wave_mask(sorted(rf_assignment)))
+    watch_table_error(prog)
+    prog.wait()
+    prog.check_maps()
+    check_counters(prog)
+    write_entry(prog, REG_WAVE, 27, random_state(rng, False))
 
 
 def clear_counters(prog):
@@ -754,6 +788,7 @@ def table_errors(prog, rng):
     clear_counters(prog)
     prog.flip_table(TABLE_WAVE, 19, [7, 33])
     prog.preempt(1 << 19)
+    watch_table_error(prog)
     prog.wait()
     prog.check_maps()
     check_counters(prog)
@@ -775,6 +810,7 @@ def table_errors(prog, rng):
     clear_counters(prog)
     prog.flip_table(TABLE_BARRIER, 12, [40, 43])
     prog.preempt(wave_mask([2, 25]))
+    watch_table_error(prog)
     prog.wait()
     prog.check_maps()
     check_counters(prog)
@@ -790,6 +826,7 @@ def table_errors(prog, rng):
         clear_counters(prog)
         prog.flip_table(TABLE_RELOC_RF if space == RF else TABLE_RELOC_SP, granule, bits)
         prog.resume(1 << 19)
+        watch_table_error(prog)
         prog.wait()
         check_states(prog, [19], barriers=[])
         check_counters(prog)
@@ -860,6 +897,71 @@ def check_bit_errors(prog, rng):
         if not prog.last_result.error:
             prog.check_lines(RF)
             prog.check_lines(SP)
+
+
+# Two bits are flipped in one word of a named beat of each of two waves, in the save and restore staging macros. On
+# save W is held back until both lines are staged, and on resume the read latency keeps both bursts outstanding
+# until the first line arrives, so both lines fail before either is detected. In the grant order of the release RTL
+# the higher wave's line comes first in the first command of each pair and the lower wave's in the second. The bench
+# takes the order from the ports.
+def failing_lines_of_two_waves(prog, rng):
+    rf_assignment = {9: [4, 5], 22: [36, 37]}
+    sp_assignment = {9: [12], 22: [44]}
+    rf_values = allocation(rng, owners_of(rf_assignment))
+    sp_values = allocation(rng, owners_of(sp_assignment))
+    waves = sorted(rf_assignment)
+    mask = wave_mask(waves)
+    prog.knobs(**WORKLOAD_KNOBS)
+    write_config(prog, 0x0000_0030_0000, 12352 // 64)
+    write_states(prog, rng)
+    prog.fill(RF, 11)
+    prog.fill(SP, 11)
+    clear_counters(prog)
+
+    # Beat 0 is the header (lane 6 holds the wave state), beats 1 to 64 the two register-file granules and 65 to 80
+    # the scratchpad granule.
+    prog.phase("save pair")
+    for line_flips in (((22, 0, 6, [7, 41]), (9, 1 + 64 + 4, 5, [0, 30])),
+                       ((9, 1 + 20, 6, [13, 62]), (22, 1 + 32 + 20, 1, [33, 34]))):
+        write_maps(prog, rf_values, sp_values)
+        prog.knobs(w_ready_pct=0)
+        prog.preempt(mask, line_flips=line_flips)
+        prog.delay(400)
+        prog.knobs(w_ready_pct=100)
+        prog.wait()
+        prog.check_maps()
+        check_counters(prog)
+        clear_counters(prog)
+
+    write_maps(prog, rf_values, sp_values)
+    prog.preempt(mask)
+    prog.wait()
+    prog.check_maps()
+
+    prog.phase("resume pair")
+    for line_flips in (((22, 1 + 5, 3, [2, 50]), (9, 1 + 64 + 3, 6, [11, 12])),
+                       ((9, 1 + 5, 0, [40, 45]), (22, 1 + 32 + 3, 7, [1, 63]))):
+        prog.fill(RF, 12)
+        prog.fill(SP, 12)
+        write_relocation(prog, rng, RF, permutation(rng, owners_of(rf_assignment)))
+        write_relocation(prog, rng, SP, permutation(rng, owners_of(sp_assignment)))
+        prog.knobs(r_latency_min=150, r_latency_max=150)
+        prog.resume(mask, line_flips=line_flips)
+        prog.wait()
+        prog.knobs(**WORKLOAD_KNOBS)
+        check_states(prog, waves)
+        check_counters(prog)
+        clear_counters(prog)
+
+    # the same resume whole afterwards
+    prog.fill(RF, 13)
+    prog.fill(SP, 13)
+    prog.resume(mask)
+    prog.wait()
+    prog.check_lines(RF)
+    prog.check_lines(SP)
+    check_states(prog, waves)
+    check_counters(prog)
 
 
 def arm_injection(prog, restore, lane, first, second=None):

@@ -30,6 +30,7 @@ OP_PHASE = 0x13
 OP_CONTENT = 0x14
 OP_REG_POLL = 0x15
 OP_MACRO_FLIP = 0x16
+OP_MACRO_MATCH = 0x17
 
 KNOBS = {
     "rf_rreq_ready_pct": 0,
@@ -84,7 +85,8 @@ MACRO_LANE_RESTORE = 16
 CHECK_LANE = STAGING_WORDS
 
 
-def beat_run(address, beat, count, bad=False, forbidden=False):
+# A run may start inside its granule, after a failing beat, so it carries its first beat's place in the granule.
+def beat_run(address, beat, count, bad=False, forbidden=False, position=0):
     word = address & ((1 << 42) - 1)
     word |= KIND_CODE[beat.kind] << 42
     word |= beat.half << 44
@@ -95,6 +97,7 @@ def beat_run(address, beat, count, bad=False, forbidden=False):
     word |= beat.granule << 56
     word |= (beat.tag & 0xFFFFF) << 64
     word |= count << 96
+    word |= position << 107
     return word
 
 
@@ -105,7 +108,8 @@ def follows(run, address, beat):
     if (beat.wave, beat.space, beat.granule) != (first.wave, first.space, first.granule):
         return False
     if beat.kind == "rf":
-        return beat.tag == first.tag + count // 2 and beat.half == count % 2
+        position = first.half + count
+        return beat.tag == first.tag + position // 2 and beat.half == position % 2
     return beat.tag == first.tag + count
 
 
@@ -215,8 +219,9 @@ class Program:
                 alternative = earlier
         self.reg_expect(address, value, mask, alternative, first_access)
 
-    def reg_poll(self, address, mask, expect, timeout=2000):
-        self.op(OP_REG_POLL, 0, (address << 96) | (mask << 64) | ((expect & mask) << 32) | timeout)
+    # marks_error: the read that matches bounds the moment at which the running command's error was detected
+    def reg_poll(self, address, mask, expect, timeout=2000, marks_error=False):
+        self.op(OP_REG_POLL, int(marks_error), (address << 96) | (mask << 64) | ((expect & mask) << 32) | timeout)
 
     # An injection armed while a command runs is taken by whichever line comes next, and corrected.
     def inject_single_during_command(self, restore, lane, bit):
@@ -256,17 +261,22 @@ class Program:
 
     # COMMANDS
 
-    def command(self, word, measure=False, axi_errors=()):
+    # line_flips names record beats by wave, beat of the record and data lane, with the bits to flip in that word.
+    # The staging macro of the lane flips them when it is written with the beat's word.
+    def command(self, word, measure=False, axi_errors=(), line_flips=()):
         if not self.pending:
             self.before = self.model.snapshot()
         self.model.busy = False
-        result = self.model.command(word, axi_errors)
+        line_errors = [(self.model.record_beat(wave) + offset, len(bits)) for wave, offset, _, bits in line_flips]
+        result = self.model.command(word, axi_errors, line_errors)
         self.model.busy = True
         self.pending.append(result)
         self.last_result = result
 
         for channel, beat_address, response in axi_errors:
             self.op(OP_AXI_ERR, int(channel == "r"), (beat_address << 64) | response)
+        for (address, _), (_, _, lane, bits) in zip(line_errors, line_flips):
+            self._match_flip(result, address, lane, bits)
 
         writes = [(address, beat) for address, beat in sorted(result.writes.items())]
         if writes:
@@ -274,7 +284,7 @@ class Program:
         reads = [(address, beat) for address, beat in sorted(result.reads.items())]
         forbidden = sorted(result.forbidden_reads)
         if reads or forbidden:
-            self._beats(reads, reads=True, forbidden=forbidden)
+            self._beats(reads, reads=True, bad=result.bad_reads, forbidden=forbidden)
         if result.frees:
             self.op(OP_EXP_FREES, 0, len(result.frees))
             self.words.extend(result.frees)
@@ -282,8 +292,24 @@ class Program:
             self._lines(result.lines)
 
         self.op(OP_CMD, int(measure), word)
-        self.words.append(result.end_event | (int(result.error) << 64))
+        self.words.append(result.end_event | (int(result.error) << 64) | (int(result.first_line_names_wave) << 65))
         return result
+
+    def _match_flip(self, result, address, lane, bits):
+        restore = result.opcode == OP_RESUME
+        beats = result.reads if restore else result.writes
+        if lane >= STAGING_WORDS:
+            raise ValueError("a named line takes its flips in a data lane")
+        word = beats[address].words()[lane]
+        staged = [beat for other, beat in beats.items() if other != address and not (restore and beat.kind == "header")]
+        if any(beat.words()[lane] == word for beat in staged):
+            raise ValueError(f"the word of lane {lane} at beat {address:#x} is not unique in the command")
+        mask = 0
+        for bit in bits:
+            mask ^= 1 << bit
+        code = (MACRO_LANE_RESTORE if restore else MACRO_LANE_SAVE) + lane
+        self.op(OP_MACRO_MATCH, 0, (code << 80) | mask)
+        self.words.append(word)
 
     def _beats(self, beats, reads, bad=(), forbidden=()):
         runs = []
@@ -299,9 +325,13 @@ class Program:
                 forbidden_runs[-1][1] += 1
             else:
                 forbidden_runs.append([address, 1])
+        granule_start = {}
+        for address, beat in beats:
+            granule_start.setdefault((beat.kind, beat.wave, beat.space, beat.granule), address)
         self.op(OP_EXP_BEATS, int(reads), len(runs) + len(forbidden_runs))
         for address, beat, count in runs:
-            self.words.append(beat_run(address, beat, count, bad=address in bad))
+            position = address - granule_start[(beat.kind, beat.wave, beat.space, beat.granule)]
+            self.words.append(beat_run(address, beat, count, bad=address in bad, position=position))
             if beat.kind == "header" and not reads:
                 words = beat.header
                 self.words.append(words[0] | (words[1] << 64))

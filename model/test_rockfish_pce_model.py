@@ -120,11 +120,12 @@ class ErrorTest(unittest.TestCase):
         result = model.command(command_word(5, 0xABC))
         self.assertEqual(result.end_event, error_event(5, CAUSE_OPCODE, 0, 0xABC))
 
-    def test_staging_error_names_no_wave(self):
+    def test_staging_error_names_its_wave(self):
         model = small_model()
         model.reg_write(REG_ERR_INJECT, (1 << 31) | (1 << 22) | (5 << 16) | 7)
         result = model.command(command_word(OP_PREEMPT, 1 << 9))
-        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 0, 1 << 9))
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 9, 1 << 9))
+        self.assertFalse(result.first_line_names_wave)
         self.assertEqual(model.ecc_uncorrected, 1)
 
     def test_injection_is_taken_once(self):
@@ -207,7 +208,7 @@ class StagingCheckTest(unittest.TestCase):
         model.reg_write(REG_ERR_INJECT, (1 << 31) | (4 << 24) | 9)
         model.flip_staging(False, 8, [4 * 8 + 6])
         result = model.command(command_word(OP_PREEMPT, 1 << 2))
-        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 0, 1 << 2))
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 2, 1 << 2))
         self.assertEqual(model.ecc_uncorrected, 1)
 
     def test_restore_check_flip(self):
@@ -216,13 +217,72 @@ class StagingCheckTest(unittest.TestCase):
         model.command(command_word(OP_PREEMPT, 2))
         model.flip_staging(True, 8, [0, 7])
         result = model.command(command_word(OP_RESUME, 2))
-        self.assertEqual(result.end_event, error_event(OP_RESUME, CAUSE_RESTORE_ECC, 0, 2))
+        self.assertEqual(result.end_event, error_event(OP_RESUME, CAUSE_RESTORE_ECC, 1, 2))
 
     def test_flips_in_two_words_are_refused(self):
         model = small_model()
         model.flip_staging(False, 8, [0, 8])
         with self.assertRaises(ModelError):
             model.command(command_word(OP_PREEMPT, 1))
+
+
+class NamedLineTest(unittest.TestCase):
+    def two_waves(self):
+        model = small_model()
+        for granule, wave in ((4, 3), (5, 3), (20, 6)):
+            model.reg_write(REG_RF_MAP + 4 * granule, MAP_ALLOCATED | wave)
+        model.reg_write(REG_SP_MAP + 4 * 9, MAP_ALLOCATED | 6)
+        return model
+
+    def test_single_flip_on_a_named_line_is_corrected(self):
+        model = self.two_waves()
+        start = (0x1000 >> 6) + 3 * 193
+        result = model.command(command_word(OP_PREEMPT, (1 << 3) | (1 << 6)), line_errors=[(start + 40, 1)])
+        self.assertFalse(result.error)
+        self.assertEqual(model.ecc_corrected, 1)
+
+    def test_failing_lines_of_two_waves_leave_the_order_to_the_ports(self):
+        model = self.two_waves()
+        third = (0x1000 >> 6) + 3 * 193
+        sixth = (0x1000 >> 6) + 6 * 193
+        result = model.command(command_word(OP_PREEMPT, (1 << 3) | (1 << 6)),
+                               line_errors=[(sixth + 12, 2), (third + 40, 2)])
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 3, (1 << 3) | (1 << 6)))
+        self.assertTrue(result.first_line_names_wave)
+        self.assertEqual(result.bad_beats, {third + 40, sixth + 12})
+        self.assertEqual(result.free_candidates, {(RF, 4)})
+        self.assertEqual(model.ecc_uncorrected, 2)
+
+    def test_failing_lines_of_one_wave_name_it(self):
+        model = self.two_waves()
+        sixth = (0x1000 >> 6) + 6 * 193
+        result = model.command(command_word(OP_PREEMPT, (1 << 3) | (1 << 6)),
+                               line_errors=[(sixth + 12, 2), (sixth + 40, 2)])
+        self.assertEqual(result.end_event, error_event(OP_PREEMPT, CAUSE_SAVE_ECC, 6, (1 << 3) | (1 << 6)))
+        self.assertFalse(result.first_line_names_wave)
+
+    def test_resume_with_failing_lines_of_two_waves(self):
+        model = self.two_waves()
+        model.command(command_word(OP_PREEMPT, (1 << 3) | (1 << 6)))
+        third = (0x1000 >> 6) + 3 * 193
+        sixth = (0x1000 >> 6) + 6 * 193
+        result = model.command(command_word(OP_RESUME, (1 << 3) | (1 << 6)),
+                               line_errors=[(third + 50, 2), (sixth + 35, 2)])
+        self.assertEqual(result.end_event, error_event(OP_RESUME, CAUSE_RESTORE_ECC, 3, (1 << 3) | (1 << 6)))
+        self.assertTrue(result.first_line_names_wave)
+        self.assertEqual(result.bad_reads, {third + 50, sixth + 35})
+        self.assertTrue(model.state_known(model.wave_state, 3))
+        self.assertTrue(model.state_known(model.wave_state, 6))
+
+    def test_named_lines_are_refused_on_a_restore_header_and_beside_an_injection(self):
+        model = self.two_waves()
+        model.command(command_word(OP_PREEMPT, 1 << 3))
+        third = (0x1000 >> 6) + 3 * 193
+        with self.assertRaises(ModelError):
+            model.command(command_word(OP_RESUME, 1 << 3), line_errors=[(third, 2)])
+        model.reg_write(REG_ERR_INJECT, (1 << 31) | (1 << 30) | 7)
+        with self.assertRaises(ModelError):
+            model.command(command_word(OP_RESUME, 1 << 3), line_errors=[(third + 2, 1)])
 
 
 if __name__ == "__main__":

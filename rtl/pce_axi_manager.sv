@@ -1,5 +1,7 @@
 // AXI4 manager port with its write and read queues and the W skid FIFO.
-module pce_axi_manager (
+module pce_axi_manager #(
+  parameter int NUM_WCE = 2
+) (
   input  logic         clk,
   input  logic         rst_in,
   input  logic         rst_n,           // the port itself, for the AXI valids
@@ -30,6 +32,10 @@ module pce_axi_manager (
   input  logic         w_beat_bad,
   input  logic [511:0] w_beat_data,
   output logic         w_credit,
+
+  // BAD SAVE BEATS TO THE SEQUENCER
+  output logic         w_bad_fill,
+  output logic [$clog2(NUM_WCE)-1:0] w_bad_wce,
 
   // RESTORE BEATS TO THE LANES, STAGING CONTROL AND SEQUENCER
   output logic         rd_beat_valid,
@@ -96,6 +102,7 @@ module pce_axi_manager (
   localparam int LENGTH_PTR_BITS = $clog2(LENGTH_DEPTH);
   localparam int WFIFO_PTR_BITS = $clog2(WFIFO_DEPTH);
   localparam int TAG_PTR_BITS = $clog2(TAG_DEPTH);
+  localparam int WCE_BITS = $clog2(NUM_WCE);
 
   localparam logic [AW_PTR_BITS:0]     AW_FULL = (AW_PTR_BITS+1)'(AW_DEPTH);
   localparam logic [AR_PTR_BITS:0]     AR_FULL = (AR_PTR_BITS+1)'(AR_DEPTH);
@@ -198,6 +205,7 @@ module pce_axi_manager (
   // W LENGTH QUEUE
   // Lengths are pushed when the sequencer hands over the AW, not at the fabric's AW handshake, to avoid W waiting on AW.
   logic [7:0]                 length_entry [LENGTH_DEPTH];
+  logic [WCE_BITS-1:0]        length_wce [LENGTH_DEPTH];  // engine, for a bad beat's wave
   logic [LENGTH_PTR_BITS-1:0] length_write_ptr;
   logic [LENGTH_PTR_BITS-1:0] length_read_ptr;
   logic                       length_pop;
@@ -221,6 +229,12 @@ module pce_axi_manager (
   always_ff @(posedge clk) begin
     if (aw_push) begin
       length_entry[length_write_ptr] <= aw_len;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_push) begin
+      length_wce[length_write_ptr] <= aw_id[WCE_BITS-1:0];
     end
   end
 
@@ -383,6 +397,20 @@ module pce_axi_manager (
         w_out_last[e] <= w_beat_last;
       end
     end
+  end
+
+  // BAD BEAT REPORT
+  // A beat with an uncorrectable word is reported with its burst's engine as it enters the output buffer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_bad_fill <= 1'b0;
+    end else begin
+      w_bad_fill <= w_fill && wfifo_entry[wfifo_read_ptr[0]][512];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_bad_wce <= length_wce[length_read_ptr];
   end
 
   // W PORT

@@ -41,10 +41,12 @@ module pce_sequencer #(
   output logic                     rs_space,
   output logic [10:0]              rs_beat,
   output logic [4:0]               rs_beats,
+  output logic [4:0]               rs_slot,
   input  logic                     stg_save_idle,
   input  logic                     stg_restore_idle,
   input  logic                     sv_ecc_fatal,
   input  logic                     rs_ecc_fatal,
+  input  logic [4:0]               rs_ecc_slot,
 
   // AXI MANAGER
   output logic                     aw_valid,
@@ -61,6 +63,8 @@ module pce_sequencer #(
   input  logic                     b_valid,
   input  logic [3:0]               b_id,
   input  logic [1:0]               b_resp,
+  input  logic                     w_bad_fill,
+  input  logic [$clog2(NUM_WCE)-1:0] w_bad_wce,
   input  logic                     rd_beat_valid,
   input  logic                     rd_beat_last,
   input  logic                     rd_beat_header,
@@ -112,6 +116,7 @@ module pce_sequencer #(
   localparam int AW_DEPTH = 3;
   localparam int AR_DEPTH = 3;
   localparam int READ_DEPTH = 16;
+  localparam int WCE_BITS = $clog2(NUM_WCE);
 
   localparam logic [1:0] KIND_HEADER = 2'd0;
 
@@ -375,6 +380,7 @@ module pce_sequencer #(
   assign rs_space = grant_kind[1];
   assign rs_beat = grant_beat;
   assign rs_beats = grant_beats[4:0];
+  assign rs_slot = grant_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -685,7 +691,6 @@ module pce_sequencer #(
   assign wce_tbl_err = tbl_err;
 
   // ERRORS
-  // Causes 5 and 6 name wave slot 0, because a staging line carries no wave slot.
   logic       error_write;
   logic       error_read;
   logic       error_table;
@@ -728,7 +733,7 @@ module pce_sequencer #(
       error_slot_now = '0;
     end else if (rs_ecc_fatal) begin
       error_cause_now = CAUSE_RESTORE_ECC;
-      error_slot_now = '0;
+      error_slot_now = rs_ecc_slot;
     end else if (error_table) begin
       error_cause_now = CAUSE_TABLE_ECC;
       error_slot_now = owner_slot;
@@ -748,6 +753,50 @@ module pce_sequencer #(
     end
   end
 
+  // SAVE STAGING WAVE
+  // A save staging error is named when the AXI manager reports the bad beat entering the W output buffer,
+  // with the engine of its burst. That engine still holds the wave, because it ends a save wave only after
+  // the last write response, and no wave starts after an error. Beats keep their order on the way, so the
+  // first report after the error is the beat that raised it.
+  logic                bad_fill;
+  logic [WCE_BITS-1:0] bad_fill_wce;
+  logic                save_slot_pending;
+  logic                save_error_first;
+  logic [4:0]          bad_fill_slot;
+
+  assign save_error_first = state == SEQ_RUN && !error_flag && sv_ecc_fatal && !error_write && !error_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bad_fill <= 1'b0;
+    end else begin
+      bad_fill <= w_bad_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bad_fill_wce <= w_bad_wce;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      save_slot_pending <= 1'b0;
+    end else if (save_error_first) begin
+      save_slot_pending <= 1'b1;
+    end else if (bad_fill) begin
+      save_slot_pending <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    bad_fill_slot = '0;
+    for (int i = NUM_WCE - 1; i >= 0; i--) begin
+      if (bad_fill_wce == WCE_BITS'(i)) begin
+        bad_fill_slot = wce_slot[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (command_take) begin
       error_cause <= CAUSE_OPCODE;
@@ -755,6 +804,8 @@ module pce_sequencer #(
     end else if (state == SEQ_RUN && error_any && !error_flag) begin
       error_cause <= error_cause_now;
       error_slot <= error_slot_now;
+    end else if (save_slot_pending && bad_fill) begin
+      error_slot <= bad_fill_slot;
     end
   end
 
@@ -845,5 +896,6 @@ module pce_sequencer #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(aw_push && !aw_pop) || (aw_entry_valid != '1));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ar_push && !ar_pop) || (ar_entry_valid != '1));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (wce_start & ~wce_idle) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(end_now && save_slot_pending));
 
 endmodule

@@ -16,10 +16,12 @@ module pce_staging_ctrl (
   input  logic         rs_space,
   input  logic [10:0]  rs_beat,
   input  logic [4:0]   rs_beats,
+  input  logic [4:0]   rs_slot,
   output logic         stg_save_idle,
   output logic         stg_restore_idle,
   output logic         sv_ecc_fatal,
   output logic         rs_ecc_fatal,
+  output logic [4:0]   rs_ecc_slot,
 
   // AXI MANAGER
   output logic         w_beat_valid,
@@ -479,6 +481,7 @@ module pce_staging_ctrl (
   logic        rs_grant;
   logic        reserve_valid;
   logic [4:0]  reserve_beats;
+  logic [4:0]  reserve_slot;
   logic [7:0]  rs_alloc;
   logic [7:0]  rs_write;
   logic [7:0]  rs_read;
@@ -490,6 +493,7 @@ module pce_staging_ctrl (
   logic        desc_space [DESCRIPTORS];
   logic [10:0] desc_beat [DESCRIPTORS];
   logic [3:0]  desc_last [DESCRIPTORS];
+  logic [4:0]  desc_slot [DESCRIPTORS];   // wave of the burst
 
   assign rs_grant = rs_valid && rs_ready;
   assign rs_alloc_next = rs_alloc + (reserve_valid ? {3'b000, reserve_beats} : 8'd0);
@@ -519,6 +523,18 @@ module pce_staging_ctrl (
       desc_space[desc_write[3:0]] <= rs_space;
       desc_beat[desc_write[3:0]] <= rs_beat;
       desc_last[desc_write[3:0]] <= 4'(rs_beats - 5'd1);
+    end
+  end
+
+  // The slot is registered every cycle and written a cycle after the rest of the descriptor, so that the
+  // grant from the east block reaches no new enable. The walk reads it only once the burst's data is back.
+  always_ff @(posedge clk) begin
+    reserve_slot <= rs_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_valid) begin
+      desc_slot[desc_write[3:0] - 4'd1] <= reserve_slot;
     end
   end
 
@@ -574,6 +590,7 @@ module pce_staging_ctrl (
   logic [6:0]  e3_line;
   logic [1:0]  e3_kind;
   logic [9:0]  e3_addr;
+  logic [4:0]  e3_slot;
   logic [3:0]  desc_offset;
   logic [10:0] walk_beat;
   logic        walk_final;
@@ -624,6 +641,12 @@ module pce_staging_ctrl (
     end
   end
 
+  // A line carries its wave to the check, because its descriptor can be taken again once E3 has moved past
+  // it. The slot loads at every move of E3, without rs_available, to stay off the longest path of this unit.
+  always_ff @(posedge stage_clk) begin
+    e3_slot <= desc_slot[desc_read[3:0]];
+  end
+
   // RESTORE E4 E5 E6
   // A line is released only after E4 has captured it. A held E3 still reads it, and a new burst
   // must not overwrite it.
@@ -631,6 +654,8 @@ module pce_staging_ctrl (
   logic [9:0] e4_addr;
   logic [1:0] e5_kind;
   logic [9:0] e5_addr;
+  logic [4:0] e4_slot;
+  logic [4:0] e5_slot;
 
   assign rs_e5_kind = e4_kind;
   assign rs_e6_kind = e5_kind;
@@ -643,6 +668,11 @@ module pce_staging_ctrl (
       e4_kind <= e3_valid ? e3_kind : KIND_NONE;
       e5_kind <= e4_kind;
     end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    e4_slot <= e3_slot;
+    e5_slot <= e4_slot;
   end
 
   always_ff @(posedge stage_clk) begin
@@ -689,6 +719,11 @@ module pce_staging_ctrl (
   always_ff @(posedge clk) begin
     rs_single_q <= rs_single != 8'd0;
     rs_double_q <= rs_double != 8'd0;
+  end
+
+  // The checked line is in E5 while its flags wait in rs_double_q, so its wave goes out with rs_ecc_fatal.
+  always_ff @(posedge clk) begin
+    rs_ecc_slot <= e5_slot;
   end
 
   always_ff @(posedge clk) begin

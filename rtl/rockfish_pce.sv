@@ -121,6 +121,8 @@ module rockfish_pce #(
   logic         w_beat_bad;
   logic [511:0] w_beat_data;
   logic         w_credit;
+  logic         w_bad_fill;
+  logic [$clog2(NUM_WCE)-1:0] w_bad_wce;
   logic         rd_beat_valid;
   logic         rd_beat_last;
   logic         rd_beat_header;
@@ -142,10 +144,12 @@ module rockfish_pce #(
   logic         rs_space;
   logic [10:0]  rs_beat;
   logic [4:0]   rs_beats;
+  logic [4:0]   rs_slot;
   logic         stg_save_idle;
   logic         stg_restore_idle;
   logic         sv_ecc_fatal;
   logic         rs_ecc_fatal;
+  logic [4:0]   rs_ecc_slot;
 
   // staging control broadcast to the lanes
   logic         sv_wen;
@@ -211,7 +215,9 @@ module rockfish_pce #(
   logic [63:0]  evt_data;
 
   // AXI MANAGER
-  pce_axi_manager u_axi (
+  pce_axi_manager #(
+    .NUM_WCE (NUM_WCE)
+  ) u_axi (
     .clk            (clk),
     .rst_in         (rst_sync),
     .rst_n          (rst_n),
@@ -234,6 +240,8 @@ module rockfish_pce #(
     .w_beat_bad     (w_beat_bad),
     .w_beat_data    (w_beat_data),
     .w_credit       (w_credit),
+    .w_bad_fill     (w_bad_fill),
+    .w_bad_wce      (w_bad_wce),
     .rd_beat_valid  (rd_beat_valid),
     .rd_beat_last   (rd_beat_last),
     .rd_beat_header (rd_beat_header),
@@ -371,10 +379,12 @@ module rockfish_pce #(
     .rs_space          (rs_space),
     .rs_beat           (rs_beat),
     .rs_beats          (rs_beats),
+    .rs_slot           (rs_slot),
     .stg_save_idle     (stg_save_idle),
     .stg_restore_idle  (stg_restore_idle),
     .sv_ecc_fatal      (sv_ecc_fatal),
     .rs_ecc_fatal      (rs_ecc_fatal),
+    .rs_ecc_slot       (rs_ecc_slot),
     .w_beat_valid      (w_beat_valid),
     .w_beat_bad        (w_beat_bad),
     .w_credit          (w_credit),
@@ -551,10 +561,12 @@ module rockfish_pce #(
     .rs_space           (rs_space),
     .rs_beat            (rs_beat),
     .rs_beats           (rs_beats),
+    .rs_slot            (rs_slot),
     .stg_save_idle      (stg_save_idle),
     .stg_restore_idle   (stg_restore_idle),
     .sv_ecc_fatal       (sv_ecc_fatal),
     .rs_ecc_fatal       (rs_ecc_fatal),
+    .rs_ecc_slot        (rs_ecc_slot),
     .aw_valid           (aw_valid),
     .aw_ready           (aw_ready),
     .aw_addr            (aw_addr),
@@ -569,6 +581,8 @@ module rockfish_pce #(
     .b_valid            (b_valid),
     .b_id               (b_id),
     .b_resp             (b_resp),
+    .w_bad_fill         (w_bad_fill),
+    .w_bad_wce          (w_bad_wce),
     .rd_beat_valid      (rd_beat_valid),
     .rd_beat_last       (rd_beat_last),
     .rd_beat_header     (rd_beat_header),

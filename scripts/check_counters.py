@@ -11,7 +11,7 @@ TOP = "pce_counter_tb"
 
 
 # SOURCES
-# The bench and the macro models come from the same source tree as the RTL, the ECO copy by default.
+# The bench and the macro models come from the same source tree as the RTL.
 def prepare(args):
     design = json.load(open(args.design))
     tree = os.path.dirname(args.design)

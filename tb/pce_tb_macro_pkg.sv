@@ -24,6 +24,15 @@ package pce_tb_macro_pkg;
   logic [63:0] flip_mask = '0;
   int unsigned flips_taken = 0;
 
+  // FLIPS ON A GIVEN WORD
+  // These wait for their macro to be written with a given word, which ties each to one record beat wherever the
+  // engines place it. Several may be armed at once, and each is taken once.
+  localparam int MATCH_SLOTS = 4;
+  bit          match_armed [MATCH_SLOTS];
+  int          match_macro [MATCH_SLOTS];
+  logic [63:0] match_word [MATCH_SLOTS];
+  logic [63:0] match_mask [MATCH_SLOTS];
+
   // MODEL CHECKS
   int unsigned macros_found = 0;
   logic [31:0] macro_seen = '0;
@@ -63,6 +72,17 @@ package pce_tb_macro_pkg;
       flip_armed = 1'b0;
       flips_taken++;
       return flip_mask;
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [63:0] match_flip(input int code, input logic [63:0] word);
+    for (int slot = 0; slot < MATCH_SLOTS; slot++) begin
+      if (match_armed[slot] && code != MACRO_NONE && match_macro[slot] == code && match_word[slot] === word) begin
+        match_armed[slot] = 1'b0;
+        flips_taken++;
+        return match_mask[slot];
+      end
     end
     return '0;
   endfunction

@@ -294,13 +294,14 @@ module rockfish_pce_tb;
   int checked_events = 0;
   int checked_registers = 0;
   int checked_splits = 0;
+  int checked_slots = 0;
 
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines, %0d macro flips",
+    $display("%0s: checked %0d record beats, %0d restored lines, %0d events, %0d register reads, %0d split lines, %0d macro flips, %0d staging error slots",
              test_name, checked_beats, checked_lines, checked_events, checked_registers, checked_splits,
-             pce_tb_macro_pkg::flips_taken);
+             pce_tb_macro_pkg::flips_taken, checked_slots);
     if (total_errors() == 0) begin
       $display("%0s: %0d cycles, no errors", test_name, cycle);
       $display("BENCH PASS");
@@ -370,6 +371,23 @@ module rockfish_pce_tb;
     end
   endtask
 
+  task automatic macro_match(input int macro, input logic [63:0] mask, input logic [63:0] match);
+    int slot;
+    @(negedge clk);
+    slot = -1;
+    for (int index = 0; index < pce_tb_macro_pkg::MATCH_SLOTS; index++) begin
+      if (slot < 0 && !pce_tb_macro_pkg::match_armed[index]) slot = index;
+    end
+    if (slot < 0) begin
+      fail($sformatf("no free slot for the flip of word %h in macro %0d", match, macro));
+      return;
+    end
+    pce_tb_macro_pkg::match_macro[slot] = macro;
+    pce_tb_macro_pkg::match_word[slot] = match;
+    pce_tb_macro_pkg::match_mask[slot] = mask;
+    pce_tb_macro_pkg::match_armed[slot] = 1'b1;
+  endtask
+
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle >= cycle_limit) begin
@@ -424,6 +442,7 @@ module rockfish_pce_tb;
     bit          error;
     int          command;
     bit          measure;
+    bit          first_line;
   } end_t;
 
   typedef struct {
@@ -466,6 +485,7 @@ module rockfish_pce_tb;
 
   bit          error_seen = 1'b0;
   int unsigned error_cycle = 0;
+  int          first_failing_wave [int];
   int          drain_write_beats = 0;
   int          drain_read_beats = 0;
   bit          write_split_pending = 1'b0;
@@ -501,6 +521,12 @@ module rockfish_pce_tb;
       drain_write_beats = 0;
       drain_read_beats = 0;
     end
+  endfunction
+
+  // Each staging buffer is read in the order of its writes, so the first failing W beat of a save and the first
+  // failing R beat of a resume carry the first staging error that the block detected.
+  function automatic void note_failing_line(input beat_t entry);
+    if (!first_failing_wave.exists(entry.command)) first_failing_wave[entry.command] = int'(entry.wave);
   endfunction
 
   function automatic logic [511:0] expected_beat(input beat_t entry);
@@ -739,6 +765,7 @@ module rockfish_pce_tb;
       if (line_exp[index].command == command) line_exp[index].valid = 1'b0;
     end
     if (expected.error) error_seen = 1'b0;
+    first_failing_wave.delete(command);
   endtask
 
   task automatic idle_checks(input logic [63:0] event_word);
@@ -753,6 +780,12 @@ module rockfish_pce_tb;
       fail($sformatf("%0s while an rf or sp request is offered", kind));
     end
   endtask
+
+  localparam logic [63:0] WAVE_FIELD = 64'h0000_1F00_0000_0000;
+
+  function automatic bit staging_error(input logic [63:0] event_word);
+    return event_word[63:60] == 4'd3 && (event_word[55:52] == 4'd5 || event_word[55:52] == 4'd6);
+  endfunction
 
   task automatic handle_event(input logic [63:0] event_word);
     logic [3:0] kind;
@@ -794,9 +827,21 @@ module rockfish_pce_tb;
       end else begin
         expected = end_queue.pop_front();
         commands_ended++;
-        if (event_word != expected.event_word) begin
-          fail($sformatf("end event %h, expected %h", event_word, expected.event_word));
+
+        // Where lines of two waves fail, the model leaves the wave to the order in which they were staged.
+        if (expected.first_line) begin
+          if (!first_failing_wave.exists(expected.command)) fail($sformatf("ERROR event %h, but no failing line was seen", event_word));
+          else expected.event_word[44:40] = 5'(first_failing_wave[expected.command]);
         end
+        if (event_word != expected.event_word) begin
+          if (staging_error(expected.event_word) && (event_word & ~WAVE_FIELD) == (expected.event_word & ~WAVE_FIELD)) begin
+            fail($sformatf("ERROR event %h of cause %0d names wave %0d, the failing line's wave is %0d", event_word,
+                           event_word[55:52], event_word[44:40], expected.event_word[44:40]));
+          end else begin
+            fail($sformatf("end event %h, expected %h", event_word, expected.event_word));
+          end
+        end
+        if (staging_error(expected.event_word)) checked_slots++;
         if (expected.measure) begin
           int unsigned duration;
           duration = cycle - accept_cycle[expected.command];
@@ -856,6 +901,7 @@ module rockfish_pce_tb;
       fail($sformatf("beat at %h sent with partial strobes %h", {address, 6'd0}, beat.strb));
     end
     if (beat.strb == '0) note_error(beat.arrival);
+    if (beat.strb == '0 && write_map[address].bad) note_failing_line(write_map[address]);
     if (write_map[address].done) fail($sformatf("record beat at %h written twice", {address, 6'd0}));
     if (beat.strb == '1 && beat.data !== expected_beat(write_map[address])) begin
       logic [511:0] expected;
@@ -1094,6 +1140,7 @@ module rockfish_pce_tb;
           if (read_map.exists(address)) begin
             read_map[address].arrived = 1'b1;
             read_map[address].arrival = cycle;
+            if (read_map[address].bad) note_failing_line(read_map[address]);
           end
           if (axi_rresp >= 2) note_error(cycle);
           burst.done++;
@@ -1198,6 +1245,7 @@ module rockfish_pce_tb;
     write_map.delete();
     read_map.delete();
     open_bursts.delete();
+    first_failing_wave.delete();
     cmd_pending.delete();
     for (int index = 0; index < 2048; index++) line_exp[index].valid = 1'b0;
     commands_issued = commands_accepted;
@@ -1221,6 +1269,7 @@ module rockfish_pce_tb;
       logic [127:0] word;
       beat_t entry;
       int beats;
+      int start;
       word = next_word();
       entry.kind = word[43:42];
       entry.bad = word[45];
@@ -1235,6 +1284,7 @@ module rockfish_pce_tb;
       entry.arrived = 1'b0;
       entry.arrival = 0;
       beats = int'(word[105:96]);
+      start = int'(word[111:107]);
       if (entry.kind == 2'd0 && !reads) begin
         logic [127:0] low;
         logic [127:0] high;
@@ -1242,22 +1292,28 @@ module rockfish_pce_tb;
         high = next_word();
         entry.header = {high, low};
       end
+      // a run that starts inside its granule adds to the granule's beats
       if (!reads && entry.kind != 2'd0 && entry.kind != 2'd3) begin
         int granule_index;
         granule_index = int'({entry.space, entry.granule});
-        granule_beats[granule_index] = beats;
-        granule_acked[granule_index] = 0;
-        granule_last_ack[granule_index] = 0;
+        if (start == 0) begin
+          granule_beats[granule_index] = 0;
+          granule_acked[granule_index] = 0;
+          granule_last_ack[granule_index] = 0;
+        end
+        granule_beats[granule_index] += beats;
       end
       for (int index = 0; index < beats; index++) begin
         beat_t beat;
+        int position;
         beat = entry;
-        beat.half = (entry.kind == 2'd1) ? index[0] : 1'b0;
-        beat.tag = word[83:64] + ((entry.kind == 2'd1) ? 20'(index / 2) : (entry.kind == 2'd2) ? 20'(index) : 20'd0);
+        position = start + index;
+        beat.half = (entry.kind == 2'd1) ? position[0] : 1'b0;
+        beat.tag = word[83:64] + ((entry.kind == 2'd1) ? 20'(position / 2 - start / 2) : (entry.kind == 2'd2) ? 20'(index) : 20'd0);
         if (reads) read_map[word[41:0] + 42'(index)] = beat;
         else write_map[word[41:0] + 42'(index)] = beat;
-        if (!reads && entry.kind == 2'd1) rf_read_allowed[{entry.granule, 4'(index / 2)}] = 1'b1;
-        if (!reads && entry.kind == 2'd2) sp_read_allowed[{entry.granule, 4'(index)}] = 1'b1;
+        if (!reads && entry.kind == 2'd1) rf_read_allowed[{entry.granule, 4'(position / 2)}] = 1'b1;
+        if (!reads && entry.kind == 2'd2) sp_read_allowed[{entry.granule, 4'(position)}] = 1'b1;
       end
     end
   endtask
@@ -1401,6 +1457,13 @@ module rockfish_pce_tb;
       fail($sformatf("no word was written into macro %0d after its flip was armed", pce_tb_macro_pkg::flip_macro));
       pce_tb_macro_pkg::flip_armed = 1'b0;
     end
+    for (int slot = 0; slot < pce_tb_macro_pkg::MATCH_SLOTS; slot++) begin
+      if (pce_tb_macro_pkg::match_armed[slot]) begin
+        fail($sformatf("word %h was never written into macro %0d", pce_tb_macro_pkg::match_word[slot],
+                       pce_tb_macro_pkg::match_macro[slot]));
+        pce_tb_macro_pkg::match_armed[slot] = 1'b0;
+      end
+    end
   endtask
 
   task automatic print_figures(input int save_limit, input int latency_limit);
@@ -1521,6 +1584,7 @@ module rockfish_pce_tb;
           expected.error = result[64];
           expected.command = commands_issued;
           expected.measure = flags[0];
+          expected.first_line = result[65];
           command_error[commands_issued] = result[64];
           command_measure[commands_issued] = flags[0];
           if (flags[0]) measured_bytes = 0;
@@ -1607,6 +1671,9 @@ module rockfish_pce_tb;
           if ((value & word[95:64]) !== word[63:32]) begin
             fail($sformatf("register %h still reads %h after %0d cycles, expected %h (mask %h)", word[107:96], value,
                            word[31:0], word[63:32], word[95:64]));
+          end else if (flags[0]) begin
+            $display("cycle %0d: register %h shows the error of command %0d", cycle, word[107:96], commands_issued);
+            note_error(cycle);
           end
         end
         OP_CONTENT: begin
@@ -1616,6 +1683,11 @@ module rockfish_pce_tb;
         end
         OP_PHASE: $display("cycle %0d: %0s", cycle, string'(word[111:0]));
         OP_MACRO_FLIP: macro_flip(int'(word[87:80]), word[70:64], word[63:0], flags[0]);
+        OP_MACRO_MATCH: begin
+          logic [127:0] match;
+          match = next_word();
+          macro_match(int'(word[87:80]), word[63:0], match[63:0]);
+        end
         default: begin
           fail($sformatf("unknown operation %h at word %0d of the vector file", op, pc - 1));
           finish_run();

@@ -34,6 +34,7 @@ package rockfish_pce_tb_pkg;
   localparam logic [7:0] OP_CONTENT = 8'h14;
   localparam logic [7:0] OP_REG_POLL = 8'h15;
   localparam logic [7:0] OP_MACRO_FLIP = 8'h16;
+  localparam logic [7:0] OP_MACRO_MATCH = 8'h17;
 
   // PARTNER SETTINGS
   localparam int KNOB_RF_RREQ_READY_PCT = 0;

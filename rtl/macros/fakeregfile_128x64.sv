@@ -33,20 +33,25 @@ module fakeregfile_128x64 (
 
 `ifdef PCE_TB_MACRO_HOOK
   // BENCH FLIPS
-  // A flip armed for this macro falls on the next word written, at the falling edge after the write.
+  // A flip armed for this macro falls on the next word written, or on the word that it names, at the falling
+  // edge after the write.
   int          hook_code;
   int unsigned hook_taken = 0;
   int unsigned hook_done = 0;
   logic [6:0]  hook_address;
   logic [63:0] hook_mask;
+  logic [63:0] hook_flip;
 
   initial hook_code = pce_tb_macro_pkg::macro_code($sformatf("%m"));
 
   always @(posedge wclk) begin
-    if (wen_in && pce_tb_macro_pkg::write_flip(hook_code) != '0) begin
-      hook_taken <= hook_taken + 1;
-      hook_address <= waddr_in;
-      hook_mask <= pce_tb_macro_pkg::flip_mask;
+    if (wen_in) begin
+      hook_flip = pce_tb_macro_pkg::write_flip(hook_code) | pce_tb_macro_pkg::match_flip(hook_code, wdata_in);
+      if (hook_flip != '0) begin
+        hook_taken <= hook_taken + 1;
+        hook_address <= waddr_in;
+        hook_mask <= hook_flip;
+      end
     end
   end
 
