@@ -41,13 +41,13 @@ Units
      - function
    * - ``pce_axi_manager``
      - west
-     - AW, W, B, AR and R port registers, AW and W-length queues, the W skid FIFO, ``axi_wstrb`` and ``axi_wlast``, the read tag queue
+     - AW, W, B, AR and R port registers, AW and W-length queues, the W FIFO's count and fill, the W output buffer, ``axi_wstrb`` and ``axi_wlast``, the read tag queue
    * - ``pce_lane`` (x8)
      - lane ``k``
-     - rf and sp port registers of word lane ``k``, save and restore staging macros, SEC-DED encode and decode, the restore crossing station
+     - rf and sp port registers of word lane ``k``, save and restore staging macros, SEC-DED encode and decode, the restore crossing station, word ``k`` of the W input register and W FIFO
    * - ``pce_check_lane``
      - lane C
-     - the two check macros, which hold the eight check bytes of each staged line
+     - the two check macros, which hold the eight check bytes of each staged line, and the bad-beat bit of the W input register and W FIFO
    * - ``pce_staging_ctrl``
      - over lane C
      - line pointers, reservations and release of both staging buffers, rf and sp request and control port registers, the restore stall, error injection, broadcast to the lanes
@@ -116,8 +116,30 @@ Save path
 2. The staging control issues the rf or sp reads of the burst, one rf line every two cycles or one sp line every cycle, and queues the staging line of each read. An rf line fills two staging lines (words 0 to 7, then 8 to 15). An rf burst that ends on the first half of a line reserves one line more, which the same WCE's next burst uses (see Arbitration).
 3. Read data is captured by the lanes' port registers. The staging control owns the save macros' single write port and gives each cycle to one source: the first half of an rf line in the cycle after its capture, the second half in the cycle after that, an sp line in the cycle after its capture, or the header. It raises ``rf_rdata_ready`` and ``sp_rdata_ready`` only for cycles whose write slot is free, so nothing waits in the lanes.
 4. Each lane encodes its word and writes it, and sends its check byte to lane C, which writes the check word of the line at the same edge.
-5. The staging control reads the oldest written line when the W FIFO has a credit (S0). Each lane registers the data and syndrome (S1) and then the corrected word and the error flags (S2). The AXI manager's FIFO takes the beat at S3. The FIFO holds 8 beats, and a credit returns when a beat leaves it, which covers the loop from a low ``axi_wready`` to the last read already issued.
-6. A beat leaves the FIFO into a two-entry W output buffer once its burst length is known and an entry is free. The fill is decided from registered state alone, and ``axi_wready`` only advances the head pointers, the entry count and ``axi_wvalid``. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` come from the head entry through a 2:1 mux. An entry sent in one cycle is filled again in the next while the other entry is on the port, so one beat a cycle still flows.
+5. The staging control reads the oldest written line when the W FIFO has a credit (S0). Each lane registers the data and syndrome (S1) and then the corrected word and the error flags (S2). The W input register takes the beat at S3, and the beat enters the W FIFO at the next edge. The FIFO holds 8 beats, and a credit returns when a beat leaves it, which covers the loop from a low ``axi_wready`` to the last read already issued.
+6. A beat leaves the FIFO into a two-entry W output buffer in the AXI manager once its burst length is known and an entry is free. The fill is decided from registered state alone, and ``axi_wready`` only advances the head pointers, the entry count and ``axi_wvalid``. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` come from the head entry through a 2:1 mux. An entry sent in one cycle is filled again in the next while the other entry is on the port, so one beat a cycle still flows.
+
+W FIFO in the lanes
+~~~~~~~~~~~~~~~~~~~
+
+The W input register and the FIFO entries are cut by word. Lane ``k`` holds word ``k`` of the input register and of all 8 entries, and lane C holds the bad-beat bit, so a bit of W data crosses the west end once, from its lane's FIFO head to the W output buffer. Up to release 1.2 the 513-bit FIFO stood in the AXI manager and spread from the west block over lanes 0 and 1, and a W bit crossed x = 80 um up to four times.
+
+Each slice keeps its own copies of the control that its registers need, all reset by the slice's own ``rst``:
+
+- the input valid (``w_beat_valid`` registered at S3) and the write pointer, which advances with it;
+- the read pointer, which advances with ``w_fill``.
+
+The input register is held by a clock gate on ``w_beat_valid`` and each entry by a gate on the input valid and its write pointer, as before. The head of each slice, the entry at its read pointer, goes to the AXI manager through an 8:1 mux in the slice. The AXI manager keeps the FIFO's count, the input valid that counts it, the W-length queue, ``w_fill`` and ``w_credit``. Every copy of a pointer sees the same enable at the same edge as the count, so all slices and the count move together, and the block behaves cycle for cycle as before: save time, restore latency and every port's sequence are unchanged.
+
+The credit loop is unchanged. A save read issued in cycle ``c`` (``sv_ren``, S0) spends one credit. Its data is taken at S1 at the end of ``c+1``, at S2 at the end of ``c+2`` and in the W input register (S3) at the end of ``c+3``, and the beat is written into its entry at the end of ``c+4``. The beat can leave for the output buffer in ``c+5``, ``w_credit`` returns the credit in ``c+6``, and a read in ``c+7`` can spend it. A stream of one beat a cycle therefore needs 7 credits, and the FIFO has 8. The credits alone keep the FIFO from overflowing, however long ``axi_wready`` stays low.
+
+The new wires are timed in one cycle of 937 ps:
+
+- ``w_beat_valid`` runs from the staging control over lane C to the input register gate of every lane, at most about 140 um.
+- ``w_fill`` is formed in the AXI manager from registered state (FIFO count, W-length count and output-buffer count) and runs to the read pointer of every slice, up to lane 7, about 280 um from the west block.
+- The head of each slice runs from its read pointer through the 8:1 mux to the output buffer entries in the west block, about 280 um for lane 7.
+
+Each of these has one gate level or a mux ahead of the wire, about 150 ps at SS, so the repeated wire has more than half the cycle. ``axi_wready`` reaches no new register.
 
 The header is written into lanes 4 to 7 (words 4 to 7) from the sequencer, and lanes 0 to 3 write zero. A beat with an uncorrectable word is sent with zero strobes and raises cause 5.
 
@@ -236,9 +258,13 @@ Staging control and lanes to the AXI manager:
    * - signal
      - meaning
    * - ``w_beat_valid``, ``w_beat_bad``
-     - from the staging control at S2
-   * - ``w_beat_data[511:0]``
-     - word ``k`` from lane ``k``'s S2 register
+     - from the staging control at S2; ``w_beat_valid`` also to the lanes and lane C, ``w_beat_bad`` to lane C
+   * - ``w_head_data[511:0]``
+     - word ``k`` from the W FIFO head of lane ``k``
+   * - ``w_head_bad``
+     - the bad-beat bit of the W FIFO head, from lane C
+   * - ``w_fill``
+     - from the AXI manager to the lanes and lane C: the head beat moves into the W output buffer, and every read pointer advances
    * - ``w_credit``
      - pulse from the AXI manager when a beat leaves the W FIFO
 
@@ -426,8 +452,10 @@ Timing budgets
      - 240 derated access, about 600 left for the check word and syndrome
    * - lane to lane C and back
      - up to 110 um, inside one cycle
-   * - west block to lane 7 (R data, W data)
+   * - west block to lane 7 (R data)
      - about 280 um, one station
+   * - W FIFO head of lane 7 to the W output buffer, ``w_fill`` back
+     - about 280 um, inside one cycle
 
 In scan shift the clock is 10 ns and every port has 2 ns outside, so shift paths are bound by hold alone.
 
