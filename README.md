@@ -8,7 +8,9 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-Release 1.2 is a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec): its ERROR events of causes 5 and 6 name the wave whose staging line failed. The RTL, model and bench changes are patches in `eco/`, and the ECO is a stage on the 1.1 database (`runs/functional_eco.rst`). In one fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit b7a3e63 rebuilt release 1.1 and gave it **SIGNOFF PASS** (29 checks passed, `lock` among them) with the recorded figures unchanged. In the same clone, brought to commit 3eaf298 (no input of the release's flow changed), `make signoff-eco SIGNOFF_FLAGS=--record` gave the ECO **SIGNOFF PASS**: 30 checks passed, `lock`, `goals` and `faults` among them, and every project check on its layout passed but the listed west cut. The ECO's figures are recorded in `runs/signoff.csv` (commit 8274471). In the same clone, `signoff run signoff/rockfish_pce_eco.toml --release` passed on the clean checkout of commit 8274471 (31 checks, the record compared on 16 figures), and `make views` and `make check-budgets` passed on the ECO's views. A second, wholly fresh clone of commit 9e6d6f8 with an empty build folder then ran `make signoff SIGNOFF_FLAGS=--record` from the start: release 1.1 and the ECO both gave SIGNOFF PASS, every project check passed but the west cut, and the record and pictures came out byte for byte as committed (`runs/signoff.rst`). Release 1.2 is signed off (SIGNOFF PASS); the project's west-cut check stays missed, as at 1.0.1 and 1.1, and is listed below. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
+The handed-off release is 1.2 (release commit 8274471), and every figure in the table below comes from its record run at that commit. The sources on `main` are the next revision, 2.0, in progress: release 1.2's functional change (ERROR events of causes 5 and 6 name the wave whose staging line failed) is folded into `rtl/`, `model/` and `tb/`, and `main` builds that one design with the ordinary flow. Release 2.0 has no signed-off layout yet.
+
+Release 1.2 is a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec). Its RTL, model and bench changes were patches applied to a copy of the design, and the ECO was a stage on the 1.1 database (`runs/functional_eco.rst`); both are at the release commit. In one fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit b7a3e63 rebuilt release 1.1 and gave it **SIGNOFF PASS** (29 checks passed, `lock` among them) with the recorded figures unchanged. In the same clone, brought to commit 3eaf298 (no input of the release's flow changed), `make signoff-eco SIGNOFF_FLAGS=--record` gave the ECO **SIGNOFF PASS**: 30 checks passed, `lock`, `goals` and `faults` among them, and every project check on its layout passed but the listed west cut. The ECO's figures are recorded in `runs/signoff.csv` (commit 8274471). In the same clone, `signoff run signoff/rockfish_pce_eco.toml --release` passed on the clean checkout of commit 8274471 (31 checks, the record compared on 16 figures), and `make views` and `make check-budgets` passed on the ECO's views. A second, wholly fresh clone of commit 9e6d6f8 with an empty build folder then ran `make signoff SIGNOFF_FLAGS=--record` from the start: release 1.1 and the ECO both gave SIGNOFF PASS, every project check passed but the west cut, and the record and pictures came out byte for byte as committed (`runs/signoff.rst`). Release 1.2 is signed off (SIGNOFF PASS); the project's west-cut check stays missed, as at 1.0.1 and 1.1, and is listed below. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result, release 1.2 | from | state |
 |---|---|---|---|---|
@@ -41,14 +43,12 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the ECO copy's bench and mutants, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the reset check, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
-| `make signoff` | `make signoff-release`, the whole flow of release 1.1 to GDS with the sign-off command and every project check, then `make signoff-eco`, the functional ECO on that database with its own sign-off configuration and the project checks on its layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Recorded and released runs are made in a clone with the locked folder beside it, so that the `lock` check passes |
-| `make eco-src`, `make eco-layout` | the patched copy of the design in `build/eco/src`, and the ECO's database in `build/eco` |
-| `make eco-bench-release-rtl` | the ECO's bench on the release 1.1 RTL, which must fail on wave slots alone |
-| `make check-counters` | the ECC counters driven past 65,535 events on the ECO's RTL in the team's simulator, outside sign-off's bench set |
+| `make signoff` | the whole flow to GDS, the sign-off command and every project check on the final layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Recorded and released runs are made in a clone with the locked folder beside it, so that the `lock` check passes |
+| `make check-counters` | the ECC counters driven past 65,535 events in the team's simulator, outside sign-off's bench set |
 | `make prove-mutant-97` | mutant 97 against the release RTL from reset with the equivalence checker, after a control mutant that must fail |
-| `make views` | after `make signoff`, the hand-off views of the ECO's final layout in `build/views`, on its sign-off run's parasitics (below) |
+| `make views` | after `make signoff`, the hand-off views of the final layout in `build/views`, on its sign-off run's parasitics (below) |
 | `make check-budgets` | after `make views`, holds the port budget table of `doc/integration.rst` to the hand-off SDCs, and checks that one delay edited by 1 ps fails it |
 | `make bench-sim` | every bench run in the team's simulator |
 | `make image` | the placed picture in `runs/` |
@@ -57,9 +57,11 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 ## Hand-off views
 
-`make views`, after `make signoff`, writes into `build/views`: the GDS, the scan-inserted final netlist, sign-off's SPEF of each corner, the abstract LEF with the pin table's pins, Liberty at SS, TT and FF for functional mode and for scan shift, the scan chain definition, and a self-contained SDC for each mode and corner. Every view and report rests on the ECO's database and on the parasitics of its sign-off run in `build/signoff/eco`. Its `reports/` folder holds the timing of each mode and corner, sign-off's slack, drop per rail and power beside the views' own figures (`signoff.txt`, with copies of sign-off's reports), the cause of input hold at FF, and the checks of the LEF against the final DEF and the pin table and of the SDC in a fresh session. Figures that rest on the SRAM macros' typical-only views are estimates, and each report says so in its first lines. `doc/integration.rst` is written for the top-level team, and `runs/handoff.rst` holds the checksums of the views of the release.
+`make views`, after `make signoff`, writes into `build/views`: the GDS, the scan-inserted final netlist, sign-off's SPEF of each corner, the abstract LEF with the pin table's pins, Liberty at SS, TT and FF for functional mode and for scan shift, the scan chain definition, and a self-contained SDC for each mode and corner. Every view and report rests on the final database and on the parasitics of its sign-off run in `build/signoff/full`. Release 1.2's views were built the same way from the ECO's database, at its release commit. Its `reports/` folder holds the timing of each mode and corner, sign-off's slack, drop per rail and power beside the views' own figures (`signoff.txt`, with copies of sign-off's reports), the cause of input hold at FF, and the checks of the LEF against the final DEF and the pin table and of the SDC in a fresh session. Figures that rest on the SRAM macros' typical-only views are estimates, and each report says so in its first lines. `doc/integration.rst` is written for the top-level team, and `runs/handoff.rst` holds the checksums of the views of the release.
 
 ## Releases
+
+Each release is rebuilt from its own release commit: a clone checked out at that commit, beside the locked folder, with an empty build folder, and the commands of its row. Sign-off's `lock` check compares the locked folder as it is today, whose bench is release 1.2's folded one (`tb/` with the vectors in `tests/cases/vectors/`), so a rebuild of 1.0 to 1.2 fails `lock` on the bench files and passes the rest as recorded; each record was made against the lock of its day.
 
 | release | commit | how it was built | result |
 |---|---|---|---|
@@ -86,7 +88,6 @@ Open at 1.0: the surviving control mutant, the untested cases of `doc/verificati
 - `doc/interface.rst`: ports, encodings, register map, reset and where requests meet
 - `doc/integration.rst`: integration notes for the top level
 - `doc/design_review.rst`: the reviews of the plan, of the first signed-off layout, of release 1.0 and of releases 1.0.1 and 1.1 as hand-offs, and the runs that cover each finding
-- `eco/`: the RTL, model and bench patches of release 1.2, applied to a copy of the design by `make eco-src`
 - `doc/verification.rst`: what the bench, coverage, mutants and the project's checks measured, and what stays untested
 - `tb/README.rst`: the testbench, its runs and its checks
-- `runs/`: the run table and the record of each run that decided something, `runs/functional_eco.rst` for release 1.2
+- `runs/`: the run table and the record of each run that decided something, `runs/functional_eco.rst` for release 1.2's ECO
