@@ -212,3 +212,63 @@ The plan was reviewed against the requirements before design work started, by wo
      - low
      - Keys without colons.
      - ``signoff/pending``
+
+Review of the W FIFO split for release 2.0
+------------------------------------------
+
+The changed microarchitecture of commit de454d2 was read: in the design specification, Save path steps 5 and 6, W FIFO in the lanes, the Units rows of the AXI manager, the lanes and lane C, the Unit interfaces table of the staging control and lanes to the AXI manager, and the Timing budgets rows of the W path. It was read against the interface note (AXI4 port, Reset, Throughput and latency), the specification's Floorplan, Bank floorplan and Reset, and the RTL that it changes as folded in commit c3f9683 (the AXI manager, the lanes, lane C, the staging control and the top). Sign-off's design and bench checks ran on commit de454d2 with 2 threads and passed (14 of 14 and 15 of 15, save 3,133 cycles, restore latency 6). The locked bench also ran in the simulator with a monitor bound into it, which is not committed: ``test=workload``, ``test=backpressure`` with seeds 1 and 2 and ``test=reset``, and two runs with a forced fault. A timing query, also not committed, read the routed layout of release 1.2 (the ECO layout whose sign-off figures were recorded in commit 8274471) with the flow's parasitics at SS and FF, for the wires, gates and placements that the split touches. No RTL of the split exists, so nothing of it was synthesized, placed, proved or timed. Every figure given below for the split is an estimate from segments of the release 1.2 layout, and sign-off's own parasitics and the TT corner were not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix asked for
+     - covered by
+   * - D1
+     - The head path of a far lane has no margin. The section puts about 150 ps of logic ahead of the wire, but the same logic on the release 1.2 layout (a per-word read pointer copy, its decode and fan-out to 64 selects, and the 8:1 mux) takes 559 ps from the pointer's clock pin to the mux output: 88 ps to Q, 302 ps of decode and fan-out and 169 ps of mux. That path (``u_axi.wfifo_read_ptr[6][1]`` to ``u_axi.g_w_out[1].data[414]``, 41 um apart) has +138.9 ps at SS. The same layout takes ``axi_rdata[484]`` 240 um east to its register in 164 ps, so lane 7's head, 200 to 250 um further from the output buffer, comes to about -30 to +20 ps. Lane C's bad bit also fans out to 129 loads after its wire (the 128 strobe flops and ``w_bad_fill``).
+     - medium
+     - Start the wire at a register. A head register in each slice that takes the next entry at ``w_fill``, or the incoming beat when the slice is empty, keeps the port timing and can replace one of the eight entries. A plain station after the mux adds a cycle to the credit loop, which the eighth credit covers, but moves W by a cycle at the port. Otherwise cut the decode (one-hot read pointer, a copy per 16 or 32 bits) and give the path's budget from placed figures.
+     - sign-off setup at SS on the head paths of lanes 4 to 7 and lane C, and their figures at global route in the run record
+   * - D2
+     - Pointer copies that disagree corrupt W data silently and for good. In today's RTL, which already keeps one read pointer copy per word, a forced one-step offset of the word 7 copy at cycle 1,500 of ``test=workload`` made every later beat carry word 7 of another beat with all strobes set. The bench stopped at 30 errors. Nothing in the design can see such an offset, because the FIFO lies after the SEC-DED check. The split spreads the read and write pointers over nine units, each with its own reset register, gates and enable wires of up to 280 um, and nothing compares them. It also turns sign-off mutant 97 (lane 0's reset register stuck low) into a real fault, because lane 0's pointers then keep their values through a reset. With the word 0 read pointer copy kept through every reset, and so unknown from power-up in four states, ``test=reset`` failed in the simulator (W payload unknown). The verification notes' argument for that survivor (Surviving mutants) and the equivalence that ``make prove-mutant-97`` expects no longer hold.
+     - medium
+     - State the hazard in the specification, and that every slice's reset comes from the sampled reset through one register, as the lanes' and the AXI manager's do today. Add simulation assertions that the slices' pointers agree with each other and that their difference equals the AXI manager's count, seen to fail once on a forced offset. Rewrite the mutant 97 notes, and retire its proof or make it expect a difference.
+     - sign-off ``mutants`` with mutant 97 killed; the assertions' fault entry; ``test=reset``
+   * - D3
+     - The RTL cut does not place a slice in its lane. On the release 1.2 layout not one of the 64 S1 (``s1_data``) or S2 (``w_beat_data``) flops of any lane stands in its lane. Lane 7's S2 flops are at x = 170 to 184 um, while the lane spans 277.5 to 304.5 um, and lanes 0 to 2 have theirs in the west block. Of the FIFO's 4,104 entry flops, 1,666 stand east of the west block. The placer pulls the save read stages toward the W data's destination and can pull a slice's entries out of its lane too, so the section's wire lengths and the single crossing of each W bit do not follow from the RTL.
+     - medium
+     - State how each slice, with its lane's S1 and S2, is held in its lane (a placement region or bound, checked by script), and derive the wires from that placement. The routing record (Attempts) shows regions over the west block failing detailed placement and held registers costing up to 190 ps, so the bound should be tried at placement before the RTL is written.
+     - a placement check that counts slice flops outside their lane, seen to fail once; ``make check-west-cut`` at global route
+   * - D4
+     - The section gives no expected west-cut reading, and the project's figures say that the split alone cannot close it. On the build of 645098a 3,056 wires crossed x = 80 um, and the FIFO's extra crossings were 501 of them (input register to entries 234, entries to read muxes 147, read muxes to output buffer 120). About 2,550 remain without them. With no signal net routed, the worst column of each layer leaves about 1,120 tracks under 75% (routing record, What fills the worst columns), fewer than the 1,220 that R and W need alone. The other crossers stay: 371 of the 512 R port registers stand east of the west block on the release 1.2 layout (up to x = 292 um), and the record counts 212 crossings for the ``flip_mask`` broadcast and 246 for save macro read data on its way to its lane's logic.
+     - medium
+     - Give per-layer arithmetic for the split in the specification and name what else must move for the check to pass. Otherwise keep the west cut listed as missed, with its new figure.
+     - ``make check-west-cut`` at global route and on the final layout; the exit status of ``make signoff``
+   * - D5
+     - The ``w_fill`` budget leaves out the clock gate. Today the read pointers sit behind a gate enabled by ``w_fill`` or ``rst``, and the section does not say whether a slice keeps one. On the release 1.2 layout ``w_fill`` comes three gate levels and a fan-out of 8 after its registers, 266 ps from their clock pin. The gate's clock pin sees the edge 135 ps before the read pointers that it clocks, and its enable needs 58 ps of setup. With about 190 ps for 280 um of wire, a lane 7 gate would keep about +150 to +250 ps, so the path closes, but not by the section's arithmetic. The output buffer gates on the same net have +170.7 ps today.
+     - low
+     - State whether each slice's read pointer is gated, and give the budget with the gate's lead and setup. Drive the long branch of ``w_fill`` apart from the output buffer gates.
+     - sign-off setup at SS on each slice's read pointer gate; the flow's gate-enable report extended to these gates
+   * - D6
+     - The cycle-for-cycle claim holds by reading, but no planned check shows it. Every register of the split takes the same input and enable as now. The count and its input valid stay in the AXI manager, each pointer copy steps on ``w_in_valid`` or ``w_fill``, and every unit's reset comes from ``rst_sync`` through one register, so all change at one edge. ``axi_wready`` reaches no new register. In the two edges between ``rst_n`` falling and the internal reset, ``axi_wvalid`` is already low and ``w_fill`` moves the slices and the count together. ``make equiv`` proves a netlist against its own RTL only, and the bench checks beats and figures, not cycles.
+     - low
+     - Prove the split's netlist equal from reset to the release 1.2 RTL, as ``make prove-mutant-97`` runs its jobs. If the checker gives no answer, compare every port cycle by cycle over all bench runs of both RTLs.
+     - that proof from reset or the port comparison, and the locked bench's figures
+   * - D7
+     - Lane C gains registers but has no reset register, no ``scan_en`` and no clock gate today, and the section lists neither its new ports (``rst_in``, ``scan_en``) nor the slices' gates. The specification still places the FIFO in the AXI manager elsewhere: the Floorplan's north band carries the save data west to the W FIFO, Scan and clock gating lists the lane gates without the input register, entry and read pointer gates, and the Cell estimate puts an 8 x 513-bit W FIFO in the AXI manager.
+     - low
+     - Add lane C's ports and the slices' gates to the specification, and bring the Floorplan, Scan and clock gating and Cell estimate text to the FIFO's new place.
+     - ``make check-scan`` through every chain and ``make check-reset`` on the split's RTL and netlist; sign-off ``structure``
+   * - D8
+     - Hold on the new short paths takes cells but shows no fault. Every lane's S2 to S3 path becomes local, with S3 behind a gate. The release 1.2 layout already placed lane 7's S2 beside its S3 register (``w_beat_data[9]`` to ``u_axi.w_in_data[457]``). At FF the gated S3 clock arrives 49.6 ps after S2, an HB2 cell was added, and hold reads +8.2 ps.
+     - low
+     - None beyond the flow's hold repair. Count the cells that these paths take.
+     - sign-off hold at FF; ``make report-hold-cells`` before and after
+   * - D9
+     - The credit loop is right as written. ``sv_ren`` is a register set from ``w_credits_next``, which counts ``w_credit`` of the same cycle, so a credit returned in c+6 is spent by a read in c+7. In ``test=workload`` each of the 3,088 beats reached ``w_fill`` 5 cycles and ``w_credit`` 6 cycles after its ``sv_ren``. The credit register stood at 2 while streaming (3,067 cycles), which leaves one credit spare once the read being issued is counted, and no cycle had a written line without a credit. In ``test=backpressure`` (seeds 1 and 2) the FIFO reached 8 beats and never more.
+     - none
+     - None.
+     - the locked bench's figures; the AXI manager's FIFO assertion, kept in the split
