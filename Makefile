@@ -231,6 +231,13 @@ check-west-cut: $(BUILD)/4_groute.odb
 	$(call run_pnr,scripts/check_west_cut.tcl,$(BUILD)/4_groute.west_cut.log)
 	cat $(BUILD)/4_groute.west_cut.txt
 
+# Wires across x = 80 um by layer and by what they connect, from the global-route guides.
+report-west-crossings: $(BUILD)/4_groute.odb
+	IN_DB=$< REPORT=$(BUILD)/4_groute.west_crossings.txt \
+	$(call run_pnr,scripts/west_crossings.tcl,$(BUILD)/4_groute.west_crossings.log)
+
+.PHONY: report-west-crossings
+
 # Hold cells by class (input port, scan link, other) on the final layout.
 report-hold-cells: $(BUILD)/6_final.odb
 	IN_DB=$< REPORT=$(BUILD)/6_final.hold_cells.txt \
