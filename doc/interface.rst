@@ -267,7 +267,17 @@ An access starts with a one-cycle pulse of ``reg_req``, with ``reg_we``, ``reg_a
 
 Fields not listed read as zero. A write to WAVE_LO, WAVE_HI, BARRIER_LO or BARRIER_HI changes only its part of the 39-bit entry.
 
-ERR_INJECT flips the chosen bit, and the second one when enabled, of the 64-bit data word of the chosen lane in the next line written into the chosen staging buffer, after its check bits are computed. The armed bit then clears. Two flips in one word make an uncorrectable error.
+ERR_INJECT flips the chosen bit, and the second one when enabled, of the 64-bit data word of the chosen lane in the next line written into the chosen staging buffer, after its check bits are computed. Two flips in one word make an uncorrectable error. A restored line that took one flip is written to the register file or scratchpad corrected. One that took two is written there with both bits flipped, and the resume ends with cause 6.
+
+Every write to ERR_INJECT replaces the whole register, and the new value stands from the cycle of its ``reg_ack``. A write with bit 31 set arms one flip. The first line written into the chosen buffer after the write takes it, and bit 31 then clears. A write with bit 31 clear disarms. It follows that:
+
+- a write while a flip is armed and not yet taken replaces that flip, so the last write wins;
+- a write acknowledged in any cycle after the one in which a line took the previous flip arms a new flip, which a later line takes;
+- exactly one line is flipped for each arming write that no other write replaces before a line takes its flip, and no line takes two.
+
+On restore, the line of an AXI read beat takes the value that stands in the cycle in which the beat is transferred. A beat transferred in the cycle of an arming write's ``reg_ack`` takes the new flip, and a beat transferred one cycle earlier takes the flip armed before, if there is one. Header beats are not staged and take no flip. Bit 31 reads 0 in every read acknowledged four or more cycles after the beat that took the flip, and reads 1 in reads acknowledged before that, unless another write has changed it.
+
+On save, the order in which lines are written into the buffer is the block's own, so a flip armed while a preempt runs can land on any beat of the record that is staged after the write. Bit 31 reads 0 in every read acknowledged after the W beat that carries the flipped word has been transferred.
 
 Where requests meet
 -------------------
@@ -290,6 +300,10 @@ Where requests meet
      - runs after the preempt ends, as any queued command
    * - two wave context engines on one port
      - bursts are granted one at a time, round robin, except that a burst that ends in the middle of a register-file line is followed by the same engine's next burst; the order between engines is otherwise free
+   * - an ERR_INJECT write while a flip is armed and no line has taken it
+     - replaces the flip, and the first line after the write takes the new value
+   * - an ERR_INJECT write with bit 31 set, acknowledged in the cycle after a line took the previous flip or later
+     - arms a new flip for the first line after the write, so both flips land, each on its own line
    * - save and restore staging on one lane
      - independent; they never meet
    * - a wave slot selected twice (it cannot be, one bit per slot)
