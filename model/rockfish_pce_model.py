@@ -119,6 +119,14 @@ def event_wave(cause, wave):
     return 0 if cause == CAUSE_OPCODE else wave
 
 
+# The first bit and, when enabled, the second. Naming one bit twice flips it once.
+def injection_mask(value):
+    mask = 1 << (value & 0x3F)
+    if value & INJECT_SECOND:
+        mask |= 1 << ((value >> 16) & 0x3F)
+    return mask
+
+
 def mask_bits(mask, width=64):
     return [bit for bit in range(width) if (mask >> bit) & 1]
 
@@ -403,20 +411,26 @@ class RockfishPce:
         return CommandResult(self.commands, opcode, mask, error_event(opcode, CAUSE_OPCODE, 0, mask),
                              error=True, cause=CAUSE_OPCODE)
 
+    # A line written into a staging buffer takes the flip armed for that buffer and disarms it. Each write to
+    # ERR_INJECT replaces the register, so calls in the order of the writes and lines give every re-arm case.
+    def take_flip(self, restore):
+        inject = self.err_inject
+        if not inject & INJECT_ARMED or bool(inject & INJECT_RESTORE) != restore:
+            return None
+        self.err_inject &= ~INJECT_ARMED
+        return (inject >> 24) & 7, injection_mask(inject)
+
     # ERR_INJECT and the flips armed in the staging macros both fall on the next line written into the buffer.
     # The line is then counted once, as corrected or as uncorrectable.
     def _take_injection(self, restore):
         words = list(self.staging_flips[restore])
         self.staging_flips[restore] = [0] * STAGING_WORDS
         armed = any(words)
-        inject = self.err_inject
-        if inject & INJECT_ARMED and bool(inject & INJECT_RESTORE) == restore:
+        flip = self.take_flip(restore)
+        if flip is not None:
             armed = True
-            self.err_inject &= ~INJECT_ARMED
-            flips = 1 << (inject & 0x3F)
-            if inject & INJECT_SECOND:
-                flips ^= 1 << ((inject >> 16) & 0x3F)
-            words[(inject >> 24) & 7] += bin(flips).count("1")
+            lane, mask = flip
+            words[lane] += bin(mask).count("1")
         if not armed:
             return None
         flipped = [count for count in words if count]
@@ -715,6 +729,51 @@ class RockfishPce:
 
     def snapshot(self):
         return copy.deepcopy(self)
+
+
+# RESTORE BEAT TIMING
+# ERR_INJECT as the ports see it on restore. A write stands from the cycle of its reg_ack, and the line of a beat
+# takes the value that stands in the cycle of its transfer, so of a write and a beat in one cycle the write comes
+# first. A read returns the register of the cycle before its acknowledge, and a flip taken by the beat of cycle h
+# clears bit 31 from cycle h + 3, unless a write comes first.
+CLEAR_DELAY = 3
+
+
+@dataclasses.dataclass(frozen=True)
+class InjectEvent:
+    cycle: int
+    kind: str                  # write, beat or read
+    value: int = 0             # the value written, or the beat's address
+    header: bool = False
+
+
+# Returns the flips that the beats take, as (cycle, beat address, lane, mask), and each read's (cycle, value).
+def replay_restore_injections(events):
+    model = RockfishPce()
+    standing = 0
+    clear_from = None
+    flips = []
+    reads = []
+    order = {"write": 0, "beat": 1, "read": 2}
+    unknown = sorted({event.kind for event in events} - set(order))
+    if unknown:
+        raise ModelError(f"unknown events {unknown}")
+    for event in sorted(events, key=lambda item: (item.cycle, order[item.kind])):
+        if event.kind == "write":
+            model.reg_write(REG_ERR_INJECT, event.value)
+            standing = model.err_inject
+            clear_from = None
+        elif event.kind == "beat":
+            flip = None if event.header else model.take_flip(restore=True)
+            if flip is not None:
+                flips.append((event.cycle, event.value) + flip)
+                clear_from = event.cycle + CLEAR_DELAY
+        else:
+            value = standing
+            if clear_from is not None and clear_from <= event.cycle - 1:
+                value &= ~INJECT_ARMED
+            reads.append((event.cycle, value))
+    return flips, reads
 
 
 def record_bytes(rf_granules, sp_granules):

@@ -4,9 +4,13 @@ from rockfish_pce_model import (
     CAUSE_OPCODE, CAUSE_RELOCATION, CAUSE_RESTORE_ECC, CAUSE_SAVE_ECC, CAUSE_TABLE_ECC, CAUSE_WRITE_SLVERR,
     MAP_ALLOCATED, ModelError, OP_PREEMPT, OP_RESUME, TABLE_BARRIER, TABLE_RELOC_RF, TABLE_RELOC_SP, TABLE_WAVE,
     REG_BARRIER, REG_BASE_HI, REG_BASE_LO, REG_ERR_INJECT, REG_PITCH, REG_RELOC_RF, REG_RELOC_SP,
-    REG_RF_MAP, REG_SP_MAP, REG_WAVE, RELOC_VALID, RESP_SLVERR, RF, SP, RockfishPce, command_word,
-    content_word, done_event, error_event, free_event, make_tag, mix64, record_bytes,
+    REG_RF_MAP, REG_SP_MAP, REG_WAVE, RELOC_VALID, RESP_SLVERR, RF, SP, InjectEvent, RockfishPce, command_word,
+    content_word, done_event, error_event, free_event, injection_mask, make_tag, mix64, record_bytes,
+    replay_restore_injections,
 )
+
+ARMED = 1 << 31
+RESTORE = 1 << 30
 
 
 def small_model(base=0x1000, pitch=193):
@@ -134,6 +138,109 @@ class ErrorTest(unittest.TestCase):
         model.command(command_word(OP_PREEMPT, 1))
         self.assertEqual(model.ecc_corrected, 1)
         self.assertEqual(model.reg_read(REG_ERR_INJECT), (2 << 24) | 7)
+
+
+class RearmTest(unittest.TestCase):
+    def flip_value(self, lane, first, second=None, restore=True):
+        value = ARMED | (RESTORE if restore else 0) | (lane << 24) | first
+        if second is not None:
+            value |= (1 << 22) | (second << 16)
+        return value
+
+    def test_write_replaces_a_flip_that_no_line_took(self):
+        model = RockfishPce()
+        model.reg_write(REG_ERR_INJECT, self.flip_value(1, 3, 40))
+        model.reg_write(REG_ERR_INJECT, self.flip_value(6, 10, 50))
+        self.assertEqual(model.take_flip(restore=True), (6, (1 << 10) | (1 << 50)))
+        self.assertIsNone(model.take_flip(restore=True))
+
+    def test_write_after_a_take_arms_a_new_flip(self):
+        model = RockfishPce()
+        model.reg_write(REG_ERR_INJECT, self.flip_value(2, 7))
+        self.assertEqual(model.take_flip(restore=True), (2, 1 << 7))
+        self.assertEqual(model.reg_read(REG_ERR_INJECT), (RESTORE | (2 << 24) | 7))
+        model.reg_write(REG_ERR_INJECT, self.flip_value(4, 9))
+        self.assertEqual(model.take_flip(restore=True), (4, 1 << 9))
+        self.assertIsNone(model.take_flip(restore=True))
+
+    def test_write_with_bit_31_clear_disarms(self):
+        model = RockfishPce()
+        model.reg_write(REG_ERR_INJECT, self.flip_value(3, 5))
+        model.reg_write(REG_ERR_INJECT, RESTORE | (3 << 24) | 5)
+        self.assertIsNone(model.take_flip(restore=True))
+        self.assertEqual(model.reg_read(REG_ERR_INJECT), RESTORE | (3 << 24) | 5)
+
+    def test_flip_waits_for_its_own_buffer(self):
+        model = RockfishPce()
+        model.reg_write(REG_ERR_INJECT, self.flip_value(0, 1, restore=False))
+        self.assertIsNone(model.take_flip(restore=True))
+        self.assertEqual(model.take_flip(restore=False), (0, 2))
+
+    def test_one_bit_named_twice_flips_once(self):
+        self.assertEqual(injection_mask(self.flip_value(0, 12, 12)), 1 << 12)
+
+    def test_second_command_takes_a_flip_armed_after_the_first(self):
+        model = small_model()
+        model.reg_write(REG_RF_MAP, MAP_ALLOCATED | 2)
+        model.reg_write(REG_ERR_INJECT, self.flip_value(2, 7, restore=False))
+        model.command(command_word(OP_PREEMPT, 1 << 2))
+        model.reg_write(REG_RF_MAP, MAP_ALLOCATED | 2)
+        model.reg_write(REG_ERR_INJECT, self.flip_value(5, 8, restore=False))
+        model.command(command_word(OP_PREEMPT, 1 << 2))
+        self.assertEqual(model.ecc_corrected, 2)
+        self.assertFalse(model.reg_read(REG_ERR_INJECT) & ARMED)
+
+    def test_beat_in_the_cycle_of_the_write_takes_the_new_flip(self):
+        first, second = self.flip_value(1, 3, 40), self.flip_value(6, 10, 50)
+        flips, _ = replay_restore_injections([
+            InjectEvent(10, "write", first), InjectEvent(13, "write", second),
+            InjectEvent(13, "beat", 0x100), InjectEvent(14, "beat", 0x101)])
+        self.assertEqual(flips, [(13, 0x100, 6, (1 << 10) | (1 << 50))])
+
+    def test_write_one_cycle_after_the_take_lands_on_a_later_beat(self):
+        first, second = self.flip_value(1, 3, 40), self.flip_value(6, 10, 50)
+        for gap in (1, 2, 3, 4):
+            flips, _ = replay_restore_injections([
+                InjectEvent(10, "write", first), InjectEvent(12, "beat", 0x100),
+                InjectEvent(12 + gap, "write", second)]
+                + [InjectEvent(13 + beat, "beat", 0x101 + beat) for beat in range(8)])
+            self.assertEqual(flips, [(12, 0x100, 1, (1 << 3) | (1 << 40)),
+                                     (12 + gap, 0x100 + gap, 6, (1 << 10) | (1 << 50))])
+
+    def test_header_beat_takes_no_flip(self):
+        flips, _ = replay_restore_injections([
+            InjectEvent(5, "write", self.flip_value(0, 0)), InjectEvent(6, "beat", 0x40, header=True),
+            InjectEvent(7, "beat", 0x41)])
+        self.assertEqual(flips, [(7, 0x41, 0, 1)])
+
+    def test_bit_31_reads_zero_from_the_fourth_cycle_after_the_beat(self):
+        value = self.flip_value(3, 4)
+        events = [InjectEvent(10, "write", value), InjectEvent(20, "beat", 0x80)]
+        events += [InjectEvent(cycle, "read") for cycle in (12, 21, 23, 24, 30)]
+        _, reads = replay_restore_injections(events)
+        self.assertEqual(reads, [(12, value), (21, value), (23, value), (24, value & ~ARMED), (30, value & ~ARMED)])
+
+    def test_write_after_the_take_keeps_bit_31_set(self):
+        first, second = self.flip_value(3, 4), self.flip_value(5, 6)
+        _, reads = replay_restore_injections([
+            InjectEvent(10, "write", first), InjectEvent(20, "beat", 0x80), InjectEvent(22, "write", second),
+            InjectEvent(26, "read")])
+        self.assertEqual(reads, [(26, second)])
+
+    def test_back_to_back_writes_land_once_or_are_replaced(self):
+        events = []
+        for index in range(10):
+            events.append(InjectEvent(10 + 3 * index, "write", self.flip_value(index % 8, index)))
+        # beats stop after cycle 24, so the writes of cycles 25 to 34 are replaced and that of 37 waits for cycle 45
+        events += [InjectEvent(cycle, "beat", 0x200 + cycle) for cycle in range(10, 25)]
+        events += [InjectEvent(45, "beat", 0x300)]
+        flips, _ = replay_restore_injections(events)
+        self.assertEqual([flip[0] for flip in flips], [10, 13, 16, 19, 22, 45])
+        self.assertEqual(flips[-1][2:], (1, 1 << 9))
+
+    def test_unknown_event_is_refused(self):
+        with self.assertRaises(ModelError):
+            replay_restore_injections([InjectEvent(1, "reset")])
 
 
 class TableErrorTest(unittest.TestCase):
