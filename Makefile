@@ -316,7 +316,7 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg 
 
 .PHONY: signoff
 
-ci: signoff-rtl check-reset place equiv early check check-reset-netlist check-scan
+ci: signoff-rtl check-reset check-err-inject place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
 VIEW_BUILD = $(BUILD)
@@ -478,3 +478,16 @@ check-counters:
 	python3 scripts/check_counters.py judge --work $(VERIF)/counters
 
 .PHONY: check-counters
+
+# ERR_INJECT RE-ARM
+# Writes that replace an armed flip, meet its take, follow each other back to back or disarm, driven through the
+# ports on the project's RTL unless INJECT_DESIGN names the design.json of another tree. The bench is always this
+# tree's, and the reference model replays what it logged. It runs in the simulator for seconds.
+INJECT_DESIGN ?= design.json
+
+check-err-inject:
+	python3 scripts/check_err_inject.py prepare --design $(INJECT_DESIGN) --work $(VERIF)/err_inject
+	$(call run_simulation,$(VERIF)/err_inject/sources.f,pce_err_inject_tb,$(VERIF)/err_inject/simulation.log)
+	python3 scripts/check_err_inject.py judge --work $(VERIF)/err_inject
+
+.PHONY: check-err-inject
