@@ -553,10 +553,11 @@ module pce_err_inject_tb;
   // The stream is released at the start of cycle T, and the second write is acknowledged in cycle T + offset. From
   // offset 1 on the first flip is taken by the beat of T and the second arms again, so both land, the second on a
   // later beat. Up to offset 0 the second replaces the first. Offsets 1 to 3 are the cycles in which the take is
-  // still on its way back to the register port.
+  // still on its way back to the register port. With a pause, the stream stops again after the beat of T for eight
+  // cycles, so that the second flip has to wait past the take's return.
   int offsets_seen [int];
 
-  task automatic around_take(input int offset, input logic [31:0] second);
+  task automatic around_take(input int offset, input logic [31:0] second, input bit pause = 1'b0);
     int          first_id;
     int          second_id;
     int unsigned first_ack;
@@ -570,6 +571,12 @@ module pce_err_inject_tb;
       begin
         repeat (6) @(posedge clk);
         beats_on = 1'b1;
+        if (pause) begin
+          @(posedge clk);
+          beats_on = 1'b0;
+          repeat (8) @(posedge clk);
+          beats_on = 1'b1;
+        end
       end
       begin
         repeat (offset + 3) @(negedge clk);
@@ -596,7 +603,8 @@ module pce_err_inject_tb;
       fail($sformatf("offset %0d: the second flip landed on beat %h, not after the first at %h", seen,
                      taken_beat[second_id], taken_beat[first_id]));
     end
-    $display("around the take: offset %0d, second write %h, first flip %0s, second flip %0s", seen, second,
+    $display("around the take%0s: offset %0d, second write %h, first flip %0s, second flip %0s",
+             pause ? " with a pause" : "", seen, second,
              taken_cycle.exists(first_id) ? $sformatf("on beat %h", taken_beat[first_id]) : "replaced",
              taken_cycle.exists(second_id) ? $sformatf("on beat %h", taken_beat[second_id]) : "none");
   endtask
@@ -717,6 +725,7 @@ module pce_err_inject_tb;
     for (int offset = -2; offset <= 5; offset++) around_take(offset, flip_value(1, 1, 6, 10, 50));
     for (int offset = -1; offset <= 2; offset++) around_take(offset, flip_value(0, 1, 6, 10, 50));
     for (int offset = 0; offset <= 3; offset++) around_take(offset, flip_value(1, 1, 6, 12, -1));
+    for (int offset = 1; offset <= 5; offset++) around_take(offset, flip_value(1, 1, 6, 10, 50), 1'b1);
     for (int offset = -2; offset <= 5; offset++) begin
       if (!offsets_seen.exists(offset)) fail($sformatf("no trial acknowledged its second write at offset %0d", offset));
     end
