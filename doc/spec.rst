@@ -354,7 +354,7 @@ Sequencer and register port:
    * - ``ecc_corr_inc[1:0]``, ``ecc_uncorr_inc[1:0]``
      - from the staging control, one bit for each buffer
    * - ``inj_*``
-     - the ERR_INJECT fields to the staging control, and ``inj_taken`` back
+     - the ERR_INJECT fields to the staging control, ``inj_written`` (the register was written at the last edge), and ``inj_taken`` back
 
 Sequencer and command port: ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]`` from the command queue, and ``evt_valid``, ``evt_ready``, ``evt_data[63:0]`` into the event queue (4 entries).
 

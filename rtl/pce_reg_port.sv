@@ -40,6 +40,7 @@ module pce_reg_port (
   output logic         inj_second_enable,
   output logic [5:0]   inj_second_bit,
   output logic [5:0]   inj_first_bit,
+  output logic         inj_written,
   input  logic         inj_taken
 );
 
@@ -154,8 +155,22 @@ module pce_reg_port (
       inj_second_enable <= wdata_in[22];
       inj_second_bit <= wdata_in[21:16];
       inj_first_bit <= wdata_in[5:0];
-    end else if (inj_taken) begin
+    end else if (inj_taken && !inj_written && !inj_written_before) begin
       inj_armed <= 1'b0;
+    end
+  end
+
+  // A take arrives here two cycles after the staging control saw the armed bit. A write in either of those
+  // cycles is newer than the flip that was taken, so its armed bit stays.
+  logic inj_written_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inj_written <= 1'b0;
+      inj_written_before <= 1'b0;
+    end else begin
+      inj_written <= direct_write && (direct_index == REG_ERR_INJECT);
+      inj_written_before <= inj_written;
     end
   end
 

@@ -83,6 +83,7 @@ module pce_staging_ctrl (
   input  logic [5:0]   inj_first_bit,
   input  logic         inj_second_enable,
   input  logic [5:0]   inj_second_bit,
+  input  logic         inj_written,     // ERR_INJECT written at the last edge
   output logic         inj_taken
 );
 
@@ -743,32 +744,40 @@ module pce_staging_ctrl (
   end
 
   // ERROR INJECTION
-  // After a flip is taken, no new one starts until the register port has cleared the armed bit.
-  // One arming then never flips two lines.
+  // After a flip is taken, the armed bit seen here stays high until the register port's clear comes back, and
+  // no flip starts on it meanwhile, so one arming never flips two lines. A write seen in that time is a new
+  // arming and may be taken at once.
   logic inj_armed_q;
   logic inj_buffer_q;
+  logic inj_written_q;
   logic inj_waiting;
   logic restore_flip_next;
 
+  // A restore flip reaches the lanes a cycle after its take. When ERR_INJECT was written at the edge before
+  // the take, the mask of the value taken is held for that cycle.
   always_ff @(posedge clk) begin
-    flip_lane <= inj_lane;
-    flip_mask <= (64'd1 << inj_first_bit) | ({63'd0, inj_second_enable} << inj_second_bit);
+    if (!(restore_flip_next && inj_written)) begin
+      flip_lane <= inj_lane;
+      flip_mask <= (64'd1 << inj_first_bit) | ({63'd0, inj_second_enable} << inj_second_bit);
+    end
     inj_buffer_q <= inj_buffer;
   end
 
-  assign sv_flip = sv_wen && inj_armed_q && !inj_buffer_q && !inj_waiting;
+  assign sv_flip = sv_wen && inj_armed_q && !inj_buffer_q && (!inj_waiting || inj_written_q);
   assign restore_flip_next = rd_beat_valid && !rd_beat_header && inj_armed_q && inj_buffer_q
-                             && !inj_waiting;
+                             && (!inj_waiting || inj_written_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       inj_armed_q <= 1'b0;
+      inj_written_q <= 1'b0;
       inj_waiting <= 1'b0;
       inj_taken <= 1'b0;
       rs_flip <= 1'b0;
     end else begin
       inj_armed_q <= inj_armed;
-      inj_waiting <= (inj_waiting && inj_armed_q) || sv_flip || restore_flip_next;
+      inj_written_q <= inj_written;
+      inj_waiting <= (inj_waiting && inj_armed_q && !inj_written_q) || sv_flip || restore_flip_next;
       inj_taken <= sv_flip || restore_flip_next;
       rs_flip <= restore_flip_next;
     end

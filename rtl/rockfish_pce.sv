@@ -203,6 +203,7 @@ module rockfish_pce #(
   logic [5:0]   inj_first_bit;
   logic         inj_second_enable;
   logic [5:0]   inj_second_bit;
+  logic         inj_written;
   logic         inj_taken;
 
   // sequencer and command port
@@ -436,6 +437,7 @@ module rockfish_pce #(
     .inj_first_bit     (inj_first_bit),
     .inj_second_enable (inj_second_enable),
     .inj_second_bit    (inj_second_bit),
+    .inj_written       (inj_written),
     .inj_taken         (inj_taken)
   );
 
@@ -695,6 +697,7 @@ module rockfish_pce #(
     .inj_second_enable (inj_second_enable),
     .inj_second_bit    (inj_second_bit),
     .inj_first_bit     (inj_first_bit),
+    .inj_written       (inj_written),
     .inj_taken         (inj_taken)
   );
 
