@@ -199,7 +199,7 @@ With both counters made to wrap (``sum[15:0]`` in place of the saturation in ``p
    ERROR at cycle 598133: ecc_corrected reads 0 after 65536 events, expected 65535
    ERROR at cycle 1459514: ecc_uncorrected reads 0 after 65536 events, expected 65535
 
-Injections written back to back, each as soon as the last write was acknowledged, stopped after the first was taken, on the RTL of both releases. After 200 such writes during a resume, ERR_INJECT still read ``c7240007`` 20,000 cycles later, with ECC_CORRECTED at 1, and a further arming write was never taken either. A write that clears bit 31 first brings the injections back. In the release 1.1 RTL a write in the cycle of ``inj_taken`` keeps ``inj_armed`` set, and the staging control takes no injection until ``inj_armed`` has fallen once. The interface note does not say what such a write does, and the model takes every armed injection on the next line. The bench in the sign-off set confirms each injection before the next, so it does not meet this.
+Injections written back to back, each as soon as the last write was acknowledged, stopped after the first was taken, on the RTL of both releases. After 200 such writes during a resume, ERR_INJECT still read ``c7240007`` 20,000 cycles later, with ECC_CORRECTED at 1, and a further arming write was never taken either. The interface note now gives the outcome and the RTL keeps to it (see ERR_INJECT re-arm below). The counter bench still confirms each injection before the next.
 
 Cause 9 check on a bad input
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -214,12 +214,79 @@ In a copy of the release 1.1 RTL with the model and bench patches of commit 372c
 
 The same change also left that command without an end event, which the bench reported 60,000 cycles later.
 
+ERR_INJECT re-arm
+-----------------
+
+The interface note now says what an ERR_INJECT write does when it meets an armed flip or one just taken. Every write replaces the register from the cycle of its ``reg_ack``, and a restore beat takes the value that stands in the cycle of its transfer. A write before the take replaces the flip, and a write one or more cycles after it arms a new one for a later line. Bit 31 reads 0 from the fourth cycle after the take. We kept the cycle of ``reg_ack`` on the side of the new value, because that is when the RTL's register already changes, and moving the boundary would have changed the line that an ordinary arming lands on.
+
+In the RTL before the change the staging control saw the register a cycle late, and its take reached the register port two cycles after that. A write acknowledged one cycle after the take's beat was cleared by that take without landing, and a restore take flipped the bits of the new value. A write two cycles after the beat was also cleared. One three cycles after it left bit 31 set while the staging control still waited for it to fall, which is the injection armed for good. The change adds three registers and one wire (``inj_written``, a write at the last edge):
+
+- the register port drops a take's clear when ERR_INJECT was written in either of the two cycles before it (``pce_reg_port.sv``, ``inj_written``, ``inj_written_before``);
+- the staging control may take a freshly written arming while it still waits on the old one, and stops waiting when one is written (``pce_staging_ctrl.sv``, ``inj_written_q`` in ``sv_flip``, ``restore_flip_next`` and ``inj_waiting``);
+- a restore flip keeps the mask of the value that it took when the register was written in the cycle of its take, because it reaches the lanes a cycle after the take (the enable of ``flip_lane`` and ``flip_mask``).
+
+The model gives the next line's flip per buffer (``take_flip``) and replays logged writes, beats and reads by the interface note's cycle rule (``replay_restore_injections``). The ERR_INJECT bench (``tb/pce_err_inject_tb.sv``, see the testbench notes) is run by ``make check-err-inject`` and by ``make ci``. Every run below used 2 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - result
+     - command
+   * - ERR_INJECT bench on the RTL before the change (commit 78dc713, whose RTL is that of de454d2)
+     - fails, 40 errors by cycle 4,448, where the bench stops (lines below)
+     - ``make check-err-inject INJECT_DESIGN=...`` on a copy of that RTL
+   * - ERR_INJECT bench on the changed RTL (commit 1a8aadb)
+     - passes with 0 errors in 7,345 cycles, with 473 writes, 203 single and 93 double flips landed and 33 resumes, 22 of them ended by cause 6. The model's replay of 5,570 logged events gives the same flips, the same 24 reads and the same counts. 1.5 s with the compile
+     - ``make check-err-inject``
+   * - locked bench, before (de454d2) and after (1a8aadb)
+     - lock 3 of 3, design 14 of 14 and bench 15 of 15, with save 3,133 cycles and restore latency 6 cycles, in both
+     - ``signoff run signoff/rockfish_pce.toml --only lock,design,bench``
+   * - port traces of the 12 locked runs (``+trace``), RTL of 78dc713 against 1a8aadb
+     - identical, line for line, in all 12 runs (3,799 to 41,244 lines each)
+     - Verilator builds of the bench outside make
+   * - locked bench in the team's simulator (1a8aadb)
+     - 12 of 12 pass in 24.3 s
+     - ``make bench-sim``
+   * - counter bench (1a8aadb)
+     - passes in 1,485,876 cycles, the count of release 1.2
+     - ``make check-counters``
+   * - model tests and vectors (783bea5 and 1a8aadb)
+     - 38 tests pass, 13 of them new, and ``python3 model/gen_vectors.py`` leaves ``tests/cases/vectors`` unchanged
+     - ``python3 -m unittest discover model``
+   * - synthesis (1a8aadb against 78dc713)
+     - 52,935 cells and 18,202 registers against 52,668 and 18,199
+     - ``make synth``
+
+The failing run on the RTL of 78dc713 began with these lines. The stream is released in cycle T and the second write is acknowledged in T + offset.
+
+.. code-block:: text
+
+   around the take: offset 0, second write c672000a, first flip replaced, second flip on beat 000000040580
+   ERROR at cycle 954: beat 000000040580 lane 1: flipped bits 0000000000000000, expected 0000010000000040
+   ERROR at cycle 954: beat 000000040580 lane 6: flipped bits 0004000000000400, expected 0000000000000000
+   ERROR at cycle 956: beat 0000000405c0 lane 6: flipped bits 0000000000000000, expected 0004000000000400
+   ERROR at cycle 1082: offset 1: the first flip landed 0 times, expected once
+   ERROR at cycle 1082: offset 1: the second flip landed 0 times, expected once
+   ERROR at cycle 1150: beat 000000040600 lane 6: flipped bits 0000000000000000, expected 0004000000000400
+   ERROR at cycle 1276: offset 2: the second flip landed 0 times, expected once
+   ERROR at cycle 1346: beat 000000040640 lane 6: flipped bits 0000000000000000, expected 0004000000000400
+   ERROR at cycle 1470: offset 3: the second flip landed 0 times, expected once
+   ERROR at cycle 1536: beat 000000040580 lane 1: flipped bits 0000000000000000, expected 0000010000000200
+   ERROR at cycle 1711: event 2200000000000001 after 2 double flips, expected 3260000000000001
+
+At offset 1 the beat of T carried the second write's bits in lane 6 and the second flip never landed. At offsets 2 and 3 the second flip was lost, and after offset 3 bit 31 stayed set, so the offset 4 trial took neither flip and its resume ended with DONE.
+
+We also planted five faults in copies of the changed RTL, one for each new term, and the bench caught every one on a known beat in the trials around the take: the mask hold removed, ``inj_written_q`` removed from the take conditions, ``!inj_written_q`` removed from ``inj_waiting``, and each of ``!inj_written`` and ``!inj_written_before`` removed from the clear. Sign-off's coverage, mutants and gate runs, and the layout flow, were not run on the changed RTL.
+
 Known gaps
 ----------
 
 - Counter saturation is tested on the RTL of the ECO copy only, by ``make check-counters``, not on gates and not by sign-off.
 - For cause 9 the moment of detection is bounded by a register read, so a FREE event for a granule whose last OKAY came in the few cycles between the detection and that read is not caught.
-- An ERR_INJECT write in the cycle in which the previous injection is taken leaves the injection armed for good (see Release 1.2). No test holds the block to a behaviour there, because the interface note gives none.
+- The ERR_INJECT bench restores only. On save, re-arming is built by the same logic and specified, but no run writes ERR_INJECT near a save take, and the cycle after which bit 31 reads 0 on save is not checked.
+- Sign-off's mutant check runs the locked bench alone, which never writes ERR_INJECT within three cycles of a take. Mutants of the re-arm logic (see ERR_INJECT re-arm) are therefore not caught there, only by ``make check-err-inject``.
 - The wait of ``pce_wce`` for the scanner's masks after its state reads was not reached. The scanner serves the lower engine first and the table port the older wave first, and waves go to the engines in ascending order, so we found no order of starts with two engines in which an engine's state reads end before its masks arrive.
 - The restore latency is measured on register-file lines only.
 - The bench's reset checks from a random start run in sign-off's netlist simulations only. In the team's simulator, a start with the whole design random trips RTL assertions at the first edges, because their ``disable iff (rst !== 1'b0)`` holds them off for an unknown ``rst`` but not for one that starts at 0 (see the tools notes). The bench itself passes there.

@@ -41,12 +41,13 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the ECO copy's bench and mutants, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the ECO copy's bench and mutants, the ERR_INJECT bench, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
 | `make signoff` | `make signoff-release`, the whole flow of release 1.1 to GDS with the sign-off command and every project check, then `make signoff-eco`, the functional ECO on that database with its own sign-off configuration and the project checks on its layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Recorded and released runs are made in a clone with the locked folder beside it, so that the `lock` check passes |
 | `make eco-src`, `make eco-layout` | the patched copy of the design in `build/eco/src`, and the ECO's database in `build/eco` |
 | `make eco-bench-release-rtl` | the ECO's bench on the release 1.1 RTL, which must fail on wave slots alone |
 | `make check-counters` | the ECC counters driven past 65,535 events on the ECO's RTL in the team's simulator, outside sign-off's bench set |
+| `make check-err-inject` | ERR_INJECT writes that replace an armed flip, meet its take, follow each other back to back or disarm, through the ports in the team's simulator, with the model replaying what the bench logged; outside sign-off's bench set |
 | `make prove-mutant-97` | mutant 97 against the release RTL from reset with the equivalence checker, after a control mutant that must fail |
 | `make views` | after `make signoff`, the hand-off views of the ECO's final layout in `build/views`, on its sign-off run's parasitics (below) |
 | `make check-budgets` | after `make views`, holds the port budget table of `doc/integration.rst` to the hand-off SDCs, and checks that one delay edited by 1 ps fails it |
