@@ -320,7 +320,7 @@ module pce_err_inject_tb;
   int          doubles_taken = 0;
   int          command_doubles = 0;
   int          command_beats = 0;
-  longint      first_beat_after = -1;     // cycle of the first data beat at or after this cycle
+  longint      first_beat_after = -1;     // the first data beat from this cycle on is noted
   longint      first_beat_cycle = -1;
   logic [2:0]  visible_lane [logic [47:0]];
   logic [63:0] visible_mask [logic [47:0]];
