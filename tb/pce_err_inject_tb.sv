@@ -613,19 +613,19 @@ module pce_err_inject_tb;
   // Reads back to back from before the take, started in three phases so that they meet every cycle after it.
   int read_delays_seen [int];
 
-  task automatic reads_around_take(input int lead);
+  task automatic reads_around_take(input int stagger);
     logic [31:0] value;
     int          id;
     int unsigned ack_cycle;
     resume_on_hold();
-    arm(flip_value(1, 1, 4, 20 + lead, -1), id, ack_cycle);
+    arm(flip_value(1, 1, 4, 20 + stagger, -1), id, ack_cycle);
     fork
       begin
         repeat (6) @(posedge clk);
         beats_on = 1'b1;
       end
       begin
-        repeat (lead) @(negedge clk);
+        repeat (stagger) @(negedge clk);
         for (int index = 0; index < 6; index++) begin
           int unsigned read_ack;
           reg_access(1'b0, REG_ERR_INJECT, 32'd0, value, read_ack);
@@ -731,7 +731,7 @@ module pce_err_inject_tb;
     end
     check_counters("around the take");
 
-    for (int lead = 0; lead < 3; lead++) reads_around_take(lead);
+    for (int stagger = 0; stagger < 3; stagger++) reads_around_take(stagger);
     for (int delay = 1; delay <= 6; delay++) begin
       if (!read_delays_seen.exists(delay)) fail($sformatf("no read acknowledged %0d cycles after a take", delay));
     end
