@@ -43,10 +43,11 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the reset check, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the reset check, the ERR_INJECT bench, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
 | `make signoff` | the whole flow to GDS, the sign-off command and every project check on the final layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Recorded and released runs are made in a clone with the locked folder beside it, so that the `lock` check passes |
 | `make check-counters` | the ECC counters driven past 65,535 events in the team's simulator, outside sign-off's bench set |
+| `make check-err-inject` | ERR_INJECT writes that replace an armed flip, meet its take, follow each other back to back or disarm, through the ports in the team's simulator, with the model replaying what the bench logged; outside sign-off's bench set |
 | `make prove-mutant-97` | mutant 97 against the release RTL from reset with the equivalence checker, after a control mutant that must fail |
 | `make views` | after `make signoff`, the hand-off views of the final layout in `build/views`, on its sign-off run's parasitics (below) |
 | `make check-budgets` | after `make views`, holds the port budget table of `doc/integration.rst` to the hand-off SDCs, and checks that one delay edited by 1 ps fails it |
