@@ -138,8 +138,35 @@ What the patched bench checks beyond release 1.1:
 
 Cause 9 errors show nothing at the AXI or command ports until the ERROR event, but ECC_UNCORRECTED counts an uncorrectable table entry when the block detects it. Every cause 9 command of ``test=ecc`` therefore polls ECC_UNCORRECTED, about every 4 cycles, until it shows the command's count, and the bench takes the acknowledge of that read as the moment of the error. The detection came before it, so a granule whose last OKAY came at or after that cycle must not be freed, and the write bursts that start after it must carry at most 128 beats, as for errors seen on AXI. A new save of waves 3, 11 and 27 makes the state entry of the third wave uncorrectable, which its engine reads only after finishing wave 3 while wave 11's bursts are in flight. In the release 1.2 run below, repeated with ``+trace``, wave 3's last FREE event came at cycle 91,732, the count was read at 91,739, and four of wave 11's write responses followed at 91,759 to 91,791 without a FREE event.
 
-Runs on the RTL
-^^^^^^^^^^^^^^^
+The two patches and the RTL patch were folded into ``rtl/``, ``model/`` and ``tb/`` at commit c3f9683, with the bench's vector path set back to ``tests/cases/vectors/`` and the vectors written by the folded model. The tree then equals the locked bench and vectors, and ``eco/``, the patched copy and its targets were retired. The runs below on the patches are kept as they were made.
+
+Runs on the folded sources
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - result
+     - command
+   * - bench on the folded RTL, commit c3f9683, 8 threads
+     - lock, design and bench pass, 15 of 15 items; save 3,133 cycles, restore latency 6 cycles, as on the patched copy
+     - ``signoff run signoff/rockfish_pce.toml --only lock,design,bench``
+   * - counter bench on the folded RTL, commit cef6c8e
+     - passes: 133,120 injections, 1,485,876 cycles, no error, the same figures as on the patched copy
+     - ``make check-counters``
+   * - coverage and mutants on the folded RTL, commit e9e9964, in a clean clone with an empty HOME (``.ci/run``)
+     - lines 99.6% (1,347 of 1,353), branches 98.5% (604 of 613); mutants 30 of 30 (1 proved equivalent) and 19 of 20 in control logic, mutant 97 survives; 477 s
+     - ``make ci``
+   * - mutant 97 proof on the folded RTL, commit cef6c8e, 4 threads
+     - the control mutant differs at ``sp_wreq_data[10]`` in frame 9 (127 s), as it must; mutant 97 equals its own RTL (16 s); against the folded RTL no answer within the budget, 13,942 registers of the reference left unknown (1,482 s)
+     - ``make prove-mutant-97``
+
+Nothing moved by the fold: every figure equals the patched copy's, and mutant 97 is still not proved. The control mutant now first differs at bit 10 of ``sp_wreq_data`` rather than bit 0, because synthesis of the folded RTL powered up other bits of that register.
+
+Runs on the patched copy
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 All of the following are at commit 3ee081e, whose ``eco/`` holds the RTL patch of commit 80603c0 and the model and bench patches of commit 372c5c0, with four threads.
 
@@ -283,7 +310,7 @@ We also planted five faults in copies of the changed RTL, one for each new term,
 Known gaps
 ----------
 
-- Counter saturation is tested on the RTL of the ECO copy only, by ``make check-counters``, not on gates and not by sign-off.
+- Counter saturation is tested on the RTL only, by ``make check-counters``, not on gates and not by sign-off.
 - For cause 9 the moment of detection is bounded by a register read, so a FREE event for a granule whose last OKAY came in the few cycles between the detection and that read is not caught.
 - The ERR_INJECT bench restores only. On save, re-arming is built by the same logic and specified, but no run writes ERR_INJECT near a save take, and the cycle after which bit 31 reads 0 on save is not checked.
 - Sign-off's mutant check runs the locked bench alone, which never writes ERR_INJECT within three cycles of a take. Mutants of the re-arm logic (see ERR_INJECT re-arm) are therefore not caught there, only by ``make check-err-inject``.
