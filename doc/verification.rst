@@ -163,7 +163,7 @@ Runs on the folded sources
      - the control mutant differs at ``sp_wreq_data[10]`` in frame 9 (127 s), as it must; mutant 97 equals its own RTL (16 s); against the folded RTL no answer within the budget, 13,942 registers of the reference left unknown (1,482 s)
      - ``make prove-mutant-97``
 
-Nothing moved by the fold: every figure equals the patched copy's, and mutant 97 is still not proved. The control mutant now first differs at bit 10 of ``sp_wreq_data`` rather than bit 0, because synthesis of the folded RTL powered up other bits of that register.
+Nothing moved by the fold: every figure equals the patched copy's, and mutant 97 is still not proved. The control mutant's first difference is now reported at bit 10 of ``sp_wreq_data`` rather than bit 0. Either bit shows the mutant, and the checker's trace was not read further.
 
 Runs on the patched copy
 ^^^^^^^^^^^^^^^^^^^^^^^^
