@@ -324,8 +324,8 @@ Staging control and lanes (broadcast; ``k`` is the lane index):
      - stages E3 to E6 move
    * - ``rs_e5_kind[1:0]``, ``rs_e6_kind[1:0]``
      - 0 none, 1 rf first half, 2 rf second half, 3 sp
-   * - ``flip_lane[2:0]``, ``flip_mask[63:0]``, ``sv_flip``, ``rs_flip``
-     - error injection for the next write of each buffer
+   * - ``flip_lane[2:0]``, ``flip_first_bit[5:0]``, ``flip_second_enable``, ``flip_second_bit[5:0]``, ``sv_flip``, ``rs_flip``
+     - error injection for the next write of each buffer; each lane decodes the bit numbers into its own mask, which keeps the broadcast to 16 wires
    * - ``chk_wr_sv[7:0]``, ``chk_wr_rs[7:0]``
      - lane to lane C: the check byte being written
    * - ``chk_rd_sv[63:0]``, ``chk_rd_rs[63:0]``

@@ -47,7 +47,9 @@ module pce_lane #(
 
   // ERROR INJECTION
   input  logic [2:0]  flip_lane,
-  input  logic [63:0] flip_mask,
+  input  logic [5:0]  flip_first_bit,
+  input  logic        flip_second_enable,
+  input  logic [5:0]  flip_second_bit,
   input  logic        sv_flip,
   input  logic        rs_flip
 );
@@ -111,6 +113,7 @@ module pce_lane #(
   logic [63:0] header_word;
   logic [63:0] save_word;
   logic [63:0] save_flip;
+  logic [63:0] flip_mask;
   logic [7:0]  save_check;
 
   assign header_word = (LANE >= 4) ? hdr_wdata : 64'd0;
@@ -131,6 +134,10 @@ module pce_lane #(
     .data  (save_word),
     .check (save_check)
   );
+
+  // ERROR INJECTION
+  // The bit numbers are broadcast, not the mask, to keep 64 wires per lane off the bands.
+  assign flip_mask = (64'd1 << flip_first_bit) | ({63'd0, flip_second_enable} << flip_second_bit);
 
   // The injected flip is applied after encoding, which makes the stored word fail its check.
   assign save_flip = (sv_flip && flip_lane == LANE_INDEX) ? flip_mask : 64'd0;

@@ -66,7 +66,9 @@ module pce_staging_ctrl (
   output logic [1:0]   rs_e5_kind,
   output logic [1:0]   rs_e6_kind,
   output logic [2:0]   flip_lane,
-  output logic [63:0]  flip_mask,
+  output logic [5:0]   flip_first_bit,
+  output logic         flip_second_enable,
+  output logic [5:0]   flip_second_bit,
   output logic         sv_flip,
   output logic         rs_flip,
   input  logic [7:0]   sv_single,
@@ -758,7 +760,9 @@ module pce_staging_ctrl (
   always_ff @(posedge clk) begin
     if (!(restore_flip_next && inj_written)) begin
       flip_lane <= inj_lane;
-      flip_mask <= (64'd1 << inj_first_bit) | ({63'd0, inj_second_enable} << inj_second_bit);
+      flip_first_bit <= inj_first_bit;
+      flip_second_enable <= inj_second_enable;
+      flip_second_bit <= inj_second_bit;
     end
     inj_buffer_q <= inj_buffer;
   end

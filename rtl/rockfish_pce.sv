@@ -167,7 +167,9 @@ module rockfish_pce #(
   logic [1:0]   rs_e5_kind;
   logic [1:0]   rs_e6_kind;
   logic [2:0]   flip_lane;
-  logic [63:0]  flip_mask;
+  logic [5:0]   flip_first_bit;
+  logic         flip_second_enable;
+  logic [5:0]   flip_second_bit;
   logic         sv_flip;
   logic         rs_flip;
   logic [63:0]  chk_wr_sv;
@@ -339,7 +341,9 @@ module rockfish_pce #(
       .rs_single       (rs_single[k]),
       .rs_double       (rs_double[k]),
       .flip_lane       (flip_lane),
-      .flip_mask       (flip_mask),
+      .flip_first_bit     (flip_first_bit),
+      .flip_second_enable (flip_second_enable),
+      .flip_second_bit    (flip_second_bit),
       .sv_flip         (sv_flip),
       .rs_flip         (rs_flip)
     );
@@ -422,7 +426,9 @@ module rockfish_pce #(
     .rs_e5_kind        (rs_e5_kind),
     .rs_e6_kind        (rs_e6_kind),
     .flip_lane         (flip_lane),
-    .flip_mask         (flip_mask),
+    .flip_first_bit     (flip_first_bit),
+    .flip_second_enable (flip_second_enable),
+    .flip_second_bit    (flip_second_bit),
     .sv_flip           (sv_flip),
     .rs_flip           (rs_flip),
     .sv_single         (sv_single),

@@ -40,7 +40,7 @@ proc group_of {net} {
     set text [join [reached_names $net 0 visited] " "]
     foreach {pattern group} {
         {scan_en} scan_enable
-        {flip_mask} flip_mask
+        {flip_mask|flip_first_bit|flip_second} flip_mask
         {axi_wdata|axi_wstrb|g_w_out|w_head|w_fifo|wfifo|w_in_|w_beat_data|u_save_ram|s1_data|s1_syndrome} W
         {axi_rdata|rd_beat_data|station} R
         {axi_aw|axi_ar|aw_entry|ar_entry|length_entry} AW_AR
