@@ -8,6 +8,7 @@
             "rtl/pce_ram_32x46.sv",
             "rtl/pce_reset_ctrl.sv",
             "rtl/pce_axi_manager.sv",
+            "rtl/pce_w_fifo_slice.sv",
             "rtl/pce_lane.sv",
             "rtl/pce_check_lane.sv",
             "rtl/pce_staging_ctrl.sv",

@@ -1,4 +1,4 @@
-// AXI4 manager port with its write and read queues and the W skid FIFO.
+// AXI4 manager port with its write and read queues, the W FIFO's count and the W output buffer.
 module pce_axi_manager #(
   parameter int NUM_WCE = 2
 ) (
@@ -27,10 +27,11 @@ module pce_axi_manager #(
   output logic [3:0]   b_id,
   output logic [1:0]   b_resp,
 
-  // SAVE BEATS FROM THE STAGING CONTROL AND LANES
+  // SAVE BEATS FROM THE STAGING CONTROL AND THE W FIFO SLICES
   input  logic         w_beat_valid,
-  input  logic         w_beat_bad,
-  input  logic [511:0] w_beat_data,
+  input  logic [511:0] w_head_data,
+  input  logic         w_head_bad,
+  output logic         w_fill,
   output logic         w_credit,
 
   // BAD SAVE BEATS TO THE SEQUENCER
@@ -238,68 +239,22 @@ module pce_axi_manager #(
     end
   end
 
-  // W INPUT REGISTER (S3)
-  logic         w_in_valid;
-  logic         w_in_bad;
-  logic [511:0] w_in_data;
-  logic         w_in_clk;
+  // W FIFO COUNT
+  // The entries and pointers stand in the slices of the lanes and lane C. The count takes its own copy of the
+  // S3 valid and moves at the same edges as their pointers.
+  logic                    wfifo_in_valid;
+  logic [WFIFO_PTR_BITS:0] wfifo_count;
+  logic [WFIFO_PTR_BITS:0] wfifo_count_held;
+  logic                    wfifo_pop;
 
-  pce_clock_gate u_gate_w_in (
-    .clk     (clk),
-    .enable  (w_beat_valid),
-    .scan_en (scan_en),
-    .gclk    (w_in_clk)
-  );
+  assign wfifo_count_held = wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, wfifo_in_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_in_valid <= 1'b0;
-    end else begin
-      w_in_valid <= w_beat_valid;
-    end
-  end
-
-  always_ff @(posedge w_in_clk) begin
-    w_in_bad <= w_beat_bad;
-    w_in_data <= w_beat_data;
-  end
-
-  // W SKID FIFO
-  // A beat at S3 always finds a free entry because the staging control holds one credit per entry.
-  logic [512:0]              wfifo_entry [WFIFO_DEPTH];  // bad, data
-  logic [WFIFO_PTR_BITS-1:0] wfifo_write_ptr;
-  logic [WFIFO_PTR_BITS:0]   wfifo_count;
-  logic [WFIFO_PTR_BITS:0]   wfifo_count_held;
-  logic                      wfifo_pop;
-
-  for (genvar i = 0; i < WFIFO_DEPTH; i++) begin : g_wfifo
-    logic         entry_clk;
-    logic [512:0] entry;
-
-    pce_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (w_in_valid && (wfifo_write_ptr == i)),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= {w_in_bad, w_in_data};
-    end
-
-    assign wfifo_entry[i] = entry;
-  end
-
-  assign wfifo_count_held = wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, w_in_valid};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wfifo_write_ptr <= '0;
+      wfifo_in_valid <= 1'b0;
       wfifo_count <= '0;
     end else begin
-      if (w_in_valid) begin
-        wfifo_write_ptr <= wfifo_write_ptr + 1'b1;
-      end
+      wfifo_in_valid <= w_beat_valid;
       if (wfifo_pop) begin
         wfifo_count <= wfifo_count_held - 1'b1;
       end else begin
@@ -309,25 +264,22 @@ module pce_axi_manager #(
   end
 
   // W OUTPUT BUFFER
-  // Two entries are filled from the FIFO on registered state alone, so axi_wready reaches only the head
+  // Two entries are filled from the FIFO heads on registered state alone, so axi_wready reaches only the head
   // pointers, the entry count and axi_wvalid. An entry sent in one cycle is filled again in the next while
-  // the other entry is on the port, which keeps one beat a cycle. The FIFO read pointer, beat count and
-  // length pointer sit on the fill clock. The read pointer has one copy per 64-bit word and the head pointer
-  // one per 32 bits, to keep the fan-out of the data muxes low. A beat waits in the FIFO until its burst
-  // length is known.
-  logic [WFIFO_PTR_BITS-1:0] wfifo_read_ptr [8];
-  logic [7:0]                w_beat_count;
-  logic                      w_beat_last;
-  logic                      w_fill;
-  logic                      w_fill_ptr;
-  logic                      w_fill_clk;
-  logic [1:0]                w_out_count;
-  logic [1:0]                w_out_count_next;
-  logic                      w_head_ptr [16];
-  logic                      w_send;
-  logic [511:0]              w_out_data [2];
-  logic [63:0]               w_out_strb [2];
-  logic                      w_out_last [2];
+  // the other entry is on the port, which keeps one beat a cycle. The beat count and length pointer sit on
+  // the fill clock, and the slices advance their read pointers on w_fill. The head pointer has one copy per
+  // 32 bits, to keep the fan-out of the data muxes low. A beat waits in the FIFO until its burst length is known.
+  logic [7:0]   w_beat_count;
+  logic         w_beat_last;
+  logic         w_fill_ptr;
+  logic         w_fill_clk;
+  logic [1:0]   w_out_count;
+  logic [1:0]   w_out_count_next;
+  logic         w_head_ptr [16];
+  logic         w_send;
+  logic [511:0] w_out_data [2];
+  logic [63:0]  w_out_strb [2];
+  logic         w_out_last [2];
 
   assign w_fill = (wfifo_count != 0) && (length_count != 0) && (w_out_count != 2'd2);
   assign wfifo_pop = w_fill;
@@ -340,16 +292,6 @@ module pce_axi_manager #(
     .scan_en (scan_en),
     .gclk    (w_fill_clk)
   );
-
-  for (genvar k = 0; k < 8; k++) begin : g_w_read
-    always_ff @(posedge w_fill_clk) begin
-      if (rst) begin
-        wfifo_read_ptr[k] <= '0;
-      end else begin
-        wfifo_read_ptr[k] <= wfifo_read_ptr[k] + 1'b1;
-      end
-    end
-  end
 
   always_ff @(posedge w_fill_clk) begin
     if (rst) begin
@@ -379,11 +321,9 @@ module pce_axi_manager #(
       .gclk    (entry_clk)
     );
 
-    for (genvar k = 0; k < 8; k++) begin : g_word
-      always_ff @(posedge entry_clk) begin
-        data[64*k +: 64] <= wfifo_entry[wfifo_read_ptr[k]][64*k +: 64];
-        strb[8*k +: 8] <= {8{!wfifo_entry[wfifo_read_ptr[k]][512]}};
-      end
+    always_ff @(posedge entry_clk) begin
+      data <= w_head_data;
+      strb <= {64{!w_head_bad}};
     end
 
     assign w_out_data[e] = data;
@@ -405,7 +345,7 @@ module pce_axi_manager #(
     if (rst) begin
       w_bad_fill <= 1'b0;
     end else begin
-      w_bad_fill <= w_fill && wfifo_entry[wfifo_read_ptr[0]][512];
+      w_bad_fill <= w_fill && w_head_bad;
     end
   end
 
@@ -592,7 +532,7 @@ module pce_axi_manager #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_in_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wfifo_in_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(axi_rvalid && axi_rready && tag_count == 0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(axi_rvalid && axi_rready && axi_rid != 4'd0));
 

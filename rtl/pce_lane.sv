@@ -1,4 +1,4 @@
-// Datapath of one 64-bit word lane: port registers, SEC-DED and both staging macros.
+// Datapath of one 64-bit word lane: port registers, SEC-DED, both staging macros and its word of the W FIFO.
 module pce_lane #(
   parameter int LANE = 0
 ) (
@@ -25,9 +25,13 @@ module pce_lane #(
   input  logic [6:0]  sv_raddr,
   output logic [7:0]  chk_wr_sv,
   input  logic [7:0]  chk_rd_sv,
-  output logic [63:0] w_beat_data,
   output logic        sv_single,
   output logic        sv_double,
+
+  // W FIFO
+  input  logic        w_beat_valid,
+  input  logic        w_fill,
+  output logic [63:0] w_head_data,      // word LANE
 
   // RESTORE STAGING
   input  logic        rd_beat_valid,
@@ -196,11 +200,26 @@ module pce_lane #(
     .double_error (sv_double)
   );
 
+  logic [63:0] w_beat_data;
+
   always_ff @(posedge clk) begin
     if (s2_load) begin
       w_beat_data <= s1_corrected;
     end
   end
+
+  // W INPUT REGISTER AND FIFO
+  pce_w_fifo_slice #(
+    .WIDTH (64)
+  ) u_w_fifo (
+    .clk          (clk),
+    .rst_in       (rst_in),
+    .scan_en      (scan_en),
+    .w_beat_valid (w_beat_valid),
+    .w_beat_data  (w_beat_data),
+    .w_fill       (w_fill),
+    .w_head       (w_head_data)
+  );
 
   // RESTORE STATION E1
   logic        station_clk;

@@ -119,7 +119,9 @@ module rockfish_pce #(
   // save beats and restore beats
   logic         w_beat_valid;
   logic         w_beat_bad;
-  logic [511:0] w_beat_data;
+  logic [511:0] w_head_data;
+  logic         w_head_bad;
+  logic         w_fill;
   logic         w_credit;
   logic         w_bad_fill;
   logic [$clog2(NUM_WCE)-1:0] w_bad_wce;
@@ -237,8 +239,9 @@ module rockfish_pce #(
     .b_id           (b_id),
     .b_resp         (b_resp),
     .w_beat_valid   (w_beat_valid),
-    .w_beat_bad     (w_beat_bad),
-    .w_beat_data    (w_beat_data),
+    .w_head_data    (w_head_data),
+    .w_head_bad     (w_head_bad),
+    .w_fill         (w_fill),
     .w_credit       (w_credit),
     .w_bad_fill     (w_bad_fill),
     .w_bad_wce      (w_bad_wce),
@@ -320,9 +323,11 @@ module rockfish_pce #(
       .sv_raddr        (sv_raddr),
       .chk_wr_sv       (chk_wr_sv[8*k +: 8]),
       .chk_rd_sv       (chk_rd_sv[8*k +: 8]),
-      .w_beat_data     (w_beat_data[64*k +: 64]),
       .sv_single       (sv_single[k]),
       .sv_double       (sv_double[k]),
+      .w_beat_valid    (w_beat_valid),
+      .w_fill          (w_fill),
+      .w_head_data     (w_head_data[64*k +: 64]),
       .rd_beat_valid   (rd_beat_valid),
       .rd_beat_data    (rd_beat_data[64*k +: 64]),
       .hdr_rdata       (lane_hdr_rdata[k]),
@@ -348,19 +353,25 @@ module rockfish_pce #(
 
   // CHECK LANE
   pce_check_lane u_check (
-    .clk       (clk),
-    .sv_wen    (sv_wen),
-    .sv_waddr  (sv_waddr),
-    .chk_wr_sv (chk_wr_sv),
-    .sv_ren    (sv_ren),
-    .sv_raddr  (sv_raddr),
-    .chk_rd_sv (chk_rd_sv),
-    .rs_wen    (rs_wen),
-    .rs_waddr  (rs_waddr),
-    .chk_wr_rs (chk_wr_rs),
-    .rs_ren    (rs_ren),
-    .rs_raddr  (rs_raddr),
-    .chk_rd_rs (chk_rd_rs)
+    .clk          (clk),
+    .rst_in       (rst_sync),
+    .scan_en      (scan_en),
+    .sv_wen       (sv_wen),
+    .sv_waddr     (sv_waddr),
+    .chk_wr_sv    (chk_wr_sv),
+    .sv_ren       (sv_ren),
+    .sv_raddr     (sv_raddr),
+    .chk_rd_sv    (chk_rd_sv),
+    .rs_wen       (rs_wen),
+    .rs_waddr     (rs_waddr),
+    .chk_wr_rs    (chk_wr_rs),
+    .rs_ren       (rs_ren),
+    .rs_raddr     (rs_raddr),
+    .chk_rd_rs    (chk_rd_rs),
+    .w_beat_valid (w_beat_valid),
+    .w_beat_bad   (w_beat_bad),
+    .w_fill       (w_fill),
+    .w_head_bad   (w_head_bad)
   );
 
   // STAGING CONTROL
