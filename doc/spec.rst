@@ -48,6 +48,9 @@ Units
    * - ``pce_check_lane``
      - lane C
      - the two check macros, which hold the eight check bytes of each staged line, and the bad-beat bit of the W input register and W FIFO
+   * - ``pce_w_fifo_slice``
+     - lane ``k``, lane C
+     - one slice of the W input register and W FIFO, 64 bits wide in a lane and 1 bit in lane C, with its own pointers
    * - ``pce_staging_ctrl``
      - over lane C
      - line pointers, reservations and release of both staging buffers, rf and sp request and control port registers, the restore stall, error injection, broadcast to the lanes
@@ -129,9 +132,9 @@ Each slice keeps its own copies of the control that its registers need, all rese
 - the input valid (``w_beat_valid`` registered at S3) and the write pointer, which advances with it;
 - the read pointer, which advances with ``w_fill``.
 
-The input register is held by a clock gate on ``w_beat_valid`` and each entry by a gate on the input valid and its write pointer, as before. The head of each slice, the entry at its read pointer, goes to the AXI manager through an 8:1 mux in the slice. The AXI manager keeps the FIFO's count, the input valid that counts it, the W-length queue, ``w_fill`` and ``w_credit``. Every copy of a pointer sees the same enable at the same edge as the count, so all slices and the count move together, and the block behaves cycle for cycle as before: save time, restore latency and every port's sequence are unchanged.
+The input register is held by a clock gate on ``w_beat_valid`` and each entry by a gate on the input valid and its write pointer, as before. The read pointer is a plain register with an enable, not a gated one, because a gate's enable must settle before the gate's early clock edge and ``w_fill`` comes from the west block. The head of each slice, the entry at its read pointer, goes to the AXI manager through an 8:1 mux in the slice. The AXI manager keeps the FIFO's count, the input valid that counts it, the W-length queue, ``w_fill`` and ``w_credit``. Its fill clock gate now holds only the output buffer's fill pointer, the beat count and the W-length read pointer. Every copy of a pointer sees the same enable at the same edge as the count, so all slices and the count move together, and the block behaves cycle for cycle as before: save time, restore latency and every port's sequence are unchanged.
 
-The credit loop is unchanged. A save read issued in cycle ``c`` (``sv_ren``, S0) spends one credit. Its data is taken at S1 at the end of ``c+1``, at S2 at the end of ``c+2`` and in the W input register (S3) at the end of ``c+3``, and the beat is written into its entry at the end of ``c+4``. The beat can leave for the output buffer in ``c+5``, ``w_credit`` returns the credit in ``c+6``, and a read in ``c+7`` can spend it. A stream of one beat a cycle therefore needs 7 credits, and the FIFO has 8. The credits alone keep the FIFO from overflowing, however long ``axi_wready`` stays low.
+The credit loop is unchanged. A save read issued in cycle ``c`` (``sv_ren``, S0) spends one credit. Its data is taken at S1 at the end of ``c+1``, at S2 at the end of ``c+2`` and in the W input register (S3) at the end of ``c+3``, and the beat is written into its entry at the end of ``c+4``. The beat can leave for the output buffer in ``c+5``, ``w_credit`` returns the credit in ``c+6``, and a read in ``c+7`` can spend it. A stream of one beat a cycle therefore needs 7 credits, and the FIFO has 8. A trace of the workload run on commit 7fc1971 shows these edges. The credits alone keep the FIFO from overflowing, however long ``axi_wready`` stays low.
 
 The new wires are timed in one cycle of 937 ps:
 
@@ -205,7 +208,7 @@ The sequencer takes a command from the queue, gives the selected wave slots to f
 
 At the first error the sequencer stops granting and stops freeing. Bursts already granted complete, their reads included. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
 
-An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL.
+An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL. With the W FIFO in the lanes (commit 7fc1971) it counts 18,244, because each of the nine slices has its own reset, input valid and pointers.
 
 Unit interfaces
 ---------------
@@ -258,7 +261,7 @@ Staging control and lanes to the AXI manager:
    * - signal
      - meaning
    * - ``w_beat_valid``, ``w_beat_bad``
-     - from the staging control at S2; ``w_beat_valid`` also to the lanes and lane C, ``w_beat_bad`` to lane C
+     - from the staging control at S2; ``w_beat_valid`` to the AXI manager, the lanes and lane C, ``w_beat_bad`` to lane C only
    * - ``w_head_data[511:0]``
      - word ``k`` from the W FIFO head of lane ``k``
    * - ``w_head_bad``
@@ -366,7 +369,7 @@ Reset
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop, in 16 chains stitched by location, and ``scan_en`` is buffered as a tree. Wide registers are held by ``pce_clock_gate``, an ICG cell whose SE pin is tied to ``scan_en``. In each lane one gate holds each of the rf read port register, the sp read port register, the rf second-half register, the restore station, and the restore stages E4 to E6. Synthesis may gate other enabled registers.
+Every flop is a scan flop, in 16 chains stitched by location, and ``scan_en`` is buffered as a tree. Wide registers are held by ``pce_clock_gate``, an ICG cell whose SE pin is tied to ``scan_en``. In each lane one gate holds each of the rf read port register, the sp read port register, the rf second-half register, the restore station, the restore stages E4 to E6, the W input register and each of the 8 W FIFO entries. Lane C has the nine gates of the bad-beat bit's slice. Synthesis may gate other enabled registers.
 
 Floorplan
 ---------
@@ -375,7 +378,7 @@ The block fills a strip between the register file on the north edge and the scra
 
 - The 18 staging macros stand in a band across the middle of the strip, two per lane. In a lane the restore macro is mirrored (MY) on the west and the save macro stays R0 on the east, so both pin edges face a channel of about 10 um between them. The lane pitch is 2 x 8.36 + 10, about 27 um, because the back-to-back macro edges have no pins. Those edges stand one placement site apart, because a slit under the routing spacing between two macro obstructions is a routing fault.
 - Lane order from west to east is 0, 1, 2, 3, C, 4, 5, 6, 7. Each lane sits between its register-file bank and its scratchpad bank, and lane C is in the middle because every lane exchanges check bytes with it.
-- A north band of about 22 um holds the rf port registers of each lane and carries the save data west to the W FIFO. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
+- A north band of about 22 um holds the rf port registers and the W FIFO slice of each lane, and carries the W FIFO heads west to the W output buffer. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
 - The west block, 60.4 um wide, holds the AXI manager and its 1,258 pins on M4 and M6. The east block, 62.6 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
 - A channel of 6 um centred on the staging band's west edge is kept free of cells, so that local wiring does not take the tracks on which every bus between the west block and the lanes crosses. Without it that crossing used 78% of its tracks at global route, against the 75% that review finding R10 allows.
 - Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C (see Bank floorplan and Pins). Commands, the register port, scan, ``rst_n`` and ``clk`` are on the east edge.
@@ -410,11 +413,12 @@ RTL freeze
 
 The RTL is frozen at commit ecae174, after the first full pass from synthesis to sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan. The outline was computed from that RTL's scan-inserted netlist: with ``NUM_WCE`` 2 its cells and the 22 macros take 15,308 um2, so a core of 365.8 x 91.0 um holds them at 46.0%. The die is 368 x 93.2 um, 34,297.6 um2, about four times as long as high, and it never grows.
 
-Two RTL changes were made after the freeze, each with its reason, and the outline stayed as it was:
+These RTL changes were made after the freeze, each with its reason, and the outline stayed as it was:
 
 - The W port register took its clock-gate enable from ``axi_wready``, which arrives 515 ps into the cycle, while the gate sees the clock edge about 175 ps before the registers. Its setup closed only by splitting the gate in the flow with delay cells ahead of its clock pins. The two-entry W output buffer of the save path replaced it, so ``axi_wready`` now reaches 19 flops and no clock-gate enable. It costs 577 flops and a 2:1 mux per bit, and the save time did not change (3,133 cycles).
 - The AW and AR port registers and the R port register had the same fault with ``axi_awready``, ``axi_arready`` and ``axi_rvalid``, and the AR gate missed setup by 28 ps at global route once the W gate split was gone. AW and AR now show the oldest entry of their two-entry queues through a 2:1 mux, and the R port gate opens while any read is outstanding. No AXI input reaches a clock-gate enable any more.
 - The AXI valids now follow ``rst_n`` itself, one edge after it is sampled low, where before they followed the internal reset three edges later (interface note, Reset).
+- The W input register and the W FIFO moved from the AXI manager into the lanes and lane C (see W FIFO in the lanes). Review finding B3 traced the west cut's miss to the FIFO, which placement spread over lanes 0 and 1, so that a W bit crossed x = 80 um up to four times. At placement the scan netlist of commit 7fc1971 fills 47.1% of the core, against 46.8% for commit c3f9683, which is 0.1 point over what the floorplan check allows.
 
 Clock tree
 ----------
@@ -511,4 +515,4 @@ Each WCE was planned at about 1,500 cells. ``NUM_WCE`` is set within 2 to 6 to c
      - 19,285
      - not run
 
-``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). The count is still about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
+``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). That count was about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. With the W FIFO in the lanes, synthesis of commit 7fc1971 counts 52,953 cells, against 52,668 for the RTL of commit c3f9683. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
