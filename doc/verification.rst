@@ -76,7 +76,7 @@ The two-port model now reports a write on a ``wclk`` edge at which ``rclk`` is n
 
 **Lane 0's reset register stuck low** (``g_lane[0].u_lane.rst``). That register resets only ``s1_load`` and ``s2_load``, the load enables of the lane's S1 registers (``s1_data``, ``s1_syndrome``) and of its S2 register (``w_beat_data``). They follow the staging control's ``sv_ren`` one and two edges later. Take ``rst_n`` first sampled low at edge 0. The units' ``rst`` is high from edge 2, so at edge 3 the staging control clears ``sv_ren`` and its valid chain (``s0_valid``, ``s1_valid``, ``w_beat_valid``), and the lane clears both load flags. With the mutant, ``s1_load`` takes the last ``sv_ren`` at edge 3, which may be high, and ``s2_load`` takes ``s1_load`` at edges 3 and 4, so it may be high after either. From edge 5 on both flags are low, and after that they follow ``sv_ren`` exactly as without the mutant, because ``sv_ren`` has a reset of its own.
 
-The mutant therefore adds at most one load of the S1 registers (edge 4) and two of ``w_beat_data`` (edges 4 and 5), inside the reset. None of these registers has a reset. They reach the outside only through the AXI manager's W FIFO, which takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports that holds ``scan_en`` low can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
+The mutant therefore adds at most one load of the S1 registers (edge 4) and two of ``w_beat_data`` (edges 4 and 5), inside the reset. None of these registers has a reset. They reach the outside only through lane 0's slice of the W FIFO, whose input register takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports that holds ``scan_en`` low can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
 
 **Mutant 97 from reset.** ``make prove-mutant-97`` hands the argument above to the equivalence checker. It applies ``tests/cases/mutants/lane0_reset_stuck_low.patch`` to a copy of the RTL under ``build/mutants/97``, synthesizes the copy, and proves the netlist from reset first against the mutant's own RTL and then against the release RTL. The checker takes RTL only as its reference, so the mutant enters as its netlist, and the first job carries a result over to the mutant's RTL. Both jobs assume:
 
@@ -109,7 +109,7 @@ Mutant 97 is therefore not proved, and it stays a survivor. The checker's search
 - with the registers that no reset sets chosen freely after a 6-cycle reset, the job ended without an answer after 1,339 s, which we expect, since every later reset opens the same difference again;
 - with ``scan_en`` free, the checker reported a difference at ``axi_wdata[0]`` after 1,221 s.
 
-A high ``scan_en`` opens every clock gate of the RTL, so ``w_in_data``, the W FIFO and the W output buffer load lane 0's ``w_beat_data`` without ``w_beat_valid``, and a word that the mutant loaded during reset can reach the port. The checker marked that witness incomplete and it was not replayed in simulation, so the path is read from the RTL. In shift mode the netlist's flops shift instead of loading, so the argument holds for functional mode, with ``scan_en`` low.
+A high ``scan_en`` opens every clock gate of the RTL, so the W input register, the W FIFO and the W output buffer load lane 0's ``w_beat_data`` without ``w_beat_valid``, and a word that the mutant loaded during reset can reach the port. The checker marked that witness incomplete and it was not replayed in simulation, so the path is read from the RTL. In shift mode the netlist's flops shift instead of loading, so the argument holds for functional mode, with ``scan_en`` low.
 
 Faults
 ------
