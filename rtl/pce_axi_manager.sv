@@ -240,21 +240,18 @@ module pce_axi_manager #(
   end
 
   // W FIFO COUNT
-  // The entries and pointers stand in the slices of the lanes and lane C. The count takes its own copy of the
-  // S3 valid and moves at the same edges as their pointers.
-  logic                    wfifo_in_valid;
+  // The entries and pointers stand in the slices of the lanes and lane C. The count moves at the same edges as
+  // their pointers.
   logic [WFIFO_PTR_BITS:0] wfifo_count;
   logic [WFIFO_PTR_BITS:0] wfifo_count_held;
   logic                    wfifo_pop;
 
-  assign wfifo_count_held = wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, wfifo_in_valid};
+  assign wfifo_count_held = wfifo_count + {{WFIFO_PTR_BITS{1'b0}}, w_beat_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wfifo_in_valid <= 1'b0;
       wfifo_count <= '0;
     end else begin
-      wfifo_in_valid <= w_beat_valid;
       if (wfifo_pop) begin
         wfifo_count <= wfifo_count_held - 1'b1;
       end else begin
@@ -532,7 +529,7 @@ module pce_axi_manager #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wfifo_in_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_beat_valid && wfifo_count == WFIFO_FULL && !wfifo_pop));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(axi_rvalid && axi_rready && tag_count == 0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(axi_rvalid && axi_rready && axi_rid != 4'd0));
 

@@ -1,4 +1,4 @@
-// One slice of the W input register and the W FIFO, kept in the lane that produces its bits.
+// One slice of the W FIFO, kept in the lane that produces its bits.
 module pce_w_fifo_slice #(
   parameter int WIDTH = 64
 ) (
@@ -19,37 +19,16 @@ module pce_w_fifo_slice #(
 
   always_ff @(posedge clk) rst <= rst_in;
 
-  // INPUT REGISTER (S3)
-  logic             in_valid;
-  logic             in_clk;
-  logic [WIDTH-1:0] in_data;
-
-  pce_clock_gate u_in_gate (
-    .clk     (clk),
-    .enable  (w_beat_valid),
-    .scan_en (scan_en),
-    .gclk    (in_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= w_beat_valid;
-    end
-  end
-
-  always_ff @(posedge in_clk) in_data <= w_beat_data;
-
   // ENTRIES
-  // A beat at S3 always finds its entry free because the staging control holds one credit per entry.
+  // A beat at S2 always finds its entry free because the staging control holds one credit per entry. The
+  // lane's S2 register feeds the entries directly, since the slice stands beside it.
   logic [PTR_BITS-1:0] write_ptr;
   logic [WIDTH-1:0]    entry [DEPTH];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
-    end else if (in_valid) begin
+    end else if (w_beat_valid) begin
       write_ptr <= write_ptr + 1'b1;
     end
   end
@@ -60,12 +39,12 @@ module pce_w_fifo_slice #(
 
     pce_clock_gate u_gate (
       .clk     (clk),
-      .enable  (in_valid && (write_ptr == i)),
+      .enable  (w_beat_valid && (write_ptr == i)),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) data <= in_data;
+    always_ff @(posedge entry_clk) data <= w_beat_data;
 
     assign entry[i] = data;
   end
