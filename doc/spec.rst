@@ -44,13 +44,13 @@ Units
      - AW, W, B, AR and R port registers, AW and W-length queues, the W FIFO's count and fill, the W output buffer, ``axi_wstrb`` and ``axi_wlast``, the read tag queue
    * - ``pce_lane`` (x8)
      - lane ``k``
-     - rf and sp port registers of word lane ``k``, save and restore staging macros, SEC-DED encode and decode, the restore crossing station, word ``k`` of the W input register and W FIFO
+     - rf and sp port registers of word lane ``k``, save and restore staging macros, SEC-DED encode and decode, the restore crossing station, word ``k`` of the W FIFO
    * - ``pce_check_lane``
      - lane C
-     - the two check macros, which hold the eight check bytes of each staged line, and the bad-beat bit of the W input register and W FIFO
+     - the two check macros, which hold the eight check bytes of each staged line, and the bad-beat bit of the W FIFO
    * - ``pce_w_fifo_slice``
      - lane ``k``, lane C
-     - one slice of the W input register and W FIFO, 64 bits wide in a lane and 1 bit in lane C, with its own pointers
+     - one slice of the W FIFO, 64 bits wide in a lane and 1 bit in lane C, with its own pointers
    * - ``pce_staging_ctrl``
      - over lane C
      - line pointers, reservations and release of both staging buffers, rf and sp request and control port registers, the restore stall, error injection, broadcast to the lanes
@@ -119,26 +119,26 @@ Save path
 2. The staging control issues the rf or sp reads of the burst, one rf line every two cycles or one sp line every cycle, and queues the staging line of each read. An rf line fills two staging lines (words 0 to 7, then 8 to 15). An rf burst that ends on the first half of a line reserves one line more, which the same WCE's next burst uses (see Arbitration).
 3. Read data is captured by the lanes' port registers. The staging control owns the save macros' single write port and gives each cycle to one source: the first half of an rf line in the cycle after its capture, the second half in the cycle after that, an sp line in the cycle after its capture, or the header. It raises ``rf_rdata_ready`` and ``sp_rdata_ready`` only for cycles whose write slot is free, so nothing waits in the lanes.
 4. Each lane encodes its word and writes it, and sends its check byte to lane C, which writes the check word of the line at the same edge.
-5. The staging control reads the oldest written line when the W FIFO has a credit (S0). Each lane registers the data and syndrome (S1) and then the corrected word and the error flags (S2). The W input register takes the beat at S3, and the beat enters the W FIFO at the next edge. The FIFO holds 8 beats, and a credit returns when a beat leaves it, which covers the loop from a low ``axi_wready`` to the last read already issued.
+5. The staging control reads the oldest written line when the W FIFO has a credit (S0). Each lane registers the data and syndrome (S1) and then the corrected word and the error flags (S2). The beat enters the W FIFO slice of its lane at the next edge (S3). The FIFO holds 8 beats, and a credit returns when a beat leaves it, which covers the loop from a low ``axi_wready`` to the last read already issued.
 6. A beat leaves the FIFO into a two-entry W output buffer in the AXI manager once its burst length is known and an entry is free. The fill is decided from registered state alone, and ``axi_wready`` only advances the head pointers, the entry count and ``axi_wvalid``. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` come from the head entry through a 2:1 mux. An entry sent in one cycle is filled again in the next while the other entry is on the port, so one beat a cycle still flows.
 
 W FIFO in the lanes
 ~~~~~~~~~~~~~~~~~~~
 
-The W input register and the FIFO entries are cut by word. Lane ``k`` holds word ``k`` of the input register and of all 8 entries, and lane C holds the bad-beat bit, so a bit of W data crosses the west end once, from its lane's FIFO head to the W output buffer. Up to release 1.2 the 513-bit FIFO stood in the AXI manager and spread from the west block over lanes 0 and 1, and a W bit crossed x = 80 um up to four times.
+The FIFO entries are cut by word. Lane ``k`` holds word ``k`` of all 8 entries and lane C holds the bad-beat bit, so a bit of W data crosses the west end once, from its lane's FIFO head to the W output buffer. Up to release 1.2 the 513-bit FIFO stood in the AXI manager and spread from the west block over lanes 0 and 1, and a W bit crossed x = 80 um up to four times. Its input register (S3) was the station that carried the beat from the lanes to the west block. A slice stands beside its lane's S2 register, so the station is gone and the entries take the S2 word directly.
 
 Each slice keeps its own copies of the control that its registers need, all reset by the slice's own ``rst``:
 
-- the input valid (``w_beat_valid`` registered at S3) and the write pointer, which advances with it;
+- the write pointer, which advances with ``w_beat_valid``;
 - the read pointer, which advances with ``w_fill``.
 
-The input register is held by a clock gate on ``w_beat_valid`` and each entry by a gate on the input valid and its write pointer, as before. The read pointer is a plain register with an enable, not a gated one, because a gate's enable must settle before the gate's early clock edge and ``w_fill`` comes from the west block. The head of each slice, the entry at its read pointer, goes to the AXI manager through an 8:1 mux in the slice. The AXI manager keeps the FIFO's count, the input valid that counts it, the W-length queue, ``w_fill`` and ``w_credit``. Its fill clock gate now holds only the output buffer's fill pointer, the beat count and the W-length read pointer. Every copy of a pointer sees the same enable at the same edge as the count, so all slices and the count move together, and the block behaves cycle for cycle as before: save time, restore latency and every port's sequence are unchanged.
+Each entry is held by a clock gate on ``w_beat_valid`` and its write pointer. The read pointer is a plain register with an enable, not a gated one, because a gate's enable must settle before the gate's early clock edge and ``w_fill`` comes from the west block. The head of each slice, the entry at its read pointer, goes to the AXI manager through an 8:1 mux in the slice. The AXI manager keeps the FIFO's count, the W-length queue, ``w_fill`` and ``w_credit``. Its fill clock gate now holds only the output buffer's fill pointer, the beat count and the W-length read pointer. Every copy of a pointer sees the same enable at the same edge as the count, so all slices and the count move together. With the station gone, a beat reaches the FIFO a cycle earlier, and W beats can leave the port a cycle earlier than in release 1.2. Their order, contents and handshakes are unchanged, and so is every other port.
 
-The credit loop is unchanged. A save read issued in cycle ``c`` (``sv_ren``, S0) spends one credit. Its data is taken at S1 at the end of ``c+1``, at S2 at the end of ``c+2`` and in the W input register (S3) at the end of ``c+3``, and the beat is written into its entry at the end of ``c+4``. The beat can leave for the output buffer in ``c+5``, ``w_credit`` returns the credit in ``c+6``, and a read in ``c+7`` can spend it. A stream of one beat a cycle therefore needs 7 credits, and the FIFO has 8. A trace of the workload run on commit 7fc1971 shows these edges. The credits alone keep the FIFO from overflowing, however long ``axi_wready`` stays low.
+The credit loop is one cycle shorter. A save read issued in cycle ``c`` (``sv_ren``, S0) spends one credit. Its data is taken at S1 at the end of ``c+1`` and at S2 at the end of ``c+2``, and the beat is written into its entry at the end of ``c+3``. The beat can leave for the output buffer in ``c+4``, ``w_credit`` returns the credit in ``c+5``, and a read in ``c+6`` can spend it. A stream of one beat a cycle therefore needs 6 credits, and the FIFO keeps its 8. The credits alone keep the FIFO from overflowing, however long ``axi_wready`` stays low.
 
 The new wires are timed in one cycle of 937 ps:
 
-- ``w_beat_valid`` runs from the staging control over lane C to the input register gate of every lane, at most about 140 um.
+- ``w_beat_valid`` runs from the staging control over lane C to the entry gates and write pointer of every slice, at most about 140 um.
 - ``w_fill`` is formed in the AXI manager from registered state (FIFO count, W-length count and output-buffer count) and runs to the read pointer of every slice, up to lane 7, about 280 um from the west block.
 - The head of each slice runs from its read pointer through the 8:1 mux to the output buffer entries in the west block, about 280 um for lane 7.
 
@@ -208,7 +208,7 @@ The sequencer takes a command from the queue, gives the selected wave slots to f
 
 At the first error the sequencer stops granting and stops freeing. Bursts already granted complete, their reads included. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
 
-An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL. With the W FIFO in the lanes (commit 7fc1971) it counts 18,244, because each of the nine slices has its own reset, input valid and pointers.
+An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL. With the W FIFO in the lanes and its input station gone it counts 17,721: the station's 513 flops went, and each of the nine slices added its own reset and pointers.
 
 Unit interfaces
 ---------------
@@ -369,7 +369,7 @@ Reset
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop, in 16 chains stitched by location, and ``scan_en`` is buffered as a tree. Wide registers are held by ``pce_clock_gate``, an ICG cell whose SE pin is tied to ``scan_en``. In each lane one gate holds each of the rf read port register, the sp read port register, the rf second-half register, the restore station, the restore stages E4 to E6, the W input register and each of the 8 W FIFO entries. Lane C has the nine gates of the bad-beat bit's slice. Synthesis may gate other enabled registers.
+Every flop is a scan flop, in 16 chains stitched by location, and ``scan_en`` is buffered as a tree. Wide registers are held by ``pce_clock_gate``, an ICG cell whose SE pin is tied to ``scan_en``. In each lane one gate holds each of the rf read port register, the sp read port register, the rf second-half register, the restore station, the restore stages E4 to E6, and each of the 8 W FIFO entries. Lane C has the eight gates of the bad-beat bit's slice. Synthesis may gate other enabled registers.
 
 Floorplan
 ---------
@@ -418,7 +418,7 @@ These RTL changes were made after the freeze, each with its reason, and the outl
 - The W port register took its clock-gate enable from ``axi_wready``, which arrives 515 ps into the cycle, while the gate sees the clock edge about 175 ps before the registers. Its setup closed only by splitting the gate in the flow with delay cells ahead of its clock pins. The two-entry W output buffer of the save path replaced it, so ``axi_wready`` now reaches 19 flops and no clock-gate enable. It costs 577 flops and a 2:1 mux per bit, and the save time did not change (3,133 cycles).
 - The AW and AR port registers and the R port register had the same fault with ``axi_awready``, ``axi_arready`` and ``axi_rvalid``, and the AR gate missed setup by 28 ps at global route once the W gate split was gone. AW and AR now show the oldest entry of their two-entry queues through a 2:1 mux, and the R port gate opens while any read is outstanding. No AXI input reaches a clock-gate enable any more.
 - The AXI valids now follow ``rst_n`` itself, one edge after it is sampled low, where before they followed the internal reset three edges later (interface note, Reset).
-- The W input register and the W FIFO moved from the AXI manager into the lanes and lane C (see W FIFO in the lanes). Review finding B3 traced the west cut's miss to the FIFO, which placement spread over lanes 0 and 1, so that a W bit crossed x = 80 um up to four times. At placement the scan netlist of commit 7fc1971 fills 47.1% of the core, against 46.8% for commit c3f9683, which is 0.1 point over what the floorplan check allows.
+- The W FIFO moved from the AXI manager into the lanes and lane C, and its input station (S3) was removed (see W FIFO in the lanes). Review finding B3 traced the west cut's miss to the FIFO, which placement spread over lanes 0 and 1, so that a W bit crossed x = 80 um up to four times. With the station kept, the slices' 72 extra clock gates and their pointers took the scan netlist to 47.1% of the core at placement, 0.1 point over what the floorplan check allows. Without it the netlist fills 46.5%, against 46.8% before the move, and the save time is 3,131 cycles.
 
 Clock tree
 ----------
@@ -515,4 +515,4 @@ Each WCE was planned at about 1,500 cells. ``NUM_WCE`` is set within 2 to 6 to c
      - 19,285
      - not run
 
-``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). That count was about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. With the W FIFO in the lanes, synthesis of commit 7fc1971 counts 52,953 cells, against 52,668 for the RTL of commit c3f9683. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
+``NUM_WCE`` is 2, the value nearest 48,000. Its save time is within one cycle of four engines, because an engine's setup overlaps the other engine's data, so fewer engines cost no throughput here. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). That count was about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. With the W FIFO in the lanes and its station removed, synthesis counts 51,967 cells and 17,721 registers, against 52,668 and 18,199 for the RTL of commit c3f9683. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
