@@ -143,6 +143,79 @@ The check then left out the gcells along a layer that border a macro obstruction
 
 The next steps we see are a placement of the AXI manager's W FIFO and output registers in the west block with room for its routing (a denser row plan of the FIFO, or a W FIFO of fewer entries in the RTL, which is outside this work), fewer M2 to M5 via stacks under the M5 straps, which does not move any pin, and a region adjustment only if detailed routing is shown to need less reserve on M6.
 
+Release 2.0: the W FIFO in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review finding B3 traced the miss to the W skid FIFO in the AXI manager. In release 2.0 the FIFO is cut by word into the lanes and lane C, and its input station is gone (design specification, W FIFO in the lanes). Every figure below is from ``make groute`` at 8 threads with the flow of release 1.2, then ``make check-west-cut`` and ``make report-west-crossings`` (the wires whose global-route guides span x = 80 um on each horizontal layer, a net counted once per layer, grouped by the registers and ports that it reaches through repeaters).
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - worst column M2
+     - worst column M4
+     - worst column M6
+     - wires across x = 80 um (M2, M4, M6)
+     - setup at SS, global route
+   * - before: the folded RTL of release 1.2 (commit 81a8fbe)
+     - 84.2% (x = 70.1 um)
+     - 89.6% (x = 92.9 um)
+     - 89.6% (x = 79.8 um)
+     - 2,202 (527, 975, 700)
+     - +33.1 ps
+   * - 1: W FIFO in the lanes without its station (commit 4f5845c)
+     - 83.6% (x = 81.5 um)
+     - 89.4% (x = 82.1 um)
+     - 90.1% (x = 95.8 um)
+     - 2,222 (524, 1,002, 696)
+     - +24.0 ps
+   * - 2: and the error injection's bit numbers broadcast in place of its 64-bit mask (commit 14d32fb)
+     - 82.6% (x = 82.1 um)
+     - 89.7% (x = 82.1 um)
+     - 89.6% (x = 65.6 um)
+     - 2,119 (489, 945, 685)
+     - +10.6 ps
+   * - 3: and each lane's slice and save read stages held in their lane during placement (not kept)
+     - 91.7% (x = 92.9 um)
+     - 95.1% (x = 92.9 um)
+     - 93.8% (x = 92.9 um)
+     - 2,261 (597, 958, 706)
+     - -112.5 ps
+
+The split did not cut the wires across the west end. On the build before it, the FIFO had already stood mostly west of x = 80 um, so most W bits crossed once, from their lane's save read stages to the FIFO. The placement of attempt 1 puts lanes 0 to 3's slices and their save read stages (``s1_data``, ``w_beat_data``) in the west block (x = 4 to 66 um), lanes 4 and 5's over x = 71 to 116 um, and lanes 6 and 7's 100 to 150 um west of their macros. Each chain from a save macro to the W output buffer is pinned only at its ends, so wire length sets no place along it.
+
+Attempt 2 took the ``flip_mask`` broadcast, 138 wires across x = 80 um on the build before, down to the 16 wires of two bit numbers, an enable and the lane (all 0 in the table, against 150 to 166 in the other builds). The worst columns moved by less than a point. The flip's decode now stands in each lane.
+
+Attempt 3 answered review finding D3. After the first global placement, each lane's slice flops, clock gates and save read stage flops (663 a lane) were moved into their own lane's x range, keeping their spread, and held there through the timing-driven placement, so that their logic would follow them. Lanes 0 and 1 then stood on the cut itself, and their local wiring raised every worst column to x = 92.9 um, in lane 1. Setup at SS fell to -112.5 ps at global route. The change was not kept.
+
+What limits the cut, per layer. The floor is the share that the router read in the worst columns of the build of 645098a with every signal net taken out (What fills the worst columns, above), taken here as the same share of attempt 2's worst columns, so the last two columns are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacity of the worst column
+     - floor with no signal net
+     - left for signals under 75%
+     - used by signals, attempt 2
+   * - M2
+     - 1,528
+     - about 61%
+     - about 210 tracks
+     - about 340
+   * - M4
+     - 1,230
+     - 50%
+     - about 310
+     - about 490
+   * - M6
+     - 1,456
+     - 43%
+     - about 470
+     - about 680
+
+The three layers leave about 1,000 tracks under the ceiling, where the AXI data alone needs 896 wires at x = 80 um (the R and W words of lanes 1 to 7) and the AW and AR addresses from the east end another 120 or so. Attempt 2 carries 2,119 wires across the line. The check stays listed as missed, with attempt 2's figures, because no change to the RTL or the placement that we found can bring the buses under the floor's ceiling. A pin plan that moves part of the AXI data off the west edge would, but release 2.0 keeps release 1.2's pins.
+
 West end
 --------
 
