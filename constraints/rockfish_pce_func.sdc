@@ -37,23 +37,30 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $east_inputs
 set_load 4 $east_outputs
 
 # PORT DELAYS
+# Budgets outside the block (ps), for setup, and the minimum delay of every port. The flow's own constraints
+# count the same numbers from other reference registers.
+set rf_sp_budget 375
+set axi_budget 515
+set east_budget 470
+set port_min_delay 0
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # register file and scratchpad, abutting on the north and south edges
-set_input_delay {*}$outside -max 375 $rf_sp_inputs
-set_input_delay {*}$outside -min 0 $rf_sp_inputs
-set_output_delay {*}$outside -max 375 $rf_sp_outputs
-set_output_delay {*}$outside -min 0 $rf_sp_outputs
+set_input_delay {*}$outside -max $rf_sp_budget $rf_sp_inputs
+set_input_delay {*}$outside -min $port_min_delay $rf_sp_inputs
+set_output_delay {*}$outside -max $rf_sp_budget $rf_sp_outputs
+set_output_delay {*}$outside -min $port_min_delay $rf_sp_outputs
 
 # AXI4 manager on the west edge
-set_input_delay {*}$outside -max 515 $axi_inputs
-set_input_delay {*}$outside -min 0 $axi_inputs
-set_output_delay {*}$outside -max 515 $axi_outputs
-set_output_delay {*}$outside -min 0 $axi_outputs
+set_input_delay {*}$outside -max $axi_budget $axi_inputs
+set_input_delay {*}$outside -min $port_min_delay $axi_inputs
+set_output_delay {*}$outside -max $axi_budget $axi_outputs
+set_output_delay {*}$outside -min $port_min_delay $axi_outputs
 
 # commands, register port, reset and scan on the east edge
-set_input_delay {*}$outside -max 470 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 470 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_input_delay {*}$outside -max $east_budget $east_inputs
+set_input_delay {*}$outside -min $port_min_delay $east_inputs
+set_output_delay {*}$outside -max $east_budget $east_outputs
+set_output_delay {*}$outside -min $port_min_delay $east_outputs
