@@ -7,9 +7,6 @@ set out $::env(OUT_DIR)
 
 # DESIGN
 read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
@@ -17,9 +14,14 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
 # PARASITICS
+# The constraints are read on the extracted wires, as sign-off reads them, because the port delays count from
+# the registers nearest the mean clock arrival of the routed tree.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_eco.spef
 read_spef $out/5_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # WHAT IS LEFT
 # Setup in functional mode, hold with scan_en free, as in the earlier stages. Hold is held to a margin of
@@ -140,6 +142,8 @@ if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/5_eco.spef
     read_spef $out/5_eco.spef
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
     set_case_analysis 0 [get_ports scan_en]
     set setup_misses [failing_endpoints max 0]
     unset_case_analysis [get_ports scan_en]

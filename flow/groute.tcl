@@ -43,8 +43,11 @@ global_route -congestion_report_file $out/4_groute.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load first, then setup in functional mode with scan_en held, and hold with it free so that shift
-# paths are covered too.
+# paths are covered too. The constraints are read again on the routed estimates, which move the registers'
+# mean clock arrival and with it the port delays' reference registers.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -83,6 +86,8 @@ check_constraints
 
 # REPORTS
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 file delete $out/4_groute.slack.txt
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack $out/4_groute.slack.txt func {setup hold}

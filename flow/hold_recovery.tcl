@@ -7,9 +7,6 @@ set out $::env(OUT_DIR)
 
 # DESIGN
 read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
@@ -18,9 +15,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_hold.spef
-read_spef $out/5_hold.spef
+# Each extraction is followed by the constraints, which take the port delays' reference registers from the
+# extracted tree, as sign-off does.
+proc extract_again {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
+extract_again $out/5_hold.spef
 
 # MODES
 # Functional mode holds scan_en low. With scan_en free the shift paths are timed too, as in the flow's repairs.
@@ -290,13 +296,6 @@ proc route_edits {placed joined_nets drc_report} {
     detailed_route -output_drc $drc_report \
         -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
     list [dict size $touched] [route_violations $drc_report]
-}
-
-proc extract_again {spef} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
 }
 
 # EDITS
