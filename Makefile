@@ -22,7 +22,7 @@ groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 hold: $(BUILD)/5_hold.odb
-finish: $(BUILD)/6_final.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.slack.txt
 gds: $(BUILD)/6_final.gds
 image: runs/$(DESIGN)_place.png
 equiv: $(BUILD)/equiv.pass
@@ -137,7 +137,24 @@ $(BUILD)/finish.stamp: $(BUILD)/5_hold.odb FORCE
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	IN_DB=$(BUILD)/5_hold.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_final.log)
-	cat $(BUILD)/6_final.slack.txt
+
+# FINAL TIMING
+# Sign-off times each mode and corner in a session of its own, and so does the final report, so that its figures
+# stand beside sign-off's. Functional mode reads the flow's constraints and scan shift the shift constraints.
+FINAL_CASES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
+final_mode = $(word 1,$(subst _, ,$(1)))
+final_corner = $(word 2,$(subst _, ,$(1)))
+
+$(BUILD)/6_final.%.slack.txt: $(BUILD)/6_final.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) flow/final_timing.tcl \
+		flow/corner_report.tcl flow/port_reference.tcl
+	MODE=$(call final_mode,$*) CORNER=$(call final_corner,$*) IN_DB=$< SPEF=$(BUILD)/6_final.spef \
+	SDC=$(if $(filter shift,$(call final_mode,$*)),$(SHIFT_SDC),$(FLOW_SDC)) REPORT=$@ PATHS=$(BUILD)/6_final.paths.txt \
+	ENDPOINTS=$(BUILD)/6_final.$*.endpoints.tsv \
+	$(call run_pnr,flow/final_timing.tcl,$(BUILD)/6_final.$*.log)
+
+$(BUILD)/6_final.slack.txt: $(foreach case,$(FINAL_CASES),$(BUILD)/6_final.$(case).slack.txt)
+	cat $^ > $@
+	cat $@
 
 # GDS
 # KLayout puts the kit's cell layouts into the final DEF. The macros ship no layout and stay empty.
