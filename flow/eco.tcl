@@ -24,10 +24,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # WHAT IS LEFT
-# Setup in functional mode, hold with scan_en free, as in the earlier stages. Hold is held to a margin of
-# 3 ps, because sign-off times each corner alone and takes its own register nearest the mean as the port
-# reference, which moved port hold by about 2 ps against this session.
-set hold_margin 3.0
+# Setup in functional mode, hold with scan_en free, as in the earlier stages.
+set hold_margin $routed_hold_margin
 proc failing_endpoints {side margin} {
     llength [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
 }

@@ -64,12 +64,10 @@ set before [design_figures]
 puts "hold recovery: before [dict get $before hold_cells] hold cells, worst hold [dict get $before func_ff_hold] ps at FF"
 
 # MARGINS
-# Hold keeps 5 ps in both modes at FF and SS, 2 ps above the ECO stage, because sign-off took its own
-# reference register and read the worst endpoint 3.8 ps below this timer once the cells were gone. A cell is
-# taken out or made smaller only where 2 ps more are left, because the nets beside it are routed again, which
-# moved such paths by up to 6 ps. Setup at SS in functional mode may not fall below 0, or below its own worst
-# slack where that was already negative.
-set hold_margin 5.0
+# A cell is taken out or made smaller only where 2 ps more are left than the routed hold margin, because the nets
+# beside it are routed again, which moved such paths by up to 6 ps. Setup at SS in functional mode may not fall
+# below 0, or below its own worst slack where that was already negative.
+set hold_margin $routed_hold_margin
 set removal_guard 2.0
 set setup_floor [expr {min(0.0, [dict get $before func_ss_setup])}]
 
@@ -417,9 +415,8 @@ for {set round 0} {$round < 6} {incr round} {
 # PORT BUFFERS
 # The clock-tree stage made the port buffer of each hold-critical input a delay cell, on placement estimates.
 # Where the extracted slack can spare it, each round steps such a buffer one size down, to a plain buffer after
-# HB1, and takes back the steps on paths that then miss. Sign-off takes the register nearest the mean as the
-# reference of every input and read these inputs up to 4.7 ps below this timer, so a port buffer steps down
-# only where 5 ps more are left than for a hold cell.
+# HB1, and takes back the steps on paths that then miss. The inputs count from sign-off's reference register,
+# so a port buffer steps down on the same slack as a hold cell.
 proc port_delay_cells {} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -440,7 +437,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {name entry} $room {
         set master [[[$block findInst $name] getMaster] getName]
         if {![regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $master -> size vt]} continue
-        if {[dict get $entry slack] < $accept_margin + 5.0 || [dict exists $settled $name]} continue
+        if {[dict get $entry slack] < $accept_margin || [dict exists $settled $name]} continue
         set smaller [expr {$size > 1 ? "HB[expr {$size - 1}]xp67_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
         replace_cell $name $smaller
         dict set steps $name $master
@@ -448,7 +445,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {![dict size $steps]} break
 
     set taken_back 0
-    set missed [missed_paths [expr {$accept_margin + 5.0}] $setup_floor]
+    set missed [missed_paths $accept_margin $setup_floor]
     set on_paths [dict create]
     foreach path $missed {
         foreach pin $path { dict set on_paths $pin 1 }

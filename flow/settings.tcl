@@ -26,3 +26,10 @@ set scan_max_fanout 24
 # PLACEMENT
 set placement_density 0.62
 set west_channel 6.0       ;# cell-free channel centred on the staging band's west edge
+
+# HOLD ON THE ROUTED WIRES
+# The ECO and hold recovery stages keep this much hold at SS and FF, in both modes, on the flow's own extraction.
+# The port delays count from sign-off's reference registers, so what is left between the two readings is the
+# extraction: the flow's wires carry about 8% more capacitance than sign-off's, and at FF the flow read hold up to
+# 3.1 ps above sign-off on endpoints within 8 ps of zero and up to 5.1 ps on single endpoints further out.
+set routed_hold_margin 5.0
