@@ -156,6 +156,15 @@ $(BUILD)/6_final.slack.txt: $(foreach case,$(FINAL_CASES),$(BUILD)/6_final.$(cas
 	cat $^ > $@
 	cat $@
 
+# The final report's worst setup and hold of each mode and corner beside those of a sign-off run on the same
+# layout, such as one of --only parasitics,slack in COMPARE_SIGNOFF. A figure missing from either fails it.
+COMPARE_SIGNOFF ?= $(SIGNOFF_OUT)
+
+compare-signoff: $(BUILD)/6_final.slack.txt scripts/compare_flow_signoff.py
+	python3 scripts/compare_flow_signoff.py --flow $< --signoff $(COMPARE_SIGNOFF)
+
+.PHONY: compare-signoff
+
 # GDS
 # KLayout puts the kit's cell layouts into the final DEF. The macros ship no layout and stay empty.
 PYTHON_EXE ?= python3
@@ -327,7 +336,7 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg 
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
-		check-scan check-reset check-reset-netlist \
+		check-scan check-reset check-reset-netlist compare-signoff \
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status
 
