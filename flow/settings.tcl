@@ -30,6 +30,6 @@ set west_channel 6.0       ;# cell-free channel centred on the staging band's we
 # HOLD ON THE ROUTED WIRES
 # The ECO and hold recovery stages keep this much hold at SS and FF, in both modes, on the flow's own extraction.
 # The port delays count from sign-off's reference registers, so what is left between the two readings is the
-# extraction: the flow's wires carry about 8% more capacitance than sign-off's, and at FF the flow read hold up to
-# 3.1 ps above sign-off on endpoints within 8 ps of zero and up to 5.1 ps on single endpoints further out.
+# extraction, whose wires carry about 8% more capacitance than sign-off's. Over the endpoints within 15 ps of hold
+# at FF the flow read 0.5 ps more than sign-off on average and at most 5.1 ps more, on the R port's data inputs.
 set routed_hold_margin 5.0
