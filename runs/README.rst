@@ -366,3 +366,33 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,854 (50.6%)
      - ``functional_eco.rst``, ``signoff.rst``, ``handoff.rst``
+   * - release 2.0 baseline: the folded release 1.2 sources as they stood, 4 threads
+     - de454d2
+     - final layout, sign-off ``--only parasitics,slack``
+     - +54.6
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 16,863 (51%)
+     - ``closure.rst``
+   * - release 2.0 trial A: port delays from the register nearest each corner's mean, outputs still on the reference pin
+     - working tree before 8f3f488
+     - final layout, sign-off ``--only parasitics,slack``
+     - +45.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 16,885 (51%)
+     - ``closure.rst``
+   * - release 2.0: port delays counted as sign-off counts them, one routed hold margin of 5 ps, 4 threads
+     - 6e2ba7d
+     - final layout, sign-off ``--only parasitics,slack``
+     - +20.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 16,903 (51%)
+     - ``closure.rst``

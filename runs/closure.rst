@@ -1,6 +1,191 @@
 Closure on the locked outline
 =============================
 
+Release 2.0: port delays counted as sign-off counts them
+--------------------------------------------------------
+
+Sign-off times each mode and corner in a session of its own. It reads its parasitics first and then the functional constraints, whose helper takes the register with the clock arrival nearest that corner's mean as the reference of every port delay. The flow timed SS and FF together, and its routed stages read their constraints right after loading the database, before any wire was annotated. The helper then ranked the registers over all loaded corners on wires without parasitics. On the baseline build (commit de454d2, ``make finish THREADS=4``) the ECO, hold recovery and final stages all counted from ``u_axi.g_wfifo[2].entry[10]``. On the extracted wires that register's clock arrives at 217.4 ps (early) at FF and 357.9 ps (late) at SS, where the registers nearest each corner's mean arrive at 212.1 and 348.9 ps in the flow's own extraction. The flow therefore read inputs about 5 ps better for hold at FF and 9 ps worse for setup at SS than sign-off did, and the hold margins of releases 1.1 and 1.2 were judged on figures that were not sign-off's (design review, Review of release 1.2, finding C2). On the baseline build:
+
+.. code-block:: text
+
+   final report      func  ff hold  worst     5.3 ps
+   sign-off          hold_slack_func_FF_ns 0.000207 at u_axi.rd_beat_data[14] from axi_rdata[14]
+
+What changed:
+
+- After the tree, the flow's constraints find the register nearest each loaded corner's mean as sign-off's helper finds it in a session of one corner (``flow/port_reference.tcl``). Maximum delays count from the SS register, where setup binds, and minimum delays from the FF register, where hold binds. With one corner loaded, both count from that corner's register. The budgets are the functional constraints' own variables, so each number is still written once.
+- Inputs keep the register's clock pin as their reference, so their delays follow the tree at every corner. Outputs get plain delays against ``clk`` with the register's late arrival at SS added on maximum delays and its early arrival at FF on minimum delays, because the router reads an output's reference pin on the capture side. On trial A, which still gave outputs the reference pin, the router read output setup at SS 28.7 to 42.6 ps below sign-off (200 outputs, 36.1 ps on average).
+- The ECO and hold recovery stages read their constraints again after each extraction, and global route after its estimate, so the reference registers come from the wires that are timed.
+- The final report times each mode and corner in a session of its own, with the SPEF read before the constraints: functional mode with the flow's constraints and ``scan_en`` held low, scan shift with the shift constraints. Each line names its worst endpoint, the report names the reference register, and ``6_final.MODE_CORNER.endpoints.tsv`` holds every endpoint within 100 ps of setup or 30 ps of hold. ``make compare-signoff`` sets the report beside a sign-off run.
+- No cell is chosen by name. A search of ``flow/`` and ``scripts/`` for instance names of the design (such as ``input1635`` or ``_012345_``) found none: release 1.2's choice of ``input1635`` was made in its ECO stage, which left with c3f9683. Every delay cell is placed, grown, stepped down or removed by its slack.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The final layout is the build of commit 6e2ba7d (``make finish THREADS=4``). The build of 316d294, which differs from it in a comment, gave the same DEF, netlist and SPEF byte for byte. ``signoff run signoff/rockfish_pce.toml --only parasitics,slack --out build/signoff/ports -j 4`` passed ``parasitics`` and ``slack`` on it, and ``make compare-signoff COMPARE_SIGNOFF=build/signoff/ports`` printed these figures (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, flow
+     - setup, sign-off
+     - difference
+     - hold, flow
+     - hold, sign-off
+     - difference
+   * - func
+     - SS
+     - +9.6
+     - +20.5
+     - -10.9
+     - +19.0
+     - +19.8
+     - -0.8
+   * - func
+     - TT
+     - +127.5
+     - +121.6
+     - +5.9
+     - +12.9
+     - +12.6
+     - +0.3
+   * - func
+     - FF
+     - +176.6
+     - +170.7
+     - +5.9
+     - +5.1
+     - +4.0
+     - +1.1
+   * - shift
+     - SS
+     - +6,098.1
+     - +6,168.5
+     - -70.4
+     - +18.7
+     - +19.4
+     - -0.7
+   * - shift
+     - TT
+     - +6,697.5
+     - +6,740.2
+     - -42.7
+     - +13.0
+     - +12.4
+     - +0.6
+   * - shift
+     - FF
+     - +7,034.1
+     - +7,061.1
+     - -27.0
+     - +5.1
+     - +4.0
+     - +1.1
+
+Hold agrees within 1.1 ps in every mode and corner, and sign-off's worst hold is +4.0 ps at FF. The differences over 2 ps are all setup, and all come from the two extractions, which use the same rules file: the router's puts 8.2% more capacitance on the nets than sign-off's (``tools/README.rst``), so on most nets the flow is slower, and on a few it is faster.
+
+- Functional setup at SS, 10.9 ps. Both read the same path, ``sp_wreq_ready`` into the read address of lane 3's restore macro. Set side by side with the open timer on sign-off's SS parasitics, the path's eleven cells take 9.5 ps longer in the flow (2 to 6% more load on each net), the reference register arrives 3.0 ps later (352.3 against 349.3 ps) and the macro clock 2.0 ps later. Over the 87 endpoints within 70 ps of setup at sign-off the flow reads 8.2 ps less on average, from 26.4 ps less (a lane-to-check-lane macro input) to 5.5 ps more.
+- Functional setup at TT and FF, 5.9 ps. The path is ``axi_rlast`` into ``u_axi.tag_read_ptr``. At TT its data path is 5.7 ps faster in the flow, because the nets of the port buffer and of the first inverter behind it carry 7 to 9% less load there, and the capture clock arrives 2.1 ps later, while the reference register arrives 2.0 ps later.
+- Shift setup, 27 to 70 ps. The endpoints are ``SE`` pins at the far end of the ``scan_en`` tree, which reaches 18,199 flops and the clock gates, with 6 to 7 ns of slack. The flow's heavier extraction adds up along that tree.
+
+The two extractions also put the mean clock arrival in slightly different places, so the reference registers differ by name at every corner (SS ``g_lane[7].u_lane.e4_data[27]`` in the flow against ``u_reg.sp_map_owner[216]`` at sign-off). The flow's tree arrives 2.8, 1.9 and 1.4 ps later on average at SS, TT and FF (means 328.8, 264.7 and 230.0 ps against 326.0, 262.8 and 228.6 ps), and at FF its reference register's early arrival is 213.7 ps against 212.5 ps at sign-off, which is the 1.1 ps of the hold figure.
+
+Endpoint by endpoint, over the 6,067 endpoints within 15 ps of hold at FF at sign-off, the flow reads 0.5 ps more on average, from 6.8 ps less to 4.9 ps more. The largest differences are on the R port's data inputs, whose port delay cells drive the data pin over a wire that the router's extraction loads more. On trial A the largest was ``axi_rdata[127]`` into ``u_axi.rd_beat_data[127]`` (flow +14.2 ps, sign-off +9.2 ps): the delay cell saw 7.81 fF in the flow against 6.76 fF and took 30.5 ps against 27.6 ps, and the capture register's clock arrived 1.2 ps earlier.
+
+Margins
+~~~~~~~
+
+The ECO and hold recovery stages now keep one hold margin of 5 ps at SS and FF in both modes (``routed_hold_margin`` in ``flow/settings.tcl``). Before, the ECO kept 3 ps and hold recovery 5 ps, with 5 ps more before a port buffer could step down, each sized on the gap between the two reference registers. That gap is gone, and what is left is the extraction: at most 4.9 ps more hold in the flow on this build and 5.1 ps on trial A, on endpoints within 15 ps of zero at sign-off, so 5 ps covers it. Port buffers now step down on the same slack as hold cells. The 2 ps that hold recovery keeps above the margin before it removes or shrinks a cell stay, because they answer the rerouting of neighbouring nets, not sign-off. The 5 ps of hold repair on estimated wires at the tree and global route stages were not judged here.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The baseline is the build of de454d2 with sign-off in ``build/signoff/ports_baseline``. Hold cells come from ``make report-hold-cells`` on each final database, the port-register spread from ``make check-skew`` after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline, de454d2
+     - trial A
+     - this build, 6e2ba7d
+   * - hold at FF, functional, sign-off
+     - +0.2 ps
+     - +3.3 ps
+     - +4.0 ps
+   * - hold at FF, shift, sign-off
+     - +0.1 ps
+     - +3.3 ps
+     - +4.0 ps
+   * - hold at TT and SS, functional, sign-off
+     - +6.7 and +15.7 ps
+     - +13.0 and +14.1 ps
+     - +12.6 and +19.8 ps
+   * - hold at FF, final report
+     - +5.3 ps (three corners in one session)
+     - +5.1 ps
+     - +5.1 ps
+   * - setup at SS, functional, sign-off
+     - +54.6 ps
+     - +45.0 ps
+     - +20.5 ps
+   * - setup at SS, final report
+     - +46.1 ps
+     - +29.4 ps (an output)
+     - +9.6 ps
+   * - hold cells, input port
+     - 436
+     - 844
+     - 879
+   * - hold cells, scan link
+     - 274
+     - 285
+     - 272
+   * - hold cells, macro input
+     - 45
+     - 52
+     - 56
+   * - hold cells, other
+     - 195
+     - 200
+     - 114
+   * - port buffers made delay cells
+     - 1,642
+     - 1,734
+     - 1,562
+   * - hold cells in all
+     - 2,592
+     - 3,115
+     - 2,883
+   * - placed cells, without fill and taps
+     - 69,669
+     - 70,043
+     - 70,209
+   * - standard-cell area
+     - 11,445.2 um2
+     - 11,467.1 um2
+     - 11,485.4 um2
+   * - port registers from the mean, SS and FF, skew check
+     - 32.4 and 24.3 ps
+     - not run
+     - 32.4 and 24.3 ps
+
+Trial A is the working tree before 8f3f488: reference registers per corner and constraints read after extraction, but outputs still on the reference pin and the margins of de454d2.
+
+- Hold at sign-off rose from +0.2 to +4.0 ps at FF, and every mode and corner holds at 0 or better. The price is 443 more hold cells on input ports and 291 more hold cells in all (0.4% of the placed cells, 40 um2), because the flow now reads input hold as sign-off does, about 5 ps below its former reading, and keeps its 5 ps on that reading.
+- The tree was built as on the baseline: the skew check reads the same figures, and ``build/flow/pins.csv`` is identical to the baseline's.
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+- Setup at SS fell at sign-off from +54.6 to +20.5 ps. The tree stage's setup repair began from the same 20 failing endpoints (worst -48.9 ps) in all three builds and ended at +38.9, +15.3 and -8.1 ps in the stage's report. Global route brought this build back to +23.3 ps. Its worst path crosses ``rebuffer19398``, an ``HB1xp67`` delay cell that setup repair put in as a buffer (the flow allows the delay cells for hold repair). In the flow's timer a ``BUFx4`` in its place gives +54.4 ps of setup, with 76.7 ps of hold left at FF. Each build holds about 207 such cells, and which path gets one changes from build to build. We left the repair as it is.
+- The differences in setup stay above 1 ps, because the router's extraction is not sign-off's. Hold agrees within 1.1 ps.
+- The builds ran at 4 threads, and the release builds at 8, so its figures will differ. The whole sign-off, ``make gds``, the views, the west cut, the routing check, the scan and reset simulations and equivalence were not run on this layout.
+- The compare script was seen to fail: given the baseline's final report, which has no shift setup figures, it ended with ``flow against sign-off: FAIL, 3 figures missing`` and exit 1.
+
+
 Release 1.1 against release 1.0.1
 ---------------------------------
 
