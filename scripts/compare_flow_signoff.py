@@ -145,15 +145,15 @@ def main():
                 continue
             for check, bound in NEAR_PS.items():
                 near = [name for name, slack in theirs[check].items() if slack < bound]
-                shared = [name for name in near if name in ours[check]]
-                if not shared:
+                found = [name for name in near if name in ours[check]]
+                if not found:
                     print(f"{mode:<6} {corner.upper():<6} {check:<6} {0:>6}")
                     continue
-                differences = sorted((ours[check][name] - theirs[check][name], name) for name in shared)
+                differences = sorted((ours[check][name] - theirs[check][name], name) for name in found)
                 mean = sum(difference for difference, _ in differences) / len(differences)
-                beyond = len(near) - len(shared)
+                beyond = len(near) - len(found)
                 note = f", and {beyond} that the flow reads over {2 * bound:g} ps" if beyond else ""
-                print(f"{mode:<6} {corner.upper():<6} {check:<6} {len(shared):>6} {mean:+7.1f} {differences[0][0]:+8.1f} "
+                print(f"{mode:<6} {corner.upper():<6} {check:<6} {len(found):>6} {mean:+7.1f} {differences[0][0]:+8.1f} "
                       f"{differences[-1][0]:+8.1f}  {differences[-1][1]}{note}")
 
     print()
