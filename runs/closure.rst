@@ -4,7 +4,7 @@ Closure on the locked outline
 Release 2.0: port delays counted as sign-off counts them
 --------------------------------------------------------
 
-Sign-off times each mode and corner in a session of its own. It reads its parasitics first and then the functional constraints, whose helper takes the register with the clock arrival nearest that corner's mean as the reference of every port delay. The flow timed SS and FF together, and its routed stages read their constraints right after loading the database, before any wire was annotated. The helper then ranked the registers over all loaded corners on wires without parasitics. On the baseline build (commit de454d2, ``make finish THREADS=4``) the ECO, hold recovery and final stages all counted from ``u_axi.g_wfifo[2].entry[10]``. On the extracted wires that register's clock arrives at 217.4 ps (early) at FF and 357.9 ps (late) at SS, where the registers nearest each corner's mean arrive at 212.1 and 348.9 ps in the flow's own extraction. The flow therefore read inputs about 5 ps better for hold at FF and 9 ps worse for setup at SS than sign-off did, and the hold margins of releases 1.1 and 1.2 were judged on figures that were not sign-off's (design review, Review of release 1.2, finding C2). On the baseline build:
+Sign-off times each mode and corner in a session of its own. It reads its parasitics first and then the functional constraints, whose helper takes the register with the clock arrival nearest that corner's mean as the reference of every port delay. The flow timed SS and FF together, and its routed stages read their constraints right after loading the database, before any wire was annotated. The helper then ranked the registers over all loaded corners on wires without parasitics. On the baseline build (commit de454d2, ``make finish THREADS=4``) the final stage counted from ``u_axi.g_wfifo[2].entry[10]``, and the ECO and hold recovery stages chose theirs the same way. On the extracted wires that register's clock arrives at 217.4 ps (early) at FF and 357.9 ps (late) at SS, where the registers nearest each corner's mean arrive at 212.1 and 348.9 ps in the flow's own extraction. The flow therefore read inputs about 5 ps better for hold at FF and 9 ps worse for setup at SS than sign-off did, and the hold margins of releases 1.1 and 1.2 were judged on figures that were not sign-off's (design review, Review of release 1.2, finding C2). On the baseline build:
 
 .. code-block:: text
 
