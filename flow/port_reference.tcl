@@ -1,7 +1,7 @@
-# The register whose clock arrival lies nearest the mean arrival at one corner, as the sign-off command's helper
-# picks it in a session of that corner alone: rising-edge registers only, without macros and clock gates, each
-# arrival midway between early and late, and the first name where two lie equally near. Returns its clock pin and
-# that pin's early and late arrival.
+# The register whose clock arrival lies nearest the mean arrival at one corner, as the sign-off command's SDC
+# procedures pick it in a session of that corner alone: rising-edge registers only, without macros and clock gates,
+# each arrival midway between early and late, and the first name where two lie equally near. Returns its clock pin
+# and that pin's early and late arrival.
 proc nearest_mean_register {clock corner} {
     set head "([get_name [get_clocks $clock]] ^) r "
     set arrivals {}
