@@ -22,7 +22,7 @@ groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 hold: $(BUILD)/5_hold.odb
-finish: $(BUILD)/6_final.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.slack.txt
 gds: $(BUILD)/6_final.gds
 image: runs/$(DESIGN)_place.png
 equiv: $(BUILD)/equiv.pass
@@ -81,7 +81,7 @@ runs/$(DESIGN)_place.png: $(BUILD)/2_place.odb flow/image.tcl
 	$(call run_image,$(BUILD)/2_place.def,$@,$(BUILD)/image.log)
 
 # CLOCK TREE
-TCL_BACK_END = flow/corners.tcl flow/settings.tcl flow/checks.tcl flow/corner_report.tcl
+TCL_BACK_END = flow/corners.tcl flow/settings.tcl flow/checks.tcl flow/corner_report.tcl flow/port_reference.tcl
 
 $(BUILD)/cts.stamp: $(BUILD)/2_place.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl,)
@@ -137,7 +137,33 @@ $(BUILD)/finish.stamp: $(BUILD)/5_hold.odb FORCE
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	IN_DB=$(BUILD)/5_hold.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_final.log)
-	cat $(BUILD)/6_final.slack.txt
+
+# FINAL TIMING
+# Sign-off times each mode and corner in a session of its own, and so does the final report, so that its figures
+# stand beside sign-off's. Functional mode reads the flow's constraints and scan shift the shift constraints.
+FINAL_CASES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
+final_mode = $(word 1,$(subst _, ,$(1)))
+final_corner = $(word 2,$(subst _, ,$(1)))
+
+$(BUILD)/6_final.%.slack.txt: $(BUILD)/6_final.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) flow/final_timing.tcl \
+		flow/corner_report.tcl flow/port_reference.tcl
+	MODE=$(call final_mode,$*) CORNER=$(call final_corner,$*) IN_DB=$< SPEF=$(BUILD)/6_final.spef \
+	SDC=$(if $(filter shift,$(call final_mode,$*)),$(SHIFT_SDC),$(FLOW_SDC)) REPORT=$@ PATHS=$(BUILD)/6_final.paths.txt \
+	ENDPOINTS=$(BUILD)/6_final.$*.endpoints.tsv \
+	$(call run_pnr,flow/final_timing.tcl,$(BUILD)/6_final.$*.log)
+
+$(BUILD)/6_final.slack.txt: $(foreach case,$(FINAL_CASES),$(BUILD)/6_final.$(case).slack.txt)
+	cat $^ > $@
+	cat $@
+
+# The final report's worst setup and hold of each mode and corner beside those of a sign-off run on the same
+# layout, such as one of --only parasitics,slack in COMPARE_SIGNOFF. A figure missing from either fails it.
+COMPARE_SIGNOFF ?= $(SIGNOFF_OUT)
+
+compare-signoff: $(BUILD)/6_final.slack.txt scripts/compare_flow_signoff.py
+	python3 scripts/compare_flow_signoff.py --flow $< --signoff $(COMPARE_SIGNOFF)
+
+.PHONY: compare-signoff
 
 # GDS
 # KLayout puts the kit's cell layouts into the final DEF. The macros ship no layout and stay empty.
@@ -317,7 +343,7 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg 
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
-		check-scan check-reset check-reset-netlist \
+		check-scan check-reset check-reset-netlist compare-signoff \
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status
 
