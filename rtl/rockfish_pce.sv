@@ -375,6 +375,38 @@ module rockfish_pce #(
     .w_head_bad   (w_head_bad)
   );
 
+  // W FIFO POINTER CHECKS
+  // A slice whose pointer steps apart from the others sends words of another beat with good strobes, and no
+  // SEC-DED check follows the FIFO. Every copy is held to lane 0's, and lane 0's fill to the count. The checks
+  // are held off by the AXI manager's reset alone, so that a slice whose own reset is lost is still compared.
+  for (genvar k = 1; k < 8; k++) begin : g_w_fifo_check
+    assert property (@(posedge clk) disable iff (u_axi.rst !== 1'b0)
+                     g_lane[k].u_lane.u_w_fifo.write_ptr == g_lane[0].u_lane.u_w_fifo.write_ptr)
+      else $error("W FIFO write pointer of lane %0d is %0d, lane 0's is %0d", k,
+                  g_lane[k].u_lane.u_w_fifo.write_ptr, g_lane[0].u_lane.u_w_fifo.write_ptr);
+
+    assert property (@(posedge clk) disable iff (u_axi.rst !== 1'b0)
+                     g_lane[k].u_lane.u_w_fifo.read_ptr == g_lane[0].u_lane.u_w_fifo.read_ptr)
+      else $error("W FIFO read pointer of lane %0d is %0d, lane 0's is %0d", k,
+                  g_lane[k].u_lane.u_w_fifo.read_ptr, g_lane[0].u_lane.u_w_fifo.read_ptr);
+  end
+
+  assert property (@(posedge clk) disable iff (u_axi.rst !== 1'b0)
+                   u_check.u_w_fifo.write_ptr == g_lane[0].u_lane.u_w_fifo.write_ptr)
+    else $error("W FIFO write pointer of lane C is %0d, lane 0's is %0d",
+                u_check.u_w_fifo.write_ptr, g_lane[0].u_lane.u_w_fifo.write_ptr);
+
+  assert property (@(posedge clk) disable iff (u_axi.rst !== 1'b0)
+                   u_check.u_w_fifo.read_ptr == g_lane[0].u_lane.u_w_fifo.read_ptr)
+    else $error("W FIFO read pointer of lane C is %0d, lane 0's is %0d",
+                u_check.u_w_fifo.read_ptr, g_lane[0].u_lane.u_w_fifo.read_ptr);
+
+  assert property (@(posedge clk) disable iff (u_axi.rst !== 1'b0)
+                   3'(g_lane[0].u_lane.u_w_fifo.write_ptr - g_lane[0].u_lane.u_w_fifo.read_ptr)
+                   == u_axi.wfifo_count[2:0])
+    else $error("W FIFO pointers of lane 0 (write %0d, read %0d) disagree with the count %0d",
+                g_lane[0].u_lane.u_w_fifo.write_ptr, g_lane[0].u_lane.u_w_fifo.read_ptr, u_axi.wfifo_count);
+
   // STAGING CONTROL
   pce_staging_ctrl u_stg (
     .clk               (clk),
