@@ -106,6 +106,11 @@ name = "table_error_dropped"
 patch = "tests/cases/faults/table_error_dropped.patch"
 fails = "bench"
 
+[[fault]]
+name = "w_fifo_read_pointer_offset"
+patch = "tests/cases/faults/w_fifo_read_pointer_offset.patch"
+fails = "bench"
+
 [[allow]]
 what = "unread_input"
 names = ["axi_rid", "cmd_req_data[32]", "cmd_req_data[33]", "cmd_req_data[34]", "cmd_req_data[35]",
