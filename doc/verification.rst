@@ -76,7 +76,9 @@ The two-port model now reports a write on a ``wclk`` edge at which ``rclk`` is n
 
 **Lane 0's reset register stuck low** (``g_lane[0].u_lane.rst``). That register resets only ``s1_load`` and ``s2_load``, the load enables of the lane's S1 registers (``s1_data``, ``s1_syndrome``) and of its S2 register (``w_beat_data``). They follow the staging control's ``sv_ren`` one and two edges later. Take ``rst_n`` first sampled low at edge 0. The units' ``rst`` is high from edge 2, so at edge 3 the staging control clears ``sv_ren`` and its valid chain (``s0_valid``, ``s1_valid``, ``w_beat_valid``), and the lane clears both load flags. With the mutant, ``s1_load`` takes the last ``sv_ren`` at edge 3, which may be high, and ``s2_load`` takes ``s1_load`` at edges 3 and 4, so it may be high after either. From edge 5 on both flags are low, and after that they follow ``sv_ren`` exactly as without the mutant, because ``sv_ren`` has a reset of its own.
 
-The mutant therefore adds at most one load of the S1 registers (edge 4) and two of ``w_beat_data`` (edges 4 and 5), inside the reset. None of these registers has a reset. They reach the outside only through lane 0's slice of the W FIFO, whose input register takes ``w_beat_data`` only with ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports that holds ``scan_en`` low can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
+The mutant therefore adds at most one load of the S1 registers (edge 4) and two of ``w_beat_data`` (edges 4 and 5), inside the reset. None of these registers has a reset. They reach the outside only through lane 0's slice of the W FIFO, whose entries take ``w_beat_data`` only on ``w_beat_valid``, and through ``sv_single`` and ``sv_double``, which the staging control takes only with ``s1_valid``. Both valids come from the staging control's own reset chain and stay low through the reset. After it, every beat that enters the FIFO was loaded into ``w_beat_data`` one edge earlier by the read that started the same chain, so the values loaded during reset are always overwritten before they are used. A four-state start changes nothing either: the data registers start unknown with or without the mutant. The bench now resets at each of 110 cycles of a save and of a resume, and the mutant survives those runs as the argument says. No test at the ports that holds ``scan_en`` low can catch it in a zero-delay simulation. Sign-off's prover could not settle it on the RTL of commit bde2e93, because that RTL held a memory cell (``$mem_v2``), the W output buffer's two entries written from two gated clocks. Commit 151f284 made each entry a register of its own.
+
+In release 2.0 the slice stands in lane 0, but its write and read pointers are reset by the slice's own register, which takes ``rst_sync`` beside the lane's register. The mutant therefore leaves the pointers alone, and the argument above is unchanged by the split.
 
 **Mutant 97 from reset.** ``make prove-mutant-97`` hands the argument above to the equivalence checker. It applies ``tests/cases/mutants/lane0_reset_stuck_low.patch`` to a copy of the RTL under ``build/mutants/97``, synthesizes the copy, and proves the netlist from reset first against the mutant's own RTL and then against the release RTL. The checker takes RTL only as its reference, so the mutant enters as its netlist, and the first job carries a result over to the mutant's RTL. Both jobs assume:
 
@@ -85,7 +87,7 @@ The mutant therefore adds at most one load of the S1 registers (edge 4) and two 
 - ``scan_en`` is held low, as in functional mode;
 - the 22 macros are black boxes whose read data can take any value, the same in both designs.
 
-Every output (2,425 bits) and every macro pin (2,810) is compared in every cycle after the 4 reset cycles. The same target first runs a control mutant, ``lane0_write_data_stuck_low.patch``, which holds lane 0's ``sp_wreq_data`` register output at 0 and must end in a difference. The run below was made on commit 31e9680 with 4 threads and a budget of 1,800 s a job, and took 24 minutes in all.
+Every output (2,425 bits) and every macro pin (2,810) is compared in every cycle after the 4 reset cycles. The same target first runs a control mutant, ``lane0_write_data_stuck_low.patch``, which holds lane 0's ``sp_wreq_data`` register output at 0 and must end in a difference. The run below was made on the release 2.0 RTL of commit e1411e7, with 4 threads and a budget of 1,800 s a job, and took 24.5 minutes in all. The runs on commits 31e9680 and cef6c8e, before the split, ended the same way.
 
 .. list-table::
    :header-rows: 1
@@ -94,22 +96,22 @@ Every output (2,425 bits) and every macro pin (2,810) is compared in every cycle
      - result
      - time
    * - control against the release RTL
-     - differs at ``sp_wreq_data[0]`` after the reset, where the release's register powered up at 1 (a difference, as required)
-     - 77 s
+     - differs at ``sp_wreq_data[0]`` in frame 9, after the reset (a difference, as required)
+     - 83 s
    * - mutant 97 against its own RTL
      - equivalent
-     - 11 s
+     - 14 s
    * - mutant 97 against the release RTL
-     - no answer: the checker's search ran out of budget with no relation found between the registers, and 13,945 registers of the release stayed unknown
-     - 1,315 s
+     - no answer: the checker's search ran out of budget with no relation found between the registers, and 13,547 registers of the release stayed unknown
+     - 1,310 s
 
-Mutant 97 is therefore not proved, and it stays a survivor. The checker's search looks for registers that are equal or opposite in every state, and this mutant needs more. After each reset, lane 0's ``s1_data``, ``s1_syndrome`` and ``w_beat_data`` may hold other values than the release's, and they stay hidden only because ``s1_valid`` and ``w_beat_valid`` are low until the next load. The invariant that the proof needs is equality of these registers whenever their valid is high, which is the argument above. The checker's list of what the reset sets agrees with the edges counted there: in the mutant's netlist lane 0's ``s1_load`` is set after 5 cycles of reset and ``s2_load`` after 6, where the release sets both after 4. Three more jobs were written by hand for the same mutant netlist (byte for byte the one of the run above, built under ``build/mutant_try`` from the same patch and synthesis script):
+Mutant 97 is therefore not proved, and it stays a survivor. The checker's search looks for registers that are equal or opposite in every state, and this mutant needs more. After each reset, lane 0's ``s1_data``, ``s1_syndrome`` and ``w_beat_data`` may hold other values than the release's, and they stay hidden only because ``s1_valid`` and ``w_beat_valid`` are low until the next load. The invariant that the proof needs is equality of these registers whenever their valid is high, which is the argument above. The checker's list of what the reset sets agrees with the edges counted there: in the mutant's netlist of commit 31e9680 lane 0's ``s1_load`` is set after 5 cycles of reset and ``s2_load`` after 6, where the release sets both after 4. Three more jobs were written by hand for that netlist (built under ``build/mutant_try`` from the same patch and synthesis script):
 
 - the release's netlist against the mutant's, with the same assumptions, also ended without an answer, after 681 s;
 - with the registers that no reset sets chosen freely after a 6-cycle reset, the job ended without an answer after 1,339 s, which we expect, since every later reset opens the same difference again;
 - with ``scan_en`` free, the checker reported a difference at ``axi_wdata[0]`` after 1,221 s.
 
-A high ``scan_en`` opens every clock gate of the RTL, so the W input register, the W FIFO and the W output buffer load lane 0's ``w_beat_data`` without ``w_beat_valid``, and a word that the mutant loaded during reset can reach the port. The checker marked that witness incomplete and it was not replayed in simulation, so the path is read from the RTL. In shift mode the netlist's flops shift instead of loading, so the argument holds for functional mode, with ``scan_en`` low.
+A high ``scan_en`` opens every clock gate of the RTL, so the W FIFO entries (in release 1.2 also its input register) and the W output buffer load lane 0's ``w_beat_data`` without ``w_beat_valid``, and a word that the mutant loaded during reset can reach the port. The checker marked that witness incomplete and it was not replayed in simulation, so the path is read from the RTL. In shift mode the netlist's flops shift instead of loading, so the argument holds for functional mode, with ``scan_en`` low.
 
 Faults
 ------
@@ -307,6 +309,83 @@ At offset 1 the beat of T carried the second write's bits in lane 6 and the seco
 
 We also planted five faults in copies of the changed RTL, one for each new term, and the bench caught every one on a known beat in the trials around the take: the mask hold removed, ``inj_written_q`` removed from the take conditions, ``!inj_written_q`` removed from ``inj_waiting``, and each of ``!inj_written`` and ``!inj_written_before`` removed from the clear. Sign-off's coverage, mutants and gate runs, and the layout flow, were not run on the changed RTL.
 
+Release 2.0: W FIFO pointers
+----------------------------
+
+The W FIFO is cut by word into nine slices, one in each lane and one in lane C, and every slice keeps its own write and read pointer behind a reset register of its own. A pointer that steps apart from the others sends words of another beat with good strobes, and no SEC-DED check follows the FIFO, so nothing in the design would see it. Assertions in the top (``rtl/rockfish_pce.sv``, W FIFO POINTER CHECKS) therefore check at every edge after the AXI manager's reset that:
+
+- every slice's write pointer and read pointer equal lane 0's;
+- lane 0's write pointer less its read pointer, modulo 8, equals the AXI manager's ``wfifo_count`` modulo 8.
+
+They are held off by the AXI manager's reset alone, so a slice whose own reset is lost is still compared. We first wrote them as a checker module bound into ``rockfish_pce`` from a new bench file. The bench passed with it, but sign-off's design check failed on the item ``bench/inside`` (``tb/pce_w_fifo_checker.sv:22 bind rockfish_pce``), because the bench must not reach inside the design. The checks are therefore RTL assertions like the units' own. Synthesis drops them: the netlist of commit 89708a4 is byte for byte that of d6d7df8 (51,924 cells, 17,724 registers).
+
+The fault ``w_fifo_read_pointer_offset`` resets lane 5's read pointer to 1. Sign-off caught it in ``test=workload`` on the assertion itself:
+
+.. code-block:: text
+
+   [7000] %Error: rockfish_pce.sv:390: Assertion failed in rockfish_pce_tb.dut.g_w_fifo_check[5]: W FIFO read pointer of lane 5 is 1, lane 0's is 0
+
+Verilator stops at the first failed assertion. The simulator reports it at every edge and goes on, and with the same patch in a copy, ``make bench-sim`` failed all 12 runs on this message, followed by the bench's own errors on word 5 of every record beat (``ERROR at cycle 3637: record beat at 00a12345c080 word 5 is xxxxxxxxxxxxxxxx, expected 0000008210080000``), since lane 5 reads an entry not yet written.
+
+Sign-off's mutants simulate the RTL as Yosys reads it, without assertions, so these checks take no part there. Mutant 7 (lane 3's ``write_ptr[0]`` inverted) was caught by the bench's record check in ``test=partial``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - result
+     - command
+   * - lock, design and bench (89708a4, 4 threads)
+     - 3 of 3, 14 of 14 and 15 of 15; save 3,131 cycles, restore latency 6 cycles
+     - ``signoff run ... --only lock,design,bench``
+   * - faults (e1411e7, 4 threads)
+     - 4 of 11 pass: ``w_fifo_read_pointer_offset``, ``wvalid_after_internal_reset`` and ``table_error_dropped`` by the bench, ``event_valid_without_reset`` by ``make check-reset``. The other 7 ended in errors, because the build folder held no layout, views or route reports
+     - ``signoff run ... --only faults``
+   * - bench in the simulator (89708a4)
+     - 12 of 12 pass in 13.9 s
+     - ``make bench-sim``
+   * - coverage and mutants (e1411e7, 4 threads)
+     - lines 99.6% (1,349 of 1,355), branches 98.4% (607 of 617); mutants 30 of 30 (1 proved equivalent), control logic 18 of 20; survivors 97 (``g_lane[0].u_lane.rst`` stuck at 0) and 102 (``u_reg.inj_written_before`` stuck at 0); 57 s and 441 s
+     - ``signoff run ... --only coverage,mutants``
+   * - mutant 97 from reset (e1411e7, 4 threads)
+     - control differs, mutant 97 equals its own RTL, no answer against the release RTL (see Surviving mutants); 24.5 minutes
+     - ``make prove-mutant-97``
+
+Mutant 102 is the re-arm survivor listed under Known gaps: the locked bench never writes ERR_INJECT near a take. ``make check-err-inject`` catches the same change (``!inj_written_before`` removed from the clear, see ERR_INJECT re-arm).
+
+Ports against release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification no longer claims that the ports are identical cycle for cycle, only that W beats can leave a cycle earlier with their order, contents and handshakes unchanged, and every other port unchanged. We compared the RTL of commit 89708a4 with that of commit c3f9683 (release 1.2 as folded) over the 12 locked runs in Verilator, in two ways. The harnesses were built outside the repository and are not committed.
+
+Side by side, the new RTL drove the bench and the release 1.2 RTL ran beside it on the same inputs, its macros taking the same bench flips. Every output but ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` was compared at every edge and never differed, in 367,316 cycles. The release 1.2 beats, taken with the same ``axi_wready``, carried the same data, strobes and last flags in the same order in 11 runs, 0 to 6 cycles after the new RTL's. In ``test=reset`` they were the same between one reset and the next, except that in 51 of the 93 stretches that carried W the new RTL sent one more beat, at the edge where ``rst_n`` was first sampled low, which release 1.2, a cycle behind, lost to the reset (6,739 beats against 6,688). Two control runs failed as they must: lane 0's ``sp_wreq_data`` held at 0 in the new RTL differed in all 12 runs, and without the flips passed to the release 1.2 macros ``test=ecc`` differed at ``reg_rdata`` in cycle 54,566.
+
+Each in its own bench, the W beats of the new RTL leave 1 or 2 cycles earlier (``test=workload``). The bench reacts to them with its write responses, and in the runs with random readies with its draws, so from then on the two benches drive different inputs. In every run the first output other than W to differ (an event on ``cmd_rsp`` in 11 runs, an AW in ``test=split_line``) came 7 to 83 cycles after the first input that differed (cycles 3,638 to 8,065). The save ends earlier by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - saves
+     - save end, cycles earlier
+   * - ``test=workload``, ``test=partial``
+     - 1 each
+     - 2 (``FIGURE save_cycles`` 3,131 against 3,133 in ``test=workload``)
+   * - ``test=latency``, ``test=stall_read``, ``test=registers``
+     - 1, 2 and 8
+     - 1 to 4
+   * - ``test=split_line``, ``test=big_record``, both ``test=backpressure``, ``test=axi_error``, ``test=ecc``
+     - 43
+     - from 37 later to 425 earlier
+
+``test=reset`` ended 25 saves with the new RTL against 24, so its saves were not paired. After the first difference the order of later transfers follows the bench's responses, so AW bursts, and their W beats, came in another order in 6 runs, and in ``test=axi_error`` and ``test=reset`` the errors and resets cut the saves at other bursts. In the other 10 runs the same bursts were written, and each carried the same beats.
+
+Outcome of D2 and D6
+^^^^^^^^^^^^^^^^^^^^
+
+For D2, the pointer assertions now run in every bench run of sign-off and the simulator and were seen to fail on a read pointer offset by one, and the fault stays in sign-off. The mutant 97 part of the finding does not hold for the RTL as built: each slice has a reset register of its own, so lane 0's pointers do not keep their values through a reset with the mutant, and mutant 97 survives as before. ``make prove-mutant-97`` stays, since the argument for an equivalence still holds, though the checker gives no answer. For D6, no proof from reset against the release 1.2 RTL was tried. The side-by-side comparison found every port other than W identical in every cycle of the 12 runs, and the W beats identical in order but for the last beat before a reset, which only the new RTL gets out.
+
 Known gaps
 ----------
 
@@ -316,6 +395,7 @@ Known gaps
 - Sign-off's mutant check runs the locked bench alone, which never writes ERR_INJECT within three cycles of a take. Mutants of the re-arm logic (see ERR_INJECT re-arm) are therefore not caught there, only by ``make check-err-inject``.
 - The wait of ``pce_wce`` for the scanner's masks after its state reads was not reached. The scanner serves the lower engine first and the table port the older wave first, and waves go to the engines in ascending order, so we found no order of starts with two engines in which an engine's state reads end before its masks arrive.
 - The restore latency is measured on register-file lines only.
+- The W FIFO pointer assertions are RTL assertions. Sign-off's mutant runs and all gate-level runs go without them, and the lane and slice resets were not checked apart from the AXI manager's.
 - The bench's reset checks from a random start run in sign-off's netlist simulations only. In the team's simulator, a start with the whole design random trips RTL assertions at the first edges, because their ``disable iff (rst !== 1'b0)`` holds them off for an unknown ``rst`` but not for one that starts at 0 (see the tools notes). The bench itself passes there.
 - Starting the four-state simulation with every macro unknown, a write of one half of a wave or barrier entry leaves the whole entry unknown, because the read-modify-write passes the unknown half through the decoder. The bench therefore runs in four states only from zero, random or all-ones memory contents.
 - The scan check exercises shift only, with zero delay. Capture with ``scan_en`` toggling is not simulated, and shift-mode hold is left to timing sign-off.
