@@ -313,6 +313,9 @@ estimate_parasitics -placement
 
 # SLEW AND LOAD
 # Later repairs resize and rebuffer, and a broadcast such as the staging write address reached 410 ps of slew.
+# The hold delay cells are barred until hold repair: setup repair took them as buffers, about 200 in a build,
+# one of them on the worst path, and the setup that the stage ended with then spread over 47 ps between builds.
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 
 # SCAN ENABLE ROOT DELAY
@@ -350,8 +353,9 @@ puts "scan_en: $scan_enable_cells delay cells after its port buffer"
 # SETUP REPAIR
 # scan_en is held low for setup, as in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # HOLD REPAIR
 # Both corners are loaded, so hold is repaired at SS and FF together. The cells that hold repair adds are

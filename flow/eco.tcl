@@ -70,6 +70,7 @@ if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $port]] \
             -buffer_name port_buffer -net_name port_buffer
     }
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     if {$limit_misses} {
         repair_design
     }
@@ -78,6 +79,7 @@ if {$setup_misses || $hold_misses || $limit_misses || $port_misses} {
         repair_timing -setup -skip_last_gasp
         unset_case_analysis [get_ports scan_en]
     }
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     # Each endpoint under the hold margin gets a delay cell of its own, for at most three rounds. A whole
     # hold repair on the extracted wires added some 1,800 buffers for 26 such endpoints.
     set dbu [$block getDbUnitsPerMicron]

@@ -49,10 +49,12 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]

@@ -33,3 +33,9 @@ set west_channel 6.0       ;# cell-free channel centred on the staging band's we
 # extraction, whose wires carry about 8% more capacitance than sign-off's. Over the endpoints within 15 ps of hold
 # at FF the flow read 0.5 ps more than sign-off on average and at most 5.1 ps more, on the R port's data inputs.
 set routed_hold_margin 5.0
+
+# SETUP BEFORE ROUTING
+# Setup repair after the tree and on the global routes aims this far above zero at SS. Detailed routing and the
+# routed stages took 10 to 25 ps of it in the builds of release 2.0, and the project holds sign-off's setup at SS
+# to +37.2 ps.
+set setup_margin 35.0
