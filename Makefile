@@ -276,6 +276,11 @@ check-route:
 	tclsh scripts/check_route.tcl $(BUILD)/5_eco.drc.rpt
 	tclsh scripts/check_route.tcl $(BUILD)/5_hold.drc.rpt
 
+# The clock trunk's wire widths, read back from the final DEF. As for check-route, a missing DEF fails the
+# check instead of being rebuilt.
+check-trunk:
+	python3 scripts/check_trunk_widths.py --def $(BUILD)/6_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 # Clock network power at SS and TT on the sign-off run's parasitics, with the timer's default activity.
 report-clock-power: $(SIGNOFF_OUT)/report.json
 	for corner in SS TT; do \
@@ -295,7 +300,7 @@ check-ir: $(BUILD)/6_final.odb
 	$(call run_pnr,scripts/check_ir_drop.tcl,$(BUILD)/6_final.ir.log)
 	cat $(BUILD)/6_final.ir.txt
 
-.PHONY: check-skew check-west-cut check-route check-final check-ir report-hold-cells
+.PHONY: check-skew check-west-cut check-route check-trunk check-final check-ir report-hold-cells
 
 # SCAN SHIFT AND RESET
 # Each check writes its bench and source list into its folder, the simulator runs it, and the check judges the log.
@@ -342,7 +347,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg build/views/$(DESIGN).lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory check check-route check-final check-skew check-west-cut check-ir report-hold-cells \
+	$(MAKE) -k --no-print-directory check check-route check-trunk check-final check-skew check-west-cut check-ir report-hold-cells \
 		check-scan check-reset check-reset-netlist compare-signoff \
 		SCAN_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status
