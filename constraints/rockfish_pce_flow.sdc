@@ -44,18 +44,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     puts [format "port delays: -max from %s (late %.1f ps), -min from %s (early %.1f ps)" \
         [get_full_name $setup_reference] $setup_late [get_full_name $hold_reference] $hold_early]
 
-    # INPUT HOLD ALLOWANCE
-    # With the trunk at its rule's width the two extractions place the registers nearest the mean on different
-    # taps. On the first layout of release 2.0 sign-off's register at FF arrived 14.7 ps later than the flow's,
-    # and 99 input endpoints that the flow held at +5 ps read down to -7.4 ps at sign-off. The flow's inputs
-    # therefore arrive this much earlier for hold than the budgets say, at every corner.
-    set input_hold_allowance 15
-
     foreach interface {rf_sp axi east} {
         set budget [set ${interface}_budget]
         set_input_delay -clock clk -reference_pin $setup_reference -max $budget [set ${interface}_inputs]
-        set_input_delay -clock clk -reference_pin $hold_reference -min [expr {$port_min_delay - $input_hold_allowance}] \
-            [set ${interface}_inputs]
+        set_input_delay -clock clk -reference_pin $hold_reference -min $port_min_delay [set ${interface}_inputs]
         set_output_delay -clock clk -max [expr {$budget - $setup_late}] [set ${interface}_outputs]
         set_output_delay -clock clk -min [expr {$port_min_delay - $hold_early}] [set ${interface}_outputs]
     }

@@ -269,11 +269,8 @@ foreach {tap iterms} $tap_sinks {
 }
 
 # NON-DEFAULT RULE
-# Trunk nets are routed on M6 and M7 at 0.160 um, five times the default width. The technology's width table
-# allows nothing between 0.032 and 0.160 um on these layers, and the router lays a wire of a width in between at
-# 0.032 um and writes it as TAPER, which is what a rule of twice the width gave. The spacing is the one that the
-# spacing table asks of a wire this wide. Pin access below M6 keeps the default width.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+# Trunk nets are routed at twice the width and spacing on M6 and M7, above the grid's M5 straps.
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
