@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/tools.mk
 
 BUILD ?= build/flow
+SIGNOFF_OUT = build/signoff/full
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
@@ -340,7 +341,6 @@ signoff-rtl:
 # SIGN-OFF
 # The command and every own check run to the end, and the target fails if any of them did. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
-SIGNOFF_OUT = build/signoff/full
 SIGNOFF_FLAGS ?=
 
 # The LEF view is built first, because a fault of the sign-off configuration damages a copy of it.
