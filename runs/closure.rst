@@ -679,3 +679,32 @@ Layouts signed off
      - 29 of 30, 19 of 20
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
+
+On the release 2.0 record layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record run (commit d4bfd6e, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 8 threads) ends with ``make compare-signoff`` on its own sign-off run. Its table, in ps:
+
+.. code-block:: text
+
+   mode   corner check   flow (ps)  sign-off (ps)  difference  flow endpoint / sign-off endpoint
+   func   SS     setup        41.0           45.7       -4.7*  g_lane[2].u_lane.u_restore_ram.u_macro/raddr_in[1] / same
+   func   SS     hold         17.7           18.6       -0.9   g_lane[7].u_lane.sp_read_q[56]/D / same
+   func   TT     setup       157.9          159.6       -1.7
+   func   TT     hold         14.0           13.1       +0.9
+   func   FF     setup       197.2          196.5       +0.7
+   func   FF     hold          5.0            4.0       +1.0
+   shift  SS     setup      5718.8         5783.1      -64.3*  g_lane[0].u_lane.u_sp_read_gate.u_icg/SE / same
+   shift  SS     hold         17.8           18.6       -0.8
+   shift  TT     setup      6467.2         6506.4      -39.2*
+   shift  TT     hold         14.1           13.1       +1.0
+   shift  FF     setup      6882.6         6909.4      -26.8*
+   shift  FF     hold          1.7            4.0       -2.3*  scan_out[13] / g_lane[7].u_lane.u_w_fifo.g_entry[5].data[23]/SI
+
+Hold agrees within 1.0 ps in functional mode at every corner, and over the 5,923 endpoints within 15 ps of hold at FF the flow reads 0.4 ps more than sign-off on average, between 6.7 ps less and 5.8 ps more. The differences over 2 ps:
+
+- Functional setup at SS, -4.7 ps, on the same endpoint. The 15 endpoints within 70 ps of setup at SS read 5.9 ps lower in the flow on average, which is the flow's extraction with about 8% more capacitance than sign-off's.
+- Shift setup, -27 to -64 ps, on ``scan_en`` into a clock gate's SE pin, 5.7 ns and more from failing. The ``scan_en`` tree spans the strip, so the extraction's difference adds up along it.
+- Shift hold at FF, -2.3 ps, on different endpoints. The flow's worst is the output ``scan_out[13]``, which the shift constraints time from sign-off's reference pin, and the router reads an output's reference on the capture side (above). Sign-off reads that output at +20.3 ps (``output_hold/shift/FF``). The flow's figure for the same SI endpoint that sign-off names is within 1 ps.
+
+The flow's reference registers differ from sign-off's at every corner (the second table of the report), since the two extractions differ by a few picoseconds at each register, and many registers lie within that of the mean. Their arrivals agree within the hold figures above.
