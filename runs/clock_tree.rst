@@ -262,3 +262,45 @@ The last step splits the gate. A gate of more than 128 registers whose enable ha
    ff        176.2    166.2    203.1     26.9        0  u_axi.axi_wlast$_DFF_P_/CLK
    port registers 4815 of 17601 registers, limit 46.9 ps from the mean
    depth below the clock port: 7 (4118), 8 (697)
+
+Release 2.0: the trunk's width and the clock power
+--------------------------------------------------
+
+Review findings B1 and B4 asked for the trunk as designed and for taps sized to their load. Release 2.0 keeps the trunk and taps of release 1.2, and both findings stay open. What was found and tried:
+
+- The rule ``create_ndr -width *2 -spacing *2`` asks 0.064 um on M6 and M7. The technology's width table allows 0.032 um or 0.160 um and up on these layers, so the router lays the wire at 0.032 um and writes it as TAPER (899 um of trunk wire on the build tried). ``make check-trunk`` (``scripts/check_trunk_widths.py``) reads every trunk net's segments back from the final DEF and fails on a default-width one. On the release 2.0 layout it fails: the runs of the root, centre and branch nets lie at 0.032 um, 9 um on the port's net and 135 to 190 um on each trunk net.
+- A rule of 0.160 um on M6 and M7, with the wide-wire spacing of 0.072 um, reached the router: no trunk run was tapered, and the flow's extracted mean insertion at SS fell from 325.6 to 315.0 ps on the same placement. One layout of it at 8 threads left a 1.1 um jog of ``clock_trunk_centre_net`` at the default width.
+- With that rule, a trunk of three cells (the root driving both branch buffers over one 0.160 um run) and taps sized to their load, smallest first and LVT before SLVT, took the flow's mean insertion at SS to 287.4 ps, with clock power at TT of 10.5 mW at the timer's default activity.
+- The wide trunk broke the agreement of the flow's and sign-off's clock arrivals. On the first release 2.0 record layout with the 0.160 um rule (commit 736b146), sign-off failed hold at FF on 99 endpoints, -7.4 ps at worst on ``rf_rdata_data[729]``, where the flow's final report read +5.2 ps at the same endpoint. Sign-off's reference register at FF arrived 14.7 ps after the flow's. With a 15 ps allowance on the flow's input hold, sign-off still failed hold on 63 endpoints, -12.3 ps at worst on a scan link inside lane 7 (``w_beat_data[35]`` to a W FIFO entry). The two extractions differ on the wide wires, and the flow's hold repair then works on clock arrivals that sign-off does not see. Closing that needs a hold step on sign-off's own parasitics, which release 2.0 does not have.
+
+The rule of 0.160 um and the allowance were therefore taken out (commit 1e262d8), and the layout of release 2.0 is that of the flow of commit a85e2e4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0 (record run, sign-off)
+   * - mean clock insertion at SS
+     - 319.1 ps
+     - 300.3 ps
+   * - clock skew, clock slew at TT
+     - 66.6 ps, 36.3 ps
+     - 74.1 ps, 32.0 ps
+   * - port registers from the mean at SS
+     - 42.8 ps
+     - 40.3 ps
+   * - clock power at TT, workload activity
+     - 7.50 mW
+     - 7.91 mW
+
+Insertion fell by 18.8 ps with no change to the trunk: the W FIFO's registers and gates now lie in the lanes under their taps, where the AXI manager's FIFO gates had stood over the west block and lanes 0 and 1. It still misses 300 ps by 0.3 ps.
+
+``make report-clock-power`` on the record run's parasitics, with the timer's default activity:
+
+.. code-block:: text
+
+   clock power at SS: 9.074 mW (internal 4.529, switching 4.271, leakage 0.2744)
+   clock power at TT: 10.376 mW (internal 4.851, switching 5.484, leakage 0.0403)
+
+Leakage is 3% of the clock network's power at SS and 0.4% at TT, so the trunk's SLVT cells cost little there, and the internal and switching power of the taps and the builder's leaf buffers dominate. Sign-off's power check, on the workload's activity at TT, gives 7.91 mW for the clock network against 7.50 mW at release 1.2. The 204 clock gates of the final netlist (the W FIFO's 72 entry gates among them, each in its lane) each drive a branch of their own below the taps. The taps were not resized, because the sizing that was built assumed the 0.160 um trunk.
