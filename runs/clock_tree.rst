@@ -294,7 +294,7 @@ The rule of 0.160 um and the allowance were therefore taken out (commit 1e262d8)
      - 7.50 mW
      - 7.91 mW
 
-Insertion fell by 18.8 ps with no change to the trunk: the W FIFO's registers and gates now lie in the lanes under their taps, where the AXI manager's FIFO gates had stood over the west block and lanes 0 and 1. It still misses 300 ps by 0.3 ps.
+Insertion fell by 18.8 ps with the trunk of release 1.2. The register placement changed with the W FIFO's move into the lanes, and the flow's setup margin before routing changed the repair, but neither was measured apart. It still misses 300 ps by 0.3 ps.
 
 ``make report-clock-power`` on the record run's parasitics, with the timer's default activity:
 

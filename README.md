@@ -2,40 +2,45 @@
 
 Rockfish-PCE is the preemption context checkpoint engine of one GPU compute unit. When a safety-critical frame preempts the compute unit, it streams each selected wave's registers, scratchpad range and wave and barrier state to memory over a 512-bit AXI4 port, skips unallocated granules and frees each granule once its writes are acknowledged. On resume it reads a saved context back and writes each granule to the place its relocation entry names. The block is one flat ASAP7 level at 1.067 GHz (937 ps), with 22 SRAM macros: nine save and nine restore staging macros, one per 64-bit word lane and one for the check bytes, two relocation tables and the wave and barrier state tables.
 
-![Routed layout](runs/rockfish_pce_eco_route.png)
+![Routed layout](runs/rockfish_pce_route.png)
 
 The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lanes 4 to 7, and the engine control with the four small macros. The register file abuts the north edge and the scratchpad the south edge, and `clk` enters at the middle of the east edge.
 
 ## Targets and results
 
-The handed-off release is 1.2 (release commit 8274471), and every figure in the table below comes from its record run at that commit. The sources on `main` are the next revision, 2.0, in progress: release 1.2's functional change (ERROR events of causes 5 and 6 name the wave whose staging line failed) is folded into `rtl/`, `model/` and `tb/`, and `main` builds that one design with the ordinary flow. Release 2.0 has no signed-off layout yet.
+Release 2.0 is a new netlist and layout on the outline and pins of release 1.2. Release 1.2's functional change (ERROR events of causes 5 and 6 name the wave whose staging line failed) is folded into the RTL, the W FIFO is cut by word into the lanes (`doc/spec.rst`, W FIFO in the lanes), ERR_INJECT re-arming is specified and tested, and the flow's port constraints take sign-off's reference registers. In a fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit d4bfd6e gave **SIGNOFF PASS** (29 checks passed, `lock`, `goals` and `faults` among them; record commit a4c5685). Every project check on the final layout passed but two, which are listed: the west cut and the trunk width check. RELEASE_SENTENCE Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
-Release 1.2 is a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec). Its RTL, model and bench changes were patches applied to a copy of the design, and the ECO was a stage on the 1.1 database (`runs/functional_eco.rst`); both are at the release commit. In one fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit b7a3e63 rebuilt release 1.1 and gave it **SIGNOFF PASS** (29 checks passed, `lock` among them) with the recorded figures unchanged. In the same clone, brought to commit 3eaf298 (no input of the release's flow changed), `make signoff-eco SIGNOFF_FLAGS=--record` gave the ECO **SIGNOFF PASS**: 30 checks passed, `lock`, `goals` and `faults` among them, and every project check on its layout passed but the listed west cut. The ECO's figures are recorded in `runs/signoff.csv` (commit 8274471). In the same clone, `signoff run signoff/rockfish_pce_eco.toml --release` passed on the clean checkout of commit 8274471 (31 checks, the record compared on 16 figures), and `make views` and `make check-budgets` passed on the ECO's views. A second, wholly fresh clone of commit 9e6d6f8 with an empty build folder then ran `make signoff SIGNOFF_FLAGS=--record` from the start: release 1.1 and the ECO both gave SIGNOFF PASS, every project check passed but the west cut, and the record and pictures came out byte for byte as committed (`runs/signoff.rst`). Release 1.2 is signed off (SIGNOFF PASS); the project's west-cut check stays missed, as at 1.0.1 and 1.1, and is listed below. Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
-
-| target | limit | result, release 1.2 | from | state |
+| target | limit | result, release 2.0 | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +42.2 ps (estimate), 99,375 endpoints timed; macro setup and hold requirements derated 10% | 1.2 record run, sign-off `slack` | met |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +2.2 ps at FF, +20.6 ps at SS | 1.2 record run, sign-off `slack` | met |
-| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +6.20 ns, hold +2.4 ps at FF; 18,199 flops, the ECO's 118 added registers among them, shift correctly through 16 chains of 1,130 to 1,174 | 1.2 record run, sign-off `slack`, `make check-scan` on the ECO netlist | met |
-| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 42.8 ps of the mean at SS; resolved budgets in `doc/integration.rst` | 1.2 record run, sign-off `sdc`, `clocks`; `make check-budgets` | met |
-| full-CU save time | 3,150 cycles | 3,133 | 1.2 record run, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | 1.2 record run, bench `test=workload` | met |
-| starting utilization | 46% | 46.7% of the scan netlist and macros | floorplan check of release 1.1 | met (within the check's 1 point) |
-| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2, unchanged by the ECO | 1.2 record run, sign-off `goals`, `frozen` | met, frozen with the RTL |
-| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 1.2 record run, sign-off `routing`, `drc`, `lvs`, `make check-route` on the ECO | met |
-| static IR drop | 3% per rail | 2.14% on VDD, 2.12% on VSS in the project's check; sign-off 2.15% at 191.0 mW, 167.3 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 1.2 record run, sign-off `ir`, `power`, `make check-ir-eco` | met |
-| SLVT share | 25% of cells | 6.63%, below release 1.1's 6.675% | 1.2 record run, Vt-mix check against release 1.1 | met |
-| cell count | about 48,000 | 52,646 synthesized with `NUM_WCE` 2 (52,276 at 1.1); 66,083 placed without taps and fill (sign-off), 69,439 in the hold-cell report, 2,658 hold cells in five classes | 1.2 record run, sign-off `size`, `placement`, `make report-hold-cells-eco` | about 4,600 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
-| west cut at global route (review finding R10) | 75% of the tracks, each layer's worst column from the west edge through lane 1 | M2 85.3%, M4 89.2%, M6 91.0%, as at 1.1 | 1.2 record run, `make check-west-cut-eco` | missed, see `runs/routing.rst` |
-| ECO size | cells added at most 612, removed 162, moved 0, resized 1, nets rerouted 2,300 (bounds derived in `signoff/rockfish_pce_eco.toml`) | 461 added, 45 removed, 0 moved, 1 resized in threshold in place, 947 nets rerouted; ports, pins, pin order, outline, clock tree and placement frozen but for the 177 listed cells | 1.2 record run, sign-off `frozen`, `goals` | met |
-| ECO against release 1.1 | setup +34.9 ps, hold +1.0 ps, drop 2.161%, SLVT share | setup +42.2 ps, hold +2.2 ps, drop 2.151%, SLVT 6.63% | 1.2 record run, sign-off `goals`, Vt-mix check | met |
-| sign-off | SIGNOFF PASS | release 1.1 rebuilt: SIGNOFF PASS; ECO: SIGNOFF PASS, 30 passed | 1.2 record run, `runs/signoff.rst` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +45.7 ps (estimate), 97,003 endpoints timed; macro setup and hold requirements derated 10% | 2.0 record run, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +4.0 ps at FF, +13.1 ps at TT, +18.6 ps at SS | 2.0 record run, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +5.78 ns, hold +4.0 ps at FF; 17,673 flops shift correctly through 16 chains of 1,104 and 1,105 | 2.0 record run, sign-off `slack`, `make check-scan` on the final netlist | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 40.3 ps of the mean at SS; resolved budgets in `doc/integration.rst` | 2.0 record run, sign-off `sdc`, `clocks`; `make check-budgets` | met |
+| full-CU save time | 3,150 cycles | 3,131 | 2.0 record run, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | 2.0 record run, bench `test=workload` | met |
+| starting utilization | 46% | 46.5% of the scan netlist and macros | 2.0 record run, floorplan check | met (within the check's 1 point) |
+| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2, pins and pin order of release 1.2 (the pin table is built from the same settings) | 2.0 record run, sign-off `goals`, `make check` | met |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 2.0 record run, sign-off `routing`, `drc`, `lvs`, `make check-route` | met |
+| static IR drop | 3% per rail | 2.23% on VDD, 2.11% on VSS in the project's check; sign-off 2.15% at 191.3 mW, 167.3 mW of it the macros' Liberty power, where the specification assumes 49 mW (estimate) | 2.0 record run, sign-off `ir`, `power`, `make check-ir` | met |
+| SLVT share | 25% of cells | 2.7% | 2.0 record run, Vt-mix check | met |
+| cell count | about 48,000 | 51,914 synthesized with `NUM_WCE` 2 (52,646 at 1.2); 65,454 placed without taps and fill (sign-off), 2,649 hold cells and port delay cells | 2.0 record run, sign-off `size`, `placement`, `make report-hold-cells` | about 3,900 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| setup at SS against release 1.2 | at least +37.2 ps | +45.7 ps | 2.0 record run, sign-off `slack` | met |
+| mean clock insertion at SS | at most 300 ps | 300.3 ps (319.1 ps at 1.2); skew 74.1 ps, slew 32.0 ps at TT | 2.0 record run, sign-off `clocks` | missed by 0.3 ps, see `runs/clock_tree.rst` |
+| trunk at its rule's width on the final layout | no default-width segment | the trunk lies at the default width on M6 and M7 | 2.0 record run, `make check-trunk` | missed, see `runs/clock_tree.rst` |
+| west cut at global route | 75% of the tracks, each layer's worst column from the west edge through lane 1 | M2 83.3%, M4 88.9%, M6 90.1% | 2.0 record run, `make check-west-cut` | missed, see `runs/routing.rst` |
+| input-port hold cells, port buffers made delay cells counted | below release 1.1's 2,324 | 983 inserted and 1,382 port buffers made delay cells, 2,365 | 2.0 record run, `make report-hold-cells` | missed |
+| clock power at TT, workload activity | at most release 1.2's 7.50 mW | 7.91 mW; with the timer's default activity 10.38 mW at TT and 9.07 mW at SS, leakage 0.040 and 0.274 mW | 2.0 record run, sign-off `power`; `make report-clock-power` | above, see `runs/clock_tree.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 2.0 record run, `runs/signoff.rst` | met |
 
-The design is one flat level, so flat timing across a hierarchy does not apply. Still open, each in `signoff/pending` with its figure and cause:
+The design is one flat level, so flat timing across a hierarchy does not apply. `make signoff` exits non-zero, because two of its project checks fail. Still open, each in `signoff/pending` with its figure and cause:
 
-- The west cut misses 75% on every horizontal layer, at 1.1 and 1.2. With no signal routed, the worst columns already read 43% to 61%, and placement carries about 3,050 wires across x = 80 um where the R and W buses need about 1,220 (`runs/routing.rst`). The design review's fix (B3) moves the W skid entries into the lanes in the next revision.
-- Four targets of release 1.1 (`runs/closure.rst`): mean insertion at SS of 318.8 ps at sign-off against 300 (319.1 ps at 1.2), setup at SS and hold at FF below release 1.0.1, and 2,324 hold cells on input ports when the port buffers made delay cells are counted, against half of 3,358.
-- Mutant 97 (lane 0's reset register) survives. Its proof with the equivalence checker from reset ended undecided, so it is not proved (`doc/verification.rst`).
+- The west cut misses 75% on every horizontal layer. The W FIFO now sits in the lanes, but the wires across x = 80 um did not fall, and the worst columns leave about 1,000 tracks under the ceiling where the AXI data and addresses alone need about 1,020 (`runs/routing.rst`).
+- Mean clock insertion at SS is 300.3 ps, and the trunk lies at the default width. A drawable rule of 0.160 um took the flow's insertion to 287 to 315 ps, but put the flow's and sign-off's clock arrivals up to 17 ps apart at FF, where sign-off then failed hold, so release 2.0 keeps the rule of release 1.2 (`runs/clock_tree.rst`).
+- Clock power at TT is 7.91 mW against 7.50 mW at release 1.2, and the taps were not resized, since their sizing was built for the wide trunk.
+- Input-port hold cells stay at 2,365 with the port buffers made delay cells, now that the flow reads input hold as sign-off does.
+- Mutant 97 was set aside by sign-off's rule in the record run and is still not proved (`doc/verification.rst`).
+
+Release 1.2 (release commit 8274471) was a functional ECO on the routed database of release 1.1, and its figures are in the Releases table below and in `runs/functional_eco.rst`.
 
 ## Building
 
@@ -71,15 +76,15 @@ Each release is rebuilt from its own release commit: a clone checked out at that
 | 1.1 | e059529 (the layout of 1ea11ec, its record b4a40b0) | as for 1.0.1 | SIGNOFF PASS with `lock` passing and every project check passing but the west cut; the release run passed (30 checks, the record compared on 16 figures, the open rows being the project's own); every view built on sign-off's parasitics (`runs/handoff.rst`) |
 | 1.2 | 8274471 (the ECO layout of 3eaf298 on the 1.1 database, its record and views at 8274471) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1 at b7a3e63), then in the same clone `make signoff-eco SIGNOFF_FLAGS=--record` at 3eaf298, `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 SIGNOFF PASS; the ECO SIGNOFF PASS (30 passed, `lock`, `goals` and `faults` among them) with every project check on its layout passing but the west cut; the release run passed (31 checks, the record compared on 16 figures); every view built on the ECO's sign-off parasitics and `make check-budgets` passed once the budget table was rewritten from them (`runs/handoff.rst`). A second fresh clone of 9e6d6f8 with an empty build folder repeated `make signoff SIGNOFF_FLAGS=--record` whole: both SIGNOFF PASS, record unchanged. The first ECO layout (8fde42c, record f39f341) was open on its setup goal and left the added registers off the scan chains |
 
-| figure, sign-off | 1.0.1 | 1.1 | 1.2 |
-|---|---|---|---|
-| mean clock insertion at SS | 377.7 ps | 318.8 ps | 319.1 ps |
-| port registers from the mean, SS | 18.3 ps | 42.3 ps | 42.8 ps |
-| clock skew, clock slew at TT | not recorded | 66.4 ps, 36.1 ps | 66.6 ps, 36.3 ps |
-| setup at SS / hold at FF | +41.9 / +6.3 ps | +34.9 / +1.0 ps | +42.2 / +2.2 ps |
-| hold cells, all classes (input-port inserted, port-buffer delay cells) | 5,805 (1,874, 1,484) | 2,615 (606, 1,718) | 2,658 (614, 1,718) |
-| placed cells, standard-cell area | 72,539, 11,470 um2 | 69,023, 11,264 um2 | 69,439, 11,339 um2 |
-| clock power at TT, workload activity | 5.51 mW | 7.36 mW | 7.50 mW |
+| figure, sign-off | 1.0.1 | 1.1 | 1.2 | 2.0 |
+|---|---|---|---|---|
+| mean clock insertion at SS | 377.7 ps | 318.8 ps | 319.1 ps | 300.3 ps |
+| port registers from the mean, SS | 18.3 ps | 42.3 ps | 42.8 ps | 40.3 ps |
+| clock skew, clock slew at TT | not recorded | 66.4 ps, 36.1 ps | 66.6 ps, 36.3 ps | 74.1 ps, 32.0 ps |
+| setup at SS / hold at FF | +41.9 / +6.3 ps | +34.9 / +1.0 ps | +42.2 / +2.2 ps | +45.7 / +4.0 ps |
+| hold cells, all classes (input-port inserted, port-buffer delay cells) | 5,805 (1,874, 1,484) | 2,615 (606, 1,718) | 2,658 (614, 1,718) | 2,649 (983, 1,382) |
+| placed cells, standard-cell area | 72,539, 11,470 um2 | 69,023, 11,264 um2 | 69,439, 11,339 um2 | 68,810, 11,216 um2 |
+| clock power at TT, workload activity | 5.51 mW | 7.36 mW | 7.50 mW | 7.91 mW |
 
 Open at 1.0: the surviving control mutant, the untested cases of `doc/verification.rst`, and input-port hold cells that fell by only 12% (`runs/closure.rst`). Release 1.0.1 corrects the hand-off (constraints as signed off, macro checks derated, budgets as checked, views on sign-off's parasitics, one figure set) and measures the west cut over the whole west end, where it is open.
 
