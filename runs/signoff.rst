@@ -531,3 +531,26 @@ In the same clone, on the clean checkout of commit 8274471, ``signoff run signof
 
 A second, wholly fresh clone of commit 9e6d6f8 beside the locked folder, with an empty build folder, then ran ``make signoff SIGNOFF_FLAGS=--record`` from the start in 114 minutes on 8 threads. Release 1.1 was rebuilt and gave SIGNOFF PASS (29 checks), and the ECO built on it gave SIGNOFF PASS (30 checks). Every project check passed on both layouts but the west cut. The ECO's DEF equals the one above, and the run left ``runs/signoff.csv`` and the layout pictures as committed, byte for byte.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a new netlist and layout on release 1.2's outline and pins. A fresh clone of commit d4bfd6e beside the locked folder, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record`` from synthesis to the end on 8 threads. The flow reached GDS in about 7 minutes and sign-off took 44 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 215 s
+   PASS  mutants      2 of 2 items passed, 1249 s
+   PASS  clocks       10 of 10 items passed, 2525 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 139 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_save_cycles=3131 bench_restore_latency_cycles=6 synth_cells=51914 die_area_um2=34298 core_area_um2=33284 cell_area_um2=11216 wire_length_um=8.4248e+05 power_mw=191.27 period_ns=0.937 setup_slack_ns=0.045728 hold_slack_ns=0.003953 timed_endpoints=97003 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup is +45.7 ps at SS (``rf_wreq_ready`` into lane 2's restore macro read address), hold +4.0 ps at FF (a scan link into a W FIFO entry of lane 7) and +4.0 ps in shift mode. The mean clock arrival is 300.3 ps at SS, the port registers lie within 40.3 ps of it, clock skew and slew at TT read 74.1 and 32.0 ps, and the drop is 2.15% at 191.3 mW. Coverage read 99.6% of lines and 98.4% of branches, and mutants 30 of 30 and 18 of 20 in control logic (survivors 102, the re-arm's ``inj_written_before``, and 110; mutant 97 set aside by the rule). The new fault ``w_fifo_read_pointer_offset`` was caught by the bench on the slice pointer assertion.
+
+The project's checks on the final layout passed but two. ``make check-trunk`` fails, since the trunk lies at the default width (``clock_tree.rst``), and the west cut reads M2 83.3%, M4 88.9%, M6 90.1% (``routing.rst``). The floorplan, pin, Vt-mix (2.7% SLVT), routing report, skew, drop (2.23% on VDD, 2.11% on VSS), hold-cell, scan shift (17,673 flops in 16 chains) and reset checks passed, and ``make compare-signoff`` printed the table in ``closure.rst``. The figures went into ``runs/signoff.csv`` in commit a4c5685.
+
+An earlier record run of commit 736b146, with the trunk rule at 0.160 um, failed sign-off's ``slack`` on hold at FF (99 endpoints, -7.4 ps) and was stopped. Its cause is in ``clock_tree.rst``.
