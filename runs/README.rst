@@ -396,3 +396,73 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 16,903 (51%)
      - ``closure.rst``
+   * - release 2.0, W FIFO split: before, the folded release 1.2 RTL
+     - 81a8fbe
+     - global route
+     - +33.1
+     - 0
+     - +8.2
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.0, W FIFO split attempt 1: slices in the lanes, no S3 station
+     - 4f5845c
+     - global route
+     - +24.0
+     - 0
+     - +8.5
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.0, W FIFO split attempt 2: flip bit numbers broadcast
+     - 14d32fb
+     - global route
+     - +10.6
+     - 0
+     - +9.9
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.0, W FIFO split attempt 3: slices held in their lanes (not kept)
+     - 14d32fb and a placement change
+     - global route
+     - -112.5
+     - -317.7
+     - +7.5
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.0, trunk rule 0.160 um, from an empty build folder beside the locked folder (stopped)
+     - 736b146
+     - sign-off, ``slack`` failed
+     - not recorded
+     - 0
+     - -7.4
+     - 0
+     - not recorded
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.0, trunk rule 0.160 um and 15 ps input hold allowance
+     - 105cc55
+     - final layout, sign-off ``--only parasitics,slack``
+     - not recorded
+     - 0
+     - -12.3
+     - 0
+     - not recorded
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.0, from an empty build folder beside the locked folder
+     - d4bfd6e
+     - sign-off, SIGNOFF PASS
+     - +45.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 16,584 (50%)
+     - ``signoff.rst``
