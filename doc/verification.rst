@@ -3,7 +3,7 @@ Verification
 
 The block is verified by a self-checking top-level testbench, written from the interface note and the design specification, whose expected results all come from a Python reference model. The testbench, its runs and its checks are described in ``tb/README.rst``. This note gives what was measured and what stays open.
 
-Release 1.2 is a functional ECO, so the release 1.1 model and bench stay as they are and their 1.2 versions are patches applied to a copy of the design (see Release 1.2). The testbench notes describe release 1.1.
+Release 1.2 was a functional ECO whose model and bench changes were patches to a copy of the design (see Release 1.2). Release 2.0 folds them into the sources, so the model, the bench and the vectors in the tree are release 1.2's, as the locked folder holds them.
 
 Reference model
 ---------------
@@ -13,41 +13,53 @@ Reference model
 Results
 -------
 
-The figures are from the sign-off run that recorded release 1.0.1 (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 645098a with the locked folder beside it, ``runs/signoff.rst``), which runs the locked testbench on the release RTL, and from the project's checks that ``make signoff`` runs after it. The RTL has not changed since the freeze described in the specification, and the run that recorded release 1.1 (commit 1ea11ec) gave the same bench, coverage, mutant and gate figures, on its own final netlist for the gate runs.
+The figures are from the sign-off run that recorded release 2.0 (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit d4bfd6e with the locked folder beside it, ``runs/signoff.rst``), which runs the locked testbench on the release RTL, and from the project's checks that ``make signoff`` runs after it. The release 1.0.1 figures are given beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on release 1.0.1
+     - result on release 2.0
+     - on release 1.0.1
      - run
    * - 12 bench runs on the RTL
-     - all pass; save 3,133 cycles, restore latency 6 cycles
+     - all pass; save 3,131 cycles, restore latency 6 cycles
+     - all pass; 3,133 and 6 cycles
      - sign-off ``bench``
    * - line coverage over all runs (limit 90%)
+     - 99.6%, 1,351 of 1,357
      - 99.5%, 1,304 of 1,310
      - sign-off ``coverage``
    * - branch coverage over all runs (limit 90%)
+     - 98.4%, 607 of 617
      - 98.5%, 589 of 598
      - sign-off ``coverage``
    * - mutants over all modules (limit 85%)
      - 30 of 30, and 1 proved equivalent
+     - 30 of 30, and 1 proved equivalent
      - sign-off ``mutants``
    * - mutants in control logic (limit 70%)
+     - 18 of 20; 102 (``u_reg.inj_written_before`` stuck at 0) and 110 (``t1_valid && t1_engine`` stuck at 1 in the table read path) survive, and 97 was set aside by the rule and redrawn
      - 19 of 20; mutant 97 survives (below)
      - sign-off ``mutants``
    * - 12 bench runs on gates, four starts each
      - all pass on the synthesized and on the final netlist
+     - the same
      - sign-off ``gatesim``
    * - four-state reset check
-     - no control output unknown from the fourth cycle of reset, on the RTL and on the final netlist (0 of 42 outputs fail)
+     - 0 of 42 outputs fail, on the RTL and on the final netlist
+     - the same
      - ``make check-reset``, ``make check-reset-netlist``
    * - scan shift through all 16 chains of the final netlist
-     - every chain returns its pattern after its length (18,081 flops, 1,259 shift cycles)
+     - every chain returns its pattern after its length (17,673 flops in chains of 1,104 and 1,105)
+     - 18,081 flops, 1,259 shift cycles
      - ``make check-scan``
    * - 12 bench runs in the team's simulator
-     - all 12 pass on the release RTL, in four states with the macros started from random contents
-     - ``make bench-sim`` on commit 59bc5f6, whose RTL and bench are those of the release
+     - all 12 pass on the RTL of commit 89708a4, save 3,131 and restore 6
+     - all pass on commit 59bc5f6
+     - ``make bench-sim``
+
+Mutant 110 is new in this draw. It holds the table port's read select of the engines high, which the locked bench reaches without an observable difference, and it was not studied further.
 
 The lock check passed in that run, so the bench and its vectors are the locked ones.
 
