@@ -55,7 +55,7 @@ The figures are from the sign-off run that recorded release 2.0 (``make signoff 
      - 18,081 flops, 1,259 shift cycles
      - ``make check-scan``
    * - 12 bench runs in the team's simulator
-     - all 12 pass on the RTL of commit 89708a4, save 3,131 and restore 6
+     - all 12 pass on the RTL of commit 713d0c5 (the release RTL), in 19.4 s
      - all pass on commit 59bc5f6
      - ``make bench-sim``
 
