@@ -3,17 +3,16 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The block handed off is release 1.2, a functional ECO on the routed database of release 1.1 (the layout of commit 1ea11ec). Its ERROR events of causes 5 and 6 name the wave whose staging line failed (interface note, Events). The ECO added 400 logic cells and registers, 14 clock buffers (twins of leaf buffers of the tree, on the nets that feed those), 8 delay cells on input ports and 39 repair and delay cells, removed 45 cells, swapped one input buffer from RVT to LVT in place, and routed 947 nets again. It moved no start cell and changed no port, pin, pin order, outline, supply pin, trunk or tap, which sign-off's ``frozen`` check holds against the 1.1 database (run record ``runs/functional_eco.rst``).
+The block handed off is release 2.0, a new netlist and layout on release 1.2's outline and pins. It keeps release 1.2's function (ERROR events of causes 5 and 6 name the wave whose staging line failed), moves the W FIFO into the lanes, so that a W beat can leave a cycle earlier than in release 1.2 with its order, contents and handshakes unchanged, and specifies what an ERR_INJECT write does when it meets an armed or just-taken flip (interface note).
 
-For the top level, release 1.2 changes:
+For the top level, release 2.0 changes:
 
-- nothing in the LEF's pins, outline or blockages, nor in the supply straps;
+- nothing in the LEF: its abstract is byte for byte that of release 1.2 (the same pin table, outline, blockages and supply straps);
 - the netlist, the GDS, the parasitics and the timing views, which must be taken again;
-- the scan chains: the 118 added registers are scan flops on the chains, so chain lengths, orders and the polarity at ``scan_out`` changed (Scan), and the scan chain definition must be taken again;
-- the resolved port budgets by the move of the reference register (Port budgets), below 1 ps, because the ECO moved the mean clock arrival from which the budgets count;
-- rf_wreq_ready's input buffer, now LVT, and a delay cell behind eight inputs (``axi_rlast``, ``sp_rdata_data`` bits 89, 205 and 226, ``rf_rdata_data`` bits 213, 215, 218 and 219), which the timing views include.
+- the scan chains, which were stitched again on the new placement: lengths, orders and the polarity at ``scan_out`` changed (Scan);
+- the resolved port budgets and the clock insertion, by the new tree (Clock, Port budgets).
 
-The figures below come from release 1.2, built in a fresh clone with the locked limits beside it (release 1.1 by ``make signoff`` from an empty build folder, the ECO on it by ``make signoff-eco``), signed off there and handed over by ``make views`` (see the hand-off run record), unless they name release 1.1. Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from release 2.0, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -79,7 +78,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics of release 1.1. The ECO kept their clock cells and wires but moves their arrivals by tenths of a ps, since its twin buffers load the nets above some leaves and its new wires cross the trunk. The mean over all registers is sign-off's of release 1.2, 0.3 ps later at SS than release 1.1's.
+The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,528 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics in the views' timing reports. The mean over all 17,673 registers is sign-off's.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -91,25 +90,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 319.1
-     - 276.5
-     - 311.3
-     - 338.9
-     - 62.4
+     - 300.3
+     - 260.0
+     - 293.4
+     - 327.7
+     - 67.7
    * - TT
-     - 258.2
-     - 222.9
-     - 252.5
-     - 277.7
-     - 54.8
+     - 241.5
+     - 208.4
+     - 236.3
+     - 270.3
+     - 61.9
    * - FF
-     - 225.3
-     - 192.9
-     - 220.9
-     - 245.7
-     - 52.9
+     - 210.0
+     - 180.3
+     - 205.7
+     - 241.1
+     - 60.8
 
-The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 62 ps at SS, within 42.8 ps of the mean at sign-off of release 1.2.
+The clock reaches the registers through a trunk from the ``clk`` pin and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 68 ps at SS, within 40.3 ps of the mean at sign-off.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -229,11 +228,11 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 23.7 mW
+     - 23.9 mW
    * - macros, their Liberty power and the specification's figures
      - 167.3 mW, estimate
    * - total
-     - 191.0 mW, estimate
+     - 191.3 mW, estimate
    * - worst static drop, VDD
      - 14.0 mV, 2.00%, estimate
    * - worst static drop, VSS
@@ -279,11 +278,11 @@ The AXI4 valids follow ``rst_n`` itself, as the interface note states. The partn
 Scan
 ----
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 18,199 scan flops in all. The 118 registers that release 1.2 added are on the chains, each just ahead of the register beside it, so chains 2 to 7 and 9 grew: the chains hold 1,130 to 1,174 flops. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 17,673 scan flops in all: chains 0, 1, 3, 5, 7, 8, 10, 12 and 14 hold 1,105 flops and the others 1,104. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
 
-The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. Chains 0, 4, 6, 7 and 9 deliver their bits at ``scan_out`` inverted, and every other chain delivers them true.
+The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. The chains of 1,105 flops deliver their bits at ``scan_out`` inverted, and the chains of 1,104 deliver them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 2.4 ps at FF at sign-off.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 4.0 ps at FF at sign-off.
 
 Software
 --------

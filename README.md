@@ -55,6 +55,10 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 | `make check-err-inject` | ERR_INJECT writes that replace an armed flip, meet its take, follow each other back to back or disarm, through the ports in the team's simulator, with the model replaying what the bench logged; outside sign-off's bench set |
 | `make prove-mutant-97` | mutant 97 against the release RTL from reset with the equivalence checker, after a control mutant that must fail |
 | `make views` | after `make signoff`, the hand-off views of the final layout in `build/views`, on its sign-off run's parasitics (below) |
+| `make check-west-cut`, `make report-west-crossings` | the west end's worst column per layer at global route against 75%, and the wires across x = 80 um by layer and by what they connect |
+| `make check-trunk` | the clock trunk's wire widths read back from the final DEF; fails on a default-width run |
+| `make compare-signoff` | the flow's worst setup and hold per mode and corner beside a sign-off run's (`make signoff` runs it) |
+| `make report-clock-power` | clock power and its leakage at SS and TT on sign-off's parasitics |
 | `make check-budgets` | after `make views`, holds the port budget table of `doc/integration.rst` to the hand-off SDCs, and checks that one delay edited by 1 ps fails it |
 | `make bench-sim` | every bench run in the team's simulator |
 | `make image` | the placed picture in `runs/` |
