@@ -139,33 +139,33 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 1.2 (the ECO layout of commit 3eaf298 on the database of release 1.1, views built at commit 8274471); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.0 (the layout of commit d4bfd6e from its record run, views built in the same clone at commit 8656413); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 717.7, 295.4, 32.3, -295.4
-   func, SS, "axi_*", 857.7, 295.4, 172.3, -295.4
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 812.7, 295.4, 127.3, -295.4
-   func, TT, "rf_*, sp_*", 651.3, 239.9, 98.7, -239.9
-   func, TT, "axi_*", 791.3, 239.9, 238.7, -239.9
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 746.3, 239.9, 193.7, -239.9
-   func, FF, "rf_*, sp_*", 615.7, 209.7, 134.3, -209.7
-   func, FF, "axi_*", 755.7, 209.7, 274.3, -209.7
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 710.7, 209.7, 229.3, -209.7
-   shift, SS, "every port", 2342.7, 295.4, 1657.3, -295.4
-   shift, TT, "every port", 2276.3, 239.9, 1723.7, -239.9
-   shift, FF, "every port", 2240.7, 209.7, 1759.3, -209.7
+   func, SS, "rf_*, sp_*", 697.7, 277.8, 52.3, -277.8
+   func, SS, "axi_*", 837.7, 277.8, 192.3, -277.8
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 792.7, 277.8, 147.3, -277.8
+   func, TT, "rf_*, sp_*", 633.7, 224.2, 116.3, -224.2
+   func, TT, "axi_*", 773.7, 224.2, 256.3, -224.2
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 728.7, 224.2, 211.3, -224.2
+   func, FF, "rf_*, sp_*", 599.6, 195.4, 150.4, -195.4
+   func, FF, "axi_*", 739.6, 195.4, 290.4, -195.4
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 694.6, 195.4, 245.4, -195.4
+   shift, SS, "every port", 2322.7, 277.8, 1677.3, -277.8
+   shift, TT, "every port", 2258.7, 224.2, 1741.3, -224.2
+   shift, FF, "every port", 2224.6, 195.4, 1775.4, -195.4
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 319.1, ``u_reg.rf_map_owner[30]$_DFFE_PP_/CLK``, 295.4, 342.7
-   func, TT, 258.1, ``u_cmd.event_entry[3][30]$_DFFE_PP_/CLK``, 239.9, 276.3
-   func, FF, 225.2, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 209.7, 240.7
-   shift, SS, 319.1, ``u_reg.rf_map_owner[30]$_DFFE_PP_/CLK``, 295.4, 342.7
-   shift, TT, 258.1, ``u_cmd.event_entry[3][30]$_DFFE_PP_/CLK``, 239.9, 276.3
-   shift, FF, 225.2, ``g_lane[6].u_lane.sp_wreq_data[54]$_DFF_P_/CLK``, 209.7, 240.7
+   func, SS, 300.3, ``g_lane[6].u_lane.sp_wreq_data[21]$_DFF_P_/CLK``, 277.8, 322.7
+   func, TT, 241.5, ``g_lane[0].u_lane.rf_wreq_second[53]$_DFF_P_/CLK``, 224.2, 258.7
+   func, FF, 210.0, ``u_axi.rd_beat_data[502]$_DFF_P_/CLK``, 195.4, 224.6
+   shift, SS, 300.3, ``g_lane[6].u_lane.sp_wreq_data[21]$_DFF_P_/CLK``, 277.8, 322.7
+   shift, TT, 241.5, ``g_lane[0].u_lane.rf_wreq_second[53]$_DFF_P_/CLK``, 224.2, 258.7
+   shift, FF, 210.0, ``u_axi.rd_beat_data[502]$_DFF_P_/CLK``, 195.4, 224.6
 
 .. port budgets: end
 
