@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+Release 2.0
+-----------
+
+``make views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off release 2.0 from an empty build folder (the layout of commit d4bfd6e), at commit 8656413 and beside its release run, with no flow stage run again (about 38 minutes). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as release 1.2's, checksum for checksum: the pin table, outline and obstructions did not change. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, and the port budget table in the integration notes was written from the hand-off SDCs and checked against them (``scripts/port_budgets.py``). The three SPEF views are one file, since ASAP7 has one set of extraction rules.
+
+.. code-block:: text
+
+   d474e58a2ca04db3272f371d5f42778683d4573422c560883e29edf12059f05c  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   4c73f0864e3284063de0331f88828a3ba63cc5cfee3fe0448ad5d3bc72aa20f9  rockfish_pce.v
+   6d93f8c8311bd3b9951589295c57c4ec9723ac45c0ca3644840f31d6712491e8  rockfish_pce_SS.spef
+   6d93f8c8311bd3b9951589295c57c4ec9723ac45c0ca3644840f31d6712491e8  rockfish_pce_TT.spef
+   6d93f8c8311bd3b9951589295c57c4ec9723ac45c0ca3644840f31d6712491e8  rockfish_pce_FF.spef
+   ee18db8740ac009073a1a8d5a7db96d0452956e57751c201a6df1283dad45792  rockfish_pce.scan
+   a5a305f746ea92546fd4d8b46fbf732cd1488138f4480a04dd10583321759bd5  rockfish_pce_func_SS.lib
+   3db2c01a52b44e25d52e7545f38f27438c9854ce18d1a2c8802e67ed7ad984a0  rockfish_pce_func_SS.sdc
+   f9512a2e53ea89e2b16dd30807c526c20a2f6b80a79b18d320ab98385a6bad78  rockfish_pce_func_TT.lib
+   0347195c43ba163f30703b708513bf20d1beded3bbca3379eb7563bf0c451fa4  rockfish_pce_func_TT.sdc
+   134bdeddef6dd20be9a8e4b729a71ac4360727b4c4c08cb36b751070ac70e6e9  rockfish_pce_func_FF.lib
+   0458b08f38dbc68a80d6b8f667eb74a51cd5dde977e7c0cf4b198686838cbbc9  rockfish_pce_func_FF.sdc
+   c29fd3028297be5acebb8831246a28b6e0c3d78d45d5b941cc89a382166b41eb  rockfish_pce_shift_SS.lib
+   b0e59dab723bbdb0092596336643105ada7c63ad629772b16b905b963c9e48a7  rockfish_pce_shift_SS.sdc
+   9dc0f8ba44dafa61b65ff2fd44ac0fb562975700280471020cad892f86b9c2dc  rockfish_pce_shift_TT.lib
+   750f01fa1a885e418f720f177226b824125e035af040d664d66e53d24dcc66f9  rockfish_pce_shift_TT.sdc
+   1b995a0206ef75c7b2d56d2ff5e67bd730a1d258269c94cac7474a5d097b5455  rockfish_pce_shift_FF.lib
+   7d4bcf184f1830bc4b954456d26baab7ffcca631ce3bd771b7ab57a390f677b3  rockfish_pce_shift_FF.sdc
+
 Release 1.2
 -----------
 
