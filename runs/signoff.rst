@@ -554,3 +554,16 @@ Setup is +45.7 ps at SS (``rf_wreq_ready`` into lane 2's restore macro read addr
 The project's checks on the final layout passed but two. ``make check-trunk`` fails, since the trunk lies at the default width (``clock_tree.rst``), and the west cut reads M2 83.3%, M4 88.9%, M6 90.1% (``routing.rst``). The floorplan, pin, Vt-mix (2.7% SLVT), routing report, skew, drop (2.23% on VDD, 2.11% on VSS), hold-cell, scan shift (17,673 flops in 16 chains) and reset checks passed, and ``make compare-signoff`` printed the table in ``closure.rst``. The figures went into ``runs/signoff.csv`` in commit a4c5685.
 
 An earlier record run of commit 736b146, with the trunk rule at 0.160 um, failed sign-off's ``slack`` on hold at FF (99 endpoints, -7.4 ps) and was stopped. Its cause is in ``clock_tree.rst``.
+
+In the same clone, brought to commit 8656413 (which changes only a Makefile variable's place and documents after the record), ``signoff run signoff/rockfish_pce.toml --release`` passed with 8 threads in 58 minutes, beside ``make views``. Nothing was open, the lock passed and the record matched on every figure:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       10 of 10 items passed, 3278 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 134 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make check-budgets`` then passed in the same clone on the notes of commit b6eb10d, and failed as it must on the copy with one delay edited by 1 ps.
