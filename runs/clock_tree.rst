@@ -275,6 +275,21 @@ Review findings B1 and B4 asked for the trunk as designed and for taps sized to 
 
 The rule of 0.160 um and the allowance were therefore taken out (commit 1e262d8), and the layout of release 2.0 is that of the flow of commit a85e2e4.
 
+``make check-trunk`` on the final DEF of the release 2.0 record run, the M6 and M7 rows of its table (length in um, the pin-access stubs left out):
+
+.. code-block:: text
+
+   clk                          M6       0.032 default        9.156
+   clock_trunk_centre_net       M6       0.032 default      188.976
+   clock_trunk_centre_net       M7       0.032 default       14.592
+   clock_trunk_east_net         M6       0.032 default      159.296
+   clock_trunk_east_net         M7       0.032 default       48.064
+   clock_trunk_root_net         M6       0.032 default      146.896
+   clock_trunk_root_net         M7       0.032 default       34.368
+   clock_trunk_west_net         M6       0.032 default      187.888
+   clock_trunk_west_net         M7       0.032 default       42.816
+   trunk widths: FAIL
+
 .. list-table::
    :header-rows: 1
 
