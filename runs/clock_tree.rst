@@ -275,6 +275,8 @@ Review findings B1 and B4 asked for the trunk as designed and for taps sized to 
 
 The rule of 0.160 um and the allowance were therefore taken out (commit 1e262d8), and the layout of release 2.0 is that of the flow of commit a85e2e4.
 
+A later branch (not merged) traced the disagreement. The platform's extraction rules hold one width per layer, so sign-off prices the 0.160 um trunk as if it were 0.032 um wide: on the root net the router read 1,160 ohm and 84 fF, sign-off 4,287 ohm and 45 fF. The wide wire therefore gains nothing at sign-off, and a flow tuned on the router's figures misjudges the taps. With the routed stages timed on an extraction that matched sign-off's clock figures to 0.1 ps, the rule assigned after tap matching and the taps sized to their load, that branch read 310.5 ps of insertion at sign-off on the RTL of commit de454d2 (324.1 ps before), with clock power at TT of 7.572 mW on the workload. On release 2.0's RTL the same changes read 304.0 ps against the 300.3 ps of the narrow trunk, so release 2.0 keeps the narrow trunk.
+
 ``make check-trunk`` on the final DEF of the release 2.0 record run, the M6 and M7 rows of its table (length in um, the pin-access stubs left out):
 
 .. code-block:: text
