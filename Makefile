@@ -103,7 +103,7 @@ $(BUILD)/4_groute.odb: $(BUILD)/groute.stamp
 
 # DETAILED ROUTE
 $(BUILD)/route.stamp: $(BUILD)/4_groute.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/droute.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/droute.tcl flow/rail_end_straps.tcl,)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	IN_DB=$(BUILD)/4_groute.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \

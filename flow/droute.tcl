@@ -15,6 +15,13 @@ set_thread_count $::env(THREADS)
 # DETAILED ROUTE
 detailed_route -output_drc $out/5_route.drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+
+# RAIL-END STRAPS
+# Laid on the routed database, so that the global routes and the repairs on them are those of the grid without
+# them. The detailed router then mends the wires that the straps meet.
+source $::env(FLOW_DIR)/rail_end_straps.tcl
+detailed_route -output_drc $out/5_route.drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 check_antennas -report_file $out/5_route.antenna.rpt
 
 # REPORTS
