@@ -616,3 +616,43 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not recorded
      - ``clock_tree.rst``
+   * - release 2.0 trial L: K with only the rail stubs' blockages taken out
+     - be67ab4 and trial changes
+     - final layout; insertion 306.0 ps; ``make check-trunk`` failed
+     - +69.8
+     - 0
+     - +3.3
+     - not recorded
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.0 trial M: G with strap pairs over the rail stubs before global routing
+     - be67ab4 and trial changes
+     - final layout; insertion 300.5 ps
+     - +53.5
+     - 0
+     - -3.2
+     - not recorded
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.0 trial N: the strap pairs after global routing
+     - be67ab4 and trial changes
+     - final layout; insertion 300.3 ps; ``make check-trunk`` failed
+     - +79.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.0 trial O: the strap pairs on the routed database
+     - 4884e8e
+     - final layout; insertion 296.1 ps
+     - +77.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``

@@ -340,8 +340,24 @@ Each trial is the whole flow from release 2.0's placement to the final layout at
      - as J, the blockages taken out at the end of the tree stage, once its legalisation has moved the logic off the stubs
      - 303.2 ps
      - +59.3 / +0.4 ps; drop 2.50% and 2.48% in ``make check-ir``; ``make check-trunk`` passes; sign-off ``--only lvs`` passed (7 of 7)
+   * - L
+     - as K, but only the rail-stub blockages taken out (K took out every placement blockage, the macros' halos among them)
+     - 306.0 ps
+     - +69.8 / +3.3 ps; drop 2.32% and 2.66%; ``make check-trunk`` fails: the centre net steps to the default width for 3.1 um near x = 82 um
+   * - M
+     - as G, no blockages; M5 strap pairs over the rail stubs (``flow/rail_end_straps.tcl``), laid before global routing
+     - 300.5 ps
+     - +53.5 / -3.2 ps (output ``cmd_rsp_data[21]`` in shift); drop 1.94% and 2.08%; ``make check-trunk`` passes
+   * - N
+     - as M, the strap pairs laid after global routing and its repairs, at the end of that stage
+     - 300.3 ps
+     - +79.5 / +5.0 ps; drop 2.37% and 2.17%; ``make check-trunk`` fails: the root net steps to the default width for 6.8 um at the centre buffer
+   * - O
+     - as M, the strap pairs laid on the routed database, which the route stage then routes again (commit 4884e8e)
+     - 296.1 ps
+     - +77.6 / +1.8 ps (output ``cmd_rsp_data[21]`` in shift); drop 2.37% and 2.17%; ``make check-trunk`` passes
 
-G is commit 40d68ba, release 2.0, and its record run repeated it: the final DEF of the fresh clone equals the trial's byte for byte. It passed sign-off (SIGNOFF PASS, 295.8 ps of insertion at SS) but fails the project's drop check at the timer's default activity (3.31% on VSS), on three ECC XOR cells that the tree stage's repair left on a rail stub past the last M5 strap of a lane channel (``signoff.rst``). J kept G's tree up to the matched taps and passed the drop check (2.34% and 2.16%), but the legalisation that moved the logic off the stubs changed the repair and routing that follow (the centre net took 92.8 um of M7 against 52.3 um) and cost 7.6 ps of insertion, and its record run (commit 13903a6) failed sign-off's LVS: the fill stage leaves the blocked row pieces empty and 516 n-wells reached no tap. In I the blockages also displaced the trunk's cells from the channel edges. K takes J's blockages out before global routing, so that fill closes every row: its drop check and sign-off's LVS passed, and its insertion of 303.2 ps misses 300 ps as J's did. K (the working tree of 8764da0 with the script of 13903a6 and this change) was not committed or recorded; it also removed the placement stage's soft blockage over the west channel, which only steers global placement. In B, C, D and F setup at SS fell to 13.6 to 46.5 ps on macro inputs and input ports, and shift hold missed on outputs; the mean insertion and the worst slacks of these trials spread more than their changes explain, so only E against G and the tree-building difference of D against E are read as causes.
+G is commit 40d68ba, release 2.0, and its record run repeated it: the final DEF of the fresh clone equals the trial's byte for byte. It passed sign-off (SIGNOFF PASS, 295.8 ps of insertion at SS) but fails the project's drop check at the timer's default activity (3.31% on VSS), on three ECC XOR cells that the tree stage's repair left on a rail stub past the last M5 strap of a lane channel (``signoff.rst``). J kept G's tree up to the matched taps and passed the drop check (2.34% and 2.16%), but the legalisation that moved the logic off the stubs changed the repair and routing that follow (the centre net took 92.8 um of M7 against 52.3 um) and cost 7.6 ps of insertion, and its record run (commit 13903a6) failed sign-off's LVS: the fill stage leaves the blocked row pieces empty and 516 n-wells reached no tap. In I the blockages also displaced the trunk's cells from the channel edges. K takes J's blockages out before global routing, so that fill closes every row: its drop check and sign-off's LVS passed, and its insertion of 303.2 ps misses 300 ps as J's did. K (the working tree of 8764da0 with the script of 13903a6 and this change) was not committed or recorded. It took out every placement blockage of the database, not only the rail stubs': the placement stage's soft blockage over the west channel and the hard blockages of the macros' halos too, so from global routing on its repairs could put cells beside the macros. L took out only the rail stubs' blockages: its tree stage equals K's, but from global routing on the layout differs, the insertion read 306.0 ps, and the centre net's wide run stepped to the default width around other wires near x = 82 um, which ``make check-trunk`` does not pass. M to O leave the placement and the tree of G as they are and feed the stubs instead, with a strap pair over each (``signoff.rst``). Laid before global routing (M), the pairs changed the global routes and with them the branch nets: the taps of regions 2 to 5 came 4 to 10 ps later. Laid after global routing (N), they left G's global routes, but the detailed router took another path for the root net into the centre buffer, with 6.8 um at the default width, and every register came 4.6 ps later. Laid on the routed database (O), they leave G's routes but where the straps meet them; the mean insertion came within 0.3 ps of G's, and O is the flow since commit 4884e8e. In B, C, D and F setup at SS fell to 13.6 to 46.5 ps on macro inputs and input ports, and shift hold missed on outputs; the mean insertion and the worst slacks of these trials spread more than their changes explain, so only E against G and the tree-building difference of D against E are read as causes.
 
 Widths on the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +381,8 @@ Widths on the final layout
    clock_trunk_west_net         M7       0.160 rule           0.384
    trunk widths: PASS
 
+On the record run of release 2.0.1 (commit 82a2201) the trunk's runs are the same to within 1 um a net: the centre net 223.536 um on M6, the east net 153.584 and 42.240 um, the mid-west net 88.864 and 35.264 um, the others as above, every one at 0.160 um, and ``trunk widths: PASS``.
+
 A default-width piece on M6 or M7 passes only as one connected stub of at most 1.5 um that reaches a via down toward a pin or the port's own metal; the one here is 36 nm where the wide wire meets the ``clk`` pin. The check fails on the first 2.0 layout's DEF (every run at 0.032 um) and on this DEF with the west branch's longest M6 segment written as TAPER (fault ``trunk_wire_tapered``, back in the sign-off configuration). The centre net still carries 52 um of M7, about a fifth of its length, where it steps around full M6 tracks.
 
 Sign-off figures
@@ -377,25 +395,31 @@ Sign-off figures
      - release 1.2
      - first 2.0 layout (d4bfd6e)
      - release 2.0 (40d68ba)
+     - release 2.0.1 (82a2201)
    * - mean clock insertion at SS / TT / FF
      - 319.1 ps at SS
      - 300.3 / 241.5 / 210.0 ps
      - 295.8 / 239.8 / 209.9 ps
+     - 296.1 / 240.1 / 210.2 ps
    * - port registers from the mean at SS (limit 46.9 ps)
      - 42.8 ps
      - 40.3 ps
      - 40.1 ps
+     - 39.3 ps
    * - clock skew, clock slew at TT
      - 66.6 ps, 36.3 ps
      - 74.1 ps, 32.0 ps
      - 60.8 ps, 33.0 ps
+     - 59.9 ps, 33.0 ps
    * - setup at SS / hold, worst of every mode and corner
      - +42.2 / +2.2 ps
      - +45.7 / +4.0 ps
      - +78.4 / +4.8 ps
+     - +78.0 / +4.6 ps
    * - clock power at TT, workload activity
      - 7.50 mW
      - 7.91 mW
+     - 7.98 mW
      - 7.98 mW
 
 The skew check after the tree (placement estimates) read a mean of 309.4 ps at SS with the port registers within 43.0 ps of it, and 31.1 ps at FF; the extracted layout came in 13.6 ps earlier at SS.
@@ -409,5 +433,7 @@ Clock power
 
    clock power at SS: 9.226 mW (internal 4.629, switching 4.277, leakage 0.3198)
    clock power at TT: 10.453 mW (internal 4.911, switching 5.494, leakage 0.0479)
+
+On release 2.0.1's record run the same report read 9.234 mW at SS (leakage 0.3198) and 10.462 mW at TT (leakage 0.0479).
 
 Against the first 2.0 layout at the same activity (9.074 and 10.376 mW) the clock network draws 0.15 mW more at SS and 0.08 mW more at TT, of which leakage 0.045 and 0.008 mW; the SLVT gates, the fifth trunk buffer and the wider trunk wires were not measured apart. Sign-off's power check, on the workload's activity at TT, reads 7.98 mW for the clock network, above release 1.2's 7.50 mW. Finding B4 asked for taps sized to their load; in release 2.0 the taps are still sized by the matching, each to bring its registers to the goal. An unmerged branch that took each tap to the cheapest cell meeting its goal and slew (LVT before SLVT) read 7.572 mW against 7.734 mW on an earlier RTL, but that layout read 310.5 ps of insertion at sign-off, so the sizing was not carried over, and whether it fits under 300 ps with the mid-west branch was not tried. Clock power stays above 7.50 mW and is listed.
