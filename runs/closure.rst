@@ -1,6 +1,30 @@
 Closure on the locked outline
 =============================
 
+Release 2.0.1: flow against sign-off
+------------------------------------
+
+On the record run of commit 82a2201 (the layout with rail-end straps, ``signoff.rst``), ``make compare-signoff`` printed (ps):
+
+.. code-block:: text
+
+   mode   corner check   flow (ps)  sign-off (ps)  difference  flow endpoint / sign-off endpoint
+   func   SS     setup        77.6           78.0       -0.4   u_check.u_restore_ram.u_macro/wdata_in[24] / same macro
+   func   SS     hold         27.4           27.3       +0.1   g_lane[1].u_lane.rf_first_q[24]/SI / same
+   func   TT     setup       163.5          164.1       -0.6   u_axi.rd_beat_data[402]/D / same
+   func   TT     hold         15.6           15.9       -0.3
+   func   FF     setup       203.0          202.3       +0.7
+   func   FF     hold          5.3            4.8       +0.5   g_lane[7].u_lane.rf_second_q[8]/D / same
+   shift  SS     setup      5784.3         5782.7       +1.6
+   shift  SS     hold         27.4           26.4       +1.0
+   shift  TT     setup      6507.1         6507.6       -0.5
+   shift  TT     hold         15.6           15.9       -0.3
+   shift  FF     setup      6909.5         6909.3       +0.2
+   shift  FF     hold          1.8            4.6       -2.8*  cmd_rsp_data[21] / g_lane[5].u_lane.sp_read_q[53]/D
+   flow against sign-off: 1 of 12 figures differ by more than 2 ps (*)
+
+Eleven figures are within 1.6 ps. Over the 5,771 endpoints within 15 ps of hold at FF at sign-off, the flow reads 0.1 ps more on average, from 7.4 ps less to 0.6 ps more. The one difference over 2 ps is hold in shift at FF, on different endpoints. The flow's worst is the output ``cmd_rsp_data[21]``. In scan shift the flow reads sign-off's shift constraints, whose output delays name the reference register's clock pin, and the flow's timer counts an output's minimum delay from that register's late arrival (224.3 ps at FF, with 9.6 ps of reconvergence credit) where sign-off counts from its early arrival (196.0 ps). A report of that path in the flow's timer on the record's final database and SPEF gave the 1.8 ps; the same endpoint reads 20.5 ps in the flow's functional mode, whose constraints give outputs plain delays, and 21.0 ps at sign-off (``output_hold/shift/FF``). The flow's shift figure is pessimistic there by about 19 ps, and no repair was made on it: the routed stages time both modes on the flow's constraints, which give outputs plain delays. The endpoint that sign-off names reads 5.1 ps in the flow's shift report, 0.5 ps above sign-off's 4.6 ps.
+
 Release 2.0: the flow on sign-off's extraction
 ----------------------------------------------
 
