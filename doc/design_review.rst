@@ -292,7 +292,7 @@ Release 2.0 folds the ECO into the RTL, moves the W FIFO into the lanes, changes
      - Answered. After the tree the flow counts maximum port delays from the register that sign-off takes at SS and minimum delays from the one it takes at FF, each found per corner as sign-off finds it, and the routed stages read their constraints after each extraction, which is now sign-off's own (OpenROAD with the platform's rules). No stage chooses a cell by name. The flow's worst setup and hold per mode and corner stand beside sign-off's in ``runs/closure.rst``: every figure is within 1.4 ps. Hold is at +4.8 ps or better at sign-off in every mode and corner.
      - ``make compare-signoff``; sign-off ``slack``
    * - B3, C1
-     - The FIFO is in the lanes, and the west cut still misses (M2 83.3%, M4 88.9%, M6 90.1% at global route). The split and two further attempts did not cut the wires across x = 80 um (2,202 before, 2,119 after the second), and the per-layer arithmetic in ``runs/routing.rst`` shows about 1,000 tracks under the ceiling against some 1,020 wires that the AXI data and addresses need there alone. Listed as ``west_cut``.
+     - The FIFO is in the lanes, and the west cut still misses (M2 82.9%, M4 89.0%, M6 90.3% at global route on release 2.0 and 2.0.1; 83.3%, 88.9% and 90.1% on the first 2.0 layout). The split and two further attempts did not cut the wires across x = 80 um (2,202 before, 2,119 after the second), and the per-layer arithmetic in ``runs/routing.rst`` shows about 1,000 tracks under the ceiling against some 1,020 wires that the AXI data and addresses need there alone. Listed as ``west_cut``.
      - ``make check-west-cut``, ``make report-west-crossings``
    * - B4, C4
      - Clock power and its leakage at SS and TT are in the record (``make report-clock-power``: 9.23 mW at SS with 0.32 mW of leakage, 10.45 mW at TT with 0.05 mW, at the timer's default activity; sign-off's 7.98 mW at TT on the workload, against 7.50 mW at release 1.2). The taps are still sized by the tap matching, not to their load: a sizing to load on an earlier RTL saved 0.16 mW at TT and read 310.5 ps of insertion at sign-off, so it was not carried over. Listed as ``clock_power``.
@@ -330,3 +330,5 @@ Release 2.0 folds the ECO into the RTL, moves the W FIFO into the lanes, changes
    * - D9
      - The loop is now 6 cycles against 8 credits (specification, W FIFO in the lanes).
      - the locked bench's figures
+
+Release 2.0.1 (the layout of commit 82a2201, record commit 7a91888) adds strap pairs over the lane channels' rail stubs at the route stage and keeps release 2.0's placement, tree and global routes, so the answers above stand with its own figures: mean insertion at SS 296.1 ps, setup at SS +78.0 ps, hold +4.6 ps or better in every mode and corner, the trunk at 0.160 um (``make check-trunk``), the west cut as on 2.0, and clock power 7.98 mW at TT on the workload (``make report-clock-power``: 9.23 mW at SS, 10.46 mW at TT at the default activity). In ``make compare-signoff`` eleven of twelve figures are within 1.6 ps; hold in shift at FF reads 1.8 ps in the flow against 4.6 ps at sign-off, on an output whose minimum delay the flow's timer counts from the reference register's late arrival (``runs/closure.rst``).

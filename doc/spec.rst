@@ -434,7 +434,7 @@ The root is the ``clk`` pin at the centre of the east edge, on M6 and 0.288 um w
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. Straps on M5 (0.216 um) and M6 (0.288 um) run every 5.4 um, M7 straps (0.544 um) every 5.4 um carry them up, and straps on M8 (every 10.8 um) and M9 (every 21.6 um) are the block's supply pins. The macros' M4 supply bars meet straps of their own on M5 every 1.08 um. With M7 every 21.6 um and narrower M5 straps the drop was 6.4%, worst at the small macros of the east end, so M7 is the dense layer. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views). Sign-off's power check counts the macros' own Liberty power instead, 167 mW of 189 mW on the layout of commit 151f284, so the two figures differ by that assumption.
+M1 and M2 carry the cell rails. Straps on M5 (0.216 um) and M6 (0.288 um) run every 5.4 um, M7 straps (0.544 um) every 5.4 um carry them up, and straps on M8 (every 10.8 um) and M9 (every 21.6 um) are the block's supply pins. The macros' M4 supply bars meet straps of their own on M5 every 1.08 um. Where a row ends at a macro's halo more than 1 um beyond the last M5 strap pair, as in each lane's channel, a copy of that pair over the row ends feeds the stub; the route stage lays these after routing. With M7 every 21.6 um and narrower M5 straps the drop was 6.4%, worst at the small macros of the east end, so M7 is the dense layer. Signals route on M2 to M7. Static drop is held to 3% per rail at the typical corner, with 2.5 mW for each 128x64 macro and 1.0 mW for each smaller one (49 mW of macros in all, an estimate on typical-only views). Sign-off's power check counts the macros' own Liberty power instead, 167 mW of 189 mW on the layout of commit 151f284, so the two figures differ by that assumption.
 
 Timing budgets
 --------------
