@@ -656,3 +656,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not recorded
      - ``clock_tree.rst``
+   * - release 2.0.1: trial O from an empty build folder beside the locked folder, then released
+     - 82a2201 (record 7a91888)
+     - sign-off, SIGNOFF PASS; release run SIGNOFF PASS, record 16 of 16; insertion 296.1 ps
+     - +78.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - not recorded
+     - ``signoff.rst``

@@ -619,3 +619,51 @@ The layout of trial J (``clock_tree.rst``) keeps logic off the lane channels' ra
    SIGNOFF FAIL rockfish_pce (not signed off): 28 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, levels, record
 
 The fill stage puts no filler under a placement blockage, so the blocked pieces of each row stay empty and the n-well breaks there. Its mean clock insertion at SS read 303.5 ps at sign-off and the drop 2.15%. The blockages were taken out again (commit 95a6300), and the record of 40d68ba stands.
+
+Release 2.0.1 (82a2201): rail-end straps
+----------------------------------------
+
+Release 2.0 failed the project's drop check at the timer's default activity (3.31% on VSS, above). The worst nodes were row ends in the lane channels: the core's M5 straps stand every 5.4 um, and between the last strap of a channel and the halo of the next register-file macro 1.7 um of row is fed through the M1 and M2 rails alone. Release 2.0.1 feeds those stubs instead of moving the logic off them. ``flow/rail_end_straps.tcl`` finds every row that ends more than 1 um beyond the nearest core strap pair (14 stubs: the nine lane channels of the eight lanes and the check lane, the staging band's west end, the east end of lane 7's macros and three beside the engine control's macros) and copies that pair, with its M2-to-M5 via stacks, their M3 patches and its M5-to-M6 vias, toward the row ends by a multiple of 0.144 um, so that every shape keeps its place on the grids of M1 to M5. It laid 13 pairs with 5,091 vias; the fourteenth stub is a single row under no M6 strap and was left. The route stage routes the design, lays the pairs on the routed database and calls the detailed router again, which mended the wires that the pairs met and left 0 violations. Placement, clock tree and global routes are release 2.0's.
+
+Four layouts were tried on release 2.0's placement before this one (``clock_tree.rst``, trials L to O):
+
+- the blockages of trial K taken out as K meant, only the rail stubs' (K had taken out the macros' halos as well): 306.0 ps of insertion, and ``make check-trunk`` failed on a default-width step of the centre net;
+- the strap pairs laid before global routing: the global routes changed, the branch nets to the taps of regions 2 to 5 with them, 300.5 ps of insertion and -3.2 ps of hold in shift at FF;
+- the strap pairs laid after global routing: the detailed router took another path for the root net into the centre buffer, 6.8 um of it at the default width, and the insertion read 300.3 ps;
+- the strap pairs laid on the routed database (commit 4884e8e): 296.1 ps, ``make check-trunk`` passed, drop 2.37% and 2.17%.
+
+A first try of the pairs left 52 M3 shapes that were not rectangles at the pairs' ends, where a copied via stack lacked its M3 patch; the patches centred on the end rails are now copied too.
+
+A fresh clone of commit 82a2201 beside the locked folder, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads in 62 minutes (about 10 of flow). Its final DEF equals trial O's:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 228 s
+   PASS  slack        36 of 36 items passed, 256 s
+   PASS  power        3 of 3 items passed, 900 s
+   PASS  routing      6 of 6 items passed, 1071 s
+   PASS  ir           2 of 2 items passed, 1205 s
+   PASS  drc          3 of 3 items passed, 1322 s
+   PASS  mutants      2 of 2 items passed, 1421 s
+   PASS  clocks       10 of 10 items passed, 2838 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 142 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_save_cycles=3131 bench_restore_latency_cycles=6 synth_cells=51914 die_area_um2=34298 core_area_um2=33284 cell_area_um2=11208 wire_length_um=8.4434e+05 power_mw=191.36 period_ns=0.937 setup_slack_ns=0.077957 hold_slack_ns=0.004604 timed_endpoints=97003 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup is +78.0 ps at SS (a restore macro's write data in the check lane), hold +4.6 ps in shift mode at FF and +4.8 ps in functional mode at FF. The mean clock arrival is 296.1 ps at SS, 240.1 ps at TT and 210.2 ps at FF, the port registers lie within 39.3 ps of it at SS, clock skew and slew at TT read 59.9 and 33.0 ps, and sign-off's drop is 1.98% on VDD and 2.13% on VSS at 191.4 mW, worst beside the relocation table macro, with 7.98 mW in the clock network. Coverage read 99.6% of lines and 98.4% of branches, and mutants 30 of 30 and 18 of 20 in control logic (survivors 97 and 102, as on release 2.0).
+
+The project's checks on the final layout: ``make check-ir`` read 2.37% on VDD and 2.17% on VSS at the default activity; the floorplan, pin, routing report, trunk width, Vt mix (9.1% SLVT), skew after the tree, hold-cell (2,795, of them 1,029 on input ports and 1,521 port buffers made delay cells), scan shift (17,673 flops in 16 chains of 1,104 and 1,105) and reset checks passed; ``make compare-signoff`` printed the table in ``closure.rst``; the west cut read M2 82.9%, M4 89.0%, M6 90.3%, as on release 2.0, and was reported open because ``west_cut`` is listed. ``make signoff`` exited 0. The figures went into ``runs/signoff.csv`` in commit 7a91888.
+
+In the same clone, on the clean checkout of the record commit 7a91888, ``signoff run signoff/rockfish_pce.toml --release`` passed with 8 threads in 49 minutes, beside ``make views`` (``handoff.rst``). Nothing was open, the lock passed and the record matched on every figure:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       10 of 10 items passed, 2738 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 165 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
