@@ -3,16 +3,18 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The block handed off is release 2.0 (the layout of commit 40d68ba), a new netlist and layout on release 1.2's outline and pins. It replaces the first 2.0 layout (d4bfd6e), whose views are withdrawn. It keeps release 1.2's function (ERROR events of causes 5 and 6 name the wave whose staging line failed), moves the W FIFO into the lanes, so that a W beat can leave a cycle earlier than in release 1.2 with its order, contents and handshakes unchanged, and specifies what an ERR_INJECT write does when it meets an armed or just-taken flip (interface note).
+The block handed off is release 2.0.1 (the layout of commit 82a2201). It is release 2.0's netlist, placement and clock tree with strap pairs over the rail stubs beside the register-file macros, laid at the route stage, and the routed stages' repairs made on that layout; release 2.0 (40d68ba) was a new netlist and layout on release 1.2's outline and pins, and replaced the first 2.0 layout (d4bfd6e), whose views are withdrawn. Release 2.0 keeps release 1.2's function (ERROR events of causes 5 and 6 name the wave whose staging line failed), moves the W FIFO into the lanes, so that a W beat can leave a cycle earlier than in release 1.2 with its order, contents and handshakes unchanged, and specifies what an ERR_INJECT write does when it meets an armed or just-taken flip (interface note).
 
-For the top level, release 2.0 changes:
+For the top level, release 2.0 changed, against release 1.2:
 
 - nothing in the LEF: its abstract is byte for byte that of release 1.2 (the same pin table, outline, blockages and supply straps);
 - the netlist, the GDS, the parasitics and the timing views, which must be taken again;
 - the scan chains, which were stitched again on the new placement: lengths, orders and the polarity at ``scan_out`` changed (Scan);
 - the resolved port budgets and the clock insertion, by the new tree (Clock, Port budgets).
 
-The figures below come from release 2.0, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+Release 2.0.1 changes, against release 2.0, the GDS, the netlist (the routed stages' hold and port cells), the parasitics, the timing views and the resolved port budgets, by at most 0.8 ps. Its LEF and its scan chain definition are release 2.0's, byte for byte.
+
+The figures below come from release 2.0.1, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -90,25 +92,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 295.8
-     - 255.7
-     - 288.8
-     - 311.1
-     - 55.3
+     - 296.1
+     - 256.8
+     - 289.2
+     - 311.2
+     - 54.4
    * - TT
-     - 239.8
-     - 207.4
-     - 234.8
-     - 254.1
-     - 46.7
+     - 240.1
+     - 208.5
+     - 235.1
+     - 254.3
+     - 45.8
    * - FF
-     - 209.9
-     - 182.0
-     - 206.0
-     - 224.2
-     - 42.2
+     - 210.2
+     - 183.0
+     - 206.3
+     - 224.3
+     - 41.3
 
-The clock reaches the registers through a trunk from the ``clk`` pin, drawn at 0.160 um on M6 and M7, three branch buffers and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 55 ps at SS, within 40.1 ps of the mean at sign-off. The clock gates are SLVT cells.
+The clock reaches the registers through a trunk from the ``clk`` pin, drawn at 0.160 um on M6 and M7, three branch buffers and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 54 ps at SS, within 39.3 ps of the mean at sign-off. The clock gates are SLVT cells.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -139,33 +141,33 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.0 (the layout of commit 40d68ba from its record run, views built in the same clone at commit 934db76); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.0.1 (the layout of commit 82a2201 from its record run, views built in the same clone at commit 7a91888); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 692.6, 274.0, 57.4, -274.0
-   func, SS, "axi_*", 832.6, 274.0, 197.4, -274.0
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 787.6, 274.0, 152.4, -274.0
-   func, TT, "rf_*, sp_*", 631.3, 223.2, 118.7, -223.2
-   func, TT, "axi_*", 771.3, 223.2, 258.7, -223.2
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 726.3, 223.2, 213.7, -223.2
-   func, FF, "rf_*, sp_*", 599.5, 195.2, 150.5, -195.2
-   func, FF, "axi_*", 739.5, 195.2, 290.5, -195.2
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 694.5, 195.2, 245.5, -195.2
-   shift, SS, "every port", 2317.6, 274.0, 1682.4, -274.0
-   shift, TT, "every port", 2256.3, 223.2, 1743.7, -223.2
-   shift, FF, "every port", 2224.5, 195.2, 1775.5, -195.2
+   func, SS, "rf_*, sp_*", 692.9, 274.2, 57.1, -274.2
+   func, SS, "axi_*", 832.9, 274.2, 197.1, -274.2
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 787.9, 274.2, 152.1, -274.2
+   func, TT, "rf_*, sp_*", 631.5, 223.5, 118.5, -223.5
+   func, TT, "axi_*", 771.5, 223.5, 258.5, -223.5
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 726.5, 223.5, 213.5, -223.5
+   func, FF, "rf_*, sp_*", 599.3, 196.0, 150.7, -196.0
+   func, FF, "axi_*", 739.3, 196.0, 290.7, -196.0
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 694.3, 196.0, 245.7, -196.0
+   shift, SS, "every port", 2317.9, 274.2, 1682.1, -274.2
+   shift, TT, "every port", 2256.5, 223.5, 1743.5, -223.5
+   shift, FF, "every port", 2224.3, 196.0, 1775.7, -196.0
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 295.8, ``g_lane[7].u_lane.rf_wreq_first[42]$_DFF_P_/CLK``, 274.0, 317.6
-   func, TT, 239.8, ``u_stg.sv_waddr[4]$_DFF_P_/CLK``, 223.2, 256.3
-   func, FF, 209.9, ``g_lane[4].u_lane.sp_wreq_data[31]$_DFF_P_/CLK``, 195.2, 224.5
-   shift, SS, 295.8, ``g_lane[7].u_lane.rf_wreq_first[42]$_DFF_P_/CLK``, 274.0, 317.6
-   shift, TT, 239.8, ``u_stg.sv_waddr[4]$_DFF_P_/CLK``, 223.2, 256.3
-   shift, FF, 209.9, ``g_lane[4].u_lane.sp_wreq_data[31]$_DFF_P_/CLK``, 195.2, 224.5
+   func, SS, 296.1, ``g_lane[7].u_lane.rf_wreq_second[62]$_DFF_P_/CLK``, 274.2, 317.9
+   func, TT, 240.0, ``u_seq.ar_reserved[0]$_DFF_P_/CLK``, 223.6, 256.5
+   func, FF, 210.1, ``g_lane[1].u_lane.sp_wreq_data[19]$_DFF_P_/CLK``, 195.9, 224.3
+   shift, SS, 296.1, ``g_lane[7].u_lane.rf_wreq_second[62]$_DFF_P_/CLK``, 274.2, 317.9
+   shift, TT, 240.0, ``u_seq.ar_reserved[0]$_DFF_P_/CLK``, 223.6, 256.5
+   shift, FF, 210.1, ``g_lane[1].u_lane.sp_wreq_data[19]$_DFF_P_/CLK``, 195.9, 224.3
 
 .. port budgets: end
 
@@ -232,13 +234,13 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - macros, their Liberty power and the specification's figures
      - 167.3 mW, estimate
    * - total
-     - 191.3 mW, estimate
+     - 191.4 mW, estimate
    * - worst static drop, VDD
-     - 14.0 mV, 2.00%, estimate
+     - 13.9 mV, 1.98%, estimate
    * - worst static drop, VSS
-     - 15.1 mV, 2.15%, estimate
+     - 14.9 mV, 2.13%, estimate
 
-Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The project's own drop check, with every cell at the timer's default activity, reads 2.50% on VDD and 3.31% on VSS, the latter at a row end in a lane channel beyond the last M5 strap (listed as ``ir_default_activity``); the workload's activity is the one the figures above rest on. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.0 mV on VDD and 5.9 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
+Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The project's own drop check, with every cell at the timer's default activity, reads 2.37% on VDD and 2.17% on VSS (3.31% on VSS on release 2.0, at a row end in a lane channel that release 2.0.1 feeds with a strap pair of its own); the workload's activity is the one the figures above rest on. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.1 mV on VDD and 6.1 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
 
 Reset
 -----
@@ -282,7 +284,7 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after t
 
 The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. The chains of 1,105 flops deliver their bits at ``scan_out`` inverted, and the chains of 1,104 deliver them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 4.0 ps at FF at sign-off.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 4.6 ps at FF at sign-off.
 
 Software
 --------
