@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+Release 2.0.1 (82a2201)
+-----------------------
+
+``make views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit 82a2201 from an empty build folder, on the record commit 7a91888 and beside its release run, with no flow stage run again (32 minutes, 4 threads). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as releases 1.2 and 2.0's, checksum for checksum, and so is the scan chain definition, since the rail-end straps left release 2.0's placement, tree and chains as they were; the GDS, netlist, SPEF, Liberty and SDC views changed. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, ``reports/check_lef.txt`` passed, and ``reports/signoff.txt`` set the views' figures beside sign-off's (``view figures: PASS``; every slack within 0.6 ps). The Liberty views were written one corner a session; the FF view's clock-to-output at ``axi_awvalid`` is 288 ps against 446 ps in the SS view (first table entry). ``reports/input_hold_FF.txt`` reads 2,167 inputs at FF with a mean slack of 19.4 ps, a mean skew of -13.3 ps against the reference register and a mean derate gap of 27.7 ps. The port budget table in the integration notes was written from these hand-off SDCs with ``scripts/port_budgets.py table`` (the budgets moved by at most 0.8 ps against release 2.0's) and ``make check-budgets`` passed on it in the same clone, brought to commit 5150cc7 which holds that table, its self-test with one delay moved 1 ps failing as it must (``func SS axi_* input min``).
+
+.. code-block:: text
+
+   238135acfe8b307ee01fc2bc49ebedd6aa2d490cfa099721eaff157f306ed04f  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   c725af80dad418bcac1bdadc80ef3ae3af088e20a91bb783cc1ca338aa4ed5ab  rockfish_pce.v
+   e1694ef0c82ef179153b83091538bed597fa2f7f05398634c040d811c3c3b1c9  rockfish_pce_SS.spef
+   e1694ef0c82ef179153b83091538bed597fa2f7f05398634c040d811c3c3b1c9  rockfish_pce_TT.spef
+   e1694ef0c82ef179153b83091538bed597fa2f7f05398634c040d811c3c3b1c9  rockfish_pce_FF.spef
+   a6b70850766e4599681ea5a0d821039a7a21dd340725d74a8c54d41cacbb983e  rockfish_pce.scan
+   4057cffa869f38211e03f8a0510fa72447f849be12bb35843eb1409329a0552c  rockfish_pce_func_SS.lib
+   f0c51399be246e3fe85ec6f49395c2d131c04a1805554cc55f64471f0c3672d6  rockfish_pce_func_SS.sdc
+   bd9c6347456ff88e3d40cb92dec4ec7bc1ed35f1014eafb5db02e7925f51bbe9  rockfish_pce_func_TT.lib
+   54448cf29ddb98a83ed2e28aa3184ad8a4f934607510f50093e77cd01bf5e4a6  rockfish_pce_func_TT.sdc
+   44006a171b613bb4c7abc865062a898a0e5e0f2cc52a26c29005b3bcc54c5181  rockfish_pce_func_FF.lib
+   71e6cb130409840c4fddcd7b84e1f62179820b654de9de0df7e2528b078b15aa  rockfish_pce_func_FF.sdc
+   34f7c1eef27bdbc26dda352c9ab985ba8232325c8b61d2160190b5983bb8f674  rockfish_pce_shift_SS.lib
+   ca0d3029814948b29a5ed411a0ee856413baaf01b59191c26f5bff0f65d84909  rockfish_pce_shift_SS.sdc
+   08ab061bd407e451498f68e02c618d3932d28afc590b4d2d52aae7ad86a82239  rockfish_pce_shift_TT.lib
+   2d1f0c9be6e272f0fe031ab1a06133cdee97265b2a67ae945a37ba356973ab86  rockfish_pce_shift_TT.sdc
+   781ba26f2f0ecb6ef1b0562a872170d7c28078dffe936eb382ffb3c59f51bac8  rockfish_pce_shift_FF.lib
+   09055c7117a94c2e27e7b3fe3f5a81721ace3e9de017827fd567e6875eece90d  rockfish_pce_shift_FF.sdc
+
 Release 2.0 (40d68ba)
 ---------------------
 
