@@ -434,6 +434,6 @@ Clock power
    clock power at SS: 9.226 mW (internal 4.629, switching 4.277, leakage 0.3198)
    clock power at TT: 10.453 mW (internal 4.911, switching 5.494, leakage 0.0479)
 
-On release 2.0.1's record run the same report read 9.234 mW at SS (leakage 0.3198) and 10.462 mW at TT (leakage 0.0479).
+On release 2.0.1's record run the same report read 9.234 mW at SS (leakage 0.3198) and 10.462 mW at TT (leakage 0.0479). The flow's final SPEF of that run gives the same 10.462 mW at TT. On it, the timer's instance power report at TT, default activity, puts the 24 taps and 11 matching cells at 0.550 mW (0.259 mW internal, 0.290 mW switching on their output nets, 1.2 uW leakage) and the five trunk buffers at 0.196 mW, so the rest, about 9.7 mW, is drawn below the taps: the tree builder's buffers, the clock gates and the registers' clock pins. Sizing the taps to their load changes their internal power and the load they put on the branch nets, not the nets they drive; all of the taps' and matching cells' internal power is less than the 0.48 mW by which release 2.0.1 stands above release 1.2 on the workload (about 0.63 mW at the default activity), so sizing them alone cannot bring the clock network to 7.50 mW. This was read from the report, and no layout with the taps sized to their load was built on release 2.0.1.
 
 Against the first 2.0 layout at the same activity (9.074 and 10.376 mW) the clock network draws 0.15 mW more at SS and 0.08 mW more at TT, of which leakage 0.045 and 0.008 mW; the SLVT gates, the fifth trunk buffer and the wider trunk wires were not measured apart. Sign-off's power check, on the workload's activity at TT, reads 7.98 mW for the clock network, above release 1.2's 7.50 mW. Finding B4 asked for taps sized to their load; in release 2.0 the taps are still sized by the matching, each to bring its registers to the goal. An unmerged branch that took each tap to the cheapest cell meeting its goal and slew (LVT before SLVT) read 7.572 mW against 7.734 mW on an earlier RTL, but that layout read 310.5 ps of insertion at sign-off, so the sizing was not carried over, and whether it fits under 300 ps with the mid-west branch was not tried. Clock power stays above 7.50 mW and is listed.

@@ -37,7 +37,7 @@ Release 2.0.1 is the block's current hand-off: release 2.0's RTL, placement and 
 The design is one flat level, so flat timing across a hierarchy does not apply. `make signoff` exits 0: the west cut is listed in `signoff/pending` and reported as open. Still open, each in `signoff/pending` with its figure and cause:
 
 - The west cut misses 75% on every horizontal layer. The W FIFO now sits in the lanes, but the wires across x = 80 um did not fall, and the worst columns leave about 1,000 tracks under the ceiling where the AXI data and addresses alone need about 1,020 (`runs/routing.rst`).
-- Clock power at TT on the workload is 7.98 mW against 7.50 mW at release 1.2. The taps are sized by the tap matching, not to their load; a sizing to load on an earlier RTL saved 0.16 mW, still above 7.50 mW, and read 310.5 ps of insertion (`runs/clock_tree.rst`).
+- Clock power at TT on the workload is 7.98 mW against 7.50 mW at release 1.2. The taps are sized by the tap matching, not to their load; a sizing to load on an earlier RTL saved 0.16 mW, still above 7.50 mW, and read 310.5 ps of insertion. On 2.0.1 the taps and matching cells draw 0.55 mW of the network's 10.46 mW at TT at the default activity, 0.26 mW of it internal, so their sizing alone cannot close the gap; the rest is drawn below the taps (`runs/clock_tree.rst`).
 - Input-port hold cells are 2,550 with the port buffers made delay cells, against 2,324 at release 1.1 (`runs/closure.rst`).
 - Mutants 97 (a lane's reset stuck at 0) and 102 (the re-arm's `inj_written_before`, which `make check-err-inject` catches) survive in the record run; mutant 97 is still not proved (`doc/verification.rst`).
 
