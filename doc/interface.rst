@@ -175,7 +175,7 @@ The wave state entry is opaque to the block except for bit 5 (barrier valid) and
 Preempt
 -------
 
-For each selected wave slot, in ascending order, a wave context engine writes the header and then the data of every granule that the wave owns. A granule is owned by wave ``y`` when its map entry is allocated and names ``y`` as the owner. When every write burst of a granule has had an OKAY response, the block clears the entry's allocated bit and sends a FREE event. The FREE events of one wave come in the order of its granules. Events of different waves may interleave. The DONE event follows the last FREE event. A selected wave that owns no granule is saved as its header alone. The wave state and barrier tables are not changed.
+The selected wave slots are given to the wave context engines in ascending order. For each wave, an engine writes the header and then the data of every granule that the wave owns. The order of bursts between engines, headers included, is free. A granule is owned by wave ``y`` when its map entry is allocated and names ``y`` as the owner. When every write burst of a granule has had an OKAY response, the block clears the entry's allocated bit and sends a FREE event. The FREE events of one wave come in the order of its granules. Events of different waves may interleave. The DONE event follows the last FREE event. A selected wave that owns no granule is saved as its header alone. The wave state and barrier tables are not changed.
 
 Resume
 ------
@@ -187,14 +187,14 @@ The relocation entry of each granule is read when the granule's first read burst
 Errors and drain
 ----------------
 
-When an error is detected, the block stops granting new bursts, so no new AW or AR is issued. Every burst that was already granted completes: its register-file and scratchpad reads are issued, its W beats are sent, and its response is taken. Outstanding read data is written to the register file and scratchpad as usual. No FREE event is sent after the error is detected, so every granule not freed by then stays allocated. When nothing is outstanding on any port, the ERROR event is sent and the block is idle. The destination contents of a failed resume are undefined.
+After an error is detected, the block grants only a burst that completes a register-file line split by a granted burst. Bursts granted before the error are still issued, each once the staging buffer has room for its lines, so up to six AW and seven AR, headers included, can follow the response, staging line or table entry that carried the error. Every granted burst completes: its register-file and scratchpad reads are issued, its W beats are sent, and its response is taken. Outstanding read data is written to the register file and scratchpad as usual. No FREE event is sent after the error is detected, so every granule not freed by then stays allocated. When nothing is outstanding on any port, the ERROR event is sent and the block is idle. The destination contents of a failed resume are undefined.
 
 Single-bit errors in staging and in the tables are corrected and counted. A double-bit error in save staging is sent with zero write strobes.
 
 Register port
 -------------
 
-An access starts with a one-cycle pulse of ``reg_req``, with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. The block answers with a one-cycle pulse of ``reg_ack`` two or more cycles later, with ``reg_rdata`` valid in that cycle for a read. A request made before the previous one is acknowledged is ignored. Addresses are in bytes, and bits 1:0 are ignored. Reads of unmapped addresses return zero, and writes to them are acknowledged without effect.
+An access starts with a one-cycle pulse of ``reg_req``, with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. The block answers with a one-cycle pulse of ``reg_ack`` two or more cycles later, with ``reg_rdata`` valid in that cycle for a read. A request made before the previous one is acknowledged is ignored. A request made in the cycle of the previous acknowledge is accepted. Addresses are in bytes, and bits 1:0 are ignored. Reads of unmapped addresses return zero, and writes to them are acknowledged without effect.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ An access starts with a one-cycle pulse of ``reg_req``, with ``reg_we``, ``reg_a
    * - 0x004
      - STATUS
      - RO
-     - bit 0 busy (a command runs), bit 1 a command waits
+     - bit 0 busy, bit 1 a command waits. Busy is set at the second rising edge after a command's transfer on ``cmd_req`` when none runs, and is cleared when the command's DONE or ERROR event enters the event queue, so events may still wait for ``cmd_rsp_ready`` after it clears. Between a command and the queued one, STATUS reads 2 for one cycle.
    * - 0x008
      - BASE_LO
      - RW
@@ -267,7 +267,7 @@ An access starts with a one-cycle pulse of ``reg_req``, with ``reg_we``, ``reg_a
 
 Fields not listed read as zero. A write to WAVE_LO, WAVE_HI, BARRIER_LO or BARRIER_HI changes only its part of the 39-bit entry.
 
-ERR_INJECT flips the chosen bit, and the second one when enabled, of the 64-bit data word of the chosen lane in the next line written into the chosen staging buffer, after its check bits are computed. Two flips in one word make an uncorrectable error. A restored line that took one flip is written to the register file or scratchpad corrected. One that took two is written there with both bits flipped, and the resume ends with cause 6.
+ERR_INJECT flips the chosen bit, and the second one when enabled, of the 64-bit data word of the chosen lane in the next line written into the chosen staging buffer, after its check bits are computed. Two flips in one word make an uncorrectable error. A second bit equal to the first flips it once, which is a single-bit error. A restored line that took one flip is written to the register file or scratchpad corrected. One that took two is written there with both bits flipped, and the resume ends with cause 6.
 
 Every write to ERR_INJECT replaces the whole register, and the new value stands from the cycle of its ``reg_ack``. A write with bit 31 set arms one flip. The first line written into the chosen buffer after the write takes it, and bit 31 then clears. A write with bit 31 clear disarms. It follows that:
 
@@ -289,15 +289,17 @@ Where requests meet
    * - case
      - outcome
    * - a register write to BASE, PITCH, a map, a relocation entry or a state entry while STATUS.busy is set
-     - acknowledged without effect, so the running command sees the values it started with
+     - acknowledged without effect, so the running command sees the values it started with. A BASE or PITCH write acknowledged up to three cycles after the transfer on ``cmd_req`` of a command that finds none running, or a table write acknowledged up to four cycles after it, still acts, and the command uses it. A BASE or PITCH write taken in the one cycle between a command and the queued one, in which STATUS reads 2, acts, and the queued command uses it.
    * - a register read of a table entry while a command runs
      - returns the entry as it stands, with the engine's accesses served first, so the acknowledge may be late
    * - a register read of a map entry in the cycle its granule is freed
      - returns the old or the new value; the order is free
    * - a command while another runs
-     - waits in the queue (one place) and runs after the DONE or ERROR event of the first; ``cmd_req_ready`` is low while the place is taken
+     - waits in the queue (one place), and ``cmd_req_ready`` is low while the place is taken. It starts once the first command's DONE or ERROR event has entered the event queue, which can be before that event is transferred on ``cmd_rsp``, so its requests and FREE events can come while earlier events still wait.
    * - a resume of a context whose preempt is still running
      - runs after the preempt ends, as any queued command
+   * - two waves of one resume whose headers name the same barrier entry
+     - the entry ends with word 7 of one of them, and which one is free
    * - two wave context engines on one port
      - bursts are granted one at a time, round robin, except that a burst that ends in the middle of a register-file line is followed by the same engine's next burst; the order between engines is otherwise free
    * - an ERR_INJECT write while a flip is armed and no line has taken it
