@@ -192,9 +192,9 @@ Save addresses and bursts
 
 The record of wave slot ``y`` starts at ``BASE + (y x PITCH) << 6``. As in "An Efficient 2-dimensional Addressing Mode for Image Processor", Section III.2, a pitch that is a multiple of a power of two turns the multiply into a narrow product and a shift: PITCH holds pitch/64 in 12 bits, so the product is 5 x 12 bits, shifted by 6. A record can reach 262,080 bytes, above the 196,672 of a wave that owns the whole compute unit.
 
-A WCE cuts each granule's data into bursts at every 4 KB boundary and at the granule's end, and read bursts also at 16 beats. A write burst therefore has at most 32 beats, and each read burst needs one relocation entry. A register-file granule is 1 or 2 write bursts and 2 or 3 read bursts, a scratchpad granule 1 or 2 of either. The header is a burst of one beat.
+A WCE cuts each granule's data into bursts at every 4 KB boundary and at the granule's end, and a read burst also ends 16 beats after its start. A write burst therefore has at most 32 beats, and each read burst needs one relocation entry. A register-file granule is 1 or 2 write bursts and 2 or 3 read bursts, a scratchpad granule 1 or 2 of either. The header is a burst of one beat.
 
-When a WCE starts a granule on save, it pushes an entry with the granule's burst count into its free queue. Each OKAY write response of its ID decrements the oldest entry (responses of one ID arrive in order), and an entry that reaches zero and is not the header's is freed: the map entry is cleared and a FREE event is sent. Because the count is loaded before the first burst, a stalled read port cannot bring it to zero early.
+When a WCE starts a granule on save, it pushes an entry with the granule's burst count into its free queue. Each OKAY write response of its ID decrements the oldest entry (responses of one ID arrive in order), and an entry that reaches zero and is not the header's is freed: the map entry's allocated bit is cleared, its owner is kept, and a FREE event is sent. Because the count is loaded before the first burst, a stalled read port cannot bring it to zero early.
 
 Arbitration
 -----------
@@ -206,7 +206,7 @@ Commands, waves and the drain
 
 The sequencer takes a command from the queue, gives the selected wave slots to free WCEs in ascending order, and sends DONE when every WCE is idle and nothing is outstanding on any port. On save a WCE reads the wave state entry and, when it is valid, the barrier entry, gets the owner masks from the scanner, sends the header burst, and then walks the masks with a find-first. On resume it reads the header, writes the state entries, and then walks the header's masks, reading the relocation entry of each granule before its first burst.
 
-At the first error the sequencer stops granting and stops freeing. Bursts already granted complete, their reads included. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
+After the first error the sequencer stops freeing and grants only a burst that completes a register-file line split by a granted burst (see Arbitration). Bursts granted before the error are still issued, each once the staging buffer has room for its lines, and complete, their reads included. Up to six AW and seven AR, headers included, can therefore follow the response, staging line or table entry that carried the error. On each channel they are the three granted bursts that the sequencer holds and the two in the AXI manager's queue, with one write burst or two read bursts that complete a split line. Two read bursts can be needed because a register-file granule cut at a 4 KB boundary in the middle of a line is cut in the middle of a line again 16 beats later. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
 
 An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL. With the W FIFO in the lanes and its input station gone it counts 17,721: the station's 513 flops went, and each of the nine slices added its own reset and pointers.
 
@@ -425,7 +425,10 @@ Clock tree
 
 The root is the ``clk`` pin at the centre of the east edge, on M6 and 0.288 um wide. Port registers lie along all four edges, and every register on a port path must arrive within 47 ps (5% of the period) of the mean.
 
-- The tree builder is given the whole clock, so it balances the branches behind the clock gates against the ungated ones. An own trunk with a tap for each lane was built first and failed: the builder then treats each tap net and each gated net as a tree of its own, and port registers came out up to 138 ps from the mean. With the whole clock every port register sits 8 or 9 cells below the pin, gated or not, and the mean insertion is about 387 ps at SS and 243 ps at FF, because the west end is 360 um from the pin.
+- A trunk runs west from the pin along the middle line of the macro band. The root buffer near the pin drives a centre buffer, which drives three branch buffers (east, mid-west and west). The strip is cut into eight regions of equal length, and the branches drive the taps of regions 4 to 7, 2 and 3, and 0 and 1, each tap the fourth buffer from the pin. Each region has a main tap on the trunk line and up to two port taps (north and south of it) for the registers that capture from inputs.
+- A clock gate whose registers spread over several regions is copied for each region that holds 16 or more of them. The tree builder then builds only the trees below the taps, with each tap output as a clock of its own, so that it balances the gated branches of a tap against the ungated ones.
+- The clock gates are then made SLVT cells of the same size, like the trunk, the taps and the builder's buffers. The taps are matched at SS by a chain of buffers and delay cells ahead of each tap and by the tap's size. Each main tap is brought to the mean register arrival of the latest main tap, and each port tap to 35 ps ahead of it, which gives the input paths their hold margin at FF.
+- The trunk nets are routed on M6 and M7 at 0.160 um, the first width above the default 0.032 um that the technology allows on these layers, and later repairs leave the trunk as it was matched. On release 2.0.1 the mean insertion over all registers is 296.1 ps at SS and 210.2 ps at FF.
 - Clock wires are estimated on M5, whose resistance is far below the platform's default, and the tree uses BUFx12-class buffers.
 - The macros' clock pins are taken off the clock before the tree is built. Each macro then gets its own clock buffer, fed from the tree net that arrives nearest to 40 ps before the registers that drive the macro. Their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold, so the lead is free.
 - No clock-gate enable comes from an input port of the AXI4 interface, so no gate is split or delayed. The write-ready gates of lane stages E3 to E6 take ``rf_wreq_ready`` and ``sp_wreq_ready`` with 375 ps outside, and the flow reports their slack.
