@@ -363,7 +363,35 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg 
 
 .PHONY: signoff
 
-ci: signoff-rtl check-reset check-err-inject place equiv early check check-reset-netlist check-scan
+# STANDARD FRONTEND
+# The RTL must read in a frontend that keeps to IEEE 1800 (slang, in Yosys), besides the project's tools, which
+# accept an identifier used before its declaration. The kit's clock gate has no Verilog model in the repository,
+# so the check writes an empty one marked as a black box; the macros read their behavioural models. The second
+# read takes a copy of the register port with a use moved ahead of its declaration, and must fail.
+FRONTEND_DIR = $(BUILD)/frontend
+FRONTEND_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
+	rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_64x28.sv rtl/macros/fakeram_32x46.sv
+FRONTEND_READ = yosys -p "read_slang --top $(DESIGN) $(1)"
+
+check-rtl-frontend:
+	mkdir -p $(FRONTEND_DIR)
+	printf '(* blackbox *)\nmodule ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);\nendmodule\n' \
+		> $(FRONTEND_DIR)/clock_gate_cell.v
+	$(call FRONTEND_READ,$(FRONTEND_FILES) $(FRONTEND_DIR)/clock_gate_cell.v) > $(FRONTEND_DIR)/read.log 2>&1 \
+		|| { cat $(FRONTEND_DIR)/read.log; echo "frontend read: FAIL"; exit 1; }
+	python3 -c "import re,sys; s=open('rtl/pce_reg_port.sv').read(); d='  logic inj_written_before;\n'; \
+		assert d in s, 'declaration not found'; s=s.replace(d,''); i=s.index('endmodule'); \
+		open(sys.argv[1],'w').write(s[:i]+d+s[i:])" $(FRONTEND_DIR)/pce_reg_port_late.sv
+	if $(call FRONTEND_READ,$(subst rtl/pce_reg_port.sv,$(FRONTEND_DIR)/pce_reg_port_late.sv,$(FRONTEND_FILES)) \
+		$(FRONTEND_DIR)/clock_gate_cell.v) > $(FRONTEND_DIR)/late.log 2>&1; then \
+		echo "frontend read: FAIL, a use ahead of its declaration was accepted"; exit 1; fi
+	grep -q "used before its declaration" $(FRONTEND_DIR)/late.log \
+		|| { cat $(FRONTEND_DIR)/late.log; echo "frontend read: FAIL, the bad copy failed for another reason"; exit 1; }
+	@echo "frontend read: PASS, $(words $(FRONTEND_FILES)) files read by slang; a declaration moved after its use is refused"
+
+.PHONY: check-rtl-frontend
+
+ci: check-rtl-frontend signoff-rtl check-reset check-err-inject place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
 VIEW_BUILD = $(BUILD)

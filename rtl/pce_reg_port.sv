@@ -140,6 +140,8 @@ module pce_reg_port (
     end
   end
 
+  logic inj_written_before;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       inj_armed <= 1'b0;
@@ -162,8 +164,6 @@ module pce_reg_port (
 
   // A take arrives here two cycles after the staging control saw the armed bit. A write in either of those
   // cycles is newer than the flip that was taken, so its armed bit stays.
-  logic inj_written_before;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       inj_written <= 1'b0;
