@@ -13,6 +13,7 @@ module pce_axi_manager #(
   input  logic [47:0]  aw_addr,
   input  logic [7:0]   aw_len,
   input  logic [3:0]   aw_id,
+  input  logic [4:0]   aw_slot,
 
   // READ BURSTS FROM THE SEQUENCER
   input  logic         ar_valid,
@@ -36,7 +37,7 @@ module pce_axi_manager #(
 
   // BAD SAVE BEATS TO THE SEQUENCER
   output logic         w_bad_fill,
-  output logic [$clog2(NUM_WCE)-1:0] w_bad_wce,
+  output logic [4:0]   w_bad_slot,
 
   // RESTORE BEATS TO THE LANES, STAGING CONTROL AND SEQUENCER
   output logic         rd_beat_valid,
@@ -103,7 +104,6 @@ module pce_axi_manager #(
   localparam int LENGTH_PTR_BITS = $clog2(LENGTH_DEPTH);
   localparam int WFIFO_PTR_BITS = $clog2(WFIFO_DEPTH);
   localparam int TAG_PTR_BITS = $clog2(TAG_DEPTH);
-  localparam int WCE_BITS = $clog2(NUM_WCE);
 
   localparam logic [AW_PTR_BITS:0]     AW_FULL = (AW_PTR_BITS+1)'(AW_DEPTH);
   localparam logic [AR_PTR_BITS:0]     AR_FULL = (AR_PTR_BITS+1)'(AR_DEPTH);
@@ -206,7 +206,7 @@ module pce_axi_manager #(
   // W LENGTH QUEUE
   // Lengths are pushed when the sequencer hands over the AW, not at the fabric's AW handshake, to avoid W waiting on AW.
   logic [7:0]                 length_entry [LENGTH_DEPTH];
-  logic [WCE_BITS-1:0]        length_wce [LENGTH_DEPTH];  // engine, for a bad beat's wave
+  logic [4:0]                 length_slot [LENGTH_DEPTH];  // wave slot, for a bad beat's wave
   logic [LENGTH_PTR_BITS-1:0] length_write_ptr;
   logic [LENGTH_PTR_BITS-1:0] length_read_ptr;
   logic                       length_pop;
@@ -235,7 +235,7 @@ module pce_axi_manager #(
 
   always_ff @(posedge clk) begin
     if (aw_push) begin
-      length_wce[length_write_ptr] <= aw_id[WCE_BITS-1:0];
+      length_slot[length_write_ptr] <= aw_slot;
     end
   end
 
@@ -337,7 +337,7 @@ module pce_axi_manager #(
   end
 
   // BAD BEAT REPORT
-  // A beat with an uncorrectable word is reported with its burst's engine as it enters the output buffer.
+  // A beat with an uncorrectable word is reported with its burst's wave slot as it enters the output buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       w_bad_fill <= 1'b0;
@@ -347,7 +347,7 @@ module pce_axi_manager #(
   end
 
   always_ff @(posedge clk) begin
-    w_bad_wce <= length_wce[length_read_ptr];
+    w_bad_slot <= length_slot[length_read_ptr];
   end
 
   // W PORT

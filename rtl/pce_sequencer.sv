@@ -54,6 +54,7 @@ module pce_sequencer #(
   output logic [47:0]              aw_addr,
   output logic [7:0]               aw_len,
   output logic [3:0]               aw_id,
+  output logic [4:0]               aw_slot,
   output logic                     ar_valid,
   input  logic                     ar_ready,
   output logic [47:0]              ar_addr,
@@ -64,7 +65,7 @@ module pce_sequencer #(
   input  logic [3:0]               b_id,
   input  logic [1:0]               b_resp,
   input  logic                     w_bad_fill,
-  input  logic [$clog2(NUM_WCE)-1:0] w_bad_wce,
+  input  logic [4:0]               w_bad_slot,
   input  logic                     rd_beat_valid,
   input  logic                     rd_beat_last,
   input  logic                     rd_beat_header,
@@ -80,6 +81,7 @@ module pce_sequencer #(
   output logic [47:6]              wce_base,
   output logic [11:0]              wce_pitch,
   input  logic [NUM_WCE-1:0]       wce_idle,
+  input  logic [NUM_WCE-1:0]       wce_drained,
   input  logic [NUM_WCE-1:0][4:0]  wce_slot,
 
   input  logic [NUM_WCE-1:0]       wce_burst_valid,
@@ -104,19 +106,20 @@ module pce_sequencer #(
   input  logic [NUM_WCE-1:0][2:0]  wce_tbl_sel,
   input  logic [NUM_WCE-1:0][5:0]  wce_tbl_index,
   input  logic [NUM_WCE-1:0][38:0] wce_tbl_wdata,
+  input  logic [NUM_WCE-1:0][4:0]  wce_tbl_slot,
   output logic [NUM_WCE-1:0]       wce_tbl_grant,
   output logic [NUM_WCE-1:0]       wce_tbl_done,
   output logic [38:0]              wce_tbl_rdata,
   output logic                     wce_tbl_err,
 
   output logic [NUM_WCE-1:0]       wce_b_done,
+  input  logic [NUM_WCE-1:0][4:0]  wce_b_slot,
   input  logic [NUM_WCE-1:0]       wce_fault
 );
 
   localparam int AW_DEPTH = 3;
   localparam int AR_DEPTH = 3;
   localparam int READ_DEPTH = 16;
-  localparam int WCE_BITS = $clog2(NUM_WCE);
 
   localparam logic [1:0] KIND_HEADER = 2'd0;
 
@@ -429,8 +432,8 @@ module pce_sequencer #(
   // AW QUEUE
   // A shift queue, so that the AW outputs come straight from the head register.
   logic [AW_DEPTH-1:0]       aw_entry_valid;
-  logic [AW_DEPTH-1:0][49:0] aw_entry;  // address, length, engine
-  logic [AW_DEPTH-1:0][49:0] aw_entry_up;
+  logic [AW_DEPTH-1:0][54:0] aw_entry;  // wave slot, address, length, engine
+  logic [AW_DEPTH-1:0][54:0] aw_entry_up;
   logic [AW_DEPTH-1:0]       aw_shift_valid;
   logic [AW_DEPTH-1:0]       aw_fill;
   logic                      aw_push;
@@ -438,7 +441,7 @@ module pce_sequencer #(
 
   assign aw_push = sv_valid && sv_ready;
   assign aw_pop = aw_entry_valid[0] && aw_ready;
-  assign aw_entry_up = aw_entry >> 50;
+  assign aw_entry_up = aw_entry >> 55;
   assign aw_shift_valid = aw_pop ? (aw_entry_valid >> 1) : aw_entry_valid;
   assign aw_fill = {AW_DEPTH{aw_push}} & ~aw_shift_valid & {aw_shift_valid[AW_DEPTH-2:0], 1'b1};
 
@@ -455,7 +458,7 @@ module pce_sequencer #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < AW_DEPTH; k++) begin
       if (aw_fill[k]) begin
-        aw_entry[k] <= {grant_addr, 5'(grant_beats - 6'd1), grant_wce};
+        aw_entry[k] <= {grant_slot, grant_addr, 5'(grant_beats - 6'd1), grant_wce};
       end else if (aw_pop) begin
         aw_entry[k] <= aw_entry_up[k];
       end
@@ -466,6 +469,7 @@ module pce_sequencer #(
   assign aw_addr = {aw_entry[0][49:8], 6'b0};
   assign aw_len = {3'b0, aw_entry[0][7:3]};
   assign aw_id = {1'b0, aw_entry[0][2:0]};
+  assign aw_slot = aw_entry[0][54:50];
 
   // AR QUEUE
   logic [AR_DEPTH-1:0]       ar_entry_valid;
@@ -619,7 +623,7 @@ module pce_sequencer #(
     tbl_pick_hot = tbl_eligible;
     for (int i = 0; i < NUM_WCE; i++) begin
       for (int j = 0; j < NUM_WCE; j++) begin
-        if (j != i && tbl_eligible[j] && ((wce_slot[j] < wce_slot[i]) || (wce_slot[j] == wce_slot[i] && j < i))) begin
+        if (j != i && tbl_eligible[j] && ((wce_tbl_slot[j] < wce_tbl_slot[i]) || (wce_tbl_slot[j] == wce_tbl_slot[i] && j < i))) begin
           tbl_pick_hot[i] = 1'b0;
         end
       end
@@ -648,7 +652,7 @@ module pce_sequencer #(
         tbl_pick_sel = wce_tbl_sel[i];
         tbl_pick_index = wce_tbl_index[i];
         tbl_pick_wdata = wce_tbl_wdata[i];
-        tbl_pick_slot = wce_slot[i];
+        tbl_pick_slot = wce_tbl_slot[i];
       end
     end
   end
@@ -712,7 +716,7 @@ module pce_sequencer #(
     fault_slot = '0;
     for (int i = NUM_WCE - 1; i >= 0; i--) begin
       if (b_id == 4'(i)) begin
-        b_slot = wce_slot[i];
+        b_slot = wce_b_slot[i];
       end
       if (tbl_owner == 3'(i)) begin
         owner_slot = wce_slot[i];
@@ -755,14 +759,12 @@ module pce_sequencer #(
 
   // SAVE STAGING WAVE
   // A save staging error is named when the AXI manager reports the bad beat entering the W output buffer,
-  // with the engine of its burst. That engine still holds the wave, because it ends a save wave only after
-  // the last write response, and no wave starts after an error. Beats keep their order on the way, so the
-  // first report after the error is the beat that raised it.
-  logic                bad_fill;
-  logic [WCE_BITS-1:0] bad_fill_wce;
-  logic                save_slot_pending;
-  logic                save_error_first;
-  logic [4:0]          bad_fill_slot;
+  // with the wave slot of its burst, which the burst carried from its grant. Beats keep their order on the
+  // way, so the first report after the error is the beat that raised it.
+  logic       bad_fill;
+  logic       save_slot_pending;
+  logic       save_error_first;
+  logic [4:0] bad_fill_slot;
 
   assign save_error_first = state == SEQ_RUN && !error_flag && sv_ecc_fatal && !error_write && !error_read;
 
@@ -775,7 +777,7 @@ module pce_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    bad_fill_wce <= w_bad_wce;
+    bad_fill_slot <= w_bad_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -785,15 +787,6 @@ module pce_sequencer #(
       save_slot_pending <= 1'b1;
     end else if (bad_fill) begin
       save_slot_pending <= 1'b0;
-    end
-  end
-
-  always_comb begin
-    bad_fill_slot = '0;
-    for (int i = NUM_WCE - 1; i >= 0; i--) begin
-      if (bad_fill_wce == WCE_BITS'(i)) begin
-        bad_fill_slot = wce_slot[i];
-      end
     end
   end
 
@@ -822,7 +815,7 @@ module pce_sequencer #(
                  && (writes_in_flight == '0) && (reads_in_flight == '0)
                  && !(tbl_busy && !tbl_owner_free) && !header_pending && !beat_valid
                  && stg_save_idle && stg_restore_idle;
-  assign finished = (waves_left == '0) && (wce_start == '0) && (&wce_idle);
+  assign finished = (waves_left == '0) && (wce_start == '0) && (&wce_idle) && (&wce_drained);
   assign end_now = (state == SEQ_RUN) && quiet && (error_flag || finished);
   assign final_load = ((state == SEQ_FINAL) || end_now) && event_free;
 

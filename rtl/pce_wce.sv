@@ -1,4 +1,6 @@
-// Wave context engine that saves or restores one wave at a time.
+// Wave context engine that saves or restores one wave at a time. A save wave ends when its last burst is
+// granted: the engine then takes its next wave while the write responses and frees of the earlier one are still
+// outstanding, and each entry of its free queue keeps the wave slot that it belongs to.
 module pce_wce (
   input  logic         clk,
   input  logic         rst_in,
@@ -11,6 +13,7 @@ module pce_wce (
   input  logic [47:6]  base,
   input  logic [11:0]  pitch,
   output logic         idle,
+  output logic         drained,
   output logic [4:0]   slot,
 
   // BURST REQUEST
@@ -40,6 +43,7 @@ module pce_wce (
   output logic [2:0]   tbl_sel,
   output logic [5:0]   tbl_index,
   output logic [38:0]  tbl_wdata,
+  output logic [4:0]   tbl_slot,
   input  logic         tbl_grant,
   input  logic         tbl_done,
   input  logic [38:0]  tbl_rdata,
@@ -47,6 +51,7 @@ module pce_wce (
 
   // WRITE RESPONSES AND FAULTS
   input  logic         b_done,
+  output logic [4:0]   b_slot,
   output logic         fault,
 
   // OWNER MASKS
@@ -79,7 +84,6 @@ module pce_wce (
     WCE_HEADER_WAIT,
     WCE_GRANULE,
     WCE_RELOC_WAIT,
-    WCE_FLUSH,
     WCE_HALT
   } wce_state_t;
 
@@ -123,8 +127,9 @@ module pce_wce (
   logic [2:0]  main_sel;
   logic [5:0]  main_index;
 
-  // Free queue in save order
+  // Free queue in save order, across the end of a wave
   logic       free_header [FREE_DEPTH];
+  logic [4:0] free_slot [FREE_DEPTH];
   logic       free_space [FREE_DEPTH];
   logic [5:0] free_granule [FREE_DEPTH];
   logic [1:0] free_count [FREE_DEPTH];
@@ -161,9 +166,7 @@ module pce_wce (
   logic       free_full;
   logic       free_empty;
   logic       free_complete;
-  logic       walking;
   logic       free_request;
-  logic       free_last;
   logic       push_header;
   logic       push_granule;
   logic       pop_free;
@@ -186,13 +189,11 @@ module pce_wce (
   assign free_empty = (free_write_ptr == free_read_ptr);
   assign free_complete = (free_read_ptr != free_ack_ptr);
 
-  assign walking = !restore && (state == WCE_SIZE || state == WCE_BURST || state == WCE_GRANULE
-                                || state == WCE_FLUSH);
-  assign free_request = walking && free_complete && !free_header[free_head];
-  assign free_last = (free_read_ptr + 3'd1 == free_write_ptr);
+  // A free waits while the engine has a table access of its own to offer.
+  assign free_request = !restore && free_complete && !free_header[free_head] && !main_valid;
 
-  // Save set-up complete
-  assign push_header = !restore && masks_ready
+  // Save set-up complete, with room in the free queue for the header
+  assign push_header = !restore && masks_ready && !free_full
                        && ((state == WCE_STATE_WAIT && tbl_done && !tbl_err && !tbl_rdata[5])
                            || (state == WCE_BARRIER_WAIT && tbl_done && !tbl_err)
                            || state == WCE_MASK_WAIT);
@@ -326,7 +327,7 @@ module pce_wce (
             end else if (tbl_rdata[5]) begin
               state <= WCE_BARRIER_WAIT;
             end else begin
-              state <= masks_ready ? WCE_BURST : WCE_MASK_WAIT;
+              state <= (masks_ready && !free_full) ? WCE_BURST : WCE_MASK_WAIT;
             end
           end
         end
@@ -338,13 +339,13 @@ module pce_wce (
             end else if (restore) begin
               state <= WCE_GRANULE;
             end else begin
-              state <= masks_ready ? WCE_BURST : WCE_MASK_WAIT;
+              state <= (masks_ready && !free_full) ? WCE_BURST : WCE_MASK_WAIT;
             end
           end
         end
 
         WCE_MASK_WAIT: begin
-          if (masks_ready) begin
+          if (masks_ready && !free_full) begin
             state <= WCE_BURST;
           end
         end
@@ -373,7 +374,7 @@ module pce_wce (
 
         WCE_GRANULE: begin
           if (!next_found) begin
-            state <= restore ? WCE_IDLE : WCE_FLUSH;
+            state <= WCE_IDLE;
           end else if (restore) begin
             state <= WCE_RELOC_WAIT;
           end else if (!free_full) begin
@@ -384,12 +385,6 @@ module pce_wce (
         WCE_RELOC_WAIT: begin
           if (tbl_done) begin
             state <= reloc_ok ? WCE_SIZE : WCE_HALT;
-          end
-        end
-
-        WCE_FLUSH: begin
-          if (free_empty || (pop_free && free_last)) begin
-            state <= WCE_IDLE;
           end
         end
 
@@ -512,8 +507,8 @@ module pce_wce (
   assign header_barrier = barrier_state;
 
   // TABLE REQUEST
-  // Free requests come straight from the queue head, and the engine's own accesses from registers.
-  // The two never overlap, because an engine reads and writes its tables before its first granule.
+  // Free requests come straight from the queue head, and the engine's own accesses from registers, which go
+  // first. A free carries the wave slot of its queue entry, which may be a wave that the engine has left.
   always_ff @(posedge clk) begin
     if (issue_state_read) begin
       main_we <= 1'b0;
@@ -544,17 +539,20 @@ module pce_wce (
   assign tbl_we = main_valid ? main_we : 1'b1;
   assign tbl_sel = main_valid ? main_sel : {2'b0, free_space[free_head]};
   assign tbl_index = main_valid ? main_index : free_granule[free_head];
-  assign tbl_wdata = !main_valid ? {34'b0, slot} : (main_sel == SEL_BARRIER) ? barrier_state : wave_state;
+  assign tbl_wdata = !main_valid ? {34'b0, free_slot[free_head]} : (main_sel == SEL_BARRIER) ? barrier_state : wave_state;
+  assign tbl_slot = main_valid ? slot : free_slot[free_head];
 
   // FREE QUEUE
   always_ff @(posedge clk) begin
     if (push_header) begin
       free_header[free_write_ptr[1:0]] <= 1'b1;
+      free_slot[free_write_ptr[1:0]] <= slot;
       free_space[free_write_ptr[1:0]] <= 1'b0;
       free_granule[free_write_ptr[1:0]] <= '0;
       free_count[free_write_ptr[1:0]] <= 2'd1;
     end else if (push_granule) begin
       free_header[free_write_ptr[1:0]] <= 1'b0;
+      free_slot[free_write_ptr[1:0]] <= slot;
       free_space[free_write_ptr[1:0]] <= next_sp;
       free_granule[free_write_ptr[1:0]] <= next_granule;
       free_count[free_write_ptr[1:0]] <= granule_bursts;
@@ -564,12 +562,16 @@ module pce_wce (
     end
   end
 
+  // The next write response belongs to the oldest entry that still waits for one.
+  assign b_slot = free_slot[free_ack];
+
   assign idle = (state == WCE_IDLE);
+  assign drained = free_empty;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !b_done || (free_ack_ptr != free_write_ptr));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !burst_grant || burst_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !push_header || free_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_header || push_granule) || !free_full);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !tbl_done || (state != WCE_PRODUCT && state != WCE_BASE));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(main_valid && free_request));
 

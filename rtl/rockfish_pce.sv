@@ -106,6 +106,7 @@ module rockfish_pce #(
   logic [47:0]  aw_addr;
   logic [7:0]   aw_len;
   logic [3:0]   aw_id;
+  logic [4:0]   aw_slot;
   logic         ar_valid;
   logic         ar_ready;
   logic [47:0]  ar_addr;
@@ -124,7 +125,7 @@ module rockfish_pce #(
   logic         w_fill;
   logic         w_credit;
   logic         w_bad_fill;
-  logic [$clog2(NUM_WCE)-1:0] w_bad_wce;
+  logic [4:0]   w_bad_slot;
   logic         rd_beat_valid;
   logic         rd_beat_last;
   logic         rd_beat_header;
@@ -232,6 +233,7 @@ module rockfish_pce #(
     .aw_addr        (aw_addr),
     .aw_len         (aw_len),
     .aw_id          (aw_id),
+    .aw_slot        (aw_slot),
     .ar_valid       (ar_valid),
     .ar_ready       (ar_ready),
     .ar_addr        (ar_addr),
@@ -247,7 +249,7 @@ module rockfish_pce #(
     .w_fill         (w_fill),
     .w_credit       (w_credit),
     .w_bad_fill     (w_bad_fill),
-    .w_bad_wce      (w_bad_wce),
+    .w_bad_slot     (w_bad_slot),
     .rd_beat_valid  (rd_beat_valid),
     .rd_beat_last   (rd_beat_last),
     .rd_beat_header (rd_beat_header),
@@ -498,6 +500,7 @@ module rockfish_pce #(
   logic [47:6]              wce_base;
   logic [11:0]              wce_pitch;
   logic [NUM_WCE-1:0]       wce_idle;
+  logic [NUM_WCE-1:0]       wce_drained;
   logic [NUM_WCE-1:0][4:0]  wce_slot;
   logic [NUM_WCE-1:0]       wce_burst_valid;
   logic [NUM_WCE-1:0]       wce_burst_write;
@@ -519,11 +522,13 @@ module rockfish_pce #(
   logic [NUM_WCE-1:0][2:0]  wce_tbl_sel;
   logic [NUM_WCE-1:0][5:0]  wce_tbl_index;
   logic [NUM_WCE-1:0][38:0] wce_tbl_wdata;
+  logic [NUM_WCE-1:0][4:0]  wce_tbl_slot;
   logic [NUM_WCE-1:0]       wce_tbl_grant;
   logic [NUM_WCE-1:0]       wce_tbl_done;
   logic [38:0]              wce_tbl_rdata;
   logic                     wce_tbl_err;
   logic [NUM_WCE-1:0]       wce_b_done;
+  logic [NUM_WCE-1:0][4:0]  wce_b_slot;
   logic [NUM_WCE-1:0]       wce_fault;
 
   // scanner requests
@@ -543,6 +548,7 @@ module rockfish_pce #(
       .base           (wce_base),
       .pitch          (wce_pitch),
       .idle           (wce_idle[i]),
+      .drained        (wce_drained[i]),
       .slot           (wce_slot[i]),
       .burst_valid    (wce_burst_valid[i]),
       .burst_write    (wce_burst_write[i]),
@@ -564,11 +570,13 @@ module rockfish_pce #(
       .tbl_sel        (wce_tbl_sel[i]),
       .tbl_index      (wce_tbl_index[i]),
       .tbl_wdata      (wce_tbl_wdata[i]),
+      .tbl_slot       (wce_tbl_slot[i]),
       .tbl_grant      (wce_tbl_grant[i]),
       .tbl_done       (wce_tbl_done[i]),
       .tbl_rdata      (wce_tbl_rdata),
       .tbl_err        (wce_tbl_err),
       .b_done         (wce_b_done[i]),
+      .b_slot         (wce_b_slot[i]),
       .fault          (wce_fault[i]),
       .owner_req      (owner_req[i]),
       .owner_valid    (owner_valid[i]),
@@ -623,6 +631,7 @@ module rockfish_pce #(
     .aw_addr            (aw_addr),
     .aw_len             (aw_len),
     .aw_id              (aw_id),
+    .aw_slot            (aw_slot),
     .ar_valid           (ar_valid),
     .ar_ready           (ar_ready),
     .ar_addr            (ar_addr),
@@ -633,7 +642,7 @@ module rockfish_pce #(
     .b_id               (b_id),
     .b_resp             (b_resp),
     .w_bad_fill         (w_bad_fill),
-    .w_bad_wce          (w_bad_wce),
+    .w_bad_slot         (w_bad_slot),
     .rd_beat_valid      (rd_beat_valid),
     .rd_beat_last       (rd_beat_last),
     .rd_beat_header     (rd_beat_header),
@@ -647,6 +656,7 @@ module rockfish_pce #(
     .wce_base           (wce_base),
     .wce_pitch          (wce_pitch),
     .wce_idle           (wce_idle),
+    .wce_drained        (wce_drained),
     .wce_slot           (wce_slot),
     .wce_burst_valid    (wce_burst_valid),
     .wce_burst_write    (wce_burst_write),
@@ -668,11 +678,13 @@ module rockfish_pce #(
     .wce_tbl_sel        (wce_tbl_sel),
     .wce_tbl_index      (wce_tbl_index),
     .wce_tbl_wdata      (wce_tbl_wdata),
+    .wce_tbl_slot       (wce_tbl_slot),
     .wce_tbl_grant      (wce_tbl_grant),
     .wce_tbl_done       (wce_tbl_done),
     .wce_tbl_rdata      (wce_tbl_rdata),
     .wce_tbl_err        (wce_tbl_err),
     .wce_b_done         (wce_b_done),
+    .wce_b_slot         (wce_b_slot),
     .wce_fault          (wce_fault)
   );
 
