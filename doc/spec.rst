@@ -59,7 +59,7 @@ Units
      - command execution, wave assignment to WCEs, burst arbitration, table access, events, the drain
    * - ``pce_wce`` (x ``NUM_WCE``)
      - east
-     - one wave at a time: header, save addresses, burst cutting, relocation, free accounting
+     - one wave at a time, and the frees of its previous save wave: header, save addresses, burst cutting, relocation, free accounting
    * - ``pce_scanner``
      - east
      - the owner masks of a wave in both granule maps
@@ -196,6 +196,8 @@ A WCE cuts each granule's data into bursts at every 4 KB boundary and at the gra
 
 When a WCE starts a granule on save, it pushes an entry with the granule's burst count into its free queue. Each OKAY write response of its ID decrements the oldest entry (responses of one ID arrive in order), and an entry that reaches zero and is not the header's is freed: the map entry's allocated bit is cleared, its owner is kept, and a FREE event is sent. Because the count is loaded before the first burst, a stalled read port cannot bring it to zero early.
 
+Each entry also keeps the wave slot of its granule. A WCE ends a save wave when the wave's last burst is granted and takes its next wave while the earlier wave's entries still wait for their responses, so the set-up of the next wave (product, base, state and barrier reads, header) overlaps the last data of the earlier one. A free carries the slot of its entry, and the oldest entry that waits for a response gives the slot of a failing write response (causes 1 and 2). The header needs room in the queue (four entries) like a granule, and frees wait while the WCE offers a table access of its own.
+
 Arbitration
 -----------
 
@@ -204,11 +206,11 @@ The sequencer grants bursts one at a time, round robin over the WCEs that have o
 Commands, waves and the drain
 -----------------------------
 
-The sequencer takes a command from the queue, gives the selected wave slots to free WCEs in ascending order, and sends DONE when every WCE is idle and nothing is outstanding on any port. On save a WCE reads the wave state entry and, when it is valid, the barrier entry, gets the owner masks from the scanner, sends the header burst, and then walks the masks with a find-first. On resume it reads the header, writes the state entries, and then walks the header's masks, reading the relocation entry of each granule before its first burst.
+The sequencer takes a command from the queue, gives the selected wave slots to free WCEs in ascending order, and sends DONE when every WCE is idle with an empty free queue and nothing is outstanding on any port. On save a WCE reads the wave state entry and, when it is valid, the barrier entry, gets the owner masks from the scanner, sends the header burst, and then walks the masks with a find-first. On resume it reads the header, writes the state entries, and then walks the header's masks, reading the relocation entry of each granule before its first burst.
 
 After the first error the sequencer stops freeing and grants only a burst that completes a register-file line split by a granted burst (see Arbitration). Bursts granted before the error are still issued, each once the staging buffer has room for its lines, and complete, their reads included. Up to six AW and seven AR, headers included, can therefore follow the response, staging line or table entry that carried the error. On each channel they are the three granted bursts that the sequencer holds and the two in the AXI manager's queue, with one write burst or two read bursts that complete a split line. Two read bursts can be needed because a register-file granule cut at a 4 KB boundary in the middle of a line is cut in the middle of a line again 16 beats later. When the staging buffers are empty, every granted write burst has its response and every granted read burst its last beat, the ERROR event is sent.
 
-An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, the W-length queue of the AXI manager holds the engine of each of its 8 bursts beside the length, 1 bit with ``NUM_WCE`` 2. A beat with an uncorrectable word is reported with that engine as it enters the W output buffer, and the sequencer names the engine's wave slot for the first such report after the error. The engine still holds that wave, because it ends a save wave only after the wave's last write response, and no wave starts after an error. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 118 flops with ``NUM_WCE`` 2: 10 in the AXI manager, 3 in the sequencer and 105 in the staging control. Synthesis of the patched copy at commit 80603c0 counts 18,199 registers, against 18,081 for the release RTL. With the W FIFO in the lanes and its input station gone it counts 17,721: the station's 513 flops went, and each of the nine slices added its own reset and pointers.
+An ERROR event of cause 5 or 6 names the wave of the failing line. The block keeps a tag for each burst, not for each staging line, and relies on the order that the staging buffers already keep. On save, a write burst carries its 5-bit wave slot from the grant through the AW queue into the W-length queue of the AXI manager, which holds it beside the length of each of its 8 bursts. A beat with an uncorrectable word is reported with that slot as it enters the W output buffer, and the sequencer takes the slot of the first such report after the error, however far the burst's WCE has moved on. The queue needs no limit of its own, since the AXI manager takes no AW while it is full. On restore, each of the 16 descriptors of the staging control holds the 5-bit slot of its burst, a limit that the restore ready already enforces. A line carries the slot from E3 to E5 and out beside ``rs_ecc_fatal``, because its descriptor can be reserved again once E3 has passed it. The tags take 173 flops: 46 in the AXI manager, 22 in the sequencer and 105 in the staging control. The free queues' slots add 20 flops to each WCE.
 
 Unit interfaces
 ---------------
