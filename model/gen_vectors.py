@@ -170,9 +170,12 @@ def save_and_restore(prog, rng, waves, rf_assignment, sp_assignment, epoch, meas
 
 # RUNS
 
-def workload():
-    rng = random.Random(11)
-    prog = Program()
+WORKLOAD_BASE = 0x00A1_2345_6E40
+WORKLOAD_PITCH = 12352 // 64
+
+
+# The workload's scenario up to its save: 16 waves of 4 register-file and 4 scratchpad granules.
+def workload_setup(prog, rng, base, pitch):
     prog.reset(4)
     prog.knobs(**WORKLOAD_KNOBS)
     initialize_tables(prog, rng)
@@ -180,9 +183,18 @@ def workload():
     rf_assignment = spread(rng, waves, 4)
     sp_assignment = spread(rng, waves, 4)
     assert record_bytes(4, 4) == 12352
-    write_config(prog, 0x00A1_2345_6000, 12352 // 64)
-    write_maps(prog, allocation(rng, owners_of(rf_assignment)), allocation(rng, owners_of(sp_assignment)))
+    write_config(prog, base, pitch)
+    rf_values = allocation(rng, owners_of(rf_assignment))
+    sp_values = allocation(rng, owners_of(sp_assignment))
+    write_maps(prog, rf_values, sp_values)
     write_states(prog, rng)
+    return waves, rf_assignment, sp_assignment, rf_values, sp_values
+
+
+def workload():
+    rng = random.Random(11)
+    prog = Program()
+    waves, rf_assignment, sp_assignment, _, _ = workload_setup(prog, rng, WORKLOAD_BASE, WORKLOAD_PITCH)
     prog.phase("full save")
     save_and_restore(prog, rng, waves, rf_assignment, sp_assignment, epoch=1, measure=True)
     prog.figures(SAVE_CYCLES_LIMIT, RESTORE_LATENCY_LIMIT)
