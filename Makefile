@@ -391,7 +391,7 @@ check-rtl-frontend:
 
 .PHONY: check-rtl-frontend
 
-ci: check-rtl-frontend signoff-rtl check-reset check-err-inject place equiv early check check-reset-netlist check-scan
+ci: check-rtl-frontend signoff-rtl check-reset check-err-inject check-save-sweep place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
 VIEW_BUILD = $(BUILD)
@@ -566,3 +566,12 @@ check-err-inject:
 	python3 scripts/check_err_inject.py judge --work $(VERIF)/err_inject
 
 .PHONY: check-err-inject
+
+# SAVE TIME OVER THE RECORD LAYOUTS
+# The workload's save at every BASE offset within 4 KB, in steps of 64 bytes, and every PITCH from 193 to 256, which
+# together put the records' 4 KB boundaries in every place. The vectors, logs and figures go to build/save_sweep.
+check-save-sweep: THREADS = 6
+check-save-sweep:
+	python3 scripts/save_sweep.py --threads $(THREADS)
+
+.PHONY: check-save-sweep

@@ -398,6 +398,29 @@ Outcome of D2 and D6
 
 For D2, the pointer assertions now run in every bench run of sign-off and the simulator and were seen to fail on a read pointer offset by one, and the fault stays in sign-off. The mutant 97 part of the finding does not hold for the RTL as built: each slice has a reset register of its own, so lane 0's pointers do not keep their values through a reset with the mutant, and mutant 97 survives as before. ``make prove-mutant-97`` stays, since the argument for an equivalence still holds, though the checker gives no answer. For D6, no proof from reset against the release 1.2 RTL was tried. The side-by-side comparison found every port other than W identical in every cycle of the 12 runs, and the W beats identical in order but for the last beat before a reset, which only the new RTL gets out.
 
+Save time over record layouts
+-----------------------------
+
+The save time of a full compute unit depends on where the records' 4 KB boundaries fall, because they cut the bursts. ``make check-save-sweep`` (``scripts/save_sweep.py``) saves the workload's 16 waves at every BASE offset within 4 KB, in steps of 64 bytes, and at every PITCH from 193 to 256, which between them put the boundaries in every place. The model writes 128 vector files of 32 layouts into ``build/save_sweep``, each layout saved from a reset with the partner settings of the workload, and the bench binary runs them on 6 threads. The check fails above 3,150 cycles, and also when a run fails or a layout has no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - slowest layout
+     - save cycles over 4,096 layouts
+     - result
+   * - commit d5a6ecc
+     - 3,131 cycles (BASE 0x00A1_2345_6000, PITCH 193)
+     - 3,968 at 3,130 and 128 at 3,131
+     - pass, in 84 s
+   * - commit fb74640
+     - 3,182 cycles (BASE 0x00A1_2345_6D40, PITCH 199)
+     - 3,654 from 3,130 to 3,139, 368 from 3,140 to 3,149, and 74 from 3,150 to 3,182, of which 58 over the limit
+     - fail, in 94 s
+
+On the RTL of fb74640 an engine ended a save wave only after its last write response, so both engines could wait on responses at once and W ran dry. At PITCH 193 the slowest offset for the workload's waves was 0xE40 (3,156 cycles), and the workload now uses it.
+
 Known gaps
 ----------
 

@@ -202,6 +202,40 @@ def workload():
     return prog
 
 
+# SAVE-TIME SWEEP
+# Not a bench run of its own: scripts/save_sweep.py writes these programs into the build folder and judges the save
+# time itself, so the bench's limit is set out of reach.
+SWEEP_SAVE_LIMIT = 1_000_000
+
+
+# The workload's save in each layout (BASE, PITCH), each from a reset. The figures need a measured restore, so the
+# first wave is resumed once after the first save.
+def save_sweep(layouts):
+    rng = random.Random(11)
+    prog = Program()
+    waves, rf_assignment, sp_assignment, rf_values, sp_values = workload_setup(prog, rng, *layouts[0])
+    mask = wave_mask(waves)
+    for index, (base, pitch) in enumerate(layouts):
+        if index:
+            prog.reset(4)
+
+            # Records of earlier layouts are never read again, and dropping them keeps the model's snapshots small.
+            prog.model.memory.clear()
+            write_config(prog, base, pitch)
+            write_maps(prog, rf_values, sp_values)
+        prog.phase(f"layout {index}")
+        prog.preempt(mask, measure=True)
+        prog.wait()
+        if index == 0:
+            write_relocation(prog, rng, RF, permutation(rng, rf_assignment[waves[0]]))
+            write_relocation(prog, rng, SP, permutation(rng, sp_assignment[waves[0]]))
+            prog.resume(1 << waves[0], measure=True)
+            prog.wait()
+        prog.figures(SWEEP_SAVE_LIMIT, RESTORE_LATENCY_LIMIT)
+    prog.end()
+    return prog
+
+
 def partial():
     rng = random.Random(23)
     prog = Program()
