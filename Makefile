@@ -391,7 +391,7 @@ check-rtl-frontend:
 
 .PHONY: check-rtl-frontend
 
-ci: check-rtl-frontend signoff-rtl check-reset check-err-inject check-save-sweep place equiv early check check-reset-netlist check-scan
+ci: check-rtl-frontend signoff-rtl check-reset check-err-inject check-save-sweep check-wave-overlap place equiv early check check-reset-netlist check-scan
 
 # HAND-OFF VIEWS
 VIEW_BUILD = $(BUILD)
@@ -575,3 +575,12 @@ check-save-sweep:
 	python3 scripts/save_sweep.py --threads $(THREADS)
 
 .PHONY: check-save-sweep
+
+# ENGINES ON THEIR NEXT WAVE
+# test=wave_overlap, outside sign-off's twelve runs, with the port trace. The script confirms that every error
+# response, bad beat and late FREE event that the run checks met an engine that had taken its next wave.
+check-wave-overlap: THREADS = 6
+check-wave-overlap:
+	python3 scripts/check_wave_overlap.py --threads $(THREADS)
+
+.PHONY: check-wave-overlap

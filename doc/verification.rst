@@ -421,6 +421,32 @@ The save time of a full compute unit depends on where the records' 4 KB boundari
 
 On the RTL of fb74640 an engine ended a save wave only after its last write response, so both engines could wait on responses at once and W ran dry. At PITCH 193 the slowest offset for the workload's waves was 0xE40 (3,156 cycles), and the workload now uses it.
 
+Engines on their next wave
+--------------------------
+
+Since commit d5a6ecc an engine takes its next save wave once the last burst of the current one is granted. Each entry of its free queue keeps its wave slot, which goes with each free and with the next write response, and a bad W beat is named by the slot that its burst carried from the grant. ``test=wave_overlap`` (``make check-wave-overlap``, see the testbench notes) tests these with write responses 40 to 60 cycles late. The model gives every event, map and counter. Where an error ends a save, it cannot say which of the granules acknowledged before the error were freed, so the bench accepts a FREE event only for a granule whose last OKAY came before the first error at the ports, and a map entry that was not freed must read as before. The script then confirms from the port trace that every case met an engine that had already issued an AW for its next wave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - result
+   * - commit d5a6ecc
+     - passes: the three error responses came 66 to 120 cycles and the three bad beats 18 cycles after their engine's first AW of its next wave, and 56 of 149 FREE events came after it
+   * - commit fb74640
+     - the bench passes, but no case meets a moved engine, so the check fails
+   * - b_slot of the sequencer taken from ``wce_slot[i]``
+     - all three ERROR events of causes 1 and 2 name the engine's next wave (``end event 3110090008104224, expected 3110020008104224``)
+   * - the bad-beat slot taken from the engine's current slot (the W-length queue holds the engine, the sequencer reads ``wce_slot``)
+     - all three ERROR events of cause 5 name the next wave (``ERROR event 31500e0008104224 of cause 5 names wave 14, the failing line's wave is 5``)
+   * - a free's map data and FREE event taken from the engine's current slot
+     - FREE events name the next wave (``FREE event 1011090000000000, expected 1016090000000000 next for wave 9``), and the bench stops at 30 errors. ``test=workload`` fails too
+   * - a free's map data alone taken from the engine's current slot
+     - the FREE events pass and the maps fail (``rf map entry 9 reads 0000000e, expected 00000005``)
+
+The broken copies were built from commit 19e7d7c's tree outside the repository, and their bench binaries ran this tree's vectors.
+
 Known gaps
 ----------
 
@@ -430,6 +456,7 @@ Known gaps
 - Sign-off's mutant check runs the locked bench alone, which never writes ERR_INJECT within three cycles of a take. Mutants of the re-arm logic (see ERR_INJECT re-arm) are therefore not caught there, only by ``make check-err-inject``.
 - The wait of ``pce_wce`` for the scanner's masks after its state reads was not reached. The scanner serves the lower engine first and the table port the older wave first, and waves go to the engines in ascending order, so we found no order of starts with two engines in which an engine's state reads end before its masks arrive.
 - The restore latency is measured on register-file lines only.
+- The save sweep uses the workload's waves, granules and state entries in every layout. Other choices of waves and granules were not swept, and neither sweep nor ``test=wave_overlap`` was run with ``NUM_WCE`` other than 2.
 - The W FIFO pointer assertions are RTL assertions. Sign-off's mutant runs and all gate-level runs go without them, and the lane and slice resets were not checked apart from the AXI manager's.
 - The bench's reset checks from a random start run in sign-off's netlist simulations only. In the team's simulator, a start with the whole design random trips RTL assertions at the first edges, because their ``disable iff (rst !== 1'b0)`` holds them off for an unknown ``rst`` but not for one that starts at 0 (see the tools notes). The bench itself passes there.
 - Starting the four-state simulation with every macro unknown, a write of one half of a wave or barrier entry leaves the whole entry unknown, because the read-modify-write passes the unknown half through the decoder. The bench therefore runs in four states only from zero, random or all-ones memory contents.

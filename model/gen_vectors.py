@@ -1010,6 +1010,72 @@ def failing_lines_of_two_waves(prog, rng):
     check_counters(prog)
 
 
+# WAVE OVERLAP
+# Not one of sign-off's runs. Write responses come 40 to 60 cycles after their burst, so an engine has taken its next
+# wave while the responses and frees of its last one are outstanding. scripts/check_wave_overlap.py reads the port
+# trace to confirm that each case met such an overlap.
+WAVE_OVERLAP_BASE = 0x0000_0050_07C0
+WAVE_OVERLAP_PITCH = 256
+WAVE_OVERLAP_RF = {2: [40, 3, 17], 5: [8, 9], 9: [60, 22, 23, 51], 14: [0], 20: [33, 34, 35], 27: [12, 50]}
+WAVE_OVERLAP_SP = {2: [6, 7], 5: [19, 41, 42], 9: [30], 14: [1, 2, 3, 63], 20: [10, 11, 12], 27: [55]}
+
+
+def wave_overlap():
+    rng = random.Random(61)
+    prog = Program()
+    prog.reset(4)
+    prog.knobs(**WORKLOAD_KNOBS)
+    initialize_tables(prog, rng)
+    waves = sorted(WAVE_OVERLAP_RF)
+    mask = wave_mask(waves)
+    rf_values = allocation(rng, owners_of(WAVE_OVERLAP_RF))
+    sp_values = allocation(rng, owners_of(WAVE_OVERLAP_SP))
+    write_config(prog, WAVE_OVERLAP_BASE, WAVE_OVERLAP_PITCH)
+    write_states(prog, rng)
+    prog.knobs(b_latency_min=40, b_latency_max=60)
+
+    # the record's last beat, which the wave's last burst carries
+    def last_offset(wave):
+        return record_bytes(len(WAVE_OVERLAP_RF[wave]), len(WAVE_OVERLAP_SP[wave])) // 64 - 1
+
+    # frees of a wave after its engine took the next one keep their wave and owner
+    for _ in range(2):
+        prog.phase("late frees")
+        write_maps(prog, rf_values, sp_values)
+        prog.preempt(mask)
+        prog.wait()
+        prog.check_maps()
+        check_counters(prog)
+
+    # an error response on the last burst of a wave whose engine has moved on
+    for wave, response in ((2, RESP_SLVERR), (9, RESP_DECERR), (5, RESP_SLVERR)):
+        prog.phase("late B error")
+        write_maps(prog, rf_values, sp_values)
+        prog.preempt(mask, axi_errors=[("b", prog.model.record_beat(wave) + last_offset(wave), response)])
+        prog.wait()
+        prog.check_maps()
+        prog.reg_expect(REG_STATUS, 0)
+
+    # an uncorrectable word on the last burst of a wave whose engine has moved on
+    for wave, lane, bits in ((5, 3, [5, 44]), (2, 6, [0, 63]), (14, 0, [31, 32])):
+        prog.phase("late bad beat")
+        write_maps(prog, rf_values, sp_values)
+        prog.preempt(mask, line_flips=[(wave, last_offset(wave), lane, bits)])
+        prog.wait()
+        prog.check_maps()
+        check_counters(prog)
+        clear_counters(prog)
+
+    prog.phase("clean save")
+    write_maps(prog, rf_values, sp_values)
+    prog.preempt(mask)
+    prog.wait()
+    prog.check_maps()
+    check_counters(prog)
+    prog.end()
+    return prog
+
+
 def arm_injection(prog, restore, lane, first, second=None):
     value = INJECT_ARMED | (int(restore) << 30) | (lane << 24) | first
     if second is not None:
@@ -1458,6 +1524,7 @@ RUNS = {
     "registers": registers,
     "latency": latency,
     "reset": reset,
+    "wave_overlap": wave_overlap,
 }
 
 
