@@ -150,7 +150,7 @@ What the patched bench checks beyond release 1.1:
 - the moment of a cause 9 error, bounded through the register port (below);
 - vector runs that start inside a granule. Before this change a run was taken to start at the granule's first beat, so a run that started after a failing beat would have given the wrong rf lines to be read.
 
-Cause 9 errors show nothing at the AXI or command ports until the ERROR event, but ECC_UNCORRECTED counts an uncorrectable table entry when the block detects it. Every cause 9 command of ``test=ecc`` therefore polls ECC_UNCORRECTED, about every 4 cycles, until it shows the command's count, and the bench takes the acknowledge of that read as the moment of the error. The detection came before it, so a granule whose last OKAY came at or after that cycle must not be freed, and the write bursts that start after it must carry at most 128 beats, as for errors seen on AXI. A new save of waves 3, 11 and 27 makes the state entry of the third wave uncorrectable, which its engine reads only after finishing wave 3 while wave 11's bursts are in flight. In the release 1.2 run below, repeated with ``+trace``, wave 3's last FREE event came at cycle 91,732, the count was read at 91,739, and four of wave 11's write responses followed at 91,759 to 91,791 without a FREE event.
+Cause 9 errors show nothing at the AXI or command ports until the ERROR event, but ECC_UNCORRECTED counts an uncorrectable table entry when the block detects it. Every cause 9 command of ``test=ecc`` therefore polls ECC_UNCORRECTED, about every 4 cycles, until it shows the command's count, and the bench takes the acknowledge of that read as the moment of the error. The detection came before it, so a granule whose last OKAY came at or after that cycle must not be freed, and the write bursts that start after it must carry at most 128 beats, as for errors seen on AXI. A new save of waves 3, 11 and 27 makes the state entry of the third wave uncorrectable, which its engine reads once the last burst of wave 3 is granted, while wave 11's bursts are in flight (until the RTL of release 2.1, only once every response and free of wave 3 was done). In the release 1.2 run below, repeated with ``+trace``, wave 3's last FREE event came at cycle 91,732, the count was read at 91,739, and four of wave 11's write responses followed at 91,759 to 91,791 without a FREE event.
 
 The two patches and the RTL patch were folded into ``rtl/``, ``model/`` and ``tb/`` at commit c3f9683, with the bench's vector path set back to ``tests/cases/vectors/`` and the vectors written by the folded model. The tree then equals the locked bench and vectors, and ``eco/``, the patched copy and its targets were retired. The runs below on the patches are kept as they were made.
 
@@ -410,7 +410,7 @@ The save time of a full compute unit depends on where the records' 4 KB boundari
      - slowest layout
      - save cycles over 4,096 layouts
      - result
-   * - commit d5a6ecc
+   * - commit 0fd239d
      - 3,131 cycles (BASE 0x00A1_2345_6000, PITCH 193)
      - 3,968 at 3,130 and 128 at 3,131
      - pass, in 84 s
@@ -424,7 +424,7 @@ On the RTL of fb74640 an engine ended a save wave only after its last write resp
 Engines on their next wave
 --------------------------
 
-Since commit d5a6ecc an engine takes its next save wave once the last burst of the current one is granted. Each entry of its free queue keeps its wave slot, which goes with each free and with the next write response, and a bad W beat is named by the slot that its burst carried from the grant. ``test=wave_overlap`` (``make check-wave-overlap``, see the testbench notes) tests these with write responses 40 to 60 cycles late. The model gives every event, map and counter. Where an error ends a save, it cannot say which of the granules acknowledged before the error were freed, so the bench accepts a FREE event only for a granule whose last OKAY came before the first error at the ports, and a map entry that was not freed must read as before. The script then confirms from the port trace that every case met an engine that had already issued an AW for its next wave.
+Since commit 0fd239d an engine takes its next save wave once the last burst of the current one is granted. Each entry of its free queue keeps its wave slot, which goes with each free and with the next write response, and a bad W beat is named by the slot that its burst carried from the grant. ``test=wave_overlap`` (``make check-wave-overlap``, see the testbench notes) tests these with write responses 40 to 60 cycles late. The model gives every event, map and counter. Where an error ends a save, it cannot say which of the granules acknowledged before the error were freed, so the bench accepts a FREE event only for a granule whose last OKAY came before the first error at the ports, and a map entry that was not freed must read as before. The script then confirms from the port trace that every case met an engine that had already issued an AW for its next wave.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ Since commit d5a6ecc an engine takes its next save wave once the last burst of t
 
    * - RTL
      - result
-   * - commit d5a6ecc
+   * - commit 0fd239d
      - passes: the three error responses came 66 to 120 cycles and the three bad beats 18 cycles after their engine's first AW of its next wave, and 56 of 149 FREE events came after it
    * - commit fb74640
      - the bench passes, but no case meets a moved engine, so the check fails
@@ -445,7 +445,7 @@ Since commit d5a6ecc an engine takes its next save wave once the last burst of t
    * - a free's map data alone taken from the engine's current slot
      - the FREE events pass and the maps fail (``rf map entry 9 reads 0000000e, expected 00000005``)
 
-The broken copies were built from commit 19e7d7c's tree outside the repository, and their bench binaries ran this tree's vectors.
+The broken copies were built from commit 957c04b's tree outside the repository, and their bench binaries ran this tree's vectors.
 
 Known gaps
 ----------
