@@ -401,25 +401,45 @@ For D2, the pointer assertions now run in every bench run of sign-off and the si
 Save time over record layouts
 -----------------------------
 
-The save time of a full compute unit depends on where the records' 4 KB boundaries fall, because they cut the bursts. ``make check-save-sweep`` (``scripts/save_sweep.py``) saves the workload's 16 waves at every BASE offset within 4 KB, in steps of 64 bytes, and at every PITCH from 193 to 256, which between them put the boundaries in every place. The model writes 128 vector files of 32 layouts into ``build/save_sweep``, each layout saved from a reset with the partner settings of the workload, and the bench binary runs them on 6 threads. The check fails above 3,150 cycles, and also when a run fails or a layout has no figure.
+The save time of a full compute unit depends on where the records' 4 KB boundaries fall, because they cut the bursts. ``make check-save-sweep`` (``scripts/save_sweep.py``) saves 16 waves of 4 register-file and 4 scratchpad granules at every BASE offset within 4 KB, in steps of 64 bytes, and at every PITCH from 193 to 256, which between them put the boundaries in every place. It does so for two families of waves, with the same 4,096 layouts:
+
+- workload: the waves, granules and state entries of ``test=workload``, which are 16 random wave slots whose granules are spread at random and 9 of which have a barrier;
+- contiguous: waves 0 to 15 (mask 0x0000FFFF), in which wave y owns granules 4y to 4y+3 of both spaces (map entry g holds ``0x20 | (g / 4)``) and no wave has a barrier.
+
+The model writes 128 vector files of 32 layouts for each family into ``build/save_sweep``, each layout saved from a reset with the partner settings of the workload, and the bench binary runs the 256 files on 6 threads. The script reports the slowest layout of each family, and the slowest of both as the save time. The check fails above 3,150 cycles in either family, and also when a run fails or a layout has no figure.
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
+     - family
      - slowest layout
      - save cycles over 4,096 layouts
      - result
    * - commit 0fd239d
+     - workload
      - 3,131 cycles (BASE 0x00A1_2345_6000, PITCH 193)
      - 3,968 at 3,130 and 128 at 3,131
-     - pass, in 84 s
+     - pass
+   * - commit 0fd239d
+     - contiguous
+     - 3,129 cycles (BASE 0x00A1_2345_6840, PITCH 225)
+     - 3,835 at 3,126, 258 at 3,127 and 3 at 3,129
+     - pass
    * - commit fb74640
+     - workload
      - 3,182 cycles (BASE 0x00A1_2345_6D40, PITCH 199)
      - 3,654 from 3,130 to 3,139, 368 from 3,140 to 3,149, and 74 from 3,150 to 3,182, of which 58 over the limit
-     - fail, in 94 s
+     - fail
+   * - commit fb74640
+     - contiguous
+     - 3,259 cycles (BASE 0x00A1_2345_6840, PITCH 225)
+     - 2,876 from 3,126 to 3,139, 677 from 3,140 to 3,149, and 543 from 3,150 to 3,259, of which 522 over the limit
+     - fail
 
-On the RTL of fb74640 an engine ended a save wave only after its last write response, so both engines could wait on responses at once and W ran dry. At PITCH 193 the slowest offset for the workload's waves was 0xE40 (3,156 cycles), and the workload now uses it.
+The check took 178 s on the RTL of 0fd239d and 193 s on that of fb74640, both families included, while a layout run used 8 other cores. The save time is 3,131 cycles, from the workload's waves.
+
+On the RTL of fb74640 an engine ended a save wave only after its last write response, so both engines could wait on responses at once and W ran dry. At PITCH 193 the slowest offset for the workload's waves was 0xE40 (3,156 cycles), and the workload now uses it. The contiguous waves went over the limit there in 522 layouts, against 58 for the workload's, and their slowest layout is the same on both RTLs.
 
 Engines on their next wave
 --------------------------
@@ -456,7 +476,7 @@ Known gaps
 - Sign-off's mutant check runs the locked bench alone, which never writes ERR_INJECT within three cycles of a take. Mutants of the re-arm logic (see ERR_INJECT re-arm) are therefore not caught there, only by ``make check-err-inject``.
 - The wait of ``pce_wce`` for the scanner's masks after its state reads was not reached. The scanner serves the lower engine first and the table port the older wave first, and waves go to the engines in ascending order, so we found no order of starts with two engines in which an engine's state reads end before its masks arrive.
 - The restore latency is measured on register-file lines only.
-- The save sweep uses the workload's waves, granules and state entries in every layout. Other choices of waves and granules were not swept, and neither sweep nor ``test=wave_overlap`` was run with ``NUM_WCE`` other than 2.
+- The save sweep covers two choices of waves and granules, the workload's and the contiguous one, both with 16 waves of 4 granules in each space. Fewer waves, waves of other sizes and other granule orders were not swept, and neither the sweep nor ``test=wave_overlap`` was run with ``NUM_WCE`` other than 2.
 - The W FIFO pointer assertions are RTL assertions. Sign-off's mutant runs and all gate-level runs go without them, and the lane and slice resets were not checked apart from the AXI manager's.
 - The bench's reset checks from a random start run in sign-off's netlist simulations only. In the team's simulator, a start with the whole design random trips RTL assertions at the first edges, because their ``disable iff (rst !== 1'b0)`` holds them off for an unknown ``rst`` but not for one that starts at 0 (see the tools notes). The bench itself passes there.
 - Starting the four-state simulation with every macro unknown, a write of one half of a wave or barrier entry leaves the whole entry unknown, because the read-modify-write passes the unknown half through the decoder. The bench therefore runs in four states only from zero, random or all-ones memory contents.

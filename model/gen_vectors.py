@@ -208,12 +208,31 @@ def workload():
 SWEEP_SAVE_LIMIT = 1_000_000
 
 
-# The workload's save in each layout (BASE, PITCH), each from a reset. The figures need a measured restore, so the
+# Waves 0 to 15, wave y on granules 4y to 4y+3 of both spaces, and no wave with a barrier.
+def contiguous_setup(prog, rng, base, pitch):
+    prog.reset(4)
+    prog.knobs(**WORKLOAD_KNOBS)
+    initialize_tables(prog, rng)
+    waves = list(range(16))
+    assignment = {wave: list(range(4 * wave, 4 * wave + 4)) for wave in waves}
+    write_config(prog, base, pitch)
+    values = allocation(rng, owners_of(assignment))
+    write_maps(prog, values, values)
+    for wave in waves:
+        write_entry(prog, REG_WAVE, wave, random_state(rng, False))
+    return waves, assignment, assignment, values, values
+
+
+SWEEP_FAMILIES = {"workload": workload_setup, "contiguous": contiguous_setup}
+
+
+# One family's save in each layout (BASE, PITCH), each from a reset. The figures need a measured restore, so the
 # first wave is resumed once after the first save.
-def save_sweep(layouts):
+def save_sweep(family, layouts):
     rng = random.Random(11)
     prog = Program()
-    waves, rf_assignment, sp_assignment, rf_values, sp_values = workload_setup(prog, rng, *layouts[0])
+    setup = SWEEP_FAMILIES[family]
+    waves, rf_assignment, sp_assignment, rf_values, sp_values = setup(prog, rng, *layouts[0])
     mask = wave_mask(waves)
     for index, (base, pitch) in enumerate(layouts):
         if index:

@@ -46,10 +46,10 @@ def bench_binary(threads):
 
 # ONE RUN
 # Writes the run's vectors with the model, runs the bench on them and returns each layout's save time.
-def sweep_run(binary, work, index, chunk):
-    name = f"sweep_{index:03d}"
+def sweep_run(binary, work, family, index, chunk):
+    name = f"{family}_{index:03d}"
     path = os.path.join(work, "tests", "cases", "vectors", f"{name}.hex")
-    gen_vectors.save_sweep(chunk).write(path, "scripts/save_sweep.py")
+    gen_vectors.save_sweep(family, chunk).write(path, "scripts/save_sweep.py")
     try:
         result = subprocess.run([binary, f"+test={name}", "+period_ns=0.937"], cwd=work, capture_output=True,
                                 text=True, timeout=600)
@@ -79,8 +79,7 @@ def sweep_run(binary, work, index, chunk):
         problem = f"{name}: exit code {result.returncode}, last line {lines[-1] if lines else 'none'!r}"
     if passed and len(figures) != len(chunk):
         problem = f"{name}: {len(figures)} save figures for {len(chunk)} layouts"
-    return index, {(chunk[layout][0], chunk[layout][1]): cycles for layout, cycles in figures.items()
-                   if layout < len(chunk)}, problem
+    return family, {chunk[layout]: cycles for layout, cycles in figures.items() if layout < len(chunk)}, problem
 
 
 # REPORT
@@ -100,12 +99,19 @@ def histogram(values, width):
     return rows
 
 
+# The slowest layout, with the lowest PITCH and BASE among equals. Keys end in BASE and PITCH.
+def slowest(results):
+    return max(results.items(), key=lambda item: (item[1], -item[0][-1], -item[0][-2]))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Save the workload's waves in every record layout and report the "
+    parser = argparse.ArgumentParser(description="Save each family of waves in every record layout and report the "
                                                  "slowest save.")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--binary", help="a bench binary built elsewhere, such as one of another revision's RTL")
-    parser.add_argument("--pitch", type=int, nargs="*", default=list(PITCHES), help="PITCH values (default 193 to 256)")
+    parser.add_argument("--family", nargs="+", choices=sorted(gen_vectors.SWEEP_FAMILIES),
+                        default=list(gen_vectors.SWEEP_FAMILIES))
+    parser.add_argument("--pitch", type=int, nargs="+", default=list(PITCHES), help="PITCH values (default 193 to 256)")
     parser.add_argument("--limit", type=int, default=gen_vectors.SAVE_CYCLES_LIMIT)
     parser.add_argument("--work", default=WORK)
     arguments = parser.parse_args()
@@ -119,43 +125,61 @@ def main():
     for stale in os.listdir(os.path.join(work, "tests", "cases", "vectors")):
         os.remove(os.path.join(work, "tests", "cases", "vectors", stale))
 
+    # RUNS
+    families = list(dict.fromkeys(arguments.family))
     asked = layouts(arguments.pitch)
     chunks = [asked[start:start + LAYOUTS_PER_RUN] for start in range(0, len(asked), LAYOUTS_PER_RUN)]
     start = time.monotonic()
-    results = {}
+    results = {family: {} for family in families}
     problems = []
     with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.threads) as pool:
-        jobs = [pool.submit(sweep_run, binary, work, index, chunk) for index, chunk in enumerate(chunks)]
+        jobs = [pool.submit(sweep_run, binary, work, family, index, chunk)
+                for index, chunk in enumerate(chunks) for family in families]
         for job in concurrent.futures.as_completed(jobs):
             try:
-                _, figures, problem = job.result()
+                family, figures, problem = job.result()
             except Exception as error:
-                figures, problem = {}, f"a run raised {error!r}"
-            results.update(figures)
+                family, figures, problem = None, {}, f"a run raised {error!r}"
+            if family is not None:
+                results[family].update(figures)
             if problem:
                 problems.append(problem)
     seconds = time.monotonic() - start
 
     with open(os.path.join(work, "save_sweep.tsv"), "w") as handle:
-        handle.write("base\tpitch\tsave_cycles\n")
-        for (base, pitch), cycles in sorted(results.items(), key=lambda item: (item[0][1], item[0][0])):
-            handle.write(f"0x{base:012x}\t{pitch}\t{cycles}\n")
+        handle.write("family\tbase\tpitch\tsave_cycles\n")
+        for family in families:
+            for (base, pitch), cycles in sorted(results[family].items(), key=lambda item: (item[0][1], item[0][0])):
+                handle.write(f"{family}\t0x{base:012x}\t{pitch}\t{cycles}\n")
 
-    print(f"save sweep: {len(results)} of {len(asked)} layouts measured ({OFFSETS} BASE offsets x "
-          f"{len(arguments.pitch)} PITCH values) in {len(chunks)} runs on {arguments.threads} threads, {seconds:.0f} s")
-    failed = bool(problems) or len(results) != len(asked)
+    # REPORT
+    print(f"save sweep: {' and '.join(families)} waves, {len(asked)} layouts each ({OFFSETS} BASE offsets x "
+          f"{len(arguments.pitch)} PITCH), in {len(families) * len(chunks)} runs on {arguments.threads} threads, "
+          f"{seconds:.0f} s")
+    failed = bool(problems)
     for problem in sorted(problems)[:10]:
         print(f"  {problem}")
-    if results:
-        (base, pitch), cycles = max(results.items(), key=lambda item: (item[1], -item[0][1], -item[0][0]))
-        fastest = min(results.values())
-        over = sum(1 for value in results.values() if value > arguments.limit)
-        print(f"save time: {cycles} cycles, BASE 0x{base:012x}, PITCH {pitch} (limit {arguments.limit}); "
-              f"fastest {fastest}; {over} layouts over the limit")
+    for family in families:
+        figures = results[family]
+        print(f"{family}: {len(figures)} of {len(asked)} layouts measured")
+        if len(figures) != len(asked):
+            failed = True
+        if not figures:
+            continue
+        (base, pitch), cycles = slowest(figures)
+        over = sum(1 for value in figures.values() if value > arguments.limit)
+        print(f"  slowest {cycles} cycles, BASE 0x{base:012x}, PITCH {pitch}; fastest {min(figures.values())}; "
+              f"{over} layouts over the limit of {arguments.limit}")
         print(f"  {'save cycles':>14s} {'layouts':>6s}")
-        for row in histogram(list(results.values()), 10):
+        for row in histogram(list(figures.values()), 10):
             print(row)
         failed = failed or over > 0
+
+    everything = {(family, base, pitch): cycles for family in families
+                  for (base, pitch), cycles in results[family].items()}
+    if everything:
+        (family, base, pitch), cycles = slowest(everything)
+        print(f"save time: {cycles} cycles ({family}, BASE 0x{base:012x}, PITCH {pitch})")
     print(f"save sweep: {'FAIL' if failed else 'PASS'}; every layout in {os.path.relpath(work, ROOT)}/save_sweep.tsv")
     return 1 if failed else 0
 
