@@ -568,8 +568,9 @@ check-err-inject:
 .PHONY: check-err-inject
 
 # SAVE TIME OVER THE RECORD LAYOUTS
-# The workload's save at every BASE offset within 4 KB, in steps of 64 bytes, and every PITCH from 193 to 256, which
-# together put the records' 4 KB boundaries in every place. The vectors, logs and figures go to build/save_sweep.
+# The full compute unit's save, with the workload's waves and with waves 0 to 15 on contiguous granules, at every
+# BASE offset within 4 KB, in steps of 64 bytes, and every PITCH from 193 to 256, which together put the records'
+# 4 KB boundaries in every place. The vectors, logs and figures go to build/save_sweep.
 check-save-sweep: THREADS = 6
 check-save-sweep:
 	python3 scripts/save_sweep.py --threads $(THREADS)

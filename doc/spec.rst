@@ -520,4 +520,4 @@ Each WCE was planned at about 1,500 cells. ``NUM_WCE`` is set within 2 to 6 to c
      - 19,285
      - not run
 
-``NUM_WCE`` is 2, the value nearest 48,000. The save times in the table are from the workload's layout of that RTL, whose records started on 4 KB boundaries. A WCE takes its next save wave once the last burst of its wave is granted, so the set-up of each wave overlaps the end of the one before, and two engines keep W busy wherever the 4 KB boundaries fall in the records. Over the 4,096 layouts of ``make check-save-sweep`` (every BASE offset within 4 KB in steps of 64 bytes, PITCH 193 to 256) the full compute unit saves in 3,130 or 3,131 cycles. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). That count was about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. With the W FIFO in the lanes and its station removed, synthesis counts 51,967 cells and 17,721 registers, against 52,668 and 18,199 for the RTL of commit c3f9683. The wave-slot tags of the free queues and write bursts bring it to 52,459 cells and 17,768 registers. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
+``NUM_WCE`` is 2, the value nearest 48,000. The save times in the table are from the workload's layout of that RTL, whose records started on 4 KB boundaries. A WCE takes its next save wave once the last burst of its wave is granted, so the set-up of each wave overlaps the end of the one before, and two engines keep W busy wherever the 4 KB boundaries fall in the records. Over the 4,096 layouts of ``make check-save-sweep`` (every BASE offset within 4 KB in steps of 64 bytes, PITCH 193 to 256) the full compute unit saves in 3,126 to 3,131 cycles, with the workload's waves and with waves 0 to 15 on contiguous granules. These counts are from the RTL of commit a6e2435. The RTL changes after the freeze (see RTL freeze) brought the synthesized count with ``NUM_WCE`` 2 to 52,290 cells and 18,081 registers (sign-off of commit 151f284). That count was about 4,000 over the plan: a WCE is about 1,100 cells more than planned, the AXI manager's W FIFO and port registers about 3,000 more, and the lanes about 2,600 fewer. With the W FIFO in the lanes and its station removed, synthesis counts 51,967 cells and 17,721 registers, against 52,668 and 18,199 for the RTL of commit c3f9683. The wave-slot tags of the free queues and write bursts bring it to 52,459 cells and 17,768 registers. Hold repair at the macro inputs and on shift paths adds buffers after placement, which are reported apart from this count.
