@@ -366,28 +366,35 @@ signoff: $(BUILD)/6_final.gds runs/$(DESIGN)_route.png runs/$(DESIGN)_clock.svg 
 # STANDARD FRONTEND
 # The RTL must read in a frontend that keeps to IEEE 1800 (slang, in Yosys), besides the project's tools, which
 # accept an identifier used before its declaration. The kit's clock gate has no Verilog model in the repository,
-# so the check writes an empty one marked as a black box; the macros read their behavioural models. The second
-# read takes a copy of the register port with a use moved ahead of its declaration, and must fail.
+# so the check writes an empty one marked as a black box; the macros read their behavioural models. The SEC-DED
+# decoder takes slang about 35 s to elaborate, and the design holds 18 of them, so it is read once as its own top
+# (default parameters) and the whole design is then read with the decoder as a black box of the same ports. A
+# copy of the register port with a use moved ahead of its declaration must be refused.
 FRONTEND_DIR = $(BUILD)/frontend
 FRONTEND_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
-	rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_64x28.sv rtl/macros/fakeram_32x46.sv
-FRONTEND_READ = yosys -p "read_slang --top $(DESIGN) $(1)"
+	rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_64x28.sv rtl/macros/fakeram_32x46.sv \
+	$(FRONTEND_DIR)/clock_gate_cell.v
+FRONTEND_READ = yosys -p "read_slang --top $(1) $(2)" > $(FRONTEND_DIR)/$(3).log 2>&1
 
 check-rtl-frontend:
 	mkdir -p $(FRONTEND_DIR)
 	printf '(* blackbox *)\nmodule ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);\nendmodule\n' \
 		> $(FRONTEND_DIR)/clock_gate_cell.v
-	$(call FRONTEND_READ,$(FRONTEND_FILES) $(FRONTEND_DIR)/clock_gate_cell.v) > $(FRONTEND_DIR)/read.log 2>&1 \
-		|| { cat $(FRONTEND_DIR)/read.log; echo "frontend read: FAIL"; exit 1; }
-	python3 -c "import re,sys; s=open('rtl/pce_reg_port.sv').read(); d='  logic inj_written_before;\n'; \
-		assert d in s, 'declaration not found'; s=s.replace(d,''); i=s.index('endmodule'); \
-		open(sys.argv[1],'w').write(s[:i]+d+s[i:])" $(FRONTEND_DIR)/pce_reg_port_late.sv
-	if $(call FRONTEND_READ,$(subst rtl/pce_reg_port.sv,$(FRONTEND_DIR)/pce_reg_port_late.sv,$(FRONTEND_FILES)) \
-		$(FRONTEND_DIR)/clock_gate_cell.v) > $(FRONTEND_DIR)/late.log 2>&1; then \
+	python3 -c "import sys; s=open('rtl/pce_secded_dec.sv').read(); i=s.index('module pce_secded_dec'); \
+		j=s.index('\n);', i) + 3; open(sys.argv[1], 'w').write('(* blackbox *)\n' + s[i:j] + '\nendmodule\n')" \
+		$(FRONTEND_DIR)/pce_secded_dec_ports.sv
+	$(call FRONTEND_READ,pce_secded_dec,$(FRONTEND_FILES),decoder) \
+		|| { cat $(FRONTEND_DIR)/decoder.log; echo "frontend read: FAIL"; exit 1; }
+	$(call FRONTEND_READ,$(DESIGN),$(subst rtl/pce_secded_dec.sv,$(FRONTEND_DIR)/pce_secded_dec_ports.sv,$(FRONTEND_FILES)),design) \
+		|| { cat $(FRONTEND_DIR)/design.log; echo "frontend read: FAIL"; exit 1; }
+	python3 -c "import sys; s=open('rtl/pce_reg_port.sv').read(); d='  logic inj_written_before;\n'; \
+		assert d in s, 'declaration not found'; s=s.replace(d, ''); i=s.index('endmodule'); \
+		open(sys.argv[1], 'w').write(s[:i] + d + s[i:])" $(FRONTEND_DIR)/pce_reg_port_late.sv
+	if $(call FRONTEND_READ,pce_reg_port,$(subst rtl/pce_reg_port.sv,$(FRONTEND_DIR)/pce_reg_port_late.sv,$(FRONTEND_FILES)),late); then \
 		echo "frontend read: FAIL, a use ahead of its declaration was accepted"; exit 1; fi
 	grep -q "used before its declaration" $(FRONTEND_DIR)/late.log \
 		|| { cat $(FRONTEND_DIR)/late.log; echo "frontend read: FAIL, the bad copy failed for another reason"; exit 1; }
-	@echo "frontend read: PASS, $(words $(FRONTEND_FILES)) files read by slang; a declaration moved after its use is refused"
+	@echo "frontend read: PASS, the RTL read by slang; a declaration moved after its use is refused"
 
 .PHONY: check-rtl-frontend
 
