@@ -1,5 +1,7 @@
 include = "signoff/rockfish_pce.limits.toml"
 design = "design.json"
+# The SDC audit of the functional SS view ran past the default 60-minute time-out on release 2.1's layout.
+patience = 2
 
 [vars]
 flow = "build/flow"
