@@ -437,3 +437,42 @@ Clock power
 On release 2.0.1's record run the same report read 9.234 mW at SS (leakage 0.3198) and 10.462 mW at TT (leakage 0.0479). The flow's final SPEF of that run gives the same 10.462 mW at TT. On it, the timer's instance power report at TT, default activity, puts the 24 taps and 11 matching cells at 0.550 mW (0.259 mW internal, 0.290 mW switching on their output nets, 1.2 uW leakage) and the five trunk buffers at 0.196 mW, so the rest, about 9.7 mW, is drawn below the taps: the tree builder's buffers, the clock gates and the registers' clock pins. Sizing the taps to their load changes their internal power and the load they put on the branch nets, not the nets they drive; all of the taps' and matching cells' internal power is less than the 0.48 mW by which release 2.0.1 stands above release 1.2 on the workload (about 0.63 mW at the default activity), so sizing them alone cannot bring the clock network to 7.50 mW. This was read from the report, and no layout with the taps sized to their load was built on release 2.0.1.
 
 Against the first 2.0 layout at the same activity (9.074 and 10.376 mW) the clock network draws 0.15 mW more at SS and 0.08 mW more at TT, of which leakage 0.045 and 0.008 mW; the SLVT gates, the fifth trunk buffer and the wider trunk wires were not measured apart. Sign-off's power check, on the workload's activity at TT, reads 7.98 mW for the clock network, above release 1.2's 7.50 mW. Finding B4 asked for taps sized to their load; in release 2.0 the taps are still sized by the matching, each to bring its registers to the goal. An unmerged branch that took each tap to the cheapest cell meeting its goal and slew (LVT before SLVT) read 7.572 mW against 7.734 mW on an earlier RTL, but that layout read 310.5 ps of insertion at sign-off, so the sizing was not carried over, and whether it fits under 300 ps with the mid-west branch was not tried. Clock power stays above 7.50 mW and is listed.
+
+Release 2.1: main tap 0 a level deeper
+--------------------------------------
+
+Release 2.1 changes the RTL (wave-slot tags in the engines' free queues and in the write bursts, 95 more registers) and is laid out again from synthesis with the flow of release 2.0.1. Its mean insertion at SS reads 316.0 ps in the final report, against 296.1 ps on release 2.0.1 and the 300 ps target, which it misses.
+
+The tree builder made the tree below main tap 0 (the AXI manager's region, 2,938 registers) four levels deep, where release 2.0.1's tree of that tap, with 3,033 registers, had three. The W output and W FIFO gate copies now sit under two levels of buffers instead of one. Main tap 0 comes from the far end of the west branch, so it became the latest main tap as built, and the matching brought every other tap to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement estimates
+     - release 2.0.1 (rebuilt from commit fb74640)
+     - release 2.1
+   * - main tap 0: levels, builder's latency below the tap
+     - 3, 88.1 to 112.2 ps
+     - 4, 113.1 to 128.7 ps
+   * - main tap 0 as built, the next latest main tap
+     - 271.2 ps, 277.2 ps (main tap 1)
+     - 287.0 ps, 276.3 ps (main tap 1)
+   * - matching goal, matching cells
+     - 277.2 ps, 11
+     - 287.0 ps, 17
+   * - skew check's mean after the tree
+     - 309.4 ps
+     - 317.0 ps
+   * - final report's mean arrival at SS
+     - 296.1 ps
+     - 316.0 ps
+
+On the final extraction, the trunk up to the branch buffers arrives within 10 ps of release 2.0.1's (the west branch 9.6 ps later), and the outputs of main taps 1 to 7 come 15 to 40 ps later, through the matching cells added for the later goal. The registers of every main tap read 314 to 328 ps at sign-off and those of the port taps 275 to 299 ps.
+
+Tried before the release, on its placement:
+
+- Main taps given their fastest size before the goal is taken: main tap 0 as built moved from 287.0 to 286.4 ps, and the trial was stopped at the tree stage.
+- Tree builder clusters of 30 and of 12 sinks (``-sink_clustering_size``): main tap 0 stayed four levels deep (287.1 and 291.9 ps as built), and other taps moved later. Stopped at the tree stage.
+- Trial P, the goal taken from the second latest main tap, which leaves main tap 0 late alone: 8 matching cells and main taps at 276.3 ps. Its detailed route ended with two spacing faults on trunk nets, a 0.032 um notch where the mid-west net steps 0.192 um between two 0.160 um M7 runs beside main tap 2, and one on the east net's M6 beside the centre buffer, and the ECO stage stopped on them. Routing the two nets again left four. On the ECO stage's extraction the registers' mean late arrival read 324.1 ps, against 339.0 ps for release 2.1 and 317.4 ps for release 2.0.1 read the same way (296.1 ps at sign-off), so its insertion would be about 303 ps, still above the target.
+
+Release 2.1 is therefore released with the flow's tree as built, and the miss is listed in ``signoff/pending`` as ``clock_insertion``.

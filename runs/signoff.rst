@@ -667,3 +667,26 @@ In the same clone, on the clean checkout of the record commit 7a91888, ``signoff
    PASS  faults       12 of 12 items passed, 165 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rockfish_pce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 2.1 (73aa579): engines that overlap their waves
+-------------------------------------------------------
+
+Release 2.1 is new RTL, laid out again from synthesis with the flow of release 2.0.1. An engine now ends a save wave when its last burst is granted, and each free-queue entry and write burst carries its wave slot (``doc/spec.rst``, Save addresses and bursts). The register port declares ``inj_written_before`` ahead of its first use. Synthesis counts 52,459 cells and 17,768 registers (sign-off's ``size`` 52,437), against 51,936 and 17,673 for release 2.0.1's RTL.
+
+A fresh clone of commit 73aa579 beside the locked folder, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads in 116 minutes. Its final DEF equals the one built in the working tree on the same RTL and flow. Sign-off failed: the SDC audit of functional mode at SS, which the ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` checks share, had not finished after the default 60 minutes (it took about 47 minutes on release 2.0.1's record run). Every other check passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1236 s
+   PASS  power        3 of 3 items passed, 1594 s
+   PASS  ir           2 of 2 items passed, 2283 s
+   PASS  drc          3 of 3 items passed, 2500 s
+   PASS  mutants      2 of 2 items passed, 2619 s
+   ERROR sdc          0 of 1 items passed, 4954 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR clocks       0 of 1 items passed, 4954 s
+   PASS  faults       12 of 12 items passed, 275 s
+   figures: bench_save_cycles=3130 bench_restore_latency_cycles=6 synth_cells=52437 ... power_mw=191.61 period_ns=0.937 setup_slack_ns=0.055984 hold_slack_ns=0.004741
+   SIGNOFF FAIL rockfish_pce (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions
+
+The sign-off configuration now sets ``patience = 2`` (commit d31e2aa), which doubles every time-out and changes no check. Setup is +56.0 ps at SS (on a check-lane save macro's input) and hold +4.7 ps in shift at FF. In the project's checks on the final layout, ``make check-ir`` read 1.73% on VDD and 1.78% on VSS at the default activity, SLVT is 6.3%, ``make check-trunk`` passed, the hold cells are 1,380 inserted (1,104 on input ports) and 1,496 port buffers made delay cells, 17,768 flops shift through 16 chains of 1,110 and 1,111, and the west cut read M2 87.3%, M4 89.4%, M6 91.1%. In ``make compare-signoff`` ten of twelve figures are within 0.5 ps. Setup at SS reads 51.6 ps in the flow against 56.0 ps at sign-off, on another endpoint: of the 14 endpoints within 70 ps of setup at sign-off the flow reads them 1.3 ps worse on average and at most 6.8 ps (``u_stg.sp_rdata_take``). Hold in shift at FF reads 2.1 ps in the flow against 4.7 ps at sign-off, on the output ``cmd_rsp_data[31]``, whose minimum delay the flow's timer counts from the reference register's late arrival, as on release 2.0.1.

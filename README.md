@@ -8,6 +8,8 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
+The RTL of this tree is release 2.1. Its engines end a save wave when the wave's last burst is granted and set up the next one while the earlier wave's write responses and frees are outstanding, so a full compute unit saves in at most 3,131 cycles in every record layout (`make check-save-sweep`, 8,192 layouts of two wave families), where release 2.0.1's RTL took up to 3,259. The register port declares every signal ahead of its use, which `make check-rtl-frontend` holds with a standard frontend. Release 2.1 is laid out and passed every sign-off check but the four that share the SDC audit, which ran past the default time-out; its sign-off is being repeated with a longer one (`runs/signoff.rst`, Release 2.1). Its mean clock insertion at SS reads 316.0 ps in the flow's final report, against the 300 ps target (`runs/clock_tree.rst`, Release 2.1). Until it is signed off, release 2.0.1 stays the hand-off, and the table below is release 2.0.1's.
+
 Release 2.0.1 is the block's current hand-off: release 2.0's RTL, placement and clock tree, with M5 strap pairs laid over the row ends beyond the lane channels' last core strap, which the route stage then routes round (`runs/signoff.rst`, Rail-end straps). Release 2.0 was a new netlist and layout on the outline and pins of release 1.2: release 1.2's functional change (ERROR events of causes 5 and 6 name the wave whose staging line failed) is folded into the RTL, the W FIFO is cut by word into the lanes (`doc/spec.rst`, W FIFO in the lanes), ERR_INJECT re-arming is specified and tested, the flow's port constraints take sign-off's reference registers, the routed stages time on sign-off's extraction, and the clock trunk is drawn at its rule's width of 0.160 um (`runs/clock_tree.rst`). In a fresh clone beside the locked folder, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` on commit 82a2201 gave **SIGNOFF PASS** (29 checks passed, `lock`, `goals` and `faults` among them; record commit 7a91888), and every project check on the final layout passed but the west cut, which is listed and reported open, so `make signoff` exited 0. In the same clone, `signoff run signoff/rockfish_pce.toml --release` passed on the record commit 7a91888 (SIGNOFF PASS, 30 checks, the record compared on 16 figures), `make views` passed there on the same commit (the LEF is release 1.2's, byte for byte), and `make check-budgets` passed once the budget table had been written from those views (commit 5150cc7). Timing and power figures that touch the SRAM macros are estimates, because their views are typical only.
 
 | target | limit | result, release 2.0.1 | from | state |
@@ -16,7 +18,7 @@ Release 2.0.1 is the block's current hand-off: release 2.0's RTL, placement and 
 | hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +4.6 ps at FF, +15.9 ps at TT, +26.4 ps at SS (worst of both modes) | 2.0.1 record run, sign-off `slack` | met |
 | scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +5.78 ns, hold +4.6 ps at FF; 17,673 flops shift correctly through 16 chains of 1,104 and 1,105 | 2.0.1 record run, sign-off `slack`, `make check-scan` on the final netlist | met |
 | port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 39.3 ps of the mean at SS; resolved budgets in `doc/integration.rst` | 2.0.1 record run, sign-off `sdc`, `clocks`; `make check-budgets` | met |
-| full-CU save time | 3,150 cycles | 3,131 | 2.0.1 record run, bench `test=workload` | met |
+| full-CU save time | 3,150 cycles | 3,131 on the workload's 4 KB-aligned layout, but up to 3,259 over the 8,192 record layouts of `make check-save-sweep` | 2.0.1 record run, bench `test=workload`; the sweep on release 2.0.1's RTL (`doc/verification.rst`) | missed in other layouts; release 2.1's RTL saves in at most 3,131 |
 | restore latency | 8 cycles | 6 | 2.0.1 record run, bench `test=workload` | met |
 | starting utilization | 46% | 46.4% of the scan netlist and macros | 2.0.1 record run, floorplan check | met (within the check's 1 point) |
 | outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2, pins and pin order of release 1.2 (the pin table is built from the same settings) | 2.0.1 record run, sign-off `goals`, `make check` | met |
@@ -51,11 +53,14 @@ The project needs the machine's EDA tools (listed with their versions and roles 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the reset check, the ERR_INJECT bench, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
+| `make ci` | the test command: the RTL read by a standard frontend, bench, coverage and mutants through sign-off, the reset check, the ERR_INJECT bench, the save sweep and the wave-overlap run, synthesis, floorplan and placement, equivalence of the placed netlist, early sign-off of the placed DEF, and the floorplan, pin, scan and Vt-mix checks |
 | `make place` | synthesis to detailed placement in `build/flow` |
 | `make signoff` | the whole flow to GDS, the sign-off command and every project check on the final layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Recorded and released runs are made in a clone with the locked folder beside it, so that the `lock` check passes |
 | `make check-counters` | the ECC counters driven past 65,535 events in the team's simulator, outside sign-off's bench set |
 | `make check-err-inject` | ERR_INJECT writes that replace an armed flip, meet its take, follow each other back to back or disarm, through the ports in the team's simulator, with the model replaying what the bench logged; outside sign-off's bench set |
+| `make check-rtl-frontend` | the RTL read by slang in Yosys, which keeps to IEEE 1800 (a use ahead of its declaration fails), and a copy with such a use, which must be refused |
+| `make check-save-sweep` | the full compute unit's save in 4,096 record layouts (every BASE offset within 4 KB in steps of 64 bytes, PITCH 193 to 256) for two wave families, failing above 3,150 cycles; reports the slowest layout as the save time |
+| `make check-wave-overlap` | errors, bad beats and FREE events of a wave that arrive after its engine has taken its next wave, outside sign-off's bench set |
 | `make prove-mutant-97` | mutant 97 against the release RTL from reset with the equivalence checker, after a control mutant that must fail |
 | `make views` | after `make signoff`, the hand-off views of the final layout in `build/views`, on its sign-off run's parasitics (below) |
 | `make check-west-cut`, `make report-west-crossings` | the west end's worst column per layer at global route against 75%, and the wires across x = 80 um by layer and by what they connect |
