@@ -666,3 +666,33 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not recorded
      - ``signoff.rst``
+   * - release 2.1: new RTL (engines overlap their waves), laid out again with release 2.0.1's flow
+     - 0fd239d (working tree)
+     - final layout; insertion 316.0 ps
+     - +51.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 16,723 (50% of the core)
+     - ``clock_tree.rst``
+   * - release 2.1 trial P: the matching goal from the second latest main tap
+     - 73aa579 and trial changes
+     - stopped in the ECO stage on two routing faults on trunk nets; insertion about 303 ps
+     - +58.4 (global route)
+     - 0
+     - +9.4 (global route)
+     - 0
+     - 2
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.1: from an empty build folder beside the locked folder, signed off at the second run
+     - 73aa579 (record e0dd310)
+     - sign-off, SIGNOFF PASS; insertion 316.1 ps
+     - +56.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - not recorded
+     - ``signoff.rst``

@@ -441,7 +441,7 @@ Against the first 2.0 layout at the same activity (9.074 and 10.376 mW) the cloc
 Release 2.1: main tap 0 a level deeper
 --------------------------------------
 
-Release 2.1 changes the RTL (wave-slot tags in the engines' free queues and in the write bursts, 95 more registers) and is laid out again from synthesis with the flow of release 2.0.1. Its mean insertion at SS reads 316.0 ps in the final report, against 296.1 ps on release 2.0.1 and the 300 ps target, which it misses.
+Release 2.1 changes the RTL (wave-slot tags in the engines' free queues and in the write bursts, 95 more registers) and is laid out again from synthesis with the flow of release 2.0.1. Its mean insertion at SS is 316.1 ps at sign-off (316.0 ps in the final report), against 296.1 ps on release 2.0.1 and the 300 ps target, which it misses.
 
 The tree builder made the tree below main tap 0 (the AXI manager's region, 2,938 registers) four levels deep, where release 2.0.1's tree of that tap, with 3,033 registers, had three. The W output and W FIFO gate copies now sit under two levels of buffers instead of one. Main tap 0 comes from the far end of the west branch, so it became the latest main tap as built, and the matching brought every other tap to it:
 

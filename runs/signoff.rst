@@ -690,3 +690,22 @@ A fresh clone of commit 73aa579 beside the locked folder, with an empty build fo
    SIGNOFF FAIL rockfish_pce (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions
 
 The sign-off configuration now sets ``patience = 2`` (commit d31e2aa), which doubles every time-out and changes no check. Setup is +56.0 ps at SS (on a check-lane save macro's input) and hold +4.7 ps in shift at FF. In the project's checks on the final layout, ``make check-ir`` read 1.73% on VDD and 1.78% on VSS at the default activity, SLVT is 6.3%, ``make check-trunk`` passed, the hold cells are 1,380 inserted (1,104 on input ports) and 1,496 port buffers made delay cells, 17,768 flops shift through 16 chains of 1,110 and 1,111, and the west cut read M2 87.3%, M4 89.4%, M6 91.1%. In ``make compare-signoff`` ten of twelve figures are within 0.5 ps. Setup at SS reads 51.6 ps in the flow against 56.0 ps at sign-off, on another endpoint: of the 14 endpoints within 70 ps of setup at sign-off the flow reads them 1.3 ps worse on average and at most 6.8 ps (``u_stg.sp_rdata_take``). Hold in shift at FF reads 2.1 ps in the flow against 4.7 ps at sign-off, on the output ``cmd_rsp_data[31]``, whose minimum delay the flow's timer counts from the reference register's late arrival, as on release 2.0.1.
+
+In the same clone, brought to commit d31e2aa (the configuration's ``patience = 2`` and documents, nothing that the flow reads), ``make signoff SIGNOFF_FLAGS=--record`` ran again on the flow's products of the first run, which no stage rebuilt, in 96 minutes. The SDC audits of functional and shift mode at SS took about 75 minutes each:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 385 s
+   PASS  power        3 of 3 items passed, 1514 s
+   PASS  ir           2 of 2 items passed, 1901 s
+   PASS  mutants      2 of 2 items passed, 2347 s
+   PASS  clocks       10 of 10 items passed, 5412 s
+   PASS  sdc          20 of 20 items passed, 5423 s
+   PASS  faults       12 of 12 items passed, 235 s
+   N/A   record       figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rockfish_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup is +56.0 ps at SS and hold +4.7 ps in shift mode at FF (+5.0 ps in functional mode), 97,394 endpoints timed. The mean clock arrival is 316.1 ps at SS, 257.5 ps at TT and 226.1 ps at FF, the port registers lie within 42.2 ps of it at SS, clock skew and slew at TT read 65.2 and 33.8 ps, and sign-off's drop is 1.98% on VDD and 2.13% on VSS at 191.6 mW, worst beside the relocation table macro, with 8.04 mW in the clock network. Coverage read 99.8% of lines and 99.2% of branches, and mutants 30 of 30 and 18 of 20 in control logic (survivors 97 and 102, as on release 2.0.1). The project's checks gave the figures of the first run, the west cut was reported open because ``west_cut`` is listed, and ``make signoff`` exited 0. The figures went into ``runs/signoff.csv`` in commit e0dd310, the record of release 2.1.
+
+The release run (``signoff run --release``) was not made on release 2.1.
