@@ -3,18 +3,16 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The block handed off is release 2.0.1 (the layout of commit 82a2201). It is release 2.0's netlist, placement and clock tree with strap pairs over the rail stubs beside the register-file macros, laid at the route stage, and the routed stages' repairs made on that layout; release 2.0 (40d68ba) was a new netlist and layout on release 1.2's outline and pins, and replaced the first 2.0 layout (d4bfd6e), whose views are withdrawn. Release 2.0 keeps release 1.2's function (ERROR events of causes 5 and 6 name the wave whose staging line failed), moves the W FIFO into the lanes, so that a W beat can leave a cycle earlier than in release 1.2 with its order, contents and handshakes unchanged, and specifies what an ERR_INJECT write does when it meets an armed or just-taken flip (interface note).
+The block handed off is release 2.1 (the layout of commit 73aa579, record commit e0dd310). It is a new netlist and layout on release 1.2's outline and pins, from RTL whose wave context engines take their next save wave once the last burst of a wave is granted, so that a full compute unit saves in at most 3,150 cycles wherever the records' 4 KB boundaries fall (interface note, Throughput and latency). What is seen at the ports is otherwise release 2.0.1's: the same commands, events, registers and error causes, with FREE events and ERROR events of causes 1, 2 and 5 naming the waves they did before.
 
-For the top level, release 2.0 changed, against release 1.2:
+For the top level, release 2.1 changes, against release 2.0.1:
 
-- nothing in the LEF: its abstract is byte for byte that of release 1.2 (the same pin table, outline, blockages and supply straps);
+- nothing in the LEF: its abstract is byte for byte that of releases 1.2 to 2.0.1 (the same pin table, outline, blockages and supply straps);
 - the netlist, the GDS, the parasitics and the timing views, which must be taken again;
 - the scan chains, which were stitched again on the new placement: lengths, orders and the polarity at ``scan_out`` changed (Scan);
-- the resolved port budgets and the clock insertion, by the new tree (Clock, Port budgets).
+- the resolved port budgets and the clock insertion, about 20 ps later at SS (Clock, Port budgets).
 
-Release 2.0.1 changes, against release 2.0, the GDS, the netlist (the routed stages' hold and port cells), the parasitics, the timing views and the resolved port budgets, by at most 0.8 ps. Its LEF and its scan chain definition are release 2.0's, byte for byte.
-
-The figures below come from release 2.0.1, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from release 2.1, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -80,7 +78,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,528 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics in the views' timing reports. The mean over all 17,673 registers is sign-off's.
+The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,534 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics in the views' timing reports. The mean over all 17,768 registers is sign-off's.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -92,25 +90,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 296.1
-     - 256.8
-     - 289.2
-     - 311.2
-     - 54.4
+     - 316.1
+     - 273.9
+     - 307.8
+     - 339.0
+     - 65.2
    * - TT
-     - 240.1
-     - 208.5
-     - 235.1
-     - 254.3
-     - 45.8
+     - 257.5
+     - 221.7
+     - 251.9
+     - 276.6
+     - 54.9
    * - FF
-     - 210.2
-     - 183.0
-     - 206.3
-     - 224.3
-     - 41.3
+     - 226.1
+     - 193.5
+     - 222.0
+     - 242.7
+     - 49.3
 
-The clock reaches the registers through a trunk from the ``clk`` pin, drawn at 0.160 um on M6 and M7, three branch buffers and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 54 ps at SS, within 39.3 ps of the mean at sign-off. The clock gates are SLVT cells.
+The clock reaches the registers through a trunk from the ``clk`` pin, drawn at 0.160 um on M6 and M7, three branch buffers and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 65 ps at SS, within 42.2 ps of the mean at sign-off. The mean at SS is 16 ps above the 300 ps that the specification plans, because the tree below the westmost main tap came out a level deeper (clock tree record, Release 2.1). The clock gates are SLVT cells.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -141,33 +139,33 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.0.1 (the layout of commit 82a2201 from its record run, views built in the same clone at commit 7a91888); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.1 (the layout of commit 73aa579 from its record run, record commit e0dd310, views built in the same clone on the record commit); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 692.9, 274.2, 57.1, -274.2
-   func, SS, "axi_*", 832.9, 274.2, 197.1, -274.2
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 787.9, 274.2, 152.1, -274.2
-   func, TT, "rf_*, sp_*", 631.5, 223.5, 118.5, -223.5
-   func, TT, "axi_*", 771.5, 223.5, 258.5, -223.5
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 726.5, 223.5, 213.5, -223.5
-   func, FF, "rf_*, sp_*", 599.3, 196.0, 150.7, -196.0
-   func, FF, "axi_*", 739.3, 196.0, 290.7, -196.0
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 694.3, 196.0, 245.7, -196.0
-   shift, SS, "every port", 2317.9, 274.2, 1682.1, -274.2
-   shift, TT, "every port", 2256.5, 223.5, 1743.5, -223.5
-   shift, FF, "every port", 2224.3, 196.0, 1775.7, -196.0
+   func, SS, "rf_*, sp_*", 713.6, 293.5, 36.4, -293.5
+   func, SS, "axi_*", 853.6, 293.5, 176.4, -293.5
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 808.6, 293.5, 131.4, -293.5
+   func, TT, "rf_*, sp_*", 650.3, 239.6, 99.7, -239.6
+   func, TT, "axi_*", 790.3, 239.6, 239.7, -239.6
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 745.3, 239.6, 194.7, -239.6
+   func, FF, "rf_*, sp_*", 616.5, 210.7, 133.5, -210.7
+   func, FF, "axi_*", 756.5, 210.7, 273.5, -210.7
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 711.5, 210.7, 228.5, -210.7
+   shift, SS, "every port", 2338.6, 293.5, 1661.4, -293.5
+   shift, TT, "every port", 2275.3, 239.6, 1724.7, -239.6
+   shift, FF, "every port", 2241.5, 210.7, 1758.5, -210.7
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 296.1, ``g_lane[7].u_lane.rf_wreq_second[62]$_DFF_P_/CLK``, 274.2, 317.9
-   func, TT, 240.0, ``u_seq.ar_reserved[0]$_DFF_P_/CLK``, 223.6, 256.5
-   func, FF, 210.1, ``g_lane[1].u_lane.sp_wreq_data[19]$_DFF_P_/CLK``, 195.9, 224.3
-   shift, SS, 296.1, ``g_lane[7].u_lane.rf_wreq_second[62]$_DFF_P_/CLK``, 274.2, 317.9
-   shift, TT, 240.0, ``u_seq.ar_reserved[0]$_DFF_P_/CLK``, 223.6, 256.5
-   shift, FF, 210.1, ``g_lane[1].u_lane.sp_wreq_data[19]$_DFF_P_/CLK``, 195.9, 224.3
+   func, SS, 316.0, ``u_axi.g_w_out[1].data[205]$_DFF_P_/CLK``, 293.5, 338.6
+   func, TT, 257.5, ``g_lane[5].u_lane.w_beat_data[5]$_DFFE_PP_/CLK``, 239.6, 275.3
+   func, FF, 226.1, ``g_wce[0].u_wce.cursor_page[37]$_DFFE_PP_/CLK``, 210.7, 241.5
+   shift, SS, 316.0, ``u_axi.g_w_out[1].data[205]$_DFF_P_/CLK``, 293.5, 338.6
+   shift, TT, 257.5, ``g_lane[5].u_lane.w_beat_data[5]$_DFFE_PP_/CLK``, 239.6, 275.3
+   shift, FF, 226.1, ``g_wce[0].u_wce.cursor_page[37]$_DFFE_PP_/CLK``, 210.7, 241.5
 
 .. port budgets: end
 
@@ -230,17 +228,17 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 24.0 mW, of which the clock network 7.98 mW
+     - 24.2 mW, of which the clock network 8.04 mW
    * - macros, their Liberty power and the specification's figures
-     - 167.3 mW, estimate
+     - 167.4 mW, estimate
    * - total
-     - 191.4 mW, estimate
+     - 191.6 mW, estimate
    * - worst static drop, VDD
      - 13.9 mV, 1.98%, estimate
    * - worst static drop, VSS
      - 14.9 mV, 2.13%, estimate
 
-Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The project's own drop check, with every cell at the timer's default activity, reads 2.37% on VDD and 2.17% on VSS (3.31% on VSS on release 2.0, at a row end in a lane channel that release 2.0.1 feeds with a strap pair of its own); the workload's activity is the one the figures above rest on. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.1 mV on VDD and 6.1 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
+Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The project's own drop check, with every cell at the timer's default activity, reads 1.73% on VDD and 1.78% on VSS; the row ends in the lane channels beyond the last core strap are fed by strap pairs of their own. The workload's activity is the one the figures above rest on. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.1 mV on VDD and 6.1 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
 
 Reset
 -----
@@ -280,11 +278,11 @@ The AXI4 valids follow ``rst_n`` itself, as the interface note states. The partn
 Scan
 ----
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 17,673 scan flops in all: chains 0, 1, 3, 5, 7, 8, 10, 12 and 14 hold 1,105 flops and the others 1,104. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after the clock tree leaf by leaf, with 17,768 scan flops in all: the even chains hold 1,111 flops and the odd ones 1,110. They shift on the rising edge of ``clk`` at 100 MHz while ``scan_en`` is high, and ``scan_en`` reaches every scan flop and the test enable of every clock gate through a buffer tree inside the block.
 
-The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. The chains of 1,105 flops deliver their bits at ``scan_out`` inverted, and the chains of 1,104 deliver them true.
+The scan flop (SDFH) has only an inverted output, so nearly every link inverts. ``rockfish_pce.scan`` lists each chain's flops from ``scan_in`` outwards, the polarity of each flop against the bit shifted in, and which links invert. The chains of 1,111 flops deliver their bits at ``scan_out`` inverted, and the chains of 1,110 deliver them true.
 
-In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 4.6 ps at FF at sign-off.
+In scan shift every input has 2 ns outside the block, ``scan_en`` included, and every output likewise. The shift SDC leaves ``scan_en`` free, so its tree to every SE pin and clock-gate test enable is timed, and the shift Liberty views have setup and hold arcs on ``scan_en`` and ``scan_in``. Shift paths are bound by hold, which is 4.7 ps at FF at sign-off.
 
 Software
 --------
