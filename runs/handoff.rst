@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+Release 2.1 (73aa579)
+---------------------
+
+``make -j4 views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit 73aa579 from an empty build folder, on the record commit e0dd310, with no flow stage run again (21 minutes). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as releases 1.2 to 2.0.1's, checksum for checksum; the GDS, netlist, SPEF, Liberty, SDC and scan chain views changed. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, ``reports/check_lef.txt`` passed, and ``reports/signoff.txt`` set the views' figures beside sign-off's (``view figures: PASS``). The Liberty views were written one corner a session; the FF view's clock-to-output at ``axi_awvalid`` is 322 ps against 498 ps in the SS view (first table entry). ``reports/input_hold_FF.txt`` reads 2,167 inputs at FF with a mean slack of 18.4 ps, a mean skew of -15.4 ps against the reference register and a mean derate gap of 30.0 ps. The port budget table in the integration notes was written from these hand-off SDCs with ``scripts/port_budgets.py table``, and ``make check-budgets`` passed on it in the same clone, brought to commit 8119def which holds that table, its self-test with one delay moved 1 ps failing as it must (``func SS axi_* input min``). No release run was made on release 2.1.
+
+.. code-block:: text
+
+   d105c3bb22af47c6525cd99cb7507186b383bf4f717b8f310989aefa33d20973  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   215d152974f6ce035f41e7cf1d716b00836180260425b667e5af230fe01bb86b  rockfish_pce.v
+   9e61908c97d9ec5c29bced32fecbb8da25690a08be67d67f95642f3abf830576  rockfish_pce_SS.spef
+   9e61908c97d9ec5c29bced32fecbb8da25690a08be67d67f95642f3abf830576  rockfish_pce_TT.spef
+   9e61908c97d9ec5c29bced32fecbb8da25690a08be67d67f95642f3abf830576  rockfish_pce_FF.spef
+   ab5b27258bacd03807c7d6b88786e19d5cf3be3a18287d0ea0dce8b5abb6e5f4  rockfish_pce.scan
+   c85467ee59f367de7b9e46be44c965a5c5b8cfcf24033a2e4e49372a1a722b5b  rockfish_pce_func_SS.lib
+   96702c8224a445056388b869d9b6f75bfd07726545c484e96b5d261797bbaeef  rockfish_pce_func_SS.sdc
+   7bc57e9dd3eeaf23c9a9b20a79ed0a36978172042e7f446b0c5ee87c58444c69  rockfish_pce_func_TT.lib
+   849edbaf9ffabc36aa703ab53e5cc1c6801a7c7531473a1fd30bb17b6be94f11  rockfish_pce_func_TT.sdc
+   d62b8fd4224ad25dd0a8e5438b85821e01c878098b982ea83ec24405fa3b59f8  rockfish_pce_func_FF.lib
+   fef515a5dfe54767de160961eceb31d9eacd9f4a10fc22d98623896c7ba7cf2f  rockfish_pce_func_FF.sdc
+   ef5c6c566ceab15810c0daef730cfcf2e3586f921c7da4b5a332ce7296e15ef4  rockfish_pce_shift_SS.lib
+   ef8d8b72d12dedd7962f79d4a99514a2a956bdad52039ac9304ce8e31425e40d  rockfish_pce_shift_SS.sdc
+   cefd93630aaf3bde558bf77e873dc6ccbec8bf0286ca0e0edc52e289b5df9085  rockfish_pce_shift_TT.lib
+   1971af2aaeb8b77cc4624894b3cebd3a60e1c992e247c7aac65e1d60d1283445  rockfish_pce_shift_TT.sdc
+   47009684ebb28979b8c6f15dcc36e896f455030cb6b6e1c7df69557b064cb7a5  rockfish_pce_shift_FF.lib
+   e8215ed39aa61f6da122fcc17ed48ea343e459b5805cee3e49269e80adfab785  rockfish_pce_shift_FF.sdc
+
 Release 2.0.1 (82a2201)
 -----------------------
 

@@ -87,7 +87,7 @@ Each release is rebuilt from its own release commit: a clone checked out at that
 | 1.2 | 8274471 (the ECO layout of 3eaf298 on the 1.1 database, its record and views at 8274471) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` (release 1.1 at b7a3e63), then in the same clone `make signoff-eco SIGNOFF_FLAGS=--record` at 3eaf298, `signoff run signoff/rockfish_pce_eco.toml --release`, `make views` and `make check-budgets` | release 1.1 SIGNOFF PASS; the ECO SIGNOFF PASS (30 passed, `lock`, `goals` and `faults` among them) with every project check on its layout passing but the west cut; the release run passed (31 checks, the record compared on 16 figures); every view built on the ECO's sign-off parasitics and `make check-budgets` passed once the budget table was rewritten from them (`runs/handoff.rst`). A second fresh clone of 9e6d6f8 with an empty build folder repeated `make signoff SIGNOFF_FLAGS=--record` whole: both SIGNOFF PASS, record unchanged. The first ECO layout (8fde42c, record f39f341) was open on its setup goal and left the added registers off the scan chains |
 | 2.0 | d53a1d8 (the layout of 40d68ba, its record 92bc36f) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at 40d68ba, then in the same clone `make views` at 934db76, `make check-budgets` and `signoff run signoff/rockfish_pce.toml --release` at d53a1d8 | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed) and the drop check at the default activity (listed); the release run passed (30 checks, the record compared on 16 figures; a first one at 934db76 ran out of disk space in `faults`); every view built on sign-off's parasitics, the LEF unchanged from 1.2 (`runs/handoff.rst`). The first 2.0 layout (d4bfd6e, record a4c5685, release run at 8656413) failed `make check-trunk` and is withdrawn with its views. Superseded by 2.0.1, whose layout differs only by the rail-end straps and what the routed stages made of them |
 | 2.0.1 | 7a91888 (the layout of 82a2201, its record 7a91888) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at 82a2201, then in the same clone, on the record commit, `signoff run signoff/rockfish_pce.toml --release`, `make views` and `make check-budgets` | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics, the LEF and the scan chain definition unchanged from 2.0, and `make check-budgets` passed, at 5150cc7, on the budget table written from them (`runs/handoff.rst`) |
-| 2.1 | e0dd310 (the layout of 73aa579, its record e0dd310) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at 73aa579, then in the same clone at d31e2aa (the configuration's `patience = 2`) `make signoff SIGNOFF_FLAGS=--record` again on the first run's flow products, and `make views` on the record commit | the first run failed only the four checks that share the SDC audit, which ran past the default 60 minutes; the second SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; {VIEWS}; no release run was made (`runs/signoff.rst`) |
+| 2.1 | e0dd310 (the layout of 73aa579, its record e0dd310) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at 73aa579, then in the same clone at d31e2aa (the configuration's `patience = 2`) `make signoff SIGNOFF_FLAGS=--record` again on the first run's flow products, and `make views` on the record commit | the first run failed only the four checks that share the SDC audit, which ran past the default 60 minutes; the second SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed, at 8119def, on the budget table written from them (`runs/handoff.rst`); no release run was made (`runs/signoff.rst`) |
 
 | figure, sign-off | 1.0.1 | 1.1 | 1.2 | 2.0 | 2.0.1 | 2.1 |
 |---|---|---|---|---|---|---|
