@@ -32,6 +32,66 @@ $channel setSoft
 # A placement by wire length alone, only to give the scan flops their places for stitching.
 global_placement -density $placement_density
 
+# WEST END
+# The west end's buses cross from the west block to the lanes on the strips north and south of lanes 0 and 1's
+# macros, the stretch that the west-cut check reads, from the staging band's west channel to the east edge of
+# lane 1. Registers that wire length gives no place of their own were left on that stretch by the first placement,
+# and their local wiring took the strips' lower layers (runs/routing.rst, Release 2.3):
+# - W FIFO slices. A slice sits between its lane's save read stage and the W output buffer, registered at both
+#   ends. A slice that reaches into the stretch is moved out of it to the nearer side: into the west block, or into
+#   the stretch of one lane pitch east of lane 1. It keeps its spread, narrowed to the target's width.
+# - The AXI manager's registers and clock gates, which the floorplan puts in the west block beside its ports. They
+#   are moved there, their order along x kept and their spread narrowed to the block, all but the R beat
+#   registers: those capture axi_rdata, and beside the ports their inputs needed about 1,000 more hold cells.
+# The moved cells and every slice are legalized and held through the timing-driven placement, so that their logic
+# follows them and none drifts back; the chains are stitched after the move.
+proc plain_name {inst} { string map {\\ ""} [$inst getName] }
+set stretch_west [expr {$band_west - $channel_half}]
+set stretch_east [expr {[$core xMin] + round(($west_block + 2 * $lane_pitch) * $dbu)}]
+set west_target [list [expr {[$core xMin] + round($macro_halo * $dbu)}] $stretch_west]
+set east_target [list $stretch_east [expr {$stretch_east + round($lane_pitch * $dbu)}]]
+set held {}
+foreach pattern [concat [lmap lane {0 1 2 3 4 5 6 7} { string cat "g_lane\\\[$lane\\\].u_lane.u_w_fifo.*" }] u_check.u_w_fifo.*] {
+    set cells [lmap inst [$block getInsts] { expr {[string match $pattern [plain_name $inst]] ? $inst : [continue]} }]
+    if {![llength $cells]} { error "W FIFO slices: no cell matches $pattern" }
+    lappend held {*}$cells
+    set xs [lmap inst $cells { lindex [$inst getLocation] 0 }]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [expr {[tcl::mathfunc::max {*}$xs] + 1080}]
+    set mean [expr {([tcl::mathop::+ {*}$xs]) / double([llength $xs])}]
+    if {$high <= $stretch_west || $low >= $stretch_east} {
+        puts [format "W FIFO slice %s: %d cells stay at x = %.1f-%.1f um" $pattern [llength $cells] \
+            [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+        continue
+    }
+    lassign [expr {$mean - $stretch_west < $stretch_east - $mean ? $west_target : $east_target}] target_low target_high
+    set target_high [expr {$target_high - 1080}]
+    set scale [expr {min(1.0, double($target_high - $target_low) / max(1, $high - 1080 - $low))}]
+    set centre [expr {($target_low + $target_high) / 2.0}]
+    foreach inst $cells x $xs {
+        lassign [$inst getLocation] - y
+        set x [expr {round($centre + ($x - $mean) * $scale)}]
+        $inst setLocation [expr {max($target_low, min($target_high, $x))}] $y
+    }
+    puts [format "W FIFO slice %s: %d cells from x = %.1f-%.1f um to %.1f-%.1f um" $pattern [llength $cells] \
+        [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [expr {$target_low / double($dbu)}] \
+        [expr {($target_high + 1080) / double($dbu)}]]
+}
+set cells [lmap inst [$block getInsts] { expr {[string match u_axi.* [plain_name $inst]] && ![string match u_axi.rd_beat_data* [plain_name $inst]] ? $inst : [continue]} }]
+lappend held {*}$cells
+set xs [lmap inst $cells { lindex [$inst getLocation] 0 }]
+set low [tcl::mathfunc::min {*}$xs]
+set high [tcl::mathfunc::max {*}$xs]
+lassign $west_target target_low target_high
+set target_high [expr {$target_high - 1080}]
+foreach inst $cells x $xs {
+    lassign [$inst getLocation] - y
+    $inst setLocation [expr {round($target_low + ($x - $low) * double($target_high - $target_low) / ($high - $low))}] $y
+}
+puts "AXI manager: [llength $cells] cells moved into the west block"
+detailed_placement
+foreach inst $held { $inst setPlacementStatus FIRM }
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 check_constraints
@@ -44,6 +104,7 @@ repair_design
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $placement_density -skip_initial_place
+foreach inst $held { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 repair_design
 
