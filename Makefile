@@ -103,10 +103,11 @@ $(BUILD)/4_groute.odb: $(BUILD)/groute.stamp
 
 # DETAILED ROUTE
 $(BUILD)/route.stamp: $(BUILD)/4_groute.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/droute.tcl flow/rail_end_straps.tcl flow/route_repair.tcl,)
+	$(call stamp,$< $(FLOW_SDC) $(FUNC_SDC) $(TCL_BACK_END) flow/droute.tcl flow/rail_end_straps.tcl flow/route_repair.tcl \
+		scripts/check_trunk_widths.py,)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
-	IN_DB=$(BUILD)/4_groute.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) \
+	IN_DB=$(BUILD)/4_groute.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) TRUNK_CHECK=scripts/check_trunk_widths.py \
 	$(call run_pnr,flow/droute.tcl,$(BUILD)/5_route.log)
 
 # ECO

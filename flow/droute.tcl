@@ -25,6 +25,10 @@ detailed_route -output_drc $out/5_route.drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 repair_route_violations $out/5_route.drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+repair_trunk_widths $out/5_route.trunk.def -output_drc $out/5_route.drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+repair_route_violations $out/5_route.drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 check_antennas -report_file $out/5_route.antenna.rpt
 
 # REPORTS
