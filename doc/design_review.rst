@@ -336,3 +336,5 @@ Release 2.0.1 (the layout of commit 82a2201, record commit 7a91888) adds strap p
 Release 2.1 (record commit e0dd310) is new RTL laid out again with release 2.0.1's flow. The answers above stand with its figures, but for the clock insertion: setup at SS +56.0 ps, hold +4.7 ps or better in every mode and corner, the trunk at 0.160 um (``make check-trunk``), the west cut at M2 87.3%, M4 89.4%, M6 91.1%, and clock power 8.04 mW at TT on the workload. The mean insertion at SS is 316.1 ps, above the 300 ps target, because the tree builder made the tree below main tap 0 a level deeper and the matching brought every tap to it (``runs/clock_tree.rst``, listed in ``signoff/pending``). In ``make compare-signoff`` ten of twelve figures are within 0.5 ps; setup at SS reads 4.4 ps worse in the flow, on another endpoint, and hold in shift at FF 2.6 ps worse, on an output as on release 2.0.1 (``runs/signoff.rst``).
 
 Release 2.2 (the layout of commit ecaefb1, record commit 75cc721) keeps release 2.1's RTL and placement with a new clock tree stage (``runs/clock_tree.rst``, Release 2.2). The answers above stand with its figures: mean insertion at SS 292.3 ps, within the 300 ps target, setup at SS +46.6 ps, hold +4.8 ps or better in every mode and corner, the port registers within 44.4 ps of the mean at SS, the trunk at 0.160 um (``make check-trunk``), the west cut at M2 87.8%, M4 90.2%, M6 90.7%, and clock power 7.69 mW at TT on the workload. In ``make compare-signoff`` all twelve figures are within 0.5 ps.
+
+Release 2.3 (the layout of commit ed533c1, record commit 0d804fa) keeps release 2.2's RTL and tree stage with a new placement stage, which moves the W FIFO slices off the stretch over lanes 0 and 1 and the AXI manager's registers but its R beat registers into the west block (``runs/routing.rst``, Release 2.3), and a route stage that routes a trunk net left at the default width again (``runs/clock_tree.rst``, Release 2.3). The answers above stand with its figures: mean insertion at SS 295.0 ps, within the 300 ps target, setup at SS +72.9 ps, hold +5.3 ps or better in every mode and corner, the port registers within 35.1 ps of the mean at SS, the trunk at 0.160 um (``make check-trunk``), the west cut at M2 77.8%, M4 87.4%, M6 85.4%, below release 2.0.1's on every layer and still above finding R10's 75%, and clock power 8.01 mW at TT on the workload, 0.03 mW above release 2.0.1's. In ``make compare-signoff`` all twelve figures are within 1.5 ps.

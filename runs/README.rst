@@ -806,3 +806,133 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not recorded
      - ``signoff.rst``
+   * - release 2.3 trial A: W FIFO slices moved into their own lanes (lanes 0 and 1 into the west block), not held
+     - deaf477 and trial changes
+     - global route; west cut 85.0, 88.9, 90.1%
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial B: A, the slices held through the timing-driven placement
+     - deaf477 and trial changes
+     - global route; west cut 83.0, 87.3, 88.7%, matching goal 300.6 ps
+     - -10.0
+     - -10.0
+     - +8.9
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial C: B, into the channel between the lane's macros
+     - deaf477 and trial changes
+     - global route; west cut 85.9, 90.3, 90.9%
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial D: B, and the AXI manager into the west block
+     - deaf477 and trial changes
+     - final layout; west cut 82.7, 87.7, 87.6%, insertion 305.2 ps
+     - +37.8
+     - 0
+     - +3.1
+     - not recorded
+     - 0
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial E: only the slices on the west stretch moved, to the nearer side, all held
+     - deaf477 and trial changes
+     - global route; west cut 78.1, 88.7, 87.8%, matching goal 303.5 ps
+     - +47.6
+     - 0
+     - +7.8
+     - not recorded
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial F: E, and the AXI manager into the west block
+     - deaf477 and trial changes
+     - hold recovery, stopped on 2 endpoints at +4.4 ps; west cut 79.6, 88.4, 85.9%, matching goal 284.8 ps
+     - +40.6
+     - 0
+     - +4.4
+     - not recorded
+     - 0
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial G: E, and the AXI manager's queues and control alone
+     - deaf477 and trial changes
+     - final layout; west cut 78.9, 89.5, 86.9%, insertion 307.6 ps
+     - +30.3
+     - 0
+     - +5.0 in functional mode
+     - not recorded
+     - 0
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3 trial H: E, and the AXI manager but its R beat registers
+     - feac13b (working tree)
+     - final layout; west cut 77.8, 87.4, 85.4%, insertion 294.9 ps
+     - +72.1
+     - 0
+     - +4.4
+     - not recorded
+     - 0
+     - not recorded
+     - ``routing.rst``
+   * - release 2.3, first record build: H from an empty build folder beside the locked folder
+     - feac13b
+     - sign-off, SIGNOFF FAIL in ``faults`` alone (``make check-trunk`` fails: 15 um of the mid-west trunk net at the default width beside main tap 3 and south tap 3); insertion 295.0 ps
+     - +72.1
+     - 0
+     - +4.9
+     - not recorded
+     - 0
+     - not recorded
+     - ``signoff.rst``
+   * - release 2.3 trial: a region's taps kept 4 um apart between the places they get
+     - feac13b and trial changes
+     - final layout; insertion 300.6 ps
+     - +95.1
+     - 0
+     - -3.3 in shift mode at an output, which the flow reads pessimistically
+     - not recorded
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.3 trial: all taps of the line kept 4 um apart
+     - feac13b and trial changes
+     - final layout, ``make check-trunk`` fails; insertion 300.7 ps
+     - +79.5
+     - 0
+     - +5.0 in functional mode
+     - not recorded
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.3: the route stage routes default-width trunk nets again
+     - ed533c1 (working tree)
+     - final layout, ``make check-trunk`` passes; insertion 294.9 ps
+     - +73.9
+     - 0
+     - +4.1
+     - not recorded
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.3: from an empty build folder beside the locked folder
+     - ed533c1 (record 0d804fa)
+     - sign-off, SIGNOFF PASS; insertion 295.0 ps
+     - +72.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - not recorded
+     - ``signoff.rst``

@@ -218,6 +218,119 @@ The three layers leave about 1,000 tracks under the ceiling, where the AXI data 
 
 The release 2.0 layout (commit 40d68ba) keeps attempt 2's RTL and placement and draws the clock trunk at 0.160 um on M6 and M7 with a west branch at x = 46.0 um, so the centre net's wide wire crosses x = 80 um on M6 (``clock_tree.rst``). Its global route reads M2 82.9%, M4 89.0% and M6 90.3% in the worst columns (record run, ``make check-west-cut``), within 0.7 points of attempt 2.
 
+Release 2.3: the west end cleared of W FIFO slices and the AXI manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 was placed again for an RTL change, and its west cut at global route went from release 2.0.1's M2 82.9%, M4 89.0% and M6 90.3% to 87.3%, 89.4% and 91.1% (87.8%, 90.2% and 90.7% on release 2.2, which kept that placement). Release 2.3 keeps release 2.2's RTL, synthesis, floorplan and tree stage and changes the placement stage.
+
+What moved the cut
+^^^^^^^^^^^^^^^^^^
+
+The worst columns of both builds lie over lanes 0 and 1, where the macros leave the buses only the strips north and south of them, and on release 2.2 the M2 usage there was 2 to 6 points above release 2.0.1's in every column from x = 60 to 100 um. We summed the global-route guides inside x = 60 to 100 um by what their nets reach through buffers and inverters (scratch scripts on the two record builds' global-route databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 2.0.1, all nets
+     - release 2.2, all nets
+     - release 2.0.1, W FIFO slice nets
+     - release 2.2, W FIFO slice nets
+   * - M2
+     - 39,612 um
+     - 41,670 um
+     - 3,742 um
+     - 5,482 um
+   * - M4
+     - 38,427 um
+     - 40,916 um
+     - 3,265 um
+     - 4,398 um
+   * - M6
+     - 29,087 um
+     - 30,618 um
+     - 1,324 um
+     - 1,639 um
+
+A W FIFO slice (527 entry flops and their read multiplexers) is registered at both ends, between its lane's save read stage and the W output buffer, so wire length gives it no place along that way, and the first placement, which only places the flops for scan stitching, leaves whole slices where the timing-driven placement then keeps them. On release 2.2 the slices of lanes 3, 4 and 7 stood on the stretch (lane 4's at x = 48 to 92 um after the first placement), on release 2.0.1 those of lanes 2 and 6. Their local wiring took most of the M2 and M4 tracks that the change of placement cost.
+
+What the placement stage does now
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the first placement (``flow/place.tcl``, West end):
+
+- a slice that reaches into the stretch from the staging band's west channel to the east edge of lane 1 is moved out of it to the nearer side, into the west block or into the stretch of one lane pitch east of lane 1, keeping its spread narrowed to the target's width;
+- the AXI manager's registers and clock gates, which the floorplan puts in the west block beside its ports, are moved there, their order along x kept, all but the R beat registers;
+- every slice and every moved cell is legalized and held through the timing-driven placement, and the scan chains are stitched after the move.
+
+Trials
+^^^^^^
+
+Every trial started from release 2.2's floorplan (the same synthesis), ran 8 threads, and changed only the placement stage. The cut is ``make check-west-cut`` on the tree stage's global route; the goal is the tap matching's (the latest main tap as built, on placement estimates), and the last columns are the flow's final report, which read within 0.5 ps of sign-off on release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement stage
+     - west cut M2, M4, M6
+     - setup at SS on the global routes
+     - matching goal
+     - final: mean insertion at SS, setup at SS, input-port hold cells
+   * - release 2.2
+     - 87.8, 90.2, 90.7%
+     - +30.4 ps
+     - 282.8 ps
+     - 292.3 ps, +46.6 ps, 2,534
+   * - A: the slices of lanes 2 to 7 and the check lane moved into their own lanes, those of lanes 0 and 1 into the west block, not held
+     - 85.0, 88.9, 90.1%
+     - not read
+     - not read
+     - not built
+   * - B: A, every slice held
+     - 83.0, 87.3, 88.7%
+     - -10.0 ps
+     - 300.6 ps
+     - not built
+   * - C: B, into the channel between the lane's macros
+     - 85.9, 90.3, 90.9%
+     - not read
+     - not read
+     - not built
+   * - D: B, and the AXI manager's registers into the west block
+     - 82.7, 87.7, 87.6%
+     - +11.7 ps
+     - 288.7 ps
+     - 305.2 ps, +37.8 ps, not read
+   * - E: only the slices on the stretch moved, to the nearer side, every slice held
+     - 78.1, 88.7, 87.8%
+     - +47.6 ps
+     - 303.5 ps
+     - not built
+   * - F: E, and the AXI manager's registers into the west block
+     - 79.6, 88.4, 85.9%
+     - +40.6 ps
+     - 284.8 ps
+     - stopped in hold recovery, 2 endpoints at +4.4 ps against its 5 ps margin; 1,463 inserted input hold cells and 1,757 port buffers made delay cells
+   * - G: E, and only the AXI manager's queues and control (not the W output buffer, not the R beats)
+     - 78.9, 89.5, 86.9%
+     - +36.5 ps
+     - 302.5 ps
+     - 307.6 ps, +30.3 ps, 2,525
+   * - H, release 2.3: E, and the AXI manager but its R beat registers
+     - 77.8, 87.4, 85.4%
+     - +58.3 ps
+     - 295.8 ps
+     - 294.9 ps, +72.1 ps, 2,456
+
+In release 2.3's global route the guides inside x = 60 to 100 um come to 32,299 um on M2, 32,496 um on M4 and 25,617 um on M6, of which the W FIFO slice nets take 277, 623 and 366 um, and 1,945 wires cross x = 80 um (486, 851 and 608 on M2, M4 and M6), against 2,230 on release 2.2 and 2,148 on release 2.0.1. Its record build reads the same cut as the working build of trial H: M2 77.8% at x = 22.8 um and M4 87.4% at x = 17.1 um, both in the west block, which now holds the slices of lanes 0 to 4 and the AXI manager, and M6 85.4% at x = 96.3 um over lane 1. Every layer is below release 2.0.1's figures and still above 75%, so the check stays listed: the floor and the buses' demand set out in Release 2.0 above still hold.
+
+What the trials show besides the cut:
+
+- The tap matching's goal moved between 282.8 and 303.5 ps with no change to the tree stage, because which main tap comes out latest follows where the registers land (``runs/clock_tree.rst``, Release 2.3). Release 2.3's goal is 295.8 ps.
+- The AXI manager's R beat registers capture ``axi_rdata``. Moved beside the ports (trial F), their inputs took 960 inserted hold cells at the ECO stage against 112 on release 2.2, so release 2.3 leaves them to the placer.
+- Setup did not suffer from holding the cells: trial H reads +72.1 ps at SS in the final report, against +46.6 ps on release 2.2.
+- Clock power at sign-off rose to 8.01 mW, against 7.69 mW on release 2.2 and 7.98 mW on release 2.0.1 (``runs/clock_tree.rst``, Release 2.3).
+
 West end
 --------
 
