@@ -257,9 +257,14 @@ set branch_of_region [list $west_net $west_net $midwest_net $midwest_net $east_n
 lappend trunk_nets $clock_port_net $root_net $centre_net $west_net $midwest_net $east_net
 lappend trunk_cells clock_trunk_root clock_trunk_centre clock_trunk_west clock_trunk_midwest clock_trunk_east
 
-# Taps of one region stand at least tap_spacing apart along the line. Two taps asked for at one place were
-# legalised into neighbouring rows, one above the other, and the trunk net's wide M7 drop to their inputs, whose
-# pins lie at different offsets in the two cells, was left with a notch that routing again did not clear.
+# A port tap is asked for at least tap_spacing along the line from the places asked for the region's other taps.
+# Two taps asked for at one place were legalised into neighbouring rows, one above the other, and the trunk net's
+# wide M7 drop to their inputs, whose pins lie at different offsets in the two cells, was left with a notch that
+# routing again did not clear. The spacing holds between the places asked for, not between those the taps get: a
+# tap asked for on a macro moves to the nearest free column afterwards, and can still end one row from another
+# tap (on release 2.3, main tap 3 beside south tap 3 in lane 3's channel). Keeping it between the places the taps
+# get moved every tap's tree and read 300.6 ps of mean insertion at SS (runs/clock_tree.rst, Release 2.3); the
+# route stage instead routes a trunk net that such a pair leaves at the default width again.
 set tap_spacing 4.0
 set ::tap_names {}
 for {set region 0} {$region < $::tap_regions} {incr region} {
