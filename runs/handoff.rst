@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+Release 2.3 (ed533c1)
+---------------------
+
+``make -j4 views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit ed533c1 from an empty build folder, on the record commit 0d804fa, with no flow stage run again (14 minutes, beside the release run). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as releases 1.2 to 2.2's, checksum for checksum; the scan chain definition keeps release 2.2's lengths and polarities with the flops in another order, and the GDS, netlist, SPEF, Liberty and SDC views changed. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, ``reports/check_lef.txt`` passed, and ``reports/signoff.txt`` set the views' figures beside sign-off's (``view figures: PASS``; every slack within 0.7 ps). The Liberty views were written one corner a session; the FF view's clock-to-output at ``axi_awvalid`` is 278 ps against 433 ps in the SS view (first table entry). ``reports/input_hold_FF.txt`` reads 2,167 inputs at FF with a mean slack of 18.5 ps, a mean skew of -13.8 ps against the reference register and a mean derate gap of 27.4 ps. The port budget table in the integration notes was written from these hand-off SDCs with ``scripts/port_budgets.py table``, and its check passed on them, its self-test with one delay moved 1 ps failing as it must (``func SS axi_* input min``).
+
+.. code-block:: text
+
+   a37e69bce34d7e9fe115e456c2f3abb458acbe8e8ba9bda873956544f7cf7569  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   a472945b13e6668666333622261eb848aecfec22cf0ca71c40d4a01252dfb0a8  rockfish_pce.v
+   90e9399e0bc067ceb6bf73514c60ac156802525b22bf9c3223f3092972beded6  rockfish_pce_SS.spef
+   90e9399e0bc067ceb6bf73514c60ac156802525b22bf9c3223f3092972beded6  rockfish_pce_TT.spef
+   90e9399e0bc067ceb6bf73514c60ac156802525b22bf9c3223f3092972beded6  rockfish_pce_FF.spef
+   21de1faddb9451cd424ba6dfcb6659069f49660be2d97a8720f15b68fa74b62a  rockfish_pce.scan
+   664465c86834f490e573d472c79ede7ef74336dd07c1355afc7797e78f319a6e  rockfish_pce_func_SS.lib
+   d1e08dbf96544fd095e56cd34856e91d86cc1c366b6761860a0d3f2ff041fae5  rockfish_pce_func_SS.sdc
+   1844f5697f86a01c0870d54331baf1a985597b8d3164bbb5882246092c08c84b  rockfish_pce_func_TT.lib
+   70f22245fb1c1862a170e870dbd8dabc81fcf1c02efeddccb6a9e39e03b0e9e9  rockfish_pce_func_TT.sdc
+   2f92bbd1ea2e191270df6c890a75bef91e0e14a1bbf9bcc6ba31c09198f7701f  rockfish_pce_func_FF.lib
+   cc86d16213b87620289c5e350b3313011ea64f436773271547f80c7379bef9e6  rockfish_pce_func_FF.sdc
+   ffb8c53db35a64b5702d644dfc84bf2970530a64c0adeba7f02a3d0b7d267c03  rockfish_pce_shift_SS.lib
+   a60caada8967c9d7a66820c2859a6a91c8535408281855b1cf2d543f8f68b1c5  rockfish_pce_shift_SS.sdc
+   e0a91b532f1e76d0e62f56ebc0c98b1a78bdb997a22ae33e72eba5aba3652325  rockfish_pce_shift_TT.lib
+   d75812079e1ddf1b4702aa1ce5dec8bb79d332e7d91944ce3ac486cc4b517e95  rockfish_pce_shift_TT.sdc
+   d5e1dc5319705d2bcb3b6723e190dc038a10b3617b69fffcea1c02f5fbcb3724  rockfish_pce_shift_FF.lib
+   77720a2f1cd1e66c62f05c33eda8f3e1f82f6de1d29d29e51e202ae9a202e357  rockfish_pce_shift_FF.sdc
+
 Release 2.2 (ecaefb1)
 ---------------------
 
