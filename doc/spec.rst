@@ -428,10 +428,10 @@ Clock tree
 
 The root is the ``clk`` pin at the centre of the east edge, on M6 and 0.288 um wide. Port registers lie along all four edges, and every register on a port path must arrive within 47 ps (5% of the period) of the mean.
 
-- A trunk runs west from the pin along the middle line of the macro band. The root buffer near the pin drives a centre buffer, which drives three branch buffers (east, mid-west and west). The strip is cut into eight regions of equal length, and the branches drive the taps of regions 4 to 7, 2 and 3, and 0 and 1, each tap the fourth buffer from the pin. Each region has a main tap on the trunk line and up to two port taps (north and south of it) for the registers that capture from inputs, at least 4 um apart along the line. The root and centre buffers stand on a line 4.32 um north of the trunk line and the branch buffers on one 2.16 um north, so that the root net, the centre net and the branch nets each run on a line of their own; the centre buffer is mirrored so that its input faces the root.
+- A trunk runs west from the pin along the middle line of the macro band. The root buffer near the pin drives a centre buffer, which drives three branch buffers (east, mid-west and west). The strip is cut into eight regions of equal length, and the branches drive the taps of regions 4 to 7, 2 and 3, and 0 and 1, each tap the fourth buffer from the pin. Each region has a main tap on the trunk line and up to two port taps (north and south of it) for the registers that capture from inputs. A port tap is asked for at least 4 um along the line from the region's other taps; a tap asked for on a macro moves to the nearest free column, so two taps can still stand a row apart. The root and centre buffers stand on a line 4.32 um north of the trunk line and the branch buffers on one 2.16 um north, so that the root net, the centre net and the branch nets each run on a line of their own; the centre buffer is mirrored so that its input faces the root.
 - A clock gate whose registers spread over several regions is copied for each region that holds 16 or more of them. The tree builder then builds only the trees below the taps, with each tap output as a clock of its own, so that it balances the gated branches of a tap against the ungated ones.
 - The clock gates are then made SLVT cells of the same size, like the trunk, the taps and the builder's buffers. The taps are matched at SS by a chain of buffers and delay cells ahead of each tap and by the tap's size. Each main tap is brought to the mean register arrival of the latest main tap, and each port tap to 35 ps ahead of it, which gives the input paths their hold margin at FF.
-- The trunk nets are routed on M6 and M7 at 0.160 um, the first width above the default 0.032 um that the technology allows on these layers, and later repairs leave the trunk as it was matched. On release 2.3 the mean insertion over all registers is 295.0 ps at SS and 205.8 ps at FF, against the 300 ps planned at SS.
+- The trunk nets are routed on M6 and M7 at 0.160 um, the first width above the default 0.032 um that the technology allows on these layers, and later repairs leave the trunk as it was matched. Where the router lays a trunk net at the default width beside pins, the route stage routes it again with other seeds. On release 2.3 the mean insertion over all registers is 295.0 ps at SS and 205.8 ps at FF, against the 300 ps planned at SS.
 - Clock wires are estimated on M5, whose resistance is far below the platform's default, and the tree uses BUFx12-class buffers. Its leaves aim at 45 ps of slew on the register clock pins.
 - The macros' clock pins are taken off the clock before the tree is built. Each macro then gets its own clock buffer, fed from the tree net that arrives nearest to 40 ps before the registers that drive the macro, at or below a tap and never on the trunk, and placed before the taps are matched. Their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold, so the lead is free.
 - No clock-gate enable comes from an input port of the AXI4 interface, so no gate is split or delayed. The write-ready gates of lane stages E3 to E6 take ``rf_wreq_ready`` and ``sp_wreq_ready`` with 375 ps outside, and the flow reports their slack.
