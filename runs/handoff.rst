@@ -4,7 +4,7 @@ Hand-off views
 Release 2.3 (ed533c1)
 ---------------------
 
-``make -j4 views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit ed533c1 from an empty build folder, on the record commit 0d804fa, with no flow stage run again (14 minutes, beside the release run). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as releases 1.2 to 2.2's, checksum for checksum; the scan chain definition keeps release 2.2's lengths and polarities with the flops in another order, and the GDS, netlist, SPEF, Liberty and SDC views changed. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, ``reports/check_lef.txt`` passed, and ``reports/signoff.txt`` set the views' figures beside sign-off's (``view figures: PASS``; every slack within 0.7 ps). The Liberty views were written one corner a session; the FF view's clock-to-output at ``axi_awvalid`` is 278 ps against 433 ps in the SS view (first table entry). ``reports/input_hold_FF.txt`` reads 2,167 inputs at FF with a mean slack of 18.5 ps, a mean skew of -13.8 ps against the reference register and a mean derate gap of 27.4 ps. The port budget table in the integration notes was written from these hand-off SDCs with ``scripts/port_budgets.py table``, and its check passed on them, its self-test with one delay moved 1 ps failing as it must (``func SS axi_* input min``).
+``make -j4 views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit ed533c1 from an empty build folder, on the record commit 0d804fa, with no flow stage run again (14 minutes, beside the release run). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as releases 1.2 to 2.2's, checksum for checksum; the scan chain definition keeps release 2.2's lengths and polarities with the flops in another order, and the GDS, netlist, SPEF, Liberty and SDC views changed. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, ``reports/check_lef.txt`` passed, and ``reports/signoff.txt`` set the views' figures beside sign-off's (``view figures: PASS``; every slack within 0.7 ps). The Liberty views were written one corner a session; the FF view's clock-to-output at ``axi_awvalid`` is 278 ps against 433 ps in the SS view (first table entry). ``reports/input_hold_FF.txt`` reads 2,167 inputs at FF with a mean slack of 18.5 ps, a mean skew of -13.8 ps against the reference register and a mean derate gap of 27.4 ps. The port budget table in the integration notes was written from these hand-off SDCs with ``scripts/port_budgets.py table``, and ``make check-budgets`` passed on that table in the same clone, brought to commit c2527b0 which holds it, its self-test with one delay moved 1 ps failing as it must (``func SS axi_* input min``).
 
 .. code-block:: text
 
