@@ -311,7 +311,7 @@ create_ndr -name clock_trunk_matching -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk_matching -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets { $net getName }]]
+trunk_layers [get_nets [lmap net $trunk_nets { $net getName }]]
 
 detailed_placement
 

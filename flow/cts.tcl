@@ -33,6 +33,8 @@ foreach iterm [$clock_port_net getITerms] {
 puts "tree: [llength $macro_clock_pins] macro clock pins held off"
 
 # TRUNK AND TAPS
+# The router's own options and commands (PNR_HOOKS) are read first: the trunk takes its layers from there.
+source $::env(PNR_HOOKS)
 source $::env(FLOW_DIR)/clock_trunk.tcl
 
 # TREES BELOW THE TAPS
@@ -46,7 +48,6 @@ delete_clock [all_clocks]
 dict for {tap name} $::tap_names {
     create_clock -name $name -period $period [get_pins $name/Y]
 }
-source $::env(PNR_HOOKS)
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {*}$tree_builder_options
 delete_clock [all_clocks]
 read_sdc $::env(SDC)

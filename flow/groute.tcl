@@ -38,8 +38,33 @@ foreach inst [$block getInsts] {
         [expr {$edge + $reach}] [$box yMax]
 }
 
-# GLOBAL ROUTE
-global_route -congestion_report_file $out/4_groute.congestion.rpt
+# GLOBAL ROUTE, THE TRUNK FIRST
+# Routed together with the other nets, a trunk net gives way where the M6 rows along its line are full. On three
+# trials of release 2.4's tree stage the global router took the east branch net up to 15 um north, round the
+# rows beside the east branch buffer, and the routed net was 245 to 318 um long, where 181 um serve; on the
+# longest the taps behind it came about 14 ps later than matched (runs/clock_tree.rst, Release 2.4). The trunk
+# nets, which carry the clock_trunk rule, are therefore routed alone first, with every other net set special so
+# that the router leaves it out, and the other nets are then routed around them in an incremental update.
+set trunk_routed {}
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend trunk_routed [$net getName]
+    } else {
+        $net setSpecial
+        lappend held $net
+    }
+}
+if {[llength $trunk_routed] != 6} { error "global route: [llength $trunk_routed] nets carry the clock_trunk rule, 6 expected" }
+global_route
+foreach net $held {
+    $net clearSpecial
+}
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/4_groute.congestion.rpt
+puts "global route: trunk nets routed first: [join $trunk_routed {, }]"
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load first, then setup in functional mode with scan_en held, and hold with it free so that shift
