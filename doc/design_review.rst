@@ -338,3 +338,5 @@ Release 2.1 (record commit e0dd310) is new RTL laid out again with release 2.0.1
 Release 2.2 (the layout of commit ecaefb1, record commit 75cc721) keeps release 2.1's RTL and placement with a new clock tree stage (``runs/clock_tree.rst``, Release 2.2). The answers above stand with its figures: mean insertion at SS 292.3 ps, within the 300 ps target, setup at SS +46.6 ps, hold +4.8 ps or better in every mode and corner, the port registers within 44.4 ps of the mean at SS, the trunk at 0.160 um (``make check-trunk``), the west cut at M2 87.8%, M4 90.2%, M6 90.7%, and clock power 7.69 mW at TT on the workload. In ``make compare-signoff`` all twelve figures are within 0.5 ps.
 
 Release 2.3 (the layout of commit ed533c1, record commit 0d804fa) keeps release 2.2's RTL and tree stage with a new placement stage, which moves the W FIFO slices off the stretch over lanes 0 and 1 and the AXI manager's registers but its R beat registers into the west block (``runs/routing.rst``, Release 2.3), and a route stage that routes a trunk net left at the default width again (``runs/clock_tree.rst``, Release 2.3). The answers above stand with its figures: mean insertion at SS 295.0 ps, within the 300 ps target, setup at SS +72.9 ps, hold +5.3 ps or better in every mode and corner, the port registers within 35.1 ps of the mean at SS, the trunk at 0.160 um (``make check-trunk``), the west cut at M2 77.8%, M4 87.4%, M6 85.4%, below release 2.0.1's on every layer and still above finding R10's 75%, and clock power 8.01 mW at TT on the workload, 0.03 mW above release 2.0.1's. In ``make compare-signoff`` all twelve figures are within 1.5 ps.
+
+Release 2.4 (the layout of commit ee40707, record commit e2853d9) keeps release 2.3's RTL and placement, aims the tree builder's leaves at 50 ps of slew and routes the six trunk nets alone before the other nets at global route (``runs/clock_tree.rst``, Release 2.4). The answers above stand with its figures: mean insertion at SS 279.9 ps, within the 300 ps target, setup at SS +74.7 ps, hold +5.0 ps or better in every mode and corner, the port registers within 37.3 ps of the mean at SS, the trunk at 0.160 um (``make check-trunk``), the west cut at M2 78.4%, M4 88.0%, M6 85.6%, below release 2.0.1's on every layer and still above finding R10's 75%, clock power 7.42 mW at TT on the workload, within release 1.2's 7.50 mW, and 2,309 input-port hold cells with the port buffers made delay cells, below release 1.1's 2,324. In ``make compare-signoff`` all twelve figures are within 2 ps.

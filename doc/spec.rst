@@ -383,7 +383,7 @@ The block fills a strip between the register file on the north edge and the scra
 - A north band of about 22 um holds the rf port registers, and carries the W FIFO heads west to the W output buffer. A south band of the same height holds the sp port registers and the crossing stations and carries the R data east. The through parts of these buses also run on M6 over the macro band.
 - The west block, 60.4 um wide, holds the AXI manager and its 1,258 pins on M4 and M6. The east block, 62.6 um, holds the sequencer, the WCEs, the scanner, the register and command ports and the four small macros. The staging control sits over lane C, from where its controls are broadcast.
 - A channel of 6 um centred on the staging band's west edge is kept free of cells, so that local wiring does not take the tracks on which every bus between the west block and the lanes crosses. Without it that crossing used 78% of its tracks at global route, against the 75% that review finding R10 allows.
-- Between that channel and the east edge of lane 1 the buses cross only on the strips north and south of the macros. A W FIFO slice, registered at both ends, has no place of its own by wire length, so placement moves a slice that the first placement leaves on that stretch to its nearer side: into the west block, or into the lane pitch east of lane 1. The AXI manager's registers and clock gates are moved into the west block, all but its R beat registers, which capture ``axi_rdata`` and would need hold cells beside the ports. Both are held through the timing-driven placement. On release 2.3 the slices of lanes 0 to 4 stand in the west block and those of lanes 5 to 7 east of lane 1.
+- Between that channel and the east edge of lane 1 the buses cross only on the strips north and south of the macros. A W FIFO slice, registered at both ends, has no place of its own by wire length, so placement moves a slice that the first placement leaves on that stretch to its nearer side: into the west block, or into the lane pitch east of lane 1. The AXI manager's registers and clock gates are moved into the west block, all but its R beat registers, which capture ``axi_rdata`` and would need hold cells beside the ports. Both are held through the timing-driven placement. Since release 2.3 the slices of lanes 0 to 4 stand in the west block and those of lanes 5 to 7 east of lane 1.
 - Register-file data pins sit over the bank that holds their word, scratchpad data pins likewise, and the rf and sp control pins at the middle of their edge, over lane C (see Bank floorplan and Pins). Commands, the register port, scan, ``rst_n`` and ``clk`` are on the east edge.
 
 The first outline was 333 x 82 um: 40 + 9 x 27 + 50 um long and 22 + 33.6 + 22 um high with margins. The scan netlist filled 58% of that core, so the frozen outline is 368 x 93.2 um (see RTL freeze), with a west block of 55 um, an east block of 68 um and bands of about 29 um. The W output buffer added after the freeze raised the west block's density from 38% to 45% and the routing across the west cut from 72% to 80%, while the east block stood at 22%, so the lanes moved east by one strap pitch of the power grid (5.4 um): the west block is now 60.4 um and the east block 62.6 um. A shift of 8 um had left one M5 and M7 strap pair in each lane's channel instead of two, and the drop pre-check then read 3.70%.
@@ -431,8 +431,8 @@ The root is the ``clk`` pin at the centre of the east edge, on M6 and 0.288 um w
 - A trunk runs west from the pin along the middle line of the macro band. The root buffer near the pin drives a centre buffer, which drives three branch buffers (east, mid-west and west). The strip is cut into eight regions of equal length, and the branches drive the taps of regions 4 to 7, 2 and 3, and 0 and 1, each tap the fourth buffer from the pin. Each region has a main tap on the trunk line and up to two port taps (north and south of it) for the registers that capture from inputs. A port tap is asked for at least 4 um along the line from the region's other taps; a tap asked for on a macro moves to the nearest free column, so two taps can still stand a row apart. The root and centre buffers stand on a line 4.32 um north of the trunk line and the branch buffers on one 2.16 um north, so that the root net, the centre net and the branch nets each run on a line of their own; the centre buffer is mirrored so that its input faces the root.
 - A clock gate whose registers spread over several regions is copied for each region that holds 16 or more of them. The tree builder then builds only the trees below the taps, with each tap output as a clock of its own, so that it balances the gated branches of a tap against the ungated ones.
 - The clock gates are then made SLVT cells of the same size, like the trunk, the taps and the builder's buffers. The taps are matched at SS by a chain of buffers and delay cells ahead of each tap and by the tap's size. Each main tap is brought to the mean register arrival of the latest main tap, and each port tap to 35 ps ahead of it, which gives the input paths their hold margin at FF.
-- The trunk nets are routed on M6 and M7 at 0.160 um, the first width above the default 0.032 um that the technology allows on these layers, and later repairs leave the trunk as it was matched. Where the router lays a trunk net at the default width beside pins, the route stage routes it again with other seeds. On release 2.3 the mean insertion over all registers is 295.0 ps at SS and 205.8 ps at FF, against the 300 ps planned at SS.
-- Clock wires are estimated on M5, whose resistance is far below the platform's default, and the tree uses BUFx12-class buffers. Its leaves aim at 45 ps of slew on the register clock pins.
+- The trunk nets are routed on M6 and M7 at 0.160 um, the first width above the default 0.032 um that the technology allows on these layers, and later repairs leave the trunk as it was matched. The global route takes the trunk nets alone first and the other nets around them, so that no trunk net gives way round a stretch of full M6 rows. Where the router lays a trunk net at the default width beside pins, the route stage routes it again with other seeds. On release 2.4 the mean insertion over all registers is 279.9 ps at SS and 193.9 ps at FF, against the 300 ps planned at SS.
+- Clock wires are estimated on M5, whose resistance is far below the platform's default, and the tree uses BUFx12-class buffers. Its leaves aim at 50 ps of slew on the register clock pins.
 - The macros' clock pins are taken off the clock before the tree is built. Each macro then gets its own clock buffer, fed from the tree net that arrives nearest to 40 ps before the registers that drive the macro, at or below a tap and never on the trunk, and placed before the taps are matched. Their write and read paths have over 250 ps of setup slack and every macro input needs 50 ps of hold, so the lead is free.
 - No clock-gate enable comes from an input port of the AXI4 interface, so no gate is split or delayed. The write-ready gates of lane stages E3 to E6 take ``rf_wreq_ready`` and ``sp_wreq_ready`` with 375 ps outside, and the flow reports their slack.
 - After the tree the scan chains are stitched again leaf by leaf, so that a scan link has no skew except where a chain passes to the next leaf, and the port buffer of each hold-critical input becomes an HB delay cell. The HB delay cells are allowed for hold repair.

@@ -936,3 +936,53 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not recorded
      - ``signoff.rst``
+   * - release 2.4 trial C: leaves driven by BUFx4 or BUFx8, slew aim 45 ps, from release 2.3's placement
+     - ce33c4a and trial changes
+     - final layout; insertion 306.3 ps
+     - +58.5
+     - 0
+     - +3.0 in shift mode at an output, which the flow reads pessimistically
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.4 trial D: leaves driven by BUFx4 or BUFx8, slew aim 50 ps
+     - ce33c4a and trial changes
+     - final layout; insertion 302.9 ps
+     - +84.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.4 trial I: slew aim 50 ps
+     - ce33c4a and trial changes
+     - final layout; insertion 293.4 ps
+     - +57.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.4 trial J: slew aim 50 ps, the trunk nets routed first
+     - ce33c4a and trial changes
+     - final layout; insertion 279.8 ps; sign-off's power check 7.42 mW of clock power
+     - +74.1
+     - 0
+     - +3.1 in shift mode at an output, which the flow reads pessimistically
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - release 2.4: from an empty build folder beside the locked folder
+     - ee40707 (record e2853d9)
+     - sign-off, SIGNOFF PASS; insertion 279.9 ps
+     - +74.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - not recorded
+     - ``signoff.rst``

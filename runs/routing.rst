@@ -331,6 +331,11 @@ What the trials show besides the cut:
 - Setup did not suffer from holding the cells: trial H reads +72.1 ps at SS in the final report, against +46.6 ps on release 2.2.
 - Clock power at sign-off rose to 8.01 mW, against 7.69 mW on release 2.2 and 7.98 mW on release 2.0.1 (``runs/clock_tree.rst``, Release 2.3).
 
+Release 2.4: the trunk routed first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 keeps release 2.3's placement and changes the tree builder's slew aim and the global route, which now routes the six trunk nets alone first and the other nets around them in an incremental update (``runs/clock_tree.rst``, Release 2.4). The incremental update leaves more gcell edges over their adjusted capacity (1,057 after it and 474 at the end of the stage, against 408 and 361 on trial I, whose tree is the same and whose nets were routed together; all with free tracks), and the detailed route closed with no repair. The west cut reads M2 78.4%, M4 88.0% and M6 85.6% on its record build, 0.6 points or less above release 2.3's on each layer and below release 2.0.1's on each, and the check stays listed.
+
 West end
 --------
 

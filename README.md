@@ -8,40 +8,38 @@ The strip runs west to east: the AXI manager, lanes 0 to 3, the check lane, lane
 
 ## Targets and results
 
-Release 2.3 is the block's current hand-off: release 2.2's RTL, synthesis and clock tree stage, with a new placement stage and a trunk repair in the route stage. Its engines end a save wave when the wave's last burst is granted and set up the next wave while the earlier one's write responses and frees are outstanding, so a full compute unit saves in at most 3,131 cycles wherever the 4 KB boundaries fall in the records (`make check-save-sweep`, 8,192 layouts of two wave families), where release 2.0.1's RTL took up to 3,259. Each free and write response, and each bad W beat, names its wave by a slot that its queue entry or burst carries (`doc/spec.rst`). The register port declares every signal ahead of its use, which `make check-rtl-frontend` holds with a standard frontend. The placement stage moves the W FIFO slices that the first placement leaves over lanes 0 and 1, where the west end's buses cross, to the nearer side, and the AXI manager's registers but its R beat registers into the west block, and holds them through the timing-driven placement; the west cut at global route then reads below release 2.0.1's on every layer (`runs/routing.rst`, Release 2.3). The tree stage is release 2.2's, and the mean clock insertion at SS stays under 300 ps; the route stage routes a trunk net again where the router left it at the default width beside two taps (`runs/clock_tree.rst`, Release 2.3).
+Release 2.4 is the block's current hand-off: release 2.3's RTL, synthesis and placement, with the tree builder's leaves aimed at 50 ps of slew and the clock trunk routed first at global route. Its engines end a save wave when the wave's last burst is granted and set up the next wave while the earlier one's write responses and frees are outstanding, so a full compute unit saves in at most 3,131 cycles wherever the 4 KB boundaries fall in the records (`make check-save-sweep`, 8,192 layouts of two wave families), where release 2.0.1's RTL took up to 3,259. Each free and write response, and each bad W beat, names its wave by a slot that its queue entry or burst carries (`doc/spec.rst`). The register port declares every signal ahead of its use, which `make check-rtl-frontend` holds with a standard frontend. The placement stage moves the W FIFO slices that the first placement leaves over lanes 0 and 1, where the west end's buses cross, to the nearer side, and the AXI manager's registers but its R beat registers into the west block, and holds them through the timing-driven placement; the west cut at global route then reads below release 2.0.1's on every layer (`runs/routing.rst`, Release 2.3). The tree builder's leaves aim at 50 ps of slew, which builds the trees of main taps 1, 3 and 4 a level shallower, and the global route routes the six trunk nets alone before the other nets, so that no trunk net detours round full M6 rows and the taps come as matched; the clock network draws 7.42 mW, and the mean clock insertion at SS is 279.9 ps (`runs/clock_tree.rst`, Release 2.4). The route stage routes a trunk net again where the router leaves it at the default width beside two taps (`runs/clock_tree.rst`, Release 2.3).
 
-| target | limit | result, release 2.3 | from | state |
+| target | limit | result, release 2.4 | from | state |
 |---|---|---|---|---|
-| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +72.9 ps (estimate), 97,367 endpoints timed; macro setup and hold requirements derated 10% | 2.3 record run, sign-off `slack` | met |
-| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +5.3 ps at FF, +14.2 ps at TT, +20.2 ps at SS (worst of both modes) | 2.3 record run, sign-off `slack` | met |
-| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +5.73 ns, hold +5.6 ps at FF; 17,768 flops shift correctly through 16 chains of 1,110 and 1,111 | 2.3 record run, sign-off `slack`, `make check-scan` on the final netlist | met |
-| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 35.1 ps of the mean at SS; resolved budgets in `doc/integration.rst` | 2.3 record run, sign-off `sdc`, `clocks`; `make check-budgets` | met |
-| full-CU save time | 3,150 cycles | 3,131 at the slowest of 8,192 record layouts (3,130 on the workload's layout, the slowest offset for its waves on release 2.0.1's RTL) | `make check-save-sweep`; 2.3 record run, bench `test=workload` | met |
-| restore latency | 8 cycles | 6 | 2.3 record run, bench `test=workload` | met |
-| starting utilization | 46% | 46.6% of the scan netlist and macros | 2.3 record run, floorplan check | met (within the check's 1 point) |
-| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2, pins and pin order of release 1.2 (the pin table is built from the same settings) | 2.3 record run, sign-off `goals`, `make check` | met |
-| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 2.3 record run, sign-off `routing`, `drc`, `lvs`, `make check-route` | met |
-| static IR drop | 3% per rail | sign-off 1.98% on VDD and 2.13% on VSS at 191.4 mW on the workload's activity, 167.3 mW of it the macros' Liberty power (estimate) | 2.3 record run, sign-off `ir`, `power` | met |
-| static IR drop, every cell at the timer's default activity | 3% per rail | 2.17% on VDD, 2.62% on VSS | 2.3 record run, `make check-ir` | met |
-| SLVT share | 25% of cells | 6.4% on the final layout (2.5% at placement) | 2.3 record run, Vt-mix checks | met |
-| cell count | about 48,000 | 52,437 synthesized with `NUM_WCE` 2 (51,914 at 2.0.1); 69,521 placed without taps and fill, of them 2,720 hold cells and port delay cells | 2.3 record run, sign-off `size`, `make report-hold-cells` | about 4,400 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
-| setup at SS against release 1.2 | at least +37.2 ps | +72.9 ps | 2.3 record run, sign-off `slack` | met |
-| mean clock insertion at SS | at most 300 ps | 295.0 ps (292.3 ps at 2.2, 316.1 ps at 2.1, 296.1 ps at 2.0.1); skew 48.8 ps, slew 36.7 ps at TT | 2.3 record run, sign-off `clocks`, `make check-insertion` | met |
-| trunk at its rule's width on the final layout | no default-width segment | every M6 and M7 run of the six trunk nets at 0.160 um | 2.3 record run, `make check-trunk` | met |
-| west cut at global route | 75% of the tracks, each layer's worst column from the west edge through lane 1 | M2 77.8%, M4 87.4%, M6 85.4% (87.8%, 90.2%, 90.7% at 2.2; 82.9%, 89.0%, 90.3% at 2.0.1) | 2.3 record run, `make check-west-cut` | missed, listed; below release 2.0.1 on every layer, see `runs/routing.rst` |
-| input-port hold cells, port buffers made delay cells counted | below release 1.1's 2,324 | 1,007 inserted and 1,484 port buffers made delay cells, 2,491 (2,534 at 2.2, 2,600 at 2.1, 2,550 at 2.0.1) | 2.3 record run, `make report-hold-cells` | missed, listed |
-| clock power at TT, workload activity | at most release 1.2's 7.50 mW | 8.01 mW (7.69 mW at 2.2, 8.04 mW at 2.1, 7.98 mW at 2.0.1) | 2.3 record run, sign-off `power` | above, listed; 0.03 mW above release 2.0.1 |
-| flow against sign-off | within 2 ps, or explained | all 12 worst setup and hold figures within 1.5 ps of sign-off's | 2.3 record run, `make compare-signoff` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record 0d804fa, after a first record build of the placement that failed `make check-trunk`) | 2.3 record run, `runs/signoff.rst` | met |
+| functional clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | setup slack +74.7 ps (estimate), 97,367 endpoints timed; macro setup and hold requirements derated 10% | 2.4 record run, sign-off `slack` | met |
+| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +5.0 ps at FF, +14.1 ps at TT, +22.9 ps at SS (worst of both modes) | 2.4 record run, sign-off `slack` | met |
+| scan shift at 100 MHz, full scan, clock gating | 10 ns | `scan_en` timed: setup +5.64 ns, hold +5.0 ps at FF; 17,768 flops shift correctly through 16 chains of 1,110 and 1,111 | 2.4 record run, sign-off `slack`, `make check-scan` on the final netlist | met |
+| port budgets, port-register window | 375, 515 and 470 ps; 46.9 ps | constraints pass; port registers within 37.3 ps of the mean at SS; resolved budgets in `doc/integration.rst` | 2.4 record run, sign-off `sdc`, `clocks`; `make check-budgets` | met |
+| full-CU save time | 3,150 cycles | 3,131 at the slowest of 8,192 record layouts (3,130 on the workload's layout, the slowest offset for its waves on release 2.0.1's RTL) | `make check-save-sweep`; 2.4 record run, bench `test=workload` | met |
+| restore latency | 8 cycles | 6 | 2.4 record run, bench `test=workload` | met |
+| starting utilization | 46% | 46.6% of the scan netlist and macros | 2.4 record run, floorplan check | met (within the check's 1 point) |
+| outline | 34,298 um2 | 368 x 93.2 um, 34,297.6 um2, pins and pin order of release 1.2 (the pin table is built from the same settings) | 2.4 record run, sign-off `goals`, `make check` | met |
+| routing layers | signals M1 to M7, supply M8 and M9 | no signal wire on M8 or M9; 0 router violations, DRC and LVS clean | 2.4 record run, sign-off `routing`, `drc`, `lvs`, `make check-route` | met |
+| static IR drop | 3% per rail | sign-off 1.98% on VDD and 2.13% on VSS at 190.9 mW on the workload's activity, 167.3 mW of it the macros' Liberty power (estimate) | 2.4 record run, sign-off `ir`, `power` | met |
+| static IR drop, every cell at the timer's default activity | 3% per rail | 1.95% on VDD, 2.00% on VSS | 2.4 record run, `make check-ir` | met |
+| SLVT share | 25% of cells | 6.6% on the final layout (2.5% at placement) | 2.4 record run, Vt-mix checks | met |
+| cell count | about 48,000 | 52,437 synthesized with `NUM_WCE` 2 (51,914 at 2.0.1); 69,363 placed without taps and fill, of them 2,576 hold cells and port delay cells | 2.4 record run, sign-off `size`, `make report-hold-cells` | about 4,400 over the plan's estimate, see `runs/num_wce_and_outline.rst` |
+| setup at SS against release 1.2 | at least +37.2 ps | +74.7 ps | 2.4 record run, sign-off `slack` | met |
+| mean clock insertion at SS | at most 300 ps | 279.9 ps (295.0 ps at 2.3, 292.3 ps at 2.2, 316.1 ps at 2.1, 296.1 ps at 2.0.1); skew 52.7 ps, slew 41.1 ps at TT | 2.4 record run, sign-off `clocks`, `make check-insertion` | met |
+| trunk at its rule's width on the final layout | no default-width segment | every M6 and M7 run of the six trunk nets at 0.160 um | 2.4 record run, `make check-trunk` | met |
+| west cut at global route | 75% of the tracks, each layer's worst column from the west edge through lane 1 | M2 78.4%, M4 88.0%, M6 85.6% (77.8%, 87.4%, 85.4% at 2.3; 87.8%, 90.2%, 90.7% at 2.2; 82.9%, 89.0%, 90.3% at 2.0.1) | 2.4 record run, `make check-west-cut` | missed, listed; below release 2.0.1 on every layer, see `runs/routing.rst` |
+| input-port hold cells, port buffers made delay cells counted | below release 1.1's 2,324 | 762 inserted and 1,547 port buffers made delay cells, 2,309 (2,491 at 2.3, 2,534 at 2.2, 2,600 at 2.1, 2,550 at 2.0.1) | 2.4 record run, `make report-hold-cells` | met |
+| clock power at TT, workload activity | at most release 1.2's 7.50 mW | 7.42 mW (8.01 mW at 2.3, 7.69 mW at 2.2, 8.04 mW at 2.1, 7.98 mW at 2.0.1) | 2.4 record run, sign-off `power` | met |
+| flow against sign-off | within 2 ps, or explained | all 12 worst setup and hold figures within 2 ps of sign-off's (hold in shift mode at FF 1.9 ps apart, see `runs/signoff.rst`) | 2.4 record run, `make compare-signoff` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record e2853d9) | 2.4 record run, `runs/signoff.rst` | met |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. `make signoff` exits 0: the west cut is listed in `signoff/pending` and reported as open. Still open, each in `signoff/pending` with its figure and cause:
 
-- The west cut misses 75% on every horizontal layer, as on every release since 1.0 (`runs/routing.rst`). Release 2.3 reads M2 77.8%, M4 87.4%, M6 85.4%, below release 2.0.1's 82.9%, 89.0% and 90.3%; its worst M2 and M4 columns are now in the west block, which holds the AXI manager and five W FIFO slices.
-- Clock power at TT on the workload is 8.01 mW against 7.50 mW at release 1.2, and 0.03 mW above release 2.0.1's 7.98 mW (7.69 mW at 2.2). On the new placement the trees of main taps 1, 3 and 4 came out a level deeper and the tree builder took twice as many BUFx12 buffers; no setting of the tree stage was tried against it (`runs/clock_tree.rst`, Release 2.3).
-- Input-port hold cells are 2,491 with the port buffers made delay cells, against 2,324 at release 1.1 (2,534 at 2.2, 2,550 at 2.0.1). Of the 1,007 inserted ones, 663 hang on the register-file read data, 226 on the scratchpad read data and 79 on the AXI read data (`runs/clock_tree.rst`, Release 2.3).
+- The west cut misses 75% on every horizontal layer, as on every release since 1.0 (`runs/routing.rst`). Release 2.4 reads M2 78.4%, M4 88.0%, M6 85.6%, up to 0.6 points above release 2.3's, where the trunk was routed with the other nets, and below release 2.0.1's 82.9%, 89.0% and 90.3%; its worst M2 and M4 columns are in the west block, which holds the AXI manager and five W FIFO slices.
 - Mutants 97 (a lane's reset stuck at 0) and 102 (the re-arm's `inj_written_before`, which `make check-err-inject` catches) survive in the record run; mutant 97 is still not proved (`doc/verification.rst`).
 
-Release 2.2 (record 75cc721) was the hand-off before 2.3: release 2.1's RTL and placement with a new tree stage, whose placement left W FIFO slices over lanes 0 and 1 and the west cut 5 points above release 2.0.1's on M2. Release 2.1 (record e0dd310) was the hand-off before 2.2: the same RTL, laid out with release 2.0.1's flow, whose mean insertion at SS missed 300 ps (316.1 ps). Release 2.0.1 (record 7a91888) was the hand-off before 2.1: release 2.0's RTL and layout with strap pairs over the lane channels' rail stubs. Release 1.2 (release commit 8274471) was a functional ECO on the routed database of release 1.1. Their figures are in the Releases table below, `runs/signoff.rst` and `runs/functional_eco.rst`.
+Release 2.3 (record 0d804fa) was the hand-off before 2.4: the same RTL and placement with a slew aim of 45 ps and the trunk routed with the other nets, which drew 8.01 mW of clock power. Release 2.2 (record 75cc721) was the hand-off before 2.3: release 2.1's RTL and placement with a new tree stage, whose placement left W FIFO slices over lanes 0 and 1 and the west cut 5 points above release 2.0.1's on M2. Release 2.1 (record e0dd310) was the hand-off before 2.2: the same RTL, laid out with release 2.0.1's flow, whose mean insertion at SS missed 300 ps (316.1 ps). Release 2.0.1 (record 7a91888) was the hand-off before 2.1: release 2.0's RTL and layout with strap pairs over the lane channels' rail stubs. Release 1.2 (release commit 8274471) was a functional ECO on the routed database of release 1.1. Their figures are in the Releases table below, `runs/signoff.rst` and `runs/functional_eco.rst`.
 
 ## Building
 
@@ -90,15 +88,15 @@ Each release is rebuilt from its own release commit: a clone checked out at that
 | 2.2 | 75cc721 (the layout of ecaefb1, its record 75cc721) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at ecaefb1, then in the same clone on the record commit `signoff run signoff/rockfish_pce.toml --release` beside `make -j4 views`, then `make check-budgets` | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed on the budget table written from them (`runs/handoff.rst`). A first record build of the stage at 20fa2d6 failed `make check-trunk` (and with it sign-off's `faults`) and is not released (`runs/signoff.rst`) |
 | 2.3 | 0d804fa (the layout of ed533c1, its record 0d804fa) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at ed533c1, then in the same clone on the record commit `signoff run signoff/rockfish_pce.toml --release` beside `make -j4 views`, then at c2527b0 `make check-budgets` | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed on the budget table written from them (`runs/handoff.rst`). A first record build of the placement at feac13b failed `make check-trunk` (and with it sign-off's `faults`) and is not released (`runs/signoff.rst`) |
 
-| figure, sign-off | 1.0.1 | 1.1 | 1.2 | 2.0 | 2.0.1 | 2.1 | 2.2 | 2.3 |
-|---|---|---|---|---|---|---|---|---|
-| mean clock insertion at SS | 377.7 ps | 318.8 ps | 319.1 ps | 295.8 ps | 296.1 ps | 316.1 ps | 292.3 ps | 295.0 ps |
-| port registers from the mean, SS | 18.3 ps | 42.3 ps | 42.8 ps | 40.1 ps | 39.3 ps | 42.2 ps | 44.4 ps | 35.1 ps |
-| clock skew, clock slew at TT | not recorded | 66.4 ps, 36.1 ps | 66.6 ps, 36.3 ps | 60.8 ps, 33.0 ps | 59.9 ps, 33.0 ps | 65.2 ps, 33.8 ps | 74.4 ps, 36.0 ps | 48.8 ps, 36.7 ps |
-| setup at SS / hold at FF | +41.9 / +6.3 ps | +34.9 / +1.0 ps | +42.2 / +2.2 ps | +78.4 / +4.8 ps | +78.0 / +4.6 ps | +56.0 / +4.7 ps | +46.6 / +4.8 ps | +72.9 / +5.3 ps |
-| hold cells, all classes (input-port inserted, port-buffer delay cells) | 5,805 (1,874, 1,484) | 2,615 (606, 1,718) | 2,658 (614, 1,718) | 2,806 (1,057, 1,511) | 2,795 (1,029, 1,521) | 2,876 (1,104, 1,496) | 2,861 (999, 1,535) | 2,720 (1,007, 1,484) |
-| placed cells, standard-cell area | 72,539, 11,470 um2 | 69,023, 11,264 um2 | 69,439, 11,339 um2 | 68,638, 11,306 um2 | 68,617, 11,305 um2 | 69,651, 11,355 um2 | 69,737, 11,374 um2 | 69,521, 11,361 um2 |
-| clock power at TT, workload activity | 5.51 mW | 7.36 mW | 7.50 mW | 7.98 mW | 7.98 mW | 8.04 mW | 7.69 mW | 8.01 mW |
+| figure, sign-off | 1.0.1 | 1.1 | 1.2 | 2.0 | 2.0.1 | 2.1 | 2.2 | 2.3 | 2.4 |
+|---|---|---|---|---|---|---|---|---|---|
+| mean clock insertion at SS | 377.7 ps | 318.8 ps | 319.1 ps | 295.8 ps | 296.1 ps | 316.1 ps | 292.3 ps | 295.0 ps | 279.9 ps |
+| port registers from the mean, SS | 18.3 ps | 42.3 ps | 42.8 ps | 40.1 ps | 39.3 ps | 42.2 ps | 44.4 ps | 35.1 ps | 37.5 ps |
+| clock skew, clock slew at TT | not recorded | 66.4 ps, 36.1 ps | 66.6 ps, 36.3 ps | 60.8 ps, 33.0 ps | 59.9 ps, 33.0 ps | 65.2 ps, 33.8 ps | 74.4 ps, 36.0 ps | 48.8 ps, 36.7 ps | 52.7 ps, 41.1 ps |
+| setup at SS / hold at FF | +41.9 / +6.3 ps | +34.9 / +1.0 ps | +42.2 / +2.2 ps | +78.4 / +4.8 ps | +78.0 / +4.6 ps | +56.0 / +4.7 ps | +46.6 / +4.8 ps | +72.9 / +5.3 ps | +74.7 / +5.0 ps |
+| hold cells, all classes (input-port inserted, port-buffer delay cells) | 5,805 (1,874, 1,484) | 2,615 (606, 1,718) | 2,658 (614, 1,718) | 2,806 (1,057, 1,511) | 2,795 (1,029, 1,521) | 2,876 (1,104, 1,496) | 2,861 (999, 1,535) | 2,720 (1,007, 1,484) | 2,576 (762, 1,547) |
+| placed cells, standard-cell area | 72,539, 11,470 um2 | 69,023, 11,264 um2 | 69,439, 11,339 um2 | 68,638, 11,306 um2 | 68,617, 11,305 um2 | 69,651, 11,355 um2 | 69,737, 11,374 um2 | 69,521, 11,361 um2 | 69,363, 11,348 um2 |
+| clock power at TT, workload activity | 5.51 mW | 7.36 mW | 7.50 mW | 7.98 mW | 7.98 mW | 8.04 mW | 7.69 mW | 8.01 mW | 7.42 mW |
 
 Open at 1.0: the surviving control mutant, the untested cases of `doc/verification.rst`, and input-port hold cells that fell by only 12% (`runs/closure.rst`). Release 1.0.1 corrects the hand-off (constraints as signed off, macro checks derated, budgets as checked, views on sign-off's parasitics, one figure set) and measures the west cut over the whole west end, where it is open.
 
