@@ -3,16 +3,17 @@ Integration notes
 
 Rockfish-PCE is one flat hard block of 368 x 93.2 um in ASAP7, clocked at 1.067 GHz (937 ps) in functional mode and 100 MHz in scan shift. It abuts the register file on its north edge and the scratchpad on its south edge, faces the L2 fabric at its west end and the compute unit's scheduler at its east end. What is seen at the ports and registers is in the interface note. These notes give what chip integration needs to place, clock, power and test the block.
 
-The block handed off is release 2.3 (the layout of commit ed533c1, record commit 0d804fa). It is release 2.2's RTL, synthesized netlist and clock tree stage on release 1.2's outline and pins, placed again so that the west end's routing is below release 2.0.1's: its wave context engines take their next save wave once the last burst of a wave is granted, so that a full compute unit saves in at most 3,150 cycles wherever the records' 4 KB boundaries fall (interface note, Throughput and latency). What is seen at the ports is release 2.1's.
+The block handed off is release 2.4 (the layout of commit ee40707, record commit e2853d9). It is release 2.3's RTL, synthesized netlist and placement on release 1.2's outline and pins, with a clock tree whose leaves aim at 50 ps of slew and a trunk that is routed before the other nets, which took the clock network from 8.01 to 7.42 mW: its wave context engines take their next save wave once the last burst of a wave is granted, so that a full compute unit saves in at most 3,150 cycles wherever the records' 4 KB boundaries fall (interface note, Throughput and latency). What is seen at the ports is release 2.1's.
 
-For the top level, release 2.3 changes, against release 2.2:
+For the top level, release 2.4 changes, against release 2.3:
 
-- nothing in the LEF: its abstract is byte for byte that of releases 1.2 to 2.2 (the same pin table, outline, blockages and supply straps);
+- nothing in the LEF: its abstract is byte for byte that of releases 1.2 to 2.3 (the same pin table, outline, blockages and supply straps);
 - the netlist, the GDS, the parasitics and the timing views, which must be taken again;
-- the order of the flops in the scan chains, which were stitched on the new placement; the lengths and the polarity at ``scan_out`` are unchanged (Scan);
-- the resolved port budgets and the clock insertion, about 3 ps later at SS, with the port registers closer to the mean (Clock, Port budgets).
+- the order of the flops in the scan chains, which are stitched again on the new tree's leaves; the lengths and the polarity at ``scan_out`` are unchanged (Scan);
+- the resolved port budgets and the clock insertion, about 15 ps earlier at SS, with the port registers up to 37.3 ps from the mean, against 35.1 ps (Clock, Port budgets);
+- the power at TT on the workload, 0.5 mW lower, with 0.59 mW less in the clock network (Supply).
 
-The figures below come from release 2.3, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
+The figures below come from release 2.4, built in a fresh clone with the locked limits beside it by ``make signoff`` from an empty build folder, signed off there and handed over by ``make views`` (see the hand-off run record). Timing, parasitics, drop and power are sign-off's own, or the open timer's on sign-off's parasitics where the views need more, and the views' ``reports/signoff.txt`` sets the two side by side. The 22 SRAM macros have typical-only Liberty views, so every figure that rests on them (paths that start or end at a macro, macro power and the figures that include it) is an estimate, and is marked so.
 
 Views
 -----
@@ -78,7 +79,7 @@ Clock
      - x 367.7, y 46.608
      - 0.288 wide, 0.6 deep
 
-The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,530 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics in the views' timing reports. The mean over all 17,768 registers is sign-off's.
+The specification counts the port budgets from the mean clock arrival at the block's registers, midway between the early and the late arrival, and sign-off resolves them against the register nearest that mean (see Port budgets). The top's tree must deliver ``clk`` so that the partners' registers see their edge at that insertion, or the budgets shift by the difference. The insertion below is at the port registers, the 5,531 registers that capture from an input or launch to an output, in functional mode, read by the open timer on sign-off's parasitics in the views' timing reports. The mean over all 17,768 registers is sign-off's.
 
 .. list-table:: Clock insertion in functional mode (ps)
    :header-rows: 1
@@ -90,25 +91,25 @@ The specification counts the port budgets from the mean clock arrival at the blo
      - maximum
      - skew
    * - SS
-     - 295.0
-     - 259.9
-     - 288.5
-     - 308.6
-     - 48.7
+     - 279.9
+     - 242.6
+     - 273.6
+     - 291.1
+     - 48.5
    * - TT
-     - 237.0
-     - 208.6
-     - 232.5
-     - 249.3
-     - 40.7
+     - 224.0
+     - 194.3
+     - 219.7
+     - 233.5
+     - 39.2
    * - FF
-     - 205.8
-     - 180.0
-     - 202.5
-     - 217.4
-     - 37.4
+     - 193.9
+     - 168.2
+     - 190.9
+     - 202.8
+     - 34.7
 
-The clock reaches the registers through a trunk from the ``clk`` pin, drawn at 0.160 um on M6 and M7 on three lines just north of the macro band's middle line, three branch buffers and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 49 ps at SS, within 35.1 ps of the mean at sign-off. The mean at SS is 295.0 ps, within the 300 ps that the specification plans. The clock gates are SLVT cells.
+The clock reaches the registers through a trunk from the ``clk`` pin, drawn at 0.160 um on M6 and M7 on three lines just north of the macro band's middle line, three branch buffers and eight main taps, and the registers that capture from inputs hang from port taps about 35 ps earlier at SS (the clock tree record), so the port registers spread over 49 ps at SS, within 37.3 ps of the mean at sign-off. The mean at SS is 279.9 ps, within the 300 ps that the specification plans. The clock gates are SLVT cells.
 
 In scan shift the insertion is the same, since the tree does not change with the mode.
 
@@ -139,33 +140,33 @@ The specification gives each port a maximum delay outside the block and a minimu
 Sign-off does not check them against the mean itself. It takes the register whose clock arrival lies nearest the mean as the reference and counts maximum delays from that register's late arrival and minimum delays from its early arrival, which are 48 ps apart at SS because of the 5% derates on the tree. The hand-off SDC of each mode and corner holds exactly these checks, resolved to plain delays against an ideal ``clk`` edge at the block's ``clk`` pin: an input's maximum is the budget plus the late arrival and its minimum the early arrival, and an output's maximum is the budget less the late arrival and its minimum the negated early arrival. Its first lines name the reference register and its arrivals. The tables below are the resolved figures of the release layout, as checked, and ``make check-budgets`` holds them to the hand-off SDCs to 0.05 ps.
 
 .. port budgets: begin
-.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.3 (the layout of commit ed533c1 from its record run, record commit 0d804fa, views built in the same clone on the record commit); do not edit by hand.
+.. Written by scripts/port_budgets.py from the hand-off SDCs of release 2.4 (the layout of commit ee40707 from its record run, record commit e2853d9, views built in the same clone on the record commit); do not edit by hand.
 
 .. csv-table:: Port delays outside the block against ``clk``, as resolved in the hand-off SDCs (ps)
    :header: mode, corner, ports, input max, input min, output max, output min
 
-   func, SS, "rf_*, sp_*", 691.4, 273.5, 58.6, -273.5
-   func, SS, "axi_*", 831.4, 273.5, 198.6, -273.5
-   func, SS, "cmd_*, reg_*, scan_*, rst_n", 786.4, 273.5, 153.6, -273.5
-   func, TT, "rf_*, sp_*", 628.3, 220.5, 121.7, -220.5
-   func, TT, "axi_*", 768.3, 220.5, 261.7, -220.5
-   func, TT, "cmd_*, reg_*, scan_*, rst_n", 723.3, 220.5, 216.7, -220.5
-   func, FF, "rf_*, sp_*", 595.0, 191.6, 155.0, -191.6
-   func, FF, "axi_*", 735.0, 191.6, 295.0, -191.6
-   func, FF, "cmd_*, reg_*, scan_*, rst_n", 690.0, 191.6, 250.0, -191.6
-   shift, SS, "every port", 2316.4, 273.5, 1683.6, -273.5
-   shift, TT, "every port", 2253.3, 220.5, 1746.7, -220.5
-   shift, FF, "every port", 2220.0, 191.6, 1780.0, -191.6
+   func, SS, "rf_*, sp_*", 675.2, 259.5, 74.8, -259.5
+   func, SS, "axi_*", 815.2, 259.5, 214.8, -259.5
+   func, SS, "cmd_*, reg_*, scan_*, rst_n", 770.2, 259.5, 169.8, -259.5
+   func, TT, "rf_*, sp_*", 614.4, 208.4, 135.6, -208.4
+   func, TT, "axi_*", 754.4, 208.4, 275.6, -208.4
+   func, TT, "cmd_*, reg_*, scan_*, rst_n", 709.4, 208.4, 230.6, -208.4
+   func, FF, "rf_*, sp_*", 582.4, 180.4, 167.6, -180.4
+   func, FF, "axi_*", 722.4, 180.4, 307.6, -180.4
+   func, FF, "cmd_*, reg_*, scan_*, rst_n", 677.4, 180.4, 262.6, -180.4
+   shift, SS, "every port", 2300.2, 259.5, 1699.8, -259.5
+   shift, TT, "every port", 2239.4, 208.4, 1760.6, -208.4
+   shift, FF, "every port", 2207.4, 180.4, 1792.6, -180.4
 
 .. csv-table:: Reference register and clock arrivals (ps)
    :header: mode, corner, mean arrival, reference register, early arrival, late arrival
 
-   func, SS, 294.9, ``g_lane[5].u_lane.rf_wreq_first[2]$_DFF_P_/CLK``, 273.5, 316.4
-   func, TT, 236.9, ``g_lane[5].u_lane.half_q[33]$_DFF_P_/CLK``, 220.5, 253.3
-   func, FF, 205.8, ``g_lane[5].u_lane.u_w_fifo.g_entry[0].data[32]$_DFF_P_/CLK``, 191.6, 220.0
-   shift, SS, 294.9, ``g_lane[5].u_lane.rf_wreq_first[2]$_DFF_P_/CLK``, 273.5, 316.4
-   shift, TT, 236.9, ``g_lane[5].u_lane.half_q[33]$_DFF_P_/CLK``, 220.5, 253.3
-   shift, FF, 205.8, ``g_lane[5].u_lane.u_w_fifo.g_entry[0].data[32]$_DFF_P_/CLK``, 191.6, 220.0
+   func, SS, 279.8, ``g_lane[5].u_lane.u_w_fifo.g_entry[5].data[6]$_DFF_P_/CLK``, 259.5, 300.2
+   func, TT, 223.9, ``u_reg.rf_map_owner[219]$_DFFE_PP_/CLK``, 208.4, 239.4
+   func, FF, 193.9, ``u_seq.writes_in_flight[6]$_DFF_P_/CLK``, 180.4, 207.4
+   shift, SS, 279.8, ``g_lane[5].u_lane.u_w_fifo.g_entry[5].data[6]$_DFF_P_/CLK``, 259.5, 300.2
+   shift, TT, 223.9, ``u_reg.rf_map_owner[219]$_DFFE_PP_/CLK``, 208.4, 239.4
+   shift, FF, 193.9, ``u_seq.writes_in_flight[6]$_DFF_P_/CLK``, 180.4, 207.4
 
 .. port budgets: end
 
@@ -228,17 +229,17 @@ Below them, M7 straps of 0.544 um, M6 of 0.288 um and M5 of 0.216 um run every 5
    * - figure
      - value
    * - cells
-     - 24.1 mW, of which the clock network 8.01 mW
+     - 23.6 mW, of which the clock network 7.42 mW
    * - macros, their Liberty power and the specification's figures
      - 167.3 mW, estimate
    * - total
-     - 191.4 mW, estimate
+     - 190.9 mW, estimate
    * - worst static drop, VDD
      - 13.9 mV, 1.98%, estimate
    * - worst static drop, VSS
      - 14.9 mV, 2.13%, estimate
 
-Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The project's own drop check, with every cell at the timer's default activity, reads 2.17% on VDD and 2.62% on VSS; the row ends in the lane channels beyond the last core strap are fed by strap pairs of their own. The workload's activity is the one the figures above rest on. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.1 mV on VDD and 6.1 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
+Sign-off feeds each rail over its 17 M9 straps, as ideal sources, so these figures are the block's own share of the drop, from its M9 pins to the cells. The project's own drop check, with every cell at the timer's default activity, reads 1.95% on VDD and 2.00% on VSS; the row ends in the lane channels beyond the last core strap are fed by strap pairs of their own. The workload's activity is the one the figures above rest on. The budget is 3% of 0.7 V, 21 mV per rail, from the bumps to the cells. The top's grid, from the bumps to the block's M9 straps, may therefore drop at most 7.1 mV on VDD and 6.1 mV on VSS at the block's 191 mW. The macros' share is an estimate, because their views give typical power only.
 
 Reset
 -----

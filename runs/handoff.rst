@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+Release 2.4 (ee40707)
+---------------------
+
+``make -j4 views`` built the hand-off views in the clone where ``make signoff SIGNOFF_FLAGS=--record`` had built and signed off the layout of commit ee40707 from an empty build folder, on the record commit e2853d9, with no flow stage run again (16 minutes, beside the release run). The views rest on that sign-off run (``build/signoff/full``). The LEF is the same file as releases 1.2 to 2.3's, checksum for checksum; the scan chain definition keeps release 2.3's lengths and polarities with the flops in another order, and the GDS, netlist, SPEF, Liberty and SDC views changed. ``reports/port_slack.txt`` passed with a tolerance of 0.005 ps, ``reports/check_lef.txt`` passed, and ``reports/signoff.txt`` set the views' figures beside sign-off's (``view figures: PASS``; every slack within 1.2 ps). The Liberty views were written one corner a session; the FF view's clock-to-output at ``axi_awvalid`` is 265 ps against 416 ps in the SS view (first table entry). ``reports/input_hold_FF.txt`` reads 2,167 inputs at FF with a mean slack of 18.4 ps, a mean skew of -12.4 ps against the reference register and a mean derate gap of 26.1 ps. The port budget table in the integration notes was written from these hand-off SDCs with ``scripts/port_budgets.py table``, and its check passed on them.
+
+.. code-block:: text
+
+   215c3bc3002fa33bbd0497106096dd9597d99e00e55deacb491c27541fff4938  rockfish_pce.gds
+   da2d2e165782fb71d7dd995c7c100b882d56cc0b440d20cbf50df30282ee7d15  rockfish_pce.lef
+   eaa4c02370af7fb6f5abcac9084c5cfc67f5d0b08eefd372b1172de38960595d  rockfish_pce.v
+   6b321a0d2bdd08788b756e1c2bb681f11701c3f3014e2a1d0108c18542042107  rockfish_pce_SS.spef
+   6b321a0d2bdd08788b756e1c2bb681f11701c3f3014e2a1d0108c18542042107  rockfish_pce_TT.spef
+   6b321a0d2bdd08788b756e1c2bb681f11701c3f3014e2a1d0108c18542042107  rockfish_pce_FF.spef
+   083f75621fd8879362bbff6dbaa4386fae088a15394e506ef583746ee79b28eb  rockfish_pce.scan
+   87d912ac64b3f9f6370867a96b97a0433bc8466cd1dc0e226c0b9c03427915f7  rockfish_pce_func_SS.lib
+   8693f35e7f9d191a83a36ab2825b00fcec6ee6e1f3aa64d82dc7e9836b708dc9  rockfish_pce_func_SS.sdc
+   e093732e9b96cd400204e02f3769f219e5b5d17d47a93d197cc490d1b1782269  rockfish_pce_func_TT.lib
+   e9013cf93206c0847cda52a024e8e3fdc2c3b6b5ada71540a84cf1b3487b7fc3  rockfish_pce_func_TT.sdc
+   f63b66627017110281c1cbd7b367c923f18f5d42479664e6170c8c1578e5cd3c  rockfish_pce_func_FF.lib
+   5622e21df95d4801dcf7b0508577d5866913b7527f3d3370d4370b18f2fcfe4c  rockfish_pce_func_FF.sdc
+   5584cd665bac4802cfa42920df774137e98334a42848f6017969b395ae4a590f  rockfish_pce_shift_SS.lib
+   3fe64db3f3cba0be12950e1aee2cda18dac869b5d6e1e6d0c9cdcaa1fa8a1355  rockfish_pce_shift_SS.sdc
+   4b145bff21a65a68bd5841dce0b82b8cf3509e6abbf0e62b117105d798cac26e  rockfish_pce_shift_TT.lib
+   df695b2fe840046c71d8be5d70d4299a130386d69ff28718c5a061253af154b9  rockfish_pce_shift_TT.sdc
+   8e5f9bf98fa509d2646c889bf524d97e6b018382260692512731fa4078bfd4da  rockfish_pce_shift_FF.lib
+   a3f7ccd536bb263310b890a486be818a5a8c6e502e6d1af231766c4f0706c878  rockfish_pce_shift_FF.sdc
+
 Release 2.3 (ed533c1)
 ---------------------
 
