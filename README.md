@@ -87,6 +87,7 @@ Each release is rebuilt from its own release commit: a clone checked out at that
 | 2.1 | e0dd310 (the layout of 73aa579, its record e0dd310) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at 73aa579, then in the same clone at d31e2aa (the configuration's `patience = 2`) `make signoff SIGNOFF_FLAGS=--record` again on the first run's flow products, and `make views` on the record commit | the first run failed only the four checks that share the SDC audit, which ran past the default 60 minutes; the second SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed, at 8119def, on the budget table written from them (`runs/handoff.rst`); no release run was made (`runs/signoff.rst`) |
 | 2.2 | 75cc721 (the layout of ecaefb1, its record 75cc721) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at ecaefb1, then in the same clone on the record commit `signoff run signoff/rockfish_pce.toml --release` beside `make -j4 views`, then `make check-budgets` | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed on the budget table written from them (`runs/handoff.rst`). A first record build of the stage at 20fa2d6 failed `make check-trunk` (and with it sign-off's `faults`) and is not released (`runs/signoff.rst`) |
 | 2.3 | 0d804fa (the layout of ed533c1, its record 0d804fa) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at ed533c1, then in the same clone on the record commit `signoff run signoff/rockfish_pce.toml --release` beside `make -j4 views`, then at c2527b0 `make check-budgets` | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed on the budget table written from them (`runs/handoff.rst`). A first record build of the placement at feac13b failed `make check-trunk` (and with it sign-off's `faults`) and is not released (`runs/signoff.rst`) |
+| 2.4 | e2853d9 (the layout of ee40707, its record e2853d9) | fresh clone beside the locked folder, empty build folder: `make signoff SIGNOFF_FLAGS=--record` at ee40707, then in the same clone on the record commit `signoff run signoff/rockfish_pce.toml --release` beside `make -j4 views`, then at 0e9dfdf `make check-budgets` | SIGNOFF PASS (29 passed, `lock`, `goals` and `faults` among them) with every project check passing but the west cut (listed), so `make signoff` exited 0; the release run passed (30 checks, the record compared on 16 figures); every view built on sign-off's parasitics, the LEF unchanged since 1.2, and `make check-budgets` passed on the budget table written from them (`runs/handoff.rst`) |
 
 | figure, sign-off | 1.0.1 | 1.1 | 1.2 | 2.0 | 2.0.1 | 2.1 | 2.2 | 2.3 | 2.4 |
 |---|---|---|---|---|---|---|---|---|---|
